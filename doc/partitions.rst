@@ -1,0 +1,99 @@
+Partition interfaces
+====================
+
+The top, ``pbm``, talks to its five partitions (``u_bank0`` to ``u_bank3`` of
+``pbm_bank`` and ``u_tally`` of ``pbm_tally``) over registered hops. Every
+partition input lands in a flop at the partition's edge and every partition
+output is driven by a flop, and the top registers both ends of each hop as
+well. The port lists are in ``rtl/pbm_bank.sv`` and ``rtl/pbm_tally.sv``. This
+page states the protocol that both sides rely on.
+
+Reset and scan
+--------------
+
+A partition's ``rst_n`` is a synchronous, active-low reset driven from a flop
+of the top. The top delays it so that every partition and the top's own core
+logic leave reset on the same edge. ``scan_en`` and ``scan_in`` come straight
+from the top's ports. In the RTL ``scan_out`` is 0; the flow stitches the
+chains.
+
+Credited request channels
+-------------------------
+
+A request channel carries one request a cycle as a one-cycle ``valid`` with its
+fields. It has no ready. The receiver holds a FIFO for the channel and
+returns a one-cycle ``credit`` pulse from a flop each time it removes an
+entry. The sender keeps a credit counter that starts at the FIFO's depth when
+reset ends, takes one for each request it sends and adds one for each credit
+pulse; it sends only while the counter is above 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - from
+     - to
+     - depth
+   * - ``tx0``, ``tx1``
+     - top
+     - bank
+     - 8
+   * - ``rcl`` (late-drop reclaim)
+     - top
+     - bank
+     - 8
+   * - ``lnk`` (enqueue link write)
+     - top
+     - bank
+     - 8
+   * - ``free`` (free cells)
+     - bank
+     - top's staging buffer of that bank
+     - 8
+   * - ``drop`` (late-drop queue decrement)
+     - top
+     - tally
+     - 4
+
+Channels without credit
+-----------------------
+
+- Decrement results (``res_*``) leave a bank at most once a cycle. The top has
+  room for every result, since the reorder-buffer slot or walk slot that a
+  result fills was taken before its request was sent.
+- Admissions (``adm_*``) enter the tally at most once a cycle and always win
+  their macro. The top sends none while ``adm_open`` is low, which it is from
+  reset until the queue array is cleared.
+- Verdicts (``verdict_*``) return one for each admission, in order, with no
+  backpressure. The top sizes its verdict queue for every admission in flight.
+- Transmit queue decrements (``txq0``, ``txq1``) go into the tally's pending
+  counts, which take both every cycle. ``pending_full`` is high while any
+  pending count is 24 or more; the top then holds both transmit readies low.
+  The margin of 7 covers the decrements already in flight.
+- Ingress-port count updates (``link_*``, ``freed_*``) are taken every cycle.
+- ``free_cells`` is the free count, from a flop of the top, updated every cycle.
+
+Configuration
+-------------
+
+The top's configuration engine sends one access at a time: a one-cycle
+``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The partition
+answers every access, reads and writes alike, with one ``cfg_rvalid`` pulse and
+``cfg_rdata`` (0 for a write). A partition serves a configuration access in an
+idle slot of its pipelines, and after it has waited 16 cycles it takes the next
+slot ahead of traffic, so an access always ends.
+
+In a bank, ``cfg_addr[15]`` = 0 selects the entry of index ``cfg_addr[IW-1:0]``
+and ``cfg_addr[15]`` = 1 the register at ``cfg_addr[3:0]``. In the tally,
+``cfg_addr[15]`` = 0 selects the queue array at ``cfg_addr[10:0]`` (queue times
+4 plus field) and ``cfg_addr[15]`` = 1 the register at ``cfg_addr[6:0]``.
+
+Bank decrements
+---------------
+
+A decrement request (``tx0``, ``tx1`` or ``rcl``) carries the cell's index,
+the ingress port and a 4-bit tag. Its result carries the source (0 for
+``tx0``, 1 for ``tx1``, 2 for ``rcl``), the tag and the port unchanged, the
+entry's ``next``, ``eop`` and ``bytes``, ``res_error`` and ``res_freed``. The
+top uses the tag as the reorder-buffer slot of a transmit event, or the walk
+slot of a reclaim.
