@@ -42,16 +42,14 @@ package pbm_pkg;
       input logic eop,
       input logic [BW-1:0] bytes,
       input logic [KW-1:0] copies);
-    logic [PARITY_BITS-1:0] parity;
+    logic [2:0] three;
+    logic [1:0] two;
+    three = {^copies, ^{eop, bytes}, ^next};
+    two = {^{eop, bytes, copies}, ^next};
     if (PARITY_BITS == 3) begin
-      parity[0] = ^next;
-      parity[1] = ^{eop, bytes};
-      parity[2] = ^copies;
-    end else begin
-      parity[0] = ^next;
-      parity[PARITY_BITS-1] = ^{eop, bytes, copies};
+      return PARITY_BITS'(three);
     end
-    return parity;
+    return PARITY_BITS'(two);
   endfunction
 
   // build an entry with its parity

@@ -1,0 +1,766 @@
+// Tally partition unit testbench
+`timescale 1ns / 1ps
+module pbm_tally_tb;
+  import pbm_pkg::*;
+
+  localparam int QUEUES = 512;
+  localparam int PORTS = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // Stimulus
+  logic adm_valid = 1'b0;
+  logic [QW-1:0] adm_queue = '0;
+  logic [PW-1:0] adm_port = '0;
+  logic [LW-1:0] adm_cells = '0;
+  logic [FW-1:0] free_cells = '0;
+  logic txq0_valid = 1'b0;
+  logic [QW-1:0] txq0_queue = '0;
+  logic txq1_valid = 1'b0;
+  logic [QW-1:0] txq1_queue = '0;
+  logic drop_valid = 1'b0;
+  logic [QW-1:0] drop_queue = '0;
+  logic [LW-1:0] drop_cells = '0;
+  logic link_valid = 1'b0;
+  logic [PW-1:0] link_port = '0;
+  logic [BANKS-1:0] freed_valid = '0;
+  logic [BANKS*PW-1:0] freed_port = '0;
+  logic cfg_valid = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+
+  // Responses
+  logic verdict_valid;
+  logic verdict_admit;
+  logic adm_open;
+  logic pending_full;
+  logic drop_credit;
+  logic cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic [PART_CHAINS-1:0] scan_out;
+
+  pbm_tally dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .adm_valid(adm_valid),
+    .adm_queue(adm_queue),
+    .adm_port(adm_port),
+    .adm_cells(adm_cells),
+    .verdict_valid(verdict_valid),
+    .verdict_admit(verdict_admit),
+    .adm_open(adm_open),
+    .free_cells(free_cells),
+    .txq0_valid(txq0_valid),
+    .txq0_queue(txq0_queue),
+    .txq1_valid(txq1_valid),
+    .txq1_queue(txq1_queue),
+    .pending_full(pending_full),
+    .drop_valid(drop_valid),
+    .drop_queue(drop_queue),
+    .drop_cells(drop_cells),
+    .drop_credit(drop_credit),
+    .link_valid(link_valid),
+    .link_port(link_port),
+    .freed_valid(freed_valid),
+    .freed_port(freed_port),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // Reference state
+  int ref_count [QUEUES];
+  int ref_watermark [QUEUES];
+  longint ref_drops [QUEUES];
+  int ref_port [PORTS];
+  int ref_shift [8];
+  int ref_limit;
+  int guard_until [QUEUES];
+  bit expect_admit [$];
+  int expect_cycle [$];
+  int cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  int verdicts = 0;
+  int admits = 0;
+  int credits = 4;
+  int credit_pulses = 0;
+  logic cfg_seen = 1'b0;
+  logic [31:0] cfg_seen_data = '0;
+
+  function automatic int macro_of(int queue);
+    return (queue & 7) ^ ((queue >> 3) & 7) ^ ((queue >> 6) & 7);
+  endfunction
+
+  function automatic int queue_at(int macro, int row);
+    return (row << 3) | ((macro ^ (row & 7) ^ ((row >> 3) & 7)) & 7);
+  endfunction
+
+  task automatic fail(string what);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, what);
+  endtask
+
+  task automatic expect_equal(string what, longint seen, longint want);
+    checks++;
+    if (seen != want) begin
+      fail($sformatf("%s is %0d, expected %0d", what, seen, want));
+    end
+  endtask
+
+  // Apply this cycle's stimulus to the reference, in the tally's order
+  bit trace = 1'b0;
+
+  task automatic model_cycle();
+    int threshold;
+    bit admit;
+    if (link_valid || freed_valid != 0) begin
+      int delta [PORTS];
+      for (int p = 0; p < PORTS; p++) delta[p] = 0;
+      if (link_valid) delta[link_port] += 1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (freed_valid[b]) delta[freed_port[b*PW +: PW]] -= 1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        ref_port[p] = ref_port[p] + delta[p];
+        if (ref_port[p] < 0) ref_port[p] = 0;
+      end
+    end
+    if (adm_valid) begin
+      threshold = int'(free_cells) >> ref_shift[adm_queue & 7];
+      admit = (ref_count[adm_queue] < threshold) && (ref_port[adm_port] < ref_limit);
+      if (admit) begin
+        ref_count[adm_queue] += int'(adm_cells);
+        if (ref_count[adm_queue] > ref_watermark[adm_queue]) ref_watermark[adm_queue] = ref_count[adm_queue];
+      end else begin
+        ref_drops[adm_queue] += 1;
+      end
+      if (trace) $display("  cycle %0d request q%0d m%0d row%0d port%0d cells%0d count %0d port %0d thr %0d admit %0d", cycle, adm_queue, macro_of(int'(adm_queue)), adm_queue >> 3, adm_port, adm_cells, ref_count[adm_queue], ref_port[adm_port], threshold, admit);
+      expect_admit.push_back(admit);
+      expect_cycle.push_back(cycle);
+    end
+    if (txq0_valid && ref_count[txq0_queue] > 0) ref_count[txq0_queue] -= 1;
+    if (txq1_valid && ref_count[txq1_queue] > 0) ref_count[txq1_queue] -= 1;
+    if (trace && txq0_valid) $display("  cycle %0d txq0 q%0d", cycle, txq0_queue);
+    if (trace && txq1_valid) $display("  cycle %0d txq1 q%0d", cycle, txq1_queue);
+    if (trace && drop_valid) $display("  cycle %0d late drop q%0d cells %0d", cycle, drop_queue, drop_cells);
+    if (drop_valid) begin
+      ref_count[drop_queue] -= int'(drop_cells);
+      if (ref_count[drop_queue] < 0) ref_count[drop_queue] = 0;
+      ref_drops[drop_queue] += 1;
+      guard_until[drop_queue] = cycle + 12;
+      credits--;
+    end
+  endtask
+
+  // Present one cycle of stimulus and clear the pulses
+  task automatic tick();
+    model_cycle();
+    @(posedge clk);
+    #0.1;
+    cycle++;
+    adm_valid = 1'b0;
+    txq0_valid = 1'b0;
+    txq1_valid = 1'b0;
+    drop_valid = 1'b0;
+    link_valid = 1'b0;
+    freed_valid = '0;
+    cfg_valid = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // Check every verdict against the reference, in order
+  always @(posedge clk) begin
+    if (verdict_valid) begin
+      verdicts++;
+      if (expect_admit.size() == 0) begin
+        fail("verdict without a request");
+      end else begin
+        bit want;
+        int sent;
+        want = expect_admit.pop_front();
+        sent = expect_cycle.pop_front();
+        checks++;
+        if (verdict_admit != want) begin
+          fail($sformatf("verdict %0d for the request of cycle %0d, expected %0d", verdict_admit, sent, want));
+          if (trace) $display("  trace: see the request log above");
+        end
+        if (cycle - sent != 4) begin
+          fail($sformatf("verdict latency %0d edges", cycle - sent));
+        end
+        if (verdict_admit) admits++;
+      end
+    end
+    if (drop_credit) begin
+      credit_pulses++;
+      credits++;
+    end
+    if (cfg_rvalid) begin
+      cfg_seen <= 1'b1;
+      cfg_seen_data <= cfg_rdata;
+    end
+  end
+
+  // One configuration access, waiting for its answer
+  task automatic cfg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output int waited);
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_seen = 1'b0;
+    waited = 0;
+    tick();
+    while (!cfg_seen) begin
+      tick();
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no answer to the access at 0x%04x", addr));
+        break;
+      end
+    end
+    rdata = cfg_seen_data;
+  endtask
+
+  task automatic reg_write(int offset, logic [31:0] value);
+    logic [31:0] rdata;
+    int waited;
+    cfg_access(1'b1, 16'h8000 | 16'(offset), value, rdata, waited);
+    expect_equal($sformatf("write answer of register 0x%02x", offset), rdata, 0);
+  endtask
+
+  task automatic reg_read(int offset, output logic [31:0] rdata);
+    int waited;
+    cfg_access(1'b0, 16'h8000 | 16'(offset), '0, rdata, waited);
+  endtask
+
+  task automatic queue_read(int queue, int field, output logic [31:0] rdata);
+    int waited;
+    cfg_access(1'b0, 16'(queue * 4 + field), '0, rdata, waited);
+  endtask
+
+  task automatic queue_write(int queue, int field, logic [31:0] value);
+    logic [31:0] rdata;
+    int waited;
+    cfg_access(1'b1, 16'(queue * 4 + field), value, rdata, waited);
+  endtask
+
+  // Compare a queue's fields with the reference
+  task automatic check_queue(int queue);
+    logic [31:0] value;
+    queue_read(queue, 0, value);
+    expect_equal($sformatf("COUNT[%0d]", queue), value, ref_count[queue]);
+    queue_read(queue, 1, value);
+    expect_equal($sformatf("WATERMARK[%0d]", queue), value, ref_watermark[queue]);
+    queue_read(queue, 2, value);
+    expect_equal($sformatf("DROPS[%0d]", queue), value, ref_drops[queue]);
+    queue_read(queue, 3, value);
+    expect_equal($sformatf("PENDING[%0d]", queue), value, 0);
+  endtask
+
+  task automatic admit_request(int queue, int port, int cells);
+    adm_valid = 1'b1;
+    adm_queue = QW'(queue);
+    adm_port = PW'(port);
+    adm_cells = LW'(cells);
+  endtask
+
+  task automatic set_shift(int class_index, int value);
+    reg_write(class_index, value);
+    ref_shift[class_index] = value;
+  endtask
+
+  task automatic set_limit(int value);
+    reg_write(8, value);
+    ref_limit = value;
+  endtask
+
+  // Flip bits of a macro row to plant a parity error
+  int corrupt_macro = 0;
+  int corrupt_row = 0;
+  logic [63:0] corrupt_mask = '0;
+  event corrupt;
+
+  for (genvar m = 0; m < 8; m++) begin : g_poke
+    initial begin
+      for (int r = 0; r < 64; r++) begin
+        dut.g_macro[m].u_sram.u_macro.mem[r] = '1;
+      end
+    end
+    always @(corrupt) begin
+      if (corrupt_macro == m) begin
+        dut.g_macro[m].u_sram.u_macro.mem[corrupt_row] = dut.g_macro[m].u_sram.u_macro.mem[corrupt_row] ^ corrupt_mask;
+      end
+    end
+  end
+
+  // Count the forward paths taken, to show what the runs covered
+  int alt_used = 0;
+  int from_c [8];
+  int from_w [8];
+  int from_h [8];
+
+  always @(posedge clk) begin
+    if (dut.alt_macro != 0 && dut.verdict_admit) alt_used++;
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_cover
+    initial begin
+      from_c[m] = 0;
+      from_w[m] = 0;
+      from_h[m] = 0;
+    end
+    always @(posedge clk) begin
+      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_c) from_c[m]++;
+      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_w) from_w[m]++;
+      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_h) from_h[m]++;
+    end
+  end
+
+  // Quiet cycles so that every drain and late drop has landed
+  task automatic settle();
+    idle(24);
+  endtask
+
+  // Tests
+  task automatic test_reset_clear();
+    int edges;
+    logic [31:0] value;
+    $display("test reset_clear");
+    repeat (5) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    edges = 0;
+    while (!adm_open && edges < 200) begin
+      @(posedge clk);
+      #0.1;
+      edges++;
+      cycle++;
+    end
+    $display("  adm_open rose %0d edges after the edge that raised rst_n", edges);
+    expect_equal("clear length in edges", edges, 65);
+    for (int q = 0; q < QUEUES; q += 37) begin
+      queue_read(q, 0, value);
+      expect_equal($sformatf("COUNT[%0d] after clear", q), value, 0);
+      queue_read(q, 2, value);
+      expect_equal($sformatf("DROPS[%0d] after clear", q), value, 0);
+    end
+    reg_read(9, value);
+    expect_equal("PARITY_ERRORS after clear", value, 0);
+    reg_read(0, value);
+    expect_equal("SHIFT[0] reset value", value, 1);
+    reg_read(8, value);
+    expect_equal("PORT_LIMIT reset value", value, 16383);
+  endtask
+
+  task automatic test_threshold();
+    int q;
+    logic [31:0] value;
+    $display("test threshold");
+    q = 37;
+    free_cells = FW'(200);
+    idle(4);
+    admit_request(q, 1, 63);
+    tick();
+    admit_request(q, 1, 29);
+    tick();
+    settle();
+    admit_request(q, 2, 10);
+    tick();
+    admit_request(q, 2, 10);
+    tick();
+    settle();
+    expect_equal("count after two requests at the threshold", ref_count[q], 102);
+    queue_read(q, 0, value);
+    expect_equal("COUNT at the threshold", value, 102);
+    queue_read(q, 1, value);
+    expect_equal("WATERMARK at the threshold", value, 102);
+    queue_read(q, 2, value);
+    expect_equal("DROPS at the threshold", value, 1);
+  endtask
+
+  // Admissions, transmit decrements and drains of one queue at gaps 0 to 3
+  task automatic test_gaps();
+    int q;
+    $display("test gaps");
+    free_cells = FW'(200);
+    q = queue_at(3, 21);
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int offset = -1; offset <= gap + 1; offset++) begin
+        for (int burst = 2; burst <= 4; burst++) begin
+          // bring the count just under the threshold of 100
+          while (ref_count[q] > 96) begin
+            txq0_valid = 1'b1;
+            txq0_queue = QW'(q);
+            txq1_valid = 1'b1;
+            txq1_queue = QW'(q);
+            tick();
+          end
+          settle();
+          while (ref_count[q] < 90) begin
+            admit_request(q, 3, 90 - ref_count[q] > 63 ? 63 : 90 - ref_count[q]);
+            tick();
+          end
+          settle();
+          for (int step = 0; step <= burst * (gap + 1) + 2; step++) begin
+            if (step % (gap + 1) == 0 && step / (gap + 1) < burst) begin
+              admit_request(q, 3, 3 + step % 5);
+            end
+            if (step == offset + gap + 1) begin
+              txq0_valid = 1'b1;
+              txq0_queue = QW'(q);
+            end
+            if (step == offset + 2) begin
+              txq1_valid = 1'b1;
+              txq1_queue = QW'(q);
+            end
+            tick();
+          end
+        end
+      end
+    end
+    settle();
+    check_queue(q);
+  endtask
+
+  task automatic test_late_drops();
+    int q;
+    int pulses;
+    logic [31:0] value;
+    $display("test late_drops");
+    free_cells = FW'(4000);
+    q = 300;
+    admit_request(q, 4, 50);
+    tick();
+    settle();
+    pulses = credit_pulses;
+    drop_valid = 1'b1;
+    drop_queue = QW'(q);
+    drop_cells = LW'(20);
+    tick();
+    drop_valid = 1'b1;
+    drop_queue = QW'(q + 8);
+    drop_cells = LW'(5);
+    tick();
+    settle();
+    queue_read(q, 0, value);
+    expect_equal("COUNT after a late drop", value, 30);
+    queue_read(q, 2, value);
+    expect_equal("DROPS after a late drop", value, 1);
+    // four back to back, the last ones below zero
+    for (int i = 0; i < 4; i++) begin
+      drop_valid = 1'b1;
+      drop_queue = QW'(q);
+      drop_cells = LW'(9);
+      tick();
+    end
+    settle();
+    expect_equal("credit pulses", credit_pulses - pulses, 6);
+    expect_equal("credits held by the sender", credits, 4);
+    check_queue(q);
+    check_queue(q + 8);
+  endtask
+
+  // Hold one macro with admissions so that pending counts cannot drain
+  task automatic test_pending_full();
+    int q;
+    int hog;
+    int rose;
+    int fell;
+    $display("test pending_full");
+    free_cells = FW'(4000);
+    q = queue_at(6, 40);
+    admit_request(q, 5, 60);
+    tick();
+    settle();
+    rose = -1;
+    for (int i = 0; i < 16; i++) begin
+      hog = queue_at(6, i);
+      admit_request(hog, 5, 1);
+      // stop at 28 decrements, as the top would, to stay within 5 bits
+      if (i < 14) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(q);
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(q);
+      end
+      tick();
+      if (pending_full && rose < 0) rose = i;
+    end
+    $display("  pending_full high after %0d cycles of two decrements", rose);
+    expect_equal("pending_full rise", rose, 12);
+    fell = -1;
+    for (int i = 0; i < 8; i++) begin
+      tick();
+      if (!pending_full && fell < 0) fell = i;
+    end
+    checks++;
+    if (fell < 0) fail("pending_full stays high after the drain");
+    settle();
+    check_queue(q);
+  endtask
+
+  task automatic test_ports();
+    logic [31:0] value;
+    int q;
+    $display("test ports");
+    for (int i = 0; i < 10; i++) begin
+      link_valid = 1'b1;
+      link_port = PW'(5);
+      tick();
+    end
+    reg_read(8'h45, value);
+    expect_equal("PORT_COUNT[5] after 10 links", value, 10);
+    link_valid = 1'b1;
+    link_port = PW'(5);
+    freed_valid = '1;
+    freed_port = {4{PW'(5)}};
+    tick();
+    reg_read(8'h45, value);
+    expect_equal("PORT_COUNT[5] after 4 frees and a link", value, 7);
+    freed_valid = 4'b1011;
+    freed_port = {PW'(5), PW'(9), PW'(5), PW'(5)};
+    tick();
+    freed_valid = '1;
+    freed_port = {4{PW'(5)}};
+    tick();
+    reg_read(8'h45, value);
+    expect_equal("PORT_COUNT[5] floored at zero", value, 0);
+    // the port limit
+    set_limit(3);
+    for (int i = 0; i < 3; i++) begin
+      link_valid = 1'b1;
+      link_port = PW'(7);
+      tick();
+    end
+    free_cells = FW'(4000);
+    q = 77;
+    admit_request(q, 7, 2);
+    tick();
+    admit_request(q, 8, 2);
+    tick();
+    link_valid = 1'b1;
+    freed_valid = 4'b0001;
+    freed_port = {4{PW'(7)}};
+    link_port = PW'(7);
+    tick();
+    freed_valid = 4'b0001;
+    tick();
+    admit_request(q, 7, 2);
+    tick();
+    settle();
+    reg_read(8'h47, value);
+    expect_equal("PORT_COUNT[7]", value, 2);
+    set_limit(16383);
+    check_queue(q);
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    int waited;
+    int q;
+    int worst;
+    $display("test config");
+    for (int c = 0; c < 8; c++) begin
+      set_shift(c, (c * 5 + 3) & 15);
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_read(c, value);
+      expect_equal($sformatf("SHIFT[%0d]", c), value, (c * 5 + 3) & 15);
+    end
+    for (int c = 0; c < 8; c++) begin
+      set_shift(c, 1);
+    end
+    set_limit(1234);
+    reg_read(8, value);
+    expect_equal("PORT_LIMIT", value, 1234);
+    set_limit(16383);
+    reg_write(9, 32'hFFFF_0042);
+    reg_read(9, value);
+    expect_equal("PARITY_ERRORS written", value, 32'h42);
+    reg_write(9, 0);
+    reg_read(8'h0B, value);
+    expect_equal("unused register", value, 0);
+    q = 200;
+    queue_write(q, 1, 32'h0000_1234);
+    queue_write(q, 2, 32'hDEAD_BEEF);
+    queue_write(q, 0, 32'h0000_0777);
+    ref_watermark[q] = 32'h1234;
+    ref_drops[q] = 32'hDEAD_BEEF;
+    queue_read(q, 1, value);
+    expect_equal("WATERMARK written", value, 32'h1234);
+    queue_read(q, 2, value);
+    expect_equal("DROPS written", value, 32'hDEAD_BEEF);
+    queue_read(q, 0, value);
+    expect_equal("COUNT is read-only", value, ref_count[q]);
+    // COUNT includes pending decrements whether drained or not
+    free_cells = FW'(4000);
+    admit_request(q, 9, 40);
+    tick();
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      txq0_valid = 1'b1;
+      txq0_queue = QW'(q);
+      txq1_valid = 1'b1;
+      txq1_queue = QW'(q);
+      tick();
+    end
+    queue_read(q, 0, value);
+    expect_equal("COUNT with decrements pending", value, ref_count[q]);
+    settle();
+    // an access to a macro kept busy by drains waits at most 16 cycles
+    worst = 0;
+    for (int i = 0; i < 6; i++) begin
+      cfg_valid = 1'b1;
+      cfg_write = 1'b0;
+      cfg_addr = 16'(queue_at(2, 60) * 4 + 2);
+      cfg_seen = 1'b0;
+      waited = 0;
+      while (!cfg_seen && waited < 100) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(queue_at(2, (cycle * 2) % 32));
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(queue_at(2, (cycle * 2 + 1) % 32));
+        tick();
+        waited++;
+      end
+      if (waited > worst) worst = waited;
+      expect_equal("DROPS of a busy macro", cfg_seen_data, ref_drops[queue_at(2, 60)]);
+    end
+    $display("  array access behind drains answered within %0d cycles", worst);
+    checks++;
+    if (worst > 24) fail("array access starved by drains");
+    settle();
+  endtask
+
+  task automatic test_parity();
+    logic [31:0] value;
+    int q;
+    $display("test parity");
+    q = 141;
+    free_cells = FW'(4000);
+    admit_request(q, 10, 12);
+    tick();
+    settle();
+    corrupt_macro = macro_of(q);
+    corrupt_row = q >> 3;
+    corrupt_mask = 64'h1 << 3;
+    ->corrupt;
+    #0.1;
+    queue_read(q, 0, value);
+    expect_equal("COUNT used as read", value, 12 ^ 8);
+    ref_count[q] = 12 ^ 8;
+    reg_read(9, value);
+    expect_equal("PARITY_ERRORS", value, 1);
+    reg_read(10, value);
+    expect_equal("STATUS sticky", value, 1);
+    reg_write(10, 1);
+    reg_read(10, value);
+    expect_equal("STATUS cleared", value, 0);
+    queue_read(q, 0, value);
+    reg_read(9, value);
+    expect_equal("PARITY_ERRORS after a rewrite", value, 1);
+    reg_write(9, 0);
+  endtask
+
+  // Random traffic on a few queues in two macros
+  task automatic test_random(int cycles);
+    int queues [16];
+    logic [31:0] value;
+    int pick;
+    $display("test random");
+    for (int i = 0; i < 8; i++) queues[i] = queue_at(4, i * 5 + 1);
+    for (int i = 8; i < 12; i++) queues[i] = queue_at(1, i);
+    for (int i = 12; i < 16; i++) queues[i] = $urandom_range(0, QUEUES - 1);
+    for (int c = 0; c < 8; c++) set_shift(c, $urandom_range(2, 5));
+    set_limit(12);
+    free_cells = FW'(2000);
+    idle(4);
+    for (int t = 0; t < cycles; t++) begin
+      if ($urandom_range(0, 99) < 70) begin
+        pick = queues[$urandom_range(0, 15)];
+        if (guard_until[pick] < cycle) begin
+          admit_request(pick, $urandom_range(0, 3), $urandom_range(1, 16));
+        end
+      end
+      if ($urandom_range(0, 99) < 60) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(queues[$urandom_range(0, 15)]);
+      end
+      if ($urandom_range(0, 99) < 60) begin
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(queues[$urandom_range(0, 15)]);
+      end
+      if (!$test$plusargs("no_drops") && credits > 0 && $urandom_range(0, 99) < 4) begin
+        pick = queues[$urandom_range(0, 15)];
+        if (!(adm_valid && adm_queue == QW'(pick))) begin
+          drop_valid = 1'b1;
+          drop_queue = QW'(pick);
+          drop_cells = LW'($urandom_range(1, 20));
+        end
+      end
+      if (!$test$plusargs("no_ports") && $urandom_range(0, 99) < 60) begin
+        link_valid = 1'b1;
+        link_port = PW'($urandom_range(0, 3));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        freed_valid[b] = !$test$plusargs("no_ports") && $urandom_range(0, 99) < 15;
+        freed_port[b*PW +: PW] = PW'($urandom_range(0, 3));
+      end
+      tick();
+    end
+    settle();
+    for (int i = 0; i < 16; i++) check_queue(queues[i]);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(8'h40 + p, value);
+      expect_equal($sformatf("PORT_COUNT[%0d]", p), value, ref_port[p]);
+    end
+    for (int c = 0; c < 8; c++) set_shift(c, 1);
+    set_limit(16383);
+  endtask
+
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      ref_count[q] = 0;
+      ref_watermark[q] = 0;
+      ref_drops[q] = 0;
+      guard_until[q] = -1;
+    end
+    for (int p = 0; p < PORTS; p++) ref_port[p] = 0;
+    for (int c = 0; c < 8; c++) ref_shift[c] = 1;
+    ref_limit = 16383;
+    trace = $test$plusargs("trace");
+    test_reset_clear();
+    test_threshold();
+    test_gaps();
+    test_late_drops();
+    test_pending_full();
+    test_ports();
+    test_config();
+    test_parity();
+    test_random($test$plusargs("long") ? 60000 : 6000);
+    settle();
+    expect_equal("verdicts outstanding", expect_admit.size(), 0);
+    $display("forwards from compare %0d, write %0d, hold %0d; admitted versions taken %0d",
+             from_c.sum(), from_w.sum(), from_h.sum(), alt_used);
+    $display("verdicts %0d, admitted %0d, checks %0d, errors %0d", verdicts, admits, checks, errors);
+    if (errors == 0) begin
+      $display("PASS pbm_tally_tb");
+    end else begin
+      $display("FAIL pbm_tally_tb");
+    end
+    $finish;
+  end
+
+endmodule
