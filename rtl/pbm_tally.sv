@@ -404,7 +404,7 @@ module pbm_tally
     .verdict_admit(verdict_admit)
   );
 
-  // Raise pending_full on any count that reaches 24
+  // Raise pending_full on any count that reaches 16
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       pending_full <= 1'b0;

@@ -176,7 +176,7 @@ module pbm_tally_lane
     issue_pending = '0;
     for (int r = 0; r < ROWS; r++) begin
       pending_next[r] = (issue_row_hot[r] ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
-      high[r] = pending_next[r][4] & pending_next[r][3];
+      high[r] = pending_next[r][4];
       nonzero[r] = |pending[r];
       issue_pending = issue_pending | (issue_row_hot[r] ? pending[r] : 5'd0);
     end
