@@ -98,6 +98,7 @@ module pbm_bank
   logic [IW-1:0] grant_index;
   logic [PW-1:0] grant_port;
   logic [TW-1:0] grant_tag;
+  logic [MACROS-1:0] grant_macro;
 
   // free cells and configuration
   logic pop_request;
@@ -283,6 +284,13 @@ module pbm_bank
                    | ({TW{grant_tx1}} & tx1_head_tag)
                    | ({TW{grant_reclaim}} & reclaim_head_tag);
 
+  // decode each source's macro ahead of the grant, to keep the grant path short for B0
+  assign grant_macro = ({MACROS{grant_tx0}} & macro_select(tx0_head_index[IW-1:8]))
+                     | ({MACROS{grant_tx1}} & macro_select(tx1_head_index[IW-1:8]))
+                     | ({MACROS{grant_reclaim}} & macro_select(reclaim_head_index[IW-1:8]))
+                     | ({MACROS{grant_pop}} & macro_select(free_head[IW-1:8]))
+                     | ({MACROS{grant_config}} & macro_select(entry_index[IW-1:8]));
+
   // issue the read with one-hot macro and half selects
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
@@ -307,7 +315,7 @@ module pbm_bank
       issue_tag <= grant_tag;
       issue_port <= grant_port;
       issue_index <= grant_index;
-      issue_macro <= macro_select(grant_index[IW-1:8]);
+      issue_macro <= grant_macro;
       issue_half <= {grant_index[0], ~grant_index[0]};
     end
   end

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below was worked as a concrete failing case, and the plan was changed
+to fix it. The last column names the test or run that covers the fix; a run
+that has not been made yet is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Each crossing FIFO was reset from one side only. A core reset alone
+       cleared the read pointer and kept the write pointer, so the core replayed
+       stale words as commands after release, and the full FIFO stopped
+       forwarding. A ring reset in mid-command let the core read half a packet.
+     - Each reset is also synchronized into the other domain, and either reset
+       clears both sides of every crossing before either side leaves reset. A
+       partial command is dropped. The ring node answers not-ready from the
+       synchronized core-reset flag.
+     - bench runs ``core_reset`` and ``ring_reset``, each in mid-command, with
+       an access in the first cycle after reset
+   * - DR-2
+     - high
+     - The queue counts live in SRAM and nothing cleared them, so after a core
+       reset a queue kept its old count, and gate simulation from all ones
+       dropped every admission.
+     - After reset the tally clears its eight macros in parallel (64 cycles)
+       with ``ing_adm_ready`` low until done.
+     - bench run ``core_reset``; sign-off gate simulation from all ones; the
+       four-state reset simulation (open)
+   * - DR-3
+     - high
+     - A late-drop walk followed a ``next`` with bad parity, freed a live cell
+       of another packet or wrapped a free cell's count, and held a walk slot
+       for good.
+     - A walk ends at ``eop``, after ``egr_drop_cells`` cells, or on an error.
+       A decrement never frees a cell whose ``copies`` fails parity or reads 0.
+       Early ends and lost cells are counted.
+     - bench run ``parity``
+   * - DR-4
+     - high
+     - At 2,560 cells a bank the pointer needs 14 bits and the entry 33, and a
+       macro select of ``index[2:0]`` misses macros; at 1,536 it selects macros
+       that do not exist.
+     - ``macro = index / 256``, ``row = index[7:1]``, ``half = index[0]``,
+       pointer ``2 + clog2(BANK_CELLS)`` bits, two parity bits at 14-bit
+       pointers.
+     - trial synthesis at 1,536, 2,048 and 2,560 (``make trial``); bench at
+       2,048
+   * - DR-5
+     - high
+     - Ingress-port counts rose by the packet's cells for each admitted queue
+       and fell by one per freed cell, so multicast packets left counts behind
+       until they wrapped.
+     - The count is of cells held: plus one per linked cell (``ing_link_port``),
+       minus one per freed cell.
+     - bench run ``multicast`` reads every ``PORT_COUNT`` back to 0
+   * - DR-6
+     - high
+     - A read two cycles behind a write of the same entry missed the forward,
+       because the SRAM returns the old word on a same-edge read and write and
+       the write-back stage already held another update.
+     - The last write is held one more cycle as a forward source, link writes
+       included, in the banks and the tally.
+     - bench run ``hazards`` with decrement gaps of 0, 1, 2 and 3 cycles
+   * - DR-7
+     - high
+     - Per-source decrement FIFOs in the tally lost a slot on every macro
+       collision, and transmit settled near 1.8 a cycle against 2.
+     - A 5-bit pending count per queue in flops takes both ports every cycle,
+       each macro drains one count whole when no admission uses it, and the
+       verdict subtracts the pending count.
+     - bench run ``spread`` (random queues, 2.0 transmit events a cycle)
+   * - DR-8
+     - medium
+     - Merged admissions gave one verdict for two requests at the threshold and
+       paired later verdicts with the wrong packet.
+     - Admissions are never merged; each has its own compare and verdict.
+     - bench run ``threshold``, back-to-back requests at the threshold
+   * - DR-9
+     - medium
+     - A link write waiting behind a busy macro was forwarded to a decrement and
+       then written late over the newer count or a free-list link.
+     - A read that takes its fields from a waiting link write retires it.
+     - bench run ``hazards``, link burst behind busy write-backs
+   * - DR-10
+     - medium
+     - The bank's read stage in RVT at SS, done serially, took about 610 ps
+       after a 240 ps read and missed the cycle.
+     - One-hot selects registered at issue, forward sources folded into the
+       select, zero detected as ``copies == 1`` in parallel; LVT allowed.
+     - placed timing of the bank at SS
+   * - DR-11
+     - medium
+     - The south corridor under the tally could not hold the egress steering's
+       flops and repeaters at a 10 um height.
+     - South corridor about 14 um, north about 12 um, reorder buffers spread
+       along the corridor.
+     - top floorplan check and placed density map (open)
+   * - DR-12
+     - medium
+     - With pins on the left edge only, facing the pins to the middle band
+       needed R90, which no longer fits the bank.
+     - R0/MY pairs in the north band and MX/R180 pairs in the south band, with
+       a pin column of about 10 um at each pin edge.
+     - floorplan script and floorplan check, layout picture
+   * - DR-13
+     - medium
+     - B0 adds two gate levels on spares, about 185 ps at 30 um; 150 ps of A0
+       slack would not have been enough.
+     - At least 300 ps of A0 slack on both B0 stages, reported as figures; a
+       spare group within 10 um of each bank arbiter and the tally compare.
+     - placed timing figures ``b0_arbiter_slack_ps`` and
+       ``b0_compare_slack_ps``; spare placement check (open)
+   * - DR-14
+     - medium
+     - The partition outlines counted only cells and macros; spares and taps
+       pushed utilization over the target.
+     - Outlines recomputed from the trial netlist, with spares and taps.
+     - utilization check at placement

@@ -1,0 +1,210 @@
+Edson-PBM implementation plan
+=============================
+
+Edson-PBM is the packet-buffer accounting block of one shared-buffer slice in a
+25.6 Tb/s switch. The chip has 16 slices, each with its own copy of the block.
+It is built in ASAP7 at 1.125 GHz (0.8888 ns) at the slow corner (SS, 0.63 V,
+100 C), as a top level over five hardened partitions. What the block does at
+its ports is specified in :doc:`interface`. This document gives the
+implementation: levels, pipelines, clocks, floorplan, power and test, with the
+main sizes and margins derived.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``pbm``
+     - 1
+     - 10,000 of its own
+     - none of its own
+   * - bank partition
+     - ``pbm_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000
+     - 8 x ``fakeregfile_128x64``
+   * - tally partition
+     - ``pbm_tally``
+     - ``u_tally``
+     - 20,000
+     - 8 x ``fakeregfile_64x64``
+
+The bank is hardened once and placed four times. Every macro sits behind a
+wrapper (``pbm_sram_128x64``, ``pbm_sram_64x64``), as do the clock gate
+(``pbm_icg``) and the synchronizers (``pbm_sync``, ``pbm_reset_sync``). The
+kit's macro models have other ports than the LEF, so the project simulates its
+own models (``models/``), which register read data on ``rclk``, write on
+``wclk`` under a per-bit mask, and return the old word on a same-address read
+and write.
+
+The sizing parameter ``BANK_CELLS`` (``rtl/pbm_pkg.sv``) is 2,048. One
+128 x 64 macro holds 256 entries, so a bank has ``BANK_CELLS / 256`` macros.
+Trial synthesis at 1,536, 2,048 and 2,560 is recorded in the run table.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 0.8888 ns
+     - 10 ns
+     - every partition and the top's core logic
+   * - ``mgmt_clk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ring node at the west end of the top
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. In
+``shift``, ``test_mode`` and ``scan_en`` are 1. Capture is timed by ``func``.
+Every register uses a synchronous reset, since ASAP7's scan flop has none; the
+synchronizers are the only flops without it.
+
+Hop budget
+----------
+
+Every path between the top and a partition is registered at both ends, so a
+hop has one full cycle less the setup uncertainty, 888.8 - 27 = 861.8 ps. The
+top's side carries the clock-to-output of its flop and up to about 300 um of
+repeated wire to the far bank, so it gets 500 ps. The partition keeps 361.8 ps
+for its pin-to-flop and flop-to-pin paths. The partitions' SDC therefore sets
+500 ps of input and output delay on every data port (:doc:`constraints`).
+
+Read-modify-write budget
+------------------------
+
+The macro's read data is valid 218 ps after ``rclk``, 240 ps with the 10% derate
+that sign-off puts on a typical-only view. The bank's modify stage (select one
+of 16 halves, fold in the forward sources, decrement, zero detect and parity)
+therefore has 888.8 - 27 - 240 = 621.8 ps less the flop's setup. The plan's
+serial form took about 610 ps in RVT; the issue stage registers one-hot macro,
+half and forward selects, and zero is detected as ``copies == 1`` beside the
+decrement, which takes the depth down to an AND-OR tree, a 7-bit decrement and
+a mux.
+
+Latency
+-------
+
+Counted in edges from the accepting edge, with every output ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - admission
+     - chain response
+   * - port flop to partition input flop
+     - 1
+     - 1
+   * - issue (read-address flop)
+     - in the input flop
+     - 1
+   * - SRAM read
+     - 1
+     - 1
+   * - modify, result flop
+     - 1
+     - 1
+   * - compare stage
+     - 1
+     - none
+   * - hop back, reorder, output flop
+     - 1
+     - 3
+   * - total (limit)
+     - 5 (7)
+     - 7 (9)
+
+The ``latency`` run of the testbench measures both.
+
+B0 margin
+---------
+
+B0 adds about two gate levels on spares to the bank's decrement arbiter and to
+the tally's verdict compare. At SS two gates and 30 um of wire take about
+185 ps, so both stages start from registers and keep at least 300 ps of setup
+slack at A0. The placed-timing report prints both as figures
+(``b0_arbiter_slack_ps``, ``b0_compare_slack_ps``).
+
+Floorplan
+---------
+
+The block is a strip about 5:1, with the ingress buffer writer on the north
+edge, the egress queue manager on the south edge and the management ring at the
+west end. From west to east: the ring node region (about 20 um), ``u_bank0``,
+``u_bank1``, ``u_tally``, ``u_bank2``, ``u_bank3``, with channels of 6 um and
+never more than 12 um between partitions. A north corridor of about 12 um
+carries the ingress buses, allocation and configuration, and a south corridor
+of about 14 um carries transmit events, responses and reclaims, with their
+repeaters and hop flops. The egress steering and its reorder buffers sit in
+the south corridor under the tally.
+
+The partitions own M1 to M6 and the top routes on M7 (vertical) above them, so
+no top net crosses a partition from east to west; all east-west traffic uses
+the corridors. Each partition takes its ingress-side pins on its north edge and
+its egress-side pins on its south edge, near its middle.
+
+Inside a partition four macros sit in the north band as R0 and MY pairs and
+four in the south band as MX and R180 pairs, flush with the partition's edge.
+Every macro has its pins on its left edge, so each pair puts its read-data pins
+next to the middle band, where the read-modify-write logic sits, and keeps a
+column of about 10 um at each pin edge for pin escape and hold buffers. The
+floorplan script finds the macros by name and computes their places from the
+outline.
+
+The outline of each partition comes from its netlist at 54% utilization,
+counting standard cells, 2% spares, taps and macros. The first estimate at
+0.13 um2 a cell gave a bank of about 106 x 92 um, a tally of about 93 x 92 um
+and a die of about 570 x 118 um. The measured outlines are in the run records.
+
+Clock tree
+----------
+
+``clk`` enters at the north edge centre and feeds a trunk in the north corridor
+with equal delay to each partition's clock pin and to the top's flop groups.
+Every partition's tree is built to one insertion-delay target, so flat timing
+sees no step between levels. The macros' clock pins hang on the register tree,
+not on a tree of their own. Clock gates (``pbm_icg``, test enable from
+``scan_en``) gate only registers written by configuration.
+
+Power grid and IR drop
+----------------------
+
+Partitions have M1 and M2 rails, M5 straps over the macros' M4 supply pins and
+M6 straps as their supply pins. The top adds M7 straps across the die, joined
+to the partitions' M6. The static IR-drop limit of 3% per rail is shared, 1.5%
+to each partition and 1.5% to the top, since the two drops add along the path
+from the top's straps to a cell. Each SRAM macro is counted at 2.5 mW.
+
+Scan and spares
+---------------
+
+Scan chains stay within one clock domain: four in each bank, four in the
+tally, four in the top's ``clk`` logic and one in its ``mgmt_clk`` logic, 25 in
+all, each on its own ``scan_in`` and ``scan_out`` pin. No chain ends on a
+synchronizer's first stage. Spare cells (at least 2% of instances at each
+level, a spare scan flop and one of each spare gate type in every 30 um square
+of rows, inputs tied) are added after global placement, with a group within
+10 um of each bank arbiter and of the tally compare. Signal routing starts at
+M2, so that rewiring a spare touches V1 and above only.
+
+Verification
+------------
+
+The testbench (``tb/pbm_tb.sv``) is self-checking and uses a transaction-level
+reference model (``tb/pbm_model.sv``) written from :doc:`interface`. Its runs
+are listed in :doc:`design_review` against the findings they cover; ``workload``
+gives the activity for power, and ``workload``, ``spread`` and ``latency`` print
+the throughput and latency figures.
