@@ -1,0 +1,139 @@
+# Edson-PBM build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+# tools and kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 4
+PYTHON := python3
+export FLOW_HOME PLATFORM_DIR THREADS
+export TMPDIR := /tmp
+export OMP_NUM_THREADS := $(THREADS)
+
+# Give the tools a home of their own when none is set, since some write caches there.
+ifeq ($(strip $(HOME)),)
+export HOME := $(CURDIR)/build/home
+$(shell mkdir -p build/home)
+endif
+
+# levels
+LEVELS := pbm_bank pbm_tally pbm
+PARTITIONS := pbm_bank pbm_tally
+BLACKBOXES_pbm := $(PARTITIONS)
+
+# synthesis
+SYNTH_VT := LVT RVT
+SYNTH_FLOP_VT := LVT
+SYNTH_PERIOD_PS := 888.8
+BANK_CELLS := $(shell sed -n 's/.*localparam int BANK_CELLS = \([0-9]*\);.*/\1/p' rtl/pbm_pkg.sv)
+TRIAL_SIZES := 1536 2560
+SYNTH_SETTINGS = $(PLATFORM_DIR) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_PERIOD_PS) $(BLACKBOXES_$(2))
+
+.PHONY: all synth trial bench place early ci signoff clean FORCE
+FORCE:
+
+all: synth
+
+synth: $(foreach level,$(LEVELS),build/$(level)/cells.txt)
+
+# Synthesize level $(2) into folder $(1) with package $(3). The stamp covers the
+# sources that the last run read, or every RTL file before the first run.
+define synth_rule
+$(1)/$(2)/synth.hash: FORCE $(filter build/%,$(3))
+	@$(PYTHON) scripts/stamp.py $$@ flow/yosys/synth.tcl $(3) --listed $(1)/$(2)/synth.files \
+	  --otherwise 'rtl/*.sv' --text "$(call SYNTH_SETTINGS,$(1),$(2))"
+
+$(1)/$(2)/synth.v: $(1)/$(2)/synth.hash
+	@echo "synth: $(2) into $(1)/$(2)"
+	@SYNTH_TOP=$(2) SYNTH_OUT=$(1)/$(2) SYNTH_PACKAGE=$(3) SYNTH_BLACKBOXES="$(BLACKBOXES_$(2))" \
+	  SYNTH_VT="$(SYNTH_VT)" SYNTH_FLOP_VT=$(SYNTH_FLOP_VT) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	  yosys -q -c flow/yosys/synth.tcl -l $(1)/$(2)/synth.log > /dev/null \
+	  || { tail -20 $(1)/$(2)/synth.log; exit 1; }
+	@$(PYTHON) scripts/stamp.py $(1)/$(2)/synth.hash flow/yosys/synth.tcl $(3) --listed $(1)/$(2)/synth.files \
+	  --text "$(call SYNTH_SETTINGS,$(1),$(2))" 2> /dev/null
+	@touch $$@
+	@echo "synth: $(2): $$$$(grep -c '^Warning' $(1)/$(2)/synth_check.txt) warnings in $(1)/$(2)/synth_check.txt"
+
+$(1)/$(2)/cells.txt: $(1)/$(2)/synth.v
+	@$(PYTHON) scripts/cell_count.py summary $(1)/$(2)/synth_stat.txt $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,build,$(level),rtl/pbm_pkg.sv)))
+
+# trial synthesis at both ends of the accepted BANK_CELLS range
+$(foreach size,$(TRIAL_SIZES),$(foreach level,$(LEVELS),\
+  $(eval $(call synth_rule,build/trial/$(size),$(level),build/trial/$(size)/pbm_pkg.sv))))
+
+build/trial/%/pbm_pkg.sv: FORCE
+	@mkdir -p $(@D)
+	@sed 's/localparam int BANK_CELLS = [0-9]*;/localparam int BANK_CELLS = $*;/' rtl/pbm_pkg.sv > $@.new
+	@grep -q 'BANK_CELLS = $*;' $@.new || { echo "trial: BANK_CELLS not found in rtl/pbm_pkg.sv"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+trial: build/trial/cells.txt
+
+build/trial/cells.txt: $(foreach level,$(LEVELS),build/$(level)/synth.v \
+    $(foreach size,$(TRIAL_SIZES),build/trial/$(size)/$(level)/synth.v))
+	@$(PYTHON) scripts/cell_count.py table $@ $(BANK_CELLS)=build $(foreach size,$(TRIAL_SIZES),$(size)=build/trial/$(size))
+
+# testbench, built from the top's design file
+DESIGN := designs/pbm.json
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
+BENCH_TOP := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["files"] + ["tests/models/ICGx1_ASAP7_75t_R.sv"] + d["bench"]["files"])
+BENCH_RUNS := $(call design_field,d["bench"]["plusargs"])
+BENCH_PERIOD := $(call design_field,[str(d["clocks"][0]["period_ns"])])
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP)
+
+build/testbench/bench.hash: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(DESIGN) $(BENCH_FILES) --text "$(VERILATOR_FLAGS)"
+
+build/testbench/V$(BENCH_TOP): build/testbench/bench.hash
+	@echo "bench: building $(BENCH_TOP)"
+	@rm -rf build/testbench/obj
+	@verilator $(VERILATOR_FLAGS) -Mdir build/testbench/obj -o ../V$(BENCH_TOP) $(BENCH_FILES) \
+	  > build/testbench/build.log 2>&1 || { tail -30 build/testbench/build.log; exit 1; }
+
+bench: build/testbench/V$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=build/testbench/$${run#+}.log; \
+	  timeout 120 build/testbench/V$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) +verilator+quiet > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  echo "bench: $$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# placement, floorplan check and the later stages come from the physical flow
+include flow/openroad/rules.mk
+
+place: $(foreach level,$(PARTITIONS),build/$(level)/3_place.odb)
+
+# constraints and taps on each level, from its placed database where there is one
+early: synth
+	@for level in $(LEVELS); do \
+	  input=build/$$level/synth.v; \
+	  [ -f build/$$level/3_place.odb ] && input=build/$$level/3_place.odb; \
+	  echo "early: $$level on $$input"; \
+	  signoff run signoff/$$level.toml --early $$input || exit 1; \
+	done
+
+ci: synth
+	signoff run signoff/pbm.toml --only lock,design,bench
+	$(MAKE) build/pbm_bank/3_place.odb
+	$(MAKE) floorplan-check
+	$(MAKE) early
+
+signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
+	@for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml || exit 1; \
+	done
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/trial build/testbench

@@ -1,0 +1,83 @@
+# Top-level sign-off
+include = "signoff/pbm.limits.toml"
+design = "designs/pbm.json"
+
+[files]
+synth = "build/pbm/synth.v"
+odb = "build/pbm/final.odb"
+gds = "build/pbm/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pbm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbm.shift.sdc"]
+
+# The scan ports carry no traffic in func, so the specification gives them no
+# budget there. They keep the egress figure (chain 24 the ring's) to stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# macros inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# hardened partitions, from their own runs
+[[macro]]
+name = "pbm_bank"
+lef = "build/pbm_bank/pbm_bank.lef"
+gds = "build/pbm_bank/final.gds"
+lib = { slow = "build/pbm_bank/pbm_bank_ss.lib", typical = "build/pbm_bank/pbm_bank_tt.lib", fast = "build/pbm_bank/pbm_bank_ff.lib" }
+
+[[macro]]
+name = "pbm_tally"
+lef = "build/pbm_tally/pbm_tally.lef"
+gds = "build/pbm_tally/final.gds"
+lib = { slow = "build/pbm_tally/pbm_tally_ss.lib", typical = "build/pbm_tally/pbm_tally_tt.lib", fast = "build/pbm_tally/pbm_tally_ff.lib" }
+
+# raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous to both clocks; each reaches only its own two-stage synchronizer (u_rst_sync, u_mgmt.u_sync_ring_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets inactive while the chains shift, so the raw resets reach no other logic"
+
+# management-ring crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_command_fifo.write_gray*", "u_mgmt.u_command_fifo.read_gray*", "u_mgmt.u_response_fifo.write_gray*", "u_mgmt.u_response_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each bit through its own u_sync_write_pointer or u_sync_read_pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_core_handshake.request*", "u_mgmt.u_core_handshake.acknowledge*", "u_mgmt.u_ring_handshake.request*", "u_mgmt.u_ring_handshake.acknowledge*"]
+reason = "reset handshake that clears both sides of the crossing, through u_sync_request and u_sync_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.u_command_fifo.g_entry*", "u_mgmt.u_response_fifo.g_entry*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the physical flow swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
