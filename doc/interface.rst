@@ -395,8 +395,9 @@ Where requests meet on one address or resource
 Latency
 -------
 
-Latency is counted from the edge at which the input transfer happens to the
-first edge at which the output is valid. With every output ready high and no
+Latency is counted in cycles from the edge at which the input transfer happens
+to the edge at which the block's output flop loads the result; the output is
+valid from that edge on. With every output ready high and no
 other traffic:
 
 .. list-table::
@@ -406,7 +407,7 @@ other traffic:
      - cycles
      - limit
    * - admission request to verdict
-     - 5
+     - 6
      - 7
    * - transmit event to chain response
      - 6

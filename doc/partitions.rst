@@ -67,11 +67,11 @@ Channels without credit
 - Verdicts (``verdict_*``) return one for each admission, in order, with no
   backpressure. The top sizes its verdict queue for every admission in flight.
 - Transmit queue decrements (``txq0``, ``txq1``) go into the tally's pending
-  counts, which take both every cycle. ``pending_full`` is high while any
-  pending count is 16 or more; the top then holds both transmit readies low.
-  The loop from a transmit port through the tally's pending count and back to
-  the port's ready flop is 4 edges, so up to 8 more decrements can reach a
-  count after it passes 15, and the margin of 15 covers them.
+  counts, which take both every cycle. ``pending_full`` is high from the edge
+  after any pending count is 16 or more; the top then holds both transmit
+  readies low. The loop from a transmit port through the tally's pending count
+  and back to the port's ready flop is 5 edges, so up to 10 more decrements can
+  reach a count after it passes 15, and the margin of 15 covers them.
 - Ingress-port count updates (``link_*``, ``freed_*``) are taken every cycle.
 - ``free_cells`` is the free count, from a flop of the top, updated every cycle.
 

@@ -97,7 +97,8 @@ a mux.
 Latency
 -------
 
-Counted in edges from the accepting edge, with every output ready:
+Counted in edges from the accepting edge to the edge at which the output flop
+loads, with every output ready:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,7 @@ Counted in edges from the accepting edge, with every output ready:
    * - step
      - admission
      - chain response
-   * - port flop to partition input flop
+   * - hop to the partition's input flop
      - 1
      - 1
    * - issue (read-address flop)
@@ -114,18 +115,27 @@ Counted in edges from the accepting edge, with every output ready:
    * - SRAM read
      - 1
      - 1
-   * - modify, result flop
-     - 1
-     - 1
-   * - compare stage
+   * - read stage (SRAM word and forward sources registered)
      - 1
      - none
-   * - hop back, reorder, output flop
+   * - modify
      - 1
-     - 3
+     - 1
+   * - compare and verdict flop, or result flop
+     - 1
+     - 1
+   * - hop back into the output flop
+     - 1
+     - 1
    * - total (limit)
-     - 5 (7)
-     - 7 (9)
+     - 6 (7)
+     - 6 (9)
+
+The tally splits its update into a read stage, which registers the SRAM word
+and the forward sources, and an arithmetic stage, because the count arithmetic
+after a 240 ps read did not fit one cycle at SS. A bank result for the head of
+a reorder buffer loads the response flop straight from the hop, which saves one
+cycle on the chain response against the plan's reorder stage.
 
 The ``latency`` run of the testbench measures both.
 

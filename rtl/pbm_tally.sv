@@ -77,6 +77,7 @@ module pbm_tally
 
   // Input flops
   logic adm_valid_q;
+  logic [LANES-1:0] adm_macro_q;
   logic [QW-1:0] adm_queue_q;
   logic [PW-1:0] adm_port_q;
   logic [LW-1:0] adm_cells_q;
@@ -101,6 +102,7 @@ module pbm_tally
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       adm_valid_q <= 1'b0;
+      adm_macro_q <= '0;
       adm_queue_q <= '0;
       adm_port_q <= '0;
       adm_cells_q <= '0;
@@ -119,6 +121,7 @@ module pbm_tally
       cfg_valid_q <= 1'b0;
     end else begin
       adm_valid_q <= adm_valid;
+      adm_macro_q <= adm_valid ? LANES'(1) << macro_of(adm_queue) : '0;
       adm_queue_q <= adm_queue;
       adm_port_q <= adm_port;
       adm_cells_q <= adm_cells;
@@ -171,11 +174,17 @@ module pbm_tally
     end
   end
 
-  // Admission pipeline beside the lanes
-  logic adm_m_valid;
-  logic [LANES-1:0] adm_m_macro;
-  logic [PW-1:0] adm_m_port;
-  logic [2:0] adm_m_class;
+  // Admission pipeline beside the lanes. The threshold and the port count
+  // are sampled in the read stage and wait out the arithmetic stage, which
+  // keeps their lag behind the request as the interface states.
+  logic adm_r_valid;
+  logic [LANES-1:0] adm_r_macro;
+  logic [PW-1:0] adm_r_port;
+  logic [2:0] adm_r_class;
+  logic adm_a_valid;
+  logic [LANES-1:0] adm_a_macro;
+  logic [FW-1:0] adm_a_threshold;
+  logic [COUNT_W-1:0] adm_a_port_count;
   logic adm_c_valid;
   logic [LANES-1:0] adm_c_macro;
   logic [FW-1:0] threshold;
@@ -187,44 +196,57 @@ module pbm_tally
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      adm_m_valid <= 1'b0;
-      adm_m_macro <= '0;
-      adm_m_port <= '0;
-      adm_m_class <= '0;
+      adm_r_valid <= 1'b0;
+      adm_r_macro <= '0;
+      adm_r_port <= '0;
+      adm_r_class <= '0;
+      adm_a_valid <= 1'b0;
+      adm_a_macro <= '0;
+      adm_a_threshold <= '0;
+      adm_a_port_count <= '0;
       adm_c_valid <= 1'b0;
       adm_c_macro <= '0;
       threshold <= '0;
       adm_c_port_count <= '0;
     end else begin
-      adm_m_valid <= adm_valid_q;
-      adm_m_macro <= adm_valid_q ? LANES'(1) << macro_of(adm_queue_q) : '0;
-      adm_m_port <= adm_port_q;
-      adm_m_class <= adm_queue_q[2:0];
-      adm_c_valid <= adm_m_valid;
-      adm_c_macro <= adm_m_macro;
-      threshold <= free_q >> shift[adm_m_class];
-      adm_c_port_count <= adm_port_count;
+      adm_r_valid <= adm_valid_q;
+      adm_r_macro <= adm_macro_q;
+      adm_r_port <= adm_port_q;
+      adm_r_class <= adm_queue_q[2:0];
+      adm_a_valid <= adm_r_valid;
+      adm_a_macro <= adm_r_macro;
+      adm_a_threshold <= free_q >> shift[adm_r_class];
+      adm_a_port_count <= adm_port_count;
+      adm_c_valid <= adm_a_valid;
+      adm_c_macro <= adm_a_macro;
+      threshold <= adm_a_threshold;
+      adm_c_port_count <= adm_a_port_count;
     end
   end
 
-  // Late-drop FIFO with a credit for every entry taken
+  // Late-drop FIFO with a credit for every entry taken. Each entry keeps its
+  // macro decoded, to keep the decode off the lanes' take path.
   logic late_valid;
-  logic [QW-1:0] late_queue;
+  logic [LANES-1:0] late_macro;
+  logic [LANES-1:0] late_here;
+  logic [5:0] late_row;
   logic [LW-1:0] late_cells;
   logic [LANES-1:0] late_take;
 
   pbm_tally_fifo #(
-    .WIDTH(QW + LW),
+    .WIDTH(LANES + 6 + LW),
     .DEPTH(4)
   ) u_drop_fifo (
     .clk(clk),
     .rst_n(reset_q),
     .push(drop_valid_q),
-    .push_data({drop_queue_q, drop_cells_q}),
+    .push_data({LANES'(1) << macro_of(drop_queue_q), drop_queue_q[8:3], drop_cells_q}),
     .pop(|late_take),
     .head_valid(late_valid),
-    .head_data({late_queue, late_cells})
+    .head_data({late_macro, late_row, late_cells})
   );
+
+  assign late_here = late_valid ? late_macro : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -277,21 +299,10 @@ module pbm_tally
 
   // Lanes and macros
   logic [LANES-1:0] pending_high;
-  logic [LANES-1:0] follow_valid;
-  logic [LANES-1:0][4:0] follow_pending;
-  logic [LANES-1:0][LW-1:0] follow_cells;
-  logic [LANES-1:0][COUNT_W-1:0] admit_count;
-  logic [LANES-1:0][COUNT_W-1:0] admit_watermark;
-  logic [LANES-1:0][31:0] admit_drops;
   logic [LANES-1:0][COUNT_W-1:0] compare_base;
+  logic [LANES-1:0][COUNT_W-1:0] compare_alt_base;
+  logic [LANES-1:0] lane_admit;
   logic [LANES-1:0] parity_error;
-  logic [LANES-1:0] alt_macro;
-  logic [COUNT_W-1:0] alt_base;
-  logic [COUNT_W-1:0] alt_plus;
-  logic [COUNT_W-1:0] alt_minus;
-  logic [COUNT_W-1:0] alt_watermark;
-  logic [31:0] alt_drops;
-  logic [31:0] alt_drops_next;
 
   for (genvar m = 0; m < LANES; m++) begin : g_macro
     logic rd_en;
@@ -308,16 +319,16 @@ module pbm_tally
       .rst_n(reset_q),
       .clearing(clearing),
       .clear_row(clear_row),
-      .adm_valid(adm_valid_q),
-      .adm_queue(adm_queue_q),
+      .adm_hit(adm_macro_q[m]),
+      .adm_row(adm_queue_q[8:3]),
       .adm_cells(adm_cells_q),
       .txq0_valid(txq0_valid_q),
       .txq0_queue(txq0_queue_q),
       .txq1_valid(txq1_valid_q),
       .txq1_queue(txq1_queue_q),
       .pending_high(pending_high[m]),
-      .late_valid(late_valid),
-      .late_queue(late_queue),
+      .late_here(late_here[m]),
+      .late_row(late_row),
       .late_cells(late_cells),
       .late_take(late_take[m]),
       .cfg_waiting(cfg_waiting),
@@ -331,21 +342,9 @@ module pbm_tally
       .cfg_sample_pending(cfg_sample_pending[m]),
       .cfg_done(cfg_done[m]),
       .cfg_word(cfg_word[m]),
-      .admitted(verdict_admit),
-      .alt_hit(alt_macro[m]),
-      .alt_base(alt_base),
-      .alt_plus(alt_plus),
-      .alt_minus(alt_minus),
-      .alt_watermark(alt_watermark),
-      .alt_drops(alt_drops),
-      .alt_drops_next(alt_drops_next),
-      .follow_valid(follow_valid[m]),
-      .follow_pending(follow_pending[m]),
-      .follow_cells(follow_cells[m]),
-      .admit_count(admit_count[m]),
-      .admit_watermark(admit_watermark[m]),
-      .admit_drops(admit_drops[m]),
+      .admit_next(lane_admit[m]),
       .compare_base(compare_base[m]),
+      .compare_alt_base(compare_alt_base[m]),
       .parity_error(parity_error[m]),
       .rd_en(rd_en),
       .rd_addr(rd_addr),
@@ -367,27 +366,6 @@ module pbm_tally
     );
   end
 
-  // Admitted version of the operation behind the admission in compare
-  pbm_tally_alt u_alt (
-    .clk(clk),
-    .rst_n(reset_q),
-    .request_valid(adm_c_valid),
-    .request_macro(adm_c_macro),
-    .follow_valid(follow_valid),
-    .follow_pending(follow_pending),
-    .follow_cells(follow_cells),
-    .admit_count(admit_count),
-    .admit_watermark(admit_watermark),
-    .admit_drops(admit_drops),
-    .alt_macro(alt_macro),
-    .alt_base(alt_base),
-    .alt_plus(alt_plus),
-    .alt_minus(alt_minus),
-    .alt_watermark(alt_watermark),
-    .alt_drops(alt_drops),
-    .alt_drops_next(alt_drops_next)
-  );
-
   // Verdict
   pbm_tally_compare u_compare (
     .clk(clk),
@@ -395,16 +373,16 @@ module pbm_tally
     .request_valid(adm_c_valid),
     .request_macro(adm_c_macro),
     .lane_base(compare_base),
-    .alt_macro(alt_macro),
-    .alt_base(alt_base),
+    .lane_alt_base(compare_alt_base),
     .threshold(threshold),
     .port_count(adm_c_port_count),
     .port_limit(port_limit),
     .verdict_valid(verdict_valid),
-    .verdict_admit(verdict_admit)
+    .verdict_admit(verdict_admit),
+    .lane_admit(lane_admit)
   );
 
-  // Raise pending_full on any count that reaches 16
+  // Raise pending_full on any count of 16 or more, one edge after the count
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       pending_full <= 1'b0;
@@ -421,7 +399,7 @@ module pbm_tally
     .link_port(link_port_q),
     .freed_valid(freed_valid_q),
     .freed_port(freed_port_q),
-    .read_port_a(adm_m_port),
+    .read_port_a(adm_r_port),
     .count_a(adm_port_count),
     .read_port_b(cfg_addr_q[PW-1:0]),
     .count_b(cfg_port_count)
@@ -431,10 +409,21 @@ module pbm_tally
   logic [3:0] parity_errors_now;
   logic [31:0] reg_rdata;
 
+  logic [3:0] parity_sum;
+
+  // Count this cycle's errors, then add them a cycle later
   always_comb begin
-    parity_errors_now = '0;
+    parity_sum = '0;
     for (int m = 0; m < LANES; m++) begin
-      parity_errors_now = parity_errors_now + 4'(parity_error[m]);
+      parity_sum = parity_sum + 4'(parity_error[m]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      parity_errors_now <= '0;
+    end else begin
+      parity_errors_now <= parity_sum;
     end
   end
 

@@ -9,9 +9,9 @@ module pbm_tally_lane
   input  logic clearing,
   input  logic [5:0] clear_row,
 
-  // admission in the input flop
-  input  logic adm_valid,
-  input  logic [QW-1:0] adm_queue,
+  // admission for this macro in the input flop
+  input  logic adm_hit,
+  input  logic [5:0] adm_row,
   input  logic [LW-1:0] adm_cells,
 
   // transmit decrements in the input flops
@@ -21,9 +21,9 @@ module pbm_tally_lane
   input  logic [QW-1:0] txq1_queue,
   output logic pending_high,
 
-  // late drop at the head of the FIFO
-  input  logic late_valid,
-  input  logic [QW-1:0] late_queue,
+  // late drop for this macro at the head of the FIFO
+  input  logic late_here,
+  input  logic [5:0] late_row,
   input  logic [LW-1:0] late_cells,
   output logic late_take,
 
@@ -40,28 +40,13 @@ module pbm_tally_lane
   output logic cfg_done,
   output logic [59:0] cfg_word,
 
-  // verdict of the admission in the write stage
-  input  logic admitted,
+  // next verdict of an admission in this lane, from the compare stage
+  input  logic admit_next,
 
-  // admitted version of the compare-stage operation
-  input  logic alt_hit,
-  input  logic [COUNT_W-1:0] alt_base,
-  input  logic [COUNT_W-1:0] alt_plus,
-  input  logic [COUNT_W-1:0] alt_minus,
-  input  logic [COUNT_W-1:0] alt_watermark,
-  input  logic [31:0] alt_drops,
-  input  logic [31:0] alt_drops_next,
-
-  // operands of the shared admitted-version datapath
-  output logic follow_valid,
-  output logic [4:0] follow_pending,
-  output logic [LW-1:0] follow_cells,
-  output logic [COUNT_W-1:0] admit_count,
-  output logic [COUNT_W-1:0] admit_watermark,
-  output logic [31:0] admit_drops,
-
-  // compare operand and parity
+  // compare operands of an admission, both outcomes of the admission ahead,
+  // zero for any other operation; and parity
   output logic [COUNT_W-1:0] compare_base,
+  output logic [COUNT_W-1:0] compare_alt_base,
   output logic parity_error,
 
   // macro ports
@@ -103,33 +88,58 @@ module pbm_tally_lane
     return index;
   endfunction
 
+  // Count one more drop, saturating
+  function automatic logic [31:0] drops_up(input logic [31:0] drops);
+    return (&drops) ? drops : drops + 32'd1;
+  endfunction
+
   // Candidate register
   logic cand_valid;
   logic [1:0] cand_kind;
   logic [5:0] cand_row;
   logic [LW-1:0] cand_cells;
 
-  // Stage registers
-  logic m_valid;
-  logic [1:0] m_kind;
-  logic [5:0] m_row;
-  logic [4:0] m_pending;
-  logic [LW-1:0] m_cells;
-  logic m_from_ram;
-  logic m_from_c;
-  logic m_from_w;
-  logic m_from_h;
+  // Read stage registers
+  logic r_valid;
+  logic [1:0] r_kind;
+  logic [5:0] r_row;
+  logic [4:0] r_pending;
+  logic [LW-1:0] r_cells;
+  logic r_follow;
+  logic r_from_c;
+  logic r_from_w;
+  logic r_from_h;
+  logic r_from_ram;
 
+  // Arithmetic stage registers
+  logic a_valid;
+  logic [1:0] a_kind;
+  logic [5:0] a_row;
+  logic [4:0] a_pending;
+  logic [LW-1:0] a_cells;
+  logic signed [LW+1:0] a_offset;
+  logic a_follow;
+  logic a_dual;
+  logic [59:0] a_word_other;
+  logic [59:0] a_word_admit;
+
+  // Compare stage registers, as if the admission ahead was dropped (c_) or
+  // admitted (alt_). Both versions are equal when no admission is ahead.
   logic c_valid;
   logic [1:0] c_kind;
   logic [5:0] c_row;
+  logic c_follow_admit;
   logic [COUNT_W-1:0] c_base;
-  logic [COUNT_W-1:0] c_plus;
-  logic [COUNT_W-1:0] c_minus;
+  logic [COUNT_W-1:0] c_second;
   logic [COUNT_W-1:0] c_watermark;
   logic [31:0] c_drops;
-  logic [31:0] c_drops_next;
+  logic [31:0] c_drops_up;
+  logic [COUNT_W-1:0] alt_base;
+  logic [COUNT_W-1:0] alt_second;
+  logic [COUNT_W-1:0] alt_watermark;
+  logic [31:0] alt_drops;
 
+  // Write and hold stage registers
   logic w_valid;
   logic w_admit;
   logic w_config;
@@ -139,8 +149,19 @@ module pbm_tally_lane
 
   logic [59:0] h_word;
 
+  // Keep a copy of the verdict for this lane only, so that no flop drives
+  // every lane's selects.
+  logic admitted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admitted <= 1'b0;
+    end else begin
+      admitted <= admit_next;
+    end
+  end
+
   // Issue: the admission takes the macro, else the candidate
-  logic adm_hit;
   logic grant;
   logic issue_valid;
   logic [5:0] issue_row;
@@ -148,11 +169,10 @@ module pbm_tally_lane
   logic [ROWS-1:0] cand_row_hot;
   logic [ROWS-1:0] issue_row_hot;
 
-  assign adm_hit = adm_valid && (macro_of(adm_queue) == SELF);
   assign grant = cand_valid && !adm_hit;
   assign issue_valid = adm_hit || grant;
-  assign issue_row = adm_hit ? adm_queue[8:3] : cand_row;
-  assign adm_row_hot = ROWS'(1) << adm_queue[8:3];
+  assign issue_row = adm_hit ? adm_row : cand_row;
+  assign adm_row_hot = ROWS'(1) << adm_row;
   assign cand_row_hot = ROWS'(1) << cand_row;
   assign issue_row_hot = adm_hit ? adm_row_hot : (grant ? cand_row_hot : '0);
 
@@ -176,12 +196,13 @@ module pbm_tally_lane
     issue_pending = '0;
     for (int r = 0; r < ROWS; r++) begin
       pending_next[r] = (issue_row_hot[r] ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
-      high[r] = pending_next[r][4];
+      high[r] = pending[r][4];
       nonzero[r] = |pending[r];
       issue_pending = issue_pending | (issue_row_hot[r] ? pending[r] : 5'd0);
     end
   end
 
+  // Flag counts of 16 or more from the registers, away from the row decode
   assign pending_high = |high;
 
   always_ff @(posedge clk) begin
@@ -215,14 +236,12 @@ module pbm_tally_lane
 
   // Load the candidate: an aged configuration access, a late drop, a drain,
   // then a fresh configuration access
-  logic late_here;
   logic cfg_here;
   logic pick_late;
   logic pick_drain;
   logic pick_cfg;
   logic cand_load;
 
-  assign late_here = late_valid && (macro_of(late_queue) == SELF);
   assign cfg_here = cfg_waiting && (macro_of(cfg_queue) == SELF);
   assign pick_cfg = cfg_here && (cfg_aged || (!late_here && !drain_any));
   assign pick_late = late_here && !(cfg_here && cfg_aged);
@@ -244,7 +263,7 @@ module pbm_tally_lane
         cand_row <= cfg_queue[8:3];
       end else if (pick_late) begin
         cand_kind <= KIND_LATE;
-        cand_row <= late_queue[8:3];
+        cand_row <= late_row;
       end else begin
         cand_kind <= KIND_DRAIN;
         cand_row <= drain_row;
@@ -253,137 +272,271 @@ module pbm_tally_lane
     end
   end
 
-  // Register forward selects against the operations ahead
-  logic ahead_m;
+  // Register forward selects against the operations ahead. The operation one
+  // ahead is still in the arithmetic stage when this one reads, so it is
+  // followed one stage later; the others are taken in the read stage.
+  logic ahead_r;
+  logic ahead_a;
   logic ahead_c;
   logic ahead_w;
 
-  assign ahead_m = m_valid && (m_row == issue_row);
+  assign ahead_r = r_valid && (r_row == issue_row);
+  assign ahead_a = a_valid && (a_row == issue_row);
   assign ahead_c = c_valid && (c_row == issue_row);
   assign ahead_w = w_valid && (w_row == issue_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_valid <= 1'b0;
-      m_kind <= KIND_DRAIN;
-      m_row <= '0;
-      m_pending <= '0;
-      m_cells <= '0;
-      m_from_ram <= 1'b0;
-      m_from_c <= 1'b0;
-      m_from_w <= 1'b0;
-      m_from_h <= 1'b0;
+      r_valid <= 1'b0;
+      r_kind <= KIND_DRAIN;
+      r_row <= '0;
+      r_pending <= '0;
+      r_cells <= '0;
+      r_follow <= 1'b0;
+      r_from_c <= 1'b0;
+      r_from_w <= 1'b0;
+      r_from_h <= 1'b0;
+      r_from_ram <= 1'b0;
     end else begin
-      m_valid <= issue_valid;
-      m_kind <= adm_hit ? KIND_ADMIT : cand_kind;
-      m_row <= issue_row;
-      m_pending <= issue_pending;
-      m_cells <= adm_hit ? adm_cells : cand_cells;
-      m_from_c <= ahead_m;
-      m_from_w <= !ahead_m && ahead_c;
-      m_from_h <= !ahead_m && !ahead_c && ahead_w;
-      m_from_ram <= !ahead_m && !ahead_c && !ahead_w;
+      r_valid <= issue_valid;
+      r_kind <= adm_hit ? KIND_ADMIT : cand_kind;
+      r_row <= issue_row;
+      r_pending <= issue_pending;
+      r_cells <= adm_hit ? adm_cells : cand_cells;
+      r_follow <= ahead_r;
+      r_from_c <= !ahead_r && ahead_a;
+      r_from_w <= !ahead_r && !ahead_a && ahead_c;
+      r_from_h <= !ahead_r && !ahead_a && !ahead_c && ahead_w;
+      r_from_ram <= !ahead_r && !ahead_a && !ahead_c && !ahead_w;
     end
   end
 
-  // Modify stage: select the newest copy of the row, then drain and update
+  // Read stage: take the newest settled copy of the row. A copy from the
+  // compare stage still depends on that admission's verdict, so keep both.
   logic [59:0] c_word_admit;
   logic [59:0] c_word_other;
   logic [59:0] w_word;
-  logic [59:0] source;
-  logic [COUNT_W-1:0] m_base;
-  logic [COUNT_W-1:0] m_plus;
-  logic [COUNT_W-1:0] m_minus;
-  logic [31:0] m_drops_next;
+  logic [59:0] r_source;
+  logic signed [LW+1:0] r_offset;
   logic ram_parity_bad;
 
-  assign source = ({60{m_from_ram}} & rd_data[59:0])
-                | ({60{m_from_c}} & c_word_other)
-                | ({60{m_from_w}} & w_word)
-                | ({60{m_from_h}} & h_word);
+  assign r_source = ({60{r_from_ram}} & rd_data[59:0])
+                  | ({60{r_from_c}} & c_word_other)
+                  | ({60{r_from_w}} & w_word)
+                  | ({60{r_from_h}} & h_word);
 
-  pbm_tally_update u_update (
-    .count(source[13:0]),
-    .drops(source[59:28]),
-    .pending(m_pending),
-    .cells(m_cells),
-    .base(m_base),
-    .plus(m_plus),
-    .minus(m_minus),
-    .drops_next(m_drops_next)
-  );
+  // Form the cell offset of the second result ahead of the arithmetic
+  always_comb begin
+    if (r_kind == KIND_ADMIT) begin
+      r_offset = (LW + 2)'(r_cells) - (LW + 2)'(r_pending);
+    end else begin
+      r_offset = -((LW + 2)'(r_cells) + (LW + 2)'(r_pending));
+    end
+  end
 
   assign ram_parity_bad = |(rd_data[63:60] ^ word_parity(rd_data[59:0]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_kind <= KIND_DRAIN;
+      a_row <= '0;
+      a_pending <= '0;
+      a_cells <= '0;
+      a_offset <= '0;
+      a_follow <= 1'b0;
+      a_dual <= 1'b0;
+      a_word_other <= '0;
+      a_word_admit <= '0;
+      parity_error <= 1'b0;
+    end else begin
+      a_valid <= r_valid;
+      a_kind <= r_kind;
+      a_row <= r_row;
+      a_pending <= r_pending;
+      a_cells <= r_cells;
+      a_offset <= r_offset;
+      a_follow <= r_follow;
+      a_dual <= r_from_c && (c_kind == KIND_ADMIT);
+      a_word_other <= r_source;
+      a_word_admit <= c_word_admit;
+      parity_error <= r_valid && r_from_ram && ram_parity_bad;
+    end
+  end
+
+  // Decode the configuration field once, since the access is held
+  logic cfg_watermark_write;
+  logic cfg_drops_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_watermark_write <= 1'b0;
+      cfg_drops_write <= 1'b0;
+    end else begin
+      cfg_watermark_write <= cfg_write && cfg_field == 2'd1;
+      cfg_drops_write <= cfg_write && cfg_field == 2'd2;
+    end
+  end
+
+  // Arithmetic stage. The verdict that settles this operation's source
+  // arrives with the stage, so compute for both values from registers and
+  // select at the end. An admission in the compare stage ahead adds a second
+  // pair, as if it is dropped or admitted, which the compare stage picks.
+  logic follow_admit;
+  logic a_admission;
+  logic [1:0][COUNT_W-1:0] source_dropped;
+  logic [1:0][COUNT_W-1:0] source_admitted;
+  logic [1:0][COUNT_W-1:0] next_base;
+  logic [1:0][COUNT_W-1:0] next_second;
+  logic [1:0][COUNT_W-1:0] next_alt_base;
+  logic [1:0][COUNT_W-1:0] next_alt_second;
+  logic [1:0][COUNT_W-1:0] ahead_other;
+  logic [1:0][31:0] ahead_drops;
+  logic [1:0][31:0] ahead_drops_up;
+  logic [1:0][31:0] ahead_other_drops;
+  logic [1:0][31:0] source_drops;
+  logic [COUNT_W-1:0] base_next;
+  logic [COUNT_W-1:0] second_next;
+  logic [COUNT_W-1:0] alt_base_next;
+  logic [COUNT_W-1:0] alt_second_next;
+  logic [31:0] drops_next;
+  logic [27:COUNT_W] a_watermark;
+
+  assign follow_admit = a_follow && (c_kind == KIND_ADMIT);
+  assign a_admission = a_kind == KIND_ADMIT;
+
+  // Count of the operation ahead, index 0 if its own admission ahead was
+  // dropped, 1 if admitted
+  assign ahead_other[0] = (c_kind == KIND_LATE) ? c_second : c_base;
+  assign ahead_other[1] = (c_kind == KIND_LATE) ? alt_second : alt_base;
+
+  assign source_dropped[0] = a_follow ? ahead_other[0] : a_word_other[COUNT_W-1:0];
+  assign source_dropped[1] = a_follow ? ahead_other[1]
+                                      : (a_dual ? a_word_admit[COUNT_W-1:0] : a_word_other[COUNT_W-1:0]);
+  assign source_admitted[0] = c_second;
+  assign source_admitted[1] = alt_second;
+
+  for (genvar v = 0; v < 2; v++) begin : g_version
+    pbm_tally_alt u_alt (
+      .count_dropped(source_dropped[v]),
+      .count_admitted(source_admitted[v]),
+      .pending(a_pending),
+      .cells(a_cells),
+      .offset(a_offset),
+      .admission(a_admission),
+      .dropped_base(next_base[v]),
+      .dropped_second(next_second[v]),
+      .admitted_base(next_alt_base[v]),
+      .admitted_second(next_alt_second[v])
+    );
+  end
+
+  assign base_next = admitted ? next_base[1] : next_base[0];
+  assign second_next = admitted ? next_second[1] : next_second[0];
+  assign alt_base_next = admitted ? next_alt_base[1] : next_alt_base[0];
+  assign alt_second_next = admitted ? next_alt_second[1] : next_alt_second[0];
+
+  // Drops of the operation ahead, both versions, from its registers
+  assign ahead_drops[0] = c_drops;
+  assign ahead_drops[1] = alt_drops;
+  assign ahead_drops_up[0] = c_drops_up;
+  assign ahead_drops_up[1] = c_follow_admit ? c_drops : c_drops_up;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      case (c_kind)
+        KIND_ADMIT: ahead_other_drops[v] = ahead_drops_up[v];
+        KIND_LATE: ahead_other_drops[v] = ahead_drops_up[v];
+        KIND_DRAIN: ahead_other_drops[v] = ahead_drops[v];
+        default: ahead_other_drops[v] = cfg_drops_write ? cfg_wdata : ahead_drops[v];
+      endcase
+    end
+  end
+
+  assign source_drops[0] = a_follow ? ahead_other_drops[0] : a_word_other[59:28];
+  assign source_drops[1] = a_follow ? ahead_other_drops[1]
+                                    : (a_dual ? a_word_admit[59:28] : a_word_other[59:28]);
+  assign drops_next = admitted ? source_drops[1] : source_drops[0];
+
+  // The watermark is only carried here, so select it directly
+  assign a_watermark = a_follow ? c_word_other[27:COUNT_W]
+                     : ((a_dual && admitted) ? a_word_admit[27:COUNT_W] : a_word_other[27:COUNT_W]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_kind <= KIND_DRAIN;
       c_row <= '0;
+      c_follow_admit <= 1'b0;
       c_base <= '0;
-      c_plus <= '0;
-      c_minus <= '0;
+      c_second <= '0;
       c_watermark <= '0;
       c_drops <= '0;
-      c_drops_next <= '0;
-      parity_error <= 1'b0;
+      c_drops_up <= '0;
+      alt_base <= '0;
+      alt_second <= '0;
+      alt_watermark <= '0;
+      alt_drops <= '0;
+      compare_base <= '0;
+      compare_alt_base <= '0;
     end else begin
-      c_valid <= m_valid;
-      c_kind <= m_kind;
-      c_row <= m_row;
-      c_base <= m_base;
-      c_plus <= m_plus;
-      c_minus <= m_minus;
-      c_watermark <= source[27:14];
-      c_drops <= source[59:28];
-      c_drops_next <= m_drops_next;
-      parity_error <= m_valid && m_from_ram && ram_parity_bad;
+      c_valid <= a_valid;
+      c_kind <= a_kind;
+      c_row <= a_row;
+      c_follow_admit <= follow_admit;
+      c_base <= base_next;
+      c_second <= second_next;
+      c_watermark <= a_watermark;
+      c_drops <= drops_next;
+      c_drops_up <= admitted ? drops_up(source_drops[1]) : drops_up(source_drops[0]);
+      alt_base <= follow_admit ? alt_base_next : base_next;
+      alt_second <= follow_admit ? alt_second_next : second_next;
+      alt_watermark <= follow_admit ? c_word_admit[27:COUNT_W] : a_watermark;
+      alt_drops <= follow_admit ? (admitted ? alt_drops : c_drops) : drops_next;
+      compare_base <= a_admission ? base_next : '0;
+      compare_alt_base <= a_admission ? (follow_admit ? alt_base_next : base_next) : '0;
     end
   end
 
   // Compare stage: take the admitted version when the admission ahead was
-  // admitted, then form both outcomes of this operation
-  logic use_alt;
+  // admitted, then form both outcomes of this operation. After an admission
+  // ahead, the dropped version already counts its drop, so the admitted
+  // version plus one drop equals it.
   logic [COUNT_W-1:0] r_base;
-  logic [COUNT_W-1:0] r_plus;
-  logic [COUNT_W-1:0] r_minus;
+  logic [COUNT_W-1:0] r_second;
   logic [COUNT_W-1:0] r_watermark;
   logic [31:0] r_drops;
-  logic [31:0] r_drops_next;
+  logic [31:0] r_drops_up;
   logic [COUNT_W-1:0] raised;
+  logic [COUNT_W-1:0] raised_dropped;
+  logic [COUNT_W-1:0] raised_admitted;
   logic [COUNT_W-1:0] cfg_watermark;
   logic [31:0] cfg_drops;
 
-  assign use_alt = alt_hit && admitted;
-  assign r_base = use_alt ? alt_base : c_base;
-  assign r_plus = use_alt ? alt_plus : c_plus;
-  assign r_minus = use_alt ? alt_minus : c_minus;
-  assign r_watermark = use_alt ? alt_watermark : c_watermark;
-  assign r_drops = use_alt ? alt_drops : c_drops;
-  assign r_drops_next = use_alt ? alt_drops_next : c_drops_next;
+  assign r_base = admitted ? alt_base : c_base;
+  assign r_second = admitted ? alt_second : c_second;
+  assign r_watermark = admitted ? alt_watermark : c_watermark;
+  assign r_drops = admitted ? alt_drops : c_drops;
+  assign r_drops_up = admitted ? ahead_drops_up[1] : c_drops_up;
 
-  assign raised = (r_plus > r_watermark) ? r_plus : r_watermark;
-  assign cfg_watermark = (cfg_write && cfg_field == 2'd1) ? cfg_wdata[COUNT_W-1:0] : r_watermark;
-  assign cfg_drops = (cfg_write && cfg_field == 2'd2) ? cfg_wdata : r_drops;
+  // Raise the watermark in both versions before the verdict selects one
+  assign raised_dropped = (c_second > c_watermark) ? c_second : c_watermark;
+  assign raised_admitted = (alt_second > alt_watermark) ? alt_second : alt_watermark;
+  assign raised = admitted ? raised_admitted : raised_dropped;
 
-  assign c_word_admit = {r_drops, raised, r_plus};
+  assign cfg_watermark = cfg_watermark_write ? cfg_wdata[COUNT_W-1:0] : r_watermark;
+  assign cfg_drops = cfg_drops_write ? cfg_wdata : r_drops;
+
+  assign c_word_admit = {r_drops, raised, r_second};
 
   always_comb begin
     case (c_kind)
-      KIND_ADMIT: c_word_other = {r_drops_next, r_watermark, r_base};
-      KIND_LATE: c_word_other = {r_drops_next, r_watermark, r_minus};
+      KIND_ADMIT: c_word_other = {r_drops_up, r_watermark, r_base};
+      KIND_LATE: c_word_other = {r_drops_up, r_watermark, r_second};
       KIND_DRAIN: c_word_other = {r_drops, r_watermark, r_base};
       default: c_word_other = {cfg_drops, cfg_watermark, r_base};
     endcase
   end
-
-  assign compare_base = c_base;
-  assign follow_valid = m_valid && m_from_c;
-  assign follow_pending = m_pending;
-  assign follow_cells = m_cells;
-  assign admit_count = r_plus;
-  assign admit_watermark = raised;
-  assign admit_drops = r_drops;
 
   // The write and hold stages are also reset during the clear, so the clear
   // writes all-zero rows with valid parity.
@@ -411,8 +564,8 @@ module pbm_tally_lane
   assign wr_addr = clearing ? clear_row : w_row;
   assign wr_data = {word_parity(w_word), w_word};
 
-  assign cfg_sample_valid = m_valid && (m_kind == KIND_CONFIG);
-  assign cfg_sample_pending = m_pending;
+  assign cfg_sample_valid = r_valid && (r_kind == KIND_CONFIG);
+  assign cfg_sample_pending = r_pending;
   assign cfg_done = w_valid && w_config;
   assign cfg_word = w_word_other;
 

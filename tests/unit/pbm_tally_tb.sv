@@ -197,7 +197,7 @@ module pbm_tally_tb;
           fail($sformatf("verdict %0d for the request of cycle %0d, expected %0d", verdict_admit, sent, want));
           if (trace) $display("  trace: see the request log above");
         end
-        if (cycle - sent != 4) begin
+        if (cycle - sent != 5) begin
           fail($sformatf("verdict latency %0d edges", cycle - sent));
         end
         if (verdict_admit) admits++;
@@ -307,24 +307,24 @@ module pbm_tally_tb;
 
   // Count the forward paths taken, to show what the runs covered
   int alt_used = 0;
+  int follow [8];
   int from_c [8];
   int from_w [8];
   int from_h [8];
 
-  always @(posedge clk) begin
-    if (dut.alt_macro != 0 && dut.verdict_admit) alt_used++;
-  end
-
   for (genvar m = 0; m < 8; m++) begin : g_cover
     initial begin
+      follow[m] = 0;
       from_c[m] = 0;
       from_w[m] = 0;
       from_h[m] = 0;
     end
     always @(posedge clk) begin
-      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_c) from_c[m]++;
-      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_w) from_w[m]++;
-      if (dut.g_macro[m].u_lane.m_valid && dut.g_macro[m].u_lane.m_from_h) from_h[m]++;
+      if (dut.g_macro[m].u_lane.a_valid && dut.g_macro[m].u_lane.a_follow) follow[m]++;
+      if (dut.g_macro[m].u_lane.c_valid && dut.g_macro[m].u_lane.c_follow_admit && dut.g_macro[m].u_lane.admitted) alt_used++;
+      if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_c) from_c[m]++;
+      if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_w) from_w[m]++;
+      if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_h) from_h[m]++;
     end
   end
 
@@ -390,13 +390,13 @@ module pbm_tally_tb;
     expect_equal("DROPS at the threshold", value, 1);
   endtask
 
-  // Admissions, transmit decrements and drains of one queue at gaps 0 to 3
+  // Admissions, transmit decrements and drains of one queue at gaps 0 to 4
   task automatic test_gaps();
     int q;
     $display("test gaps");
     free_cells = FW'(200);
     q = queue_at(3, 21);
-    for (int gap = 0; gap < 4; gap++) begin
+    for (int gap = 0; gap < 5; gap++) begin
       for (int offset = -1; offset <= gap + 1; offset++) begin
         for (int burst = 2; burst <= 4; burst++) begin
           // bring the count just under the threshold of 100
@@ -499,7 +499,7 @@ module pbm_tally_tb;
       if (pending_full && rose < 0) rose = i;
     end
     $display("  pending_full high after %0d cycles of two decrements", rose);
-    expect_equal("pending_full rise", rose, 12);
+    expect_equal("pending_full rise", rose, 9);
     fell = -1;
     for (int i = 0; i < 8; i++) begin
       tick();
@@ -640,7 +640,7 @@ module pbm_tally_tb;
     end
     $display("  array access behind drains answered within %0d cycles", worst);
     checks++;
-    if (worst > 24) fail("array access starved by drains");
+    if (worst > 25) fail("array access starved by drains");
     settle();
   endtask
 
@@ -752,8 +752,8 @@ module pbm_tally_tb;
     test_random($test$plusargs("long") ? 60000 : 6000);
     settle();
     expect_equal("verdicts outstanding", expect_admit.size(), 0);
-    $display("forwards from compare %0d, write %0d, hold %0d; admitted versions taken %0d",
-             from_c.sum(), from_w.sum(), from_h.sum(), alt_used);
+    $display("forwards from arithmetic %0d, compare %0d, write %0d, hold %0d; admitted versions taken %0d",
+             follow.sum(), from_c.sum(), from_w.sum(), from_h.sum(), alt_used);
     $display("verdicts %0d, admitted %0d, checks %0d, errors %0d", verdicts, admits, checks, errors);
     if (errors == 0) begin
       $display("PASS pbm_tally_tb");
