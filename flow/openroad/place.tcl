@@ -1,0 +1,29 @@
+# Repair and detailed placement
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+read_db $out_dir/3_gpl.odb
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Free scan_en, which both modes hold constant, so that repair buffers its tree.
+unset_case_analysis [get_ports scan_en]
+
+# fix slew, capacitance and fanout on placement parasitics
+estimate_parasitics -placement
+repair_design
+
+# repair setup on the same estimate, before legalization
+repair_timing -setup -skip_pin_swap
+
+# legalize with a free site beside each cell for pin access
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+check_placement -verbose
+global_connect
+
+write_db $out_dir/3_place.odb

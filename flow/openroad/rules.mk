@@ -1,0 +1,97 @@
+# Partition physical flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# both partitions share one height, since the top stacks them in one row
+PARTITION_HEIGHT ?= 92
+PARTITIONS := pbm_bank pbm_tally
+
+# stage sessions; the stem is the level's build folder below build/
+partition_env = LEVEL=$(notdir $*) OUT_DIR=build/$* SYNTH_V=build/$*/synth.v \
+  SDC_FUNC=$(or $(SDC_FUNC),constraints/$(notdir $*).func.sdc) \
+  PARTITION_HEIGHT=$(PARTITION_HEIGHT) FLOW_HOME=$(FLOW_HOME)
+partition_stage = mkdir -p build/$*/logs && $(partition_env) \
+  $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/$*/logs/$(1).log flow/openroad/$(1).tcl
+
+FLOW_SCRIPTS := flow/openroad/settings.tcl flow/openroad/libraries.tcl
+partition_files = $(foreach level,$(PARTITIONS),build/$(level)/$(1))
+
+$(call partition_files,1_floorplan.odb): build/%/1_floorplan.odb: build/%/synth.v flow/openroad/floorplan.tcl $(FLOW_SCRIPTS)
+	$(call partition_stage,floorplan)
+
+$(call partition_files,2_pdn.odb): build/%/2_pdn.odb: build/%/1_floorplan.odb flow/openroad/pdn.tcl
+	$(call partition_stage,pdn)
+
+$(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb flow/openroad/scan.tcl
+	$(call partition_stage,scan)
+
+$(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb flow/openroad/global_place.tcl
+	$(call partition_stage,global_place)
+
+$(call partition_files,3_place.odb): build/%/3_place.odb: build/%/3_gpl.odb flow/openroad/place.tcl
+	$(call partition_stage,place)
+
+$(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb flow/openroad/report.tcl
+	$(call partition_stage,report)
+
+$(call partition_files,place.png): build/%/place.png: build/%/reports/timing.rpt flow/openroad/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/$*/3_place.def $@
+
+# floorplan, utilization, Vt and scan checks of a placed partition
+$(call partition_files,reports/checks.rpt): build/%/reports/checks.rpt: build/%/reports/timing.rpt scripts/check_util_vt.py scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_util_vt.py build/$*/reports/instances.tsv > $@.tmp || { cat $@.tmp; exit 1; }
+	$(partition_env) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl >> $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: floorplan-check place-pictures
+floorplan-check: $(foreach level,$(PARTITIONS),build/$(level)/reports/checks.rpt)
+	@cat $^ | grep -E '^(FIGURE|PASS|FAIL)'
+
+place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
+
+# keep every stage's database for the next stage and for debugging
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_place,$(call partition_files,$(stage).odb))
+
+# abstract and timing views for the top, one corner a session
+$(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.odb flow/openroad/abstract.tcl
+	for corner in ss ff; do \
+	  $(partition_env) CORNERS=$$corner $(OPENROAD) -exit -no_init -no_splash -threads 4 \
+	    -log build/$*/logs/abstract_$$corner.log flow/openroad/abstract.tcl || exit 1; \
+	done
+	touch $@
+
+# top floorplan from the placed partitions' views
+build/pbm/1_floorplan.odb: build/pbm/synth.v flow/openroad/top_floorplan.tcl $(FLOW_SCRIPTS) \
+    $(foreach level,$(PARTITIONS),build/$(level)/abstract.done)
+	mkdir -p build/pbm/logs && LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/floorplan.log flow/openroad/top_floorplan.tcl
+
+build/pbm/floorplan.png: build/pbm/1_floorplan.odb flow/openroad/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/1_floorplan.def $@ \
+	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+# top power grid, scan, placement and report
+top_env = LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v SDC_FUNC=constraints/pbm.func.sdc FLOW_HOME=$(FLOW_HOME)
+top_stage = $(top_env) $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/$(1).log flow/openroad/$(2).tcl
+
+build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb flow/openroad/top_pdn.tcl
+	$(call top_stage,pdn,top_pdn)
+
+build/pbm/2_scan.odb: build/pbm/2_pdn.odb flow/openroad/top_scan.tcl
+	$(call top_stage,scan,top_scan)
+
+build/pbm/3_place.odb: build/pbm/2_scan.odb flow/openroad/top_place.tcl flow/openroad/top_libraries.tcl
+	$(call top_stage,place,top_place)
+
+build/pbm/reports/timing.rpt: build/pbm/3_place.odb flow/openroad/report.tcl
+	$(call top_stage,report,report)
+
+build/pbm/place.png: build/pbm/reports/timing.rpt flow/openroad/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
+	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_place,build/pbm/$(stage).odb)

@@ -1,0 +1,36 @@
+# Top global placement, repair and detailed placement in the corridors
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/top_libraries.tcl
+read_db $out_dir/2_scan.odb
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
+
+# the top routes signals on M2 to M7
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# place, timing and routability driven
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $out_dir/3_gpl.odb
+
+# Free scan_en, which both modes hold constant, so that repair buffers its tree.
+unset_case_analysis [get_ports scan_en]
+
+# fix slew, capacitance and fanout, then setup, on placement parasitics
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# legalize with a free site beside each cell for pin access
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+check_placement -verbose
+global_connect
+
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
