@@ -123,11 +123,30 @@ early: synth
 	  signoff run signoff/$$level.toml --early $$input || exit 1; \
 	done
 
-ci: synth
-	signoff run signoff/pbm.toml --only lock,design,bench
-	$(MAKE) build/pbm_bank/3_place.odb
-	$(MAKE) floorplan-check
-	$(MAKE) early
+# CI: the sign-off command's bench and mutants beside the main partition's flow
+# through placement, then --early on every level and the floorplan check
+.PHONY: ci-function ci-flow
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+	@echo "ci: passed"
+
+ci-function:
+	@mkdir -p build/ci
+	signoff run signoff/pbm.toml --only lock,design,bench,mutants -j 4 --out build/ci/function > build/ci/function.log 2>&1; \
+	  status=$$?; tail -n 25 build/ci/function.log; exit $$status
+
+ci-flow: build/pbm_bank/3_place.odb build/pbm_tally/synth.v build/pbm/synth.v
+	@mkdir -p build/ci
+	@for run in pbm_bank:build/pbm_bank/3_place.odb pbm_tally:build/pbm_tally/synth.v pbm:build/pbm/synth.v; do \
+	  level=$${run%%:*}; input=$${run#*:}; \
+	  echo "early: $$level on $$input"; \
+	  signoff run signoff/$$level.toml --early $$input --out build/ci/early_$$level > build/ci/early_$$level.log 2>&1; \
+	  status=$$?; tail -n 1 build/ci/early_$$level.log; \
+	  [ $$status -eq 0 ] || { tail -n 30 build/ci/early_$$level.log; exit 1; }; \
+	done
+	LEVEL=pbm_bank OUT_DIR=build/pbm_bank DB=build/pbm_bank/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/ci/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS|chain|utilization)' build/ci/floorplan_check.log; exit $$status
 
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 	@for level in $(LEVELS); do \

@@ -386,6 +386,13 @@ module pbm_tb;
     return ($urandom % 100) < percent;
   endfunction
 
+  // Queues of one tally macro compete for its slots. Only the choice of queues
+  // in a test uses this, never a check.
+  function automatic int tally_macro(int queue);
+    /*verilator no_inline_task*/
+    return (queue ^ (queue >> 3) ^ (queue >> 6)) & 7;
+  endfunction
+
   task automatic finish_run();
     $display("[%s] ring: %0d responses (status 0/1/2/3: %0d/%0d/%0d/%0d), %0d dropped by a reset, %0d packets forwarded",
              test_name, commands_done, status_seen[0], status_seen[1], status_seen[2], status_seen[3], commands_dropped, forwards_done);
@@ -523,6 +530,7 @@ module pbm_tb;
     end
     link(link_cur.pointer, link_cur.next, link_cur.eop, link_cur.bytes, link_cur.copies, link_cur.port, cycle);
     links_done++;
+    last_progress = cycle;
     if (link_cur.hazard) begin
       for (int p = 0; p < 2; p++) begin
         tx_c t = new;
@@ -2077,6 +2085,7 @@ module pbm_tb;
     int g [$];
     logic [31:0] word;
     int address;
+    max_cycles = 400000;
     wait_pool(40);
     alloc_enable = 0;
     for (int i = 0; i < 4; i++) a.push_back(take_cell(-1));
@@ -2171,25 +2180,171 @@ module pbm_tb;
     for (int b = 0; b < BANKS; b++) reg_check(32'h0008_0003 + (b << 16));
     ring_sync();
 
+    note("every queue admitted twice while cells are free");
+    admit_every_queue();
+
     note("every free cell taken once: none may come twice");
+    take_every_cell();
+
+    note("every cell linked, decremented twice and walked free; every queue read back");
+    sweep_cells();
+
+    note("every freed cell taken again");
+    take_every_cell();
+  endtask
+
+  // take cells until allocation stops, then check that the model holds every cell
+  task automatic take_every_cell();
+    longint quiet = cycle;
+    int previous = pool.size();
     pool_max = CELLS + 1;
     alloc_enable = 1;
-    begin
-      longint quiet = cycle;
-      int previous = pool.size();
-      while (cycle - quiet < 200) begin
-        step();
-        if (pool.size() != previous) begin
-          previous = pool.size();
-          quiet = cycle;
-        end
+    while (cycle - quiet < 200) begin
+      step();
+      if (pool.size() != previous) begin
+        previous = pool.size();
+        quiet = cycle;
       end
     end
+    alloc_enable = 0;
     note($sformatf("allocation ran dry with %0d cells taken, %0d held", pool.size(), held_total()));
     if (held_total() != CELLS) fail($sformatf("allocation stopped with %0d of %0d cells held in the model", held_total(), CELLS));
     reg_check(32'h0000_000C);
     for (int b = 0; b < BANKS; b++) reg_check(32'h0000_0008 + b);
     ring_sync();
+  endtask
+
+  // admit twice to every queue, with sizes that differ between rows
+  task automatic admit_every_queue();
+    for (int q = 0; q < QUEUES; q++) begin
+      reserve(q, 63, q % PORTS);
+      reserve(q, 1 + (q * 5) % 61, q % PORTS);
+    end
+    arm("verdicts of every queue", 5000);
+    while (adm_fifo.size() > 0 || adm_busy || verdict_expect.size() > 0) step();
+    disarm();
+  endtask
+
+  // Link the pool bank by bank, send every cell two transmit events, then walk
+  // every chain free. Each queue takes about 32 transmits in a row, so a pending
+  // count that is never drained fills and holds the transmit ports.
+  task automatic sweep_cells();
+    int by_bank [BANKS][$];
+    int spread [$];
+    int ordered [$];
+    int none [$];
+    int chain [$];
+    int heads [$];
+    int lengths [$];
+    int ports [$];
+    int cell_port [int];
+    int total;
+    int events;
+    int pointer;
+    int queue;
+    int port;
+    longint start;
+
+    // chains of 8 within one bank
+    foreach (pool[i]) by_bank[bank_of(pool[i])].push_back(pool[i]);
+    pool.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < by_bank[b].size(); i += 8) begin
+        chain.delete();
+        port = heads.size() % PORTS;
+        for (int k = i; k < i + 8 && k < by_bank[b].size(); k++) begin
+          chain.push_back(by_bank[b][k]);
+          cell_port[by_bank[b][k]] = port;
+          ordered.push_back(by_bank[b][k]);
+        end
+        heads.push_back(chain[0]);
+        lengths.push_back(chain.size());
+        ports.push_back(port);
+        link_chain(chain, 3, port);
+      end
+    end
+
+    // Link one bank at a time so that its link credits run down. The banks have
+    // no other work, so every link must be taken in the cycle it is offered.
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    start = cycle;
+    arm("links of every cell", 4 * CELLS);
+    while (link_fifo.size() > 0 || link_busy) step();
+    disarm();
+    note($sformatf("%0d cells linked in %0d chains over %0d cycles, link held off %0d cycles", ordered.size(), heads.size(), cycle - start, stall_count[0]));
+    if (stall_count[0] != 0) fail($sformatf("ing_link_ready low for %0d cycles of a link burst with the banks otherwise idle", stall_count[0]));
+    wait_cycles(10);
+
+    // first transmit of every cell, banks taken in turn
+    for (int i = 0; i < BANK_CELLS; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (i < by_bank[b].size()) spread.push_back(by_bank[b][i]);
+      end
+    end
+    total = spread.size();
+    events = 2 * total;
+    for (int k = 0; k < total; k++) begin
+      pointer = spread[k];
+      queue = int'((longint'(k) * QUEUES) / events);
+      send_tx(k % 2, pointer, queue, cell_port[pointer], 0);
+    end
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    start = cycle;
+    wait_idle(4 * total);
+    note($sformatf("%0d transmits spread over the banks in %0d cycles, ports held off %0d and %0d cycles", total, cycle - start, stall_count[1], stall_count[2]));
+    if (stall_count[1] + stall_count[2] != 0) fail("transmit ports held off with events spread over the banks and pending counts low");
+
+    // second transmit of every cell, bank by bank
+    for (int k = total; k < events; k++) begin
+      pointer = ordered[k - total];
+      queue = int'((longint'(k) * QUEUES) / events);
+      send_tx(k % 2, pointer, queue, cell_port[pointer], 0);
+    end
+
+    // Read idle entries, registers and queues while both ports flood one bank,
+    // so that each access has to wait for its turn ahead of the traffic.
+    arm("the second transmit of every cell", 4 * total);
+    for (int b = 0; b < BANKS; b++) begin
+      int later = 0;
+      int current;
+      int finished = -1;
+      for (int n = b + 1; n < BANKS; n++) later += by_bank[n].size();
+      while (tx_fifo[0].size() + tx_fifo[1].size() > later + by_bank[b].size() / 2) step();
+      current = tx_fifo[0][0].queue;
+      for (int q = current - 2; q >= 0 && finished < 0; q--) begin
+        if (tally_macro(q) == tally_macro(current)) finished = q;
+      end
+      note($sformatf("bank %0d flooded: reading entries, registers and queue %0d beside queue %0d", b, finished, current));
+      for (int i = 0; i < 4; i++) begin
+        pointer = by_bank[b][i];
+        reg_check(32'h0004_0000 + (b << 16) + index_of(pointer));
+      end
+      for (int a = 0; a < 4; a++) reg_check(32'h0008_0000 + (b << 16) + a);
+      if (finished >= 0) begin
+        for (int f = 0; f < 4; f++) reg_check(32'h0001_0000 + finished * 4 + f);
+      end
+      while (ring_requests.size() > 0 || ring_send_q.size() > 0 || ring_busy || ring_outstanding.size() > 0) step();
+      note($sformatf("bank %0d reads answered with %0d transmits of the bank still to send", b, tx_fifo[0].size() + tx_fifo[1].size() - later));
+      if (tx_fifo[0].size() + tx_fifo[1].size() <= later) fail($sformatf("configuration reads of bank %0d waited for its transmit flood to end", b));
+    end
+    disarm();
+    wait_idle(4 * total);
+
+    // walk every chain free, two chains to each queue
+    foreach (heads[c]) send_drop(heads[c], c % QUEUES, ports[c], lengths[c], 0);
+    start = cycle;
+    wait_idle(40 * total);
+    wait_cycles(SETTLE_WALK);
+    note($sformatf("%0d chains walked free in %0d cycles", heads.size(), cycle - start));
+
+    // every field of every queue, and every register
+    for (int q = 0; q < QUEUES; q += 32) begin
+      for (int k = q; k < q + 32; k++) begin
+        for (int f = 0; f < 4; f++) reg_check(32'h0001_0000 + k * 4 + f);
+      end
+      ring_sync();
+    end
+    check_registers(none, 1);
   endtask
 
   task automatic run_core_reset();

@@ -39,10 +39,10 @@ proc worst_through {pattern} {
 }
 if {$level eq "pbm_bank"} {
   set b0_name b0_arbiter_slack_ps
-  set b0_slack [worst_through *arbiter*]
+  set b0_slack [worst_through u_arbiter.*]
 } elseif {$level eq "pbm_tally"} {
   set b0_name b0_compare_slack_ps
-  set b0_slack [worst_through *compare*]
+  set b0_slack [worst_through u_compare.*]
 }
 
 # write the figures
