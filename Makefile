@@ -29,9 +29,10 @@ BLACKBOXES_pbm := $(PARTITIONS)
 SYNTH_VT := LVT RVT
 SYNTH_FLOP_VT := LVT
 SYNTH_PERIOD_PS := 888.8
+SYNTH_FAST_PS := 250
 BANK_CELLS := $(shell sed -n 's/.*localparam int BANK_CELLS = \([0-9]*\);.*/\1/p' rtl/pbm_pkg.sv)
 TRIAL_SIZES := 1536 2560
-SYNTH_SETTINGS = $(PLATFORM_DIR) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_PERIOD_PS) $(BLACKBOXES_$(2))
+SYNTH_SETTINGS = $(PLATFORM_DIR) $(SYNTH_VT) $(SYNTH_FLOP_VT) $(SYNTH_PERIOD_PS) $(SYNTH_FAST_PS) $(BLACKBOXES_$(2))
 
 .PHONY: all synth trial bench place early ci signoff clean FORCE
 FORCE:
@@ -50,7 +51,7 @@ $(1)/$(2)/synth.hash: FORCE $(filter build/%,$(3))
 $(1)/$(2)/synth.v: $(1)/$(2)/synth.hash
 	@echo "synth: $(2) into $(1)/$(2)"
 	@SYNTH_TOP=$(2) SYNTH_OUT=$(1)/$(2) SYNTH_PACKAGE=$(3) SYNTH_BLACKBOXES="$(BLACKBOXES_$(2))" \
-	  SYNTH_VT="$(SYNTH_VT)" SYNTH_FLOP_VT=$(SYNTH_FLOP_VT) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	  SYNTH_VT="$(SYNTH_VT)" SYNTH_FLOP_VT=$(SYNTH_FLOP_VT) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_FAST_PS=$(SYNTH_FAST_PS) \
 	  yosys -q -c flow/yosys/synth.tcl -l $(1)/$(2)/synth.log > /dev/null \
 	  || { tail -20 $(1)/$(2)/synth.log; exit 1; }
 	@$(PYTHON) scripts/stamp.py $(1)/$(2)/synth.hash flow/yosys/synth.tcl $(3) --listed $(1)/$(2)/synth.files \

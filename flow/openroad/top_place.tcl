@@ -21,6 +21,9 @@ unset_case_analysis [get_ports scan_en]
 # fix slew, capacitance and fanout, then setup, on placement parasitics
 estimate_parasitics -placement
 repair_design
+
+# Hold scan_en at 0 again for setup repair, since its paths are timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 
 # legalize with a free site beside each cell for pin access

@@ -51,6 +51,29 @@ close $listing
 synth -top $top -run :fine
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:
 
+# Map the B0 stages (the bank's decrement arbiter and the tally's verdict
+# compare) for speed before flattening. Against the full period ABC trades
+# their depth for area, and a later metal-only change needs 300 ps of margin
+# on both.
+set abc_libs {}
+foreach lib [concat $logic_libs [list $flop_lib]] {
+  lappend abc_libs -liberty $lib
+}
+set fast_dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* ASYNC* DHL* DLL*} {
+  lappend fast_dont_use -dont_use $pattern
+}
+set modules [tee -q -s result.string ls]
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraints "set_load 3.898"
+close $constraints
+foreach module {pbm_bank_arbiter pbm_tally_compare} {
+  if {[lsearch -glob $modules "*$module*"] >= 0} {
+    abc -D $::env(SYNTH_FAST_PS) -constr $out/abc.constr {*}$abc_libs {*}$fast_dont_use $module*
+  }
+}
+
 # Name each flop after its register, then flatten the level's own modules
 splitnets
 yosys rename -wire t:*DFF*
