@@ -32,7 +32,7 @@ set_input_delay {*}$core -min 0 $egress_in
 set_output_delay {*}$core -max 400 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
-# Time the test ports and core chains 0 to 23 over the whole cycle. They carry
+# Time the test ports and core chains 0 to 23 over nearly the whole cycle. They carry
 # no traffic in this mode, and the chains of the west banks cross the die to
 # the scan pins on the east edge; shift mode holds them to 2 ns.
 set test_in [get_ports {test_mode scan_en}]
@@ -41,9 +41,9 @@ for {set chain 0} {$chain < 24} {incr chain} {
   lappend test_in [get_ports scan_in\[$chain\]]
   lappend test_out [get_ports scan_out\[$chain\]]
 }
-set_input_delay {*}$core -max 0 $test_in
+set_input_delay {*}$core -max 10 $test_in
 set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 0 $test_out
+set_output_delay {*}$core -max 10 $test_out
 set_output_delay {*}$core -min 0 $test_out
 
 # management ring, west end, and the ring chain 24

@@ -53,8 +53,8 @@ that has not been made yet is marked as open.
      - ``macro = index / 256``, ``row = index[7:1]``, ``half = index[0]``,
        pointer ``2 + clog2(BANK_CELLS)`` bits, two parity bits at 14-bit
        pointers.
-     - trial synthesis at 1,536, 2,048 and 2,560 (``make trial``); bench at
-       2,048
+     - trial synthesis at 1,536, 2,048 and 2,560 (``make trial``, runs S1
+       and S2); bench at 2,048
    * - DR-5
      - high
      - Ingress-port counts rose by the packet's cells for each admitted queue
@@ -78,7 +78,9 @@ that has not been made yet is marked as open.
      - A 5-bit pending count per queue in flops takes both ports every cycle,
        each macro drains one count whole when no admission uses it, and the
        verdict subtracts the pending count.
-     - bench run ``spread`` (random queues, 2.0 transmit events a cycle)
+     - bench run ``spread`` (random queues, 2.0 transmit events a cycle), and
+       the queue sweep in run ``parity``, which stalls if any queue's pending
+       count is never drained
    * - DR-8
      - medium
      - Merged admissions gave one verdict for two requests at the threshold and
@@ -97,14 +99,17 @@ that has not been made yet is marked as open.
        after a 240 ps read and missed the cycle.
      - One-hot selects registered at issue, forward sources folded into the
        select, zero detected as ``copies == 1`` in parallel; LVT allowed.
-     - placed timing of the bank at SS
+     - placed timing of the bank at SS (runs B1 to B4: the modify stage's
+       worst path keeps +2 ps in B4)
    * - DR-11
      - medium
      - The south corridor under the tally could not hold the egress steering's
        flops and repeaters at a 10 um height.
      - South corridor about 14 um, north about 12 um, reorder buffers spread
        along the corridor.
-     - top floorplan check and placed density map (open)
+     - global routing of the placed top (runs P1 and P2: corridors widened
+       to 18 and 20 um after 34,673 overflow); the top's floorplan check is
+       open
    * - DR-12
      - medium
      - With pins on the left edge only, facing the pins to the middle band
@@ -118,11 +123,14 @@ that has not been made yet is marked as open.
        slack would not have been enough.
      - At least 300 ps of A0 slack on both B0 stages, reported as figures; a
        spare group within 10 um of each bank arbiter and the tally compare.
-     - placed timing figures ``b0_arbiter_slack_ps`` and
-       ``b0_compare_slack_ps``; spare placement check (open)
+     - placed timing figures ``b0_arbiter_slack_ps`` (351 in run B4) and
+       ``b0_compare_slack_ps`` (328 in run T5); spare placement check
+       (open)
    * - DR-14
      - medium
      - The partition outlines counted only cells and macros; spares and taps
        pushed utilization over the target.
      - Outlines recomputed from the trial netlist, with spares and taps.
-     - utilization check at placement
+     - ``scripts/check_util_vt.py`` and ``scripts/check_floorplan.tcl`` on
+       the placed partitions (the tally reads 56.0% in run T5, listed in
+       ``signoff/pending``)

@@ -153,13 +153,15 @@ Floorplan
 
 The block is a strip about 5:1, with the ingress buffer writer on the north
 edge, the egress queue manager on the south edge and the management ring at the
-west end. From west to east: the ring node region (about 20 um), ``u_bank0``,
-``u_bank1``, ``u_tally``, ``u_bank2``, ``u_bank3``, with channels of 6 um and
-never more than 12 um between partitions. A north corridor of about 12 um
-carries the ingress buses, allocation and configuration, and a south corridor
-of about 14 um carries transmit events, responses and reclaims, with their
-repeaters and hop flops. The egress steering and its reorder buffers sit in
-the south corridor under the tally.
+west end. From west to east: the ring node region (20 um), ``u_bank0``,
+``u_bank1``, ``u_tally``, ``u_bank2``, ``u_bank3``, with channels of 6 um
+between partitions (the limit is 12 um). A north corridor of 18 um carries the
+ingress buses, allocation and configuration, and a south corridor of 20 um
+carries transmit events, responses and reclaims, with their repeaters and hop
+flops. The egress steering and its reorder buffers sit in the south corridor
+under the tally. The plan started from corridors of 12 and 14 um; global
+routing of the first placed top overflowed there (34,673 on M2 to M6), and the
+wider corridors brought that to 805 (run P2 in the run table).
 
 The partitions own M1 to M6 and the top routes on M7 (vertical) above them, so
 no top net crosses a partition from east to west; all east-west traffic uses
@@ -175,9 +177,37 @@ floorplan script finds the macros by name and computes their places from the
 outline.
 
 The outline of each partition comes from its netlist at 54% utilization,
-counting standard cells, 2% spares, taps and macros. The first estimate at
-0.13 um2 a cell gave a bank of about 106 x 92 um, a tally of about 93 x 92 um
-and a die of about 570 x 118 um. The measured outlines are in the run records.
+counting standard cells, 2% spares, taps and macros, at a common height of
+92.07 um (341 rows) so that the partitions stand in one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um2, scan flops included)
+     - macros (um2)
+     - outline (um)
+     - utilization
+   * - bank
+     - 7,879 (1,239)
+     - 2,247
+     - 83.484 x 92.070
+     - 49.2%, set by the macros
+   * - tally
+     - 64,831 (8,822)
+     - 1,873
+     - 228.906 x 92.070
+     - 54.0% from the netlist, 56.0% placed
+   * - top
+     - 15,762 of its own
+     - none
+     - 612.846 x 130.140
+     - 4.7:1
+
+The bank's cells would fit in 76 um of width at 54%, but two back-to-back macro
+pairs with their 10 um pin columns and the middle band need 83.4 um. The die is
+20 + 4 x 83.484 + 228.906 + 5 x 6 = 612.8 um wide and 18 + 92.07 + 20 = 130.1 um
+high (rounded up to whole rows), 4.7:1.
 
 Clock tree
 ----------

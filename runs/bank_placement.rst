@@ -1,9 +1,9 @@
 Bank partition placement
 ========================
 
-Three runs of ``pbm_bank`` from synthesis to detailed placement, each judged by
+Four runs of ``pbm_bank`` from synthesis to detailed placement, each judged by
 ``flow/openroad/report.tcl`` on the placed database with placement parasitics,
-ideal clocks, setup at SS and hold at FF (run table rows B1 to B3).
+ideal clocks, setup at SS and hold at FF (run table rows B1 to B4).
 
 Outline
 -------
@@ -35,11 +35,15 @@ The last levels decoded the granted index into the one-hot macro select. Each
 source's macro is now decoded beside the arbitration, so the grant only enables
 an AND-OR into the issue flops (commit ``6331aca``).
 
-B2 and B3
----------
+B2 to B4
+--------
 
 B2 gave 314 to 349 ps on the arbiter, with setup at -2 ps. B3 added
-``repair_timing -setup`` to the placement stage:
+``repair_timing -setup`` to the placement stage. B4 is the run after the
+flow's changes for the tally's B0 stage: synthesis maps the arbiter for speed
+at 250 ps, and placement repairs the B0 stages against a bound 300 ps short of
+the period (without it, an interim run of the same netlist read 226 ps, since
+repair sees a positive slack as nothing to fix):
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +72,14 @@ B2 gave 314 to 349 ps on the arbiter, with setup at -2 ps. B3 added
      - -5 ps
      - 349
      - 0
+   * - B4
+     - +2 ps
+     - 0
+     - -5 ps
+     - 351
+     - 0
 
-The worst setup path of B3 runs from a macro's read data through the parity
+The worst setup path of B3 and B4 runs from a macro's read data through the parity
 tree into ``writeback_parity`` (+4 ps). The hold misses are the scan inputs,
 left for hold repair after the clock tree. Global routing on M2 to M6 shows no
 overflow.

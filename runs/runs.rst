@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something, in order. Timing is from
 ``flow/openroad/report.tcl`` on the placed database with placement parasitics
-and ideal clocks: setup at SS, hold at FF, in ps. Overflow is the number of
-congestion markers that global routing reports after placement. No run has
+and ideal clocks: setup at SS, hold at FF, in ps. Overflow is the total
+overflow that global routing reports after placement. No run has
 reached detailed routing, so no DRC count exists yet. Area is the standard-cell
 area of the synthesized netlist with scan flops, macros aside.
 
@@ -24,11 +24,11 @@ area of the synthesized netlist with scan flops, macros aside.
    * - S1
      - all
      - synthesis at three sizes
-     - 
-     - 
-     - 
-     - 
-     - 
+     - none
+     - none
+     - none
+     - none
+     - none
      - see record
      - :doc:`trial_synthesis`
    * - B1
@@ -61,6 +61,16 @@ area of the synthesized netlist with scan flops, macros aside.
      - not run
      - 1,237
      - :doc:`bank_placement`
+   * - B4
+     - ``pbm_bank``
+     - detailed placement
+     - +2
+     - 0
+     - -5
+     - 0
+     - not run
+     - 1,239
+     - :doc:`bank_placement`
    * - T1
      - ``pbm_tally``
      - detailed placement
@@ -91,3 +101,66 @@ area of the synthesized netlist with scan flops, macros aside.
      - not run
      - 8,264
      - :doc:`tally_placement`
+   * - S2
+     - all
+     - synthesis at three sizes
+     - none
+     - none
+     - none
+     - none
+     - none
+     - see record
+     - :doc:`trial_synthesis`
+   * - T4
+     - ``pbm_tally``
+     - detailed placement
+     - -9
+     - -244
+     - +1
+     - 0
+     - not run
+     - 8,806
+     - :doc:`tally_placement`
+   * - T5
+     - ``pbm_tally``
+     - detailed placement
+     - -17
+     - -242
+     - -3
+     - 0
+     - not run
+     - 8,822
+     - :doc:`tally_placement`
+   * - P1
+     - ``pbm``
+     - detailed placement
+     - -118
+     - -841
+     - 0
+     - 34,673
+     - not run
+     - 2,190 of its own
+     - :doc:`top_placement`
+   * - P2
+     - ``pbm``
+     - detailed placement
+     - +5
+     - 0
+     - +1
+     - 805
+     - not run
+     - 2,190 of its own
+     - :doc:`top_placement`
+   * - P3
+     - ``pbm``
+     - detailed placement
+     - +4
+     - 0
+     - +1
+     - 805
+     - not run
+     - 2,190 of its own
+     - :doc:`top_placement`
+
+The figures of the current databases come from B4, T5 and P3, on the flow of
+commit ``7f2d28c`` with the report changes of the commit that adds this table.

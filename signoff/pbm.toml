@@ -17,13 +17,13 @@ name = "shift"
 sdc = ["constraints/pbm.shift.sdc"]
 
 # The scan ports carry no traffic in func, so the specification gives them no
-# budget there. They are timed over the whole cycle, since the west banks'
+# budget there. They are timed over nearly the whole cycle, since the west banks'
 # chains cross the die to the east edge; shift mode holds them to 2 ns.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # macros inside the partitions
 [[macro]]

@@ -23,14 +23,14 @@ report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capac
 report_checks -scenes ss -path_delay max -group_path_count 40 -format end > $reports/setup_ss_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
-# find the worst setup slack into or out of the B0 stage
-proc worst_through {pattern} {
+# find the worst setup slack of the B0 stage
+proc worst_through {pattern directions} {
   set registers [get_cells -hierarchical -quiet $pattern]
   if {[llength $registers] == 0} {
-    return "none"
+    error "no register matches $pattern for the B0 figure"
   }
   set worst 1e9
-  foreach direction {-from -to} {
+  foreach direction $directions {
     foreach path [find_timing_paths $direction $registers -scenes ss -path_delay max -group_path_count 1] {
       set worst [expr {min($worst, [$path slack] * 1e12)}]
     }
@@ -39,10 +39,11 @@ proc worst_through {pattern} {
 }
 if {$level eq "pbm_bank"} {
   set b0_name b0_arbiter_slack_ps
-  set b0_slack [worst_through u_arbiter.*]
+  set b0_slack [worst_through u_arbiter.* {-from -to}]
 } elseif {$level eq "pbm_tally"} {
   set b0_name b0_compare_slack_ps
-  set b0_slack [worst_through u_compare.*]
+  # the B0 change sits between the registered counts and the verdict flops
+  set b0_slack [worst_through u_compare.* {-to}]
 }
 
 # write the figures
@@ -80,18 +81,30 @@ if {$level eq "pbm"} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+file delete -force $reports/congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/congestion.rpt
+
+# Sum the overflow of every congested edge. The router writes the file only
+# when congestion remains, and every entry must carry its overflow.
 set overflow 0
 if {[file exists $reports/congestion.rpt]} {
   set stream [open $reports/congestion.rpt]
-  set overflow [llength [regexp -all -inline {<item>} [read $stream]]]
+  set text [read $stream]
   close $stream
+  set entries [regexp -all {violation type:} $text]
+  set amounts [regexp -all -inline {overflow:([0-9]+)} $text]
+  if {$entries == 0 || [llength $amounts] != 2 * $entries} {
+    error "cannot read the overflow of $entries entries in $reports/congestion.rpt"
+  }
+  foreach {match amount} $amounts {
+    incr overflow $amount
+  }
 }
 
 # add the congestion figure
 set summary [open $reports/timing.rpt a]
 foreach channel [list stdout $summary] {
-  puts $channel "FIGURE global_route_overflow_markers $overflow"
+  puts $channel "FIGURE global_route_overflow $overflow"
 }
 close $summary
 

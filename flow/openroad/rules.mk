@@ -58,7 +58,7 @@ place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 
 # abstract and timing views for the top, one corner a session
 $(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.odb flow/openroad/abstract.tcl
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  $(partition_env) CORNERS=$$corner $(OPENROAD) -exit -no_init -no_splash -threads 4 \
 	    -log build/$*/logs/abstract_$$corner.log flow/openroad/abstract.tcl || exit 1; \
 	done

@@ -22,8 +22,10 @@ set dbu [$block getDbUnitsPerMicron]
 # size the strip from west to east, ring node region first, then the partitions with channels
 set ring_width 20.0
 set channel 6.0
-set north_corridor 12.0
-set south_corridor 14.0
+# Global routing of the first top placement overflowed in corridors of 12 and
+# 14 um (34,673 overflow on M2 to M6), so both are widened by 6 um.
+set north_corridor 18.0
+set south_corridor 20.0
 set order {u_bank0 u_bank1 u_tally u_bank2 u_bank3}
 set width $ring_width
 set part_height 0.0

@@ -12,7 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # place, timing and routability driven
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# Spread the top's cells along the corridors at a lower density, to leave
+# horizontal tracks for the buses that run past them.
+set top_density 0.35
+global_placement -timing_driven -routability_driven -density $top_density -pad_left 1 -pad_right 1
 write_db $out_dir/3_gpl.odb
 
 # Free scan_en, which both modes hold constant, so that repair buffers its tree.
