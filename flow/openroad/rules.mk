@@ -25,7 +25,7 @@ $(call partition_files,1_floorplan.odb): build/%/1_floorplan.odb: build/%/synth.
 $(call partition_files,2_pdn.odb): build/%/2_pdn.odb: build/%/1_floorplan.odb flow/openroad/pdn.tcl
 	$(call partition_stage,pdn)
 
-$(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb flow/openroad/scan.tcl
+$(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb flow/openroad/scan.tcl flow/openroad/scan_procs.tcl
 	$(call partition_stage,scan)
 
 $(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb flow/openroad/global_place.tcl
@@ -81,7 +81,7 @@ top_stage = $(top_env) $(OPENROAD) -exit -no_init -no_splash -threads 4 -log bui
 build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb flow/openroad/top_pdn.tcl
 	$(call top_stage,pdn,top_pdn)
 
-build/pbm/2_scan.odb: build/pbm/2_pdn.odb flow/openroad/top_scan.tcl
+build/pbm/2_scan.odb: build/pbm/2_pdn.odb flow/openroad/top_scan.tcl flow/openroad/scan_procs.tcl
 	$(call top_stage,scan,top_scan)
 
 build/pbm/3_place.odb: build/pbm/2_scan.odb flow/openroad/top_place.tcl flow/openroad/top_libraries.tcl
