@@ -16,28 +16,34 @@ partition_env = LEVEL=$(notdir $*) OUT_DIR=build/$* SYNTH_V=build/$*/synth.v \
 partition_stage = mkdir -p build/$*/logs && $(partition_env) \
   $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/$*/logs/$(1).log flow/openroad/$(1).tcl
 
-FLOW_SCRIPTS := flow/openroad/settings.tcl flow/openroad/libraries.tcl
+# Each stage depends on a content stamp of its scripts, so that a stage is redone
+# when a script's content changes, not its date.
+.PRECIOUS: build/stamps/%.hash
+build/stamps/%.hash: FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/openroad/$*
+
+FLOW_SCRIPTS := build/stamps/settings.tcl.hash build/stamps/libraries.tcl.hash
 partition_files = $(foreach level,$(PARTITIONS),build/$(level)/$(1))
 
-$(call partition_files,1_floorplan.odb): build/%/1_floorplan.odb: build/%/synth.v flow/openroad/floorplan.tcl $(FLOW_SCRIPTS)
+$(call partition_files,1_floorplan.odb): build/%/1_floorplan.odb: build/%/synth.v build/stamps/floorplan.tcl.hash $(FLOW_SCRIPTS)
 	$(call partition_stage,floorplan)
 
-$(call partition_files,2_pdn.odb): build/%/2_pdn.odb: build/%/1_floorplan.odb flow/openroad/pdn.tcl
+$(call partition_files,2_pdn.odb): build/%/2_pdn.odb: build/%/1_floorplan.odb build/stamps/pdn.tcl.hash
 	$(call partition_stage,pdn)
 
-$(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb flow/openroad/scan.tcl flow/openroad/scan_procs.tcl
+$(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb build/stamps/scan.tcl.hash build/stamps/scan_procs.tcl.hash
 	$(call partition_stage,scan)
 
-$(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb flow/openroad/global_place.tcl
+$(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb build/stamps/global_place.tcl.hash
 	$(call partition_stage,global_place)
 
-$(call partition_files,3_place.odb): build/%/3_place.odb: build/%/3_gpl.odb flow/openroad/place.tcl
+$(call partition_files,3_place.odb): build/%/3_place.odb: build/%/3_gpl.odb build/stamps/place.tcl.hash
 	$(call partition_stage,place)
 
-$(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb flow/openroad/report.tcl
+$(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb build/stamps/report.tcl.hash
 	$(call partition_stage,report)
 
-$(call partition_files,place.png): build/%/place.png: build/%/reports/timing.rpt flow/openroad/picture.py
+$(call partition_files,place.png): build/%/place.png: build/%/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/$*/3_place.def $@
 
 # floorplan, utilization, Vt and scan checks of a placed partition
@@ -57,7 +63,7 @@ place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 .PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_place,$(call partition_files,$(stage).odb))
 
 # abstract and timing views for the top, one corner a session
-$(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.odb flow/openroad/abstract.tcl
+$(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.odb build/stamps/abstract.tcl.hash
 	for corner in ss tt ff; do \
 	  $(partition_env) CORNERS=$$corner $(OPENROAD) -exit -no_init -no_splash -threads 4 \
 	    -log build/$*/logs/abstract_$$corner.log flow/openroad/abstract.tcl || exit 1; \
@@ -65,12 +71,12 @@ $(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.od
 	touch $@
 
 # top floorplan from the placed partitions' views
-build/pbm/1_floorplan.odb: build/pbm/synth.v flow/openroad/top_floorplan.tcl $(FLOW_SCRIPTS) \
+build/pbm/1_floorplan.odb: build/pbm/synth.v build/stamps/top_floorplan.tcl.hash $(FLOW_SCRIPTS) \
     $(foreach level,$(PARTITIONS),build/$(level)/abstract.done)
 	mkdir -p build/pbm/logs && LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/floorplan.log flow/openroad/top_floorplan.tcl
 
-build/pbm/floorplan.png: build/pbm/1_floorplan.odb flow/openroad/picture.py
+build/pbm/floorplan.png: build/pbm/1_floorplan.odb build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/1_floorplan.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
@@ -78,19 +84,19 @@ build/pbm/floorplan.png: build/pbm/1_floorplan.odb flow/openroad/picture.py
 top_env = LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v SDC_FUNC=constraints/pbm.func.sdc FLOW_HOME=$(FLOW_HOME)
 top_stage = $(top_env) $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/$(1).log flow/openroad/$(2).tcl
 
-build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb flow/openroad/top_pdn.tcl
+build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb build/stamps/top_pdn.tcl.hash
 	$(call top_stage,pdn,top_pdn)
 
-build/pbm/2_scan.odb: build/pbm/2_pdn.odb flow/openroad/top_scan.tcl flow/openroad/scan_procs.tcl
+build/pbm/2_scan.odb: build/pbm/2_pdn.odb build/stamps/top_scan.tcl.hash build/stamps/scan_procs.tcl.hash
 	$(call top_stage,scan,top_scan)
 
-build/pbm/3_place.odb: build/pbm/2_scan.odb flow/openroad/top_place.tcl flow/openroad/top_libraries.tcl
+build/pbm/3_place.odb: build/pbm/2_scan.odb build/stamps/top_place.tcl.hash build/stamps/top_libraries.tcl.hash
 	$(call top_stage,place,top_place)
 
-build/pbm/reports/timing.rpt: build/pbm/3_place.odb flow/openroad/report.tcl
+build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
 	$(call top_stage,report,report)
 
-build/pbm/place.png: build/pbm/reports/timing.rpt flow/openroad/picture.py
+build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 

@@ -59,10 +59,10 @@ commit `7f2d28c` and the report changes that follow it.
 ## Using the repository
 
 You need the machine's EDA tools on `PATH` (`yosys` with `read_slang`,
-`openroad`, `verilator`, `iverilog`, `klayout`), OpenROAD-flow-scripts' ASAP7
-platform in `$FLOW_HOME` (default `/opt/orfs/flow`), and the sign-off command
-`signoff`, which is the project's sign-off: only its `SIGNOFF PASS` signs a
-level off.
+`openroad` and `verilator`), the Python of `$PYTHON_EXE` with KLayout's module
+for the layout pictures, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`
+(default `/opt/orfs/flow`), and the sign-off command `signoff`, which is the
+project's sign-off: only its `SIGNOFF PASS` signs a level off.
 
 | command | what it does |
 |---|---|
@@ -86,7 +86,7 @@ inputs changes.
 | `tests/` | unit benches of the partitions and the clock-gate model for simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys synthesis and the OpenROAD stages |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks, cell counts and content stamps |
 | `designs/`, `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `doc/` | the specification, plan, constraints, integration notes and design review |
 | `runs/` | the run table and the records of the runs that decided something |
