@@ -28,6 +28,7 @@ module pbm_mgmt_tb;
     bit partial;
     bit dropped;
     bit answered;
+    bit core_reset_hit;
     int status;
     longint accepted_at;
     longint core_reset_seen;
@@ -236,18 +237,21 @@ module pbm_mgmt_tb;
       p.allowed = 1 << p.normal;
     end else begin
       p.allowed = (1 << p.normal) | (1 << STATUS_NOT_READY);
-      p.droppable = !core_rst_n;
+      p.core_reset_hit = core_rst_n == 1'b0 || mcycle - core_rise_at < 32;
     end
     pending[p.tag] = p;
   endfunction
 
-  // a reset drops the commands in flight
+  // A ring reset drops the commands in flight. A core reset alone lets them
+  // be answered not-ready, executed or not, but never drops them.
   function automatic void drop_pending(input bit ring);
     foreach (pending[tag]) begin
-      pending[tag].droppable = 1'b1;
       pending[tag].allowed |= 1 << STATUS_NOT_READY;
       if (ring) begin
+        pending[tag].droppable = 1'b1;
         pending[tag].dropped = 1'b1;
+      end else begin
+        pending[tag].core_reset_hit = 1'b1;
       end
     end
     if (ring) begin
@@ -355,11 +359,19 @@ module pbm_mgmt_tb;
     if (words[2] != data_expect) begin
       fail($sformatf("tag %0d data %h, expected %h", tag, words[2], data_expect));
     end
-    if ((words[1] == STATUS_DONE || words[1] == STATUS_BAD_ADDRESS) != executed.exists(key(p))) begin
+    // a command answered not-ready across a core reset may have run before it
+    if ((words[1] == STATUS_DONE || words[1] == STATUS_BAD_ADDRESS) != executed.exists(key(p))
+        && !(words[1] == STATUS_NOT_READY && p.core_reset_hit)) begin
       fail($sformatf("tag %0d status %0d but executed %0d times", tag, words[1],
                      executed.exists(key(p)) ? executed[key(p)] : 0));
     end
   endtask
+
+  // hold mgmt_out once a chosen answer has sent a given number of words
+  bit hold_on = 1'b0;
+  logic [7:0] hold_tag;
+  int hold_words = 0;
+  int answer_words_out = 0;
 
   always @(posedge mgmt_clk) begin
     if (!mgmt_rst_n || mcycle - ring_fall_at <= 4) begin
@@ -372,6 +384,9 @@ module pbm_mgmt_tb;
       ring_low_cycles = 0;
       if (mgmt_out_valid && mgmt_out_ready) begin
         out_words.push_back(mgmt_out_data);
+        if (out_words[0][31] && out_words[0][23:20] == NODE && out_words[0][15:8] == hold_tag) begin
+          answer_words_out = out_words.size();
+        end
         if (mgmt_out_last) begin
           if (out_words[0][31] && out_words[0][23:20] == NODE) begin
             check_answer(out_words);
@@ -388,7 +403,22 @@ module pbm_mgmt_tb;
         end
       end
     end
-    mgmt_out_ready <= $urandom_range(0, 99) < out_ready_percent;
+    mgmt_out_ready <= !(hold_on && answer_words_out >= hold_words) && $urandom_range(0, 99) < out_ready_percent;
+  end
+
+  // note where the node stood when a core reset reached the ring side
+  logic crossing_was_ready = 1'b0;
+  int reset_at_state[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  always @(posedge mgmt_clk) begin
+    crossing_was_ready <= u_mgmt.ring_side_rst_n;
+    if (crossing_was_ready && !u_mgmt.ring_side_rst_n && mgmt_rst_n && mcycle - ring_fall_at > 40) begin
+      if (u_mgmt.u_node.slot == 2'd3) begin
+        reset_at_state[3 + u_mgmt.u_node.send_word]++;
+      end else begin
+        reset_at_state[u_mgmt.u_node.slot]++;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -611,6 +641,18 @@ module pbm_mgmt_tb;
     join
   endtask
 
+  // wait for the node to take a whole command
+  task automatic wait_taken(input packet_t p);
+    int waited = 0;
+    while (!pending.exists(p.tag) && !p.answered && waited < 5000) begin
+      @(posedge mgmt_clk);
+      waited++;
+    end
+    if (waited >= 5000) begin
+      fail($sformatf("tag %0d never taken", p.tag));
+    end
+  endtask
+
   // wait for the engine to take a command
   task automatic wait_engine_busy();
     while (!engine_busy) begin
@@ -712,9 +754,6 @@ module pbm_mgmt_tb;
           end
         end
       join
-      if (p.answered) begin
-        fail("command in the core answered across a core reset");
-      end
       if (status_seen[STATUS_NOT_READY] == refused) begin
         fail("no command refused during the core reset");
       end
@@ -725,6 +764,11 @@ module pbm_mgmt_tb;
         send_queue.push_back(random_packet());
       end
       wait_idle(20000);
+      if (!p.answered) begin
+        fail($sformatf("tag %0d in the core at a core reset never answered", p.tag));
+      end else if (p.status != STATUS_NOT_READY) begin
+        fail($sformatf("tag %0d in the core at a core reset answered with status %0d", p.tag, p.status));
+      end
     end
 
     // ring reset alone with half a command taken
@@ -809,6 +853,80 @@ module pbm_mgmt_tb;
       wait_idle(20000);
     end
 
+    // core reset while an answer stands at each word position on mgmt_out
+    $display("pbm_mgmt_tb: core reset at each word of an answer");
+    for (int position = 0; position <= 3; position++) begin
+      for (int round = 0; round < 4; round++) begin
+        int waited;
+        p = good_command(round % 2);
+        hold_tag = p.tag;
+        hold_words = position;
+        answer_words_out = 0;
+        hold_on = 1'b1;
+        send_queue.push_back(p);
+        for (int i = 0; i < 3; i++) begin
+          send_queue.push_back(forward_packet());
+        end
+        waited = 0;
+        while (!(position == 0 ? u_mgmt.u_node.slot == 2'd3 : answer_words_out >= position) && waited < 2000) begin
+          @(posedge mgmt_clk);
+          waited++;
+        end
+        if (waited >= 2000) begin
+          fail($sformatf("answer of tag %0d never reached word %0d", p.tag, position));
+        end
+        ring_cycles(round);
+        fork
+          core_reset(5 + $urandom_range(0, 50));
+          begin
+            ring_cycles(6 + 2 * round);
+            hold_on = 1'b0;
+          end
+          begin
+            ring_cycles(2);
+            send_queue.push_back(good_command(1'b0));
+          end
+        join
+        wait_idle(5000);
+        hold_on = 1'b0;
+        if (!p.answered) begin
+          fail($sformatf("answer of tag %0d cut at word %0d by a core reset", p.tag, position));
+        end else if (position > 0 && p.status != p.normal) begin
+          fail($sformatf("answer of tag %0d changed to status %0d after its first word", p.tag, p.status));
+        end
+      end
+    end
+
+    // core reset at every ring cycle of a command's life
+    $display("pbm_mgmt_tb: core reset swept over a command in flight");
+    out_ready_percent = 50;
+    for (int offset = 0; offset < 256; offset++) begin
+      if (offset % 64 == 0 && reset_at_state[2] != 0 && reset_at_state[3] != 0 && reset_at_state[4] != 0
+          && reset_at_state[5] != 0) begin
+        break;
+      end
+      p = good_command(offset % 2);
+      send_queue.push_back(p);
+      send_queue.push_back(forward_packet());
+      send_queue.push_back(good_command(1'b1));
+      wait_taken(p);
+      ring_cycles(offset % 64 / 2);
+      if (offset % 2 == 1) begin
+        #($urandom_range(100, 1200));
+      end
+      core_reset($urandom_range(1, 40));
+      wait_idle(5000);
+      if (!p.answered) begin
+        fail($sformatf("tag %0d lost to a core reset %0d ring cycles after it was taken", p.tag, offset % 64 / 2));
+      end
+    end
+    out_ready_percent = 80;
+    $display("pbm_mgmt_tb: core reset reached the node with the slot free %0d, issuing %0d, waiting %0d, answering at word 0 %0d, 1 %0d, 2 %0d",
+             reset_at_state[0], reset_at_state[1], reset_at_state[2], reset_at_state[3], reset_at_state[4], reset_at_state[5]);
+    if (reset_at_state[2] == 0 || reset_at_state[3] == 0 || reset_at_state[4] == 0 || reset_at_state[5] == 0) begin
+      fail("a node state was never hit by a core reset");
+    end
+
     // random resets of either side under traffic
     $display("pbm_mgmt_tb: random resets under traffic");
     measuring = 1'b0;
@@ -848,7 +966,10 @@ module pbm_mgmt_tb;
       if (commands[i].answered && commands[i].status inside {STATUS_DONE, STATUS_BAD_ADDRESS} && count != 1) begin
         fail($sformatf("tag %0d executed %0d times", commands[i].tag, count));
       end
-      if (commands[i].answered && commands[i].status inside {STATUS_NOT_READY, STATUS_BAD_COMMAND} && count != 0) begin
+      if (commands[i].answered && commands[i].status == STATUS_BAD_COMMAND && count != 0) begin
+        fail($sformatf("bad command tag %0d executed", commands[i].tag));
+      end
+      if (commands[i].answered && commands[i].status == STATUS_NOT_READY && count != 0 && !commands[i].core_reset_hit) begin
         fail($sformatf("refused tag %0d executed", commands[i].tag));
       end
       if (!commands[i].answered && !commands[i].partial && !commands[i].dropped && !commands[i].droppable) begin
