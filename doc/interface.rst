@@ -452,10 +452,21 @@ Core reset (``rst_n`` low), with ``mgmt_rst_n`` high:
 - The tally then clears its queue array, 64 rows in each of its eight macros in
   parallel, which takes 64 cycles. ``ing_adm_ready`` rises within 96 cycles of
   ``rst_n`` rising.
-- A configuration command that reaches the ring node while the core is in reset
-  is answered with status 1 (not ready). The ring keeps forwarding other
-  packets. A command in the core when the reset starts is dropped with its
-  response.
+- Every command for this node that the ring node has taken whole gets exactly
+  one response of three words, and a response whose first word has gone out on
+  ``mgmt_out`` is always sent whole.
+- A command that is in the crossing or in the core when the reset starts, or
+  that is taken while the reset lasts, is answered with status 1 (not ready)
+  and data 0. A command that the core executed just before the reset may still
+  get its own response. A command answered with status 1 may also have been
+  executed before the reset. The reset then clears whatever it wrote, apart
+  from a bank entry, which is undefined after the reset anyway.
+- Every command taken 8 ``mgmt_clk`` cycles or more after ``rst_n`` falls,
+  while ``rst_n`` is still low, gets status 1, and every command taken 32
+  ``mgmt_clk`` cycles or more after ``rst_n`` rises is executed. A bad command
+  gets status 2 at any time, since the ring node checks it without the core.
+- The ring keeps forwarding other packets during the reset, and their words are
+  never interleaved with a response.
 
 Ring reset (``mgmt_rst_n`` low), with ``rst_n`` high:
 

@@ -203,9 +203,12 @@ module pbm_mgmt_node (
           end
         end
         SLOT_WAIT: begin
-          // a crossing reset drops the command with its answer
+          // A core reset clears the crossing and loses the core's answer, so
+          // answer not-ready from here rather than leave the sender waiting.
           if (!crossing_ready) begin
-            slot <= SLOT_FREE;
+            slot <= SLOT_SEND;
+            status <= STATUS_NOT_READY;
+            read_data <= '0;
           end else if (response_valid) begin
             slot <= SLOT_SEND;
             status <= response_data[33:32];
