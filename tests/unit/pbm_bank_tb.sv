@@ -567,6 +567,64 @@ module pbm_bank_tb;
     $display("link write held %0d cycles behind write-backs, retired %0d", link_stalls, retires);
   endtask
 
+  // Fill the link queue behind a macro whose write port is busy every cycle,
+  // over entries that still hold copies = 1 and a wrong next from earlier
+  // use, and decrement each queued cell exactly LINK_GAP cycles after its link.
+  task automatic check_full_link_queue();
+    int stream;
+    int targets [$];
+    int start;
+    int full_cycles;
+    take_cell(stream);
+    while (targets.size() < 8) begin
+      int number;
+      take_cell(number);
+      if (number / 256 == stream / 256) begin
+        targets.push_back(number);
+      end else begin
+        held.push_back(number);
+      end
+    end
+    foreach (targets[i]) begin
+      config_write(targets[i], make_entry(CW'(targets[i] ^ 12'h5A5), 1'b0, BW'(7), KW'(1)));
+    end
+    link_cell(stream, 120);
+    repeat (LINK_GAP + 2) @(negedge clk);
+    start = cycle;
+    for (int i = 0; i < 80; i++) begin
+      decrement(0, stream, start + i);
+    end
+    repeat (6) @(negedge clk);
+    foreach (targets[i]) begin
+      link_cell(targets[i], 2);
+    end
+    full_cycles = 0;
+    while (links_to_send.size() != 0) begin
+      @(negedge clk);
+      full_cycles += dut.u_link.count == 4'd8;
+    end
+    foreach (targets[i]) begin
+      decrement(1, targets[i], link_cycle[targets[i]] + LINK_GAP);
+    end
+    for (int i = 0; i < LINK_GAP + 2; i++) begin
+      @(negedge clk);
+      full_cycles += dut.u_link.count == 4'd8;
+    end
+    if (full_cycles == 0) fail("link queue never full");
+    wait_idle();
+    foreach (targets[i]) begin
+      decrement(2, targets[i], cycle);
+    end
+    while (remaining[stream] > 0) begin
+      decrement(0, stream, cycle);
+    end
+    wait_idle();
+    foreach (targets[i]) begin
+      if (cell_state[targets[i]] == LINKED) fail($sformatf("queued link cell %0d not freed", targets[i]));
+    end
+    $display("link queue full %0d cycles, 8 queued links decremented at the link gap", full_cycles);
+  endtask
+
   task automatic check_parity();
     int number;
     logic [31:0] entry;
@@ -700,6 +758,8 @@ module pbm_bank_tb;
     check_gaps();
     $display("held link write");
     check_held_link();
+    $display("full link queue behind a busy macro");
+    check_full_link_queue();
     $display("parity errors and registers");
     check_parity();
     $display("configuration under load");
