@@ -189,6 +189,12 @@ A link adds one to the ingress-port count of ``ing_link_port``. A cell that the
 writer holds and will not use is linked with ``eop`` = 1 and ``copies`` = 1 and
 then returned with a late drop or a transmit event.
 
+A link is written into its entry when the entry's macro has a free write port.
+Until then it waits in its bank's link queue of 8, where every read of its cell
+finds it. A link is therefore seen by every transmit event and walk decrement
+of its cell that keeps the ordering rules below, whatever other traffic the
+block carries.
+
 Admission (in and out, north)
 -----------------------------
 
@@ -425,7 +431,10 @@ transmit count stays below its limit. On random traffic it sustains at least
 Readiness
 ---------
 
-- ``ing_link_ready`` is high when the block can take a link to any bank.
+- ``ing_link_ready`` is high when every bank's link queue has room for the
+  link that may be taken on this edge, so an accepted link never waits at the
+  top. It stays low while any bank's link queue is full, which can last as long
+  as one macro's write port is taken by a decrement in every cycle.
 - ``egr_tx0_ready`` and ``egr_tx1_ready`` are high when the port's reorder
   buffer has room, every bank can take an event from that port, and no queue's
   pending transmit count is near its limit of 31.

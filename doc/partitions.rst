@@ -99,3 +99,27 @@ the ingress port and a 4-bit tag. Its result carries the source (0 for
 entry's ``next``, ``eop`` and ``bytes``, ``res_error`` and ``res_freed``. The
 top uses the tag as the reorder-buffer slot of a transmit event, or the walk
 slot of a reclaim.
+
+Bank link writes
+----------------
+
+The top sends an accepted link to its bank from the port flop, on the edge
+after acceptance, and only against a credit. ``ing_link_ready`` is high only
+while every bank's credit count covers the link that may be accepted on the
+current edge, so the top never holds a link back. The bank lands the link in
+its arrival flop on the next edge and then keeps it in its link queue of 8,
+which returns a credit for each entry that leaves.
+
+The head of the queue is written when the write-back stage does not take the
+same macro's write port on that edge. Every read issued by the bank
+(decrement, free-list pop or configuration access) compares its index with the
+arrival flop, each live queue entry and the link write flop. A match supplies
+the entry's fields and retires the queued link, and the read's own write-back
+then writes the entry. A retired head leaves the queue without a write.
+
+A link accepted on edge ``t`` is therefore visible to every read issued from
+edge ``t + 1`` on, until its write lands, however long its macro stays busy.
+The ordering rules of the specification give 8 cycles, so 7 remain. The
+directed check ``tests/cases/top_link_visibility_tb.sv`` measures this at the
+top and fails when an accepted link is not visible within 8 cycles or drops out
+of view before it is written.
