@@ -85,14 +85,21 @@ module pbm_tally_tb;
   int ref_shift [8];
   int ref_limit;
   int guard_until [QUEUES];
-  bit expect_admit [$];
+  int expect_admit [$];
   int expect_cycle [$];
+  int expect_queue [$];
+  int expect_cells [$];
+  bit loose = 1'b0;
+  int written_expect [8][$];
+  bit open_log [int];
+  bit full_log [int];
   int cycle = 0;
   int errors = 0;
   int checks = 0;
   int verdicts = 0;
   int admits = 0;
   int credits = 4;
+  bit verdict_log [$];
   int credit_pulses = 0;
   logic cfg_seen = 1'b0;
   logic [31:0] cfg_seen_data = '0;
@@ -135,7 +142,14 @@ module pbm_tally_tb;
         if (ref_port[p] < 0) ref_port[p] = 0;
       end
     end
-    if (adm_valid) begin
+    if (adm_valid && loose) begin
+      // either outcome is allowed; the verdict updates the reference
+      expect_admit.push_back(2);
+      expect_cycle.push_back(cycle);
+      written_expect[macro_of(int'(adm_queue))].push_back(-1);
+      expect_queue.push_back(int'(adm_queue));
+      expect_cells.push_back(int'(adm_cells));
+    end else if (adm_valid) begin
       threshold = int'(free_cells) >> ref_shift[adm_queue & 7];
       admit = (ref_count[adm_queue] < threshold) && (ref_port[adm_port] < ref_limit);
       if (admit) begin
@@ -145,8 +159,11 @@ module pbm_tally_tb;
         ref_drops[adm_queue] += 1;
       end
       if (trace) $display("  cycle %0d request q%0d m%0d row%0d port%0d cells%0d count %0d port %0d thr %0d admit %0d", cycle, adm_queue, macro_of(int'(adm_queue)), adm_queue >> 3, adm_port, adm_cells, ref_count[adm_queue], ref_port[adm_port], threshold, admit);
-      expect_admit.push_back(admit);
+      expect_admit.push_back(int'(admit));
       expect_cycle.push_back(cycle);
+      written_expect[macro_of(int'(adm_queue))].push_back(ref_count[adm_queue]);
+      expect_queue.push_back(int'(adm_queue));
+      expect_cells.push_back(int'(adm_cells));
     end
     if (txq0_valid && ref_count[txq0_queue] > 0) ref_count[txq0_queue] -= 1;
     if (txq1_valid && ref_count[txq1_queue] > 0) ref_count[txq1_queue] -= 1;
@@ -164,6 +181,8 @@ module pbm_tally_tb;
 
   // Present one cycle of stimulus and clear the pulses
   task automatic tick();
+    open_log[cycle] = adm_open;
+    full_log[cycle] = pending_full;
     model_cycle();
     @(posedge clk);
     #0.1;
@@ -188,12 +207,20 @@ module pbm_tally_tb;
       if (expect_admit.size() == 0) begin
         fail("verdict without a request");
       end else begin
-        bit want;
+        int want;
         int sent;
+        int queue;
+        int cells;
         want = expect_admit.pop_front();
         sent = expect_cycle.pop_front();
+        queue = expect_queue.pop_front();
+        cells = expect_cells.pop_front();
         checks++;
-        if (verdict_admit != want) begin
+        if (want == 2 && verdict_admit) begin
+          ref_count[queue] += cells;
+        end else if (want == 2) begin
+          ref_drops[queue] += 1;
+        end else if (verdict_admit != want[0]) begin
           fail($sformatf("verdict %0d for the request of cycle %0d, expected %0d", verdict_admit, sent, want));
           if (trace) $display("  trace: see the request log above");
         end
@@ -201,6 +228,7 @@ module pbm_tally_tb;
           fail($sformatf("verdict latency %0d edges", cycle - sent));
         end
         if (verdict_admit) admits++;
+        verdict_log.push_back(verdict_admit);
       end
     end
     if (drop_credit) begin
@@ -307,6 +335,7 @@ module pbm_tally_tb;
 
   // Count the forward paths taken, to show what the runs covered
   int alt_used = 0;
+  int pending_peak [8];
   int follow [8];
   int from_c [8];
   int from_w [8];
@@ -314,6 +343,7 @@ module pbm_tally_tb;
 
   for (genvar m = 0; m < 8; m++) begin : g_cover
     initial begin
+      pending_peak[m] = 0;
       follow[m] = 0;
       from_c[m] = 0;
       from_w[m] = 0;
@@ -325,6 +355,27 @@ module pbm_tally_tb;
       if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_c) from_c[m]++;
       if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_w) from_w[m]++;
       if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_h) from_h[m]++;
+      for (int r = 0; r < 64; r++) begin
+        if (int'(dut.g_macro[m].u_lane.pending[r]) > pending_peak[m]) pending_peak[m] = int'(dut.g_macro[m].u_lane.pending[r]);
+      end
+    end
+
+    // Check the count that each admission writes, which must include the
+    // outcome of every earlier admission to its queue
+    always @(posedge clk) begin
+      if (dut.g_macro[m].u_lane.w_valid && dut.g_macro[m].u_lane.w_admit) begin
+        int want;
+        checks++;
+        if (written_expect[m].size() == 0) begin
+          fail($sformatf("macro %0d writes an admission that was never requested", m));
+        end else begin
+          want = written_expect[m].pop_front();
+          if (want >= 0 && int'(dut.g_macro[m].u_lane.w_word[13:0]) != want) begin
+            fail($sformatf("macro %0d row %0d: admission writes count %0d, expected %0d", m,
+                           dut.g_macro[m].u_lane.w_row, dut.g_macro[m].u_lane.w_word[13:0], want));
+          end
+        end
+      end
     end
   end
 
@@ -509,6 +560,221 @@ module pbm_tally_tb;
     if (fell < 0) fail("pending_full stays high after the drain");
     settle();
     check_queue(q);
+  endtask
+
+  // The top lowers ing_adm_ready and the transmit readies one edge after
+  // adm_open falls or pending_full rises, so its requests stop two cycles later
+  function automatic bit admission_allowed();
+    return !open_log.exists(cycle - 2) || open_log[cycle - 2];
+  endfunction
+
+  function automatic bit transmit_allowed();
+    return !full_log.exists(cycle - 2) || !full_log[cycle - 2];
+  endfunction
+
+  // Bring a queue's count to a value with transmit decrements or admissions
+  task automatic set_count(int queue, int target);
+    int previous;
+    logic [FW-1:0] saved_free;
+    while (ref_count[queue] > target) begin
+      txq0_valid = 1'b1;
+      txq0_queue = QW'(queue);
+      if (ref_count[queue] - target > 1) begin
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(queue);
+      end
+      tick();
+    end
+    // Lift the threshold so that the count can pass it
+    saved_free = free_cells;
+    if (ref_count[queue] < target) begin
+      free_cells = '1;
+      idle(4);
+    end
+    while (ref_count[queue] < target) begin
+      previous = ref_count[queue];
+      admit_request(queue, 11, target - previous > 63 ? 63 : target - previous);
+      tick();
+      if (ref_count[queue] == previous) begin
+        fail($sformatf("count of queue %0d cannot reach %0d", queue, target));
+        break;
+      end
+    end
+    free_cells = saved_free;
+    settle();
+  endtask
+
+  // Run one step pattern on a queue from a starting count and compare the
+  // verdicts with the ones given. Each character is one cycle: r a request,
+  // t a request with a transmit decrement of the queue, x a transmit
+  // decrement alone, d a late drop of one cell, and . an idle cycle. A late
+  // drop may or may not count for the requests of the next 16 cycles, so
+  // after one the verdicts are taken as they come and only the count must
+  // add up.
+  task automatic pattern(string what, int queue, int start, int cells, string steps, string want);
+    string seen;
+    int first;
+    logic [31:0] value;
+    bit dropped;
+    set_count(queue, start);
+    queue_write(queue, 1, 0);
+    ref_watermark[queue] = 0;
+    first = verdict_log.size();
+    dropped = 1'b0;
+    for (int i = 0; i < steps.len(); i++) begin
+      loose = dropped;
+      if (steps[i] == "r" || steps[i] == "t") admit_request(queue, 12, cells);
+      if (steps[i] == "t" || steps[i] == "x") begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(queue);
+      end
+      if (steps[i] == "d") begin
+        drop_valid = 1'b1;
+        drop_queue = QW'(queue);
+        drop_cells = LW'(1);
+        dropped = 1'b1;
+      end
+      tick();
+    end
+    loose = 1'b0;
+    settle();
+    seen = "";
+    for (int i = first; i < verdict_log.size(); i++) seen = {seen, verdict_log[i] ? "1" : "0"};
+    $display("  %s: from %0d, %0d cells, steps %s, verdicts %s, count %0d", what, start, cells, steps, seen, ref_count[queue]);
+    if (want != "") begin
+      checks++;
+      if (seen != want) fail($sformatf("%s: verdicts %s, expected %s", what, seen, want));
+    end
+    // the watermark follows whichever outcomes were taken
+    if (dropped) begin
+      queue_read(queue, 1, value);
+      ref_watermark[queue] = int'(value);
+    end
+    check_queue(queue);
+  endtask
+
+  // Admissions to one queue at the threshold of 100, back to back and
+  // further apart, with transmit decrements and late drops among them
+  task automatic test_back_to_back();
+    int q;
+    int alt_before;
+    $display("test back_to_back");
+    free_cells = FW'(200);
+    q = queue_at(5, 12);
+    alt_before = alt_used;
+    pattern("two back to back", q, 99, 10, "rr", "10");
+    pattern("three back to back", q, 99, 10, "rrr", "100");
+    pattern("four back to back", q, 85, 5, "rrrr", "1110");
+    pattern("two, one idle cycle apart", q, 99, 10, "r.r", "10");
+    pattern("two, two idle cycles apart", q, 99, 10, "r..r", "10");
+    pattern("three from below", q, 60, 20, "rrr", "110");
+    pattern("transmit with the first", q, 100, 10, "tr", "01");
+    pattern("transmit with the first, then two more", q, 100, 10, "trr", "010");
+    pattern("transmit between, one idle cycle apart", q, 100, 10, "rxr", "01");
+    pattern("transmit between, two idle cycles apart", q, 100, 10, "r.xr", "01");
+    pattern("transmit with the second", q, 99, 10, "rt", "10");
+    pattern("transmits with every request", q, 101, 1, "tttt", "0011");
+    pattern("late drop then two back to back", q, 100, 10, "drr", "");
+    pattern("late drop between, one cycle apart", q, 99, 10, "rdr", "");
+    pattern("late drop between, two cycles apart", q, 100, 5, "rd.r", "");
+    $display("  admitted versions taken %0d", alt_used - alt_before);
+  endtask
+
+  // Single-cell requests every cycle to one macro, alternating between two
+  // queues when second is not negative, with transmit decrements of that
+  // macro sent as the top would send them. A port's queue of -1 sends
+  // nothing, and -2 takes the macro's other queues in turn.
+  task automatic incast(string what, int first, int second, int tx0_queue, int tx1_queue, int cycles, int per_cycle);
+    int sent;
+    int tx_sent;
+    int tx_held;
+    int full;
+    int turn;
+    int verdicts_before;
+    int admits_before;
+    int macro;
+    sent = 0;
+    tx_sent = 0;
+    tx_held = 0;
+    full = 0;
+    turn = 0;
+    verdicts_before = verdicts;
+    admits_before = admits;
+    macro = macro_of(first);
+    // every row of the macro drains before the run
+    idle(80);
+    pending_peak[macro] = 0;
+    for (int t = 0; t < cycles; t++) begin
+      if (admission_allowed()) begin
+        admit_request((second >= 0 && t % 2 == 1) ? second : first, 13, 1);
+        sent++;
+      end
+      if (transmit_allowed()) begin
+        for (int port = 0; port < 2; port++) begin
+          int queue;
+          queue = port == 0 ? tx0_queue : tx1_queue;
+          if (queue == -2) begin
+            // skip the requested rows
+            do turn = (turn + 1) % 64; while (queue_at(macro, turn) == first || queue_at(macro, turn) == second);
+            queue = queue_at(macro, turn);
+          end
+          if (queue >= 0 && port == 0) begin
+            txq0_valid = 1'b1;
+            txq0_queue = QW'(queue);
+          end
+          if (queue >= 0 && port == 1) begin
+            txq1_valid = 1'b1;
+            txq1_queue = QW'(queue);
+          end
+          if (queue >= 0) tx_sent++;
+        end
+      end else begin
+        tx_held++;
+      end
+      if (pending_full) full++;
+      tick();
+    end
+    idle(6);
+    $display("  %s: %0d cycles, %0d requests (%0d admitted), %0d transmits (%0.2f a cycle), held %0d cycles, pending_full %0d cycles, peak pending %0d",
+             what, cycles, sent, admits - admits_before, tx_sent, real'(tx_sent) / cycles, tx_held, full, pending_peak[macro]);
+    expect_equal($sformatf("%s: requests", what), sent, cycles);
+    expect_equal($sformatf("%s: transmits", what), tx_sent, per_cycle * cycles);
+    expect_equal($sformatf("%s: verdicts", what), verdicts - verdicts_before, sent);
+  endtask
+
+  // Incast to queue 0 over its threshold with transmits in its macro
+  task automatic test_incast();
+    int q;
+    int other;
+    int third;
+    int fourth;
+    $display("test incast");
+    free_cells = FW'(4000);
+    q = 0;
+    other = queue_at(0, 37);
+    third = queue_at(0, 50);
+    fourth = queue_at(0, 9);
+    set_count(q, 630);
+    set_count(other, 1000);
+    set_count(third, 400);
+    set_count(fourth, 500);
+    for (int row = 1; row < 64; row++) begin
+      if (ref_count[queue_at(0, row)] < 40) set_count(queue_at(0, row), 40);
+    end
+    // the threshold of class 0 becomes 250
+    set_shift(0, 4);
+    incast("own queue on port 0", q, -1, q, -1, 500, 1);
+    incast("own queue on port 0, another on port 1", q, -1, q, other, 300, 2);
+    incast("two other queues", q, -1, other, third, 300, 2);
+    incast("the macro's other queues in turn", q, -1, -2, -2, 800, 2);
+    incast("two queues in turn, each on its own port", q, fourth, q, fourth, 300, 2);
+    settle();
+    check_queue(q);
+    check_queue(other);
+    check_queue(third);
+    check_queue(fourth);
+    for (int row = 1; row < 64; row += 7) check_queue(queue_at(0, row));
+    set_shift(0, 1);
   endtask
 
   task automatic test_ports();
@@ -746,6 +1012,8 @@ module pbm_tally_tb;
     test_gaps();
     test_late_drops();
     test_pending_full();
+    test_back_to_back();
+    test_incast();
     test_ports();
     test_config();
     test_parity();
