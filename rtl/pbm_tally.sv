@@ -77,6 +77,7 @@ module pbm_tally
 
   // Input flops
   logic adm_valid_q;
+  logic adm_repeat_q;
   logic [LANES-1:0] adm_macro_q;
   logic [QW-1:0] adm_queue_q;
   logic [PW-1:0] adm_port_q;
@@ -102,6 +103,7 @@ module pbm_tally
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       adm_valid_q <= 1'b0;
+      adm_repeat_q <= 1'b0;
       adm_macro_q <= '0;
       adm_queue_q <= '0;
       adm_port_q <= '0;
@@ -121,6 +123,7 @@ module pbm_tally
       cfg_valid_q <= 1'b0;
     end else begin
       adm_valid_q <= adm_valid;
+      adm_repeat_q <= adm_valid && adm_valid_q && (adm_queue == adm_queue_q);
       adm_macro_q <= adm_valid ? LANES'(1) << macro_of(adm_queue) : '0;
       adm_queue_q <= adm_queue;
       adm_port_q <= adm_port;
@@ -311,6 +314,7 @@ module pbm_tally
     logic wr_en;
     logic [5:0] wr_addr;
     logic [63:0] wr_data;
+    logic [63:0] wr_mask;
 
     pbm_tally_lane #(
       .MACRO(m)
@@ -320,6 +324,7 @@ module pbm_tally
       .clearing(clearing),
       .clear_row(clear_row),
       .adm_hit(adm_macro_q[m]),
+      .adm_repeat(adm_repeat_q),
       .adm_row(adm_queue_q[8:3]),
       .adm_cells(adm_cells_q),
       .txq0_valid(txq0_valid_q),
@@ -351,7 +356,8 @@ module pbm_tally
       .rd_data(rd_data),
       .wr_en(wr_en),
       .wr_addr(wr_addr),
-      .wr_data(wr_data)
+      .wr_data(wr_data),
+      .wr_mask(wr_mask)
     );
 
     pbm_sram_64x64 u_sram (
@@ -362,7 +368,7 @@ module pbm_tally
       .wr_en(wr_en),
       .wr_addr(wr_addr),
       .wr_data(wr_data),
-      .wr_mask('1)
+      .wr_mask(wr_mask)
     );
   end
 

@@ -9,8 +9,10 @@ module pbm_tally_lane
   input  logic clearing,
   input  logic [5:0] clear_row,
 
-  // admission for this macro in the input flop
+  // admission for this macro in the input flop, and whether it repeats the
+  // queue of the admission one cycle ahead
   input  logic adm_hit,
+  input  logic adm_repeat,
   input  logic [5:0] adm_row,
   input  logic [LW-1:0] adm_cells,
 
@@ -55,7 +57,8 @@ module pbm_tally_lane
   input  logic [63:0] rd_data,
   output logic wr_en,
   output logic [5:0] wr_addr,
-  output logic [63:0] wr_data
+  output logic [63:0] wr_data,
+  output logic [63:0] wr_mask
 );
 
   localparam int ROWS = 64;
@@ -110,6 +113,7 @@ module pbm_tally_lane
   logic r_from_w;
   logic r_from_h;
   logic r_from_ram;
+  logic [4:0] r_taken;
 
   // Arithmetic stage registers
   logic a_valid;
@@ -149,6 +153,35 @@ module pbm_tally_lane
 
   logic [59:0] h_word;
 
+  // Side drain registers
+  logic [ROWS-1:0] side_rows;
+  logic [7:0] side_groups;
+  logic [7:0][2:0] side_low;
+  logic [2:0] side_group;
+  logic side_valid;
+  logic [5:0] side_row;
+  logic [ROWS-1:0] side_row_hot;
+  logic side_issue;
+  logic s1_valid;
+  logic [5:0] s1_row;
+  logic [4:0] s1_pending;
+  logic s2_valid;
+  logic s2_live;
+  logic [5:0] s2_row;
+  logic [4:0] s2_pending;
+  logic [COUNT_W-1:0] s2_count;
+  logic s3_valid;
+  logic s3_live;
+  logic [5:0] s3_row;
+  logic [4:0] s3_pending;
+  logic [COUNT_W-1:0] s3_count;
+  logic whole_write;
+  logic s3_parity;
+  logic s1_taken;
+  logic s2_taken;
+  logic s3_taken;
+  logic [4:0] taken_pending;
+
   // Keep a copy of the verdict for this lane only, so that no flop drives
   // every lane's selects.
   logic admitted;
@@ -177,7 +210,7 @@ module pbm_tally_lane
   assign issue_row_hot = adm_hit ? adm_row_hot : (grant ? cand_row_hot : '0);
 
   assign rd_en = issue_valid;
-  assign rd_addr = issue_row;
+  assign rd_addr = side_issue ? side_row : issue_row;
 
   // Pending transmit decrements per row
   logic [ROWS-1:0][4:0] pending;
@@ -186,19 +219,25 @@ module pbm_tally_lane
   logic [ROWS-1:0] tx1_hot;
   logic [ROWS-1:0] nonzero;
   logic [ROWS-1:0] high;
+  logic [ROWS-1:0] rising;
   logic [4:0] issue_pending;
+  logic [4:0] side_pending;
+  logic [ROWS-1:0] side_drain_hot;
 
   assign tx0_hot = (txq0_valid && macro_of(txq0_queue) == SELF) ? ROWS'(1) << txq0_queue[8:3] : '0;
   assign tx1_hot = (txq1_valid && macro_of(txq1_queue) == SELF) ? ROWS'(1) << txq1_queue[8:3] : '0;
 
-  // Drain the issued row whole and keep this cycle's decrements
+  // Drain the issued rows whole and keep this cycle's decrements
   always_comb begin
     issue_pending = '0;
+    side_pending = '0;
     for (int r = 0; r < ROWS; r++) begin
-      pending_next[r] = (issue_row_hot[r] ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
+      pending_next[r] = ((issue_row_hot[r] || side_drain_hot[r]) ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
       high[r] = pending[r][4];
       nonzero[r] = |pending[r];
+      rising[r] = |pending[r][4:2];
       issue_pending = issue_pending | (issue_row_hot[r] ? pending[r] : 5'd0);
+      side_pending = side_pending | (side_row_hot[r] ? pending[r] : 5'd0);
     end
   end
 
@@ -272,6 +311,96 @@ module pbm_tally_lane
     end
   end
 
+  // Side drains. An admission that repeats the queue of the admission ahead
+  // takes its count from the forward path, so the read port is free, and
+  // the write of the admission ahead is overwritten one cycle later, so the
+  // write slot three cycles on is free. Both go to draining a pending count
+  // of 4 or more in another row, to keep an incast from starving the other
+  // queues of the macro. A side drain never forwards. It starts only on a
+  // row that no operation is updating, and an operation that issues on its
+  // row before its write takes over its pending count.
+
+  assign side_row_hot = ROWS'(1) << side_row;
+  assign side_drain_hot = side_issue ? side_row_hot : '0;
+
+  // Pick the lowest rising row for the next cycle, other than the one
+  // drained now
+  assign side_rows = rising & ~side_drain_hot;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      side_groups[g] = |side_rows[8*g +: 8];
+      side_low[g] = lowest_of_8(side_rows[8*g +: 8]);
+    end
+  end
+
+  assign side_group = lowest_of_8(side_groups);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+      side_row <= '0;
+    end else begin
+      side_valid <= |side_groups;
+      side_row <= {side_group, side_low[side_group]};
+    end
+  end
+
+  // Start only on a row with nothing in flight to it. A repeated admission
+  // has the row of the read stage, so compare with that register.
+  assign side_issue = adm_hit && adm_repeat && side_valid && !clearing
+                   && (side_row != r_row)
+                   && !(a_valid && a_row == side_row)
+                   && !(c_valid && c_row == side_row)
+                   && !(w_valid && w_row == side_row)
+                   && !(s1_valid && s1_row == side_row)
+                   && !(s2_valid && s2_row == side_row)
+                   && !(s3_valid && s3_row == side_row);
+
+  // Hand a side drain's pending count to an operation that issues on its row
+  assign s1_taken = issue_valid && s1_valid && (s1_row == issue_row);
+  assign s2_taken = issue_valid && s2_live && (s2_row == issue_row);
+  assign s3_taken = issue_valid && s3_live && (s3_row == issue_row);
+  assign taken_pending = (s1_taken ? s1_pending : 5'd0)
+                       | (s2_taken ? s2_pending : 5'd0)
+                       | (s3_taken ? s3_pending : 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_row <= '0;
+      s1_pending <= '0;
+      s2_valid <= 1'b0;
+      s2_live <= 1'b0;
+      s2_row <= '0;
+      s2_pending <= '0;
+      s2_count <= '0;
+      s3_valid <= 1'b0;
+      s3_live <= 1'b0;
+      s3_row <= '0;
+      s3_pending <= '0;
+      s3_count <= '0;
+      whole_write <= 1'b1;
+    end else begin
+      s1_valid <= side_issue;
+      s1_row <= side_row;
+      s1_pending <= side_pending;
+      s2_valid <= s1_valid;
+      s2_live <= s1_valid && !s1_taken;
+      s2_row <= s1_row;
+      s2_pending <= s1_pending;
+      s2_count <= rd_data[COUNT_W-1:0];
+      s3_valid <= s2_valid;
+      s3_live <= s2_live && !s2_taken;
+      s3_row <= s2_row;
+      s3_pending <= s2_pending;
+      s3_count <= (s2_count > COUNT_W'(s2_pending)) ? s2_count - COUNT_W'(s2_pending) : '0;
+      whole_write <= !(s2_live && !s2_taken);
+    end
+  end
+
+  assign s3_parity = ^s3_count;
+
   // Register forward selects against the operations ahead. The operation one
   // ahead is still in the arithmetic stage when this one reads, so it is
   // followed one stage later; the others are taken in the read stage.
@@ -297,6 +426,7 @@ module pbm_tally_lane
       r_from_w <= 1'b0;
       r_from_h <= 1'b0;
       r_from_ram <= 1'b0;
+      r_taken <= '0;
     end else begin
       r_valid <= issue_valid;
       r_kind <= adm_hit ? KIND_ADMIT : cand_kind;
@@ -308,6 +438,7 @@ module pbm_tally_lane
       r_from_w <= !ahead_r && !ahead_a && ahead_c;
       r_from_h <= !ahead_r && !ahead_a && !ahead_c && ahead_w;
       r_from_ram <= !ahead_r && !ahead_a && !ahead_c && !ahead_w;
+      r_taken <= taken_pending;
     end
   end
 
@@ -318,7 +449,11 @@ module pbm_tally_lane
   logic [59:0] w_word;
   logic [59:0] r_source;
   logic signed [LW+1:0] r_offset;
+  logic [4:0] r_pending_all;
   logic ram_parity_bad;
+
+  // A side drain's count taken over at issue joins the row's own
+  assign r_pending_all = r_pending + r_taken;
 
   assign r_source = ({60{r_from_ram}} & rd_data[59:0])
                   | ({60{r_from_c}} & c_word_other)
@@ -328,9 +463,9 @@ module pbm_tally_lane
   // Form the cell offset of the second result ahead of the arithmetic
   always_comb begin
     if (r_kind == KIND_ADMIT) begin
-      r_offset = (LW + 2)'(r_cells) - (LW + 2)'(r_pending);
+      r_offset = (LW + 2)'(r_cells) - (LW + 2)'(r_pending_all);
     end else begin
-      r_offset = -((LW + 2)'(r_cells) + (LW + 2)'(r_pending));
+      r_offset = -((LW + 2)'(r_cells) + (LW + 2)'(r_pending_all));
     end
   end
 
@@ -353,14 +488,14 @@ module pbm_tally_lane
       a_valid <= r_valid;
       a_kind <= r_kind;
       a_row <= r_row;
-      a_pending <= r_pending;
+      a_pending <= r_pending_all;
       a_cells <= r_cells;
       a_offset <= r_offset;
       a_follow <= r_follow;
       a_dual <= r_from_c && (c_kind == KIND_ADMIT);
       a_word_other <= r_source;
       a_word_admit <= c_word_admit;
-      parity_error <= r_valid && r_from_ram && ram_parity_bad;
+      parity_error <= ((r_valid && r_from_ram) || s1_valid) && ram_parity_bad;
     end
   end
 
@@ -558,14 +693,36 @@ module pbm_tally_lane
     end
   end
 
-  // Write stage
+  // Write stage. A side drain writes its count in place of the admission
+  // here, whose row the next admission writes again. No side drain starts
+  // during the clear, so the clear needs no term here.
+  logic side_write;
+  logic [63:0] w_data;
+
+  assign side_write = s3_live;
   assign w_word = (w_admit && admitted) ? w_word_admit : w_word_other;
-  assign wr_en = w_valid || clearing;
-  assign wr_addr = clearing ? clear_row : w_row;
-  assign wr_data = {word_parity(w_word), w_word};
+  assign w_data = {word_parity(w_word), w_word};
+
+  assign wr_en = w_valid || side_write || clearing;
+  assign wr_addr = clearing ? clear_row : (side_write ? s3_row : w_row);
+
+  // Select only the count and its parity bit, and mask the rest from a flop
+  // of its own, to keep the select off the other write-data pins
+  for (genvar b = 0; b < 64; b++) begin : g_write_bit
+    if (b < COUNT_W) begin : g_count
+      assign wr_data[b] = side_write ? s3_count[b] : w_data[b];
+      assign wr_mask[b] = 1'b1;
+    end else if (b == 60) begin : g_count_parity
+      assign wr_data[b] = side_write ? s3_parity : w_data[b];
+      assign wr_mask[b] = 1'b1;
+    end else begin : g_other
+      assign wr_data[b] = w_data[b];
+      assign wr_mask[b] = whole_write;
+    end
+  end
 
   assign cfg_sample_valid = r_valid && (r_kind == KIND_CONFIG);
-  assign cfg_sample_pending = r_pending;
+  assign cfg_sample_pending = r_pending_all;
   assign cfg_done = w_valid && w_config;
   assign cfg_word = w_word_other;
 

@@ -335,6 +335,8 @@ module pbm_tally_tb;
 
   // Count the forward paths taken, to show what the runs covered
   int alt_used = 0;
+  int side_drains = 0;
+  int side_taken = 0;
   int pending_peak [8];
   int follow [8];
   int from_c [8];
@@ -357,6 +359,26 @@ module pbm_tally_tb;
       if (dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_from_h) from_h[m]++;
       for (int r = 0; r < 64; r++) begin
         if (int'(dut.g_macro[m].u_lane.pending[r]) > pending_peak[m]) pending_peak[m] = int'(dut.g_macro[m].u_lane.pending[r]);
+      end
+    end
+
+    // Check that a side drain's write displaces only a write that the next
+    // operation repeats, and that a taken-over pending count fits 5 bits
+    always @(posedge clk) begin
+      if (dut.g_macro[m].u_lane.side_issue) side_drains++;
+      if (dut.g_macro[m].u_lane.s1_taken || dut.g_macro[m].u_lane.s2_taken || dut.g_macro[m].u_lane.s3_taken) side_taken++;
+      if (dut.g_macro[m].u_lane.side_write && dut.g_macro[m].u_lane.w_valid) begin
+        checks++;
+        if (!(dut.g_macro[m].u_lane.c_valid && dut.g_macro[m].u_lane.c_row == dut.g_macro[m].u_lane.w_row)) begin
+          fail($sformatf("macro %0d: side drain of row %0d displaces the write of row %0d", m,
+                         dut.g_macro[m].u_lane.s3_row, dut.g_macro[m].u_lane.w_row));
+        end
+      end
+      if (dut.g_macro[m].u_lane.r_valid) begin
+        if (int'(dut.g_macro[m].u_lane.r_pending) + int'(dut.g_macro[m].u_lane.r_taken) > 31) begin
+          fail($sformatf("macro %0d: pending count %0d wraps", m,
+                         int'(dut.g_macro[m].u_lane.r_pending) + int'(dut.g_macro[m].u_lane.r_taken)));
+        end
       end
     end
 
@@ -742,6 +764,45 @@ module pbm_tally_tb;
     expect_equal($sformatf("%s: verdicts", what), verdicts - verdicts_before, sent);
   endtask
 
+  // Incast to one queue mixed with requests to the macro's other queues,
+  // which can issue on a row while its side drain is in flight
+  task automatic incast_mixed(string what, int queue, int cycles);
+    int macro;
+    int other;
+    int tx_sent;
+    int tx_held;
+    int drains_before;
+    int taken_before;
+    macro = macro_of(queue);
+    tx_sent = 0;
+    tx_held = 0;
+    drains_before = side_drains;
+    taken_before = side_taken;
+    idle(80);
+    for (int t = 0; t < cycles; t++) begin
+      other = queue_at(macro, $urandom_range(1, 6));
+      if (admission_allowed()) begin
+        admit_request($urandom_range(0, 99) < 80 ? queue : other, 14, $urandom_range(1, 3));
+      end
+      if (transmit_allowed()) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'($urandom_range(0, 3) == 0 ? queue : queue_at(macro, $urandom_range(1, 6)));
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(queue_at(macro, $urandom_range(1, 6)));
+        tx_sent += 2;
+      end else begin
+        tx_held++;
+      end
+      tick();
+    end
+    idle(6);
+    $display("  %s: %0d cycles, %0d transmits (%0.2f a cycle), held %0d cycles, side drains %0d, taken over %0d",
+             what, cycles, tx_sent, real'(tx_sent) / cycles, tx_held, side_drains - drains_before, side_taken - taken_before);
+    expect_equal($sformatf("%s: transmits", what), tx_sent, 2 * cycles);
+    checks++;
+    if (side_taken == taken_before) fail($sformatf("%s: no side drain was taken over", what));
+  endtask
+
   // Incast to queue 0 over its threshold with transmits in its macro
   task automatic test_incast();
     int q;
@@ -768,12 +829,14 @@ module pbm_tally_tb;
     incast("two other queues", q, -1, other, third, 300, 2);
     incast("the macro's other queues in turn", q, -1, -2, -2, 800, 2);
     incast("two queues in turn, each on its own port", q, fourth, q, fourth, 300, 2);
+    incast_mixed("mixed requests and transmits in the macro", q, 2000);
     settle();
     check_queue(q);
     check_queue(other);
     check_queue(third);
     check_queue(fourth);
     for (int row = 1; row < 64; row += 7) check_queue(queue_at(0, row));
+    for (int row = 1; row <= 6; row++) check_queue(queue_at(0, row));
     set_shift(0, 1);
   endtask
 
@@ -1022,6 +1085,7 @@ module pbm_tally_tb;
     expect_equal("verdicts outstanding", expect_admit.size(), 0);
     $display("forwards from arithmetic %0d, compare %0d, write %0d, hold %0d; admitted versions taken %0d",
              follow.sum(), from_c.sum(), from_w.sum(), from_h.sum(), alt_used);
+    $display("side drains %0d, taken over %0d", side_drains, side_taken);
     $display("verdicts %0d, admitted %0d, checks %0d, errors %0d", verdicts, admits, checks, errors);
     if (errors == 0) begin
       $display("PASS pbm_tally_tb");
