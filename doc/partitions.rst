@@ -99,3 +99,45 @@ the ingress port and a 4-bit tag. Its result carries the source (0 for
 entry's ``next``, ``eop`` and ``bytes``, ``res_error`` and ``res_freed``. The
 top uses the tag as the reorder-buffer slot of a transmit event, or the walk
 slot of a reclaim.
+
+Tally
+-----
+
+Queue ``q`` lives in macro ``q[2:0] ^ q[5:3] ^ q[8:6]`` at row ``q[8:3]``.
+Each macro has its own update lane: an issue stage, a read stage, an
+arithmetic stage, a compare stage and a write stage, with forwarding from
+every later stage and from a copy of the last write. An admission always takes
+its macro's issue slot. A late drop, a configuration access or a drain of
+pending transmit decrements waits in a candidate register for a slot that no
+admission uses.
+
+Transmit decrements go into a 5-bit pending count for each queue, in flops.
+Every operation that issues on a row takes that row's whole pending count, so
+an admission decides on its queue's count less the pending decrements. A
+rejected admission still writes its row, to add one to ``drops``.
+
+Two admissions to one queue on consecutive cycles are decided in order. The
+second one's update is computed for both outcomes of the first, and the first
+one's verdict, kept in a flop of each lane, selects after the arithmetic. You
+can therefore send requests to one queue every cycle at the threshold, and
+each verdict will include every earlier outcome.
+
+While admissions arrive every cycle for one queue, each admission after the
+first takes its count from the forward path, and its row is written again one
+cycle after the admission ahead. The lane uses the free read slot and that
+free write slot to drain another row whose pending count is 4 or more (a side
+drain). A side drain writes only the count field and its parity bit. It starts
+only on a row with no operation in flight, and an operation that issues on the
+row before the side drain's write takes its pending count over. An incast to
+one queue therefore keeps both transmit ports at one event per cycle for all
+queues of its macro.
+
+Note that admissions every cycle that alternate between two or more queues of
+one macro leave no free slot. The queues being admitted still drain through
+their own admissions, but the macro's other queues reach a pending count of 16
+and ``pending_full`` holds both transmit ports until the admissions stop.
+
+Side drains serve pending counts only. While admissions take every slot of a
+macro, for one queue or several, a late drop or configuration access for that
+macro waits until a slot is free, and the late-drop FIFO holds the late drops
+of other macros behind it.
