@@ -307,6 +307,28 @@ package pbm_model;
     return steps;
   endfunction
 
+  // cells that a walk will reach, up to the first one not yet linked
+  function automatic void walk_path(int pointer, int cells, ref int path [$]);
+    int current = pointer;
+    logic [31:0] word;
+    logic [KW-1:0] copies;
+    bit bad;
+    path.delete();
+    while (path.size() < cells) begin
+      path.push_back(current);
+      if (state[current] != CELL_LINKED) begin
+        return;
+      end
+      word = entry[current];
+      copies = word[E_COPIES +: KW];
+      bad = entry_parity(word[CW-1:0], word[E_EOP], word[E_BYTES +: BW], copies) != word[E_PARITY +: PARITY_BITS];
+      if (bad || copies == 0 || word[E_EOP]) begin
+        return;
+      end
+      current = word[CW-1:0];
+    end
+  endfunction
+
   // values an operand can take for a request accepted at edge t
   function automatic span_t window(int value, change_t log[$], longint t);
     /*verilator no_inline_task*/

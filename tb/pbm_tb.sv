@@ -40,6 +40,17 @@ module pbm_tb;
     longint accepted;
     longint first_valid;
     int verdict;
+    int observed;
+    int gap;
+  endclass
+
+  class drop_c;
+    int pointer;
+    int queue;
+    int port;
+    int cells;
+    longint not_before;
+    bit minimum;
   endclass
 
   class link_c;
@@ -49,9 +60,12 @@ module pbm_tb;
     int bytes;
     int copies;
     int port;
-    bit hazard;
+    bit [1:0] hazard;
     longint not_before;
     packet_c packet;
+    bit has_drop;
+    int drop_delay;
+    drop_c then_drop;
   endclass
 
   class tx_c;
@@ -61,15 +75,8 @@ module pbm_tb;
     longint not_before;
     longint accepted;
     longint first_valid;
+    bit minimum;
     result_t result;
-  endclass
-
-  class drop_c;
-    int pointer;
-    int queue;
-    int port;
-    int cells;
-    longint not_before;
   endclass
 
   class command_c;
@@ -81,12 +88,12 @@ module pbm_tb;
     int length;
     bit check;
     bit [3:0] allowed;
-    bit droppable;
     bit accepted;
     bit done;
     bit dropped;
     int status;
     logic [31:0] result;
+    realtime accepted_time;
   endclass
 
   class ring_packet_c;
@@ -247,6 +254,8 @@ module pbm_tb;
   int busy_queue;
   int busy_turn;
   bit busy_on;
+  bit [1:0] busy_ports;
+  int busy_rest_every;
   drop_c drop_fifo [$];
   drop_c drop_cur;
   bit drop_taken;
@@ -274,6 +283,11 @@ module pbm_tb;
   longint drops_done;
   longint verdicts_done;
   longint verdicts_either;
+  longint adm_done;
+  int minimum_sent;
+  int minimum_on_time;
+  int minimum_drops;
+  int minimum_drops_on_time;
   int adm_latency_max;
   longint stall_count [4];
   longint idle_count [4];
@@ -301,9 +315,10 @@ module pbm_tb;
   logic [32:0] mgmt_out_waiting_word;
   longint commands_done;
   longint status_seen [4];
-  longint commands_dropped;
+  longint commands_lost;
   longint forwards_done;
   int ring_hold_at;
+  int core_reset_at_word;
   bit trace;
 
   // Flags say whether each port's current item is live. Verilator 5.046 gave a wrong
@@ -394,8 +409,8 @@ module pbm_tb;
   endfunction
 
   task automatic finish_run();
-    $display("[%s] ring: %0d responses (status 0/1/2/3: %0d/%0d/%0d/%0d), %0d dropped by a reset, %0d packets forwarded",
-             test_name, commands_done, status_seen[0], status_seen[1], status_seen[2], status_seen[3], commands_dropped, forwards_done);
+    $display("[%s] ring: %0d responses (status 0/1/2/3: %0d/%0d/%0d/%0d), %0d lost, %0d packets forwarded",
+             test_name, commands_done, status_seen[0], status_seen[1], status_seen[2], status_seen[3], commands_lost, forwards_done);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -531,15 +546,20 @@ module pbm_tb;
     link(link_cur.pointer, link_cur.next, link_cur.eop, link_cur.bytes, link_cur.copies, link_cur.port, cycle);
     links_done++;
     last_progress = cycle;
-    if (link_cur.hazard) begin
-      for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 2; p++) begin
+      if (link_cur.hazard[p]) begin
         tx_c t = new;
         t.pointer = link_cur.pointer;
         t.queue = busy_queue;
         t.port = link_cur.port;
         t.not_before = cycle + 8;
+        t.minimum = 1;
         hazard_due[p].push_back(t);
       end
+    end
+    if (link_cur.has_drop) begin
+      link_cur.then_drop.not_before = cycle + link_cur.drop_delay;
+      drop_fifo.push_back(link_cur.then_drop);
     end
     if (link_cur.packet != null) begin
       link_cur.packet.links_left--;
@@ -556,6 +576,7 @@ module pbm_tb;
     end
     adm_cur.accepted = cycle;
     adm_cur.first_valid = -1;
+    adm_done++;
     adm_gap = cycle - last_adm_edge;
     last_adm_edge = cycle;
     verdict_expect.push_back(adm_cur);
@@ -600,6 +621,7 @@ module pbm_tb;
     last_progress = cycle;
     rule = admission_rule(a.queue, a.port, a.accepted, span);
     admit = ing_verdict_admit;
+    a.observed = admit;
     if (rule != 2 && admit != rule[0]) begin
       fail($sformatf("verdict %0d for queue %0d port %0d cells %0d accepted at %0d, expected %0d (count %0d..%0d, free %0d, shift %0d, port count %0d, limit %0d)",
                      admit, a.queue, a.port, a.cells, a.accepted, rule, span.low, span.high, free_count(), shift[a.queue % 8],
@@ -634,6 +656,10 @@ module pbm_tb;
     end
     t.accepted = cycle;
     t.first_valid = -1;
+    if (t.minimum) begin
+      minimum_sent++;
+      if (cycle == link_time[t.pointer] + 8) minimum_on_time++;
+    end
     if (t.pointer == watch_pointer) watch_edges.push_back(cycle);
     t.result = transmit(t.pointer, t.queue, t.port, cycle);
     rsp_expect[p].push_back(t);
@@ -688,12 +714,24 @@ module pbm_tb;
   endtask
 
   task automatic monitor_drop();
+    int path [$];
     drop_taken = egr_drop_valid && egr_drop_ready;
     if (!drop_taken) begin
       return;
     end
-    assert (cycle - link_time[drop_cur.pointer] >= 8)
-      else $error("late drop of cell 0x%0h only %0d cycles after its link", drop_cur.pointer, cycle - link_time[drop_cur.pointer]);
+
+    // check every cell the walk will reach, not only the named one
+    walk_path(drop_cur.pointer, drop_cur.cells, path);
+    foreach (path[i]) begin
+      assert (state[path[i]] == CELL_LINKED && cycle - link_time[path[i]] >= 8)
+        else fail($sformatf("late drop of cell 0x%0h reaches cell 0x%0h (step %0d of %0d) %s", drop_cur.pointer, path[i], i + 1, path.size(),
+                            state[path[i]] == CELL_LINKED ? $sformatf("only %0d cycles after its link", cycle - link_time[path[i]]) : "before its link"));
+    end
+    if (drop_cur.minimum) begin
+      minimum_drops++;
+      if (cycle == drop_cur.not_before) minimum_drops_on_time++;
+      else note($sformatf("drop of cell 0x%0h taken %0d cycles late", drop_cur.pointer, cycle - drop_cur.not_before));
+    end
     if (trace) $display("[trace %0d] drop from 0x%0h, %0d cells, queue %0d", cycle, drop_cur.pointer, drop_cur.cells, drop_cur.queue);
     if (drop_cur.pointer == watch_pointer) watch_edges.push_back(cycle);
     void'(late_drop(drop_cur.pointer, drop_cur.queue, drop_cur.port, drop_cur.cells, cycle));
@@ -893,7 +931,10 @@ module pbm_tb;
       tx_fifo[p].push_back(hazard_due[p].pop_front());
       return;
     end
-    if (!busy_on || busy_cells.size() == 0) begin
+    if (!busy_on || !busy_ports[p] || busy_cells.size() == 0) begin
+      return;
+    end
+    if (busy_rest_every > 0 && (cycle + 1) % busy_rest_every == 0) begin
       return;
     end
     for (int i = 0; i < busy_cells.size(); i++) begin
@@ -1011,7 +1052,7 @@ module pbm_tb;
       adm_busy = 0;
     end
     adm_taken = 0;
-    if (!adm_busy && adm_fifo.size() > 0 && core_live) begin
+    if (!adm_busy && adm_fifo.size() > 0 && core_live && (adm_fifo[0].gap == 0 || cycle + 1 - last_adm_edge >= adm_fifo[0].gap)) begin
       adm_cur = adm_fifo.pop_front();
       adm_busy = 1;
     end
@@ -1166,7 +1207,6 @@ module pbm_tb;
     c.length = length;
     c.check = 1;
     c.allowed = 0;
-    c.droppable = 0;
     c.done = 0;
     c.dropped = 0;
     return c;
@@ -1253,10 +1293,11 @@ module pbm_tb;
 
 
 
-  // outstanding commands at a core reset may be dropped or answered not ready
+  // A command outstanding at a core reset still gets exactly one response. It is
+  // its own if the command had already executed, with data that may predate the
+  // reset, and otherwise not ready.
   task automatic mark_commands_at_core_reset();
     foreach (ring_outstanding[i]) begin
-      ring_outstanding[i].droppable = 1;
       ring_outstanding[i].allowed[1] = 1;
       ring_outstanding[i].check = 0;
     end
@@ -1271,7 +1312,6 @@ module pbm_tb;
     if (core_in_reset) begin
       c.allowed[1] = 1;
       if ($realtime < core_fall_time + 25.0) begin
-        c.droppable = 1;
         c.check = 0;
       end else begin
         c.allowed[0] = 0;
@@ -1286,8 +1326,11 @@ module pbm_tb;
     reg_expect_t e;
     logic [31:0] h = words[0];
     int status;
-    while (ring_outstanding.size() > 0 && ring_outstanding[0].tag != h[15:8] && ring_outstanding[0].droppable) begin
-      commands_dropped++;
+    // every accepted command gets exactly one response, in order
+    while (ring_outstanding.size() > 0 && ring_outstanding[0].tag != h[15:8]) begin
+      fail($sformatf("command tag %0d opcode %0d address 0x%08h got no response: the response to tag %0d came first",
+                     ring_outstanding[0].tag, ring_outstanding[0].opcode, ring_outstanding[0].address, h[15:8]));
+      commands_lost++;
       ring_outstanding[0].done = 1;
       ring_outstanding[0].dropped = 1;
       void'(ring_outstanding.pop_front());
@@ -1309,14 +1352,16 @@ module pbm_tb;
       return;
     end
     if (status < 0 || status > 3 || !c.allowed[status]) begin
-      fail($sformatf("command tag %0d opcode %0d address 0x%08h length %0d: status %0d, allowed mask %b", c.tag, c.opcode, c.address, c.length, status, c.allowed));
+      fail($sformatf("command tag %0d opcode %0d address 0x%08h length %0d: status %0d, allowed mask %b (accepted at %0.2f ns; core reset %0.2f to %0.2f ns)",
+                     c.tag, c.opcode, c.address, c.length, status, c.allowed, c.accepted_time, core_fall_time, core_rise_time));
       return;
     end
     if (status != 0 || c.opcode == 2) begin
       if (words[2] != 0) begin
         fail($sformatf("command tag %0d address 0x%08h status %0d: data 0x%08h, expected 0", c.tag, c.address, status, words[2]));
       end
-      if (status == 0) begin
+      // a write answered after a core reset was undone by the reset
+      if (status == 0 && c.check) begin
         void'(write_register(c.address, c.data));
       end
       return;
@@ -1395,7 +1440,13 @@ module pbm_tb;
       if (ring_word == ring_cur.words.size() - 1 && ring_cur.command != null) begin
         classify_command(ring_cur.command);
         ring_cur.command.accepted = 1;
+        ring_cur.command.accepted_time = $realtime;
         ring_outstanding.push_back(ring_cur.command);
+        if (core_reset_at_word == 0) begin
+          core_reset_at_word = -1;
+          core_reset_request = 1;
+          note($sformatf("core reset requested as command tag %0d enters the crossing", ring_cur.command.tag));
+        end
       end
     end
 
@@ -1410,6 +1461,11 @@ module pbm_tb;
     end
     if (mgmt_out_valid && mgmt_out_ready) begin
       ring_rx.push_back(mgmt_out_data);
+      if (core_reset_at_word > 0 && ring_rx[0][31] && ring_rx[0][23:20] == node_id && ring_rx.size() == core_reset_at_word) begin
+        core_reset_at_word = -1;
+        core_reset_request = 1;
+        note($sformatf("core reset requested after word %0d of the response to tag %0d went out", ring_rx.size(), ring_rx[0][15:8]));
+      end
       if (ring_rx.size() == 1 && ring_stall_after_header && mgmt_out_data[31] && mgmt_out_data[23:20] == node_id) begin
         ring_out_hold = 1;
       end
@@ -1779,6 +1835,123 @@ module pbm_tb;
     measure(200, 1500, "spread_");
     gen_on = 0;
     wait_idle(20000);
+    return_pool();
+    settle_and_check(16);
+  endtask
+
+  // A queue over its threshold takes a one-cell request in every cycle, while
+  // both ports transmit from it and from queues of the same tally macro.
+  task automatic run_incast();
+    int queue = 8 * 20 + 5;
+    int stretch = 1600;
+    int copies = stretch / 16;
+    int warm = 100;
+    int span = 1200;
+    int queues [$];
+    int cells [BANKS][$];
+    int one [$];
+    int pointer;
+    longint tx_start;
+    longint adm_start;
+    longint either = verdicts_either;
+    longint refused = drops[queue];
+    real rate;
+
+    // queues that share the tally macro, in other classes
+    queues.push_back(queue);
+    for (int q = 0; q < QUEUES - 1 && queues.size() < 4; q++) begin
+      if (q != queue && tally_macro(q) == tally_macro(queue) && q % 8 != queue % 8) queues.push_back(q);
+    end
+    note($sformatf("incast to queue %0d, transmits from queues %0d %0d %0d %0d of tally macro %0d", queue,
+                   queues[0], queues[1], queues[2], queues[3], tally_macro(queue)));
+
+    // counts that the transmits can take, then a threshold below the queue's count
+    reserve(queue, 1512, 40);
+    for (int i = 1; i < queues.size(); i++) reserve(queues[i], 900, 40);
+    wait_verdicts();
+    reg_write(32'h0002_0000 + queue % 8, 5);
+    ring_sync();
+
+    // eight cells in each bank, each to be sent as many times as it has copies
+    alloc_enable = 1;
+    pool_max = 160;
+    arm("cells in every bank", 4000);
+    while (1) begin
+      int lacking = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        int n = 0;
+        foreach (pool[i]) if (bank_of(pool[i]) == b) n++;
+        if (n < 8) lacking++;
+      end
+      if (lacking == 0) break;
+      step();
+    end
+    disarm();
+    alloc_enable = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        pointer = take_cell(b);
+        cells[b].push_back(pointer);
+        one.delete();
+        one.push_back(pointer);
+        link_chain(one, copies, 41);
+      end
+    end
+    wait_links();
+    wait_cycles(10);
+
+    // queue the transmits bank by bank and the requests one a cycle
+    for (int k = 0; k < copies; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          tx_c t = new;
+          t.pointer = cells[b][i];
+          t.queue = queues[(k + i + b) % queues.size()];
+          t.port = 41;
+          t.not_before = 0;
+          bank_events[b].push_back(t);
+        end
+      end
+    end
+    for (int i = 0; i < stretch; i++) begin
+      adm_c a = new;
+      a.queue = queue;
+      a.port = 42;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+    end
+    gen_mode = MODE_SPREAD;
+    tx_on = 1;
+
+    // measure inside the stretch
+    wait_cycles(warm);
+    tx_start = tx_done;
+    adm_start = adm_done;
+    for (int i = 0; i < 4; i++) begin
+      stall_count[i] = 0;
+      idle_count[i] = 0;
+    end
+    wait_cycles(span);
+    rate = real'(tx_done - tx_start) / span;
+    note($sformatf("incast: %0d requests and %0d transmits in %0d cycles, ports held off %0d and %0d cycles, idle %0d and %0d cycles",
+                   adm_done - adm_start, tx_done - tx_start, span, stall_count[1], stall_count[2], idle_count[1], idle_count[2]));
+    $display("FIGURE incast_admission_rate %0.3f", real'(adm_done - adm_start) / span);
+    $display("FIGURE incast_transmit_rate %0.3f", rate);
+    if (idle_count[1] + idle_count[2] != 0) fail("the bench ran out of transmit events inside the window, so the rate was not measured");
+    if (adm_done - adm_start != span) fail($sformatf("%0d requests taken in %0d cycles: the incast was not one request a cycle", adm_done - adm_start, span));
+    if (tx_done - tx_start < 2 * span) fail($sformatf("transmit rate %0.3f during an incast of one request a cycle, below the specification's 2 a cycle", rate));
+    wait_verdicts();
+    wait_idle(20000);
+    note($sformatf("incast over: %0d requests refused, %0d verdicts open to either answer", drops[queue] - refused, verdicts_either - either));
+    if (drops[queue] - refused != stretch) fail($sformatf("model refused %0d of %0d requests to a queue over its threshold", drops[queue] - refused, stretch));
+
+    // read back the queues, pending counts included
+    foreach (queues[i]) begin
+      for (int f = 0; f < 4; f++) reg_check(32'h0001_0000 + queues[i] * 4 + f);
+    end
+    reg_write(32'h0002_0000 + queue % 8, 1);
+    ring_sync();
+    gen_mode = MODE_PACKETS;
     return_pool();
     settle_and_check(16);
   endtask
@@ -2701,7 +2874,7 @@ module pbm_tb;
         l.bytes = random_range(0, 255);
         l.copies = 2;
         l.port = 24;
-        l.hazard = 1;
+        l.hazard = 2'b11;
         link_fifo.push_back(l);
       end
       wait_links();
@@ -2719,6 +2892,443 @@ module pbm_tb;
     reg_check(32'h0001_0000 + queue * 4);
     ring_sync();
     return_pool();
+    settle_and_check(8);
+  endtask
+
+  // Requests of 10 cells to one queue just under its threshold are taken at a
+  // fixed spacing. Each verdict must see the outcome of every earlier one.
+  task automatic burst_at_threshold(int queue, int below, int requests, int gap, ref int misses);
+    int threshold = free_count() >> shift[queue % CLASSES];
+    int start = threshold - below;
+    int expected [$];
+    int model_count;
+    adm_c burst [$];
+    longint either = verdicts_either;
+    string seen = "";
+    string wanted = "";
+    bit bad = 0;
+
+    // bring the queue to its starting count, then let every operand settle
+    reserve(queue, start, 5);
+    wait_verdicts();
+    wait_cycles(2 * SAMPLE_LAG);
+    if (count[queue] != start) fail($sformatf("queue %0d holds %0d in the model before the burst, expected %0d", queue, count[queue], start));
+
+    // expected verdicts in request order
+    model_count = start;
+    for (int i = 0; i < requests; i++) begin
+      adm_c a = new;
+      a.queue = queue;
+      a.port = 5;
+      a.cells = 10;
+      a.gap = i == 0 ? 0 : gap;
+      a.observed = -1;
+      burst.push_back(a);
+      adm_fifo.push_back(a);
+      expected.push_back(model_count < threshold);
+      if (model_count < threshold) model_count += 10;
+    end
+    wait_verdicts();
+
+    foreach (burst[i]) begin
+      seen = {seen, $sformatf(" %0d", burst[i].observed)};
+      wanted = {wanted, $sformatf(" %0d", expected[i])};
+      if (burst[i].observed != expected[i]) bad = 1;
+      if (i > 0 && burst[i].accepted - burst[i - 1].accepted != gap) begin
+        fail($sformatf("queue %0d: request %0d taken %0d cycles after the one before, planned %0d", queue, i + 1, burst[i].accepted - burst[i - 1].accepted, gap));
+      end
+    end
+    note($sformatf("queue %0d at %0d against a threshold of %0d, %0d requests %0d cycles apart: verdicts%s, expected%s; count %0d", queue, start, threshold,
+                   requests, gap, seen, wanted, count[queue]));
+    if (bad) begin
+      misses++;
+      fail($sformatf("queue %0d: verdicts%s, expected%s", queue, seen, wanted));
+    end
+    if (verdicts_either != either) fail($sformatf("queue %0d: %0d verdicts were open to either answer, so the burst was not decided exactly", queue, verdicts_either - either));
+    if (count[queue] != model_count) fail($sformatf("queue %0d: model count %0d, expected %0d", queue, count[queue], model_count));
+
+    // count, watermark and drops read back
+    for (int f = 0; f < 3; f++) reg_check(32'h0001_0000 + queue * 4 + f);
+    ring_sync();
+  endtask
+
+  // Three transmits of the queue wait in its pending count while requests to
+  // another queue of its tally macro hold the macro for 40 cycles. A
+  // back-to-back pair then decides on the count less the pending decrements.
+  task automatic burst_with_pending(int queue, ref int misses);
+    int threshold = free_count() >> shift[queue % CLASSES];
+    int other = -1;
+    int cells [$];
+    adm_c pair [2];
+    longint either;
+    longint sent;
+    for (int q = 0; q < QUEUES - 1 && other < 0; q++) begin
+      if (q != queue && q % CLASSES == queue % CLASSES && tally_macro(q) == tally_macro(queue)) other = q;
+    end
+    reserve(queue, threshold + 2, 5);
+    wait_verdicts();
+    for (int i = 0; i < 3; i++) cells.push_back(take_cell(-1));
+    link_chain(cells, 2, 5);
+    wait_links();
+    wait_cycles(2 * SAMPLE_LAG);
+    either = verdicts_either;
+
+    // transmits first, then the macro held by requests to the other queue
+    sent = cycle;
+    foreach (cells[i]) send_tx(i % 2, cells[i], queue, 5, 0);
+    for (int i = 0; i < 40; i++) begin
+      adm_c a = new;
+      a.queue = other;
+      a.port = 6;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+    end
+    for (int i = 0; i < 2; i++) begin
+      pair[i] = new;
+      pair[i].queue = queue;
+      pair[i].port = 5;
+      pair[i].cells = 10;
+      pair[i].gap = 1;
+      pair[i].observed = -1;
+      adm_fifo.push_back(pair[i]);
+    end
+    wait_verdicts();
+    note($sformatf("queue %0d at %0d less 3 pending against a threshold of %0d, after 40 requests to queue %0d: verdicts %0d %0d, expected 1 0; first request %0d cycles after the transmits",
+                   queue, threshold + 2, threshold, other, pair[0].observed, pair[1].observed, pair[0].accepted - sent));
+    if (pair[0].observed != 1 || pair[1].observed != 0) begin
+      misses++;
+      fail($sformatf("queue %0d with 3 pending decrements: verdicts %0d %0d, expected 1 0", queue, pair[0].observed, pair[1].observed));
+    end
+    if (pair[1].accepted - pair[0].accepted != 1) fail($sformatf("queue %0d: the pair was taken %0d cycles apart, planned 1", queue, pair[1].accepted - pair[0].accepted));
+    if (verdicts_either != either) fail($sformatf("queue %0d: %0d verdicts were open to either answer", queue, verdicts_either - either));
+    for (int f = 0; f < 4; f++) reg_check(32'h0001_0000 + queue * 4 + f);
+    ring_sync();
+
+    // second copies free the cells
+    foreach (cells[i]) send_tx(i % 2, cells[i], queue, 5, 0);
+    wait_idle(500);
+  endtask
+
+  task automatic run_admission_burst();
+    int misses = 0;
+    reg_write(32'h0002_0003, 6);
+    ring_sync();
+    wait_pool(48);
+    alloc_enable = 0;
+    wait_cycles(2 * SAMPLE_LAG);
+
+    note("one below the threshold: two, then three requests back to back");
+    burst_at_threshold(8 * 10 + 3, 1, 2, 1, misses);
+    burst_at_threshold(8 * 11 + 3, 1, 3, 1, misses);
+    note("eleven below the threshold: three back to back, the second still admitted");
+    burst_at_threshold(8 * 12 + 3, 11, 3, 1, misses);
+    note("one below the threshold: pairs one and two idle cycles apart");
+    burst_at_threshold(8 * 13 + 3, 1, 2, 2, misses);
+    burst_at_threshold(8 * 14 + 3, 1, 2, 3, misses);
+
+    note("64 more cells held lower the threshold by one; back-to-back pairs again");
+    pool_max = 112;
+    wait_pool(112);
+    alloc_enable = 0;
+    wait_cycles(2 * SAMPLE_LAG);
+    burst_at_threshold(8 * 15 + 3, 1, 2, 1, misses);
+    burst_at_threshold(8 * 16 + 3, 0, 2, 1, misses);
+    burst_at_threshold(8 * 17 + 3, 1, 3, 1, misses);
+
+    note("back-to-back pair on a count with transmit decrements still pending");
+    burst_with_pending(8 * 18 + 3, misses);
+
+    $display("FIGURE admission_burst_misses %0d", misses);
+    reg_write(32'h0002_0003, 1);
+    ring_sync();
+    return_pool();
+    settle_and_check(24);
+  endtask
+
+  // take cells of one macro of one bank from the allocator
+  task automatic gather_macro_cells(int bank, int macro, int wanted, ref int cells [$]);
+    int found;
+    alloc_enable = 1;
+    pool_max = 600;
+    arm($sformatf("%0d cells of bank %0d macro %0d", wanted, bank, macro), 8000);
+    do begin
+      step();
+      found = 0;
+      foreach (pool[i]) if (bank_of(pool[i]) == bank && index_of(pool[i]) / 256 == macro) found++;
+    end while (found < wanted);
+    disarm();
+    alloc_enable = 0;
+    cells.delete();
+    for (int i = pool.size() - 1; i >= 0 && cells.size() < wanted; i--) begin
+      if (bank_of(pool[i]) == bank && index_of(pool[i]) / 256 == macro) begin
+        cells.push_back(pool[i]);
+        pool.delete(i);
+      end
+    end
+  endtask
+
+  // Multicast cells of the macro take one transmit a cycle on port 0, so the
+  // macro's write port is used by the write-back in every cycle.
+  task automatic start_busy_stream(int cells [$], int copies, int queue);
+    int one [$];
+    foreach (cells[i]) begin
+      one.delete();
+      one.push_back(cells[i]);
+      link_chain(one, copies, 23);
+    end
+    wait_links();
+    wait_cycles(10);
+    busy_cells = cells;
+    busy_left.delete();
+    foreach (cells[i]) busy_left.push_back(copies);
+    busy_queue = queue;
+    busy_turn = 0;
+    busy_ports = 2'b01;
+    gen_mode = MODE_HAZARD;
+    busy_on = 1;
+    wait_cycles(20);
+  endtask
+
+  // send the copies that the stream leaves on each busy cell
+  task automatic stop_busy_stream();
+    busy_on = 0;
+    wait_idle(3000);
+    foreach (busy_cells[i]) begin
+      for (int k = 0; k < busy_left[i]; k++) send_tx((i + k) % 2, busy_cells[i], busy_queue, 23, 0);
+    end
+    wait_idle(3000);
+    busy_cells.delete();
+    busy_left.delete();
+    busy_ports = 2'b11;
+    busy_rest_every = 0;
+    gen_mode = MODE_PACKETS;
+  endtask
+
+  // Links into macro 0 of bank 0 wait behind its busy write port until the
+  // bank's link queue is full. Port 1 sends each new cell's transmit exactly 8
+  // cycles after its link was taken.
+  task automatic run_link_overtake();
+    int queue = 200;
+    int busy [$];
+    int fresh [$];
+    int twice [$];
+    int packet_length = 8;
+    reserve(queue, 63 * 14, 20);
+    wait_verdicts();
+    gather_macro_cells(0, 0, 6 + 32, fresh);
+    for (int i = 0; i < 6; i++) busy.push_back(fresh.pop_front());
+    note($sformatf("bank 0 macro 0: %0d busy cells with 120 copies, %0d cells linked behind them", busy.size(), fresh.size()));
+    start_busy_stream(busy, 120, queue);
+
+    // packets of 8 cells, every other one multicast to two copies
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    minimum_sent = 0;
+    minimum_on_time = 0;
+    foreach (fresh[i]) begin
+      link_c l = new;
+      l.pointer = fresh[i];
+      l.eop = i % packet_length == packet_length - 1;
+      l.next = l.eop ? int'($urandom % POINTERS) : fresh[i + 1];
+      l.bytes = random_range(0, 255);
+      l.copies = (i / packet_length) % 2 == 0 ? 1 : 2;
+      l.port = 24;
+      l.hazard = 2'b10;
+      link_fifo.push_back(l);
+      if (l.copies == 2) twice.push_back(fresh[i]);
+    end
+    wait_links();
+    arm("transmits 8 cycles after each link", 2000);
+    while (hazard_due[1].size() > 0 || tx_fifo[1].size() > 0 || tx_busy[1]) step();
+    disarm();
+    note($sformatf("link held off %0d cycles; %0d of %0d transmits taken exactly 8 cycles after their link", stall_count[0], minimum_on_time, minimum_sent));
+    $display("FIGURE link_overtake_on_time %0d", minimum_on_time);
+    if (stall_count[0] == 0) fail("ing_link_ready never fell, so no link waited for the busy macro");
+    if (minimum_sent != fresh.size() || minimum_on_time != minimum_sent) fail($sformatf("%0d of %0d transmits were taken exactly 8 cycles after their link", minimum_on_time, fresh.size()));
+
+    // entries of the multicast cells, read while the stream still runs
+    foreach (twice[i]) reg_check(32'h0004_0000 + index_of(twice[i]));
+    ring_sync();
+    stop_busy_stream();
+
+    // second copies, then the cells held and the port counts
+    foreach (twice[i]) send_tx(i % 2, twice[i], queue, 24, 0);
+    wait_idle(500);
+    wait_cycles(SETTLE_TX);
+    for (int b = 0; b < BANKS; b++) reg_check(32'h0000_0008 + b);
+    reg_check(32'h0000_000C);
+    reg_check(32'h0002_0040 + 23);
+    reg_check(32'h0002_0040 + 24);
+    reg_check(32'h0001_0000 + queue * 4);
+    ring_sync();
+    return_pool();
+    settle_and_check(8);
+
+    note("every free cell taken once: a free-list link overwritten by a late link write shows here");
+    take_every_cell();
+  endtask
+
+  // Each packet is dropped whole exactly 8 cycles after its last link, first
+  // into idle banks, then into a macro whose write port is busy. +drop_early
+  // drops each packet 8 cycles after its first link instead, which breaks the
+  // ordering rule and must fail.
+  task automatic run_drop_walk();
+    int queue = 77;
+    int lengths [$] = '{2, 5, 8, 1, 8, 3, 7, 4, 6, 8};
+    int cells [$];
+    int busy [$];
+    int macro_cells [$];
+    int total = 0;
+    int port = 31;
+    int late = 0;
+    bit early = $test$plusargs("drop_early");
+    string anchor = early ? "first" : "last";
+    if (early) note("drops issued 8 cycles after the first link of each packet, against the ordering rule");
+    foreach (lengths[i]) total += lengths[i];
+    reserve(queue, 2 * total, port);
+    wait_verdicts();
+
+    // groups of three packets, so that every drop finds a free walk slot
+    note($sformatf("%0d packets linked back to back over every bank in groups of three, each dropped 8 cycles after its %s link", lengths.size(), anchor));
+    pool_max = 200;
+    wait_pool(total + 8);
+    alloc_enable = 0;
+    minimum_drops = 0;
+    minimum_drops_on_time = 0;
+    foreach (lengths[k]) begin
+      cells.delete();
+      for (int i = 0; i < lengths[k]; i++) cells.push_back(pool.pop_front());
+      link_dropped_packet(cells, queue, port, early);
+      if (k % 3 == 2 || k == lengths.size() - 1) begin
+        wait_links();
+        wait_idle(3000);
+        wait_cycles(100);
+      end
+    end
+    note($sformatf("%0d of %0d drops taken exactly 8 cycles after the %s link", minimum_drops_on_time, minimum_drops, anchor));
+    late += minimum_drops - minimum_drops_on_time;
+
+    // Transmits take 3 cycles in 4, so the walks advance in the fourth while
+    // the write-backs keep the macro's write port busy and links wait.
+    note("the same into macro 0 of bank 0 while its write port is busy, so the walks meet links still waiting in the bank");
+    gather_macro_cells(0, 0, 6 + total, macro_cells);
+    for (int i = 0; i < 6; i++) busy.push_back(macro_cells.pop_front());
+    reserve(200, 63 * 10, 20);
+    wait_verdicts();
+    busy_rest_every = 4;
+    start_busy_stream(busy, 100, 200);
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    minimum_drops = 0;
+    minimum_drops_on_time = 0;
+    foreach (lengths[k]) begin
+      cells.delete();
+      for (int i = 0; i < lengths[k]; i++) cells.push_back(macro_cells.pop_front());
+      link_dropped_packet(cells, queue, port, early);
+    end
+    wait_links();
+    arm("drops 8 cycles after each packet", 3000);
+    while (drop_fifo.size() > 0 || drop_busy) step();
+    disarm();
+    note($sformatf("%0d of %0d drops taken exactly 8 cycles after the %s link; link held off %0d cycles behind the busy macro",
+                   minimum_drops_on_time, minimum_drops, anchor, stall_count[0]));
+    late += minimum_drops - minimum_drops_on_time;
+    if (stall_count[0] == 0) fail("ing_link_ready never fell, so no link waited for the busy macro");
+    stop_busy_stream();
+
+    $display("FIGURE drop_walk_late %0d", late);
+    if (late != 0) fail($sformatf("%0d of %0d drops were not taken exactly 8 cycles after the %s link", late, 2 * lengths.size(), anchor));
+    wait_cycles(SETTLE_WALK);
+    reg_check(32'h0001_0000 + queue * 4);
+    reg_check(32'h0001_0000 + queue * 4 + 2);
+    reg_check(32'h0002_0040 + port);
+    for (int a = 2; a <= 4; a++) reg_check(32'h0000_0000 + a);
+    ring_sync();
+    return_pool();
+    settle_and_check(8);
+
+    note("every free cell taken once: a cell freed twice or lost by a walk shows here");
+    take_every_cell();
+  endtask
+
+  // link one packet of held cells and time its drop from the last link, or the first
+  task automatic link_dropped_packet(int cells [$], int queue, int port, bit early);
+    drop_c d = new;
+    d.pointer = cells[0];
+    d.queue = queue;
+    d.port = port;
+    d.cells = cells.size();
+    d.minimum = 1;
+    foreach (cells[i]) begin
+      link_c l = new;
+      l.pointer = cells[i];
+      l.eop = i == cells.size() - 1;
+      l.next = l.eop ? int'($urandom % POINTERS) : cells[i + 1];
+      l.bytes = random_range(0, 255);
+      l.copies = 1;
+      l.port = port;
+      if (early ? i == 0 : l.eop) begin
+        l.has_drop = 1;
+        l.drop_delay = 8;
+        l.then_drop = d;
+      end
+      link_fifo.push_back(l);
+    end
+  endtask
+
+  // A core reset lands while responses stream out on mgmt_out and commands sit
+  // in the crossing. At word 0 the reset follows the last word of a command
+  // into the crossing, and at word k it follows word k of a response out.
+  task automatic core_reset_in_ring_stream(int word, int ready_pct, int hold);
+    command_c stream [$];
+    ring_out_ready_pct = ready_pct;
+    reg_write(32'h0000_0010, 32'h5C00_0000 + word);
+    ring_sync();
+
+    // a stream of reads and writes with forwarded packets between them
+    for (int i = 0; i < 10; i++) begin
+      command_c c = new_command(i % 3 == 2 ? 2 : 1, i % 3 == 0 ? 32'h0000_0000 : 32'h0000_0010, 32'h5C00_0100 + i, i % 3 == 2 ? 3 : 2);
+      stream.push_back(c);
+      ring_send_command(c);
+      if (i % 2 == 1) ring_send_other(0, random_range(1, 5));
+    end
+    arm("the ring stream to start", 4000);
+    while (commands_done == 0 || !stream[2].accepted) step();
+    disarm();
+    core_reset_at_word = word;
+    arm("the core reset to be triggered", 4000);
+    while (!core_in_reset) step();
+    disarm();
+
+    // commands and forwarded packets that arrive during the reset
+    for (int i = 0; i < 3; i++) begin
+      reg_check(32'h0000_0000);
+      ring_send_other(0, random_range(2, 4));
+    end
+    wait_cycles(hold);
+    core_release_request = 1;
+    wait_cycles(2);
+    ring_sync();
+    wait_cycles(200);
+    if (ring_rx.size() != 0) fail($sformatf("%0d words of a packet on mgmt_out were never finished", ring_rx.size()));
+    if (forward_expect.size() != 0) fail($sformatf("%0d forwarded packets never came out", forward_expect.size()));
+    note($sformatf("reset at word %0d: %0d responses so far, %0d with status 1, %0d lost", word, commands_done, status_seen[1], commands_lost));
+
+    // the node answers normally again
+    reg_write(32'h0000_0010, 32'h5C00_1000 + word);
+    reg_check(32'h0000_0010);
+    ring_sync();
+  endtask
+
+  task automatic run_core_reset_ring();
+    core_reset_in_ring_stream(1, 100, 40);
+    core_reset_in_ring_stream(2, 100, 40);
+    core_reset_in_ring_stream(3, 100, 60);
+    core_reset_in_ring_stream(0, 100, 40);
+    core_reset_in_ring_stream(1, 50, 80);
+    core_reset_in_ring_stream(2, 50, 20);
+    core_reset_in_ring_stream(0, 50, 60);
+    $display("FIGURE core_reset_ring_lost %0d", commands_lost);
+    ring_out_ready_pct = 100;
+    wait_idle(2000);
     settle_and_check(8);
   endtask
 
@@ -2771,8 +3381,15 @@ module pbm_tb;
       rsp_waiting[p] = 0;
     end
     busy_on = 0;
+    busy_ports = 2'b11;
+    busy_rest_every = 0;
     busy_turn = 0;
     busy_queue = 0;
+    adm_done = 0;
+    minimum_sent = 0;
+    minimum_on_time = 0;
+    minimum_drops = 0;
+    minimum_drops_on_time = 0;
     alloc_waiting = 0;
     verdict_waiting = 0;
     links_done = 0;
@@ -2786,6 +3403,7 @@ module pbm_tb;
     adm_gap = 0;
     last_adm_edge = 0;
     ring_hold_at = -1;
+    core_reset_at_word = -1;
     wait_deadline = -1;
     ring_busy = 0;
     ring_word = 0;
@@ -2797,7 +3415,7 @@ module pbm_tb;
     commands_done = 0;
     same_cycle_pairs = 0;
     watch_pointer = -1;
-    commands_dropped = 0;
+    commands_lost = 0;
     verdict_peak = 0;
     for (int i = 0; i < 4; i++) begin
       status_seen[i] = 0;
@@ -2837,6 +3455,11 @@ module pbm_tb;
     case (test_name)
       "workload": run_workload();
       "spread": run_spread();
+      "incast": run_incast();
+      "admission_burst": run_admission_burst();
+      "link_overtake": run_link_overtake();
+      "drop_walk": run_drop_walk();
+      "core_reset_ring": run_core_reset_ring();
       "latency": run_latency();
       "multicast": run_multicast();
       "threshold": run_threshold();
