@@ -85,7 +85,12 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=incast",
+      "+test=admission_burst",
+      "+test=link_overtake",
+      "+test=drop_walk",
+      "+test=core_reset_ring"
     ]
   },
   "spec": "doc/interface.rst",
