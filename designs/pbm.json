@@ -85,12 +85,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=hazards",
-      "+test=incast",
-      "+test=admission_burst",
-      "+test=link_overtake",
-      "+test=drop_walk",
-      "+test=core_reset_ring"
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",

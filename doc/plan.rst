@@ -270,13 +270,12 @@ finding.
        traffic; gives the activity for power
      - ``enqueue_rate``, ``transmit_rate``
    * - ``spread``
-     - full rate with transmit cells spread over the four banks
-     - ``spread_enqueue_rate``, ``spread_transmit_rate``
-   * - ``incast``
-     - a one-cell request in every cycle to a queue over its threshold, while
-       both ports send one event a cycle from cells in every bank, for that
-       queue and three others of its tally macro
-     - ``incast_transmit_rate`` must be 2.0 over 1,200 cycles, with
+     - full rate with transmit cells spread over the four banks, then an
+       incast: a one-cell request in every cycle to a queue over its
+       threshold, while both ports send one event a cycle from cells in every
+       bank, for that queue and three others of its tally macro
+     - ``spread_enqueue_rate``, ``spread_transmit_rate``;
+       ``incast_transmit_rate`` must be 2.0 over 1,200 cycles, with
        ``incast_admission_rate`` at 1.0
    * - ``latency``
      - single requests and events with nothing else in flight
@@ -285,15 +284,12 @@ finding.
      - multicast packets, partial and short walks, walk counts near saturation
      - every ingress-port count back to 0
    * - ``threshold``
-     - shifts of 0, 7 and 15, the free count and the port limit at the
-       threshold, watermark and drop writes
-     - queue fields read back
-   * - ``admission_burst``
      - 10-cell requests to a queue one below its threshold, in pairs and
        triples on consecutive cycles, pairs 1 and 2 idle cycles apart, after
        64 more cells are held, and on a count with 3 transmit decrements still
-       pending
-     - every verdict exact, count, watermark and drops read back;
+       pending; then shifts of 0, 7 and 15, the free count and the port limit
+       at the threshold, watermark and drop writes
+     - every verdict exact, queue fields read back;
        ``admission_burst_misses`` must be 0
    * - ``config``
      - every register, bad commands, forwarding with ``mgmt_out`` held off
@@ -302,33 +298,33 @@ finding.
      - corrupted entries transmitted and walked, then every queue and cell
        swept
      - error counts, every cell allocated exactly once
-   * - ``core_reset``, ``ring_reset``
-     - each reset alone in mid-traffic and mid-command, with an access in the
-       first cycle after it
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic and mid-command, with an access in the
+       first cycle after it; then seven resets, each landing after a command
+       enters the crossing or after word 1, 2 or 3 of a response leaves on
+       ``mgmt_out``, with ``mgmt_out_ready`` at 100% and 50%
+     - the cycle counts of :doc:`interface`, Resets; no response lost, cut
+       short or interleaved, status 1 for commands that a reset catches;
+       ``core_reset_ring_lost`` must be 0
+   * - ``ring_reset``
+     - ``mgmt_rst_n`` alone in mid-command and mid-response, with an access in
+       the first cycle after it
      - the cycle counts of :doc:`interface`, Resets
-   * - ``core_reset_ring``
-     - ``rst_n`` alone asserted after a command enters the crossing and after
-       word 1, 2 or 3 of a response leaves on ``mgmt_out``, seven times, with
-       ``mgmt_out_ready`` at 100% and 50%
-     - no response lost, cut short or interleaved, status 1 for commands that
-       the reset catches; ``core_reset_ring_lost`` must be 0
    * - ``backpressure``
      - every output held off and trickled, one queue flooded with transmits
      - outstanding counts within the readiness rules
    * - ``hazards``
-     - decrements of one cell 0 to 3 cycles apart, links behind a busy macro
-     - every response and freed cell
-   * - ``link_overtake``
-     - macro 0 of bank 0 written back in every cycle, 32 links to that macro
-       queued behind it, each cell's transmit exactly 8 cycles after its link
-     - every response, the entries and counts, every cell allocated exactly
-       once afterwards; ``link_overtake_on_time`` must be 32
-   * - ``drop_walk``
-     - packets of 1 to 8 cells dropped whole exactly 8 cycles after their last
-       link, in idle banks and into a macro whose write port is busy
-     - walk counts, every cell allocated exactly once afterwards;
-       ``drop_walk_late`` must be 0
+     - decrements of one cell 0 to 3 cycles apart and links behind a busy
+       macro; then macro 0 of bank 0 written back in every cycle, with 32 links
+       to that macro queued behind it and each cell's transmit exactly 8 cycles
+       after its link; then 20 packets of 1 to 8 cells dropped whole exactly 8
+       cycles after their last link, in idle banks and into that busy macro
+     - every response, entries, walk and queue counts, every cell allocated
+       exactly once at the end; ``link_overtake_on_time`` must be 32 and
+       ``drop_walk_late`` 0
 
-``drop_walk +drop_early`` is kept out of the list. It drops each packet 8
-cycles after its first link, which breaks the ordering rule, and it must fail on
-the bench's walk assertion. Run it by hand after you change that assertion.
+The phases added for review cases can also be run alone, with ``+test=incast``,
+``admission_burst``, ``link_overtake``, ``drop_walk`` or ``core_reset_ring``.
+``+test=drop_walk +drop_early`` drops each packet 8 cycles after its first link,
+which breaks the ordering rule, and must fail on the bench's walk assertion. It
+is kept out of the list. Run it by hand after you change that assertion.

@@ -273,6 +273,7 @@ module pbm_tb;
   logic [CW+BW+1:0] rsp_waiting_fields [2];
 
   // measurement
+  int held_history [BANKS][$];
   int same_cycle_pairs;
   int watch_pointer;
   longint watch_edges [$];
@@ -524,17 +525,34 @@ module pbm_tb;
   endtask
 
   // The block fills its allocation queue of 8 from the least-held bank, so held counts stay
-  // close. Frees still in flight in the block widen the margin.
+  // close. Frees still in flight in the block widen the margin. A cell that stood in the
+  // queue was chosen on the counts of about 8 grants before, which frees may since have
+  // changed, so a choice fails only if it is also wrong on those counts.
   task automatic check_bank_choice(int pointer);
+    int bank = bank_of(pointer);
     int least = BANK_CELLS;
     int most = 0;
+    int least_before = BANK_CELLS;
     int margin = cycle > frees_settled ? 10 : 24;
+    bit wrong_before = 1;
     for (int b = 0; b < BANKS; b++) begin
       if (held[b] < least) least = held[b];
       if (held[b] > most) most = held[b];
     end
-    if (most < BANK_CELLS - 32 && held[bank_of(pointer)] > least + margin) begin
-      fail($sformatf("allocation from bank %0d holding %0d cells while another holds %0d", bank_of(pointer), held[bank_of(pointer)], least));
+    if (held_history[0].size() == 8) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (held_history[b][0] < least_before) least_before = held_history[b][0];
+      end
+      wrong_before = held_history[bank][0] > least_before + margin;
+    end
+    if (most < BANK_CELLS - 32 && held[bank] > least + margin && wrong_before) begin
+      fail($sformatf("allocation from bank %0d holding %0d cells while another holds %0d", bank, held[bank], least));
+    end
+
+    // counts after this grant
+    for (int b = 0; b < BANKS; b++) begin
+      held_history[b].push_back(held[b] + (b == bank));
+      if (held_history[b].size() > 8) void'(held_history[b].pop_front());
     end
   endtask
 
@@ -1009,6 +1027,7 @@ module pbm_tb;
     verdict_expect.delete();
     alloc_waiting = 0;
     verdict_waiting = 0;
+    for (int b = 0; b < BANKS; b++) held_history[b].delete();
     reset_core();
   endtask
 
@@ -1835,13 +1854,14 @@ module pbm_tb;
     measure(200, 1500, "spread_");
     gen_on = 0;
     wait_idle(20000);
+    incast();
     return_pool();
     settle_and_check(16);
   endtask
 
   // A queue over its threshold takes a one-cell request in every cycle, while
   // both ports transmit from it and from queues of the same tally macro.
-  task automatic run_incast();
+  task automatic incast();
     int queue = 8 * 20 + 5;
     int stretch = 1600;
     int copies = stretch / 16;
@@ -1952,8 +1972,6 @@ module pbm_tb;
     reg_write(32'h0002_0000 + queue % 8, 1);
     ring_sync();
     gen_mode = MODE_PACKETS;
-    return_pool();
-    settle_and_check(16);
   endtask
 
   task automatic run_latency();
@@ -2046,6 +2064,7 @@ module pbm_tb;
     int queue = 8 * 5 + 3;
     int second = 8 * 9 + 3;
     int cells [$];
+    admission_bursts();
     return_pool();
     wait_cycles(SETTLE_WALK + 20);
     reg_write(32'h0002_0003, 7);
@@ -2571,6 +2590,7 @@ module pbm_tb;
     gen_on = 0;
     ring_sync();
     wait_idle(20000);
+    core_reset_ring();
     return_pool();
     settle_and_check(16);
   endtask
@@ -2891,8 +2911,10 @@ module pbm_tb;
     end
     reg_check(32'h0001_0000 + queue * 4);
     ring_sync();
-    return_pool();
-    settle_and_check(8);
+
+    link_overtake();
+    drop_walks();
+    end_run(1);
   endtask
 
   // Requests of 10 cells to one queue just under its threshold are taken at a
@@ -3009,7 +3031,7 @@ module pbm_tb;
     wait_idle(500);
   endtask
 
-  task automatic run_admission_burst();
+  task automatic admission_bursts();
     int misses = 0;
     reg_write(32'h0002_0003, 6);
     ring_sync();
@@ -3041,8 +3063,6 @@ module pbm_tb;
     $display("FIGURE admission_burst_misses %0d", misses);
     reg_write(32'h0002_0003, 1);
     ring_sync();
-    return_pool();
-    settle_and_check(24);
   endtask
 
   // take cells of one macro of one bank from the allocator
@@ -3107,7 +3127,7 @@ module pbm_tb;
   // Links into macro 0 of bank 0 wait behind its busy write port until the
   // bank's link queue is full. Port 1 sends each new cell's transmit exactly 8
   // cycles after its link was taken.
-  task automatic run_link_overtake();
+  task automatic link_overtake();
     int queue = 200;
     int busy [$];
     int fresh [$];
@@ -3160,18 +3180,13 @@ module pbm_tb;
     reg_check(32'h0002_0040 + 24);
     reg_check(32'h0001_0000 + queue * 4);
     ring_sync();
-    return_pool();
-    settle_and_check(8);
-
-    note("every free cell taken once: a free-list link overwritten by a late link write shows here");
-    take_every_cell();
   endtask
 
   // Each packet is dropped whole exactly 8 cycles after its last link, first
   // into idle banks, then into a macro whose write port is busy. +drop_early
   // drops each packet 8 cycles after its first link instead, which breaks the
   // ordering rule and must fail.
-  task automatic run_drop_walk();
+  task automatic drop_walks();
     int queue = 77;
     int lengths [$] = '{2, 5, 8, 1, 8, 3, 7, 4, 6, 8};
     int cells [$];
@@ -3242,11 +3257,6 @@ module pbm_tb;
     reg_check(32'h0002_0040 + port);
     for (int a = 2; a <= 4; a++) reg_check(32'h0000_0000 + a);
     ring_sync();
-    return_pool();
-    settle_and_check(8);
-
-    note("every free cell taken once: a cell freed twice or lost by a walk shows here");
-    take_every_cell();
   endtask
 
   // link one packet of held cells and time its drop from the last link, or the first
@@ -3318,7 +3328,8 @@ module pbm_tb;
     ring_sync();
   endtask
 
-  task automatic run_core_reset_ring();
+  task automatic core_reset_ring();
+    longint lost = commands_lost;
     core_reset_in_ring_stream(1, 100, 40);
     core_reset_in_ring_stream(2, 100, 40);
     core_reset_in_ring_stream(3, 100, 60);
@@ -3326,10 +3337,19 @@ module pbm_tb;
     core_reset_in_ring_stream(1, 50, 80);
     core_reset_in_ring_stream(2, 50, 20);
     core_reset_in_ring_stream(0, 50, 60);
-    $display("FIGURE core_reset_ring_lost %0d", commands_lost);
+    $display("FIGURE core_reset_ring_lost %0d", commands_lost - lost);
     ring_out_ready_pct = 100;
-    wait_idle(2000);
-    settle_and_check(8);
+  endtask
+
+  // Return every cell and read the quiet block back. Taking every free cell
+  // afterwards shows a cell freed twice, or a free-list link overwritten.
+  task automatic end_run(bit every_cell);
+    return_pool();
+    settle_and_check(16);
+    if (every_cell) begin
+      note("every free cell taken once");
+      take_every_cell();
+    end
   endtask
 
   // main sequence
@@ -3455,11 +3475,26 @@ module pbm_tb;
     case (test_name)
       "workload": run_workload();
       "spread": run_spread();
-      "incast": run_incast();
-      "admission_burst": run_admission_burst();
-      "link_overtake": run_link_overtake();
-      "drop_walk": run_drop_walk();
-      "core_reset_ring": run_core_reset_ring();
+      "incast": begin
+        incast();
+        end_run(0);
+      end
+      "admission_burst": begin
+        admission_bursts();
+        end_run(0);
+      end
+      "link_overtake": begin
+        link_overtake();
+        end_run(1);
+      end
+      "drop_walk": begin
+        drop_walks();
+        end_run(1);
+      end
+      "core_reset_ring": begin
+        core_reset_ring();
+        end_run(0);
+      end
       "latency": run_latency();
       "multicast": run_multicast();
       "threshold": run_threshold();
