@@ -270,13 +270,8 @@ finding.
        traffic; gives the activity for power
      - ``enqueue_rate``, ``transmit_rate``
    * - ``spread``
-     - full rate with transmit cells spread over the four banks, then an
-       incast: a one-cell request in every cycle to a queue over its
-       threshold, while both ports send one event a cycle from cells in every
-       bank, for that queue and three others of its tally macro
-     - ``spread_enqueue_rate``, ``spread_transmit_rate``;
-       ``incast_transmit_rate`` must be 2.0 over 1,200 cycles, with
-       ``incast_admission_rate`` at 1.0
+     - full rate with transmit cells spread over the four banks
+     - ``spread_enqueue_rate``, ``spread_transmit_rate``
    * - ``latency``
      - single requests and events with nothing else in flight
      - ``admission_latency``, ``chain_latency``
@@ -311,8 +306,13 @@ finding.
        the first cycle after it
      - the cycle counts of :doc:`interface`, Resets
    * - ``backpressure``
-     - every output held off and trickled, one queue flooded with transmits
-     - outstanding counts within the readiness rules
+     - every output held off and trickled, one queue flooded with transmits;
+       then an incast: a one-cell request in every cycle to a queue over its
+       threshold, while both ports send one event a cycle from cells in every
+       bank, for that queue and three others of its tally macro
+     - outstanding counts within the readiness rules;
+       ``incast_transmit_rate`` must be 2.0 over 1,200 cycles, with
+       ``incast_admission_rate`` at 1.0
    * - ``hazards``
      - decrements of one cell 0 to 3 cycles apart and links behind a busy
        macro; then macro 0 of bank 0 written back in every cycle, with 32 links

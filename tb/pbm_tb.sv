@@ -1854,7 +1854,6 @@ module pbm_tb;
     measure(200, 1500, "spread_");
     gen_on = 0;
     wait_idle(20000);
-    incast();
     return_pool();
     settle_and_check(16);
   endtask
@@ -1877,7 +1876,8 @@ module pbm_tb;
     longint refused = drops[queue];
     real rate;
 
-    // queues that share the tally macro, in other classes
+    // settle configuration writes still on the ring, then pick queues that share the tally macro
+    ring_sync();
     queues.push_back(queue);
     for (int q = 0; q < QUEUES - 1 && queues.size() < 4; q++) begin
       if (q != queue && tally_macro(q) == tally_macro(queue) && q % 8 != queue % 8) queues.push_back(q);
@@ -2766,6 +2766,7 @@ module pbm_tb;
       wait_idle(500);
     end
     alloc_enable = 1;
+    incast();
     return_pool();
     settle_and_check(16);
   endtask
