@@ -134,3 +134,86 @@ that has not been made yet is marked as open.
      - ``scripts/check_util_vt.py`` and ``scripts/check_floorplan.tcl`` on
        the placed partitions (the tally reads 56.0% in run T5, listed in
        ``signoff/pending``)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a directed test or assertion and run on the design. Two
+held and were fixed, two were already handled by the design, and one was
+already settled by the specification but not checked by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-15
+     - high
+     - Admissions every cycle to one queue over its threshold held every slot
+       of its tally macro, so the macro's other queues never drained their
+       pending transmit counts, ``pending_full`` rose and both transmit ports
+       stopped for as long as the incast lasted (0.13 transmit events a cycle
+       in the unit testbench, none at the top).
+     - An admission that repeats the queue ahead needs no read, and the write
+       ahead of it is redundant. The lane uses both free slots to drain
+       another row of the macro whose pending count is 4 or more (a side
+       drain). Admissions that alternate between queues of one macro still
+       leave no free slot, and late drops and configuration accesses to that
+       macro wait while an incast lasts. Both limits are stated in the
+       partition notes.
+     - tally unit testbench ``incast`` cases (2.00 transmit events a cycle);
+       the incast phase of bench run ``backpressure``
+       (``incast_transmit_rate`` 2.000)
+   * - DR-16
+     - high
+     - Two admissions to one queue on consecutive cycles could decide and
+       write the second on a count that lacks the first verdict, and a
+       combinational verdict forward would use up the B0 margin.
+     - Already handled: the lane computes the second update for both outcomes
+       of the first and selects with a registered copy of the first verdict
+       after the arithmetic, so the compare stage keeps its margin.
+     - tally unit testbench ``back_to_back`` patterns and its check of every
+       written count; the burst phase of bench run ``threshold``
+       (``admission_burst_misses`` 0 over 9 bursts)
+   * - DR-17
+     - high
+     - A link accepted without bank credit could wait at the top while its
+       transmit event, 8 cycles later, read the old entry and freed the cell
+       early.
+     - Already handled: the top holds no link, since ``ing_link_ready`` is
+       high only while every bank has credit for a link taken on that edge.
+       The bank forwards a waiting link from its arrival flop, its link queue
+       and its write flop to every read of the cell.
+     - ``tests/cases/top_link_visibility_tb.sv`` (visible 1 cycle after
+       acceptance at most, fails at 8); the bank unit testbench's full link
+       queue case; the overtake phase of bench run ``hazards``
+       (``link_overtake_on_time`` 32)
+   * - DR-18
+     - high
+     - A late drop that obeyed the 8-cycle rule for its own cell could walk on
+       to cells whose links were newer, read their old entries and free a cell
+       that the writer still held.
+     - The specification's ordering rule already covers every cell a walk
+       reaches. The testbench now asserts it for every such cell, not only for
+       the cell named in the drop.
+     - bench assertion in ``monitor_drop``, seen to fire on
+       ``+test=drop_walk +drop_early``; the drop phase of bench run
+       ``hazards`` (``drop_walk_late`` 0, 20 drops exactly 8 cycles after the
+       last link)
+   * - DR-19
+     - high
+     - A core reset alone dropped a command that was waiting for the core, so
+       its sender waited for ever (7 responses lost in 7 resets).
+     - The ring node answers every command taken whole exactly once. A
+       command caught by the reset gets status 1 and data 0, an answer whose
+       first word is out is always finished, and forwarding goes on without
+       interleaving. Answers were never cut short, since the node holds their
+       words in its own clock domain.
+     - ring node unit testbench, core reset at every word of an answer and
+       swept over a command's life; bench run ``core_reset``
+       (``core_reset_ring_lost`` 0)
