@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# reserve room for spares only until the spare stage has placed them
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {($cell_area * (1 + $spare_share) + $fixed_area) / $core_area}]
+set reserve [expr {[llength [lsearch -all -glob [lmap inst $cells {$inst getName}] spare_*]] > 0 ? 0.0 : $spare_share}]
+set utilization [expr {($cell_area * (1 + $reserve) + $fixed_area) / $core_area}]
+puts [format "spare reserve %.1f%%" [expr {100 * $reserve}]]
 puts [format "utilization %.1f%%, limit %.1f%%" [expr {100 * $utilization}] [expr {100 * $util_max}]]
 if {$utilization > $util_max} {
   fail [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] [expr {100 * $util_max}]]

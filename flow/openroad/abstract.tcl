@@ -1,14 +1,31 @@
 # Partition abstract and timing view, one corner a session
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
-read_db $out_dir/3_place.odb
-read_sdc $::env(SDC_FUNC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_db $out_dir/final.odb
 
-# Make the input drivers ideal: the model would count the driver into every arc,
-# and the top adds its own.
-set_drive 0 [all_inputs]
+# Read the constraints without their driving cells. The timing model would
+# count the clock port's driver into every arc, and the top adds its own.
+proc read_sdc_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+set constraints [file dirname $::env(SDC_FUNC)]
+set text [read_sdc_text $::env(SDC_FUNC)]
+set common [read_sdc_text $constraints/common.sdc]
+set text [string map [list {source $constraints/common.sdc} $common] $text]
+set text [regsub -all -line {^set_driving_cell .*$} $text {}]
+set stream [open $out_dir/abstract.sdc w]
+puts $stream "set constraints [file normalize $constraints]"
+puts $stream $text
+close $stream
+set ::clock_tree_built 1
+read_sdc $out_dir/abstract.sdc
+set_propagated_clock [all_clocks]
+
+# routed parasitics
+read_spef $out_dir/final.spef
 
 # write the views
 set corner [lindex $corners 0]
@@ -16,20 +33,3 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
-
-# The partition has no clock tree before the tree stage, and the model counts
-# the unbuffered clock net's wire delay (over 2 ns) as insertion delay. Zero the
-# clock-tree arcs until a built tree gives the real figure.
-set view $out_dir/${level}_$corner.lib
-set file [open $view]
-set text [read $file]
-close $file
-set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
-set zeroed [regsub -all $pattern $text {\10\20} text]
-if {$zeroed == 0} {
-  error "no clock-tree arc found in $view"
-}
-set file [open $view w]
-puts -nonewline $file $text
-close $file
-puts "zeroed $zeroed clock-tree arcs in $view"

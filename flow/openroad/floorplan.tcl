@@ -92,6 +92,17 @@ if {[llength $macros] != 8} {
 
 # place back-to-back pairs, north R0 and MY, south MX and R180, read data toward the middle band
 set pair_x [list $pin_column [expr {$width - $pin_column - 2 * $macro_width}]]
+
+# Put each pair's pins between two M5 tracks (pitch 48 nm, offset 12 nm), with
+# the pair 28 nm past a multiple of the pitch. Where a track ran through the
+# pins of an east-facing macro, the router found no path to them (DRT-0255).
+set snapped {}
+foreach x $pair_x direction {up down} {
+  set steps [expr {(round($x * $dbu) - 28) / 48.0}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : floor($steps)}]
+  lappend snapped [expr {(int($steps) * 48 + 28) / double($dbu)}]
+}
+set pair_x $snapped
 set bands [list \
   [list [expr {$height - $macro_height}] R0 MY] \
   [list 0.0 MX R180]]

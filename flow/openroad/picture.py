@@ -1,4 +1,4 @@
-"""Layout picture of a placed partition."""
+"""Layout picture of a placed or routed level."""
 import os
 import sys
 
@@ -33,7 +33,8 @@ view.max_hier()
 # show cell outlines, pins and the supply straps
 view.clear_layers()
 layout = view.active_cellview().layout()
-colors = {"OUTLINE": 0x2040c0, "M4": 0xc0a000, "M5": 0x30a030, "M6": 0xa03030}
+colors = {"OUTLINE": 0x2040c0, "M2": 0x9090c0, "M3": 0x80b0b0, "M4": 0xc0a000, "M5": 0x30a030,
+          "M6": 0xa03030, "M7": 0x8030a0}
 for info in layout.layer_infos():
     if info.name not in colors:
         continue

@@ -1,7 +1,8 @@
 # Repair and detailed placement
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
-read_db $out_dir/3_gpl.odb
+source [file dirname [info script]]/repair_procs.tcl
+read_db $out_dir/3_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
@@ -17,18 +18,8 @@ repair_design
 # Hold scan_en at 0 again for setup repair, since its paths are timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair the B0 stages to 300 ps of setup margin, since a metal-only change will
-# add two gate levels on spares there. The bound serves repair alone: the
-# report and sign-off read the SDC without it.
-set b0_bound [expr {888.8 - 27.0 - 300.0}]
-set b0_from [get_cells -quiet u_arbiter.*]
-if {[llength $b0_from] > 0} {
-  set_max_delay $b0_bound -from $b0_from
-}
-set b0_to [get_cells -quiet u_compare.*]
-if {[llength $b0_to] > 0} {
-  set_max_delay $b0_bound -to $b0_to
-}
+# bound the B0 stages for repair
+bound_b0_stages
 
 # repair setup on the same estimate, before legalization
 repair_timing -setup -skip_pin_swap

@@ -13,8 +13,13 @@ PARTITIONS := pbm_bank pbm_tally
 partition_env = LEVEL=$(notdir $*) OUT_DIR=build/$* SYNTH_V=build/$*/synth.v \
   SDC_FUNC=$(or $(SDC_FUNC),constraints/$(notdir $*).func.sdc) \
   PARTITION_HEIGHT=$(PARTITION_HEIGHT) FLOW_HOME=$(FLOW_HOME)
-partition_stage = mkdir -p build/$*/logs && $(partition_env) \
-  $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/$*/logs/$(1).log flow/openroad/$(1).tcl
+# The tally gets eight threads, since it is three times the bank. Results repeat
+# only at a fixed thread count.
+STAGE_THREADS_pbm_bank := 4
+STAGE_THREADS_pbm_tally := 8
+STAGE_THREADS_pbm := 8
+partition_stage = mkdir -p build/$*/logs && $(partition_env) STAGE_THREADS=$(STAGE_THREADS_$(notdir $*)) \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_$(notdir $*)) -log build/$*/logs/$(1).log flow/openroad/$(1).tcl
 
 # Each stage depends on a content stamp of its scripts, so that a stage is redone
 # when a script's content changes, not its date.
@@ -37,8 +42,47 @@ $(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb build/
 $(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb build/stamps/global_place.tcl.hash
 	$(call partition_stage,global_place)
 
-$(call partition_files,3_place.odb): build/%/3_place.odb: build/%/3_gpl.odb build/stamps/place.tcl.hash
+$(call partition_files,3_spares.odb): build/%/3_spares.odb: build/%/3_gpl.odb build/stamps/spares.tcl.hash build/stamps/scan_procs.tcl.hash
+	$(call partition_stage,spares)
+
+$(call partition_files,3_place.odb): build/%/3_place.odb: build/%/3_spares.odb build/stamps/place.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call partition_stage,place)
+
+# clock tree, global and detailed routing, fill and extraction
+$(call partition_files,4_cts.odb): build/%/4_cts.odb: build/%/3_place.odb build/stamps/cts.tcl.hash build/stamps/repair_procs.tcl.hash
+	$(call partition_stage,cts)
+
+$(call partition_files,5_grt.odb): build/%/5_grt.odb: build/%/4_cts.odb build/stamps/grt.tcl.hash build/stamps/repair_procs.tcl.hash
+	$(call partition_stage,grt)
+
+$(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb build/stamps/route.tcl.hash
+	$(call partition_stage,route)
+
+$(call partition_files,final.odb): build/%/final.odb: build/%/5_route.odb build/stamps/final.tcl.hash
+	$(call partition_stage,final)
+
+# Stream out with the kit's cell GDS and, at the top, the partitions' own. The
+# layer map's LEF paths count from the DEF's folder, so it is written there.
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+gds_inputs_pbm_bank := $(KIT_GDS)
+gds_inputs_pbm_tally := $(KIT_GDS)
+gds_inputs_pbm := $(KIT_GDS) $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+gds_lefs_pbm := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+build/%/klayout.lyt: build/%/final.odb
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(KIT_LEFS) $(gds_lefs_$(notdir $*)) --reference-dir build/$*
+
+build/%/final.gds: build/%/final.odb build/%/klayout.lyt
+	cd build/$* && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(notdir $*) \
+	  -rd in_def=final.def -rd in_files="$(foreach file,$(gds_inputs_$(notdir $*)),$(abspath $(file)))" \
+	  -rd seal_file= -rd config_file= -rd out_file=final.gds.tmp -rd tech_file=klayout.lyt \
+	  -rm $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	mv build/$*/final.gds.tmp $@
 
 $(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb build/stamps/report.tcl.hash
 	$(call partition_stage,report)
@@ -60,12 +104,12 @@ floorplan-check: $(foreach level,$(PARTITIONS),build/$(level)/reports/checks.rpt
 place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 
 # keep every stage's database for the next stage and for debugging
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_place,$(call partition_files,$(stage).odb))
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route final,$(call partition_files,$(stage).odb))
 
 # abstract and timing views for the top, one corner a session
-$(call partition_files,abstract.done): build/%/abstract.done: build/%/3_place.odb build/stamps/abstract.tcl.hash
+$(call partition_files,abstract.done): build/%/abstract.done: build/%/final.odb build/stamps/abstract.tcl.hash
 	for corner in ss tt ff; do \
-	  $(partition_env) CORNERS=$$corner $(OPENROAD) -exit -no_init -no_splash -threads 4 \
+	  $(partition_env) CORNERS=$$corner STAGE_THREADS=4 $(OPENROAD) -exit -no_init -no_splash -threads 4 \
 	    -log build/$*/logs/abstract_$$corner.log flow/openroad/abstract.tcl || exit 1; \
 	done
 	touch $@
@@ -81,8 +125,8 @@ build/pbm/floorplan.png: build/pbm/1_floorplan.odb build/stamps/picture.py.hash
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
 # top power grid, scan, placement and report
-top_env = LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v SDC_FUNC=constraints/pbm.func.sdc FLOW_HOME=$(FLOW_HOME)
-top_stage = $(top_env) $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/$(1).log flow/openroad/$(2).tcl
+top_env = LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v SDC_FUNC=constraints/pbm.func.sdc FLOW_HOME=$(FLOW_HOME) STAGE_THREADS=$(STAGE_THREADS_pbm)
+top_stage = $(top_env) $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_pbm) -log build/pbm/logs/$(1).log flow/openroad/$(2).tcl
 
 build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb build/stamps/top_pdn.tcl.hash
 	$(call top_stage,pdn,top_pdn)
@@ -90,8 +134,26 @@ build/pbm/2_pdn.odb: build/pbm/1_floorplan.odb build/stamps/top_pdn.tcl.hash
 build/pbm/2_scan.odb: build/pbm/2_pdn.odb build/stamps/top_scan.tcl.hash build/stamps/scan_procs.tcl.hash
 	$(call top_stage,scan,top_scan)
 
-build/pbm/3_place.odb: build/pbm/2_scan.odb build/stamps/top_place.tcl.hash build/stamps/top_libraries.tcl.hash
+build/pbm/3_gpl.odb: build/pbm/2_scan.odb build/stamps/top_global_place.tcl.hash build/stamps/top_libraries.tcl.hash
+	$(call top_stage,global_place,top_global_place)
+
+build/pbm/3_spares.odb: build/pbm/3_gpl.odb build/stamps/spares.tcl.hash build/stamps/scan_procs.tcl.hash
+	$(call top_stage,spares,spares)
+
+build/pbm/3_place.odb: build/pbm/3_spares.odb build/stamps/top_place.tcl.hash
 	$(call top_stage,place,top_place)
+
+build/pbm/4_cts.odb: build/pbm/3_place.odb build/stamps/cts.tcl.hash build/stamps/repair_procs.tcl.hash
+	$(call top_stage,cts,cts)
+
+build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/grt.tcl.hash build/stamps/repair_procs.tcl.hash
+	$(call top_stage,grt,grt)
+
+build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
+	$(call top_stage,route,route)
+
+build/pbm/final.odb: build/pbm/5_route.odb build/stamps/final.tcl.hash
+	$(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
 	$(call top_stage,report,report)
@@ -100,4 +162,12 @@ build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_place,build/pbm/$(stage).odb)
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route final,build/pbm/$(stage).odb)
+
+# routed layout pictures
+$(call partition_files,final.png): build/%/final.png: build/%/final.odb build/stamps/picture.py.hash
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/$*/final.def $@
+
+build/pbm/final.png: build/pbm/final.odb build/stamps/picture.py.hash
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/final.def $@ \
+	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)

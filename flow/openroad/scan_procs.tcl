@@ -31,6 +31,10 @@ proc stitch_chain {block chain members} {
   foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_shift]
+      [$inst findITerm QN] connect $previous
+    }
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
@@ -38,7 +42,47 @@ proc stitch_chain {block chain members} {
   $port connect $previous
   puts "chain $chain: [llength $members] flops, ends at [[lindex $members end] getName]"
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
-    odb::dbNet_destroy $old
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
   }
+}
+
+# follow a clock net back through clock gates to its clock port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[$driver findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Name each clock's chains: the partitions' own on clk, and at the top 20 to 23
+# on clk and 24 on mgmt_clk, since 0 to 19 pass through the partitions.
+proc scan_chains {level} {
+  if {$level eq "pbm"} {
+    return {clk {20 21 22 23} mgmt_clk {24}}
+  }
+  set block [ord::get_db_block]
+  set chains {}
+  while {[$block findBTerm "scan_in\[[llength $chains]\]"] ne "NULL"} {
+    lappend chains [llength $chains]
+  }
+  return [list clk $chains]
 }

@@ -5,29 +5,6 @@ read_db $out_dir/2_pdn.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# follow a clock net back through clock gates to its clock port
-proc clock_port {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set net [[$driver findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # swap every flop and sort it by clock; a synchronizer's first stage stays off the chains
 set domain(clk) {}
 set domain(mgmt_clk) {}
