@@ -110,6 +110,38 @@ bench: build/testbench/V$(BENCH_TOP)
 	done; \
 	exit $$failed
 
+# unit testbenches of the partitions and the ring node, and the top's link check
+json_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+ICG_MODEL := tests/models/ICGx1_ASAP7_75t_R.sv
+UNIT_FILES_pbm_bank_tb := $(call json_files,designs/pbm_bank.json) $(ICG_MODEL) tests/unit/pbm_bank_tb.sv
+UNIT_FILES_pbm_tally_tb := $(call json_files,designs/pbm_tally.json) $(ICG_MODEL) tests/unit/pbm_tally_tb.sv
+UNIT_FILES_pbm_mgmt_tb := rtl/pbm_pkg.sv rtl/pbm_icg.sv rtl/pbm_sync.sv rtl/pbm_reset_sync.sv \
+  $(wildcard rtl/pbm_mgmt*.sv) $(ICG_MODEL) tests/unit/pbm_mgmt_tb.sv
+UNIT_FILES_top_link_visibility_tb := $(call json_files,designs/pbm.json) $(ICG_MODEL) tests/cases/top_link_visibility_tb.sv
+UNIT_TESTS := pbm_bank_tb pbm_tally_tb pbm_mgmt_tb top_link_visibility_tb
+
+.PRECIOUS: build/unit/%.hash
+build/unit/%.hash: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(UNIT_FILES_$*) --text "$(VERILATOR_FLAGS)"
+
+build/unit/V%: build/unit/%.hash
+	@echo "unit: building $*"
+	@rm -rf build/unit/obj_$*
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module $* \
+	  -Mdir build/unit/obj_$* -o ../V$* $(UNIT_FILES_$*) > build/unit/$*.build.log 2>&1 \
+	  || { tail -30 build/unit/$*.build.log; exit 1; }
+
+.PHONY: unit
+unit: $(foreach test,$(UNIT_TESTS),build/unit/V$(test))
+	@failed=0; \
+	for test in $(UNIT_TESTS); do \
+	  timeout 300 build/unit/V$$test +verilator+quiet > build/unit/$$test.log 2>&1; \
+	  last=$$(grep -E '^(PASS|FAIL)' build/unit/$$test.log | tail -n 1); \
+	  echo "unit: $$test: $${last:-no verdict}"; \
+	  case "$$last" in PASS*) ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
+
 # placement, floorplan check and the later stages come from the physical flow
 include flow/openroad/rules.mk
 
@@ -129,11 +161,12 @@ early: synth
 .PHONY: ci-function ci-flow
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) unit
 	@echo "ci: passed"
 
 ci-function:
 	@mkdir -p build/ci
-	signoff run signoff/pbm.toml --only lock,design,bench,mutants -j 4 --out build/ci/function > build/ci/function.log 2>&1; \
+	signoff run signoff/pbm.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function > build/ci/function.log 2>&1; \
 	  status=$$?; tail -n 25 build/ci/function.log; exit $$status
 
 ci-flow: build/pbm_bank/3_place.odb build/pbm_tally/synth.v build/pbm/synth.v
@@ -149,11 +182,43 @@ ci-flow: build/pbm_bank/3_place.odb build/pbm_tally/synth.v build/pbm/synth.v
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/ci/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|PASS|chain|utilization)' build/ci/floorplan_check.log; exit $$status
 
-signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
-	@for level in $(LEVELS); do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml || exit 1; \
-	done
+# Sign-off: every level to GDS, the command on each, then the project's own
+# scripts. Each level's run writes build/signoff/LEVEL, which flat timing reads.
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),build/signoff/$(level).done)
+CLOCK_INSERTION_PS := 180
+CLOCK_INSERTION_TOLERANCE_PS := 20
+CLOCK_SKEW_PS := 80
+
+build/signoff/pbm_bank.done: build/pbm_bank/final.gds
+build/signoff/pbm_tally.done: build/pbm_tally/final.gds
+build/signoff/pbm.done: build/pbm/final.gds build/signoff/pbm_bank.done build/signoff/pbm_tally.done
+build/signoff/%.done:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --record > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log
+	@tail -n 1 build/signoff/$*.log | grep -qE 'SIGNOFF (PASS|OPEN)'
+	@touch $@
+
+.PHONY: own-checks flat-timing clock-trees
+flat-timing: build/signoff/pbm.done
+	@status=0; for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) sta -exit -no_init scripts/flat_timing.tcl \
+	    > build/signoff/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL)' build/signoff/flat_$${mode}_$$corner.log; \
+	done; exit $$status
+
+clock-trees: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+	@status=0; for level in $(LEVELS); do for corner in ss ff; do \
+	  LEVEL=$$level CORNER=$$corner FLOW_HOME=$(FLOW_HOME) SKEW_PS=$(CLOCK_SKEW_PS) \
+	    INSERTION_PS=$(CLOCK_INSERTION_PS) INSERTION_TOLERANCE_PS=$(CLOCK_INSERTION_TOLERANCE_PS) \
+	    openroad -exit -no_init -no_splash scripts/clock_tree.tcl > build/$$level/reports/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL)' build/$$level/reports/clock_$$corner.log; \
+	done; done; exit $$status
+
+own-checks: flat-timing clock-trees
+
+signoff: $(SIGNOFF_RUNS)
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/trial build/testbench
