@@ -51,7 +51,9 @@ if {$utilization > $util_max} {
   fail [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] [expr {100 * $util_max}]]
 }
 
-# macros: eight, north R0 or MY flush with the top, south MX or R180 flush with the bottom
+# Macros: eight, north R0 or MY flush with the top, south MX or R180 flush with
+# the bottom. Flush allows less than one M4 pitch, by which the floorplan moves
+# a band to put the pins on the tracks.
 if {[llength $macros] != 8} {
   fail "[llength $macros] macros, expected 8"
 }
@@ -61,10 +63,10 @@ foreach inst $macros {
   set orient [$inst getOrient]
   if {[$box yMin] > $middle} {
     set allowed {R0 MY}
-    set flush [expr {[$box yMax] == [$die yMax]}]
+    set flush [expr {[$die yMax] - [$box yMax] < round(0.048 * $dbu)}]
   } else {
     set allowed {MX R180}
-    set flush [expr {[$box yMin] == [$die yMin]}]
+    set flush [expr {[$box yMin] - [$die yMin] < round(0.048 * $dbu)}]
   }
   if {$orient ni $allowed} {
     fail "[$inst getName] is $orient, expected one of $allowed"

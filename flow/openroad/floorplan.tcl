@@ -106,6 +106,36 @@ set pair_x $snapped
 set bands [list \
   [list [expr {$height - $macro_height}] R0 MY] \
   [list 0.0 MX R180]]
+
+# Put the pins on M4 tracks (pitch 48 nm, offset 12 nm), moving a band by less
+# than a pitch away from the edge. Off the tracks, every pin access needed a
+# jog, and the bank's first detailed-route pass left 7,689 violations, against
+# 528 with the pins on the tracks.
+set master [[lindex $macros 0] getMaster]
+set pin_y ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+}
+set master_height [$master getHeight]
+set snapped {}
+foreach band $bands {
+  lassign $band y left right
+  set lly [expr {round($y * $dbu)}]
+  if {$left eq "R0"} {
+    set phase [expr {(12 - $pin_y) % 48}]
+    set lly [expr {$lly - (($lly - $phase) % 48)}]
+  } else {
+    set phase [expr {(12 - ($master_height - $pin_y)) % 48}]
+    set lly [expr {$lly + ((48 - ($lly - $phase) % 48) % 48)}]
+  }
+  lappend snapped [list [expr {$lly / double($dbu)}] $left $right]
+}
+set bands $snapped
+
 set index 0
 foreach band $bands {
   lassign $band y left right
