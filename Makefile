@@ -185,8 +185,8 @@ ci-flow: build/pbm_bank/3_place.odb build/pbm_tally/synth.v build/pbm/synth.v
 # Sign-off: every level to GDS, the command on each, then the project's own
 # scripts. Each level's run writes build/signoff/LEVEL, which flat timing reads.
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),build/signoff/$(level).done)
-CLOCK_INSERTION_PS := 180
-CLOCK_INSERTION_TOLERANCE_PS := 20
+CLOCK_INSERTION_PS := 300
+CLOCK_INSERTION_TOLERANCE_PS := 15
 CLOCK_SKEW_PS := 80
 
 build/signoff/pbm_bank.done: build/pbm_bank/final.gds

@@ -1,6 +1,10 @@
-# Partition abstract and timing view, one corner a session
+# Abstract and timing view of a level, one corner a session
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/libraries.tcl
+if {$level eq "pbm"} {
+  source [file dirname [info script]]/top_libraries.tcl
+} else {
+  source [file dirname [info script]]/libraries.tcl
+}
 read_db $out_dir/final.odb
 
 # Read the constraints without their driving cells. The timing model would

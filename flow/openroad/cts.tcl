@@ -107,7 +107,7 @@ set insertion_tolerance 10.0
 if {$level ne "pbm"} {
   set port_net [[$block findBTerm clk] getNet]
   lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set added 0
   while {[set insertion [mean_clock_arrival clk ss]] < $insertion_target - $insertion_tolerance} {
     if {$added >= 12} {
@@ -131,6 +131,7 @@ if {$level ne "pbm"} {
   if {$added > 0} {
     global_connect
     detailed_placement
+    estimate_parasitics -placement
   }
 }
 report_clock_skew > $out_dir/reports/cts_skew.rpt

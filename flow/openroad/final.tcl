@@ -5,7 +5,13 @@ if {$level eq "pbm"} {
 }
 read_db $out_dir/5_route.odb
 
-# fill every empty site
+# Fill every empty site with fillers of each Vt flavor, since the filler
+# placer matches the implant of each gap (an LVT gap took no RVT filler,
+# DPL-0050).
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -72,6 +72,7 @@ gds_inputs_pbm_tally := $(KIT_GDS)
 gds_inputs_pbm := $(KIT_GDS) $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 gds_lefs_pbm := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
+.PRECIOUS: build/%/klayout.lyt
 build/%/klayout.lyt: build/%/final.odb
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
@@ -80,9 +81,9 @@ build/%/klayout.lyt: build/%/final.odb
 build/%/final.gds: build/%/final.odb build/%/klayout.lyt
 	cd build/$* && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(notdir $*) \
 	  -rd in_def=final.def -rd in_files="$(foreach file,$(gds_inputs_$(notdir $*)),$(abspath $(file)))" \
-	  -rd seal_file= -rd config_file= -rd out_file=final.gds.tmp -rd tech_file=klayout.lyt \
-	  -rm $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
-	mv build/$*/final.gds.tmp $@
+	  -rd seal_file= -rd layer_map= -rd out_file=final.tmp.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	mv build/$*/final.tmp.gds $@
 
 $(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb build/stamps/report.tcl.hash
 	$(call partition_stage,report)
@@ -171,3 +172,27 @@ $(call partition_files,final.png): build/%/final.png: build/%/final.odb build/st
 build/pbm/final.png: build/pbm/final.odb build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/final.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+
+# the top's own abstract and timing views, for the hand-off
+build/pbm/abstract.done: build/pbm/final.odb build/stamps/abstract.tcl.hash
+	for corner in ss tt ff; do \
+	  $(top_env) CORNERS=$$corner STAGE_THREADS=4 $(OPENROAD) -exit -no_init -no_splash -threads 4 \
+	    -log build/pbm/logs/abstract_$$corner.log flow/openroad/abstract.tcl || exit 1; \
+	done
+	touch $@
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the SDC of both modes.
+HANDOFF_CONSTRAINTS := constraints/common.sdc constraints/pbm_crossings.sdc
+build/handoff/%.done: build/%/final.gds build/%/abstract.done
+	rm -rf build/handoff/$*
+	mkdir -p build/handoff/$*
+	cp build/$*/final.gds build/handoff/$*/$*.gds
+	cp build/$*/$*.lef build/$*/$*_ss.lib build/$*/$*_tt.lib build/$*/$*_ff.lib build/handoff/$*/
+	cp build/$*/final.v build/handoff/$*/$*.v
+	cp build/$*/final.spef build/handoff/$*/$*.spef
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_CONSTRAINTS) build/handoff/$*/
+	touch $@
+
+.PHONY: handoff
+handoff: $(foreach level,$(PARTITIONS) pbm,build/handoff/$(level).done)

@@ -42,15 +42,21 @@ initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
 source $platform/openRoad/make_tracks.tcl
 puts [format "top outline %.3f x %.3f um" $width $height]
 
-# place the partitions on the south corridor's edge
+# Place the partitions on the south corridor's edge, each origin on a common
+# multiple of the M3, M4 and M5 pitches and the site, so that the partitions'
+# pins lie on the top's tracks.
+set grid_x 432
+set grid_y 48
 set x $ring_width
+set y [expr {int(ceil(round($south_corridor * $dbu) / double($grid_y))) * $grid_y}]
 foreach name $order {
   set inst [$block findInst $name]
+  set llx [expr {int(ceil(round($x * $dbu) / double($grid_x))) * $grid_x}]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($south_corridor * $dbu)}]
+  $inst setLocation $llx $y
   $inst setPlacementStatus FIRM
-  puts [format "%s at %.3f %.3f" $name $x $south_corridor]
-  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $channel}]
+  puts [format "%s at %.3f %.3f" $name [expr {$llx / double($dbu)}] [expr {$y / double($dbu)}]]
+  set x [expr {$llx / double($dbu) + [[$inst getMaster] getWidth] / double($dbu) + $channel}]
 }
 
 # cut rows under the partitions and place taps
