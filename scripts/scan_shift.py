@@ -136,7 +136,8 @@ def main():
     if failures:
         fail(f"{failures} of {width} chains of {args.level} did not shift")
     note = f", {len(skipped)} chains through stubbed partitions not flushed" if skipped else ""
-    say(f"PASS: {len(traced)} chains of {args.level} shift, longest {longest} flops{note}")
+    counted = f"{len(traced)} chain{'s' if len(traced) != 1 else ''}"
+    say(f"PASS: {counted} of {args.level} shift, longest {longest} flops{note}")
 
 
 def trace(module, cells, through, skip=()):
@@ -314,12 +315,13 @@ def write_testbench(out, level, top, design, patterns, cycles, stubs):
         "endmodule",
         "",
     ]
-    # stub the partitions left out, with the widths that the level connects
+    # Stub the partitions left out with inputs only, of the widths that the
+    # level connects, so that the nets they would drive float.
     for master, pins in stubs.items():
         ports = ", ".join(pins)
         lines.append(f"module {master} ({ports});")
         for pin, nets in pins.items():
-            lines.append(f"  inout [{len(nets) - 1}:0] {pin};")
+            lines.append(f"  input [{len(nets) - 1}:0] {pin};")
         lines += ["endmodule", ""]
     path = os.path.join(out, "scan_shift_tb.sv")
     with open(path, "w") as handle:
