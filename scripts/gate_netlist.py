@@ -54,18 +54,21 @@ def netlist_of(source, folder):
 
 # Liberty
 
+BRACE = re.compile(r"[{}]")
+
+
 def _block(text, start):
     """Return the end of the brace group that opens at or after start."""
     depth = 0
-    for match in re.finditer(r"[{}]", text[start:]):
+    for match in BRACE.finditer(text, start):
         depth += 1 if match.group() == "{" else -1
         if depth == 0:
-            return start + match.end()
+            return match.end()
     raise ValueError("unbalanced Liberty group")
 
 
 def _groups(body):
-    """Yield (kind, argument, own text, inner text) for each group directly in body."""
+    """Yield the kind, argument and own attributes' text of each group directly in body."""
     position = 0
     header = re.compile(r"(\w+)\s*\(([^)]*)\)\s*\{")
     while True:
@@ -74,7 +77,7 @@ def _groups(body):
             return
         end = _block(body, match.end() - 1)
         inner = body[match.end():end - 1]
-        yield match.group(1), match.group(2).strip().strip('"'), _flat(inner), inner
+        yield match.group(1), match.group(2).strip().strip('"'), _flat(inner)
         position = end
 
 
@@ -83,7 +86,7 @@ def _flat(inner):
     result = []
     depth = 0
     position = 0
-    for match in re.finditer(r"[{}]", inner):
+    for match in BRACE.finditer(inner):
         if depth == 0:
             result.append(inner[position:match.start()])
         depth += 1 if match.group() == "{" else -1
@@ -125,7 +128,7 @@ def read_liberty(masters):
 def _cell(name, body):
     cell = {"name": name, "pins": {}, "state": None,
             "clock_gate": "clock_gating_integrated_cell" in _attributes(_flat(body))}
-    for kind, argument, own, inner in _groups(body):
+    for kind, argument, own in _groups(body):
         attributes = _attributes(own)
         if kind == "pin":
             cell["pins"][argument] = {

@@ -90,8 +90,8 @@ def main():
 
     # shift a random pattern through every traced chain at once
     width = len(top.ports["scan_in"][1])
-    traced = {chain: info for chain, info in chains.items() if info is not None}
-    skipped = sorted(chain for chain, info in chains.items() if info is None)
+    traced = {chain: info for chain, info in chains.items() if isinstance(info, tuple)}
+    skipped = sorted(chain for chain, info in chains.items() if info == "stubbed")
     if not traced:
         fail("no chain traced")
     longest = max(flops for flops, _, _ in traced.values())
@@ -134,7 +134,7 @@ def main():
     say(f"FIGURE scan_shift_failures_{args.level} {failures}")
     say(f"{time.time() - started:.0f} s")
     if failures:
-        fail(f"{failures} of {width} chains of {args.level} did not shift")
+        fail(f"{failures} chain faults in {args.level}")
     note = f", {len(skipped)} chains through stubbed partitions not flushed" if skipped else ""
     counted = f"{len(traced)} chain{'s' if len(traced) != 1 else ''}"
     say(f"PASS: {counted} of {args.level} shift, longest {longest} flops{note}")
@@ -142,7 +142,8 @@ def main():
 
 def trace(module, cells, through, skip=()):
     """Follow each chain from scan_in through buffers, inverters, scan flops and
-    partitions to scan_out. Return {chain: (flops, inversion, path)} and problems."""
+    partitions to scan_out. Return {chain: (flops, inversion, path)}, with None
+    for a broken chain and "stubbed" for one through a stub, and the problems."""
     alias = {}
 
     def find(net):
@@ -247,19 +248,24 @@ def trace(module, cells, through, skip=()):
             instance, partition_chain = where
             master = module.instances[instance][0]
             if master in skip:
-                chains[chain] = None
+                chains[chain] = "stubbed"
                 break
             inner = through[master].get(partition_chain)
+            outputs = module.instances[instance][1].get("scan_out", [])
+            if not isinstance(inner, tuple) or partition_chain >= len(outputs):
+                problems.append(f"chain {chain}: {instance} has no chain {partition_chain} through it")
+                chains[chain] = None
+                break
             flops += inner[0]
             invert ^= inner[1]
             path.append(f"{instance} chain {partition_chain}")
-            net = module.instances[instance][1]["scan_out"][-1 - partition_chain]
+            net = outputs[-1 - partition_chain]
 
     # require every scan flop on a chain
     scan_flops = [instance for instance, (master, _) in module.instances.items()
                   if kinds.get(master, ("",))[0] == "flop"]
     off = sorted(set(scan_flops) - on_chain)
-    if off and all(info is not None for info in chains.values()):
+    if off and all(isinstance(info, tuple) for info in chains.values()):
         problems.append(f"{len(off)} scan flops on no chain, for example {', '.join(off[:3])}")
     return chains, problems
 
