@@ -17,6 +17,10 @@ CONTROL = re.compile(r"(valid|ready|credit|last|open|full)$")
 
 STARTS = {"x": "", "one": "+flops_one"}
 
+# least reset lengths from the integration notes, Resets; a partition's
+# synchronous rst_n is held as long as the core reset
+RESET_HOLD = {"rst_n": ("clk", 16), "mgmt_rst_n": ("mgmt_clk", 8)}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is X or Z after reset.")
@@ -24,9 +28,7 @@ def main():
     parser.add_argument("netlist", help="gate netlist, or a database to write one from")
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=NETLIST",
                         help="gate netlist or database of a partition that the level instantiates")
-    parser.add_argument("--reset-cycles", type=int, default=16,
-                        help="cycles of the slowest clock that every reset is held for")
-    parser.add_argument("--run-cycles", type=int, default=128, help="clk cycles after the reset ends")
+    parser.add_argument("--run-cycles", type=int, default=128, help="clk cycles after the last reset ends")
     parser.add_argument("--start", choices=sorted(STARTS), action="append",
                         help="initial state of flops and macro words (default: x, then one)")
     parser.add_argument("--out", help="work folder (default build/LEVEL/reset_four_state)")
@@ -88,7 +90,7 @@ def main():
 
     # build once, run from each start
     testbench = write_testbench(out, args.level, top, design, controls, memories,
-                                args.reset_cycles, args.run_cycles)
+                                args.run_cycles)
     binary = os.path.join(out, "simulation.vvp")
     log = os.path.join(out, "build.log")
     say(f"building with Icarus ({len(files)} files)")
@@ -101,7 +103,7 @@ def main():
 
     failures = 0
     for start in args.start or ["x", "one"]:
-        say(f"running from {start} with reset held {args.reset_cycles} cycles")
+        say(f"running from {start}, every reset held for its least time")
         run_log = os.path.join(out, f"run_{start}.log")
         command = ["vvp", "-n", binary] + ([STARTS[start]] if STARTS[start] else [])
         begun = time.time()
@@ -109,12 +111,12 @@ def main():
         with open(run_log, "w") as handle:
             handle.write(result.stdout + result.stderr)
         samples = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("SAMPLE ")]
-        if result.returncode != 0 or len(samples) != args.run_cycles + 1:
+        if result.returncode != 0 or len(samples) != args.run_cycles:
             print(result.stdout[-2000:], result.stderr[-2000:])
             fail(f"the run from {start} stopped early ({len(samples)} samples, see {run_log})")
         say(f"{len(samples)} samples in {time.time() - begun:.0f} s")
 
-        # require 0 or 1 on every control output from the last reset cycle on
+        # require 0 or 1 on every control output once every reset has ended
         unknown = {}
         for sample in samples:
             cycle, values = sample[0], sample[1:]
@@ -123,7 +125,7 @@ def main():
                     unknown.setdefault(port, []).append((int(cycle), value))
         for port, seen in unknown.items():
             cycle, value = seen[0]
-            when = "in the last reset cycle" if cycle < 0 else f"{cycle + 1} cycles after the release"
+            when = f"{cycle + 1} cycles after the last release"
             say(f"{port} is {value} in {len(seen)} of {len(samples)} samples, first {when}")
         last = dict(zip(controls, samples[-1][1:]))
         say("at the end: " + " ".join(f"{port}={value}" for port, value in last.items()))
@@ -151,45 +153,50 @@ def escape(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
-def write_testbench(out, level, top, design, controls, memories, reset_cycles, run_cycles):
+def write_testbench(out, level, top, design, controls, memories, run_cycles):
     clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
-    resets = [reset for reset in [design.get("reset")] + design.get("more_resets", []) if reset]
+    resets = {reset["port"]: reset["active"] for reset in [design.get("reset")] + design.get("more_resets", []) if reset}
+    for port in resets:
+        if port not in RESET_HOLD or RESET_HOLD[port][0] not in clocks:
+            fail(f"no hold time known for the reset {port}")
     core = design["clocks"][0]["port"]
-    hold_ns = reset_cycles * max(clocks.values())
     connections = []
     for port, (direction, bits) in top.ports.items():
         if direction == "output":
             value = f"{port}_seen" if port in controls else ""
         elif port in clocks:
             value = f"clock_{port}"
-        elif port in [reset["port"] for reset in resets]:
-            value = "reset_asserted ? 1'b0 : 1'b1"
-            if next(reset for reset in resets if reset["port"] == port)["active"] != "low":
-                value = "reset_asserted"
+        elif port in resets:
+            value = f"{'!' if resets[port] == 'low' else ''}asserted_{port}"
         elif port.endswith("_ready"):
             value = "1'b1"
         else:
             value = "'0"
         connections.append(f"    .{port}({value})")
-    lines = ["`timescale 1ns/1ps", "module reset_tb;", "  logic reset_asserted = 1'b1;"]
+    lines = ["`timescale 1ns/1ps", "module reset_tb;"]
     for port, period in clocks.items():
         lines += [f"  logic clock_{port} = 1'b0;", f"  always #{period / 2} clock_{port} = ~clock_{port};"]
     for port in controls:
         lines.append(f"  wire {port}_seen;")
+    lines.append("")
+    for port in resets:
+        clock, cycles = RESET_HOLD[port]
+        lines += [f"  // hold {port} for {cycles} {clock} cycles",
+                  f"  logic asserted_{port} = 1'b1;",
+                  f"  initial begin repeat ({cycles}) @(posedge clock_{clock}); @(negedge clock_{clock}); "
+                  f"asserted_{port} = 1'b0; end"]
     lines += ["", f"  {level} dut (", ",\n".join(connections), "  );", ""]
     lines += ["  // fill every macro word for the all-ones start", "  initial begin",
               '    if ($test$plusargs("flops_one")) begin']
     for path, depth in memories:
         lines.append(f"      for (int word = 0; word < {depth}; word++) {path}.mem[word] = '1;")
     lines += ["    end", "  end", ""]
+    released = " && ".join(f"!asserted_{port}" for port in resets) or "1'b1"
     samples = " ".join(["%0d"] + ["%b"] * len(controls))
     values = ", ".join(["cycle"] + [f"{port}_seen" for port in controls])
     lines += [
         "  initial begin",
-        f"    #{hold_ns:.4f};",
-        f"    @(negedge clock_{core});",
-        f'    $display("SAMPLE {samples}", -1, {", ".join(f"{port}_seen" for port in controls)});',
-        "    reset_asserted = 1'b0;",
+        f"    wait ({released});",
         f"    for (int cycle = 0; cycle < {run_cycles}; cycle++) begin",
         f"      @(negedge clock_{core});",
         f'      $display("SAMPLE {samples}", {values});',
