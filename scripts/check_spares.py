@@ -183,9 +183,9 @@ def row_area(rows, unit, left, bottom, right, top):
 def flop_problem(inst):
     """Say what keeps a spare flop off the clock or the chain, if anything."""
     net = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
-    if not reaches_port(net.get("CLK"), "clk", backward=True):
+    if not reaches_port(net.get("CLK"), "clk"):
         return "is not clocked from clk"
-    if not reaches_port(net.get("SE"), "scan_en", backward=True):
+    if not reaches_port(net.get("SE"), "scan_en"):
         return "has no scan enable from scan_en"
     if not reaches_chain(net.get("SI"), backward=True):
         return "has no chain link into SI"
@@ -194,13 +194,13 @@ def flop_problem(inst):
     return ""
 
 
-def single_input(inst):
+def signal_pins(inst):
     inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
     return inputs, outputs
 
 
-def reaches_port(net, port, backward):
+def reaches_port(net, port):
     """Follow a net back through buffers, inverters and clock gates to a port."""
     for _ in range(64):
         if net is None:
@@ -212,7 +212,7 @@ def reaches_port(net, port, backward):
             return False
         inst = drivers[0].getInst()
         clock = inst.findITerm("CLK")
-        inputs, _ = single_input(inst)
+        inputs, _ = signal_pins(inst)
         if clock is not None and inst.getMaster().getName().startswith("ICG"):
             net = clock.getNet()
         elif len(inputs) == 1:
@@ -239,7 +239,7 @@ def reaches_chain(net, backward):
             pin = iterm.getMTerm().getName()
             if inst.getMaster().getName().startswith("SDFH") and pin == ("QN" if backward else "SI"):
                 return True
-            inputs, outputs = single_input(inst)
+            inputs, outputs = signal_pins(inst)
             if len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential():
                 frontier.append(inputs[0].getNet() if backward else outputs[0].getNet())
     return False
