@@ -7,23 +7,29 @@ CHECK_STAGE ?= final
 check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1)/$(CHECK_STAGE).odb)
 check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
 
-.PHONY: checks check-cases $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+.PHONY: checks check-cases $(CHECK_TARGETS)
 
-checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+checks: $(CHECK_TARGETS)
 
-# scan shift through every chain, the top with its partitions' netlists
-check-scan-%:
-	$(PYTHON) scripts/scan_shift.py $* $(call check_netlist,$*) $(check_partitions_$*) --out build/$*/checks/scan_shift
+# Scan shift through every chain, the top with its partitions' netlists, the
+# four-state reset from X and from all ones, the spares and the outline. The
+# rules are written out for each level, since make skips pattern rules for
+# phony targets.
+define check_rules
+check-scan-$(1):
+	$(PYTHON) scripts/scan_shift.py $(1) $(call check_netlist,$(1)) $(check_partitions_$(1)) --out build/$(1)/checks/scan_shift
 
-# four-state reset from X and from all ones
-check-reset-%:
-	$(PYTHON) scripts/reset_four_state.py $* $(call check_netlist,$*) $(check_partitions_$*) --out build/$*/checks/reset_four_state
+check-reset-$(1):
+	$(PYTHON) scripts/reset_four_state.py $(1) $(call check_netlist,$(1)) $(check_partitions_$(1)) --out build/$(1)/checks/reset_four_state
 
-check-spares-%:
-	$(PYTHON) scripts/check_spares.py build/$*/$(CHECK_STAGE).odb
+check-spares-$(1):
+	$(PYTHON) scripts/check_spares.py build/$(1)/$(CHECK_STAGE).odb
 
-check-outline-%:
-	$(PYTHON) scripts/check_outline.py build/$*/$(CHECK_STAGE).odb
+check-outline-$(1):
+	$(PYTHON) scripts/check_outline.py build/$(1)/$(CHECK_STAGE).odb
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 
 # Run each check on its bad input. Each must fail, and for the reason given,
 # so that a crash or a missing tool does not count as the expected failure.
