@@ -1,0 +1,53 @@
+# Project checks beside the sign-off command
+
+CHECK_LEVELS := pbm_bank pbm_tally pbm
+
+# database stage to check; final reads the flow's final.v for the simulations
+CHECK_STAGE ?= final
+check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1)/$(CHECK_STAGE).odb)
+check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
+
+CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+.PHONY: checks check-cases $(CHECK_TARGETS)
+
+checks: $(CHECK_TARGETS)
+
+# Scan shift through every chain, the top with its partitions' netlists, the
+# four-state reset from X and from all ones, the spares and the outline. The
+# rules are written out for each level, since make skips pattern rules for
+# phony targets.
+define check_rules
+check-scan-$(1):
+	$(PYTHON) scripts/scan_shift.py $(1) $(call check_netlist,$(1)) $(check_partitions_$(1)) --out build/$(1)/checks/scan_shift
+
+check-reset-$(1):
+	$(PYTHON) scripts/reset_four_state.py $(1) $(call check_netlist,$(1)) $(check_partitions_$(1)) --out build/$(1)/checks/reset_four_state
+
+check-spares-$(1):
+	$(PYTHON) scripts/check_spares.py build/$(1)/$(CHECK_STAGE).odb
+
+check-outline-$(1):
+	$(PYTHON) scripts/check_outline.py build/$(1)/$(CHECK_STAGE).odb
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
+
+# Run each check on its bad input. Each must fail, and for the reason given,
+# so that a crash or a missing tool does not count as the expected failure.
+CHECK_CASES := \
+  "scan_shift.py pbm_bank tests/cases/check_scan_enable_tied.v --out build/cases/scan_enable_tied|chain 1: .* bits wrong" \
+  "reset_four_state.py pbm_bank tests/cases/check_reset_missing.v --out build/cases/reset_missing|res_valid is x" \
+  "check_spares.py tests/cases/check_spares_sparse.def|FAIL: 1 tiled squares without every spare kind" \
+  "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs"
+
+check-cases:
+	@mkdir -p build/cases
+	@for case in $(CHECK_CASES); do \
+	  command=$${case%%|*}; expected=$${case#*|}; log=build/cases/$${command%%.py*}.log; \
+	  echo "check-cases: $$command"; \
+	  if $(PYTHON) scripts/$$command > $$log 2>&1; then \
+	    echo "check-cases: FAIL: $$command passed its bad input"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expected" $$log || { tail -n 20 $$log; echo "check-cases: FAIL: $$command did not fail with '$$expected'"; exit 1; }; \
+	  grep '^FAIL' $$log | sed 's/^/  /'; \
+	done
+	@echo "check-cases: PASS: every check failed its bad input"
