@@ -144,6 +144,7 @@ unit: $(foreach test,$(UNIT_TESTS),build/unit/V$(test))
 
 # placement, floorplan check and the later stages come from the physical flow
 include flow/openroad/rules.mk
+include scripts/checks.mk
 
 place: $(foreach level,$(PARTITIONS),build/$(level)/3_place.odb)
 
@@ -215,7 +216,13 @@ clock-trees: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	  grep -E '^(FIGURE|PASS|FAIL)' build/$$level/reports/clock_$$corner.log; \
 	done; done; exit $$status
 
-own-checks: flat-timing clock-trees
+# placed density of the top's corridors
+.PHONY: corridors
+corridors: build/pbm/3_place.odb
+	DB=build/pbm/3_place.odb openroad -exit -no_init -no_splash scripts/check_corridors.tcl > build/pbm/reports/corridors.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' build/pbm/reports/corridors.log; exit $$status
+
+own-checks: flat-timing clock-trees checks check-cases corridors
 
 signoff: $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks

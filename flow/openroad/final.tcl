@@ -4,6 +4,48 @@ if {$level eq "pbm"} {
   set max_routing_layer M7
 }
 read_db $out_dir/5_route.odb
+set block [ord::get_db_block]
+
+# Remove the tie cells and buffers left driving nothing. Synthesis drove each
+# scan_out through a buffer from a tie cell, and once the scan stage moved the
+# port to its chain, the netlist named that buffer as a second driver of the
+# port. Spares are do-not-touch and stay.
+set removed 0
+while 1 {
+  set dead {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      continue
+    }
+    set inst [lindex $drivers 0]
+    if {[$inst isDoNotTouch] || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend dead $net $inst
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach {net inst} $dead {
+    puts "removing [$inst getName] ([[$inst getMaster] getName]), which drives only [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "FIGURE dead_drivers_removed $removed"
 
 # Fill every empty site with fillers of each Vt flavor, since the filler
 # placer matches the implant of each gap (an LVT gap took no RVT filler,

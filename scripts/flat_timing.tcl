@@ -1,0 +1,141 @@
+# Flat timing across the hierarchy
+#
+# Run in sta, one corner and one mode a session:
+#   CORNER=ss MODE=func FLAT_ROOT=build sta -exit -no_init scripts/flat_timing.tcl
+# It reads the netlists and parasitics that each level's sign-off run wrote.
+# Setup is judged at ss and hold at ff. The last line is PASS or FAIL.
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set root [expr {[info exists ::env(FLAT_ROOT)] ? $::env(FLAT_ROOT) : "build/signoff"}]
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set repository [file normalize [file dirname [info script]]/..]
+set side [dict get {ss max ff min} $corner]
+set failures 0
+puts "flat timing: $mode mode at $corner, $side paths, databases in $root"
+
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+proc need {path} {
+  if {![file exists $path]} {
+    puts "FAIL: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# read the kit and macro views of this corner
+set corners $corner
+define_corners $corner
+set tag [string toupper $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach lib [list \
+      asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
+    read_liberty [need $platform/lib/NLDM/$lib]
+  }
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty [need $platform/lib/NLDM/$macro.lib]
+}
+
+# read every level's routed netlist and link the whole block
+foreach level {pbm_bank pbm_tally pbm} {
+  puts "reading $root/$level/layout/final.v"
+  read_verilog [need $root/$level/layout/final.v]
+}
+link_design pbm
+
+# read the top's parasitics and each partition copy's own
+set instances {u_bank0 pbm_bank u_bank1 pbm_bank u_bank2 pbm_bank u_bank3 pbm_bank u_tally pbm_tally}
+puts "reading $root/pbm/parasitics/$corner.spef"
+read_spef [need $root/pbm/parasitics/$corner.spef]
+foreach {instance level} $instances {
+  puts "reading $root/$level/parasitics/$corner.spef for $instance"
+  read_spef -path $instance [need $root/$level/parasitics/$corner.spef]
+}
+
+# constrain with the built tree
+set ::clock_tree_built 1
+read_sdc [need $repository/constraints/pbm.$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# Every net that has wires must carry parasitics. A SPEF read onto the wrong
+# copy leaves its nets bare, which would read as optimistic timing.
+with_output_to_variable annotation { report_parasitic_annotation }
+puts [string trim $annotation]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation summary"
+} elseif {$bare + $partial > 0} {
+  fail "$bare drivers without parasitics and $partial partly without"
+}
+
+# worst slack at every endpoint, grouped by partition copy
+set worst {}
+set count {}
+set negative 0
+foreach pin [sta::endpoints] {
+  set slack [sta::endpoint_slack $pin "" $side]
+  if {$slack > 1e20} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set group [expr {[regexp {^(u_bank\d|u_tally)/} $name -> part] ? $part : "top"}]
+  dict incr count $group
+  if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+    dict set worst $group [list $slack $name]
+  }
+  if {$slack < 0} {
+    incr negative
+  }
+}
+if {[dict size $worst] == 0} {
+  fail "no timed endpoint"
+}
+foreach group [lsort [dict keys $worst]] {
+  lassign [dict get $worst $group] slack name
+  puts [format "FIGURE flat_%s_%s_%s_worst_ps %.1f (%d endpoints, worst at %s)" \
+    $mode $corner $group [expr {$slack * 1e12}] [dict get $count $group] $name]
+}
+puts [format "FIGURE flat_%s_%s_negative_endpoints %d" $mode $corner $negative]
+
+# the worst path in full
+report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+if {$negative > 0} {
+  fail "$negative endpoints miss $side timing"
+}
+
+# clock arrival at the registers of each copy and of the top
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set by_group {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $name] {
+    set group [expr {[regexp {^(u_bank\d|u_tally)/} [get_full_name $pin] -> part] ? $part : "top"}]
+    dict lappend by_group $group [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set means {}
+  foreach group [lsort [dict keys $by_group]] {
+    set times [dict get $by_group $group]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend means $mean
+    puts [format "FIGURE flat_clock_%s_%s_%s_ps min %.1f mean %.1f max %.1f (%d registers)" $name $corner $group \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  if {[llength $means] > 1} {
+    puts [format "FIGURE flat_clock_%s_%s_mean_spread_ps %.1f" $name $corner \
+      [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  }
+}
+
+if {$failures > 0} {
+  puts "FAIL: flat timing, $mode mode at $corner, $failures failures"
+  exit 1
+}
+puts "PASS: flat timing, $mode mode at $corner"
