@@ -71,7 +71,7 @@ module pbm_bank_registers
 
   // decode registers, entries and indexes beyond the bank
   assign access_register = access_valid & access_addr[15];
-  assign access_entry = access_valid & ~access_addr[15] & ({1'b0, access_addr[IW-1:0]} < (IW+1)'(BANK_CELLS));
+  assign access_entry = access_valid & ~access_addr[15] & (access_addr[14:0] < 15'(BANK_CELLS));
   assign access_empty = access_valid & ~access_addr[15] & ~access_entry;
   assign register_write = access_register & access_write;
 
