@@ -2148,6 +2148,7 @@ module pbm_tb;
     command_c c;
     int cells [$];
     int pointer;
+    int past_bank [4] = '{BANK_CELLS, BANK_CELLS + 5, 16'h4000, 16'h7FFF};
     ring_out_ready_pct = 60;
     ring_gap_pct = 20;
 
@@ -2219,6 +2220,29 @@ module pbm_tb;
       reg_check(32'h0004_0000 + (b << 16) + BANK_CELLS);
       reg_write(32'h0004_0000 + (b << 16) + 16'hFFFF, 32'hFFFF_FFFF);
       reg_check(32'h0004_0000 + (b << 16) + 16'hFFFF);
+    end
+    ring_sync();
+
+    note("entry offsets that name no entry");
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (past_bank[i]) begin
+        logic [31:0] address = 32'h0004_0000 + (b << 16) + past_bank[i];
+        logic [31:0] alias_address = 32'h0004_0000 + (b << 16) + (past_bank[i] % (1 << IW)) % BANK_CELLS;
+        command_c first_read = new_command(1, alias_address, 0, 2);
+        command_c second_read;
+        ring_send_command(first_read);
+        ring_wait(first_read);
+        reg_check(address);
+        reg_write(address, ~first_read.result);
+        reg_check(address);
+        second_read = new_command(1, alias_address, 0, 2);
+        ring_send_command(second_read);
+        ring_wait(second_read);
+        if (first_read.status != 0 || second_read.status != 0 || second_read.result != first_read.result) begin
+          fail($sformatf("write to 0x%08h: entry at 0x%08h read 0x%08h (status %0d) before and 0x%08h (status %0d) after",
+                         address, alias_address, first_read.result, first_read.status, second_read.result, second_read.status));
+        end
+      end
     end
     ring_sync();
 

@@ -671,6 +671,30 @@ module pbm_bank_tb;
     $display("parity error, zero count and registers checked");
   endtask
 
+  // Offsets past the bank name no entry, whichever bits above IW are set. Read
+  // the entry that the low bits alias before and after the write to catch a
+  // decode that drops the high bits.
+  task automatic check_offsets_past_bank();
+    int offsets [4];
+    int alias_index;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    int wait_cycles;
+    offsets = '{BANK_CELLS, BANK_CELLS + 5, 16'h4000, 16'h7FFF};
+    foreach (offsets[i]) begin
+      alias_index = (offsets[i] % (1 << IW)) % BANK_CELLS;
+      config_access(1'b0, alias_index, 32'd0, first_read, wait_cycles);
+      config_check(offsets[i], 32'd0);
+      config_write(offsets[i], ~first_read);
+      config_check(offsets[i], 32'd0);
+      config_access(1'b0, alias_index, 32'd0, second_read, wait_cycles);
+      if (second_read !== first_read) begin
+        fail($sformatf("write to offset %h changed entry %0d from %h to %h", offsets[i], alias_index, first_read, second_read));
+      end
+    end
+    $display("entry offsets %0d, %0d, 0x4000 and 0x7fff checked", BANK_CELLS, BANK_CELLS + 5);
+  endtask
+
   task automatic check_config_under_load();
     int stream [2];
     int target;
@@ -762,6 +786,8 @@ module pbm_bank_tb;
     check_full_link_queue();
     $display("parity errors and registers");
     check_parity();
+    $display("entry offsets past the bank");
+    check_offsets_past_bank();
     $display("configuration under load");
     check_config_under_load();
     $display("random traffic");
