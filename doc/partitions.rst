@@ -85,8 +85,10 @@ answers every access, reads and writes alike, with one ``cfg_rvalid`` pulse and
 idle slot of its pipelines, and after it has waited 16 cycles it takes the next
 slot ahead of traffic, so an access always ends.
 
-In a bank, ``cfg_addr[15]`` = 0 selects the entry of index ``cfg_addr[IW-1:0]``
-and ``cfg_addr[15]`` = 1 the register at ``cfg_addr[3:0]``. In the tally,
+In a bank, ``cfg_addr[15]`` = 0 selects the entry of index ``cfg_addr[14:0]``
+when that is below ``BANK_CELLS``, and a higher offset names no entry, reads 0
+and ignores writes. ``cfg_addr[15]`` = 1 selects the register at
+``cfg_addr[3:0]``. In the tally,
 ``cfg_addr[15]`` = 0 selects the queue array at ``cfg_addr[10:0]`` (queue times
 4 plus field) and ``cfg_addr[15]`` = 1 the register at ``cfg_addr[6:0]``.
 
