@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 if {$level eq "pbm"} {
   set max_routing_layer M7
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # Remove the tie cells and buffers left driving nothing. Synthesis drove each

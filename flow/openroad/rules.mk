@@ -58,7 +58,13 @@ $(call partition_files,5_grt.odb): build/%/5_grt.odb: build/%/4_cts.odb build/st
 $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb build/stamps/route.tcl.hash
 	$(call partition_stage,route)
 
-$(call partition_files,final.odb): build/%/final.odb: build/%/5_route.odb build/stamps/final.tcl.hash
+# Repairs that sign-off reported on the routed database: port buffers and
+# the nets that the level's list in eco/ names for a new route.
+$(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash
+	$(call partition_stage,eco)
+$(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
+
+$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco.odb build/stamps/final.tcl.hash
 	$(call partition_stage,final)
 
 # Stream out with the kit's cell GDS and, at the top, the partitions' own. The
@@ -105,7 +111,7 @@ floorplan-check: $(foreach level,$(PARTITIONS),build/$(level)/reports/checks.rpt
 place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 
 # keep every stage's database for the next stage and for debugging
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route final,$(call partition_files,$(stage).odb))
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco final,$(call partition_files,$(stage).odb))
 
 # abstract and timing views for the top, one corner a session
 $(call partition_files,abstract.done): build/%/abstract.done: build/%/final.odb build/stamps/abstract.tcl.hash
@@ -153,7 +159,10 @@ build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/grt.tcl.hash build/stamps/
 build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 	$(call top_stage,route,route)
 
-build/pbm/final.odb: build/pbm/5_route.odb build/stamps/final.tcl.hash
+build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash $(wildcard eco/pbm.nets)
+	$(call top_stage,eco,eco)
+
+build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash
 	$(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
@@ -163,7 +172,7 @@ build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route final,build/pbm/$(stage).odb)
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco final,build/pbm/$(stage).odb)
 
 # routed layout pictures
 $(call partition_files,final.png): build/%/final.png: build/%/final.odb build/stamps/picture.py.hash
