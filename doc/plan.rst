@@ -169,7 +169,10 @@ the corridors. Each partition takes its ingress-side pins on its north edge and
 its egress-side pins on its south edge, near its middle.
 
 Inside a partition four macros sit in the north band as R0 and MY pairs and
-four in the south band as MX and R180 pairs, flush with the partition's edge.
+four in the south band as MX and R180 pairs, flush with the partition's edge to
+within one M4 pitch: each band moves by up to 48 nm so that the macro pins lie
+on M4 tracks, and each pair sits 28 nm past a multiple of the M5 pitch so that
+no M5 track crosses a pin.
 Every macro has its pins on its left edge, so each pair puts its read-data pins
 next to the middle band, where the read-modify-write logic sits, and keeps a
 column of about 10 um at each pin edge for pin escape and hold buffers. The
@@ -189,34 +192,39 @@ counting standard cells, 2% spares, taps and macros, at a common height of
      - outline (um)
      - utilization
    * - bank
-     - 7,879 (1,239)
+     - 7,896 (1,241)
      - 2,247
      - 83.484 x 92.070
-     - 49.2%, set by the macros
+     - 49.1%, set by the macros
    * - tally
-     - 64,831 (8,822)
+     - 72,305 (9,858)
      - 1,873
-     - 228.906 x 92.070
-     - 54.0% from the netlist, 56.0% placed
+     - 250.830 x 92.070
+     - 54.0% from the netlist
    * - top
-     - 15,762 of its own
+     - 15,830 of its own
      - none
-     - 612.846 x 130.140
-     - 4.7:1
+     - 634.770 x 130.140
+     - 4.9:1
 
 The bank's cells would fit in 76 um of width at 54%, but two back-to-back macro
 pairs with their 10 um pin columns and the middle band need 83.4 um. The die is
-20 + 4 x 83.484 + 228.906 + 5 x 6 = 612.8 um wide and 18 + 92.07 + 20 = 130.1 um
-high (rounded up to whole rows), 4.7:1.
+20 + 4 x 83.484 + 250.830 + 5 x 6 = 634.8 um wide and 18 + 92.07 + 20 = 130.1 um
+high (rounded up to whole rows), 4.9:1 and 82,609 um2. Each partition's origin
+is rounded up to a multiple of 0.432 um in x and 0.048 um in y, so that its
+pins lie on the top's tracks, which the channels absorb.
 
 Clock tree
 ----------
 
-``clk`` enters at the north edge centre and feeds a trunk in the north corridor
-with equal delay to each partition's clock pin and to the top's flop groups.
-Every partition's tree is built to one insertion-delay target, so flat timing
-sees no step between levels. The macros' clock pins hang on the register tree,
-not on a tree of their own. Clock gates (``pbm_icg``, test enable from
+``clk`` enters at the north edge centre. At the top the tree builder takes the
+partitions' clock pins as macro sinks, with the insertion delay of their timing
+views, and balances them against the top's own registers. Every partition's
+tree is built to one insertion-delay target, 300 ps at SS: the tree stage adds
+BUFx2 cells ahead of a partition's root until its registers' mean arrival is
+within 10 ps of the target. Each macro's clock pins hang on a leaf buffer of
+their own, fed from the net that feeds the nearest register leaf, so that the
+macros stay on the register tree without loading its leaves. Clock gates (``pbm_icg``, test enable from
 ``scan_en``) gate only registers written by configuration.
 
 Power grid and IR drop

@@ -11,9 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# Buffer each output port that its driver shares with logic. The scan stage
-# joins each scan_out to the last flop of its chain, whose output also feeds
-# the flop's own logic, and sign-off asks for a buffer between.
+# Buffer each output port that logic drives, or that shares its driver with
+# logic. The scan stage joins each scan_out straight to the last flop of its
+# chain, and sign-off asks for a buffer or an inverter between.
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set buffered 0
@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
       incr loads
     }
   }
-  if {$driver eq "" || ($loads == 0 && [string match BUF* [[[$driver getInst] getMaster] getName]])} {
+  if {$driver eq "" || ($loads == 0 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]])} {
     continue
   }
   set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$buffered]

@@ -25,7 +25,13 @@ estimate_parasitics -global_routing
 repair_design
 bound_b0_stages
 repair_timing -setup -skip_pin_swap
-repair_hold $hold_margin
+
+# Repair hold at the top only at the tree stage. On global-route parasitics
+# the top's hold repair re-timed the whole block for every buffer and had not
+# ended after 45 minutes; sign-off judges the routed result.
+if {$level ne "pbm"} {
+  repair_hold $hold_margin
+}
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
