@@ -2,7 +2,7 @@
 #
 # Run in openroad, one corner a session:
 #   LEVEL=pbm_bank CORNER=ss INSERTION_PS=... SKEW_PS=... openroad -exit -no_init scripts/clock_tree.tcl
-# INSERTION_PS is the partitions' common insertion-delay target, with
+# INSERTION_PS is the partitions' common insertion-delay target at SS, with
 # INSERTION_TOLERANCE_PS either side; SKEW_PS bounds the spread of register
 # arrivals of each clock. The last line is PASS or FAIL.
 set level $::env(LEVEL)
@@ -61,8 +61,8 @@ dict for {clock pins} $latencies {
     fail [format "%s arrivals spread %.1f ps, over %.1f" $clock [expr {$high - $low}] $skew_limit]
   }
 
-  # the partitions' core clock is built to one insertion delay
-  if {$level ne "pbm" && $clock eq "clk" && [info exists ::env(INSERTION_PS)]} {
+  # the partitions' core clock is built to one insertion delay at SS
+  if {$level ne "pbm" && $clock eq "clk" && $corner eq "ss" && [info exists ::env(INSERTION_PS)]} {
     set target [expr {$::env(INSERTION_PS) * 1.0}]
     set tolerance [expr {$::env(INSERTION_TOLERANCE_PS) * 1.0}]
     if {abs($mean - $target) > $tolerance} {

@@ -21,15 +21,16 @@ pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # repair on global-route parasitics, then reroute what moved
-estimate_parasitics -global_routing
-repair_design
-bound_b0_stages
-repair_timing -setup -skip_pin_swap
-
-# Repair hold at the top only at the tree stage. On global-route parasitics
-# the top's hold repair re-timed the whole block for every buffer and had not
-# ended after 45 minutes; sign-off judges the routed result.
+# Repair the partitions again on global-route parasitics. The top is routed
+# as its tree stage left it: there, hold repair re-timed the whole block for
+# every buffer and had not ended after 45 minutes, and setup repair left
+# -429 ps on the paths into the partitions and then overflowed the
+# incremental route (GRT-0116). Sign-off judges the routed result.
 if {$level ne "pbm"} {
+  estimate_parasitics -global_routing
+  repair_design
+  bound_b0_stages
+  repair_timing -setup -skip_pin_swap
   repair_hold $hold_margin
 }
 global_route -start_incremental
