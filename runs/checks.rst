@@ -43,3 +43,42 @@ scan stage, it fails:
 
 Run on the globally placed bank, before legalization, it also failed, with 93
 cells inside macro keep-outs; CI therefore runs it on the detailed placement.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` reads a level's routed database and parasitics at
+one corner, and reports each clock's register arrivals and the macros' clock
+pins. It holds the spread of arrivals to a bound and, at SS, a partition's mean
+to the common insertion target. On the routed bank of run B8 it passes with
+``SKEW_PS=80 INSERTION_PS=300 INSERTION_TOLERANCE_PS=15``; with the target and
+the bound tightened on purpose it fails:
+
+::
+
+   $ LEVEL=pbm_bank CORNER=ss SKEW_PS=40 INSERTION_PS=200 ... scripts/clock_tree.tcl
+   FAIL: clk arrivals spread 62.1 ps, over 40.0
+   FAIL: mean insertion 310.6 ps, target 200.0 +- 15.0
+   FAIL: clock tree of pbm_bank at ss, 2 failures
+
+Scan shift, four-state reset, spares and outline
+------------------------------------------------
+
+``make check-cases`` runs each of ``scripts/scan_shift.py``,
+``scripts/reset_four_state.py``, ``scripts/check_spares.py`` and
+``scripts/check_outline.py`` on its bad input in ``tests/cases/`` and passes
+only if each fails for the stated reason:
+
+::
+
+   check-cases: scan_shift.py pbm_bank tests/cases/check_scan_enable_tied.v
+     FAIL: chain 1: 55 of 128 bits wrong
+   check-cases: reset_four_state.py pbm_bank tests/cases/check_reset_missing.v
+     FAIL: 1 control outputs of pbm_bank unknown after reset
+   check-cases: check_spares.py tests/cases/check_spares_sparse.def
+     FAIL: 1 spare flops not clocked or not on a chain
+     FAIL: 1 tiled squares without every spare kind
+   check-cases: check_outline.py tests/cases/check_outline_sliver.def
+     FAIL: width 100.000 um is more than 2% from the planned 83.484 um
+     FAIL: 2.000 um sliver between the backs of north_0 and north_1
+   check-cases: PASS: every check failed its bad input

@@ -45,20 +45,31 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty [need $platform/lib/NLDM/$macro.lib]
 }
 
-# read every level's routed netlist and link the whole block
+# Read every level's routed netlist and link the whole block. With
+# FLAT_SOURCE=flow the flow's own netlists and single-corner extraction
+# stand in for those of the sign-off runs.
+set flow_views [expr {[info exists ::env(FLAT_SOURCE)] && $::env(FLAT_SOURCE) eq "flow"}]
+proc netlist_of {level} {
+  global root flow_views
+  return [expr {$flow_views ? "$root/$level/final.v" : "$root/$level/layout/final.v"}]
+}
+proc parasitics_of {level} {
+  global root flow_views corner
+  return [expr {$flow_views ? "$root/$level/final.spef" : "$root/$level/parasitics/$corner.spef"}]
+}
 foreach level {pbm_bank pbm_tally pbm} {
-  puts "reading $root/$level/layout/final.v"
-  read_verilog [need $root/$level/layout/final.v]
+  puts "reading [netlist_of $level]"
+  read_verilog [need [netlist_of $level]]
 }
 link_design pbm
 
 # read the top's parasitics and each partition copy's own
 set instances {u_bank0 pbm_bank u_bank1 pbm_bank u_bank2 pbm_bank u_bank3 pbm_bank u_tally pbm_tally}
-puts "reading $root/pbm/parasitics/$corner.spef"
-read_spef [need $root/pbm/parasitics/$corner.spef]
+puts "reading [parasitics_of pbm]"
+read_spef [need [parasitics_of pbm]]
 foreach {instance level} $instances {
-  puts "reading $root/$level/parasitics/$corner.spef for $instance"
-  read_spef -path $instance [need $root/$level/parasitics/$corner.spef]
+  puts "reading [parasitics_of $level] for $instance"
+  read_spef -path $instance [need [parasitics_of $level]]
 }
 
 # constrain with the built tree
