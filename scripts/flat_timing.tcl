@@ -77,15 +77,38 @@ set ::clock_tree_built 1
 read_sdc [need $repository/constraints/pbm.$mode.sdc]
 set_propagated_clock [all_clocks]
 
-# Every net that has wires must carry parasitics. A SPEF read onto the wrong
-# copy leaves its nets bare, which would read as optimistic timing.
-with_output_to_variable annotation { report_parasitic_annotation }
-puts [string trim $annotation]
+# Every net that has loads must carry parasitics. A SPEF read onto the wrong
+# copy leaves its nets bare, which would read as optimistic timing. Outputs
+# that drive nothing, such as the spare gates', have no wire to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "no parasitic annotation summary"
-} elseif {$bare + $partial > 0} {
-  fail "$bare drivers without parasitics and $partial partly without"
+} else {
+  set loaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+      set section [expr {$part eq "" ? "bare" : "partial"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "bare" || $name eq ""} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+    }
+  }
+  puts "parasitics: $bare drivers without, $loaded of them with loads; $partial partly without"
+  if {$loaded + $partial > 0} {
+    fail "$loaded loaded drivers without parasitics and $partial partly without"
+  }
 }
 
 # worst slack at every endpoint, grouped by partition copy
@@ -93,8 +116,8 @@ set worst {}
 set count {}
 set negative 0
 foreach pin [sta::endpoints] {
-  set slack [sta::endpoint_slack $pin "" $side]
-  if {$slack > 1e20} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack > 1e9} {
     continue
   }
   set name [get_full_name $pin]
@@ -113,7 +136,7 @@ if {[dict size $worst] == 0} {
 foreach group [lsort [dict keys $worst]] {
   lassign [dict get $worst $group] slack name
   puts [format "FIGURE flat_%s_%s_%s_worst_ps %.1f (%d endpoints, worst at %s)" \
-    $mode $corner $group [expr {$slack * 1e12}] [dict get $count $group] $name]
+    $mode $corner $group $slack [dict get $count $group] $name]
 }
 puts [format "FIGURE flat_%s_%s_negative_endpoints %d" $mode $corner $negative]
 

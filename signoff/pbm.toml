@@ -63,8 +63,8 @@ reason = "test_mode holds both synchronized resets inactive while the chains shi
 # management-ring crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mgmt.u_command_fifo.write_gray*", "u_mgmt.u_command_fifo.read_gray*", "u_mgmt.u_response_fifo.write_gray*", "u_mgmt.u_response_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, each bit through its own u_sync_write_pointer or u_sync_read_pointer"
+from = ["u_mgmt.u_command_fifo.write_gray*", "u_mgmt.u_command_fifo.read_gray*", "u_mgmt.u_response_fifo.write_gray*", "u_mgmt.u_response_fifo.read_gray*", "u_mgmt.u_command_fifo.read_count[1]", "u_mgmt.u_response_fifo.read_count[1]"]
+reason = "Gray-coded FIFO pointers, each bit through its own u_sync_write_pointer or u_sync_read_pointer; the top bit of a Gray pointer equals that of its binary count, and synthesis keeps one register for both, named read_count[1]"
 
 [[crossing]]
 scheme = "synchroniser"

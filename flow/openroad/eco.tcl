@@ -33,6 +33,11 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "" || ($loads == 0 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]])} {
     continue
   }
+  # The driver's net gives up the port's name, or the netlist would join it
+  # to the port again through the buffer.
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename eco_port_source_$buffered
+  }
   set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$buffered]
   set out [odb::dbNet_create $block eco_port_net_$buffered]
   $bterm connect $out
