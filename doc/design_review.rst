@@ -34,8 +34,10 @@ that has not been made yet is marked as open.
        dropped every admission.
      - After reset the tally clears its eight macros in parallel (64 cycles)
        with ``ing_adm_ready`` low until done.
-     - bench run ``core_reset``; sign-off gate simulation from all ones; the
-       four-state reset simulation (open)
+     - bench run ``core_reset``; ``scripts/reset_four_state.py`` (Icarus, gate
+       netlists) from X and from all ones in every flop and macro word: no
+       control output unknown after reset in the bank and the tally
+       (``make checks``)
    * - DR-3
      - high
      - A late-drop walk followed a ``next`` with bad parity, freed a live cell
@@ -108,15 +110,19 @@ that has not been made yet is marked as open.
      - South corridor about 14 um, north about 12 um, reorder buffers spread
        along the corridor.
      - global routing of the placed top (runs P1 and P2: corridors widened
-       to 18 and 20 um after 34,673 overflow); the top's floorplan check is
-       open
+       to 18 and 20 um after 34,673 overflow; run P4: no overflow);
+       ``scripts/check_corridors.tcl`` on the placed top of run P4: mean
+       density 12.2% in the south corridor and 12.8% in the north, peaks of
+       29.7% and 28.6% in 20 um windows
    * - DR-12
      - medium
      - With pins on the left edge only, facing the pins to the middle band
        needed R90, which no longer fits the bank.
      - R0/MY pairs in the north band and MX/R180 pairs in the south band, with
        a pin column of about 10 um at each pin edge.
-     - floorplan script and floorplan check, layout picture
+     - floorplan script and floorplan check (orientation by band, flush
+       within one M4 pitch, pin columns clear), layout picture; the macros
+       sit on the M4 and M5 tracks since run B6
    * - DR-13
      - medium
      - B0 adds two gate levels on spares, about 185 ps at 30 um; 150 ps of A0
@@ -124,8 +130,9 @@ that has not been made yet is marked as open.
      - At least 300 ps of A0 slack on both B0 stages, reported as figures; a
        spare group within 10 um of each bank arbiter and the tally compare.
      - placed timing figures ``b0_arbiter_slack_ps`` (351 in run B4) and
-       ``b0_compare_slack_ps`` (328 in run T5); spare placement check
-       (open)
+       ``b0_compare_slack_ps`` (328 in run T5); ``scripts/check_spares.py``
+       (nearest spare group 0.8 um from the bank arbiter's cells and 0.7 um
+       from the tally compare's)
    * - DR-14
      - medium
      - The partition outlines counted only cells and macros; spares and taps

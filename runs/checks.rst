@@ -82,3 +82,33 @@ only if each fails for the stated reason:
      FAIL: width 100.000 um is more than 2% from the planned 83.484 um
      FAIL: 2.000 um sliver between the backs of north_0 and north_1
    check-cases: PASS: every check failed its bad input
+
+Corridor density
+----------------
+
+``scripts/check_corridors.tcl`` cuts the top's corridors into 20 um windows
+and holds each window's cell area over its row area to ``DENSITY_MAX``
+(default 70%). On the placed top of run P4 it passes; with the limit set to
+20% on purpose it fails:
+
+::
+
+   FIGURE corridor_south_density_pct mean 12.2 peak 29.7 at x 321 um
+   FIGURE corridor_north_density_pct mean 12.8 peak 28.6 at x 341 um
+   $ DENSITY_MAX=0.2 openroad ... scripts/check_corridors.tcl
+   FAIL: the south corridor reaches 29.7% at x 321 um, over 20.0%
+   FAIL: the north corridor reaches 28.6% at x 341 um, over 20.0%
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads every level's routed netlist and
+parasitics in ``sta``, one corner and mode a session, and fails on any
+negative slack or on a loaded driver without parasitics. Its run on the top of
+P4 fails on real misses (``runs/top_layout.rst``); with the bank's SPEF read
+onto the tally's copy it also fails on the annotation:
+
+::
+
+   parasitics: 87549 drivers without, 83384 of them with loads; 331 partly without
+   FAIL: 83384 loaded drivers without parasitics and 331 partly without

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set i [expr {([$box xMin] - [$core xMin]) / $width}]
-  set cells($name,$i) [expr {$cells($name,$i) + [$box dx] * double([$box dy])}]
+  set cells($name,$i) [expr {$cells($name,$i) + [$box getDX] * double([$box getDY])}]
 }
 
 # judge every window that has rows
