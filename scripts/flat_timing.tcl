@@ -27,23 +27,9 @@ proc need {path} {
   return $path
 }
 
-# read the kit and macro views of this corner
-set corners $corner
-define_corners $corner
-set tag [string toupper $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list \
-      asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty [need $platform/lib/NLDM/$lib]
-  }
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty [need $platform/lib/NLDM/$macro.lib]
-}
+# read the kit and macro views of this corner, as the flow does
+set ::env(CORNERS) $corner
+source [need $repository/flow/openroad/libraries.tcl]
 
 # Read every level's routed netlist and link the whole block. With
 # FLAT_SOURCE=flow the flow's own netlists and single-corner extraction
@@ -55,7 +41,7 @@ proc netlist_of {level} {
 }
 proc parasitics_of {level} {
   global root flow_views corner
-  return [expr {$flow_views ? "$root/$level/final.spef" : "$root/$level/parasitics/$corner.spef"}]
+  return [expr {$flow_views ? "$root/$level/final.spef" : "$root/$level/parasitics/[string toupper $corner].spef"}]
 }
 foreach level {pbm_bank pbm_tally pbm} {
   puts "reading [netlist_of $level]"

@@ -352,3 +352,29 @@ def _nets(module, words):
             nets += module.vectors.get(name, [name]) if not word.startswith("\\") else [name]
         position += 1
     return nets
+
+
+def read_level(level, netlist_arg, partitions, out):
+    """Read a level's netlist and its partitions', and the masters they use."""
+    netlist = netlist_of(netlist_arg, out)
+    say(f"reading {netlist}")
+    modules = read_netlist(netlist)
+    if level not in modules:
+        fail(f"{netlist} has no module {level}")
+    files = [netlist]
+    for entry in partitions:
+        name, _, source = entry.partition("=")
+        path = netlist_of(source, os.path.join(out, name))
+        say(f"reading {path} for {name}")
+        found = read_netlist(path)
+        if name not in found:
+            fail(f"{path} has no module {name}")
+        modules[name] = found[name]
+        files.append(path)
+
+    # model every master that no netlist defines
+    masters = {master for module in modules.values() for master, _ in module.instances.values()}
+    masters -= set(modules)
+    macros = {name for name in masters if os.path.exists(os.path.join("models", name + ".sv"))}
+    cells = read_liberty(masters - macros)
+    return modules, files, masters, macros, cells

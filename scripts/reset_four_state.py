@@ -37,30 +37,10 @@ def main():
     os.makedirs(out, exist_ok=True)
     started = time.time()
 
-    # read the level and its partitions
+    # read the level and its partitions, and the models of their masters
     design = gates.design(args.level)
-    netlist = gates.netlist_of(args.netlist, out)
-    say(f"reading {netlist}")
-    modules = gates.read_netlist(netlist)
-    if args.level not in modules:
-        fail(f"{netlist} has no module {args.level}")
-    files = [netlist]
-    for entry in args.partition:
-        name, _, source = entry.partition("=")
-        path = gates.netlist_of(source, os.path.join(out, name))
-        say(f"reading {path} for {name}")
-        found = gates.read_netlist(path)
-        if name not in found:
-            fail(f"{path} has no module {name}")
-        modules[name] = found[name]
-        files.append(path)
+    modules, files, masters, macros, cells = gates.read_level(args.level, args.netlist, args.partition, out)
     top = modules[args.level]
-
-    # model every master that no netlist defines
-    masters = {master for module in modules.values() for master, _ in module.instances.values()}
-    masters -= set(modules)
-    macros = {name for name in masters if os.path.exists(os.path.join("models", name + ".sv"))}
-    cells = gates.read_liberty(masters - macros)
     empty = []
     for master in sorted(masters - macros - set(cells)):
         users = [pins for module in modules.values()
