@@ -138,7 +138,10 @@ admission uses.
 Transmit decrements go into a 5-bit pending count for each queue, in flops.
 Every operation that issues on a row takes that row's whole pending count, so
 an admission decides on its queue's count less the pending decrements. A
-rejected admission still writes its row, to add one to ``drops``.
+rejected admission still writes its row, to add one to ``drops``. The drain
+pick takes the lowest row with a pending count of 4 or more, or the lowest
+nonzero row when there is none, and skips the rows whose pending count is
+taken in that cycle.
 
 Two admissions to one queue on consecutive cycles are decided in order. The
 second one's update is computed for both outcomes of the first, and the first
@@ -150,11 +153,18 @@ While admissions arrive every cycle for one queue, each admission after the
 first takes its count from the forward path, and its row is written again one
 cycle after the admission ahead. The lane uses the free read slot and that
 free write slot to drain another row whose pending count is 4 or more (a side
-drain). A side drain writes only the count field and its parity bit. It starts
-only on a row with no operation in flight, and an operation that issues on the
-row before the side drain's write takes its pending count over. An incast to
-one queue therefore keeps both transmit ports at one event per cycle for all
-queues of its macro.
+drain). The side drain's row is the drain pick of the cycle before, offered
+only when its count is 4 or more. A side drain writes only the count field and
+its parity bit. It starts only on a row with no operation in flight, and an
+operation that issues on the row before the side drain's write takes its
+pending count over. An incast to one queue therefore keeps both transmit ports
+at one event per cycle for all queues of its macro.
+
+The repeated admission does not read its own pending count, because the row
+was drained by the admission one cycle ahead and holds only the decrements of
+that one cycle. The input stage counts them (0 to 2) by comparing both
+transmit queues with the admission's queue, and the lane drains the row as
+usual. The lane's single pending-count read therefore serves the side drain.
 
 Note that admissions every cycle that alternate between two or more queues of
 one macro leave no free slot. The queues being admitted still drain through

@@ -77,7 +77,8 @@ module pbm_tally
 
   // Input flops
   logic adm_valid_q;
-  logic adm_repeat_q;
+  logic [LANES-1:0] adm_repeat_q;
+  logic [1:0] adm_repeat_pending_q;
   logic [LANES-1:0] adm_macro_q;
   logic [QW-1:0] adm_queue_q;
   logic [PW-1:0] adm_port_q;
@@ -103,7 +104,8 @@ module pbm_tally
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       adm_valid_q <= 1'b0;
-      adm_repeat_q <= 1'b0;
+      adm_repeat_q <= '0;
+      adm_repeat_pending_q <= '0;
       adm_macro_q <= '0;
       adm_queue_q <= '0;
       adm_port_q <= '0;
@@ -123,7 +125,9 @@ module pbm_tally
       cfg_valid_q <= 1'b0;
     end else begin
       adm_valid_q <= adm_valid;
-      adm_repeat_q <= adm_valid && adm_valid_q && (adm_queue == adm_queue_q);
+      adm_repeat_q <= (adm_valid && adm_valid_q && adm_queue == adm_queue_q) ? LANES'(1) << macro_of(adm_queue) : '0;
+      adm_repeat_pending_q <= 2'(txq0_valid_q && txq0_queue_q == adm_queue_q)
+                            + 2'(txq1_valid_q && txq1_queue_q == adm_queue_q);
       adm_macro_q <= adm_valid ? LANES'(1) << macro_of(adm_queue) : '0;
       adm_queue_q <= adm_queue;
       adm_port_q <= adm_port;
@@ -324,7 +328,8 @@ module pbm_tally
       .clearing(clearing),
       .clear_row(clear_row),
       .adm_hit(adm_macro_q[m]),
-      .adm_repeat(adm_repeat_q),
+      .adm_repeat(adm_repeat_q[m]),
+      .adm_repeat_pending(adm_repeat_pending_q),
       .adm_row(adm_queue_q[8:3]),
       .adm_cells(adm_cells_q),
       .txq0_valid(txq0_valid_q),

@@ -9,10 +9,12 @@ module pbm_tally_lane
   input  logic clearing,
   input  logic [5:0] clear_row,
 
-  // admission for this macro in the input flop, and whether it repeats the
-  // queue of the admission one cycle ahead
+  // admission for this macro in the input flop, whether it is one that
+  // repeats the queue of the admission one cycle ahead, and the transmit
+  // decrements that reached that queue in the cycle in between
   input  logic adm_hit,
   input  logic adm_repeat,
+  input  logic [1:0] adm_repeat_pending,
   input  logic [5:0] adm_row,
   input  logic [LW-1:0] adm_cells,
 
@@ -154,13 +156,8 @@ module pbm_tally_lane
   logic [59:0] h_word;
 
   // Side drain registers
-  logic [ROWS-1:0] side_rows;
-  logic [7:0] side_groups;
-  logic [7:0][2:0] side_low;
-  logic [2:0] side_group;
   logic side_valid;
   logic [5:0] side_row;
-  logic [ROWS-1:0] side_row_hot;
   logic side_issue;
   logic s1_valid;
   logic [5:0] s1_row;
@@ -198,19 +195,33 @@ module pbm_tally_lane
   logic grant;
   logic issue_valid;
   logic [5:0] issue_row;
-  logic [ROWS-1:0] adm_row_hot;
-  logic [ROWS-1:0] cand_row_hot;
-  logic [ROWS-1:0] issue_row_hot;
+  logic adm_fresh;
 
   assign grant = cand_valid && !adm_hit;
   assign issue_valid = adm_hit || grant;
   assign issue_row = adm_hit ? adm_row : cand_row;
-  assign adm_row_hot = ROWS'(1) << adm_row;
-  assign cand_row_hot = ROWS'(1) << cand_row;
-  assign issue_row_hot = adm_hit ? adm_row_hot : (grant ? cand_row_hot : '0);
+  assign adm_fresh = adm_hit && !adm_repeat;
 
+  // Pick the row whose pending count is read: a fresh admission's, else the
+  // side drain's beside a repeated admission, else the candidate's. A
+  // repeated admission reads no row of its own, since its pending count is
+  // what the transmit ports added after the admission ahead drained the row.
+  logic [5:0] pick_row;
+  logic [ROWS-1:0] pick_row_hot;
+  logic [ROWS-1:0] repeat_row_hot;
+  logic pick_drains;
+  logic [ROWS-1:0] drained_hot;
+
+  assign pick_row = adm_fresh ? adm_row : (adm_repeat ? side_row : cand_row);
+  assign pick_row_hot = ROWS'(1) << pick_row;
+  assign repeat_row_hot = adm_repeat ? ROWS'(1) << adm_row : '0;
+  assign pick_drains = adm_fresh || grant || side_issue;
+  assign drained_hot = (pick_drains ? pick_row_hot : '0) | repeat_row_hot;
+
+  // A repeated admission takes its count from the forward path, so the read
+  // port serves the side drain
   assign rd_en = issue_valid;
-  assign rd_addr = side_issue ? side_row : issue_row;
+  assign rd_addr = pick_row;
 
   // Pending transmit decrements per row
   logic [ROWS-1:0][4:0] pending;
@@ -220,26 +231,27 @@ module pbm_tally_lane
   logic [ROWS-1:0] nonzero;
   logic [ROWS-1:0] high;
   logic [ROWS-1:0] rising;
+  logic [4:0] pick_pending;
   logic [4:0] issue_pending;
   logic [4:0] side_pending;
-  logic [ROWS-1:0] side_drain_hot;
 
   assign tx0_hot = (txq0_valid && macro_of(txq0_queue) == SELF) ? ROWS'(1) << txq0_queue[8:3] : '0;
   assign tx1_hot = (txq1_valid && macro_of(txq1_queue) == SELF) ? ROWS'(1) << txq1_queue[8:3] : '0;
 
   // Drain the issued rows whole and keep this cycle's decrements
   always_comb begin
-    issue_pending = '0;
-    side_pending = '0;
+    pick_pending = '0;
     for (int r = 0; r < ROWS; r++) begin
-      pending_next[r] = ((issue_row_hot[r] || side_drain_hot[r]) ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
+      pending_next[r] = (drained_hot[r] ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
       high[r] = pending[r][4];
       nonzero[r] = |pending[r];
       rising[r] = |pending[r][4:2];
-      issue_pending = issue_pending | (issue_row_hot[r] ? pending[r] : 5'd0);
-      side_pending = side_pending | (side_row_hot[r] ? pending[r] : 5'd0);
+      pick_pending = pick_pending | (pick_row_hot[r] ? pending[r] : 5'd0);
     end
   end
+
+  assign issue_pending = adm_repeat ? 5'(adm_repeat_pending) : pick_pending;
+  assign side_pending = pick_pending;
 
   // Flag counts of 16 or more from the registers, away from the row decode
   assign pending_high = |high;
@@ -252,7 +264,11 @@ module pbm_tally_lane
     end
   end
 
-  // Pick a row to drain, skipping the one already in the candidate
+  // Pick a row to drain for the candidate and the side drain, a count of 4
+  // or more first, skipping the rows read or drained now. Whether any count
+  // is 4 or more is taken from the cycle before, to keep the wide OR off the
+  // pick; a stale flag only delays a drain by a cycle.
+  logic any_rising;
   logic [ROWS-1:0] drain_rows;
   logic [7:0] drain_groups;
   logic [7:0][2:0] drain_low;
@@ -260,7 +276,15 @@ module pbm_tally_lane
   logic [5:0] drain_row;
   logic drain_any;
 
-  assign drain_rows = nonzero & ~(cand_valid ? cand_row_hot : '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_rising <= 1'b0;
+    end else begin
+      any_rising <= |rising;
+    end
+  end
+
+  assign drain_rows = (any_rising ? rising : nonzero) & ~pick_row_hot & ~repeat_row_hot;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -320,35 +344,20 @@ module pbm_tally_lane
   // row that no operation is updating, and an operation that issues on its
   // row before its write takes over its pending count.
 
-  assign side_row_hot = ROWS'(1) << side_row;
-  assign side_drain_hot = side_issue ? side_row_hot : '0;
-
-  // Pick the lowest rising row for the next cycle, other than the one
-  // drained now
-  assign side_rows = rising & ~side_drain_hot;
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      side_groups[g] = |side_rows[8*g +: 8];
-      side_low[g] = lowest_of_8(side_rows[8*g +: 8]);
-    end
-  end
-
-  assign side_group = lowest_of_8(side_groups);
-
+  // Offer the drain pick to the side drain when its count is 4 or more
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_valid <= 1'b0;
       side_row <= '0;
     end else begin
-      side_valid <= |side_groups;
-      side_row <= {side_group, side_low[side_group]};
+      side_valid <= any_rising && drain_any;
+      side_row <= drain_row;
     end
   end
 
   // Start only on a row with nothing in flight to it. A repeated admission
   // has the row of the read stage, so compare with that register.
-  assign side_issue = adm_hit && adm_repeat && side_valid && !clearing
+  assign side_issue = adm_repeat && side_valid && !clearing
                    && (side_row != r_row)
                    && !(a_valid && a_row == side_row)
                    && !(c_valid && c_row == side_row)
