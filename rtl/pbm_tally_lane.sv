@@ -583,6 +583,9 @@ module pbm_tally_lane
   // Drops of the operation ahead, both versions, from its registers
   assign ahead_drops[0] = c_drops;
   assign ahead_drops[1] = alt_drops;
+  // Count a drop on the registered value, so that one incrementer serves
+  // both versions
+  assign c_drops_up = drops_up(c_drops);
   assign ahead_drops_up[0] = c_drops_up;
   assign ahead_drops_up[1] = c_follow_admit ? c_drops : c_drops_up;
 
@@ -616,7 +619,6 @@ module pbm_tally_lane
       c_second <= '0;
       c_watermark <= '0;
       c_drops <= '0;
-      c_drops_up <= '0;
       alt_base <= '0;
       alt_second <= '0;
       alt_watermark <= '0;
@@ -632,7 +634,6 @@ module pbm_tally_lane
       c_second <= second_next;
       c_watermark <= a_watermark;
       c_drops <= drops_next;
-      c_drops_up <= admitted ? drops_up(source_drops[1]) : drops_up(source_drops[0]);
       alt_base <= follow_admit ? alt_base_next : base_next;
       alt_second <= follow_admit ? alt_second_next : second_next;
       alt_watermark <= follow_admit ? c_word_admit[27:COUNT_W] : a_watermark;
