@@ -127,7 +127,6 @@ module pbm_tally_lane
   logic a_follow;
   logic a_dual;
   logic [59:0] a_word_other;
-  logic [59:0] a_word_admit;
 
   // Compare stage registers, as if the admission ahead was dropped (c_) or
   // admitted (alt_). Both versions are equal when no admission is ahead.
@@ -491,7 +490,6 @@ module pbm_tally_lane
       a_follow <= 1'b0;
       a_dual <= 1'b0;
       a_word_other <= '0;
-      a_word_admit <= '0;
       parity_error <= 1'b0;
     end else begin
       a_valid <= r_valid;
@@ -503,7 +501,6 @@ module pbm_tally_lane
       a_follow <= r_follow;
       a_dual <= r_from_c && (c_kind == KIND_ADMIT);
       a_word_other <= r_source;
-      a_word_admit <= c_word_admit;
       parity_error <= ((r_valid && r_from_ram) || s1_valid) && ram_parity_bad;
     end
   end
@@ -554,9 +551,11 @@ module pbm_tally_lane
   assign ahead_other[0] = (c_kind == KIND_LATE) ? c_second : c_base;
   assign ahead_other[1] = (c_kind == KIND_LATE) ? alt_second : alt_base;
 
+  // An admission that this operation read from the compare stage has moved
+  // to the write stage, so take its admitted word from the write register
   assign source_dropped[0] = a_follow ? ahead_other[0] : a_word_other[COUNT_W-1:0];
   assign source_dropped[1] = a_follow ? ahead_other[1]
-                                      : (a_dual ? a_word_admit[COUNT_W-1:0] : a_word_other[COUNT_W-1:0]);
+                                      : (a_dual ? w_word_admit[COUNT_W-1:0] : a_word_other[COUNT_W-1:0]);
   assign source_admitted[0] = c_second;
   assign source_admitted[1] = alt_second;
 
@@ -602,12 +601,12 @@ module pbm_tally_lane
 
   assign source_drops[0] = a_follow ? ahead_other_drops[0] : a_word_other[59:28];
   assign source_drops[1] = a_follow ? ahead_other_drops[1]
-                                    : (a_dual ? a_word_admit[59:28] : a_word_other[59:28]);
+                                    : (a_dual ? w_word_admit[59:28] : a_word_other[59:28]);
   assign drops_next = admitted ? source_drops[1] : source_drops[0];
 
   // The watermark is only carried here, so select it directly
   assign a_watermark = a_follow ? c_word_other[27:COUNT_W]
-                     : ((a_dual && admitted) ? a_word_admit[27:COUNT_W] : a_word_other[27:COUNT_W]);
+                     : ((a_dual && admitted) ? w_word_admit[27:COUNT_W] : a_word_other[27:COUNT_W]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
