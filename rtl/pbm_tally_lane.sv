@@ -652,8 +652,6 @@ module pbm_tally_lane
   logic [31:0] r_drops;
   logic [31:0] r_drops_up;
   logic [COUNT_W-1:0] raised;
-  logic [COUNT_W-1:0] raised_dropped;
-  logic [COUNT_W-1:0] raised_admitted;
   logic [COUNT_W-1:0] cfg_watermark;
   logic [31:0] cfg_drops;
 
@@ -663,10 +661,7 @@ module pbm_tally_lane
   assign r_drops = admitted ? alt_drops : c_drops;
   assign r_drops_up = admitted ? ahead_drops_up[1] : c_drops_up;
 
-  // Raise the watermark in both versions before the verdict selects one
-  assign raised_dropped = (c_second > c_watermark) ? c_second : c_watermark;
-  assign raised_admitted = (alt_second > alt_watermark) ? alt_second : alt_watermark;
-  assign raised = admitted ? raised_admitted : raised_dropped;
+  assign raised = (r_second > r_watermark) ? r_second : r_watermark;
 
   assign cfg_watermark = cfg_watermark_write ? cfg_wdata[COUNT_W-1:0] : r_watermark;
   assign cfg_drops = cfg_drops_write ? cfg_wdata : r_drops;
