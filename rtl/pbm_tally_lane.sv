@@ -382,7 +382,6 @@ module pbm_tally_lane
       s2_live <= 1'b0;
       s2_row <= '0;
       s2_pending <= '0;
-      s2_count <= '0;
       s3_valid <= 1'b0;
       s3_live <= 1'b0;
       s3_row <= '0;
@@ -397,7 +396,6 @@ module pbm_tally_lane
       s2_live <= s1_valid && !s1_taken;
       s2_row <= s1_row;
       s2_pending <= s1_pending;
-      s2_count <= rd_data[COUNT_W-1:0];
       s3_valid <= s2_valid;
       s3_live <= s2_live && !s2_taken;
       s3_row <= s2_row;
@@ -408,6 +406,11 @@ module pbm_tally_lane
   end
 
   assign s3_parity = ^s3_count;
+
+  // A side drain starts beside an admission that follows the one ahead, and
+  // such an admission takes no source from its own read, so the side drain's
+  // count rides in that register
+  assign s2_count = a_word_other[COUNT_W-1:0];
 
   // Register forward selects against the operations ahead. The operation one
   // ahead is still in the arithmetic stage when this one reads, so it is
@@ -463,7 +466,7 @@ module pbm_tally_lane
   // A side drain's count taken over at issue joins the row's own
   assign r_pending_all = r_pending + r_taken;
 
-  assign r_source = ({60{r_from_ram}} & rd_data[59:0])
+  assign r_source = ({60{r_from_ram || s1_valid}} & rd_data[59:0])
                   | ({60{r_from_c}} & c_word_other)
                   | ({60{r_from_w}} & w_word)
                   | ({60{r_from_h}} & h_word);

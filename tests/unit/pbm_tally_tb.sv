@@ -374,6 +374,14 @@ module pbm_tally_tb;
                          dut.g_macro[m].u_lane.s3_row, dut.g_macro[m].u_lane.w_row));
         end
       end
+      // a side drain's count rides in the register of an admission that
+      // follows the one ahead
+      if (dut.g_macro[m].u_lane.s1_valid) begin
+        checks++;
+        if (!(dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_follow)) begin
+          fail($sformatf("macro %0d: side drain beside an operation that reads its own row", m));
+        end
+      end
       if (dut.g_macro[m].u_lane.r_valid) begin
         if (int'(dut.g_macro[m].u_lane.r_pending) + int'(dut.g_macro[m].u_lane.r_taken) > 31) begin
           fail($sformatf("macro %0d: pending count %0d wraps", m,
