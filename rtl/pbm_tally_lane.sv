@@ -355,14 +355,15 @@ module pbm_tally_lane
   end
 
   // Start only on a row with nothing in flight to it. A repeated admission
-  // has the row of the read stage, so compare with that register.
+  // has the row of the read stage, so compare with that register. The side
+  // drains one and two cycles ahead need no compare, because the pick skips
+  // the row that a side drain starts on, and in the next cycle that row holds
+  // at most the two decrements of one cycle, too few to be offered.
   assign side_issue = adm_repeat && side_valid && !clearing
                    && (side_row != r_row)
                    && !(a_valid && a_row == side_row)
                    && !(c_valid && c_row == side_row)
                    && !(w_valid && w_row == side_row)
-                   && !(s1_valid && s1_row == side_row)
-                   && !(s2_valid && s2_row == side_row)
                    && !(s3_valid && s3_row == side_row);
 
   // Hand a side drain's pending count to an operation that issues on its row

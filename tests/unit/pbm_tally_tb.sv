@@ -374,8 +374,22 @@ module pbm_tally_tb;
                          dut.g_macro[m].u_lane.s3_row, dut.g_macro[m].u_lane.w_row));
         end
       end
-      // a side drain's count rides in the register of an admission that
-      // follows the one ahead
+      // a side drain starts on a row with nothing in flight, and its count
+      // rides in the register of an admission that follows the one ahead
+      if (dut.g_macro[m].u_lane.side_issue) begin
+        logic [5:0] row;
+        row = dut.g_macro[m].u_lane.side_row;
+        checks++;
+        if ((dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_row == row)
+            || (dut.g_macro[m].u_lane.a_valid && dut.g_macro[m].u_lane.a_row == row)
+            || (dut.g_macro[m].u_lane.c_valid && dut.g_macro[m].u_lane.c_row == row)
+            || (dut.g_macro[m].u_lane.w_valid && dut.g_macro[m].u_lane.w_row == row)
+            || (dut.g_macro[m].u_lane.s1_valid && dut.g_macro[m].u_lane.s1_row == row)
+            || (dut.g_macro[m].u_lane.s2_valid && dut.g_macro[m].u_lane.s2_row == row)
+            || (dut.g_macro[m].u_lane.s3_valid && dut.g_macro[m].u_lane.s3_row == row)) begin
+          fail($sformatf("macro %0d: side drain starts on row %0d with an update in flight", m, row));
+        end
+      end
       if (dut.g_macro[m].u_lane.s1_valid) begin
         checks++;
         if (!(dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_follow)) begin
