@@ -209,12 +209,14 @@ module pbm_tally_lane
   logic [ROWS-1:0] pick_row_hot;
   logic [ROWS-1:0] repeat_row_hot;
   logic pick_drains;
+  logic pick_taken;
   logic [ROWS-1:0] drained_hot;
 
   assign pick_row = adm_fresh ? adm_row : (adm_repeat ? side_row : cand_row);
-  assign pick_row_hot = ROWS'(1) << pick_row;
+  assign pick_row_hot = pick_taken ? ROWS'(1) << pick_row : '0;
   assign repeat_row_hot = adm_repeat ? ROWS'(1) << adm_row : '0;
   assign pick_drains = adm_fresh || grant || side_issue;
+  assign pick_taken = adm_fresh || grant || (adm_repeat && side_valid);
   assign drained_hot = (pick_drains ? pick_row_hot : '0) | repeat_row_hot;
 
   // A repeated admission takes its count from the forward path, so the read

@@ -606,6 +606,43 @@ module pbm_tally_tb;
     check_queue(q);
   endtask
 
+  // Both transmit ports on one queue with no other work, so that the drain
+  // candidate is the only thing that drains and its row is the only one with
+  // a pending count. Row 0 is also the row that an empty pick leaves in the
+  // candidate register.
+  task automatic test_lone_queue();
+    int q;
+    int tx_sent;
+    int tx_held;
+    int full;
+    $display("test lone_queue");
+    free_cells = FW'(4000);
+    q = queue_at(2, 0);
+    set_count(q, 900);
+    settle();
+    tx_sent = 0;
+    tx_held = 0;
+    full = 0;
+    for (int t = 0; t < 400; t++) begin
+      if (transmit_allowed()) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(q);
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(q);
+        tx_sent += 2;
+      end else begin
+        tx_held++;
+      end
+      if (pending_full) full++;
+      tick();
+    end
+    $display("  %0d transmits in 400 cycles (%0.2f a cycle), held %0d cycles, pending_full %0d cycles",
+             tx_sent, real'(tx_sent) / 400, tx_held, full);
+    expect_equal("lone queue: transmits", tx_sent, 800);
+    settle();
+    check_queue(q);
+  endtask
+
   // The top lowers ing_adm_ready and the transmit readies one edge after
   // adm_open falls or pending_full rises, so its requests stop two cycles later
   function automatic bit admission_allowed();
@@ -1097,6 +1134,7 @@ module pbm_tally_tb;
     test_gaps();
     test_late_drops();
     test_pending_full();
+    test_lone_queue();
     test_back_to_back();
     test_incast();
     test_ports();
