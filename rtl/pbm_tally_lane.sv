@@ -9,10 +9,12 @@ module pbm_tally_lane
   input  logic clearing,
   input  logic [5:0] clear_row,
 
-  // admission for this macro in the input flop, and whether it repeats the
-  // queue of the admission one cycle ahead
+  // admission for this macro in the input flop, whether it is one that
+  // repeats the queue of the admission one cycle ahead, and the transmit
+  // decrements that reached that queue in the cycle in between
   input  logic adm_hit,
   input  logic adm_repeat,
+  input  logic [1:0] adm_repeat_pending,
   input  logic [5:0] adm_row,
   input  logic [LW-1:0] adm_cells,
 
@@ -125,7 +127,6 @@ module pbm_tally_lane
   logic a_follow;
   logic a_dual;
   logic [59:0] a_word_other;
-  logic [59:0] a_word_admit;
 
   // Compare stage registers, as if the admission ahead was dropped (c_) or
   // admitted (alt_). Both versions are equal when no admission is ahead.
@@ -154,13 +155,8 @@ module pbm_tally_lane
   logic [59:0] h_word;
 
   // Side drain registers
-  logic [ROWS-1:0] side_rows;
-  logic [7:0] side_groups;
-  logic [7:0][2:0] side_low;
-  logic [2:0] side_group;
   logic side_valid;
   logic [5:0] side_row;
-  logic [ROWS-1:0] side_row_hot;
   logic side_issue;
   logic s1_valid;
   logic [5:0] s1_row;
@@ -198,19 +194,35 @@ module pbm_tally_lane
   logic grant;
   logic issue_valid;
   logic [5:0] issue_row;
-  logic [ROWS-1:0] adm_row_hot;
-  logic [ROWS-1:0] cand_row_hot;
-  logic [ROWS-1:0] issue_row_hot;
+  logic adm_fresh;
 
   assign grant = cand_valid && !adm_hit;
   assign issue_valid = adm_hit || grant;
   assign issue_row = adm_hit ? adm_row : cand_row;
-  assign adm_row_hot = ROWS'(1) << adm_row;
-  assign cand_row_hot = ROWS'(1) << cand_row;
-  assign issue_row_hot = adm_hit ? adm_row_hot : (grant ? cand_row_hot : '0);
+  assign adm_fresh = adm_hit && !adm_repeat;
 
+  // Pick the row whose pending count is read: a fresh admission's, else the
+  // side drain's beside a repeated admission, else the candidate's. A
+  // repeated admission reads no row of its own, since its pending count is
+  // what the transmit ports added after the admission ahead drained the row.
+  logic [5:0] pick_row;
+  logic [ROWS-1:0] pick_row_hot;
+  logic [ROWS-1:0] repeat_row_hot;
+  logic pick_drains;
+  logic pick_taken;
+  logic [ROWS-1:0] drained_hot;
+
+  assign pick_row = adm_fresh ? adm_row : (adm_repeat ? side_row : cand_row);
+  assign pick_row_hot = pick_taken ? ROWS'(1) << pick_row : '0;
+  assign repeat_row_hot = adm_repeat ? ROWS'(1) << adm_row : '0;
+  assign pick_drains = adm_fresh || grant || side_issue;
+  assign pick_taken = adm_fresh || grant || (adm_repeat && side_valid);
+  assign drained_hot = (pick_drains ? pick_row_hot : '0) | repeat_row_hot;
+
+  // A repeated admission takes its count from the forward path, so the read
+  // port serves the side drain
   assign rd_en = issue_valid;
-  assign rd_addr = side_issue ? side_row : issue_row;
+  assign rd_addr = pick_row;
 
   // Pending transmit decrements per row
   logic [ROWS-1:0][4:0] pending;
@@ -220,26 +232,27 @@ module pbm_tally_lane
   logic [ROWS-1:0] nonzero;
   logic [ROWS-1:0] high;
   logic [ROWS-1:0] rising;
+  logic [4:0] pick_pending;
   logic [4:0] issue_pending;
   logic [4:0] side_pending;
-  logic [ROWS-1:0] side_drain_hot;
 
   assign tx0_hot = (txq0_valid && macro_of(txq0_queue) == SELF) ? ROWS'(1) << txq0_queue[8:3] : '0;
   assign tx1_hot = (txq1_valid && macro_of(txq1_queue) == SELF) ? ROWS'(1) << txq1_queue[8:3] : '0;
 
   // Drain the issued rows whole and keep this cycle's decrements
   always_comb begin
-    issue_pending = '0;
-    side_pending = '0;
+    pick_pending = '0;
     for (int r = 0; r < ROWS; r++) begin
-      pending_next[r] = ((issue_row_hot[r] || side_drain_hot[r]) ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
+      pending_next[r] = (drained_hot[r] ? 5'd0 : pending[r]) + 5'(tx0_hot[r]) + 5'(tx1_hot[r]);
       high[r] = pending[r][4];
       nonzero[r] = |pending[r];
       rising[r] = |pending[r][4:2];
-      issue_pending = issue_pending | (issue_row_hot[r] ? pending[r] : 5'd0);
-      side_pending = side_pending | (side_row_hot[r] ? pending[r] : 5'd0);
+      pick_pending = pick_pending | (pick_row_hot[r] ? pending[r] : 5'd0);
     end
   end
+
+  assign issue_pending = adm_repeat ? 5'(adm_repeat_pending) : pick_pending;
+  assign side_pending = pick_pending;
 
   // Flag counts of 16 or more from the registers, away from the row decode
   assign pending_high = |high;
@@ -252,7 +265,11 @@ module pbm_tally_lane
     end
   end
 
-  // Pick a row to drain, skipping the one already in the candidate
+  // Pick a row to drain for the candidate and the side drain, a count of 4
+  // or more first, skipping the rows read or drained now. Whether any count
+  // is 4 or more is taken from the cycle before, to keep the wide OR off the
+  // pick; a stale flag only delays a drain by a cycle.
+  logic any_rising;
   logic [ROWS-1:0] drain_rows;
   logic [7:0] drain_groups;
   logic [7:0][2:0] drain_low;
@@ -260,7 +277,15 @@ module pbm_tally_lane
   logic [5:0] drain_row;
   logic drain_any;
 
-  assign drain_rows = nonzero & ~(cand_valid ? cand_row_hot : '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_rising <= 1'b0;
+    end else begin
+      any_rising <= |rising;
+    end
+  end
+
+  assign drain_rows = (any_rising ? rising : nonzero) & ~pick_row_hot & ~repeat_row_hot;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -320,41 +345,27 @@ module pbm_tally_lane
   // row that no operation is updating, and an operation that issues on its
   // row before its write takes over its pending count.
 
-  assign side_row_hot = ROWS'(1) << side_row;
-  assign side_drain_hot = side_issue ? side_row_hot : '0;
-
-  // Pick the lowest rising row for the next cycle, other than the one
-  // drained now
-  assign side_rows = rising & ~side_drain_hot;
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      side_groups[g] = |side_rows[8*g +: 8];
-      side_low[g] = lowest_of_8(side_rows[8*g +: 8]);
-    end
-  end
-
-  assign side_group = lowest_of_8(side_groups);
-
+  // Offer the drain pick to the side drain when its count is 4 or more
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_valid <= 1'b0;
       side_row <= '0;
     end else begin
-      side_valid <= |side_groups;
-      side_row <= {side_group, side_low[side_group]};
+      side_valid <= any_rising && drain_any;
+      side_row <= drain_row;
     end
   end
 
   // Start only on a row with nothing in flight to it. A repeated admission
-  // has the row of the read stage, so compare with that register.
-  assign side_issue = adm_hit && adm_repeat && side_valid && !clearing
+  // has the row of the read stage, so compare with that register. The side
+  // drains one and two cycles ahead need no compare, because the pick skips
+  // the row that a side drain starts on, and in the next cycle that row holds
+  // at most the two decrements of one cycle, too few to be offered.
+  assign side_issue = adm_repeat && side_valid && !clearing
                    && (side_row != r_row)
                    && !(a_valid && a_row == side_row)
                    && !(c_valid && c_row == side_row)
                    && !(w_valid && w_row == side_row)
-                   && !(s1_valid && s1_row == side_row)
-                   && !(s2_valid && s2_row == side_row)
                    && !(s3_valid && s3_row == side_row);
 
   // Hand a side drain's pending count to an operation that issues on its row
@@ -374,7 +385,6 @@ module pbm_tally_lane
       s2_live <= 1'b0;
       s2_row <= '0;
       s2_pending <= '0;
-      s2_count <= '0;
       s3_valid <= 1'b0;
       s3_live <= 1'b0;
       s3_row <= '0;
@@ -389,7 +399,6 @@ module pbm_tally_lane
       s2_live <= s1_valid && !s1_taken;
       s2_row <= s1_row;
       s2_pending <= s1_pending;
-      s2_count <= rd_data[COUNT_W-1:0];
       s3_valid <= s2_valid;
       s3_live <= s2_live && !s2_taken;
       s3_row <= s2_row;
@@ -400,6 +409,11 @@ module pbm_tally_lane
   end
 
   assign s3_parity = ^s3_count;
+
+  // A side drain starts beside an admission that follows the one ahead, and
+  // such an admission takes no source from its own read, so the side drain's
+  // count rides in that register
+  assign s2_count = a_word_other[COUNT_W-1:0];
 
   // Register forward selects against the operations ahead. The operation one
   // ahead is still in the arithmetic stage when this one reads, so it is
@@ -455,7 +469,7 @@ module pbm_tally_lane
   // A side drain's count taken over at issue joins the row's own
   assign r_pending_all = r_pending + r_taken;
 
-  assign r_source = ({60{r_from_ram}} & rd_data[59:0])
+  assign r_source = ({60{r_from_ram || s1_valid}} & rd_data[59:0])
                   | ({60{r_from_c}} & c_word_other)
                   | ({60{r_from_w}} & w_word)
                   | ({60{r_from_h}} & h_word);
@@ -482,7 +496,6 @@ module pbm_tally_lane
       a_follow <= 1'b0;
       a_dual <= 1'b0;
       a_word_other <= '0;
-      a_word_admit <= '0;
       parity_error <= 1'b0;
     end else begin
       a_valid <= r_valid;
@@ -494,7 +507,6 @@ module pbm_tally_lane
       a_follow <= r_follow;
       a_dual <= r_from_c && (c_kind == KIND_ADMIT);
       a_word_other <= r_source;
-      a_word_admit <= c_word_admit;
       parity_error <= ((r_valid && r_from_ram) || s1_valid) && ram_parity_bad;
     end
   end
@@ -545,9 +557,11 @@ module pbm_tally_lane
   assign ahead_other[0] = (c_kind == KIND_LATE) ? c_second : c_base;
   assign ahead_other[1] = (c_kind == KIND_LATE) ? alt_second : alt_base;
 
+  // An admission that this operation read from the compare stage has moved
+  // to the write stage, so take its admitted word from the write register
   assign source_dropped[0] = a_follow ? ahead_other[0] : a_word_other[COUNT_W-1:0];
   assign source_dropped[1] = a_follow ? ahead_other[1]
-                                      : (a_dual ? a_word_admit[COUNT_W-1:0] : a_word_other[COUNT_W-1:0]);
+                                      : (a_dual ? w_word_admit[COUNT_W-1:0] : a_word_other[COUNT_W-1:0]);
   assign source_admitted[0] = c_second;
   assign source_admitted[1] = alt_second;
 
@@ -574,6 +588,9 @@ module pbm_tally_lane
   // Drops of the operation ahead, both versions, from its registers
   assign ahead_drops[0] = c_drops;
   assign ahead_drops[1] = alt_drops;
+  // Count a drop on the registered value, so that one incrementer serves
+  // both versions
+  assign c_drops_up = drops_up(c_drops);
   assign ahead_drops_up[0] = c_drops_up;
   assign ahead_drops_up[1] = c_follow_admit ? c_drops : c_drops_up;
 
@@ -590,12 +607,12 @@ module pbm_tally_lane
 
   assign source_drops[0] = a_follow ? ahead_other_drops[0] : a_word_other[59:28];
   assign source_drops[1] = a_follow ? ahead_other_drops[1]
-                                    : (a_dual ? a_word_admit[59:28] : a_word_other[59:28]);
+                                    : (a_dual ? w_word_admit[59:28] : a_word_other[59:28]);
   assign drops_next = admitted ? source_drops[1] : source_drops[0];
 
   // The watermark is only carried here, so select it directly
   assign a_watermark = a_follow ? c_word_other[27:COUNT_W]
-                     : ((a_dual && admitted) ? a_word_admit[27:COUNT_W] : a_word_other[27:COUNT_W]);
+                     : ((a_dual && admitted) ? w_word_admit[27:COUNT_W] : a_word_other[27:COUNT_W]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -607,7 +624,6 @@ module pbm_tally_lane
       c_second <= '0;
       c_watermark <= '0;
       c_drops <= '0;
-      c_drops_up <= '0;
       alt_base <= '0;
       alt_second <= '0;
       alt_watermark <= '0;
@@ -623,7 +639,6 @@ module pbm_tally_lane
       c_second <= second_next;
       c_watermark <= a_watermark;
       c_drops <= drops_next;
-      c_drops_up <= admitted ? drops_up(source_drops[1]) : drops_up(source_drops[0]);
       alt_base <= follow_admit ? alt_base_next : base_next;
       alt_second <= follow_admit ? alt_second_next : second_next;
       alt_watermark <= follow_admit ? c_word_admit[27:COUNT_W] : a_watermark;
@@ -643,8 +658,6 @@ module pbm_tally_lane
   logic [31:0] r_drops;
   logic [31:0] r_drops_up;
   logic [COUNT_W-1:0] raised;
-  logic [COUNT_W-1:0] raised_dropped;
-  logic [COUNT_W-1:0] raised_admitted;
   logic [COUNT_W-1:0] cfg_watermark;
   logic [31:0] cfg_drops;
 
@@ -654,10 +667,7 @@ module pbm_tally_lane
   assign r_drops = admitted ? alt_drops : c_drops;
   assign r_drops_up = admitted ? ahead_drops_up[1] : c_drops_up;
 
-  // Raise the watermark in both versions before the verdict selects one
-  assign raised_dropped = (c_second > c_watermark) ? c_second : c_watermark;
-  assign raised_admitted = (alt_second > alt_watermark) ? alt_second : alt_watermark;
-  assign raised = admitted ? raised_admitted : raised_dropped;
+  assign raised = (r_second > r_watermark) ? r_second : r_watermark;
 
   assign cfg_watermark = cfg_watermark_write ? cfg_wdata[COUNT_W-1:0] : r_watermark;
   assign cfg_drops = cfg_drops_write ? cfg_wdata : r_drops;

@@ -374,6 +374,28 @@ module pbm_tally_tb;
                          dut.g_macro[m].u_lane.s3_row, dut.g_macro[m].u_lane.w_row));
         end
       end
+      // a side drain starts on a row with nothing in flight, and its count
+      // rides in the register of an admission that follows the one ahead
+      if (dut.g_macro[m].u_lane.side_issue) begin
+        logic [5:0] row;
+        row = dut.g_macro[m].u_lane.side_row;
+        checks++;
+        if ((dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_row == row)
+            || (dut.g_macro[m].u_lane.a_valid && dut.g_macro[m].u_lane.a_row == row)
+            || (dut.g_macro[m].u_lane.c_valid && dut.g_macro[m].u_lane.c_row == row)
+            || (dut.g_macro[m].u_lane.w_valid && dut.g_macro[m].u_lane.w_row == row)
+            || (dut.g_macro[m].u_lane.s1_valid && dut.g_macro[m].u_lane.s1_row == row)
+            || (dut.g_macro[m].u_lane.s2_valid && dut.g_macro[m].u_lane.s2_row == row)
+            || (dut.g_macro[m].u_lane.s3_valid && dut.g_macro[m].u_lane.s3_row == row)) begin
+          fail($sformatf("macro %0d: side drain starts on row %0d with an update in flight", m, row));
+        end
+      end
+      if (dut.g_macro[m].u_lane.s1_valid) begin
+        checks++;
+        if (!(dut.g_macro[m].u_lane.r_valid && dut.g_macro[m].u_lane.r_follow)) begin
+          fail($sformatf("macro %0d: side drain beside an operation that reads its own row", m));
+        end
+      end
       if (dut.g_macro[m].u_lane.r_valid) begin
         if (int'(dut.g_macro[m].u_lane.r_pending) + int'(dut.g_macro[m].u_lane.r_taken) > 31) begin
           fail($sformatf("macro %0d: pending count %0d wraps", m,
@@ -580,6 +602,43 @@ module pbm_tally_tb;
     end
     checks++;
     if (fell < 0) fail("pending_full stays high after the drain");
+    settle();
+    check_queue(q);
+  endtask
+
+  // Both transmit ports on one queue with no other work, so that the drain
+  // candidate is the only thing that drains and its row is the only one with
+  // a pending count. Row 0 is also the row that an empty pick leaves in the
+  // candidate register.
+  task automatic test_lone_queue();
+    int q;
+    int tx_sent;
+    int tx_held;
+    int full;
+    $display("test lone_queue");
+    free_cells = FW'(4000);
+    q = queue_at(2, 0);
+    set_count(q, 900);
+    settle();
+    tx_sent = 0;
+    tx_held = 0;
+    full = 0;
+    for (int t = 0; t < 400; t++) begin
+      if (transmit_allowed()) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(q);
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(q);
+        tx_sent += 2;
+      end else begin
+        tx_held++;
+      end
+      if (pending_full) full++;
+      tick();
+    end
+    $display("  %0d transmits in 400 cycles (%0.2f a cycle), held %0d cycles, pending_full %0d cycles",
+             tx_sent, real'(tx_sent) / 400, tx_held, full);
+    expect_equal("lone queue: transmits", tx_sent, 800);
     settle();
     check_queue(q);
   endtask
@@ -1075,6 +1134,7 @@ module pbm_tally_tb;
     test_gaps();
     test_late_drops();
     test_pending_full();
+    test_lone_queue();
     test_back_to_back();
     test_incast();
     test_ports();
