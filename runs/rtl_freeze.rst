@@ -45,7 +45,11 @@ cells include buffers, area includes the scan flops that the flow swaps in.
 The tally's size check of the sign-off command fails at freeze: 66,787 cells
 without buffers and ties, against the 60,000 that the specification's 40,000
 planned cells allow. The side drains of DR-15 added about 7,500 of them. The
-miss is listed in ``signoff/pending``.
+miss is listed in ``signoff/pending``. After the freeze, with that report as the
+reason, the tally's lanes were reworked to share the side drain's pick and
+pending read with the ordinary drain and to drop duplicated registers: 56,833
+cells without buffers and ties, with every unit and bench run passing (commit
+``0adf5b1``). That RTL has not been laid out yet.
 
 Outline at 54%
 --------------

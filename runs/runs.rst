@@ -1,12 +1,16 @@
 Runs
 ====
 
-One row for each run that decided something, in order. Timing is from
-``flow/openroad/report.tcl`` on the placed database with placement parasitics
-and ideal clocks: setup at SS, hold at FF, in ps. Overflow is the total
-overflow that global routing reports after placement. No run has
-reached detailed routing, so no DRC count exists yet. Area is the standard-cell
-area of the synthesized netlist with scan flops, macros aside.
+One row for each run that decided something, in order. Up to P3, timing is
+from ``flow/openroad/report.tcl`` on the placed database with placement
+parasitics and ideal clocks: setup at SS, hold at FF, in ps. From B5 on,
+timing is the sign-off command's, on the routed database with extracted
+parasitics, where it ran, and otherwise the repair's own view at the stage
+reached. Overflow is the total overflow that global routing reports. DRC is the
+count of the sign-off deck's markers outside the classes that stock blocks
+break too, or the router's count where no sign-off run was made. Area is the
+standard-cell area of the synthesized netlist with scan flops, macros aside,
+or the sign-off figure ``cell_area_um2`` of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +165,68 @@ area of the synthesized netlist with scan flops, macros aside.
      - not run
      - 2,190 of its own
      - :doc:`top_placement`
+   * - B5
+     - ``pbm_bank``
+     - detailed routing, stopped in the first pass (DRT-0255)
+     - +1
+     - 0
+     - +8
+     - 0
+     - none
+     - 1,241
+     - :doc:`partition_route`
+   * - B6
+     - ``pbm_bank``
+     - detailed routing, stopped after seven passes
+     - +1
+     - 0
+     - +8
+     - 0
+     - 3,562 (router)
+     - 1,241
+     - :doc:`partition_route`
+   * - B7
+     - ``pbm_bank``
+     - GDS, sign-off run stopped after its routing check
+     - met
+     - 0
+     - met
+     - 0
+     - 2 (routing check)
+     - 1,389
+     - :doc:`partition_route`
+   * - B8
+     - ``pbm_bank``
+     - ECO stage, GDS, sign-off run
+     - +5.8
+     - 0
+     - +5.9
+     - 0
+     - 2
+     - 1,390
+     - :doc:`partition_route`
+   * - T6
+     - ``pbm_tally``
+     - ECO stage, GDS, sign-off run
+     - -26.7
+     - -288
+     - +2.7
+     - 0
+     - 5 (27 in the routing check)
+     - 11,261
+     - :doc:`partition_route`
+   * - P4
+     - ``pbm``
+     - ECO stage, GDS, sign-off run
+     - -659.7
+     - -45,920
+     - -288.9
+     - 0
+     - 34 (routing check); deck still running
+     - see sign-off record
+     - :doc:`top_layout`
+The figures of the current databases come from B8, T6 and P4, on the flow and
+RTL of commit ``67a5cb1``.
 
-The figures of the current databases come from B4, T5 and P3, on the flow of
-commit ``7f2d28c`` with the report changes of the commit that adds this table.
+The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
+and the checks of the project's own scripts on bad inputs in :doc:`checks`.
