@@ -62,6 +62,12 @@ partitions and 1.5% to the top, at 2.5 mW for each of the 40 SRAM macros.
 Hand-off views
 --------------
 
-The Makefile builds the views that the chip needs: GDS, LEF, Liberty at the
-slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
-Figures that rest on the typical-only SRAM models are estimates.
+``make handoff`` builds the views that the chip needs into
+``build/handoff/LEVEL``: GDS, LEF, Liberty at the slow, typical and fast
+corners, the netlist, SPEF and the SDC of each mode with the files they source.
+Each Liberty view is written from the routed database and its parasitics in a
+session of its own corner, from the SDC without its driving cells, so that
+the chip adds its own driver to every arc. The SDC sources the sign-off
+command's ``sdc.tcl`` for the port budgets against the mean clock arrival, so
+you need that file, or its procedures, where you read them. Figures that rest
+on the typical-only SRAM models are estimates.
