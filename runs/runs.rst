@@ -222,8 +222,8 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - -45,920
      - -288.9
      - 0
-     - 34 (routing check); deck still running
-     - see sign-off record
+     - 24 (34 in the routing check)
+     - 2,960 of its own
      - :doc:`top_layout`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.

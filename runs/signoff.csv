@@ -1,4 +1,30 @@
 name,figure,value
+pbm,bench_admission_burst_misses,0
+pbm,bench_admission_latency,6
+pbm,bench_chain_latency,6
+pbm,bench_core_reset_ring_lost,0
+pbm,bench_cycles,11089
+pbm,bench_drop_walk_late,0
+pbm,bench_enqueue_rate,0.98
+pbm,bench_incast_admission_rate,1
+pbm,bench_incast_transmit_rate,2
+pbm,bench_link_overtake_on_time,32
+pbm,bench_spread_enqueue_rate,1
+pbm,bench_spread_transmit_rate,2
+pbm,bench_transmit_rate,1.776
+pbm,cell_area_um2,2960.18
+pbm,core_area_um2,80961.4
+pbm,die_area_um2,82609
+pbm,excepted_endpoints,452
+pbm,exceptions,10
+pbm,hold_slack_ns,-0.28888
+pbm,max_delays_ns,0.8888
+pbm,period_ns,0.8888
+pbm,power_mw,398.66
+pbm,setup_slack_ns,-0.659682
+pbm,synth_cells,15830
+pbm,timed_endpoints,13965
+pbm,wire_length_um,391056
 pbm_bank,bench_admission_burst_misses,0
 pbm_bank,bench_admission_latency,6
 pbm_bank,bench_chain_latency,6

@@ -117,8 +117,13 @@ gatesim and the RTL check, and failed:
                       fail drop/VSS: 3.7067 % (at most 1.5), 25.9 mV at u_bank0
    FAIL  routing      fail rules/Min_Area/M1: 34
 
-At the commit that adds this record, the run was still in its DRC and mutant
-checks.
+It also failed the clock checks (port-register skew of 212 ps against
+44.4 ps, and clock slew of 101.6 ps at TT on 73 pins), the deck's M1.A.1 on 24
+markers in 180 of 896 windows, and the levels check, since both partitions'
+own runs fail. Mutants passed (90% and 85%) and the outline goal held. The
+verdict::
+
+   SIGNOFF FAIL pbm (not signed off): 21 passed; failed: crossings, routing, ir, drc, slack, clocks, electrical, levels
 
 The crossing is the top bit of each ring FIFO's Gray read pointer, which
 synthesis keeps in one register with the binary count's top bit; it is listed

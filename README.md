@@ -25,7 +25,7 @@ name (`runs/runs.rst`).
 |---|---|---|---|---|
 | `pbm_bank` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 26 of 28 checks pass (B8) | routing and drc: 2 M1 minimum-area markers |
 | `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%), routing and drc (M1 minimum area), and the structure item now allowed |
-| `pbm` | yes, 0 router violations after the ECO stage | yes | FAIL so far (P4); its DRC and mutant checks were still running at this commit | crossings (listed since), setup (-659.7 ps), hold (-288.9 ps), output hold on scan_out, slew and capacitance, IR drop (3.6% and 3.7%), routing (34 M1 minimum-area markers) |
+| `pbm` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (P4) | crossings (listed since), setup (-659.7 ps), hold (-288.9 ps), output hold on scan_out, port-register skew (212 ps) and clock slew, signal slew and capacitance, IR drop (3.6% and 3.7%), routing and drc (M1 minimum area), levels |
 
 The RTL is frozen (`runs/rtl_freeze.rst`): 7,896 cells in a bank, 72,305 in
 the tally and 15,830 of the top's own, with an outline of 634.770 x 130.140 um
@@ -54,7 +54,7 @@ area as a goal of its sign-off configuration.
 | clock insertion, partitions | one target, 300 ps at SS | bank 310.6 ps, tally 301.7 ps (mean at the registers); skew 62 and 45 ps | `make clock-trees` |
 | scan chains | every chain shifts | bank 4 chains (longest 419), tally 4 (longest 2,408) | `make checks` |
 | four-state reset | no control output unknown | bank and tally pass, from X and from all ones | `make checks` |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 23 of 30 and 12 of 20 | B8, T6 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 23 of 30 and 12 of 20; top 90% and 85% | B8, T6, P4 |
 | line and branch coverage | 90% | bank 100% and 100%, tally 99.2% and 98.3% | B8, T6 |
 
 ## Open
