@@ -7,8 +7,8 @@ module pbm_bank
 
   // scan
   input  logic scan_en,
-  input  logic [PART_CHAINS-1:0] scan_in,
-  output logic [PART_CHAINS-1:0] scan_out,
+  input  logic [BANK_CHAINS-1:0] scan_in,
+  output logic [BANK_CHAINS-1:0] scan_out,
 
   // transmit decrements, port 0
   input  logic tx0_valid,

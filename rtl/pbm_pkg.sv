@@ -20,8 +20,10 @@ package pbm_pkg;
   localparam int TW = 4;
   localparam int COUNT_W = 14;
 
-  // scan chains
-  localparam int PART_CHAINS = 4;
+  // scan chains, balanced at about 800 flops a chain: 2 in a bank, 12 in the
+  // tally, and at the top 4 of its own in clk and 1 in mgmt_clk after them
+  localparam int BANK_CHAINS = 2;
+  localparam int TALLY_CHAINS = 12;
   localparam int TOP_CHAINS = 25;
 
   // entry layout: next, eop, bytes, copies, then parity

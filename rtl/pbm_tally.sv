@@ -8,9 +8,9 @@ module pbm_tally
   // scan
   input  logic scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [PART_CHAINS-1:0] scan_in,
+  input  logic [TALLY_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [PART_CHAINS-1:0] scan_out,
+  output logic [TALLY_CHAINS-1:0] scan_out,
 
   // admission requests and verdicts
   input  logic adm_valid,

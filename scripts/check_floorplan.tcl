@@ -241,8 +241,10 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   puts "chain $chain: $length flops"
   incr chain
 }
-if {$chain != 4} {
-  fail "$chain chains, expected 4"
+# the plan's chain count of each partition, at about 800 flops a chain
+set expected_chains [dict get {pbm_bank 2 pbm_tally 12} $level]
+if {$chain != $expected_chains} {
+  fail "$chain chains, expected $expected_chains"
 }
 
 # every scan flop on a chain, its enable from the port through buffers

@@ -93,3 +93,8 @@ max = 7
 [[goal]]
 figure = "bench_chain_latency"
 max = 9
+
+# outline at RTL freeze: partitions at 54% utilization, spares included
+[[goal]]
+figure = "die_area_um2"
+max = 82609

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.5
+
+# outline at RTL freeze: 54% utilization, spares included
+[[goal]]
+figure = "die_area_um2"
+max = 23094

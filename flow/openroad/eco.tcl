@@ -11,49 +11,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# Buffer each output port that logic drives, or that shares its driver with
-# logic. The scan stage joins each scan_out straight to the last flop of its
-# chain, and sign-off asks for a buffer or an inverter between.
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
-set core [$block getCoreArea]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {$driver eq "" || ($loads == 0 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]])} {
-    continue
-  }
-  # The driver's net gives up the port's name, or the netlist would join it
-  # to the port again through the buffer.
-  if {[$net getName] eq [$bterm getName]} {
-    $net rename eco_port_source_$buffered
-  }
-  set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$buffered]
-  set out [odb::dbNet_create $block eco_port_net_$buffered]
-  $bterm connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$port_buffer getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [$port_buffer getHeight]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "buffered port [$bterm getName] behind [[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  incr buffered
-}
+# Buffer any port that still meets logic directly. The placement stage has
+# buffered every port and the scan stage every chain end, so this finds none
+# unless a later repair joined logic to a port again.
+source [file dirname [info script]]/repair_procs.tcl
+set buffered [buffer_port_nets OUTPUT eco_port_buffer]
+incr buffered [buffer_port_nets INPUT eco_in_buffer]
 puts "FIGURE eco_port_buffers $buffered"
 
 # Route again the nets that sign-off's routing check reported, from the
@@ -86,7 +49,7 @@ puts "FIGURE eco_rerouted_nets $rerouted"
 global_connect
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_port_buffer_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_*_buffer_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

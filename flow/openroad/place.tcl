@@ -11,6 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Free scan_en, which both modes hold constant, so that repair buffers its tree.
 unset_case_analysis [get_ports scan_en]
 
+# Buffer every input and output port next to its pin, so that no port meets
+# logic directly; the scan stage has already put a buffer at each chain end.
+puts "FIGURE place_input_port_buffers [buffer_port_nets INPUT place_in_buffer]"
+puts "FIGURE place_output_port_buffers [buffer_port_nets OUTPUT place_out_buffer]"
+
 # fix slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design

@@ -22,3 +22,77 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Put a buffer between each port of the given direction (INPUT or OUTPUT) and
+# the logic it meets, next to the port, so that sign-off sees a buffer or an
+# inverter on every port. A port already behind a lone buffer or inverter, the
+# clock ports and unconnected ports are left. The new instance sits at the pin
+# for the next legalization. Returns the number of buffers added.
+proc buffer_port_nets {direction prefix} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne $direction || [set net [$bterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [$bterm getName] in {clk mgmt_clk}} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$direction eq "OUTPUT"} {
+      if {$driver eq "" || ([llength $loads] == 0 && [llength [$net getBTerms]] == 1
+          && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]])} {
+        continue
+      }
+    } else {
+      if {[llength $loads] == 0 || ([llength $loads] == 1
+          && [regexp {^(BUF|INV)} [[[lindex $loads 0] getInst] getMaster] getName]])} {
+        continue
+      }
+    }
+    set name ${prefix}_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set new [odb::dbNet_create $block ${name}_net]
+    if {$direction eq "OUTPUT"} {
+      # The driver's net gives up the port's name, or the netlist would join
+      # it to the port again through the buffer.
+      if {[$net getName] eq [$bterm getName]} {
+        $net rename ${name}_source
+      }
+      $bterm connect $new
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+    } else {
+      # the loads move to the buffer's output; the port keeps its net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+      set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr added
+  }
+  return $added
+}

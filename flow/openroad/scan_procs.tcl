@@ -36,12 +36,23 @@ proc stitch_chain {block chain members} {
       [$inst findITerm QN] connect $previous
     }
   }
+  # The chain ends on a buffer beside the port, not on the last flop, so that
+  # the port has a buffer between it and the logic, as sign-off asks. A
+  # restitch keeps the buffer and moves its input to the new last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set old [$port getNet]
-  $port disconnect
-  $port connect $previous
+  set buffer [$block findInst scan_out_buffer_$chain]
+  set old ""
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    set out [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm Y] connect $out
+    set old [$port getNet]
+    $port disconnect
+    $port connect $out
+  }
+  [$buffer findITerm A] connect $previous
   puts "chain $chain: [llength $members] flops, ends at [[lindex $members end] getName]"
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+  if {$old ne "" && $old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match TIE* [[$driver getMaster] getName]]} {
       odb::dbInst_destroy $driver

@@ -1,6 +1,7 @@
 # Top repair and detailed placement in the corridors
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/top_libraries.tcl
+source [file dirname [info script]]/repair_procs.tcl
 read_db $out_dir/3_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -10,6 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # Free scan_en, which both modes hold constant, so that repair buffers its tree.
 unset_case_analysis [get_ports scan_en]
+
+# Buffer every input and output port next to its pin, so that no port meets
+# logic directly; the scan stage has already put a buffer at each chain end.
+puts "FIGURE place_input_port_buffers [buffer_port_nets INPUT place_in_buffer]"
+puts "FIGURE place_output_port_buffers [buffer_port_nets OUTPUT place_out_buffer]"
 
 # fix slew, capacitance and fanout, then setup, on placement parasitics
 estimate_parasitics -placement

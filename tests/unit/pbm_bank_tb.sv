@@ -25,7 +25,7 @@ module pbm_bank_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [PART_CHAINS-1:0] scan_out;
+  logic [BANK_CHAINS-1:0] scan_out;
   logic tx_valid [3];
   logic [IW-1:0] tx_index [3];
   logic [PW-1:0] tx_port [3];

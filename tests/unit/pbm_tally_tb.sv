@@ -40,7 +40,7 @@ module pbm_tally_tb;
   logic drop_credit;
   logic cfg_rvalid;
   logic [31:0] cfg_rdata;
-  logic [PART_CHAINS-1:0] scan_out;
+  logic [TALLY_CHAINS-1:0] scan_out;
 
   pbm_tally dut (
     .clk(clk),
