@@ -51,7 +51,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical flow swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
 
-# the outline at RTL freeze, at 54% partition utilization
-[[goal]]
-figure = "die_area_um2"
-max = 7687

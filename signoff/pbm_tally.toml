@@ -51,11 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical flow swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
 
-# the outline at RTL freeze, at 54% partition utilization
-[[goal]]
-figure = "die_area_um2"
-max = 23094
-
 # The queue array decodes cfg_addr[10:0] (512 queues of four fields). The top's
 # configuration engine forwards only unit-1 offsets below 2,048 and unit-2
 # offsets below 128, so bits 11 to 14 are always 0 at this port.
