@@ -1,11 +1,6 @@
 # Clock tree and repair at both corners
 source [file dirname [info script]]/settings.tcl
-if {$level eq "pbm"} {
-  source [file dirname [info script]]/top_libraries.tcl
-  set max_routing_layer M7
-} else {
-  source [file dirname [info script]]/libraries.tcl
-}
+source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/repair_procs.tcl
 read_db $out_dir/3_place.odb
 read_sdc $::env(SDC_FUNC)
@@ -102,37 +97,35 @@ estimate_parasitics -placement
 # Bring each partition's registers to the common insertion delay at SS, so
 # that flat timing sees no step between the partitions. The tally's tree, the
 # deeper one, sets the target; a faster tree gets buffers ahead of its root.
-set insertion_target 300.0
+set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
 set insertion_tolerance 10.0
-if {$level ne "pbm"} {
-  set port_net [[$block findBTerm clk] getNet]
-  lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set added 0
-  while {[set insertion [mean_clock_arrival clk ss]] < $insertion_target - $insertion_tolerance} {
-    if {$added >= 12} {
-      error [format "insertion delay %.1f ps after %d root buffers, target %.1f" $insertion $added $insertion_target]
-    }
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_root_delay_$added]
-    set out [odb::dbNet_create $block clknet_root_delay_$added]
-    $out setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation [expr {$pin_x - [$delay_master getWidth] / 2}] [expr {$pin_y - round(($added + 2) * $row_height * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    incr added
-    estimate_parasitics -placement
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+while {[set insertion [mean_clock_arrival clk ss]] < $insertion_target - $insertion_tolerance} {
+  if {$added >= 12} {
+    error [format "insertion delay %.1f ps after %d root buffers, target %.1f" $insertion $added $insertion_target]
   }
-  puts [format "FIGURE clock_insertion_ss_ps %.1f with %d root buffers, target %.1f" $insertion $added $insertion_target]
-  if {$added > 0} {
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_root_delay_$added]
+  set out [odb::dbNet_create $block clknet_root_delay_$added]
+  $out setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
   }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {$pin_x - [$delay_master getWidth] / 2}] [expr {$pin_y - round(($added + 2) * $row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "FIGURE clock_insertion_ss_ps %.1f with %d root buffers, target %.1f" $insertion $added $insertion_target]
+if {$added > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
 report_clock_skew > $out_dir/reports/cts_skew.rpt
 

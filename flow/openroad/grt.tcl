@@ -1,11 +1,6 @@
 # Global routing and repair on its parasitics
 source [file dirname [info script]]/settings.tcl
-if {$level eq "pbm"} {
-  source [file dirname [info script]]/top_libraries.tcl
-  set max_routing_layer M7
-} else {
-  source [file dirname [info script]]/libraries.tcl
-}
+source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/repair_procs.tcl
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -21,18 +16,12 @@ pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # repair on global-route parasitics, then reroute what moved
-# Repair the partitions again on global-route parasitics. The top is routed
-# as its tree stage left it: there, hold repair re-timed the whole block for
-# every buffer and had not ended after 45 minutes, and setup repair left
-# -429 ps on the paths into the partitions and then overflowed the
-# incremental route (GRT-0116). Sign-off judges the routed result.
-if {$level ne "pbm"} {
-  estimate_parasitics -global_routing
-  repair_design
-  bound_b0_stages
-  repair_timing -setup -skip_pin_swap
-  repair_hold $hold_margin
-}
+estimate_parasitics -global_routing
+repair_design
+bound_b0_stages
+repair_timing -setup -skip_pin_swap
+repair_hold $hold_margin
+
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,0 +1,260 @@
+# Top clock trunk, leaf trees and repair
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/top_libraries.tcl
+source [file dirname [info script]]/repair_procs.tcl
+read_db $out_dir/3_place.odb
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer M5
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The partitions' registers sit this far behind their clock pins at SS, since
+# each partition's tree is built to it; the top's groups are padded to match.
+set partition_insertion [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
+set balance_tolerance 8.0
+set group_width 60.0
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# find the partitions and the north corridor
+set partitions {}
+set corridor_low 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+    set corridor_low [expr {max($corridor_low, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set trunk_y [expr {($corridor_low + [$core yMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+puts [format "trunk at y %.2f um over %d partitions" [expr {$trunk_y / double($dbu)}] [llength $partitions]]
+
+# take the partitions' clock pins off the net; the trunk feeds each directly
+set clock_net [[$block findBTerm clk] getNet]
+set roots {}
+foreach inst $partitions {
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  lappend roots [list $x $y $iterm [$inst getName]]
+}
+
+# Split the top's own sinks into groups of about 60 um along the die, north
+# and south of its middle, each behind a tap buffer that roots a leaf tree.
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {int(($x - [$die xMin]) / ($group_width * $dbu))}]
+  set side [expr {$y >= $middle_y ? "north" : "south"}]
+  dict lappend groups ${side}_$column $iterm
+}
+set tap_nets {}
+dict for {name iterms} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$name]
+  set net [odb::dbNet_create $block clknet_tap_$name]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$tap findITerm Y] connect $net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend tap_nets [$net getName]
+  lappend roots [list $x $y [$tap findITerm A] clkbuf_tap_$name]
+  puts [format "group %s: %d sinks around %.1f %.1f um" $name [llength $iterms] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Build the trunk as a binary tree along the corridor, every root at the same
+# depth, so that each root sees the same number of stages from the clock pin.
+set depth [expr {int(ceil(log([llength $roots]) / log(2)))}]
+set trunk_count 0
+proc trunk_node {x} {
+  global block trunk_master trunk_y trunk_count
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$trunk_count]
+  set net [odb::dbNet_create $block clknet_trunk_$trunk_count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x) - [$trunk_master getWidth] / 2}] $trunk_y
+  $buffer setPlacementStatus PLACED
+  incr trunk_count
+  return $buffer
+}
+proc build_trunk {input roots level} {
+  global depth
+  set x 0
+  foreach root $roots {
+    set x [expr {$x + [lindex $root 0]}]
+  }
+  set node [trunk_node [expr {$x / double([llength $roots])}]]
+  [$node findITerm A] connect $input
+  set output [[$node findITerm Y] getNet]
+  if {$level == $depth} {
+    foreach root $roots {
+      [lindex $root 2] connect $output
+    }
+    return
+  }
+  set sorted [lsort -integer -index 0 $roots]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    if {[llength $part] > 0} {
+      build_trunk $output $part [expr {$level + 1}]
+    }
+  }
+}
+build_trunk $clock_net $roots 0
+puts "trunk: $trunk_count buffers, [llength $roots] roots at depth $depth"
+
+# leaf trees under the taps, and the ring clock's own tree
+set mgmt_net [[$block findBTerm mgmt_clk] getNet]
+clock_tree_synthesis -clk_nets [concat $tap_nets [$mgmt_net getName]] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Follow each root's clock net down through buffers and gates to its registers.
+proc root_sinks {iterm} {
+  set found {}
+  set pending [list [[[$iterm getInst] findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found [$inst getName]/[[$load getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the SS arrival at each root's registers, or at a partition's pin plus its tree
+proc ss_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk ss]} {
+    error "no clk arrival at $pin_name"
+  }
+  return [expr {[dict get $times clk ss] * 1e12}]
+}
+proc root_arrival {root} {
+  global partition_insertion
+  lassign $root x y iterm name
+  if {[string match clkbuf_tap_* $name]} {
+    set times {}
+    foreach sink [root_sinks $iterm] {
+      lappend times [ss_arrival $sink]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  }
+  return [expr {[ss_arrival $name/clk] + $partition_insertion}]
+}
+
+# Bring every root to the latest one with delay buffers ahead of it, so that
+# the top's registers and the partitions' see the clock together.
+proc insert_delay {iterm index} {
+  global block delay_master dbu row_height
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
+  set out [odb::dbNet_create $block clknet_balance_$index]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {$x - [$delay_master getWidth]}] [expr {$y + round(2 * $row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+set balance_count 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set arrivals {}
+  foreach root $roots {
+    lappend arrivals [root_arrival $root]
+  }
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach root $roots arrival $arrivals {
+    set short [expr {$target - $arrival}]
+    if {$short > $balance_tolerance} {
+      # about 12 ps a buffer at SS; later passes correct the estimate
+      set count [expr {max(1, int($short / 14.0))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_delay [lindex $root 2] $balance_count
+        incr balance_count
+        incr added
+      }
+    }
+  }
+  puts [format "balance pass %d: target %.1f ps, %d buffers added" $pass $target $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach root $roots arrival $arrivals {
+  puts [format "root %s: %.1f ps" [lindex $root 3] $arrival]
+}
+puts [format "FIGURE top_clock_target_ss_ps %.1f with %d trunk and %d balance buffers" $target $trunk_count $balance_count]
+
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+report_clock_skew > $out_dir/reports/cts_skew.rpt
+
+# repair setup at SS and hold at FF on the built tree
+repair_timing -setup -skip_pin_swap
+repair_hold $hold_margin
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+check_placement -verbose
+global_connect
+
+write_db $out_dir/4_cts.odb
