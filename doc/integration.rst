@@ -50,7 +50,9 @@ Test
 ``test_mode`` must be 0 in operation. For scan, set ``test_mode`` and
 ``scan_en`` to 1 and shift at up to 100 MHz on both clocks. The block has 25
 chains, each on its own ``scan_in`` and ``scan_out`` pin: chains 0 to 23 shift
-on ``clk`` and chain 24 on ``mgmt_clk``.
+on ``clk`` and chain 24 on ``mgmt_clk``. Chains 0 to 7 run through the banks
+(two each, ``u_bank0`` first), 8 to 19 through the tally, and 20 to 24 through
+the top's own flops.
 
 Power
 -----

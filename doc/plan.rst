@@ -23,18 +23,28 @@ Levels
    * - top
      - ``pbm``
      - 1
-     - 10,000 of its own
+     - about 15,800 of its own (estimate 10,000)
      - none of its own
    * - bank partition
      - ``pbm_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 22,000
+     - about 7,900 (estimate 22,000)
      - 8 x ``fakeregfile_128x64``
    * - tally partition
      - ``pbm_tally``
      - ``u_tally``
-     - 20,000
+     - about 57,000 (estimate 20,000)
      - 8 x ``fakeregfile_64x64``
+
+The planned sizes were corrected after trial synthesis at ``BANK_CELLS`` =
+2,048, with no padding and no function cut, so the block is about 104,000
+cells and 40 macros against the requirements' estimate of 118,000. The bank
+keeps its state in the macros, and its logic is one read-modify-write
+pipeline, five small FIFOs and a free list, so it is far below the estimate.
+The tally holds the 512 five-bit pending counts, their drain picks and eight
+update lanes with back-to-back admission and side drains in flops and logic,
+so it is far above. The top is mostly the two reorder buffers. Cell counts
+are logic cells without buffers and ties, from ``make synth``.
 
 The bank is hardened once and placed four times. Every macro sits behind a
 wrapper (``pbm_sram_128x64``, ``pbm_sram_64x64``), as do the clock gate
@@ -239,9 +249,12 @@ from the top's straps to a cell. Each SRAM macro is counted at 2.5 mW.
 Scan and spares
 ---------------
 
-Scan chains stay within one clock domain: four in each bank, four in the
-tally, four in the top's ``clk`` logic and one in its ``mgmt_clk`` logic, 25 in
-all, each on its own ``scan_in`` and ``scan_out`` pin. No chain ends on a
+Scan chains stay within one clock domain and are balanced at about 800 flops,
+so that the longest sets the shift time: two in each bank (1,634 flops), 12 in
+the tally (8,516 flops), four in the top's ``clk`` logic and one in its
+``mgmt_clk`` logic, 25 in all, each on its own ``scan_in`` and ``scan_out``
+pin. Four chains in each partition gave the tally's chains 2,408 flops against
+the banks' 419, three times the shift time needed. No chain ends on a
 synchronizer's first stage. Spare cells (at least 2% of instances at each
 level, a spare scan flop and one of each spare gate type in every 30 um square
 of rows, inputs tied) are added after global placement, with a group within
