@@ -57,7 +57,7 @@ proc buffer_port_nets {direction prefix} {
       }
     } else {
       if {[llength $loads] == 0 || ([llength $loads] == 1
-          && [regexp {^(BUF|INV)} [[[lindex $loads 0] getInst] getMaster] getName]])} {
+          && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
         continue
       }
     }
