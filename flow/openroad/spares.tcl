@@ -187,4 +187,21 @@ foreach {clock chain_list} [scan_chains $level] {
   }
 }
 
+# Put each chain-end buffer that has no place beside its port. Timing-driven
+# global placement may remove the scan stage's buffer as redundant, and the
+# restitch above then makes a new one.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match scan_out_buffer_* [$inst getName]] || [$inst isPlaced]} {
+    continue
+  }
+  set port [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+  lassign [$port getFirstPinLocation] found x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setPlacementStatus PLACED
+  puts "placed [$inst getName] beside [$port getName]"
+}
+
 write_db $out_dir/3_spares.odb
