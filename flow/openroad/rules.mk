@@ -121,9 +121,16 @@ $(call partition_files,abstract.done): build/%/abstract.done: build/%/final.odb 
 	done
 	touch $@
 
-# top floorplan from the placed partitions' views
-build/pbm/1_floorplan.odb: build/pbm/synth.v build/stamps/top_floorplan.tcl.hash $(FLOW_SCRIPTS) \
-    $(foreach level,$(PARTITIONS),build/$(level)/abstract.done)
+# A content stamp of the partitions' final LEF and Liberty, so that the top is
+# rebuilt when a view changes and not when it is only written again.
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
+  $(foreach corner,ss tt ff,build/$(level)/$(level)_$(corner).lib))
+build/pbm/views.hash: FORCE $(foreach level,$(PARTITIONS),build/$(level)/abstract.done)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_VIEWS)
+
+# top floorplan from the partitions' final views
+build/pbm/1_floorplan.odb: build/pbm/synth.v build/stamps/top_floorplan.tcl.hash $(FLOW_SCRIPTS) build/pbm/views.hash
 	mkdir -p build/pbm/logs && LEVEL=pbm OUT_DIR=build/pbm SYNTH_V=build/pbm/synth.v FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 -log build/pbm/logs/floorplan.log flow/openroad/top_floorplan.tcl
 

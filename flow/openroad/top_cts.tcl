@@ -50,8 +50,17 @@ foreach inst $partitions {
 # Split the top's own sinks into groups of about 60 um along the die, north
 # and south of its middle, each behind a tap buffer that roots a leaf tree.
 set groups {}
+set gated_nets {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
+    continue
+  }
+  # a clock gate gets a trunk tap of its own, so that its registers can be
+  # padded apart from the ungated ones around it
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    lassign [$iterm getAvgXY] found x y
+    lappend roots [list $x $y $iterm [[$iterm getInst] getName]]
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -127,9 +136,20 @@ proc build_trunk {input roots level} {
 build_trunk $clock_net $roots 0
 puts "trunk: $trunk_count buffers, [llength $roots] roots at depth $depth"
 
-# leaf trees under the taps, and the ring clock's own tree
+# leaf trees under the taps and the clock gates, and the ring clock's own tree
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
-clock_tree_synthesis -clk_nets [concat $tap_nets [$mgmt_net getName]] \
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+# give the gated nets plain names, since the tree builder can't look up escaped ones
+set gated_names {}
+foreach net $gated_nets {
+  $net rename clknet_gate_[llength $gated_names]
+  lappend gated_names [$net getName]
+}
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_names [$mgmt_net getName]] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
@@ -146,7 +166,12 @@ estimate_parasitics -placement
 # Follow each root's clock net down through buffers and gates to its registers.
 proc root_sinks {iterm} {
   set found {}
-  set pending [list [[[$iterm getInst] findITerm Y] getNet]]
+  set pending {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      lappend pending [$output getNet]
+    }
+  }
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -170,26 +195,26 @@ proc root_sinks {iterm} {
   return $found
 }
 
-# the SS arrival at each root's registers, or at a partition's pin plus its tree
+# The late SS arrival at each root's registers, or at a partition's pin plus
+# its tree with the same late derate.
 proc ss_arrival {pin_name} {
-  set pin [get_pins $pin_name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk ss]} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival eq ""} {
     error "no clk arrival at $pin_name"
   }
-  return [expr {[dict get $times clk ss] * 1e12}]
+  return $arrival
 }
 proc root_arrival {root} {
   global partition_insertion
   lassign $root x y iterm name
-  if {[string match clkbuf_tap_* $name]} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
     set times {}
     foreach sink [root_sinks $iterm] {
       lappend times [ss_arrival $sink]
     }
     return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
   }
-  return [expr {[ss_arrival $name/clk] + $partition_insertion}]
+  return [expr {[ss_arrival $name/clk] + 1.05 * $partition_insertion}]
 }
 
 # Bring every root to the latest one with delay buffers ahead of it, so that
@@ -215,9 +240,15 @@ for {set pass 0} {$pass < 6} {incr pass} {
     lappend arrivals [root_arrival $root]
   }
   set target [tcl::mathfunc::max {*}$arrivals]
+  foreach root $roots arrival $arrivals {
+    puts [format "pass %d root %s: %.1f ps" $pass [lindex $root 3] $arrival]
+  }
   set added 0
   foreach root $roots arrival $arrivals {
     set short [expr {$target - $arrival}]
+    if {$short > 600.0} {
+      error [format "%s is %.1f ps short of %.1f ps, more than padding should mend" [lindex $root 3] $short $target]
+    }
     if {$short > $balance_tolerance} {
       # about 12 ps a buffer at SS; later passes correct the estimate
       set count [expr {max(1, int($short / 14.0))}]
