@@ -145,6 +145,7 @@ unit: $(foreach test,$(UNIT_TESTS),build/unit/V$(test))
 # placement, floorplan check and the later stages come from the physical flow
 include flow/openroad/rules.mk
 include scripts/checks.mk
+include eco/b0.mk
 
 place: $(foreach level,$(PARTITIONS),build/$(level)/3_place.odb)
 
@@ -228,4 +229,4 @@ signoff: $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/trial build/testbench
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/trial build/testbench build/b0 build/b0_bank_a0 build/b0_on_a0
