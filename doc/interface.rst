@@ -746,3 +746,109 @@ parity included. An index of ``BANK_CELLS`` or more reads 0 and ignores writes.
 The tally keeps a queue's count, watermark and drops with four parity bits. A
 queue-array read that fails parity counts in ``PARITY_ERRORS`` and sets the
 sticky bit; the fields are used as read.
+
+Revision B0
+-----------
+
+B0 is a metal-only revision of A0 with two changes of behaviour, one in the
+banks and one in the admission rule. Everything else in this document holds
+for both revisions. B0 adds no port and no register, and ``ID`` reads the same
+value in both, so you can tell the revisions apart only by the behaviour below.
+The B0 sources are A0's with the patches in ``eco/``, applied by
+``make b0-src`` to a copy in ``build/b0/src``.
+
+Reclaim and transmit in a bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank applies one copy-count decrement a cycle. In A0 a transmit decrement
+always goes ahead of a reclaim, so a walk makes no progress in a bank for as
+long as transmit events for that bank keep arriving. In B0 a transmit
+decrement and a reclaim that wait for the same cycle take turns.
+
+Each bank keeps one turn flop. In a cycle that neither a free-list pop nor a
+configuration access that has waited 16 cycles takes, and in which a transmit
+decrement and a reclaim both wait, the reclaim is granted when the flop is 1
+and a transmit when it is 0, and the flop then inverts. A cycle in which only one of the two waits leaves
+the flop as it is. The two transmit ports still alternate between themselves
+as in A0, each time a transmit is granted. A core reset clears the flop, so
+the first contest after reset goes to a transmit.
+
+With transmits of both ports and a reclaim waiting in every cycle from reset
+on, the bank grants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contest
+     - turn flop before
+     - granted
+   * - 1
+     - 0
+     - transmit, port 0
+   * - 2
+     - 1
+     - reclaim
+   * - 3
+     - 0
+     - transmit, port 1
+   * - 4
+     - 1
+     - reclaim
+   * - 5
+     - 0
+     - transmit, port 0
+
+At the ports, a walk through a bank therefore takes up to half of that bank's
+decrements while transmit events for the bank wait, and transmit events to
+that bank are taken at half the rate while the walk lasts. Each walk has one
+reclaim in flight at a time, so four walks cannot keep a reclaim waiting in
+every cycle. In the testbench's ``reclaim`` run (``make b0-bench``), where both
+ports send events to one bank in every cycle and four walks of 4 cells run in
+the same bank, reclaims take 0.407 of the bank's decrements on B0 and none on
+A0.
+
+The ordering rules and the outcomes where decrements of one cell meet are the
+same as in A0. A decrement of a cell still sees every earlier one, whichever
+source it came from.
+
+Admission to short queues
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In B0 a request for queue ``q`` of class ``c`` from port ``p`` is admitted when
+both hold:
+
+- ``count[q] < max(free >> shift[c], 16)``
+- ``port_count[p] < port_limit``
+
+A queue that holds fewer than 16 cells is therefore admitted whatever its class
+threshold, as long as the port limit allows it, and a queue of 16 cells or more
+is judged by the threshold as in A0. ``count[q]`` is the same count as in A0,
+with every transmitted and late-dropped cell taken off, transmit decrements
+that the tally still holds as pending included, and the same sampling window
+applies. The floor also applies when no cell is free, so a shift of 15, which
+drops every request in A0, admits requests to a queue until it holds 16 cells.
+
+An admitted request adds its whole ``ing_adm_cells``, so a count can end above
+16. With a class threshold below the count, a request is decided as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``count[q]`` when decided
+     - A0
+     - B0
+   * - 15
+     - dropped, ``drops[q]`` rises by one
+     - admitted, ``count[q]`` rises by ``ing_adm_cells`` (to 17 for a request
+       of 2 cells)
+   * - 16
+     - dropped
+     - dropped
+   * - 17
+     - dropped
+     - dropped
+
+With the class threshold above the count, both revisions admit. Requests to one
+queue are still decided in order, each on a count that includes every earlier
+outcome, so back-to-back requests of one cell to an empty queue at a threshold
+of 0 are admitted 16 times and then dropped.

@@ -148,6 +148,11 @@ the tally's verdict compare. At SS two gates and 30 um of wire take about
 slack at A0. The placed-timing report prints both as figures
 (``b0_arbiter_slack_ps``, ``b0_compare_slack_ps``).
 
+The B0 patches in ``eco/`` use the arbiter's margin for one more gate level on
+the grants. The tally's floor of 16 cells sits between the threshold registers
+of the arithmetic and compare stages, a path from register to register, so the
+compare stage keeps its whole margin.
+
 Floorplan
 ---------
 
