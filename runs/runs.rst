@@ -225,8 +225,20 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 24 (34 in the routing check)
      - 2,960 of its own
      - :doc:`top_layout`
+   * - R1
+     - B0, all
+     - synthesis, testbench, sign-off lock, design and bench
+     - none
+     - none
+     - none
+     - none
+     - none
+     - see record
+     - :doc:`b0_function`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 
 The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
 and the checks of the project's own scripts on bad inputs in :doc:`checks`.
+B0's patches, their size and its testbench on both revisions are in
+:doc:`b0_function`.

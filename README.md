@@ -81,6 +81,32 @@ area as a goal of its sign-off configuration.
 - The ECO stage is the project's own repair on the routed database; the scan
   stage itself still joins each scan_out straight to the last flop.
 
+## Revision B0
+
+B0 is the metal-only revision. In every bank a transmit decrement and a
+late-drop reclaim that both wait take turns, and the tally admits to any queue
+that holds fewer than 16 cells (`doc/interface.rst`, Revision B0). The RTL,
+reference model and testbench are A0's with the patches in `eco/`, which make
+applies to a copy in `build/b0/src`, so that A0's sources stay as they are.
+`B0_BANK=a0` leaves out the bank change, for the A0 banks with the B0 tally in
+`build/b0_bank_a0`.
+
+| target | what it does |
+|---|---|
+| `make b0-src` | copies `rtl/` and `tb/` and applies the patches |
+| `make b0-synth` | synthesizes each level of the copy with the project's script |
+| `make b0-gates` | counts the cells that each change adds |
+| `make b0-bench` | runs B0's twelve testbench runs |
+| `make b0-directed` | runs `reclaim` and `small_queue` on A0, where they must fail, and on B0 |
+
+The sign-off configurations are `signoff/pbm_bank_b0.toml`,
+`signoff/pbm_tally_b0.toml` and `signoff/pbm_b0.toml`
+(`-D revision=b0_bank_a0` for the A0 banks). Each starts from A0's final
+database with placement, base layers, M1, pins and the clock tree frozen. In
+run R1 the B0 testbench passes on B0, with `reclaim_share` 0.407 (0.000 on A0)
+and 52 admissions below 16 cells, and the sign-off command passes design and
+bench for both revisions. B0 has no layout yet.
+
 ## Using the repository
 
 You need the machine's EDA tools on `PATH` (`yosys` with `read_slang`,
@@ -117,7 +143,7 @@ scripts or inputs changes. `make signoff` takes hours and runs outside CI.
 | `tests/` | unit testbenches, the clock-gate model for simulation, and the checks' bad inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys synthesis and the OpenROAD stages, one script a stage |
-| `eco/` | the nets that the ECO stage routes again, by level |
+| `eco/` | the nets that the ECO stage routes again, by level, and B0's patches and make rules |
 | `scripts/` | the project's own checks, cell counts and content stamps |
 | `designs/`, `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `doc/` | the specification, plan, constraints, integration notes and design review |
