@@ -4,6 +4,7 @@
 import argparse
 import collections
 import fnmatch
+import os
 import sys
 
 from cell_count import read_stat
@@ -24,11 +25,18 @@ def show(name, a0, b0):
 
 
 def module_counts(stat):
-    return {master: count for master, (count, _) in read_stat(stat).items()}
+    if not os.path.exists(stat):
+        fail(f"no such report {stat}")
+    counts = {master: count for master, (count, _) in read_stat(stat).items()}
+    if not counts:
+        fail(f"{stat}: no cells read")
+    return counts
 
 
 def cone_counts(path, patterns):
     """Count the logic cells in the fan-in of the D pins of matching registers."""
+    if not os.path.exists(path):
+        fail(f"no such netlist {path}")
     module = list(read_netlist(path).values())[0]
     masters = {master for master, _ in module.instances.values()}
     macros = {master for master in masters if master.startswith("fakeregfile")}
