@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The partitions' registers sit this far behind their clock pins at SS, since
 # each partition's tree is built to it; the top's groups are padded to match.
 set partition_insertion [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
-set balance_tolerance 8.0
+set balance_tolerance 10.0
 set group_width 60.0
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
@@ -233,13 +233,18 @@ proc insert_delay {iterm index} {
   $buffer setLocation [expr {$x - [$delay_master getWidth]}] [expr {$y + round(2 * $row_height * $dbu)}]
   $buffer setPlacementStatus PLACED
 }
+# The latest root at the first pass sets the target, which stays fixed, so
+# that a root padded past it never drags the others along.
 set balance_count 0
+set target ""
 for {set pass 0} {$pass < 6} {incr pass} {
   set arrivals {}
   foreach root $roots {
     lappend arrivals [root_arrival $root]
   }
-  set target [tcl::mathfunc::max {*}$arrivals]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}$arrivals]
+  }
   foreach root $roots arrival $arrivals {
     puts [format "pass %d root %s: %.1f ps" $pass [lindex $root 3] $arrival]
   }
@@ -250,8 +255,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
       error [format "%s is %.1f ps short of %.1f ps, more than padding should mend" [lindex $root 3] $short $target]
     }
     if {$short > $balance_tolerance} {
-      # about 12 ps a buffer at SS; later passes correct the estimate
-      set count [expr {max(1, int($short / 14.0))}]
+      # a BUFx2 in a chain adds about 19 ps at SS
+      set count [expr {max(1, round($short / 19.0))}]
       for {set index 0} {$index < $count} {incr index} {
         insert_delay [lindex $root 2] $balance_count
         incr balance_count
