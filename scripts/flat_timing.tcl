@@ -152,6 +152,30 @@ foreach clock [all_clocks] {
     puts [format "FIGURE flat_clock_%s_%s_mean_spread_ps %.1f" $name $corner \
       [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
   }
+
+  # At SS the top's registers must see clk within 20 ps of each partition's
+  # mean, and spread no wider than the widest partition.
+  if {$name eq "clk" && $corner eq "ss" && [dict exists $by_group top]} {
+    set top_times [dict get $by_group top]
+    set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+    set top_spread [expr {[tcl::mathfunc::max {*}$top_times] - [tcl::mathfunc::min {*}$top_times]}]
+    set widest 0.0
+    foreach group [dict keys $by_group] {
+      if {$group eq "top"} {
+        continue
+      }
+      set times [dict get $by_group $group]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set widest [expr {max($widest, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+      if {abs($top_mean - $mean) > 20.0} {
+        fail [format "the top's registers see clk at %.1f ps, %s's at %.1f ps" $top_mean $group $mean]
+      }
+    }
+    puts [format "FIGURE flat_clock_clk_ss_top_spread_ps %.1f (widest partition %.1f)" $top_spread $widest]
+    if {$top_spread > $widest} {
+      fail [format "the top's clk arrivals spread %.1f ps, wider than a partition's %.1f ps" $top_spread $widest]
+    }
+  }
 }
 
 if {$failures > 0} {
