@@ -61,13 +61,16 @@ the bound tightened on purpose it fails:
    FAIL: mean insertion 310.6 ps, target 200.0 +- 15.0
    FAIL: clock tree of pbm_bank at ss, 2 failures
 
-Scan shift, four-state reset, spares and outline
-------------------------------------------------
+Scan shift, four-state reset, spares, outline and IR sum
+--------------------------------------------------------
 
 ``make check-cases`` runs each of ``scripts/scan_shift.py``,
-``scripts/reset_four_state.py``, ``scripts/check_spares.py`` and
-``scripts/check_outline.py`` on its bad input in ``tests/cases/`` and passes
-only if each fails for the stated reason:
+``scripts/reset_four_state.py``, ``scripts/check_spares.py``,
+``scripts/check_outline.py`` and ``scripts/ir_sum.py`` on its bad input in
+``tests/cases/`` and passes only if each fails for the stated reason.
+``scripts/ir_sum.py`` adds the top's static IR drop to the worst partition's
+on each rail, from the ``ir`` items of each level's ``report.json``. Its two
+cases are an over-budget sum and a partition report without its VSS item:
 
 ::
 
@@ -81,6 +84,10 @@ only if each fails for the stated reason:
    check-cases: check_outline.py tests/cases/check_outline_sliver.def
      FAIL: width 100.000 um is more than 2% from the planned 83.484 um
      FAIL: 2.000 um sliver between the backs of north_0 and north_1
+   check-cases: ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally
+     FAIL: VDD: 3.100% from the top's pins to the cells, over 3.0% (pbm 1.800% + pbm_bank 1.300%)
+   check-cases: ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally
+     FAIL: pbm_tally: no drop/VSS item in its ir check
    check-cases: PASS: every check failed its bad input
 
 Corridor density

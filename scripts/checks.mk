@@ -7,7 +7,8 @@ CHECK_STAGE ?= final
 check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1)/$(CHECK_STAGE).odb)
 check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
 
-CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level)) \
+  check-ir-sum
 .PHONY: checks check-cases $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -31,13 +32,20 @@ check-outline-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 
+# Add the top's static IR drop to the worst partition's on each rail, from the
+# sign-off runs of every level, since the command judges each level alone.
+check-ir-sum:
+	$(PYTHON) scripts/ir_sum.py --top build/signoff/pbm $(foreach level,$(PARTITIONS),--partition build/signoff/$(level))
+
 # Run each check on its bad input. Each must fail, and for the reason given,
 # so that a crash or a missing tool does not count as the expected failure.
 CHECK_CASES := \
   "scan_shift.py pbm_bank tests/cases/check_scan_enable_tied.v --out build/cases/scan_enable_tied|chain 1: .* bits wrong" \
   "reset_four_state.py pbm_bank tests/cases/check_reset_missing.v --out build/cases/reset_missing|res_valid is x" \
   "check_spares.py tests/cases/check_spares_sparse.def|FAIL: 1 tiled squares without every spare kind" \
-  "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs"
+  "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs" \
+  "ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally|FAIL: VDD: 3.100% from the top's pins" \
+  "ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally|FAIL: pbm_tally: no drop/VSS item"
 
 check-cases:
 	@mkdir -p build/cases

@@ -100,7 +100,7 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make build/LEVEL/final.gds` | one level through every stage to GDS |
 | `make signoff` | every level to GDS, `signoff run --record` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level in `build/handoff/` |
-| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, and each of them on its bad input |
+| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, the IR drop of top and partition added on each rail, and each of them on its bad input |
 | `make flat-timing`, `make clock-trees`, `make corridors` | flat timing in `sta`, clock insertion and skew of each level, the top's corridor density |
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
 
