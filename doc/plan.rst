@@ -236,6 +236,66 @@ to the partitions' M6. The static IR-drop limit of 3% per rail is shared, 1.5%
 to each partition and 1.5% to the top, since the two drops add along the path
 from the top's straps to a cell. Each SRAM macro is counted at 2.5 mW.
 
+The sign-off command judges static drop at the typical corner (0.70 V), because
+the configurations name no power corner, so each level's share is 10.5 mV a
+rail. It feeds the top over its M7 pins along their whole length. The top's
+own drop is therefore what lies between an M7 strap and a partition's M6 pins:
+the M6-M7 cuts, and each M6 pin strap between two cuts, which the partition's
+own run takes as ideal.
+
+The current to design for is the bank's, since it is the densest. Its power
+check gives 74.0 mW (run B8), 105.7 mA at 0.70 V over 83.484 x 92.07 um, or
+13.8 uA/um2 on average against the tally's 5.7 uA/um2 (92.6 mW, run T6). The
+eight macros take 69.5 mW of it in the bank's power check of run G1 (8.7 mW
+each: their Liberty power and the 2.5 mW), on 8 x 8.36 x 33.6 um of macro
+area, so the design density under a macro is J = 44 uA/um2. The resistances are those that the command uses for
+ASAP7, which are also the platform's parasitics: M6 0.38 ohm/sq, M7 0.401
+ohm/sq and 8.2 ohm a V6 cut. A 0.288 um M6 pin strap is therefore 1.32 ohm/um,
+and a 0.544 um M7 strap 0.737 ohm/um. With a VDD and a VSS M7 strap every p um
+and the partition's M6 pins of one net every 5.4 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop under a bank macro, each rail
+     - expression
+     - p = 10.8 um, 6 cuts
+     - p = 5.4 um, 21 cuts
+   * - M6 pin strap between two cuts
+     - J x 5.4 x 1.32 x p\ :sup:`2` / 8
+     - 4.6 mV
+     - 1.1 mV
+   * - cuts at one crossing of n cuts
+     - J x 5.4 x p x 8.2 / n
+     - 3.5 mV
+     - 0.5 mV
+   * - top, as the command measures it
+     - sum
+     - 8.1 mV (1.16%)
+     - 1.7 mV (0.24%)
+
+M7 takes the widest width that the kit's width table allows, 0.544 um, so that
+the fewest straps, and the fewest spacings between them, carry the current. The
+first grid (10.8 um) used three quarters of the top's share on its own side of
+the pins, which would leave almost nothing for the chip's grid. At a pitch of
+5.4 um the straps take a quarter of the M7 tracks, which the top can spare,
+since its signals cross the partitions north to south only. The cuts fill each
+crossing on a pitch of 80 nm (48 nm apart, against the deck's 45 nm), 21 under
+a 0.544 x 0.288 um crossing.
+
+In the chip, the M7 straps carry current along their length to the points where
+the chip's grid lands on them. A strap over the macros draws J x p = 0.24 mA
+per um of its length, so between feed points L apart it adds
+0.24 x 0.737 x L\ :sup:`2` / 8 mV. The 8.8 mV that the top's share leaves then
+allows L = 20 um, and :doc:`integration` asks the chip for feed points on every
+M7 strap at most 20 um apart.
+
+Note that the command's ir check places each partition's whole current at one
+node at the partition's centre, joined to each of its M6 pin straps at the one
+point under that node, so its figure for the top depends on how far that column
+lies from the nearest M7 strap and is higher than the expressions above. The
+record of run G1 gives both figures on the early top.
+
 Scan and spares
 ---------------
 
