@@ -225,6 +225,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 24 (34 in the routing check)
      - 2,960 of its own
      - :doc:`top_layout`
+   * - G1
+     - ``pbm``
+     - power grid on early partition views, IR drop estimates
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`top_power_grid`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 

@@ -1,0 +1,117 @@
+Top power grid
+==============
+
+Run P4 failed the sign-off command's ir check at the top, with both partitions
+passing their own:
+
+::
+
+   FAIL  ir           fail drop/VDD: 3.6106 % (at most 1.5), 25.3 mV at u_tally
+                      fail drop/VSS: 3.7067 % (at most 1.5), 25.9 mV at u_bank0
+
+Run G1 looks at where that drop comes from and tries the grid of the plan's
+Power grid and IR drop section on an early top, before the full top is run
+again. Its figures rest on early partition views and on the typical-only SRAM
+models, so they are estimates.
+
+Where the command puts a partition's current
+--------------------------------------------
+
+The bank's power and ir checks were run on its database rebuilt after P4
+(``signoff run signoff/pbm_bank.toml --only power,ir``). Power came to
+73.97 mW, 69.46 mW of it in the eight macros, and the drop passed:
+
+::
+
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 17 pin shapes on M6; VSS over its 17 pin shapes on M6
+   drop/VDD  0.59371 % (at most 1.5), 4.16 mV at clkbuf_macro_3 (75.06, 90.45)
+   drop/VSS  0.525 % (at most 1.5), 3.67 mV at clkbuf_macro_3 (75.06, 90.18)
+
+The check's script in its ``ir`` folder sets each instance's power from the
+power check, turns the pin shapes into sources and calls
+``analyze_power_grid``. The solver gives each instance one node at its centre.
+In ``ir/VDD.current.csv`` each macro's current enters the bank's grid on its
+M4 supply rails in one column under that centre (x = 14.192 um for
+``g_macro[0]``), one point on each rail.
+
+At the top the same holds for a hardened partition, whose pins are its 17 M6
+straps of each net. On the early top below, the network that
+``write_pg_spice`` exports joins ``u_tally``'s node at (311.688, 65.193) um by
+1 mOhm links to 17 M6 nodes, all at x = 311.688 um, one on each VDD pin strap.
+The whole 132 mA of the tally therefore enters the top's grid along one
+column and flows along its M6 pins from the nearest M7 cuts on either side. No
+real grid carries a partition's current that way: the partition draws it from
+every part of its pins. In P4 the worst point, 325.4 65.2 um, is exactly the
+centre x of ``u_tally`` (200.016 + 250.830 / 2 um) on the M6 pin strap nearest
+its centre.
+
+Early top and the stand-in measure
+----------------------------------
+
+``flow/openroad/top_floorplan.tcl`` was run on the top netlist with the early
+views of the placed partitions, then ``flow/openroad/top_pdn.tcl`` in its old
+form (M7 every 10.8 um, 6 cuts a crossing) and in its new one (every 5.4 um, 21
+cuts). The early tally is 223.344 um wide, so the die is 607.284 um. On each
+grid ``analyze_power_grid`` ran at 0.70 V with every node on the M7 pins as a
+source, as the command feeds them, and the partitions' power of runs B8 and T6
+(74.0 and 92.6 mW) set on their instances. The same network, exported with
+``write_pg_spice`` and solved in ngspice, gave the solver's figure to within
+0.01 mV with the current placed as the solver places it. In that network the
+current was then moved onto the partitions' M6 pins, in pieces of 0.54 um: once
+spread evenly along the pins, and once, for the banks, as the bank's own run
+draws it from its pins (the V5 currents under its M6 straps in that run's
+``ir`` folder), which gathers under the macros. The tally is spread evenly in
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - current placed
+     - rail
+     - old grid
+     - new grid
+   * - as the command places it
+     - VDD
+     - 32.58 mV (4.65%), ``u_tally``
+     - 12.15 mV (1.74%), ``u_bank2``
+   * - as the command places it
+     - VSS
+     - 32.06 mV (4.58%), ``u_tally``
+     - 12.07 mV (1.72%), ``u_bank1``
+   * - spread evenly along the M6 pins
+     - VDD
+     - 2.79 mV (0.40%), ``u_bank3``
+     - 0.57 mV (0.08%), ``u_bank0``
+   * - spread evenly along the M6 pins
+     - VSS
+     - 2.80 mV (0.40%), ``u_bank1``
+     - 0.66 mV (0.09%), ``u_bank1``
+   * - the bank's own pin currents
+     - VDD
+     - 8.00 mV (1.14%), ``u_bank1``
+     - 2.36 mV (0.34%), ``u_bank2``
+   * - the bank's own pin currents
+     - VSS
+     - 8.16 mV (1.17%), ``u_bank1``
+     - 2.33 mV (0.33%), ``u_bank3``
+
+The even spread and the bank's own currents bracket the plan's figures for the
+top's side of the pins (1.16% and 0.24% under a macro). With the command's
+placement the figure follows how far each partition's centre column lies from
+the nearest M7 strap of its net: on the new grid the columns give 2.8 to
+12.2 mV, the least where the tally's VDD column falls next to a strap. A grid
+with M7 every 3.6 um, tried once in the same way, still gave 10.64 mV (1.52%)
+at the tally's column, so no reasonable pitch closes that figure: it is set by
+the partition's own M6 pins next to one column. The top's item stands in
+``signoff/pending`` as a fault of the command.
+
+What was not run
+----------------
+
+The full top was not run on the new grid, so neither routing, the deck nor the
+command's own ir check has seen it; the 80 nm cut pitch meets the deck's 45 nm
+V6 spacing by construction. The top's own cells (about 10 mW in P4) are left
+out of the estimates, the tally's current is spread evenly since its final
+database was not ready, and the chip's feed of the M7 pins is not modelled:
+the pins are ideal, as the command takes them.
