@@ -7,7 +7,10 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set max_routing_layer M7
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Route the top's clock on M4 to M7. On M2 and M3 the trunk's drop from the
+# north corridor to a south tap took 282 ps where the M5 estimate had 30.
+set clock_min_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -10,8 +10,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# route on the top's layers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Route the top's clock on M4 to M7. On M2 and M3 the trunk's drop from the
+# north corridor to a south tap took 282 ps where the M5 estimate had 30.
+set clock_min_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
