@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2063,6 +2063,9 @@ module pbm_tb;
   task automatic run_threshold();
     int queue = 8 * 5 + 3;
     int second = 8 * 9 + 3;
+    int pair_queue = 8 * 50 + 3;
+    int threshold;
+    longint either;
     int cells [$];
     admission_bursts();
     return_pool();
@@ -2120,6 +2123,23 @@ module pbm_tb;
     reserve(102, 1, 9);
     wait_verdicts();
     reg_check(32'h0002_0049);
+    ring_sync();
+
+    note("a request dropped on the port limit leaves the next request to its queue the old count");
+    threshold = free_count() >> shift[pair_queue % CLASSES];
+    if (count[pair_queue] != 0) fail($sformatf("queue %0d already holds %0d cells", pair_queue, count[pair_queue]));
+    reserve(pair_queue, threshold - 5, 2);
+    wait_verdicts();
+    wait_cycles(2 * SAMPLE_LAG);
+    either = verdicts_either;
+    reserve(pair_queue, 10, 9);
+    reserve(pair_queue, 1, 10);
+    wait_verdicts();
+    if (adm_gap != 1) fail($sformatf("queue %0d: the pair was taken %0d cycles apart, planned 1", pair_queue, adm_gap));
+    if (verdicts_either != either) fail($sformatf("queue %0d: %0d verdicts were open to either answer", pair_queue, verdicts_either - either));
+    if (count[pair_queue] != threshold - 4 || drops[pair_queue] != 1) fail($sformatf("queue %0d: model count %0d drops %0d after the pair, expected %0d and 1",
+                                                                                    pair_queue, count[pair_queue], drops[pair_queue], threshold - 4));
+    for (int f = 0; f < 3; f++) reg_check(32'h0001_0000 + pair_queue * 4 + f);
     ring_sync();
     send_drop(cells[0], DISCARD_QUEUE, 9, 5, 0);
     wait_idle(1000);
@@ -2189,11 +2209,11 @@ module pbm_tb;
     reg_check(32'h0002_0020);
     reg_check(32'h0002_007F);
     reg_check(32'h0002_0080);
-    for (int k = 0; k < 4; k++) begin
-      int q = random_range(0, 511);
+    for (int m = 0; m < 8; m++) begin
+      int q = lane_queue(m, random_range(0, 7), random_range(0, 7));
       for (int f = 0; f < 4; f++) begin
         reg_write(32'h0001_0000 + q * 4 + f, $urandom);
-        reg_check(32'h0001_0000 + q * 4 + f);
+        for (int g = 0; g < 4; g++) reg_check(32'h0001_0000 + q * 4 + g);
       end
     end
     reg_check(32'h0001_0800);
@@ -3085,6 +3105,12 @@ module pbm_tb;
     note("back-to-back pair on a count with transmit decrements still pending");
     burst_with_pending(8 * 18 + 3, misses);
 
+    note("every tally macro: back-to-back pairs one and three below the threshold");
+    for (int m = 0; m < 8; m++) begin
+      burst_at_threshold(lane_queue(m, 3, 3), 1, 2, 1, misses);
+      burst_at_threshold(lane_queue(m, 4, 3), 3, 2, 1, misses);
+    end
+
     $display("FIGURE admission_burst_misses %0d", misses);
     reg_write(32'h0002_0003, 1);
     ring_sync();
@@ -3377,6 +3403,368 @@ module pbm_tb;
     end
   endtask
 
+  // tally lanes: drains, side drains, and late drops and reads of a busy macro
+
+  // queue of a tally macro with its row in a group of eight and its class
+  function automatic int lane_queue(int macro, int group, int traffic_class);
+    /*verilator no_inline_task*/
+    int row = (group << 3) | ((macro ^ traffic_class ^ group) & 7);
+    return (row << 3) | traffic_class;
+  endfunction
+
+  function automatic int row_queue(int macro, int row);
+    /*verilator no_inline_task*/
+    return (row << 3) | ((macro ^ row ^ (row >> 3)) & 7);
+  endfunction
+
+  // row groups of the queues that flood a macro
+  int flood_groups [4] = '{0, 3, 5, 7};
+
+  // transmit plan: a queue for each port and cycle, -1 for none
+  int plan_queue [2][$];
+  int plan_cell [2][$];
+
+  task automatic plan_slot(int queue0, int queue1);
+    plan_queue[0].push_back(queue0);
+    plan_queue[1].push_back(queue1);
+  endtask
+
+  // Link cells for the plan. Slot i of port p takes a cell of bank (2i + p) % 4,
+  // so that each bank decrements once every other cycle, and every cell is
+  // linked with exactly the copies that the plan sends it.
+  task automatic link_plan(int port);
+    int needed [BANKS];
+    int wanted [BANKS];
+    int left [BANKS];
+    int current [BANKS];
+    int lacking;
+    int one [$];
+    for (int b = 0; b < BANKS; b++) needed[b] = 0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < plan_queue[p].size(); i++) begin
+        if (plan_queue[p][i] >= 0) needed[(2 * i + p) % BANKS]++;
+      end
+    end
+
+    // take enough cells of every bank
+    for (int b = 0; b < BANKS; b++) wanted[b] = (needed[b] + 126) / 127;
+    alloc_enable = 1;
+    pool_max = 400;
+    arm("cells for the transmit plan", 4000);
+    do begin
+      lacking = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        int n = 0;
+        foreach (pool[i]) if (bank_of(pool[i]) == b) n++;
+        if (n < wanted[b]) lacking++;
+      end
+      if (lacking > 0) step();
+    end while (lacking > 0);
+    disarm();
+    alloc_enable = 0;
+
+    // give each cell its share of the bank's events in plan order
+    for (int b = 0; b < BANKS; b++) left[b] = 0;
+    for (int p = 0; p < 2; p++) plan_cell[p].delete();
+    for (int i = 0; i < plan_queue[0].size(); i++) begin
+      for (int p = 0; p < 2; p++) begin
+        int b = (2 * i + p) % BANKS;
+        if (plan_queue[p][i] < 0) begin
+          plan_cell[p].push_back(-1);
+          continue;
+        end
+        if (left[b] == 0) begin
+          current[b] = take_cell(b);
+          left[b] = needed[b] > 127 ? 127 : needed[b];
+          needed[b] -= left[b];
+          one.delete();
+          one.push_back(current[b]);
+          link_chain(one, left[b], port);
+        end
+        plan_cell[p].push_back(current[b]);
+        left[b]--;
+      end
+    end
+    wait_links();
+    wait_cycles(10);
+  endtask
+
+  // send the plan from the given edge on, one slot a cycle
+  task automatic send_plan(int port, longint first);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < plan_queue[p].size(); i++) begin
+        if (plan_queue[p][i] >= 0) send_tx(p, plan_cell[p][i], plan_queue[p][i], port, first + i);
+      end
+      plan_queue[p].delete();
+      plan_cell[p].delete();
+    end
+  endtask
+
+  task automatic check_queue(int queue);
+    for (int f = 0; f < 4; f++) reg_check(32'h0001_0000 + queue * 4 + f);
+  endtask
+
+  // Every row of every macro takes three transmits, then a fourth two rows
+  // a cycle, while an incast holds the macro. Only side drains serve the
+  // rows then, one a cycle, so counts of 4 wait for them. One more transmit
+  // each follows. PENDING of every queue must read 0 once the block is quiet,
+  // and with every class at a threshold of 1 a request to each queue then
+  // finds the count exact.
+  task automatic lanes_sweep();
+    int port = 50;
+    int block = 170;
+    int incast_queue;
+    int rows [$];
+    adm_c a;
+    note("every queue: four transmits during an incast to its macro, then one more each");
+    for (int q = 0; q < QUEUES; q++) reserve(q, 5, 51);
+    wait_verdicts();
+    for (int m = 0; m < 8; m++) begin
+      incast_queue = lane_queue(m, 4, 4);
+      rows.delete();
+      for (int row = 0; row < 64; row++) rows.push_back(row_queue(m, row) == incast_queue ? -1 : row_queue(m, row));
+      plan_slot(-1, -1);
+      plan_slot(-1, -1);
+      for (int p = 0; p < 32; p++) begin
+        for (int k = 0; k < 3; k++) plan_slot(rows[2 * p], rows[2 * p + 1]);
+      end
+      for (int p = 0; p < 32; p++) plan_slot(rows[2 * p], rows[2 * p + 1]);
+      while (plan_queue[0].size() < block * (m + 1)) plan_slot(-1, -1);
+    end
+    for (int q = 0; q < QUEUES; q += 2) plan_slot(q, q + 1);
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+    for (int m = 0; m < 8; m++) begin
+      for (int i = 0; i < block; i++) begin
+        a = new;
+        a.queue = lane_queue(m, 4, 4);
+        a.port = 51;
+        a.cells = 1;
+        adm_fifo.push_back(a);
+      end
+    end
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    send_plan(port, cycle + 1);
+    wait_idle(20000);
+    note($sformatf("transmit ports held off %0d and %0d cycles", stall_count[1], stall_count[2]));
+    wait_cycles(100);
+
+    note("PENDING of every queue read back");
+    for (int q = 0; q < QUEUES; q += 64) begin
+      for (int k = q; k < q + 64; k++) reg_check(32'h0001_0000 + k * 4 + 3);
+      ring_sync();
+    end
+
+    note("a request to every queue against a threshold of 1");
+    for (int c = 0; c < CLASSES; c++) reg_write(32'h0002_0000 + c, 12);
+    ring_sync();
+    wait_cycles(2 * SAMPLE_LAG);
+    if ((free_count() >> 12) != 1) fail($sformatf("free count %0d gives no threshold of 1", free_count()));
+    for (int q = 0; q < QUEUES; q++) reserve(q, 1, 51);
+    wait_verdicts();
+    for (int c = 0; c < CLASSES; c++) reg_write(32'h0002_0000 + c, c == 6 ? 8 : 1);
+    ring_sync();
+  endtask
+
+  // A read of an idle queue of macro m while both ports flood its queues. The
+  // read waits up to 16 cycles beside the drains and must be answered during
+  // the flood, and the drains must keep every pending count below 16.
+  task automatic lanes_busy_read(int m);
+    int port = 50;
+    int flood [4];
+    int target = lane_queue(m, 6, 0);
+    int slots = 240;
+    longint start;
+    longint answered;
+    command_c read;
+    for (int k = 0; k < 4; k++) flood[k] = lane_queue(m, flood_groups[k], 1);
+    reserve(flood[0], 3 * slots / 2, 52);
+    for (int k = 1; k < 4; k++) reserve(flood[k], slots / 6 + 1, 52);
+    wait_verdicts();
+    for (int i = 0; i < slots; i++) plan_slot(flood[0], i % 2 == 0 ? flood[0] : flood[1 + (i / 2) % 3]);
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+    read = new_command(1, 32'h0001_0000 + target * 4 + 2, 0, 2);
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    start = cycle + 2;
+    send_plan(port, start);
+    ring_send_command(read);
+    arm("a read of a flooded macro", 4000);
+    while (!read.done) step();
+    disarm();
+    answered = cycle;
+    wait_idle(2000);
+    note($sformatf("macro %0d flooded for %0d cycles: read answered after %0d cycles, ports held off %0d and %0d cycles",
+                   m, slots, answered - start, stall_count[1], stall_count[2]));
+    if (answered >= start + slots) fail($sformatf("macro %0d: the read of queue %0d waited for the transmit flood to end", m, target));
+    if (stall_count[1] + stall_count[2] != 0) fail($sformatf("macro %0d: transmit ports held off beside a waiting read", m));
+  endtask
+
+  // An incast to queue I of macro m with a few transmits of I. A late drop of
+  // another queue of m, then one of a queue in the next macro, arrive during
+  // it, then a read of m. The next macro's queue stands just over its
+  // threshold until its late drop, so a request right after the incast is
+  // admitted only when that drop has been applied. A flood of m's queues
+  // follows, during which the read must be answered.
+  task automatic lanes_incast_drops(int m);
+    int port = 50;
+    int length = 120;
+    int flood [4];
+    int incast_queue = lane_queue(m, 4, 4);
+    int local_queue = lane_queue(m, 1, 2);
+    int next_queue = lane_queue((m + 1) % 8, 2, 6);
+    int target = lane_queue(m, 6, 0);
+    int threshold;
+    int chain [$];
+    int single [$];
+    longint start;
+    longint answered;
+    command_c read;
+    adm_c a;
+    for (int k = 0; k < 4; k++) flood[k] = lane_queue(m, flood_groups[k], 1);
+
+    // counts, with the next macro's queue four over its threshold
+    reserve(local_queue, 20, 52);
+    reserve(flood[0], 240, 52);
+    for (int k = 1; k < 4; k++) reserve(flood[k], 30, 52);
+    wait_verdicts();
+    wait_cycles(2 * SAMPLE_LAG);
+    threshold = free_count() >> shift[next_queue % CLASSES];
+    if (count[next_queue] < threshold + 4) reserve(next_queue, threshold + 4 - count[next_queue], 52);
+    wait_verdicts();
+    if (count[next_queue] != threshold + 4) fail($sformatf("queue %0d holds %0d in the model, expected %0d", next_queue, count[next_queue], threshold + 4));
+
+    // transmits of I early in the incast, then the flood from its last cycles
+    for (int i = 0; i < length + 150; i++) begin
+      int early = i >= 2 && i < 6 ? incast_queue : -1;
+      if (i >= length - 4) plan_slot(flood[0], i % 2 == 0 ? flood[0] : flood[1 + (i / 2) % 3]);
+      else plan_slot(early, -1);
+    end
+    link_plan(port);
+    wait_pool(12);
+    alloc_enable = 0;
+    single.push_back(take_cell(-1));
+    for (int i = 0; i < 10; i++) chain.push_back(take_cell(-1));
+    link_chain(single, 1, port);
+    link_chain(chain, 1, port);
+    wait_links();
+    wait_cycles(2 * SAMPLE_LAG);
+
+    for (int i = 0; i < length; i++) begin
+      a = new;
+      a.queue = incast_queue;
+      a.port = 53;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+    end
+    a = new;
+    a.queue = next_queue;
+    a.port = 53;
+    a.cells = 1;
+    adm_fifo.push_back(a);
+    start = cycle + 1;
+    send_plan(port, start);
+    send_drop(single[0], local_queue, port, 1, start + 10);
+    send_drop(chain[0], next_queue, port, 10, start + 11);
+    wait_cycles(14);
+    read = new_command(1, 32'h0001_0000 + target * 4 + 2, 0, 2);
+    ring_send_command(read);
+    arm("a read of a macro after its incast", 4000);
+    while (!read.done) step();
+    disarm();
+    answered = cycle;
+    wait_idle(2000);
+    note($sformatf("macro %0d: incast of %0d requests to queue %0d, late drops of queues %0d and %0d; read answered %0d cycles after the incast began",
+                   m, length, incast_queue, local_queue, next_queue, answered - start));
+    if (answered >= start + length + 150) fail($sformatf("macro %0d: the read of queue %0d waited for the transmit flood after the incast to end", m, target));
+    check_queue(local_queue);
+    check_queue(next_queue);
+    ring_sync();
+  endtask
+
+  // Incast to queue I of macro m with both ports on three other queues of
+  // the macro. Alone, side drains must serve them without holding the ports.
+  // Then a request to the lowest of them, X, every 8 cycles, with both ports
+  // on the highest for the two cycles before it and on X for two cycles from
+  // it, offers a side drain of X while X's own update is two stages ahead.
+  // Last, requests to all three mixed into the incast at random.
+  task automatic lanes_incast_mixed(int m);
+    int port = 50;
+    int alone = 160;
+    int periods = 20;
+    int mixed = 320;
+    int others [3];
+    int incast_queue = lane_queue(m, 4, 4);
+    longint start;
+    int held;
+    adm_c a;
+    for (int k = 0; k < 3; k++) others[k] = lane_queue(m, 3 * k, 3);
+    foreach (others[k]) reserve(others[k], 400, 54);
+    wait_verdicts();
+    for (int i = 0; i < alone; i++) plan_slot(others[i % 3], others[(i + 1) % 3]);
+    for (int i = 0; i < 8 * periods; i++) begin
+      case (i % 8)
+        0, 1: plan_slot(others[0], others[0]);
+        6, 7: plan_slot(others[2], others[2]);
+        default: plan_slot(-1, -1);
+      endcase
+    end
+    for (int i = 0; i < mixed; i++) plan_slot(others[random_range(0, 2)], others[random_range(0, 2)]);
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+    for (int i = 0; i < alone + 8 * periods + mixed; i++) begin
+      a = new;
+      a.queue = incast_queue;
+      a.cells = 1 + (i % 3);
+      if (i >= alone && i < alone + 8 * periods && (i - alone) % 8 == 0) begin
+        a.queue = others[0];
+        a.cells = 6;
+      end
+      if (i >= alone + 8 * periods && chance(25)) a.queue = others[random_range(0, 2)];
+      a.port = 55;
+      adm_fifo.push_back(a);
+    end
+    for (int i = 0; i < 4; i++) stall_count[i] = 0;
+    start = cycle + 1;
+    send_plan(port, start);
+    while (cycle < start + alone) step();
+    held = int'(stall_count[1] + stall_count[2]);
+    wait_idle(4000);
+    note($sformatf("macro %0d: incast to queue %0d beside transmits of queues %0d %0d %0d: ports held off %0d cycles alone, %0d with requests to them",
+                   m, incast_queue, others[0], others[1], others[2], held, stall_count[1] + stall_count[2] - held));
+    if (held != 0) fail($sformatf("macro %0d: transmit ports held off during an incast to one queue", m));
+    check_queue(incast_queue);
+    foreach (others[k]) check_queue(others[k]);
+    ring_sync();
+  endtask
+
+  task automatic run_lanes();
+    max_cycles = 400000;
+
+    // class 6 at a threshold near 31, which one late drop can cross
+    reg_write(32'h0002_0006, 8);
+    ring_sync();
+    wait_pool(48);
+    alloc_enable = 0;
+    lanes_sweep();
+
+    note("every macro: 2,000 cells admitted back to back to its incast queue");
+    for (int m = 0; m < 8; m++) reserve(lane_queue(m, 4, 4), 2000, 56);
+    wait_verdicts();
+    for (int m = 0; m < 8; m++) check_queue(lane_queue(m, 4, 4));
+    ring_sync();
+
+    for (int m = 0; m < 8; m++) begin
+      note($sformatf("macro %0d", m));
+      lanes_busy_read(m);
+      lanes_incast_drops(m);
+      lanes_incast_mixed(m);
+    end
+    reg_write(32'h0002_0006, 1);
+    ring_sync();
+    end_run(0);
+  endtask
+
   // main sequence
 
   initial begin
@@ -3529,6 +3917,7 @@ module pbm_tb;
       "ring_reset": run_ring_reset();
       "backpressure": run_backpressure();
       "hazards": run_hazards();
+      "lanes": run_lanes();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
