@@ -175,7 +175,8 @@ already settled by the specification but not checked by the testbench.
        partition notes.
      - tally unit testbench ``incast`` cases (2.00 transmit events a cycle);
        the incast phase of bench run ``backpressure``
-       (``incast_transmit_rate`` 2.000)
+       (``incast_transmit_rate`` 2.000); bench run ``lanes``, an incast in
+       every tally macro with side drains, late drops and a read
    * - DR-16
      - high
      - Two admissions to one queue on consecutive cycles could decide and

@@ -290,12 +290,16 @@ finding.
      - 10-cell requests to a queue one below its threshold, in pairs and
        triples on consecutive cycles, pairs 1 and 2 idle cycles apart, after
        64 more cells are held, and on a count with 3 transmit decrements still
-       pending; then shifts of 0, 7 and 15, the free count and the port limit
-       at the threshold, watermark and drop writes
+       pending; a back-to-back pair one and three below the threshold in every
+       tally macro; then shifts of 0, 7 and 15, the free count and the port
+       limit at the threshold, a pair to one queue whose first request is
+       dropped on the port limit, watermark and drop writes
      - every verdict exact, queue fields read back;
        ``admission_burst_misses`` must be 0
    * - ``config``
-     - every register, bad commands, forwarding with ``mgmt_out`` held off
+     - every register, every field of a queue in each tally macro written
+       with all four read back after each write, bad commands, forwarding
+       with ``mgmt_out`` held off
      - register values and statuses
    * - ``parity``
      - corrupted entries transmitted and walked, then every queue and cell
@@ -330,6 +334,19 @@ finding.
      - every response, entries, walk and queue counts, every cell allocated
        exactly once at the end; ``link_overtake_on_time`` must be 32 and
        ``drop_walk_late`` 0
+   * - ``lanes``
+     - in each tally macro in turn: an incast while every row takes four
+       transmits, then one more transmit for every queue; a flood of both
+       ports on four queues of a macro with a read of it waiting; an incast
+       with a late drop of its macro and one of the next macro and a read,
+       then a request to the next macro's queue, which stands four over its
+       threshold until its drop; an incast beside transmits of three other
+       queues, alone, with a request to one of them every 8 cycles, and mixed
+       with requests to them
+     - ``PENDING`` of every queue 0 once quiet and every count exact at a
+       threshold of 1; no transmit port held off during the incasts alone or
+       beside the waiting read; each read answered while its flood lasts;
+       every verdict and queue field exact
 
 The phases added for review cases can also be run alone, with ``+test=incast``,
 ``admission_burst``, ``link_overtake``, ``drop_walk`` or ``core_reset_ring``.

@@ -24,7 +24,7 @@ name (`runs/runs.rst`).
 | level | routed | GDS | `signoff run` verdict | failed items |
 |---|---|---|---|---|
 | `pbm_bank` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 26 of 28 checks pass (B8) | routing and drc: 2 M1 minimum-area markers |
-| `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%), routing and drc (M1 minimum area), and the structure item now allowed |
+| `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%, all caught since in `runs/mutants.rst`), routing and drc (M1 minimum area), and the structure item now allowed |
 | `pbm` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (P4) | crossings (listed since), setup (-659.7 ps), hold (-288.9 ps), output hold on scan_out, port-register skew (212 ps) and clock slew, signal slew and capacitance, IR drop (3.6% and 3.7%), routing and drc (M1 minimum area), levels |
 
 The RTL is frozen (`runs/rtl_freeze.rst`): 7,896 cells in a bank, 72,305 in
@@ -54,7 +54,7 @@ area as a goal of its sign-off configuration.
 | clock insertion, partitions | one target, 300 ps at SS | bank 310.6 ps, tally 301.7 ps (mean at the registers); skew 62 and 45 ps | `make clock-trees` |
 | scan chains | every chain shifts | bank 4 chains (longest 419), tally 4 (longest 2,408) | `make checks` |
 | four-state reset | no control output unknown | bank and tally pass, from X and from all ones | `make checks` |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 23 of 30 and 12 of 20; top 90% and 85% | B8, T6, P4 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 30 of 30 and 20 of 20 with the `lanes` run (23 and 12 at T6); top 90% and 85% | B8, `runs/mutants.rst`, P4 |
 | line and branch coverage | 90% | bank 100% and 100%, tally 99.2% and 98.3% | B8, T6 |
 
 ## Open
@@ -67,10 +67,8 @@ area as a goal of its sign-off configuration.
   56,833 cells that keeps every test passing is committed after the freeze,
   with that sign-off report as its reason, and is not yet laid out; its
   unplaced timing shows a new -71 ps path on the drain candidate.
-- The tally's setup miss of 26.7 ps at SS, its nine unbuffered input ports, its
-  surviving mutants (in the side drains, the lane's candidate pick and
-  configuration writes, and the compare's alternative select), and the M1
-  minimum-area markers of both partitions (a VIA12 off the pins).
+- The tally's setup miss of 26.7 ps at SS, its nine unbuffered input ports, and
+  the M1 minimum-area markers of both partitions (a VIA12 off the pins).
 - The plan's designed clock trunk in the north corridor is not built; the
   top's tree is the tree builder's, with the partitions as macro sinks.
 - The top is placed on the tally's views from its globally routed database
