@@ -211,6 +211,9 @@ The same command on commit ``a9b4a1f``, with the same draw of mutants::
      - none
 
 The twelve runs take 11.9 s together in the bench check of the second run
-(``lanes`` 1.5 s, ``parity`` 5.0 s), against 40 s. The run was mutants only:
+(``lanes`` 1.5 s, ``parity`` 5.0 s), against 40 s. Another draw of the same
+bench (``--seed 2``) caught 26 of 30 (86.7%) and 17 of 20 (85%), which passes.
+Its seven survivors (a clock-gate pin, the port counts, a configuration data
+register and four in the lanes) were not examined. Only mutants were run:
 coverage, the gate-level runs and the top's own configuration were not run
 again with the new bench.
