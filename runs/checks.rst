@@ -90,6 +90,28 @@ cases are an over-budget sum and a partition report without its VSS item:
      FAIL: pbm_tally: no drop/VSS item in its ir check
    check-cases: PASS: every check failed its bad input
 
+Top IR drop with the partitions' current on their pins
+------------------------------------------------------
+
+``scripts/ir_spread.py`` has two bad inputs in ``make check-cases``, both on a
+small top in ``tests/cases/ir_spread_over/``: one partition with two M6 supply
+straps of each net, 19.44 um long, under M7 straps every 10.8 um with one cut a
+crossing. Its report gives 14 mW, ten times the power at which the same top
+passes. The second case gives a partition report without a power check:
+
+::
+
+   check-cases: ir_spread.py tests/cases/ir_spread_over/pbm.def ... --partition tests/cases/ir_spread_over/pbm_bank ...
+     FAIL: VDD: 9.259% (64.81 mV at u_bank0, 22.95 8.46 um) over the top's 1.5%
+     FAIL: VSS: 8.740% (61.18 mV at u_bank0, 4.05 11.16 um) over the top's 1.5%
+   check-cases: ir_spread.py tests/cases/ir_spread_over/pbm.def ... --partition tests/cases/ir_spread_missing/pbm_bank ...
+     FAIL: tests/cases/ir_spread_missing/pbm_bank: the report holds no power check
+
+At 1.4 mW, in a copy made for the purpose, the same top passes with 6.48 mV
+(0.926%) on VDD. Worked by hand for that strap (1 mA spread over 19.44 um, two
+cuts of 8.2 ohm, 7.15 um of strap beyond the last cut), the drop is 6.39 mV.
+OpenROAD's own solution of the small top equals the ngspice one.
+
 Corridor density
 ----------------
 

@@ -8,7 +8,7 @@ check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1
 check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
 
 CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level)) \
-  check-ir-sum
+  check-ir-sum check-ir-spread
 .PHONY: checks check-cases $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -37,6 +37,13 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 check-ir-sum:
 	$(PYTHON) scripts/ir_sum.py --top build/signoff/pbm $(foreach level,$(PARTITIONS),--partition build/signoff/$(level))
 
+# Solve the top's drop in ngspice with each partition's power spread over its
+# M6 supply pins. It stands in for the command's ir check at the top, which
+# puts a partition's whole current at one node (signoff/pending).
+check-ir-spread:
+	$(PYTHON) scripts/ir_spread.py build/pbm/final.odb --top build/signoff/pbm \
+	  $(foreach level,$(PARTITIONS),--partition build/signoff/$(level)) --out build/pbm/checks/ir_spread
+
 # Run each check on its bad input. Each must fail, and for the reason given,
 # so that a crash or a missing tool does not count as the expected failure.
 CHECK_CASES := \
@@ -45,7 +52,9 @@ CHECK_CASES := \
   "check_spares.py tests/cases/check_spares_sparse.def|FAIL: 1 tiled squares without every spare kind" \
   "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs" \
   "ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally|FAIL: VDD: 3.100% from the top's pins" \
-  "ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally|FAIL: pbm_tally: no drop/VSS item"
+  "ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally|FAIL: pbm_tally: no drop/VSS item" \
+  "ir_spread.py tests/cases/ir_spread_over/pbm.def --lef tests/cases/ir_spread_over/pbm_bank.lef --top tests/cases/ir_spread_over/pbm --partition tests/cases/ir_spread_over/pbm_bank --out build/cases/ir_spread_over|FAIL: VDD: 9.259% (64.81 mV at u_bank0" \
+  "ir_spread.py tests/cases/ir_spread_over/pbm.def --lef tests/cases/ir_spread_over/pbm_bank.lef --top tests/cases/ir_spread_over/pbm --partition tests/cases/ir_spread_missing/pbm_bank --out build/cases/ir_spread_missing|FAIL: tests/cases/ir_spread_missing/pbm_bank: the report holds no power check"
 
 check-cases:
 	@mkdir -p build/cases
