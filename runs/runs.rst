@@ -245,6 +245,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - not run
      - :doc:`top_power_grid`
+   * - G2
+     - ``pbm``
+     - stand-in IR check on the early tops, estimates
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`top_power_grid`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 

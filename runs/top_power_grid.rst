@@ -106,6 +106,73 @@ at the tally's column, so no reasonable pitch closes that figure: it is set by
 the partition's own M6 pins next to one column. The top's item stands in
 ``signoff/pending`` as a fault of the command.
 
+Stand-in check (run G2)
+-----------------------
+
+``scripts/ir_spread.py`` stands in for the top's ``ir`` item. In OpenROAD it
+places a row of small tap blocks along each M6 supply pin of every partition,
+one every 0.54 um, each carrying its share of the partition's power from the
+partition's own power check, and it sets the top's cells at their power from
+the top's ``power/instances.tsv``. It then exports each rail with
+``write_pg_spice`` and solves the network in ngspice with the nodes on the M7
+pins as the reference, at 0.70 V.
+
+The network is solved in ngspice because ``analyze_power_grid`` gives wrong
+voltages at the top's cells once they are placed. On the early top taken
+through the tree stage on the old grid, with every instance at zero power, it
+reported:
+
+::
+
+   Total power      : 0.00e+00 W
+   Worstcase IR drop: 1.00e-01 V
+   wire8225,VDD,M1,198.1800,67.7700,0.599949
+
+and drops above 0.1 mV at 23,613 of its 43,488 instance nodes, mostly in the
+corridors and the channels. Its own exported network, solved in ngspice under
+full load, gives under 0.01 mV at that cell. At the partitions' taps the two
+solutions agree to 0.01 mV. The sign-off command reads the same solver, so its
+top-level figure can carry this error as well. The check takes only the
+resistors of the export and writes the currents itself, at the nodes that the
+solver's voltage file gives for each instance. Without a solve before it,
+``write_pg_spice`` stops with ``map::at`` while it lists the sinks, as it did
+in run G1. Its own list of sources, where it completes, holds the same M7 nodes
+that the check takes as the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - top's cells
+     - VDD
+     - VSS
+   * - early top, new grid
+     - left out
+     - 1.56 mV (0.223%), ``u_bank1``
+     - 1.29 mV (0.184%), ``u_bank3``
+   * - early top, old grid
+     - left out
+     - 2.69 mV (0.385%), ``u_bank2``
+     - 3.13 mV (0.447%), ``u_bank1``
+   * - early top after the tree stage, old grid
+     - 21.8 mW at an input activity of 0.1
+     - 4.98 mV (0.712%), north corridor
+     - 4.91 mV (0.702%), north corridor
+
+The partitions' power is 73.97 mW for each bank, from the bank's power check
+of run G1, and 92.6 mW for the tally, the figure of run T6 typed into a
+report, since no tally report was on disk. The top's cells of the third row
+have a power table written by OpenSTA at a default input activity, with no
+workload, so that row only shows the check working with cells. It gives about
+twice the 10 mW of P4.
+
+On the new grid the worst point is the east end of a bank's VDD pin strap
+(``u_bank1`` at 192.29 21.99 um), which runs 5.1 um beyond its last cut at
+187.416 um. The even spread of run G1 gave at most 0.57 mV because the
+exported network ends each strap at its last cut, so that spread left the ends
+out. The taps cover them. On the old grid the check gives 0.10 mV less on VDD
+and 0.33 mV more on VSS than that spread.
+
 What was not run
 ----------------
 
@@ -115,3 +182,7 @@ V6 spacing by construction. The top's own cells (about 10 mW in P4) are left
 out of the estimates, the tally's current is spread evenly since its final
 database was not ready, and the chip's feed of the M7 pins is not modelled:
 the pins are ideal, as the command takes them.
+
+The stand-in check has not run on the final top: ``build/pbm/final.odb`` and
+the top's sign-off folder did not exist when it was written, so it has not
+seen the top's workload power table either.

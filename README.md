@@ -49,7 +49,7 @@ area as a goal of its sign-off configuration.
 | outline | about 5:1 | 634.770 x 130.140 um, 4.9:1 | P4 |
 | channels between partitions | 12 um | 6.0 to 6.4 um | P4, `make checks` |
 | routing layers, no signal on M1 | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 and M2 to M7; sign-off's M1 wire length 0 in the bank | B8 |
-| static IR drop | 3% a rail (partitions 1.5%) | bank 0.59%, tally 0.62% | B8, T6 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank 0.59%, tally 0.62%; top 0.22% (VDD) and 0.18% (VSS) on the early top with the partitions' current on their pins, without the top's cells (estimate) | B8, T6, G2 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.8%, tally 3.0%, every tiled square served | `make checks` |
 | clock insertion, partitions | one target, 300 ps at SS | bank 310.6 ps, tally 301.7 ps (mean at the registers); skew 62 and 45 ps | `make clock-trees` |
 | scan chains | every chain shifts | bank 4 chains (longest 419), tally 4 (longest 2,408) | `make checks` |
@@ -126,9 +126,16 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make build/LEVEL/final.gds` | one level through every stage to GDS |
 | `make signoff` | every level to GDS, `signoff run --record` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level in `build/handoff/` |
-| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, the IR drop of top and partition added on each rail, and each of them on its bad input |
+| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, the IR drop of top and partition added on each rail, the top's IR drop with each partition's current on its pins, and each of them on its bad input |
 | `make flat-timing`, `make clock-trees`, `make corridors` | flat timing in `sta`, clock insertion and skew of each level, the top's corridor density |
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
+
+The sign-off command's ir check at the top puts each partition's whole current
+into one node, so `scripts/ir_spread.py` (`make check-ir-spread`) stands in for
+the top's drop. It spreads each partition's power from its own run evenly over
+its M6 supply pins, sets the top's cells at their power from the top's run,
+solves the grid that OpenROAD exports in ngspice at the typical corner
+(0.70 V) and holds each rail to the top's 1.5%.
 
 Everything is built under `build/`. A stage is redone when the content of its
 scripts or inputs changes. `make signoff` takes hours and runs outside CI.
