@@ -1,0 +1,99 @@
+Top clock trunk and repair on global-route parasitics
+======================================================
+
+In run P4 the tree builder took the five partition clock pins as macro sinks
+with the insertion delay of their views and gave the top's 2,673 registers
+8 to 9 levels across the die. Flat timing then saw the top's registers at a
+mean of 746.7 ps at SS (533 to 933 ps) against 512.6 to 538.9 ps in the
+partitions, missed setup by 660 ps on 1,021 endpoints and hold by 289 ps on
+977, and the sign-off command measured 212 ps of port-register skew. Hold
+repair on global-route parasitics ran for over 45 minutes without ending,
+since it met about 1,000 endpoints each short by up to 289 ps.
+
+Structure
+---------
+
+``flow/openroad/top_cts.tcl`` builds the plan's structure and finds every
+object by query:
+
+- The top's clock sinks are split into groups of 60 um columns, north and
+  south of the die's middle. Each group gets a tap buffer (BUFx8) beside its
+  centroid, and each clock gate gets a tap of its own, so that its registers
+  can be padded apart from the ungated ones around it.
+- A binary trunk of BUFx12 cells runs along the middle of the north corridor
+  from the ``clk`` pin at the north edge centre. Every root (the 20 taps, the
+  4 clock gates of ``clk`` and the 5 partition clock pins) sits at the same
+  depth, 5 stages below the root buffer.
+- The tree builder builds a leaf tree under each tap and clock gate, and the
+  ring clock's own tree (``-clk_nets``).
+- Each root is padded with BUFx2 cells until its registers meet the latest
+  root at the first pass. A partition counts as its pin's arrival plus its
+  common insertion delay (300 ps at SS, with the same 5% late derate).
+- The top's clock is routed on M4 to M7. On M2 and M3, where the global router
+  first put it, the drop from the north corridor to a south tap took 282 ps on
+  one wire where the tree stage's M5 estimate had about 30 ps, and the south
+  groups' registers came 250 ps late.
+
+The partitions' trees stay at 300 ps: the tally's own tree reaches about
+265 ps and gets two BUFx2 ahead of its root (300.6 ps), the bank's about
+216 ps and gets five (300.1 ps). A target of 265 ps would cut 35 ps from every
+cross-boundary path's uncommon clock.
+
+With 5% late and early derates, the uncommon part of a cross-boundary path's
+clock costs about a tenth of its latency, since the launch is derated late and
+the capture early. In P4 the top's registers sat at 747 ps and the partitions'
+at 513 to 539 ps, with only the root buffer in common, so such a path lost
+about 60 ps to OCV besides the 210 ps step itself. In E1 every register sits
+at about 628 ps and the trunk down to the first split (the root buffer and
+one stage, about 100 ps) is common, so the loss is about 53 ps and there is no
+step. The 35 ps that a 265 ps partition target would remove is worth 3.5 ps
+more.
+
+Development run E1 (early views)
+--------------------------------
+
+The stage was developed on early views: the bank's from its globally routed
+database and the tally's from its tree stage, written by a development script
+with placement parasitics. Its figures are estimates. The real top was not
+rebuilt on the partitions' final views in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P4 (tree builder)
+     - E1 (trunk, early views)
+   * - roots at SS, late
+     - partitions' pins 190 ps, registers to 658 ps (tree stage)
+     - 617.9 to 636.1 ps against a target of 627.9 ps (29 roots)
+   * - trunk and padding
+     - none
+     - 60 trunk buffers, 258 BUFx2
+   * - top setup after tree-stage repair
+     - -428.6 ps after a global-route setup repair that was not kept
+     - +113 ps (placement parasitics)
+   * - global-route repair time, design / setup / hold
+     - hold not ended after 45 min
+     - 50 s / 710 s / 578 s
+   * - top WNS and hold WNS after global-route repair
+     - not run
+     - -124.9 ps (38 endpoints, worst ``u_bank0/scan_in[0]``) and +8.05 ps
+
+The first balancing pass padded every root by an estimate of 14 ps a buffer,
+and later passes let a root padded past the target raise it, so every root
+chased the others: 454 buffers and a target that rose from 628 to 752 ps.
+The target now stays at the first pass's latest root, and the count rounds
+the shortfall by 19 ps a buffer, the step measured at SS.
+
+Hold repair on global-route parasitics now ends in under ten minutes, since
+the top's registers and the partitions' see one insertion delay; the cause of
+the 45 minutes was the 210 ps step between them, not the views or the crossing
+exceptions.
+
+What is not checked
+-------------------
+
+The port-register skew, clock slew at TT, the spread of the top's own
+arrivals and flat timing were not measured on E1, since it has no routed
+partitions under it. They come from the top's next whole run on the
+partitions' final views.
