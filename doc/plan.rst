@@ -232,12 +232,21 @@ pins lie on the top's tracks, which the channels absorb.
 Clock tree
 ----------
 
-``clk`` enters at the north edge centre. At the top the tree builder takes the
-partitions' clock pins as macro sinks, with the insertion delay of their timing
-views, and balances them against the top's own registers. Every partition's
-tree is built to one insertion-delay target, 300 ps at SS: the tree stage adds
-BUFx2 cells ahead of a partition's root until its registers' mean arrival is
-within 10 ps of the target. Each macro's clock pins hang on a leaf buffer of
+``clk`` enters at the north edge centre and drives a trunk of BUFx12 cells in
+the middle of the north corridor, a binary tree with every root five stages
+below the pin. Its roots are the five partition clock pins, a tap buffer for
+each group of the top's registers (60 um columns north and south of the die's
+middle) and each of the top's clock gates. The tree builder builds a leaf tree
+under each tap and gate, and the tree stage then pads every root with BUFx2
+cells until its registers meet the latest root, so that the top's registers
+and every partition's see the clock at one insertion delay. The top's clock is
+routed on M4 to M7, where its M5 estimate holds.
+
+Every partition's tree is built to one insertion-delay target, 300 ps at SS:
+the tree stage adds BUFx2 cells ahead of a partition's root until its
+registers' mean arrival is within 10 ps of the target. The tally's own tree
+reaches about 265 ps, so the target costs every cross-boundary path about
+35 ps of uncommon clock. Each macro's clock pins hang on a leaf buffer of
 their own, fed from the net that feeds the nearest register leaf, so that the
 macros stay on the register tree without loading its leaves. Clock gates (``pbm_icg``, test enable from
 ``scan_en``) gate only registers written by configuration.
