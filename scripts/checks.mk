@@ -8,7 +8,7 @@ check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1
 check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
 
 CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level)) \
-  check-ir-sum check-ir-spread
+  check-ir-sum check-ir-spread $(foreach level,$(PARTITIONS),check-b0-slack-$(level))
 .PHONY: checks check-cases $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -44,6 +44,16 @@ check-ir-spread:
 	$(PYTHON) scripts/ir_spread.py build/pbm/final.odb --top build/signoff/pbm \
 	  $(foreach level,$(PARTITIONS),--partition build/signoff/$(level)) --out build/pbm/checks/ir_spread
 
+# Setup slack of the B0 stages on the routed partitions, at least 300 ps so
+# that two gate levels on spares fit in a metal-only change.
+define b0_slack_rule
+check-b0-slack-$(1):
+	@mkdir -p build/$(1)/checks
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash scripts/b0_slack.tcl \
+	  > build/$(1)/checks/b0_slack.log 2>&1; status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)' build/$(1)/checks/b0_slack.log; exit $$$$status
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call b0_slack_rule,$(level))))
+
 # Run each check on its bad input. Each must fail, and for the reason given,
 # so that a crash or a missing tool does not count as the expected failure.
 CHECK_CASES := \
@@ -67,4 +77,11 @@ check-cases:
 	  grep -q -- "$$expected" $$log || { tail -n 20 $$log; echo "check-cases: FAIL: $$command did not fail with '$$expected'"; exit 1; }; \
 	  grep '^FAIL' $$log | sed 's/^/  /'; \
 	done
+	@echo "check-cases: b0_slack.tcl on the bank with a 0.6 ns clock"
+	@if LEVEL=pbm_bank B0_SDC=tests/cases/b0_slack_fast.sdc FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash \
+	    scripts/b0_slack.tcl > build/cases/b0_slack.log 2>&1; then \
+	  echo "check-cases: FAIL: b0_slack.tcl passed its bad input"; exit 1; \
+	fi
+	@grep -q 'FAIL: B0 stage slack' build/cases/b0_slack.log || { tail -n 20 build/cases/b0_slack.log; exit 1; }
+	@grep '^FAIL' build/cases/b0_slack.log | sed 's/^/  /'
 	@echo "check-cases: PASS: every check failed its bad input"
