@@ -225,3 +225,51 @@ already settled by the specification but not checked by the testbench.
      - ring node unit testbench, core reset at every word of an answer and
        swept over a command's life; bench run ``core_reset``
        (``core_reset_ring_lost`` 0)
+
+Open findings
+-------------
+
+This case was found after the RTL freeze with a directed check in the
+testbench. The check stays in and fails, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-20
+     - high
+     - An incast gives a tally lane an admission in every cycle, so
+       ``grant`` (candidate valid and no admission) stays low. The candidate
+       register keeps the drain it loaded at the start of the incast, and
+       ``cand_load`` stays low, so a late drop of another queue of the macro
+       stays at the head of the late-drop FIFO with ``late_take`` low. Side
+       drains use only the read and write slots that repeated admissions
+       leave, and never the candidate. A request to the dropped queue then
+       issues as a fresh admission, reads the row without the drop and is
+       decided on the old count. In run ``lanes``, macro 0: the incast to
+       queue 260 starts at edge 45276, the candidate loads a drain of row 3
+       at 45279, the late drop of 4 cells to queue 350 is accepted at 45288,
+       and the request to queue 350 accepted at 45324 reads a count of 33
+       against a threshold of 31 (8,184 free cells, shift 8). It is refused
+       where the specification admits on 29. The drop enters the candidate
+       at edge 45398, when the incast has ended.
+     - Open, since the RTL is frozen. Proposed fix: each lane flags a late
+       drop in its candidate register that gets no slot (``late_wait``), and
+       the tally counts the cycles in which such a flag, or a late drop at
+       the FIFO head that no lane takes, persists. From the third such cycle
+       a flop drops ``adm_open``, so the top lowers ``ing_adm_ready`` and
+       the lanes get free slots. It costs three flops and an estimated 25
+       gates, and the readiness rule of ``ing_adm_ready`` must then name this
+       case. On a copy of the RTL outside the repository, the drop of the
+       example reached its read stage 10 cycles after acceptance with
+       ``ing_adm_ready`` low for 4 cycles, ``late_drop_incast_misses`` read
+       0 and all twelve runs passed, with ``incast_admission_rate`` still
+       1.000 in run ``backpressure``.
+     - bench run ``lanes``, a late drop during an incast in every tally
+       macro with requests to its queue 8 cycles before it and 36 after it
+       (``late_drop_incast_misses`` 8 of 8, must be 0; the run fails)

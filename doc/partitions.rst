@@ -176,4 +176,7 @@ and ``pending_full`` holds both transmit ports until the admissions stop.
 Side drains serve pending counts only. While admissions take every slot of a
 macro, for one queue or several, a late drop or configuration access for that
 macro waits until a slot is free, and the late-drop FIFO holds the late drops
-of other macros behind it.
+of other macros behind it. A request to the dropped queue in that time reads
+the row without the drop and is decided on the old count, even 16 or more
+cycles after the drop was accepted. This breaks the admission rule of the
+interface specification (Admission) and is open as DR-20 in the design review.

@@ -420,11 +420,15 @@ finding.
        then a request to the next macro's queue, which stands four over its
        threshold until its drop; an incast beside transmits of three other
        queues, alone, with a request to one of them every 8 cycles, and mixed
-       with requests to them
+       with requests to them; last, in each macro, an incast beside
+       transmits with a late drop of another queue of the macro, which stands
+       two over its threshold, and requests to that queue 8 cycles before
+       the drop and 36 cycles after it
      - ``PENDING`` of every queue 0 once quiet and every count exact at a
        threshold of 1; no transmit port held off during the incasts alone or
        beside the waiting read; each read answered while its flood lasts;
-       every verdict and queue field exact
+       every verdict and queue field exact, and ``late_drop_incast_misses``
+       0
 
 The phases added for review cases can also be run alone, with ``+test=incast``,
 ``admission_burst``, ``link_overtake``, ``drop_walk`` or ``core_reset_ring``.

@@ -3738,7 +3738,113 @@ module pbm_tb;
     ring_sync();
   endtask
 
+  // An incast to queue I of macro m, with both ports on three other queues of
+  // m, holds every slot of the macro. A late drop of queue L of m is taken
+  // during it, and a request to L follows 36 cycles later while the incast
+  // goes on. L stands two cells over its threshold and the drop takes four,
+  // so that request must be admitted, and a request to L just before the drop
+  // must be refused. The dropped cells are linked with two copies, so the walk
+  // frees none and the free count stays exact.
+  task automatic lanes_incast_late_request(int m, ref int misses, ref int late_queues [$]);
+    int port = 50;
+    int length = 120;
+    int lead = 12;
+    int drop_cells = 4;
+    int others [3];
+    int incast_queue = lane_queue(m, 4, 4);
+    int late_queue = lane_queue(m, 5, 6);
+    int threshold;
+    int chain [$];
+    longint start;
+    longint drop_edge;
+    int taken;
+    adm_c requests [$];
+    adm_c request_before;
+    adm_c request_after;
+    adm_c a;
+
+    // settle the frees of earlier walks
+    wait_idle(3000);
+    wait_cycles(SETTLE_WALK);
+
+    // counts for the transmits, the chain to drop and the transmit plan
+    for (int k = 0; k < 3; k++) others[k] = lane_queue(m, 3 * k, 3);
+    foreach (others[k]) reserve(others[k], 2 * length, 57);
+    wait_verdicts();
+    wait_pool(drop_cells);
+    for (int i = 0; i < drop_cells; i++) chain.push_back(take_cell(-1));
+    link_chain(chain, 2, port);
+    for (int i = 0; i < length + 20; i++) plan_slot(others[i % 3], others[(i + 1) % 3]);
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+
+    // put L two cells over its threshold
+    threshold = free_count() >> shift[late_queue % CLASSES];
+    if (count[late_queue] < threshold) reserve(late_queue, threshold + 2 - count[late_queue], 57);
+    wait_verdicts();
+    wait_cycles(2 * SAMPLE_LAG);
+    if (count[late_queue] != threshold + 2 || free_count() >> shift[late_queue % CLASSES] != threshold) begin
+      fail($sformatf("macro %0d: queue %0d holds %0d against a threshold of %0d, not 2 over it", m, late_queue, count[late_queue],
+                     free_count() >> shift[late_queue % CLASSES]));
+    end
+
+    // requests to I every cycle, with L at 4 and 48, and the drop at 12
+    start = cycle + 1;
+    for (int i = 0; i < length; i++) begin
+      a = new;
+      a.queue = incast_queue;
+      a.port = 57;
+      a.cells = 1;
+      if (i == 4) begin
+        a.queue = late_queue;
+        request_before = a;
+      end
+      if (i == lead + 2 * SAMPLE_LAG + 4) begin
+        a.queue = late_queue;
+        request_after = a;
+      end
+      requests.push_back(a);
+      adm_fifo.push_back(a);
+    end
+    watch_pointer = chain[0];
+    watch_edges.delete();
+    send_plan(port, start);
+    send_drop(chain[0], late_queue, port, drop_cells, start + lead);
+    wait_verdicts();
+    wait_idle(3000);
+    drop_edge = watch_edges.size() > 0 ? watch_edges[0] : -1;
+    watch_pointer = -1;
+
+    // check the case was set up as intended
+    taken = 0;
+    foreach (requests[i]) begin
+      if (requests[i].queue == incast_queue && requests[i].accepted > drop_edge && requests[i].accepted < request_after.accepted) taken++;
+    end
+    note($sformatf("macro %0d: incast of %0d requests to queue %0d from edge %0d to %0d, late drop of %0d cells of queue %0d at %0d, requests to it at %0d and %0d: verdicts %0d and %0d, expected 0 and 1",
+                   m, length, incast_queue, requests[0].accepted, requests[length - 1].accepted, drop_cells, late_queue, drop_edge,
+                   request_before.accepted, request_after.accepted, request_before.observed, request_after.observed));
+    if (2 * taken < request_after.accepted - drop_edge - 1) begin
+      fail($sformatf("macro %0d: %0d requests to queue %0d in the %0d cycles between the drop and the request, so no incast held the macro", m, taken,
+                     incast_queue, request_after.accepted - drop_edge - 1));
+    end
+    if (drop_edge <= request_before.accepted || request_after.accepted - drop_edge < SAMPLE_LAG) begin
+      fail($sformatf("macro %0d: late drop taken at %0d, not between the requests to its queue at %0d and %0d with %0d cycles to spare",
+                     m, drop_edge, request_before.accepted, request_after.accepted, SAMPLE_LAG));
+    end
+    if (request_before.verdict != 0 || request_after.verdict != 1) begin
+      fail($sformatf("macro %0d: the model decided %0d and %0d, so the threshold does not turn on the drop", m, request_before.verdict, request_after.verdict));
+    end
+    if (request_after.observed != 1) misses++;
+
+    // free the dropped cells with their second copies
+    foreach (chain[i]) send_tx(i % 2, chain[i], DISCARD_QUEUE, port, 0);
+    wait_idle(2000);
+    late_queues.push_back(late_queue);
+  endtask
+
   task automatic run_lanes();
+    int misses;
+    int late_queues [$];
     max_cycles = 400000;
 
     // class 6 at a threshold near 31, which one late drop can cross
@@ -3760,6 +3866,14 @@ module pbm_tb;
       lanes_incast_drops(m);
       lanes_incast_mixed(m);
     end
+
+    note("every macro: a late drop during an incast, and a request to its queue 36 cycles later");
+    misses = 0;
+    for (int m = 0; m < 8; m++) lanes_incast_late_request(m, misses, late_queues);
+    $display("FIGURE late_drop_incast_misses %0d", misses);
+    if (misses != 0) fail($sformatf("%0d of 8 requests were decided without a late drop taken 36 cycles before them", misses));
+    foreach (late_queues[i]) check_queue(late_queues[i]);
+    ring_sync();
     reg_write(32'h0002_0006, 1);
     ring_sync();
     end_run(0);
