@@ -226,11 +226,12 @@ already settled by the specification but not checked by the testbench.
        swept over a command's life; bench run ``core_reset``
        (``core_reset_ring_lost`` 0)
 
-Open findings
--------------
+Findings after freeze
+---------------------
 
 This case was found after the RTL freeze with a directed check in the
-testbench. The check stays in and fails, and the RTL is unchanged.
+testbench, and the tally's RTL was changed for it, with the failing run as
+the reason.
 
 .. list-table::
    :header-rows: 1
@@ -258,18 +259,15 @@ testbench. The check stays in and fails, and the RTL is unchanged.
        against a threshold of 31 (8,184 free cells, shift 8). It is refused
        where the specification admits on 29. The drop enters the candidate
        at edge 45398, when the incast has ended.
-     - Open, since the RTL is frozen. Proposed fix: each lane flags a late
-       drop in its candidate register that gets no slot (``late_wait``), and
-       the tally counts the cycles in which such a flag, or a late drop at
-       the FIFO head that no lane takes, persists. From the third such cycle
-       a flop drops ``adm_open``, so the top lowers ``ing_adm_ready`` and
-       the lanes get free slots. It costs three flops and an estimated 25
-       gates, and the readiness rule of ``ing_adm_ready`` must then name this
-       case. On a copy of the RTL outside the repository, the drop of the
-       example reached its read stage 10 cycles after acceptance with
-       ``ing_adm_ready`` low for 4 cycles, ``late_drop_incast_misses`` read
-       0 and all twelve runs passed, with ``incast_admission_rate`` still
-       1.000 in run ``backpressure``.
+     - Fixed in the tally: each lane flags a late drop in its candidate
+       register that gets no slot (``late_wait``), and the tally counts the
+       cycles in which such a flag, or a late drop at the FIFO head that no
+       lane takes, persists. From the third such cycle a flop closes
+       ``adm_open``, so the top lowers ``ing_adm_ready`` and the lanes get
+       free slots; the readiness rule of ``ing_adm_ready`` names the case.
+       Three flops and about 25 gates. The drop of the example reaches its
+       read stage 10 cycles after acceptance, with ``ing_adm_ready`` low for
+       4 cycles; ``incast_admission_rate`` stays 1.000.
      - bench run ``lanes``, a late drop during an incast in every tally
        macro with requests to its queue 8 cycles before it and 36 after it
-       (``late_drop_incast_misses`` 8 of 8, must be 0; the run fails)
+       (``late_drop_incast_misses`` 8 of 8 before the fix, 0 after)

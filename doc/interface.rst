@@ -441,7 +441,10 @@ Readiness
 - ``egr_drop_ready`` is high when a walk slot is free and the tally can take a
   queue decrement.
 - ``ing_adm_ready`` is high when the verdict queue has room for every verdict
-  still in flight, and never during the tally clear after a core reset.
+  still in flight, and never during the tally clear after a core reset. It is
+  also low for a few cycles when a late drop has waited three cycles or more
+  for its tally macro, which happens only while admissions to that macro
+  arrive in every cycle (an incast).
 
 Resets
 ------

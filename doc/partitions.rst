@@ -63,7 +63,11 @@ Channels without credit
   result fills was taken before its request was sent.
 - Admissions (``adm_*``) enter the tally at most once a cycle and always win
   their macro. The top sends none while ``adm_open`` is low, which it is from
-  reset until the queue array is cleared.
+  reset until the queue array is cleared, and from the third cycle that a
+  late drop waits for a lane (at the late-drop FIFO's head or in a lane's
+  candidate register) until it is taken. An incast fills every slot of its
+  macro, so without this a late drop would wait for the incast's end and a
+  later request to its queue would be decided without it.
 - Verdicts (``verdict_*``) return one for each admission, in order, with no
   backpressure. The top sizes its verdict queue for every admission in flight.
 - Transmit queue decrements (``txq0``, ``txq1``) go into the tally's pending
@@ -175,8 +179,9 @@ and ``pending_full`` holds both transmit ports until the admissions stop.
 
 Side drains serve pending counts only. While admissions take every slot of a
 macro, for one queue or several, a late drop or configuration access for that
-macro waits until a slot is free, and the late-drop FIFO holds the late drops
-of other macros behind it. A request to the dropped queue in that time reads
-the row without the drop and is decided on the old count, even 16 or more
-cycles after the drop was accepted. This breaks the admission rule of the
-interface specification (Admission) and is open as DR-20 in the design review.
+macro cannot enter its lane. A late drop that has waited three cycles, at the
+head of the late-drop FIFO or in a lane's candidate register, closes
+``adm_open`` until a lane takes it, so the top holds ``ing_adm_ready`` low for
+a few cycles and the drop reaches its macro within about ten cycles of its
+acceptance, well inside the 16 cycles after which a request must count it
+(DR-20).

@@ -166,17 +166,21 @@ module pbm_tally
   // Clear every row of the eight macros after reset, then open admissions
   logic clearing;
   logic [5:0] clear_row;
+  logic open_q;
+  logic late_stuck;
+  logic [1:0] late_age;
+  logic late_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       clearing <= 1'b1;
       clear_row <= '0;
-      adm_open <= 1'b0;
+      open_q <= 1'b0;
     end else if (clearing) begin
       clear_row <= clear_row + 6'd1;
       if (clear_row == 6'(ROWS - 1)) begin
         clearing <= 1'b0;
-        adm_open <= 1'b1;
+        open_q <= 1'b1;
       end
     end
   end
@@ -239,6 +243,7 @@ module pbm_tally
   logic [5:0] late_row;
   logic [LW-1:0] late_cells;
   logic [LANES-1:0] late_take;
+  logic [LANES-1:0] late_wait;
 
   pbm_tally_fifo #(
     .WIDTH(LANES + 6 + LW),
@@ -254,6 +259,18 @@ module pbm_tally
   );
 
   assign late_here = late_valid ? late_macro : '0;
+
+  assign late_stuck = (|late_wait) || (late_valid && !(|late_take));
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      late_age <= '0;
+      late_hold <= 1'b0;
+    end else begin
+      late_age <= late_stuck ? late_age + 2'(late_age != 2'd3) : '0;
+      late_hold <= late_stuck && late_age >= 2'd2;
+    end
+  end
+  assign adm_open = open_q && !late_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -341,6 +358,7 @@ module pbm_tally
       .late_row(late_row),
       .late_cells(late_cells),
       .late_take(late_take[m]),
+      .late_wait(late_wait[m]),
       .cfg_waiting(cfg_waiting),
       .cfg_aged(cfg_age[4]),
       .cfg_queue(cfg_addr_q[10:2]),

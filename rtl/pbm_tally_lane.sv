@@ -30,6 +30,7 @@ module pbm_tally_lane
   input  logic [5:0] late_row,
   input  logic [LW-1:0] late_cells,
   output logic late_take,
+  output logic late_wait,
 
   // configuration access waiting for the array
   input  logic cfg_waiting,
@@ -312,6 +313,7 @@ module pbm_tally_lane
   assign pick_drain = drain_any && !late_here && !(cfg_here && cfg_aged);
   assign cand_load = (!cand_valid || grant) && !clearing;
   assign late_take = cand_load && pick_late;
+  assign late_wait = cand_valid && cand_kind == KIND_LATE && !grant;
   assign cfg_take = cand_load && pick_cfg;
 
   always_ff @(posedge clk) begin

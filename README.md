@@ -74,13 +74,8 @@ area as a goal of its sign-off configuration.
 - The top is placed on the tally's views from its globally routed database
   (same LEF); its tree and later stages read the final views.
 - Admissions alternating between queues of one tally macro still stall the
-  macro's other queues, and late drops and configuration accesses to a macro
-  wait while an incast to it lasts (DR-15, partition notes).
-- A request to a queue whose late drop waits behind such an incast is decided
-  without the drop, even 16 or more cycles after it, against the admission
-  rule. The bench run `lanes` fails on it in every tally macro
-  (`late_drop_incast_misses` 8), so the bench check of the tally and the top
-  fails. The RTL is unchanged, and a fix is proposed under DR-20.
+  macro's other queues (DR-15, partition notes). A late drop that waits three
+  cycles for its macro closes admissions until a lane takes it (DR-20).
 - The ECO stage is the project's own repair on the routed database; the scan
   stage itself still joins each scan_out straight to the last flop.
 
