@@ -11,6 +11,35 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
+# Swap threshold voltages on the paths that still miss setup or hold, or
+# come within a few picoseconds, on the routed wires: slower flavours where
+# hold is short, faster where setup is. The swaps are found in a session of
+# their own, since extraction drops the router's patches from the database.
+# A flavour of the same cell keeps its footprint and pins, so no wire moves
+# (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
+# and 4.2, on changing data-path delay in the ECO step).
+exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+  -log $out_dir/logs/eco_vt.log [file dirname [info script]]/eco_vt.tcl > /dev/null
+set swapped 0
+set stream [open $out_dir/reports/eco_vt_swaps.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] != 3} {
+    continue
+  }
+  lassign $line name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "eco_vt: $name is not a $from in the routed database"
+  }
+  $inst swapMaster [$db findMaster $to]
+  incr swapped
+}
+close $stream
+puts "FIGURE eco_vt_swapped $swapped"
+
 # Buffer any port that still meets logic directly. The placement stage has
 # buffered every port and the scan stage every chain end, so this finds none
 # unless a later repair joined logic to a port again.

@@ -60,7 +60,7 @@ $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb buil
 
 # Repairs that sign-off reported on the routed database: port buffers and
 # the nets that the level's list in eco/ names for a new route.
-$(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash
+$(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash
 	$(call partition_stage,eco)
 $(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
 
@@ -166,7 +166,7 @@ build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/top_grt.tcl.hash build/sta
 build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 	$(call top_stage,route,route)
 
-build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash $(wildcard eco/pbm.nets)
+build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash $(wildcard eco/pbm.nets)
 	$(call top_stage,eco,eco)
 
 build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash

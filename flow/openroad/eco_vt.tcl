@@ -1,0 +1,117 @@
+# Threshold-voltage swaps for the last setup and hold misses
+source [file dirname [info script]]/settings.tcl
+if {$level eq "pbm"} {
+  source [file dirname [info script]]/top_libraries.tcl
+} else {
+  source [file dirname [info script]]/libraries.tcl
+}
+read_db $out_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Time the routed wires as the final stage extracts them. Extraction drops the
+# router's patches from the database, so this session writes no database,
+# only the list of swaps that the ECO stage applies.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The margins cover the difference between this extraction and sign-off's,
+# which read 1.5 ps of hold short where this one read 2.4 ps over.
+set hold_margin 8.0
+set setup_margin 5.0
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+
+# Swap only between the three flavours of one cell, which share footprint and
+# pins, so that no wire moves.
+proc flavour {master step} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+# the data path's cells from the endpoint back to its launch, neither included
+proc path_cells {path_end} {
+  set cells {}
+  set names {}
+  set endpoint ""
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      break
+    }
+    set name [get_full_name $inst]
+    if {$endpoint eq ""} {
+      set endpoint $name
+      continue
+    }
+    if {$name eq $endpoint || $name in $names} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fakeregfile|pbm_)} [get_property $inst ref_name]]} {
+      break
+    }
+    lappend names $name
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc pin_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Slow down cells on hold misses where setup has room, then speed up cells on
+# setup misses where hold has room, nearest the endpoint first.
+set swaps {}
+foreach {side step scene margin guard} [list min 1 $ff $hold_margin 40.0 max -1 $ss $setup_margin 20.0] {
+  set other [expr {$side eq "min" ? "max" : "min"}]
+  # Read every path before the first swap, which invalidates them.
+  set work {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 -sort_by_slack -scenes $scene -slack_max $margin] {
+    lappend work [$path_end pin] [path_cells $path_end]
+  }
+  puts "[expr {[llength $work] / 2}] endpoints within $margin ps of a $side miss"
+  set property [expr {$side eq "min" ? "slack_min" : "slack_max"}]
+  foreach {endpoint cells} $work {
+    foreach cell $cells {
+      if {[get_property $endpoint $property] >= $margin} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set twin [flavour $master $step]
+      if {$twin eq "" || [pin_slack $cell $other] < $guard} {
+        continue
+      }
+      replace_cell $cell $twin
+      lappend swaps [get_full_name $cell] $master $twin
+    }
+    puts [format "%s: %.1f ps after swaps" [get_full_name $endpoint] [get_property $endpoint $property]]
+  }
+}
+
+set stream [open $out_dir/reports/eco_vt_swaps.txt w]
+foreach {cell from to} $swaps {
+  puts $stream "$cell $from $to"
+}
+close $stream
+puts "FIGURE eco_vt_swaps [expr {[llength $swaps] / 3}]"
+puts [format "FIGURE eco_vt_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
