@@ -51,3 +51,40 @@ check-cases:
 	  grep '^FAIL' $$log | sed 's/^/  /'; \
 	done
 	@echo "check-cases: PASS: every check failed its bad input"
+
+# B0 against A0 on M1 and every layer under it
+XOR_LEVELS := pbm_bank pbm_tally
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: xor-check xor-check-case $(foreach level,$(XOR_LEVELS),xor-check-$(level))
+
+xor-check: $(foreach level,$(XOR_LEVELS),xor-check-$(level))
+
+define xor_rules
+xor-check-$(1): build/$(1)/final.gds build/b0/$(1)/final.gds
+	@mkdir -p build/b0/$(1)/reports
+	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py build/$(1)/final.gds build/b0/$(1)/final.gds \
+	  --out build/b0/$(1)/reports/xor_base.gds > build/b0/$(1)/reports/xor_base.log 2>&1; \
+	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)' build/b0/$(1)/reports/xor_base.log; exit $$$$status
+endef
+$(foreach level,$(XOR_LEVELS),$(eval $(call xor_rules,$(level))))
+
+# Pass on a B0 stream that differs on V1 and M2 only, and fail on one with an
+# M1 rail moved, for that reason.
+check-cases: xor-check-case
+
+xor-check-case:
+	@mkdir -p build/cases
+	@$(KLAYOUT_PYTHON) tests/cases/xor_streams.py build/cases/xor
+	@echo "xor-check-case: b0_upper.gds"
+	@$(KLAYOUT_PYTHON) scripts/xor_base_layers.py build/cases/xor/a0.gds build/cases/xor/b0_upper.gds \
+	  > build/cases/xor_upper.log 2>&1 || { tail -n 20 build/cases/xor_upper.log; \
+	  echo "xor-check-case: FAIL: a change on V1 and M2 only failed the XOR"; exit 1; }
+	@echo "xor-check-case: b0_moved_m1.gds"
+	@if $(KLAYOUT_PYTHON) scripts/xor_base_layers.py build/cases/xor/a0.gds build/cases/xor/b0_moved_m1.gds \
+	    > build/cases/xor_moved_m1.log 2>&1; then \
+	  echo "xor-check-case: FAIL: a moved M1 rail passed the XOR"; exit 1; \
+	fi
+	@grep -q 'FAIL: M1/drawing 19/0 differs: 2 XOR polygons' build/cases/xor_moved_m1.log \
+	  || { tail -n 20 build/cases/xor_moved_m1.log; echo "xor-check-case: FAIL: not failed for the moved M1 rail"; exit 1; }
+	@grep '^FAIL' build/cases/xor_moved_m1.log | sed 's/^/  /'
+	@echo "xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail"
