@@ -144,6 +144,7 @@ unit: $(foreach test,$(UNIT_TESTS),build/unit/V$(test))
 
 # placement, floorplan check and the later stages come from the physical flow
 include flow/openroad/rules.mk
+include flow/openroad/b0.mk
 include scripts/checks.mk
 
 place: $(foreach level,$(PARTITIONS),build/$(level)/3_place.odb)
@@ -222,7 +223,7 @@ corridors: build/pbm/3_place.odb
 	DB=build/pbm/3_place.odb openroad -exit -no_init -no_splash scripts/check_corridors.tcl > build/pbm/reports/corridors.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' build/pbm/reports/corridors.log; exit $$status
 
-own-checks: flat-timing clock-trees checks check-cases corridors
+own-checks: flat-timing clock-trees checks check-cases corridors xor-check
 
 signoff: $(SIGNOFF_RUNS)
 	$(MAKE) -k own-checks

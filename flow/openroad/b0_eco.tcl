@@ -1,0 +1,429 @@
+# B0 metal-only change on the signed-off A0 database
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+set a0_dir $::env(A0_DIR)
+read_db $a0_dir/final.odb
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Record every instance, so that the end can prove that none was added,
+# removed, resized, moved or turned.
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "A0 holds [dict size $instances] instances"
+
+# Read the level's change list. Its commands only record each step here, so
+# that A0 timing can be measured through the same pins first.
+set steps {}
+proc use_spare {kind connections} {
+  lappend ::steps [list spare $kind $connections]
+}
+proc move_load {pin net} {
+  lappend ::steps [list move $pin $net]
+}
+proc redrive {net {a0_net ""}} {
+  lappend ::steps [list redrive $net $a0_net]
+}
+set change_list [file join [file dirname [info script]] .. .. eco b0_$level.tcl]
+source $change_list
+puts "[llength $steps] steps in eco/b0_$level.tcl"
+
+# Resolve a net of the change list: INSTANCE/PIN names the net on that pin,
+# a name starting b0_ is a new net, made on first use, and any other name is
+# a net of the A0 database.
+set aliases {}
+proc find_net {name {create 1}} {
+  global block aliases
+  if {[dict exists $aliases $name]} {
+    return [dict get $aliases $name]
+  }
+  set slash [string last / $name]
+  if {$slash > 0} {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco/b0_[set ::level].tcl names $name, whose instance the database lacks"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco/b0_[set ::level].tcl names $name, which is no connected pin"
+    }
+    return [$iterm getNet]
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  if {![string match b0_* $name]} {
+    error "eco/b0_[set ::level].tcl names net $name, which the database lacks"
+  }
+  if {!$create} {
+    return NULL
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# A name ending in + stands for its net or any buffered copy of it, and an
+# input takes the copy with a pin nearest the spare, since a reset or another
+# wide net has a tree of buffers.
+proc nearest_copy {name inst} {
+  set nets [list [find_net [string trimright $name +]]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  lassign [$inst getLocation] x0 y0
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc find_pin {name} {
+  global block
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash <= 0 || $inst eq "NULL"} {
+    error "eco/b0_[set ::level].tcl names pin $name, whose instance the database lacks"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco/b0_[set ::level].tcl names pin $name, which the instance lacks"
+  }
+  return $iterm
+}
+
+# Measure the changed paths through the pins that move and the drivers of
+# the nets that change driver, and in B0 through the new nets' drivers too.
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta_pin $iterm]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+proc changed_points {} {
+  global steps
+  set points {}
+  foreach step $steps {
+    lassign $step kind first second
+    switch $kind {
+      move {
+        lappend points [sta_pin [find_pin $first]]
+      }
+      redrive {
+        lappend points [driver_pin [find_net $first]]
+      }
+    }
+  }
+  return $points
+}
+proc worst_through {points corner delay} {
+  set worst 1e9
+  foreach path [find_timing_paths -through $points -scenes $corner -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+proc report_figures {revision points} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "FIGURE %s_setup_wns_%s_ps %.1f" $revision $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+    puts [format "FIGURE %s_hold_wns_%s_ps %.1f" $revision $corner [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    puts [format "FIGURE %s_changed_setup_%s_ps %.1f" $revision $corner [worst_through $points $corner max]]
+    puts [format "FIGURE %s_changed_hold_%s_ps %.1f" $revision $corner [worst_through $points $corner min]]
+  }
+}
+read_spef $a0_dir/final.spef
+set a0_points [changed_points]
+report_figures a0 $a0_points
+report_checks -through $a0_points -scenes ss -path_delay max -fields {slew capacitance fanout} \
+  > $out_dir/reports/a0_changed_setup_ss.rpt
+report_checks -through $a0_points -scenes ff -path_delay min -fields {slew capacitance fanout} \
+  > $out_dir/reports/a0_changed_hold_ff.rpt
+
+# Start the incremental route before any change, so that the global router
+# sees each net that the change touches.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+
+# Find the stage's centre for a spare whose nets have no other cell yet.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_b0_patterns [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no cell matches the B0 stage $spare_b0_patterns"
+}
+set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+# Collect the free spares of each kind: a gate with its output open and every
+# input on its group's tie net, or a flop whose D is on it.
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
+    continue
+  }
+  set tie_net [$block findNet spare_${group}_low]
+  set idle 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"} {
+      set idle 0
+    }
+    if {[$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
+        && [$iterm getNet] ne $tie_net} {
+      set idle 0
+    }
+  }
+  if {$idle} {
+    dict lappend free [string map {x1 "" x2 ""} $kind] $inst
+  }
+}
+foreach kind [lsort [dict keys $free]] {
+  puts "free spares: [llength [dict get $free $kind]] $kind"
+}
+
+# Take the free spare of a kind nearest the cells on the given nets.
+proc nearest_spare {kind nets} {
+  global free stage_centre
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach net $nets {
+    if {$net eq "NULL" || [string match spare_*_low [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  lassign $stage_centre x0 y0
+  if {$count > 0} {
+    set x0 [expr {$sum_x / $count}]
+    set y0 [expr {$sum_y / $count}]
+  }
+  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+    error "no free spare $kind is left"
+  }
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $free $kind] {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  return [list $best $best_distance]
+}
+
+# apply the steps
+set touched {}
+set used {}
+foreach step $steps {
+  lassign $step kind first second
+  switch $kind {
+    spare {
+      set nets {}
+      foreach {pin name} $second {
+        if {![string match *+ $name]} {
+          lappend nets [find_net $name 0]
+        }
+      }
+      lassign [nearest_spare $first $nets] inst distance
+      lappend used $inst
+
+      # Spares are do-not-touch, which forbids a new connection, so lift it
+      # for the change and set it again after.
+      $inst setDoNotTouch 0
+      foreach {pin name} $second {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          error "[$inst getName] has no pin $pin"
+        }
+        set old [$iterm getNet]
+        if {[$iterm isOutputSignal] && $old ne "NULL"} {
+          # the flop's output stays on its chain and takes the name's loads
+          dict set aliases $name $old
+          lappend touched $old
+          continue
+        }
+        if {[string match *+ $name]} {
+          set net [nearest_copy $name $inst]
+        } else {
+          set net [find_net $name]
+        }
+        if {$old ne "NULL"} {
+          lappend touched $old
+          $iterm disconnect
+        }
+        $iterm connect $net
+        lappend touched $net
+      }
+      $inst setDoNotTouch 1
+      puts [format "%s %s: %s, %.1f um from its nets" $first [$inst getName] $second [expr {$distance / double($dbu)}]]
+    }
+    move {
+      set iterm [find_pin $first]
+      set net [find_net $second]
+      lappend touched [$iterm getNet] $net
+      $iterm disconnect
+      $iterm connect $net
+      puts "moved $first to [$net getName]"
+    }
+    redrive {
+      set net [find_net $first]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "$first has no driver to move"
+      }
+      $driver disconnect
+      lappend touched $net
+      if {$second ne ""} {
+        set a0_net [find_net $second]
+        $driver connect $a0_net
+        lappend touched $a0_net
+      }
+      puts "[[$driver getInst] getName] gives up $first[expr {$second eq "" ? "" : " for $second"}]"
+    }
+  }
+}
+
+# Every touched net but a spare group's tie needs one driver and a load.
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  lappend rerouted [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[string match spare_*_low [$net getName]]} {
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  incr loads [llength [$net getBTerms]]
+  if {$drivers != 1 || $loads == 0} {
+    error "after the change [$net getName] has $drivers drivers and $loads loads"
+  }
+}
+puts "FIGURE b0_spares_used [llength $used]"
+puts "FIGURE b0_nets_rerouted [llength $rerouted]"
+puts "rerouted nets: $rerouted"
+
+# Route the touched nets alone on M2 and up. The other nets keep their wires,
+# and the detailed router works on the nets without one.
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $out_dir/reports/b0_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set violations 0
+if {[file exists $out_dir/reports/b0_drc.rpt]} {
+  set stream [open $out_dir/reports/b0_drc.rpt]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+puts "FIGURE b0_drc_violations $violations"
+
+# prove that every instance kept its master, place and orientation
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $instances $name]} {
+    puts "added: $name $now"
+    incr changed
+  } elseif {[dict get $instances $name] ne $now} {
+    puts "changed: $name [dict get $instances $name] to $now"
+    incr changed
+  }
+  dict unset instances $name
+}
+foreach name [dict keys $instances] {
+  puts "removed: $name"
+  incr changed
+}
+puts "FIGURE b0_instances_changed $changed"
+if {$changed > 0} {
+  error "the change added, removed, moved or resized $changed instances"
+}
+
+# Write the views for the stream before extraction, which drops the router's
+# patches.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $fill_cells $out_dir/final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+
+# B0 timing through the same points and every new net
+set b0_points [changed_points]
+foreach name $rerouted {
+  if {[string match b0_* $name]} {
+    lappend b0_points [driver_pin [$block findNet $name]]
+  }
+}
+report_figures b0 $b0_points
+report_checks -through $b0_points -scenes ss -path_delay max -fields {slew capacitance fanout} \
+  > $out_dir/reports/b0_changed_setup_ss.rpt
+report_checks -through $b0_points -scenes ff -path_delay min -fields {slew capacitance fanout} \
+  > $out_dir/reports/b0_changed_hold_ff.rpt
