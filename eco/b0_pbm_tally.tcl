@@ -1,28 +1,31 @@
 # B0 admission floor on the tally's spares
 
-# Find a threshold under 16 cells from the QN pins of threshold[13:4]. An
-# OAI21 with A2 left tied low serves as a NAND2, and an AOI21 or AOI22 with
-# its inputs paired as a NOR2, to keep the change in the fewest spare groups.
-use_spare NAND2 {A threshold[4]$_SDFF_PN0_/QN B threshold[5]$_SDFF_PN0_/QN Y b0_threshold_set_4_5}
-use_spare OAI21 {A1 threshold[6]$_SDFF_PN0_/QN B threshold[7]$_SDFF_PN0_/QN Y b0_threshold_set_6_7}
-use_spare NAND2 {A threshold[8]$_SDFF_PN0_/QN B threshold[9]$_SDFF_PN0_/QN Y b0_threshold_set_8_9}
-use_spare OAI21 {A1 threshold[10]$_SDFF_PN0_/QN B threshold[11]$_SDFF_PN0_/QN Y b0_threshold_set_10_11}
-use_spare NAND2 {A threshold[12]$_SDFF_PN0_/QN B threshold[13]$_SDFF_PN0_/QN Y b0_threshold_set_12_13}
-use_spare NOR2 {A b0_threshold_set_4_5 B b0_threshold_set_6_7 Y b0_threshold_clear_4_7}
-use_spare AOI21 {A1 b0_threshold_set_8_9 A2 b0_threshold_set_8_9 B b0_threshold_set_10_11 Y b0_threshold_clear_8_11}
-use_spare OAI21 {A1 b0_threshold_clear_4_7 B b0_threshold_clear_8_11 Y b0_threshold_set_4_11}
-use_spare AOI22 {A1 b0_threshold_set_4_11 A2 b0_threshold_set_4_11 B1 b0_threshold_set_12_13 B2 b0_threshold_set_12_13
-  Y b0_threshold_small}
+# The floor sits ahead of the threshold register, between it and
+# adm_a_threshold, whose QN pins feed the change. Each bit's D comes from a
+# NOR2 of the reset and that QN (_112446_ for bit 4 to _112450_ for bit 0).
 
-# Raise a small threshold to 16 for both compares: clear bits 3 to 0 from
-# their QN pins and set bit 4. Bit 4's A0 inverter keeps its input and feeds
-# the XOR2, since a small threshold has bit 4 clear.
-foreach bit {0 1 2 3} {
-  redrive threshold\[$bit\]
+# Find a threshold under 16 cells from bits 13 to 4. An OAI21 with A2 left
+# tied low serves as a NAND2, and an AOI21 or AOI22 with its inputs paired as
+# a NOR2, to keep the change in the fewest spare groups.
+use_spare NAND2 {A adm_a_threshold[4]$_SDFF_PN0_/QN B adm_a_threshold[5]$_SDFF_PN0_/QN Y b0_floor_set_4_5}
+use_spare OAI21 {A1 adm_a_threshold[6]$_SDFF_PN0_/QN B adm_a_threshold[7]$_SDFF_PN0_/QN Y b0_floor_set_6_7}
+use_spare NAND2 {A adm_a_threshold[8]$_SDFF_PN0_/QN B adm_a_threshold[9]$_SDFF_PN0_/QN Y b0_floor_set_8_9}
+use_spare OAI21 {A1 adm_a_threshold[10]$_SDFF_PN0_/QN B adm_a_threshold[11]$_SDFF_PN0_/QN Y b0_floor_set_10_11}
+use_spare NAND2 {A adm_a_threshold[12]$_SDFF_PN0_/QN B adm_a_threshold[13]$_SDFF_PN0_/QN Y b0_floor_set_12_13}
+use_spare NOR2 {A b0_floor_set_4_5 B b0_floor_set_6_7 Y b0_floor_clear_4_7}
+use_spare AOI21 {A1 b0_floor_set_8_9 A2 b0_floor_set_8_9 B b0_floor_set_10_11 Y b0_floor_clear_8_11}
+use_spare OAI21 {A1 b0_floor_clear_4_7 B b0_floor_clear_8_11 Y b0_floor_set_4_11}
+use_spare AOI22 {A1 b0_floor_set_4_11 A2 b0_floor_set_4_11 B1 b0_floor_set_12_13 B2 b0_floor_set_12_13
+  Y b0_floor_small}
+
+# Clear bits 3 to 0 of a small threshold along with the reset.
+use_spare NOR2 {A _112446_/A B b0_floor_small Y b0_floor_keep}
+use_spare INV {A b0_floor_keep Y b0_floor_clear}
+foreach gate {_112447_ _112448_ _112449_ _112450_} {
+  move_load $gate/A b0_floor_clear
 }
-use_spare NOR2 {A threshold[0]$_SDFF_PN0_/QN B b0_threshold_small Y threshold[0]}
-use_spare AOI21 {A1 threshold[1]$_SDFF_PN0_/QN A2 threshold[1]$_SDFF_PN0_/QN B b0_threshold_small Y threshold[1]}
-use_spare NOR2 {A threshold[2]$_SDFF_PN0_/QN B b0_threshold_small Y threshold[2]}
-use_spare AOI21 {A1 threshold[3]$_SDFF_PN0_/QN A2 threshold[3]$_SDFF_PN0_/QN B b0_threshold_small Y threshold[3]}
-redrive threshold\[4\] b0_threshold_a0_4
-use_spare XOR2 {A b0_threshold_a0_4 B b0_threshold_small Y threshold[4]}
+
+# Set bit 4 of a small threshold. A small threshold has bit 4 clear, so the
+# XOR2 of its QN and the small flag gives the new QN.
+use_spare XOR2 {A adm_a_threshold[4]$_SDFF_PN0_/QN B b0_floor_small Y b0_floor_bit_4_n}
+move_load _112446_/B b0_floor_bit_4_n

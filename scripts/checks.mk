@@ -53,7 +53,7 @@ check-cases:
 	@echo "check-cases: PASS: every check failed its bad input"
 
 # B0 against A0 on M1 and every layer under it
-XOR_LEVELS := pbm_bank pbm_tally
+XOR_LEVELS := $(B0_ECO_LEVELS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: xor-check xor-check-case $(foreach level,$(XOR_LEVELS),xor-check-$(level))
 
