@@ -34,6 +34,27 @@ set change_list [file join [file dirname [info script]] .. .. eco b0_$level.tcl]
 source $change_list
 puts "[llength $steps] steps in eco/b0_$level.tcl"
 
+# Find an instance by its name, or by a pattern with * that matches exactly
+# one name once the netlist's escapes are taken out. Brackets in a pattern
+# stand for themselves.
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" || ![regexp {[*?]} $name]} {
+    return $inst
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match [string map {[ \\[ ] \\]} $name] [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco/b0_[set ::level].tcl names $name, which matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
 # Resolve a net of the change list: INSTANCE/PIN names the net on that pin,
 # a name starting b0_ is a new net, made on first use, and any other name is
 # a net of the A0 database.
@@ -45,7 +66,7 @@ proc find_net {name {create 1}} {
   }
   set slash [string last / $name]
   if {$slash > 0} {
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "eco/b0_[set ::level].tcl names $name, whose instance the database lacks"
     }
@@ -104,7 +125,7 @@ proc nearest_copy {name inst} {
 proc find_pin {name} {
   global block
   set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
   if {$slash <= 0 || $inst eq "NULL"} {
     error "eco/b0_[set ::level].tcl names pin $name, whose instance the database lacks"
   }
@@ -118,7 +139,8 @@ proc find_pin {name} {
 # Measure the changed paths through the pins that move and the drivers of
 # the nets that change driver, and in B0 through the new nets' drivers too.
 proc sta_pin {iterm} {
-  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
@@ -361,12 +383,11 @@ puts "FIGURE b0_spares_used [llength $used]"
 puts "FIGURE b0_nets_rerouted [llength $rerouted]"
 puts "rerouted nets: $rerouted"
 
-# Route the touched nets alone on M2 and up. The other nets keep their wires,
-# and the detailed router works on the nets without one.
+# Route the touched nets on M2 and up, the layers set above. The other nets
+# keep their wires, but the detailed router may still move a neighbour's
+# wires and vias to clear a violation.
 global_route -end_incremental
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $out_dir/reports/b0_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
