@@ -175,7 +175,8 @@ already settled by the specification but not checked by the testbench.
        partition notes.
      - tally unit testbench ``incast`` cases (2.00 transmit events a cycle);
        the incast phase of bench run ``backpressure``
-       (``incast_transmit_rate`` 2.000)
+       (``incast_transmit_rate`` 2.000); bench run ``lanes``, an incast in
+       every tally macro with side drains, late drops and a read
    * - DR-16
      - high
      - Two admissions to one queue on consecutive cycles could decide and
@@ -224,3 +225,49 @@ already settled by the specification but not checked by the testbench.
      - ring node unit testbench, core reset at every word of an answer and
        swept over a command's life; bench run ``core_reset``
        (``core_reset_ring_lost`` 0)
+
+Findings after freeze
+---------------------
+
+This case was found after the RTL freeze with a directed check in the
+testbench, and the tally's RTL was changed for it, with the failing run as
+the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-20
+     - high
+     - An incast gives a tally lane an admission in every cycle, so
+       ``grant`` (candidate valid and no admission) stays low. The candidate
+       register keeps the drain it loaded at the start of the incast, and
+       ``cand_load`` stays low, so a late drop of another queue of the macro
+       stays at the head of the late-drop FIFO with ``late_take`` low. Side
+       drains use only the read and write slots that repeated admissions
+       leave, and never the candidate. A request to the dropped queue then
+       issues as a fresh admission, reads the row without the drop and is
+       decided on the old count. In run ``lanes``, macro 0: the incast to
+       queue 260 starts at edge 45276, the candidate loads a drain of row 3
+       at 45279, the late drop of 4 cells to queue 350 is accepted at 45288,
+       and the request to queue 350 accepted at 45324 reads a count of 33
+       against a threshold of 31 (8,184 free cells, shift 8). It is refused
+       where the specification admits on 29. The drop enters the candidate
+       at edge 45398, when the incast has ended.
+     - Fixed in the tally: each lane flags a late drop in its candidate
+       register that gets no slot (``late_wait``), and the tally counts the
+       cycles in which such a flag, or a late drop at the FIFO head that no
+       lane takes, persists. From the third such cycle a flop closes
+       ``adm_open``, so the top lowers ``ing_adm_ready`` and the lanes get
+       free slots; the readiness rule of ``ing_adm_ready`` names the case.
+       Three flops and about 25 gates. The drop of the example reaches its
+       read stage 10 cycles after acceptance, with ``ing_adm_ready`` low for
+       4 cycles; ``incast_admission_rate`` stays 1.000.
+     - bench run ``lanes``, a late drop during an incast in every tally
+       macro with requests to its queue 8 cycles before it and 36 after it
+       (``late_drop_incast_misses`` 8 of 8 before the fix, 0 after)

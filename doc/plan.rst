@@ -158,6 +158,11 @@ the tally's verdict compare. At SS two gates and 30 um of wire take about
 slack at A0. The placed-timing report prints both as figures
 (``b0_arbiter_slack_ps``, ``b0_compare_slack_ps``).
 
+The B0 patches in ``eco/`` use the arbiter's margin for one more gate level on
+the grants. The tally's floor of 16 cells sits between the threshold registers
+of the arithmetic and compare stages, a path from register to register, so the
+compare stage keeps its whole margin.
+
 Floorplan
 ---------
 
@@ -227,12 +232,21 @@ pins lie on the top's tracks, which the channels absorb.
 Clock tree
 ----------
 
-``clk`` enters at the north edge centre. At the top the tree builder takes the
-partitions' clock pins as macro sinks, with the insertion delay of their timing
-views, and balances them against the top's own registers. Every partition's
-tree is built to one insertion-delay target, 300 ps at SS: the tree stage adds
-BUFx2 cells ahead of a partition's root until its registers' mean arrival is
-within 10 ps of the target. Each macro's clock pins hang on a leaf buffer of
+``clk`` enters at the north edge centre and drives a trunk of BUFx12 cells in
+the middle of the north corridor, a binary tree with every root five stages
+below the pin. Its roots are the five partition clock pins, a tap buffer for
+each group of the top's registers (60 um columns north and south of the die's
+middle) and each of the top's clock gates. The tree builder builds a leaf tree
+under each tap and gate, and the tree stage then pads every root with BUFx2
+cells until its registers meet the latest root, so that the top's registers
+and every partition's see the clock at one insertion delay. The top's clock is
+routed on M4 to M7, where its M5 estimate holds.
+
+Every partition's tree is built to one insertion-delay target, 300 ps at SS:
+the tree stage adds BUFx2 cells ahead of a partition's root until its
+registers' mean arrival is within 10 ps of the target. The tally's own tree
+reaches about 265 ps, so the target costs every cross-boundary path about
+35 ps of uncommon clock. Each macro's clock pins hang on a leaf buffer of
 their own, fed from the net that feeds the nearest register leaf, so that the
 macros stay on the register tree without loading its leaves. Clock gates (``pbm_icg``, test enable from
 ``scan_en``) gate only registers written by configuration.
@@ -245,6 +259,66 @@ M6 straps as their supply pins. The top adds M7 straps across the die, joined
 to the partitions' M6. The static IR-drop limit of 3% per rail is shared, 1.5%
 to each partition and 1.5% to the top, since the two drops add along the path
 from the top's straps to a cell. Each SRAM macro is counted at 2.5 mW.
+
+The sign-off command judges static drop at the typical corner (0.70 V), because
+the configurations name no power corner, so each level's share is 10.5 mV a
+rail. It feeds the top over its M7 pins along their whole length. The top's
+own drop is therefore what lies between an M7 strap and a partition's M6 pins:
+the M6-M7 cuts, and each M6 pin strap between two cuts, which the partition's
+own run takes as ideal.
+
+The current to design for is the bank's, since it is the densest. Its power
+check gives 74.0 mW (run B8), 105.7 mA at 0.70 V over 83.484 x 92.07 um, or
+13.8 uA/um2 on average against the tally's 5.7 uA/um2 (92.6 mW, run T6). The
+eight macros take 69.5 mW of it in the bank's power check of run G1 (8.7 mW
+each: their Liberty power and the 2.5 mW), on 8 x 8.36 x 33.6 um of macro
+area, so the design density under a macro is J = 44 uA/um2. The resistances are those that the command uses for
+ASAP7, which are also the platform's parasitics: M6 0.38 ohm/sq, M7 0.401
+ohm/sq and 8.2 ohm a V6 cut. A 0.288 um M6 pin strap is therefore 1.32 ohm/um,
+and a 0.544 um M7 strap 0.737 ohm/um. With a VDD and a VSS M7 strap every p um
+and the partition's M6 pins of one net every 5.4 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop under a bank macro, each rail
+     - expression
+     - p = 10.8 um, 6 cuts
+     - p = 5.4 um, 21 cuts
+   * - M6 pin strap between two cuts
+     - J x 5.4 x 1.32 x p\ :sup:`2` / 8
+     - 4.6 mV
+     - 1.1 mV
+   * - cuts at one crossing of n cuts
+     - J x 5.4 x p x 8.2 / n
+     - 3.5 mV
+     - 0.5 mV
+   * - top, as the command measures it
+     - sum
+     - 8.1 mV (1.16%)
+     - 1.7 mV (0.24%)
+
+M7 takes the widest width that the kit's width table allows, 0.544 um, so that
+the fewest straps, and the fewest spacings between them, carry the current. The
+first grid (10.8 um) used three quarters of the top's share on its own side of
+the pins, which would leave almost nothing for the chip's grid. At a pitch of
+5.4 um the straps take a quarter of the M7 tracks, which the top can spare,
+since its signals cross the partitions north to south only. The cuts fill each
+crossing on a pitch of 80 nm (48 nm apart, against the deck's 45 nm), 21 under
+a 0.544 x 0.288 um crossing.
+
+In the chip, the M7 straps carry current along their length to the points where
+the chip's grid lands on them. A strap over the macros draws J x p = 0.24 mA
+per um of its length, so between feed points L apart it adds
+0.24 x 0.737 x L\ :sup:`2` / 8 mV. The 8.8 mV that the top's share leaves then
+allows L = 20 um, and :doc:`integration` asks the chip for feed points on every
+M7 strap at most 20 um apart.
+
+Note that the command's ir check places each partition's whole current at one
+node at the partition's centre, joined to each of its M6 pin straps at the one
+point under that node, so its figure for the top depends on how far that column
+lies from the nearest M7 strap and is higher than the expressions above. The
+record of run G1 gives both figures on the early top.
 
 Scan and spares
 ---------------
@@ -303,12 +377,16 @@ finding.
      - 10-cell requests to a queue one below its threshold, in pairs and
        triples on consecutive cycles, pairs 1 and 2 idle cycles apart, after
        64 more cells are held, and on a count with 3 transmit decrements still
-       pending; then shifts of 0, 7 and 15, the free count and the port limit
-       at the threshold, watermark and drop writes
+       pending; a back-to-back pair one and three below the threshold in every
+       tally macro; then shifts of 0, 7 and 15, the free count and the port
+       limit at the threshold, a pair to one queue whose first request is
+       dropped on the port limit, watermark and drop writes
      - every verdict exact, queue fields read back;
        ``admission_burst_misses`` must be 0
    * - ``config``
-     - every register, bad commands, forwarding with ``mgmt_out`` held off
+     - every register, every field of a queue in each tally macro written
+       with all four read back after each write, bad commands, forwarding
+       with ``mgmt_out`` held off
      - register values and statuses
    * - ``parity``
      - corrupted entries transmitted and walked, then every queue and cell
@@ -343,6 +421,23 @@ finding.
      - every response, entries, walk and queue counts, every cell allocated
        exactly once at the end; ``link_overtake_on_time`` must be 32 and
        ``drop_walk_late`` 0
+   * - ``lanes``
+     - in each tally macro in turn: an incast while every row takes four
+       transmits, then one more transmit for every queue; a flood of both
+       ports on four queues of a macro with a read of it waiting; an incast
+       with a late drop of its macro and one of the next macro and a read,
+       then a request to the next macro's queue, which stands four over its
+       threshold until its drop; an incast beside transmits of three other
+       queues, alone, with a request to one of them every 8 cycles, and mixed
+       with requests to them; last, in each macro, an incast beside
+       transmits with a late drop of another queue of the macro, which stands
+       two over its threshold, and requests to that queue 8 cycles before
+       the drop and 36 cycles after it
+     - ``PENDING`` of every queue 0 once quiet and every count exact at a
+       threshold of 1; no transmit port held off during the incasts alone or
+       beside the waiting read; each read answered while its flood lasts;
+       every verdict and queue field exact, and ``late_drop_incast_misses``
+       0
 
 The phases added for review cases can also be run alone, with ``+test=incast``,
 ``admission_burst``, ``link_overtake``, ``drop_walk`` or ``core_reset_ring``.

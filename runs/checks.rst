@@ -61,13 +61,16 @@ the bound tightened on purpose it fails:
    FAIL: mean insertion 310.6 ps, target 200.0 +- 15.0
    FAIL: clock tree of pbm_bank at ss, 2 failures
 
-Scan shift, four-state reset, spares and outline
-------------------------------------------------
+Scan shift, four-state reset, spares, outline and IR sum
+--------------------------------------------------------
 
 ``make check-cases`` runs each of ``scripts/scan_shift.py``,
-``scripts/reset_four_state.py``, ``scripts/check_spares.py`` and
-``scripts/check_outline.py`` on its bad input in ``tests/cases/`` and passes
-only if each fails for the stated reason:
+``scripts/reset_four_state.py``, ``scripts/check_spares.py``,
+``scripts/check_outline.py`` and ``scripts/ir_sum.py`` on its bad input in
+``tests/cases/`` and passes only if each fails for the stated reason.
+``scripts/ir_sum.py`` adds the top's static IR drop to the worst partition's
+on each rail, from the ``ir`` items of each level's ``report.json``. Its two
+cases are an over-budget sum and a partition report without its VSS item:
 
 ::
 
@@ -81,7 +84,33 @@ only if each fails for the stated reason:
    check-cases: check_outline.py tests/cases/check_outline_sliver.def
      FAIL: width 100.000 um is more than 2% from the planned 83.484 um
      FAIL: 2.000 um sliver between the backs of north_0 and north_1
+   check-cases: ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally
+     FAIL: VDD: 3.100% from the top's pins to the cells, over 3.0% (pbm 1.800% + pbm_bank 1.300%)
+   check-cases: ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally
+     FAIL: pbm_tally: no drop/VSS item in its ir check
    check-cases: PASS: every check failed its bad input
+
+Top IR drop with the partitions' current on their pins
+------------------------------------------------------
+
+``scripts/ir_spread.py`` has two bad inputs in ``make check-cases``, both on a
+small top in ``tests/cases/ir_spread_over/``: one partition with two M6 supply
+straps of each net, 19.44 um long, under M7 straps every 10.8 um with one cut a
+crossing. Its report gives 14 mW, ten times the power at which the same top
+passes. The second case gives a partition report without a power check:
+
+::
+
+   check-cases: ir_spread.py tests/cases/ir_spread_over/pbm.def ... --partition tests/cases/ir_spread_over/pbm_bank ...
+     FAIL: VDD: 9.259% (64.81 mV at u_bank0, 22.95 8.46 um) over the top's 1.5%
+     FAIL: VSS: 8.740% (61.18 mV at u_bank0, 4.05 11.16 um) over the top's 1.5%
+   check-cases: ir_spread.py tests/cases/ir_spread_over/pbm.def ... --partition tests/cases/ir_spread_missing/pbm_bank ...
+     FAIL: tests/cases/ir_spread_missing/pbm_bank: the report holds no power check
+
+At 1.4 mW, in a copy made for the purpose, the same top passes with 6.48 mV
+(0.926%) on VDD. Worked by hand for that strap (1 mA spread over 19.44 um, two
+cuts of 8.2 ohm, 7.15 um of strap beyond the last cut), the drop is 6.39 mV.
+OpenROAD's own solution of the small top equals the ngspice one.
 
 Corridor density
 ----------------

@@ -225,8 +225,40 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 24 (34 in the routing check)
      - 2,960 of its own
      - :doc:`top_layout`
+   * - R1
+     - B0, all
+     - synthesis, testbench, sign-off lock, design and bench
+     - none
+     - none
+     - none
+     - none
+     - none
+     - see record
+     - :doc:`b0_function`
+   * - G1
+     - ``pbm``
+     - power grid on early partition views, IR drop estimates
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`top_power_grid`
+   * - G2
+     - ``pbm``
+     - stand-in IR check on the early tops, estimates
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`top_power_grid`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 
 The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
 and the checks of the project's own scripts on bad inputs in :doc:`checks`.
+B0's patches, their size and its testbench on both revisions are in
+:doc:`b0_function`.

@@ -7,7 +7,8 @@ CHECK_STAGE ?= final
 check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.v,build/$(1)/$(CHECK_STAGE).odb)
 check_partitions_pbm = --partition pbm_bank=$(call check_netlist,pbm_bank) --partition pbm_tally=$(call check_netlist,pbm_tally)
 
-CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level))
+CHECK_TARGETS := $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-spares-$(level) check-outline-$(level)) \
+  check-ir-sum check-ir-spread $(foreach level,$(PARTITIONS),check-b0-slack-$(level))
 .PHONY: checks check-cases $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -31,13 +32,39 @@ check-outline-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 
+# Add the top's static IR drop to the worst partition's on each rail, from the
+# sign-off runs of every level, since the command judges each level alone.
+check-ir-sum:
+	$(PYTHON) scripts/ir_sum.py --top build/signoff/pbm $(foreach level,$(PARTITIONS),--partition build/signoff/$(level))
+
+# Solve the top's drop in ngspice with each partition's power spread over its
+# M6 supply pins. It stands in for the command's ir check at the top, which
+# puts a partition's whole current at one node (signoff/pending).
+check-ir-spread:
+	$(PYTHON) scripts/ir_spread.py build/pbm/final.odb --top build/signoff/pbm \
+	  $(foreach level,$(PARTITIONS),--partition build/signoff/$(level)) --out build/pbm/checks/ir_spread
+
+# Setup slack of the B0 stages on the routed partitions, at least 300 ps so
+# that two gate levels on spares fit in a metal-only change.
+define b0_slack_rule
+check-b0-slack-$(1):
+	@mkdir -p build/$(1)/checks
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash scripts/b0_slack.tcl \
+	  > build/$(1)/checks/b0_slack.log 2>&1; status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)' build/$(1)/checks/b0_slack.log; exit $$$$status
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call b0_slack_rule,$(level))))
+
 # Run each check on its bad input. Each must fail, and for the reason given,
 # so that a crash or a missing tool does not count as the expected failure.
 CHECK_CASES := \
   "scan_shift.py pbm_bank tests/cases/check_scan_enable_tied.v --out build/cases/scan_enable_tied|chain 1: .* bits wrong" \
   "reset_four_state.py pbm_bank tests/cases/check_reset_missing.v --out build/cases/reset_missing|res_valid is x" \
   "check_spares.py tests/cases/check_spares_sparse.def|FAIL: 1 tiled squares without every spare kind" \
-  "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs"
+  "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs" \
+  "ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally|FAIL: VDD: 3.100% from the top's pins" \
+  "ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally|FAIL: pbm_tally: no drop/VSS item" \
+  "ir_spread.py tests/cases/ir_spread_over/pbm.def --lef tests/cases/ir_spread_over/pbm_bank.lef --top tests/cases/ir_spread_over/pbm --partition tests/cases/ir_spread_over/pbm_bank --out build/cases/ir_spread_over|FAIL: VDD: 9.259% (64.81 mV at u_bank0" \
+  "ir_spread.py tests/cases/ir_spread_over/pbm.def --lef tests/cases/ir_spread_over/pbm_bank.lef --top tests/cases/ir_spread_over/pbm --partition tests/cases/ir_spread_missing/pbm_bank --out build/cases/ir_spread_missing|FAIL: tests/cases/ir_spread_missing/pbm_bank: the report holds no power check"
 
 check-cases:
 	@mkdir -p build/cases
@@ -50,6 +77,13 @@ check-cases:
 	  grep -q -- "$$expected" $$log || { tail -n 20 $$log; echo "check-cases: FAIL: $$command did not fail with '$$expected'"; exit 1; }; \
 	  grep '^FAIL' $$log | sed 's/^/  /'; \
 	done
+	@echo "check-cases: b0_slack.tcl on the bank with a 0.6 ns clock"
+	@if LEVEL=pbm_bank B0_SDC=tests/cases/b0_slack_fast.sdc FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash \
+	    scripts/b0_slack.tcl > build/cases/b0_slack.log 2>&1; then \
+	  echo "check-cases: FAIL: b0_slack.tcl passed its bad input"; exit 1; \
+	fi
+	@grep -q 'FAIL: B0 stage slack' build/cases/b0_slack.log || { tail -n 20 build/cases/b0_slack.log; exit 1; }
+	@grep '^FAIL' build/cases/b0_slack.log | sed 's/^/  /'
 	@echo "check-cases: PASS: every check failed its bad input"
 
 # B0 against A0 on M1 and every layer under it

@@ -24,7 +24,7 @@ name (`runs/runs.rst`).
 | level | routed | GDS | `signoff run` verdict | failed items |
 |---|---|---|---|---|
 | `pbm_bank` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 26 of 28 checks pass (B8) | routing and drc: 2 M1 minimum-area markers |
-| `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%), routing and drc (M1 minimum area), and the structure item now allowed |
+| `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%, all caught since in `runs/mutants.rst`), routing and drc (M1 minimum area), and the structure item now allowed |
 | `pbm` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (P4) | crossings (listed since), setup (-659.7 ps), hold (-288.9 ps), output hold on scan_out, port-register skew (212 ps) and clock slew, signal slew and capacitance, IR drop (3.6% and 3.7%), routing and drc (M1 minimum area), levels |
 
 The RTL is frozen (`runs/rtl_freeze.rst`): 7,896 cells in a bank, 72,305 in
@@ -49,12 +49,12 @@ area as a goal of its sign-off configuration.
 | outline | about 5:1 | 634.770 x 130.140 um, 4.9:1 | P4 |
 | channels between partitions | 12 um | 6.0 to 6.4 um | P4, `make checks` |
 | routing layers, no signal on M1 | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 and M2 to M7; sign-off's M1 wire length 0 in the bank | B8 |
-| static IR drop | 3% a rail (partitions 1.5%) | bank 0.59%, tally 0.62% | B8, T6 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank 0.59%, tally 0.62%; top 0.22% (VDD) and 0.18% (VSS) on the early top with the partitions' current on their pins, without the top's cells (estimate) | B8, T6, G2 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.8%, tally 3.0%, every tiled square served | `make checks` |
 | clock insertion, partitions | one target, 300 ps at SS | bank 310.6 ps, tally 301.7 ps (mean at the registers); skew 62 and 45 ps | `make clock-trees` |
 | scan chains | every chain shifts | bank 4 chains (longest 419), tally 4 (longest 2,408) | `make checks` |
 | four-state reset | no control output unknown | bank and tally pass, from X and from all ones | `make checks` |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 23 of 30 and 12 of 20; top 90% and 85% | B8, T6, P4 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 30 of 30 and 20 of 20 with the `lanes` run (23 and 12 at T6); top 90% and 85% | B8, `runs/mutants.rst`, P4 |
 | line and branch coverage | 90% | bank 100% and 100%, tally 99.2% and 98.3% | B8, T6 |
 
 ## Open
@@ -67,19 +67,43 @@ area as a goal of its sign-off configuration.
   56,833 cells that keeps every test passing is committed after the freeze,
   with that sign-off report as its reason, and is not yet laid out; its
   unplaced timing shows a new -71 ps path on the drain candidate.
-- The tally's setup miss of 26.7 ps at SS, its nine unbuffered input ports, its
-  surviving mutants (in the side drains, the lane's candidate pick and
-  configuration writes, and the compare's alternative select), and the M1
-  minimum-area markers of both partitions (a VIA12 off the pins).
+- The tally's setup miss of 26.7 ps at SS, its nine unbuffered input ports, and
+  the M1 minimum-area markers of both partitions (a VIA12 off the pins).
 - The plan's designed clock trunk in the north corridor is not built; the
   top's tree is the tree builder's, with the partitions as macro sinks.
 - The top is placed on the tally's views from its globally routed database
   (same LEF); its tree and later stages read the final views.
 - Admissions alternating between queues of one tally macro still stall the
-  macro's other queues, and late drops and configuration accesses to a macro
-  wait while an incast to it lasts (DR-15, partition notes).
+  macro's other queues (DR-15, partition notes). A late drop that waits three
+  cycles for its macro closes admissions until a lane takes it (DR-20).
 - The ECO stage is the project's own repair on the routed database; the scan
   stage itself still joins each scan_out straight to the last flop.
+
+## Revision B0
+
+B0 is the metal-only revision. In every bank a transmit decrement and a
+late-drop reclaim that both wait take turns, and the tally admits to any queue
+that holds fewer than 16 cells (`doc/interface.rst`, Revision B0). The RTL,
+reference model and testbench are A0's with the patches in `eco/`, which make
+applies to a copy in `build/b0/src`, so that A0's sources stay as they are.
+`B0_BANK=a0` leaves out the bank change, for the A0 banks with the B0 tally in
+`build/b0_bank_a0`.
+
+| target | what it does |
+|---|---|
+| `make b0-src` | copies `rtl/` and `tb/` and applies the patches |
+| `make b0-synth` | synthesizes each level of the copy with the project's script |
+| `make b0-gates` | counts the cells that each change adds |
+| `make b0-bench` | runs B0's twelve testbench runs |
+| `make b0-directed` | runs `reclaim` and `small_queue` on A0, where they must fail, and on B0 |
+
+The sign-off configurations are `signoff/pbm_bank_b0.toml`,
+`signoff/pbm_tally_b0.toml` and `signoff/pbm_b0.toml`
+(`-D revision=b0_bank_a0` for the A0 banks). Each starts from A0's final
+database with placement, base layers, M1, pins and the clock tree frozen. In
+run R1 the B0 testbench passes on B0, with `reclaim_share` 0.407 (0.000 on A0)
+and 52 admissions below 16 cells, and the sign-off command passes design and
+bench for both revisions. B0 has no layout yet.
 
 ## Using the repository
 
@@ -100,9 +124,16 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make build/LEVEL/final.gds` | one level through every stage to GDS |
 | `make signoff` | every level to GDS, `signoff run --record` on each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level in `build/handoff/` |
-| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, and each of them on its bad input |
+| `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, the IR drop of top and partition added on each rail, the top's IR drop with each partition's current on its pins, and each of them on its bad input |
 | `make flat-timing`, `make clock-trees`, `make corridors` | flat timing in `sta`, clock insertion and skew of each level, the top's corridor density |
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
+
+The sign-off command's ir check at the top puts each partition's whole current
+into one node, so `scripts/ir_spread.py` (`make check-ir-spread`) stands in for
+the top's drop. It spreads each partition's power from its own run evenly over
+its M6 supply pins, sets the top's cells at their power from the top's run,
+solves the grid that OpenROAD exports in ngspice at the typical corner
+(0.70 V) and holds each rail to the top's 1.5%.
 
 Everything is built under `build/`. A stage is redone when the content of its
 scripts or inputs changes. `make signoff` takes hours and runs outside CI.
@@ -117,7 +148,7 @@ scripts or inputs changes. `make signoff` takes hours and runs outside CI.
 | `tests/` | unit testbenches, the clock-gate model for simulation, and the checks' bad inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys synthesis and the OpenROAD stages, one script a stage |
-| `eco/` | the nets that the ECO stage routes again, by level |
+| `eco/` | the nets that the ECO stage routes again, by level, and B0's patches and make rules |
 | `scripts/` | the project's own checks, cell counts and content stamps |
 | `designs/`, `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `doc/` | the specification, plan, constraints, integration notes and design review |
