@@ -3,6 +3,11 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
 set a0_dir $::env(A0_DIR)
 read_db $a0_dir/final.odb
+
+# Read A0's parasitics ahead of the constraints, whose port budgets count from
+# the built tree's mean arrival.
+read_spef $a0_dir/final.spef
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -182,7 +187,6 @@ proc report_figures {revision points} {
     puts [format "FIGURE %s_changed_hold_%s_ps %.1f" $revision $corner [worst_through $points $corner min]]
   }
 }
-read_spef $a0_dir/final.spef
 set a0_points [changed_points]
 report_figures a0 $a0_points
 report_checks -through $a0_points -scenes ss -path_delay max -fields {slew capacitance fanout} \
