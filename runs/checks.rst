@@ -141,3 +141,26 @@ onto the tally's copy it also fails on the annotation:
 
    parasitics: 87549 drivers without, 83384 of them with loads; 331 partly without
    FAIL: 83384 loaded drivers without parasitics and 331 partly without
+
+Base-layer XOR
+--------------
+
+``scripts/xor_base_layers.py`` XORs two streams of one level on M1 and every
+layer under it, as the kit's layer-properties file ``asap7.lyp`` names them
+(wells, fins, active, implants and Vt layers, gate, gate cut, LIG, LISD, V0 and
+M1, with their pin, label and blockage purposes), and fails on any difference
+or on a cell layer missing from the A0 stream. ``make xor-check-case``
+generates a small A0 stream from two kit cells with ``tests/cases/xor_streams.py``,
+a B0 stream that moves only an M2 wire and a V1 via, and one that also moves
+an M1 rail by one track. The first passes and the second fails:
+
+::
+
+   $ make xor-check-case
+   xor-check-case: b0_upper.gds
+   xor-check-case: b0_moved_m1.gds
+     FAIL: M1/drawing 19/0 differs: 2 XOR polygons, 0 texts, first at (0.000, 0.800) um
+   xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail
+
+Its first run on a real pair, the bank's A0 and B0 streams, failed too; the
+record is :doc:`b0_layout`.

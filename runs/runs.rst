@@ -255,10 +255,20 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - not run
      - :doc:`top_power_grid`
+   * - E1
+     - B0, ``pbm_bank``
+     - B0 stage on A0's routed bank, GDS; sign-off routing, frozen, rtl and slack
+     - +9.3
+     - 0
+     - -1.4
+     - none
+     - 0 (routing check); base-layer XOR 55 on M1
+     - as A0
+     - :doc:`b0_layout`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 
 The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
 and the checks of the project's own scripts on bad inputs in :doc:`checks`.
 B0's patches, their size and its testbench on both revisions are in
-:doc:`b0_function`.
+:doc:`b0_function`, and B0's layout of the bank in :doc:`b0_layout`.
