@@ -298,8 +298,8 @@ foreach step $steps {
       lassign [nearest_spare $first $nets] inst distance
       lappend used $inst
 
-      # Spares are do-not-touch, which forbids a new connection, so lift it
-      # for the change and set it again after.
+      # Spares are do-not-touch, on which the database refuses to connect a
+      # pin (ODB-0370), so lift it for the change and set it again after.
       $inst setDoNotTouch 0
       foreach {pin name} $second {
         set iterm [$inst findITerm $pin]
