@@ -225,6 +225,36 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 24 (34 in the routing check)
      - 2,960 of its own
      - :doc:`top_layout`
+   * - B9
+     - ``pbm_bank``
+     - ECO stage, GDS, sign-off run
+     - +9.2
+     - 0
+     - -1.5
+     - 0
+     - 0
+     - 1,374
+     - :doc:`bank_closure`
+   * - T7
+     - ``pbm_tally``
+     - global routing; detailed routing stopped out of memory
+     - +7 (global route)
+     - 0
+     - +8 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`tally_layout`
+   * - E1
+     - ``pbm``
+     - trunk and repair on global-route parasitics, on early views
+     - -51.7 (global route)
+     - see record
+     - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
    * - R1
      - B0, all
      - synthesis, testbench, sign-off lock, design and bench

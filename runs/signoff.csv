@@ -38,18 +38,18 @@ pbm_bank,bench_link_overtake_on_time,32
 pbm_bank,bench_spread_enqueue_rate,1
 pbm_bank,bench_spread_transmit_rate,2
 pbm_bank,bench_transmit_rate,1.776
-pbm_bank,cell_area_um2,1389.63
+pbm_bank,cell_area_um2,1374.09
 pbm_bank,core_area_um2,7311.84
 pbm_bank,die_area_um2,7686.37
 pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
-pbm_bank,hold_slack_ns,0.005917
+pbm_bank,hold_slack_ns,-0.00152
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9833
-pbm_bank,setup_slack_ns,0.005815
-pbm_bank,synth_cells,7896
-pbm_bank,timed_endpoints,9102
-pbm_bank,wire_length_um,86290.9
+pbm_bank,power_mw,73.9699
+pbm_bank,setup_slack_ns,0.009195
+pbm_bank,synth_cells,7894
+pbm_bank,timed_endpoints,9098
+pbm_bank,wire_length_um,84336.5
 pbm_tally,bench_admission_burst_misses,0
 pbm_tally,bench_admission_latency,6
 pbm_tally,bench_chain_latency,6

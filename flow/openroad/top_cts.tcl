@@ -16,14 +16,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The partitions' registers sit this far behind their clock pins at SS, since
-# each partition's tree is built to it; the top's groups are padded to match.
-set partition_insertion [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
 set balance_tolerance 10.0
 set group_width 60.0
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # find the partitions and the north corridor
 set partitions {}
@@ -166,116 +162,9 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Follow each root's clock net down through buffers and gates to its registers.
-proc root_sinks {iterm} {
-  set found {}
-  set pending {}
-  foreach output [[$iterm getInst] getITerms] {
-    if {[$output isOutputSignal]} {
-      lappend pending [$output getNet]
-    }
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend found [$inst getName]/[[$load getMTerm] getName]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file dirname [info script]]/clock_procs.tcl
 
-# The late SS arrival at each root's registers, or at a partition's pin plus
-# its tree with the same late derate.
-proc ss_arrival {pin_name} {
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  if {$arrival eq ""} {
-    error "no clk arrival at $pin_name"
-  }
-  return $arrival
-}
-proc root_arrival {root} {
-  global partition_insertion
-  lassign $root x y iterm name
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    set times {}
-    foreach sink [root_sinks $iterm] {
-      lappend times [ss_arrival $sink]
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-  }
-  return [expr {[ss_arrival $name/clk] + 1.05 * $partition_insertion}]
-}
-
-# Bring every root to the latest one with delay buffers ahead of it, so that
-# the top's registers and the partitions' see the clock together.
-proc insert_delay {iterm index} {
-  global block delay_master dbu row_height
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
-  set out [odb::dbNet_create $block clknet_balance_$index]
-  $out setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {$x - [$delay_master getWidth]}] [expr {$y + round(2 * $row_height * $dbu)}]
-  $buffer setPlacementStatus PLACED
-}
-# The latest root at the first pass sets the target, which stays fixed, so
-# that a root padded past it never drags the others along.
-set balance_count 0
-set target ""
-for {set pass 0} {$pass < 6} {incr pass} {
-  set arrivals {}
-  foreach root $roots {
-    lappend arrivals [root_arrival $root]
-  }
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}$arrivals]
-  }
-  foreach root $roots arrival $arrivals {
-    puts [format "pass %d root %s: %.1f ps" $pass [lindex $root 3] $arrival]
-  }
-  set added 0
-  foreach root $roots arrival $arrivals {
-    set short [expr {$target - $arrival}]
-    if {$short > 600.0} {
-      error [format "%s is %.1f ps short of %.1f ps, more than padding should mend" [lindex $root 3] $short $target]
-    }
-    if {$short > $balance_tolerance} {
-      # a BUFx2 in a chain adds about 19 ps at SS
-      set count [expr {max(1, round($short / 19.0))}]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_delay [lindex $root 2] $balance_count
-        incr balance_count
-        incr added
-      }
-    }
-  }
-  puts [format "balance pass %d: target %.1f ps, %d buffers added" $pass $target $added]
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-foreach root $roots arrival $arrivals {
-  puts [format "root %s: %.1f ps" [lindex $root 3] $arrival]
-}
+lassign [balance_roots $roots clkbuf_balance $balance_tolerance {estimate_parasitics -placement}] target balance_count
 puts [format "FIGURE top_clock_target_ss_ps %.1f with %d trunk and %d balance buffers" $target $trunk_count $balance_count]
 
 global_connect

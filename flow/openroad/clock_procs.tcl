@@ -1,0 +1,147 @@
+# Clock balancing shared by the top's tree and routing stages
+
+# The partitions' registers sit this far behind their clock pins at SS, since
+# each partition's tree is built to it; the top's roots are padded to match.
+set partition_insertion [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
+
+# Follow each root's clock net down through buffers and gates to its registers.
+proc root_sinks {iterm} {
+  set found {}
+  set pending {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      lappend pending [$output getNet]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found [$inst getName]/[[$load getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The late SS arrival at each root's registers, or at a partition's pin plus
+# its tree with the same late derate.
+proc ss_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no clk arrival at $pin_name"
+  }
+  return $arrival
+}
+proc root_arrival {root} {
+  global partition_insertion
+  lassign $root x y iterm name
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set times {}
+    foreach sink [root_sinks $iterm] {
+      lappend times [ss_arrival $sink]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  }
+  return [expr {[ss_arrival $name/clk] + 1.05 * $partition_insertion}]
+}
+
+# Bring every root to the latest one with delay buffers ahead of it, so that
+# the top's registers and the partitions' see the clock together.
+proc insert_delay {iterm name} {
+  global row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {$x - [$delay_master getWidth]}] [expr {$y + round(2 * $row_height * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+# The latest root at the first pass sets the target, which stays fixed, so
+# that a root padded past it never drags the others along. Returns the
+# target and the number of buffers added, named after the prefix.
+proc balance_roots {roots prefix tolerance refresh} {
+  set added_all 0
+  set target ""
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set arrivals {}
+    foreach root $roots {
+      lappend arrivals [root_arrival $root]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$arrivals]
+    }
+    set added 0
+    foreach root $roots arrival $arrivals {
+      puts [format "pass %d root %s: %.1f ps" $pass [lindex $root 3] $arrival]
+      set short [expr {$target - $arrival}]
+      if {$short > 600.0} {
+        error [format "%s is %.1f ps short of %.1f ps, more than padding should mend" [lindex $root 3] $short $target]
+      }
+      if {$short > $tolerance} {
+        # a BUFx2 in a chain adds about 19 ps at SS
+        set count [expr {max(1, round($short / 19.0))}]
+        for {set index 0} {$index < $count} {incr index} {
+          insert_delay [lindex $root 2] ${prefix}_$added_all
+          incr added_all
+          incr added
+        }
+      }
+    }
+    puts [format "balance pass %d: target %.1f ps, %d buffers added" $pass $target $added]
+    if {$added == 0} {
+      break
+    }
+    eval $refresh
+  }
+  return [list $target $added_all]
+}
+
+# The roots of a built top: each partition's clock pin, each tap buffer's
+# input and the clock pin of each clock gate that the trunk feeds.
+proc clock_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[string match clkbuf_tap_* [$inst getName]]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {![regexp {^clkbuf_(trunk|balance|grt_balance)_} $driver]} {
+        continue
+      }
+    } else {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend roots [list $x $y $iterm [$inst getName]]
+  }
+  return $roots
+}

@@ -1,0 +1,62 @@
+Bank closure
+============
+
+Run B9 takes the bank through the flow of this session: two scan chains of
+about 800 flops, every input port buffered at placement, and the chain ends
+buffered by the scan stage. The sign-off command's whole run
+(``signoff run signoff/pbm_bank.toml --record``) passed 25 checks, among them
+design, equivalence, LVS, electrical, crossings, clocks, IR, power, bench,
+coverage, gate simulation and mutants, and failed three:
+
+::
+
+   FAIL  slack    fail hold/func/FF: -0.00152 ns (at least 0), tx1_tag[0] to u_tx1.arrival[0]$_SDFF_PN0_/D;
+                  1 of 4461 endpoints miss, by 0.00152 ns in all
+   FAIL  routing  fail pending/rules/Min_Area/M1: nothing fails under the pending row
+                  pbm_bank:routing:rules/Min_Area/M1: remove the row
+   FAIL  drc      fail pending/rule/M1.A.1: nothing fails under the pending row
+                  pbm_bank:drc:rule/M1.A.1: remove the row
+   SIGNOFF FAIL pbm_bank (not signed off): 25 passed; failed: routing, drc, slack
+
+The routing and DRC items fail only because the bank no longer has the two
+M1 minimum-area markers of B8, so their pending rows were removed. The hold
+miss is on one input: the capture register sees the clock 35 ps after the
+register that the port budget counts from, and global-route hold repair's
+8 ps margin left 1.5 ps short on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B8
+     - B9
+   * - setup WNS at SS
+     - +5.8 ps
+     - +9.2 ps
+   * - hold WNS at FF
+     - +5.9 ps
+     - -1.5 ps (one endpoint)
+   * - M1 minimum-area markers, routing and deck
+     - 2 and 2
+     - 0 and 0
+   * - utilization (sign-off)
+     - 50.5%
+     - 50.3%
+   * - static IR drop
+     - 0.59%
+     - 0.59% (4.2 mV)
+   * - port-register skew, clock skew
+     - not recorded
+     - 13.8 ps, 36.4 ps
+   * - B0 arbiter slack at SS, routed and extracted
+     - 351 ps at placement
+     - 330.8 ps (``make check-b0-slack-pbm_bank``)
+   * - scan chains, longest
+     - 4, 419 flops
+     - 2, 837 flops, shift simulation passes
+   * - spares
+     - 3.8%
+     - 3.90%, every tiled square served, arbiter group 0.8 um away
+
+The ECO stage now swaps threshold-voltage flavours on the last misses
+(``flow/openroad/eco_vt.tcl``). Run B10 applies it to B9's routed database.
