@@ -79,11 +79,12 @@ proc insert_delay {iterm name} {
 }
 # The latest root at the first pass sets the target, which stays fixed, so
 # that a root padded past it never drags the others along. Returns the
-# target and the number of buffers added, named after the prefix.
-proc balance_roots {roots prefix tolerance refresh} {
+# target and the number of buffers added, named after the prefix, after at
+# most the given number of passes, with the refresh script between them.
+proc balance_roots {roots prefix tolerance refresh {passes 6}} {
   set added_all 0
   set target ""
-  for {set pass 0} {$pass < 6} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set arrivals {}
     foreach root $roots {
       lappend arrivals [root_arrival $root]
@@ -109,7 +110,7 @@ proc balance_roots {roots prefix tolerance refresh} {
       }
     }
     puts [format "balance pass %d: target %.1f ps, %d buffers added" $pass $target $added]
-    if {$added == 0} {
+    if {$added == 0 || $pass == $passes - 1} {
       break
     }
     eval $refresh
