@@ -245,7 +245,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - see record
      - :doc:`tally_layout`
-   * - E1
+   * - D1
      - ``pbm``
      - trunk and repair on global-route parasitics, on early views
      - -51.7 (global route)

@@ -24,7 +24,7 @@ the tally.
      - 12, 732 flops (run T7)
    * - ``pbm`` (own)
      - 4 on ``clk``, 1 on ``mgmt_clk``
-     - 4 of 665 flops, 1 of 416 (development run E1)
+     - 4 of 665 flops, 1 of 416 (development run D1)
 
 The longest chain falls from 2,408 to 837 flops, so a full load shifts 2.9
 times faster at the same 100 MHz.

@@ -43,13 +43,13 @@ With 5% late and early derates, the uncommon part of a cross-boundary path's
 clock costs about a tenth of its latency, since the launch is derated late and
 the capture early. In P4 the top's registers sat at 747 ps and the partitions'
 at 513 to 539 ps, with only the root buffer in common, so such a path lost
-about 60 ps to OCV besides the 210 ps step itself. In E1 every register sits
+about 60 ps to OCV besides the 210 ps step itself. In D1 every register sits
 at about 628 ps and the trunk down to the first split (the root buffer and
 one stage, about 100 ps) is common, so the loss is about 53 ps and there is no
 step. The 35 ps that a 265 ps partition target would remove is worth 3.5 ps
 more.
 
-Development run E1 (early views)
+Development run D1 (early views)
 --------------------------------
 
 The stage was developed on early views: the bank's from its globally routed
@@ -62,7 +62,7 @@ rebuilt on the partitions' final views in this run.
 
    * - figure
      - P4 (tree builder)
-     - E1 (trunk, early views)
+     - D1 (trunk, early views)
    * - roots at SS, late
      - partitions' pins 190 ps, registers to 658 ps (tree stage)
      - 617.9 to 636.1 ps against a target of 627.9 ps (29 roots)
@@ -74,16 +74,26 @@ rebuilt on the partitions' final views in this run.
      - +113 ps (placement parasitics)
    * - global-route repair time, design / setup / hold
      - hold not ended after 45 min
-     - 50 s / 710 s / 578 s
+     - 34 s / 483 s / 400 s
    * - top WNS and hold WNS after global-route repair
      - not run
-     - -124.9 ps (38 endpoints, worst ``u_bank0/scan_in[0]``) and +8.05 ps
+     - -51.7 ps and +8.0 ps
 
 The first balancing pass padded every root by an estimate of 14 ps a buffer,
 and later passes let a root padded past the target raise it, so every root
 chased the others: 454 buffers and a target that rose from 628 to 752 ps.
 The target now stays at the first pass's latest root, and the count rounds
 the shortfall by 19 ps a buffer, the step measured at SS.
+
+On global-route parasitics the balance did not hold. With the routed leaf
+trees the top's registers reached 652 to 804 ps (mean 699.7 ps) while the
+partitions' registers sat at 640 to 657 ps (their pins plus 315 ps): the
+largest groups, ``south_5`` with 375 sinks and ``south_4`` with 299, came out
+170 and 100 ps later than at the tree stage. The global-route stage now pads
+the roots once more on its own parasitics before repair, and its first trial
+stopped on inconsistent parasitics (``EST-0104``) once buffers were added; it
+now pads within an incremental route. Smaller groups, so that no leaf tree
+serves more than about 150 sinks, are the next change for the spread.
 
 Hold repair on global-route parasitics now ends in under ten minutes, since
 the top's registers and the partitions' see one insertion delay; the cause of
@@ -94,6 +104,6 @@ What is not checked
 -------------------
 
 The port-register skew, clock slew at TT, the spread of the top's own
-arrivals and flat timing were not measured on E1, since it has no routed
+arrivals and flat timing were not measured on D1, since it has no routed
 partitions under it. They come from the top's next whole run on the
 partitions' final views.

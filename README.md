@@ -14,70 +14,68 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Nothing is signed off yet. Every level has been taken through placement, spare
-cells, the clock tree, global and detailed routing, an ECO stage, fill and GDS,
-and the sign-off command has run whole on each partition. What failed is listed
-in `signoff/pending` with its figure; the main misses are below. The figures
-come from the flow and RTL of commit `67a5cb1`, in the runs that the tables
-name (`runs/runs.rst`).
+Nothing is signed off yet. The figures below come from the runs that each row
+names (`runs/runs.rst`), on the flow and RTL of this README's commit unless
+the row says otherwise.
 
-| level | routed | GDS | `signoff run` verdict | failed items |
-|---|---|---|---|---|
-| `pbm_bank` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 26 of 28 checks pass (B8) | routing and drc: 2 M1 minimum-area markers |
-| `pbm_tally` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (T6) | size (66,787 cells, limit 60,000), setup at SS (-26.7 ps), input port buffers, mutants (76.7% and 60%, all caught since in `runs/mutants.rst`), routing and drc (M1 minimum area), and the structure item now allowed |
-| `pbm` | yes, 0 router violations after the ECO stage | yes | SIGNOFF FAIL, 21 checks pass (P4) | crossings (listed since), setup (-659.7 ps), hold (-288.9 ps), output hold on scan_out, port-register skew (212 ps) and clock slew, signal slew and capacitance, IR drop (3.6% and 3.7%), routing and drc (M1 minimum area), levels |
+| level | stage reached | `signoff run` verdict | what fails |
+|---|---|---|---|
+| `pbm_bank` | GDS and views (B9, B10) | SIGNOFF FAIL, 25 checks pass (B9) | hold at FF by 1.5 ps on one input path; B10 applies the ECO stage's threshold-voltage swaps to it, and its sign-off run is recorded in `runs/bank_closure.rst` when it ends |
+| `pbm_tally` | T7 (RTL before DR-20) to global routing; T8 (this RTL) in layout | last whole run T6, on the frozen RTL | T7's detailed routing was stopped twice out of memory; T6's misses stand in `signoff/pending` until a new run |
+| `pbm` | trunk and global-route repair on early views (D1) | last whole run P4 | the top was not rebuilt on the partitions' final views; P4's misses stand in `signoff/pending` |
 
-The RTL is frozen (`runs/rtl_freeze.rst`): 7,896 cells in a bank, 72,305 in
-the tally and 15,830 of the top's own, with an outline of 634.770 x 130.140 um
-(82,609 um2) at 54% partition utilization, which now bounds each level's die
-area as a goal of its sign-off configuration.
+The tally's RTL changed twice after freeze, each time with a sign-off or
+testbench report as the reason: the area reduction (66,787 to 56,833 cells
+without buffers and ties, against 60,000) and the DR-20 fix for late drops
+during an incast (three flops and about 25 gates). Its outline is rederived
+at 54% from the netlist: 224.100 x 92.070 um (20,633 um2, against 23,094 um2
+at freeze).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +5.8 ps, tally -26.7 ps (43 endpoints), top see flat timing | B8, T6, P4 |
-| hold at FF, both modes | met at sign-off | bank +5.9 ps, tally +2.7 ps, top see flat timing | B8, T6, P4 |
-| flat timing across the hierarchy | met | func mode misses setup at SS on 1,021 endpoints (worst -685.6 ps) and hold at FF on 977 (worst -286.7 ps), all between the top's registers and the partitions; shift mode meets setup; inside the partitions hold is +6.1 and +2.7 ps | P4 |
-| slack of the B0 stages at A0 | at least 300 ps | bank arbiter 351 ps, tally compare 328 ps at placement; not yet read on the routed databases | B4, T5 |
-| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.98 and 1.776 | bench `workload` |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +9.2 ps; tally +7 ps on global-route parasitics (T7); top -51.7 ps on global-route parasitics (D1, early views) | B9, T7, D1 |
+| hold at FF, both modes | met at sign-off | bank -1.5 ps on one input (B9); tally +8.0 ps and top +8.0 ps on global-route parasitics | B9, T7, D1 |
+| flat timing across the hierarchy | met | not run since P4, where the top's clock came 210 ps after the partitions' | P4 |
+| top clock roots at SS | within 20 ps of the partitions' | 617.9 to 636.1 ps against 627.9 ps at the tree stage; 652 to 804 ps (mean 699.7) at global routing against 640 to 657 ps, before the global-route balancing now in the flow | D1 |
+| slack of the B0 stages at A0 | at least 300 ps | bank arbiter 330.8 ps routed and extracted; tally compare 327 ps at placement | B9-flow database, T7 |
+| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.983 and 1.783 | bench `workload` |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
-| transmit rate during an incast to one queue | 2.0 a cycle | 2.000 | bench `backpressure` |
+| transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
+| late drops during an incast decided in time | every one | 8 of 8 macros (0 misses) | bench `lanes` |
 | admission verdict and chain response latency | 7 and 9 cycles | 6 and 6 | bench `latency` |
-| SLVT share | 35% of cells | none in the synthesized netlists; repair may add some | `make synth` |
-| partition utilization, spares included | 54% at RTL freeze | bank 49.1% at the outline (set by the macros) and 50.5% routed; tally 54.0% at the outline and 58.1% placed | B8, T6 |
-| outline | about 5:1 | 634.770 x 130.140 um, 4.9:1 | P4 |
-| channels between partitions | 12 um | 6.0 to 6.4 um | P4, `make checks` |
-| routing layers, no signal on M1 | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 and M2 to M7; sign-off's M1 wire length 0 in the bank | B8 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank 0.59%, tally 0.62%; top 0.22% (VDD) and 0.18% (VSS) on the early top with the partitions' current on their pins, without the top's cells (estimate) | B8, T6, G2 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.8%, tally 3.0%, every tiled square served | `make checks` |
-| clock insertion, partitions | one target, 300 ps at SS | bank 310.6 ps, tally 301.7 ps (mean at the registers); skew 62 and 45 ps | `make clock-trees` |
-| scan chains | every chain shifts | bank 4 chains (longest 419), tally 4 (longest 2,408) | `make checks` |
-| four-state reset | no control output unknown | bank and tally pass, from X and from all ones | `make checks` |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 18 of 20; tally 30 of 30 and 20 of 20 with the `lanes` run (23 and 12 at T6); top 90% and 85% | B8, `runs/mutants.rst`, P4 |
-| line and branch coverage | 90% | bank 100% and 100%, tally 99.2% and 98.3% | B8, T6 |
+| SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
+| partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
+| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1, on T7's tally | D1 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank 0.59%; tally 0.62% (T6); top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B9, T6, G2 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served | B9 |
+| clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage) | B9, T7 |
+| scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
+| four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
+| mutants caught | 85% of all, 70% in control logic | bank passes (B9); tally 30 of 30 and 20 of 20 with the `lanes` run; top 90% and 85% | B9, `runs/mutants.rst`, P4 |
+| line and branch coverage | 90% | bank passes (B9); tally 99.2% and 98.3% (T6) | B9, T6 |
 
 ## Open
 
-- The top's clock: its registers see the clock about 210 ps after the
-  partitions' registers at SS, so flat timing fails between them. The top is
-  routed as its tree stage left it (no repair on global-route parasitics) and
-  was placed on the tally's views from its globally routed database.
-- The tally misses its size limit by 6,787 cells at freeze. A reduction to
-  56,833 cells that keeps every test passing is committed after the freeze,
-  with that sign-off report as its reason, and is not yet laid out; its
-  unplaced timing shows a new -71 ps path on the drain candidate.
-- The tally's setup miss of 26.7 ps at SS, its nine unbuffered input ports, and
-  the M1 minimum-area markers of both partitions (a VIA12 off the pins).
-- The plan's designed clock trunk in the north corridor is not built; the
-  top's tree is the tree builder's, with the partitions as macro sinks.
-- The top is placed on the tally's views from its globally routed database
-  (same LEF); its tree and later stages read the final views.
+- The top is not rebuilt on the partitions' final views, so flat timing,
+  port-register skew, clock slew and the top's sign-off run stand as in P4.
+  The trunk (`runs/top_clock.rst`) balances the roots to within 10 ps at the
+  tree stage, but on global-route parasitics the largest leaf trees came out
+  up to 170 ps later; the global-route stage now pads the roots again, and
+  smaller groups are the next step for the spread.
+- The tally's routing needs about 22 GB at eight threads and 17,000 to
+  23,000 violations in its first pass; T7 was stopped twice by the
+  out-of-memory killer while other runs shared the machine. T8 routes the
+  current RTL.
+- The tally's placed utilization (58.4%) is over the floorplan check's 56%,
+  since placement repair adds 13.8% to the synthesized cells.
+- M1 minimum area: the bank's markers are gone in B9; the tally's and the
+  top's stand from T6 and P4. B0's base-layer XOR of the bank finds 55 M1
+  differences, the V1 landing pads that the router places past the end of an
+  M1 pin (`runs/b0_layout.rst`).
 - Admissions alternating between queues of one tally macro still stall the
-  macro's other queues (DR-15, partition notes). A late drop that waits three
-  cycles for its macro closes admissions until a lane takes it (DR-20).
-- The ECO stage is the project's own repair on the routed database; the scan
-  stage itself still joins each scan_out straight to the last flop.
+  macro's other queues (DR-15, partition notes).
 
 ## Revision B0
 
