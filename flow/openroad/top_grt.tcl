@@ -19,18 +19,19 @@ pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # Balance the clock's roots again on global-route parasitics, in one pass,
-# then route the new buffers. The tree stage balanced the roots on its M5
-# estimate, and on the early views the routed leaf trees then put the top's
-# registers 50 ps after the partitions' on average.
+# then route again with the new buffers in place. The tree stage balanced the
+# roots on its M5 estimate, and on the early views the routed leaf trees then
+# put the top's registers 50 ps after the partitions' on average. An
+# incremental route around the padding left the parasitics inconsistent for
+# repair (EST-0104), so the whole route is redone.
 source [file dirname [info script]]/clock_procs.tcl
-global_route -start_incremental
 estimate_parasitics -global_routing
 lassign [balance_roots [clock_roots] clkbuf_grt_balance 10.0 {} 1] target added
 puts [format "FIGURE top_grt_clock_target_ss_ps %.1f with %d more balance buffers" $target $added]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental
+global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics, timing each step: with the trunk the
