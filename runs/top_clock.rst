@@ -89,11 +89,13 @@ On global-route parasitics the balance did not hold. With the routed leaf
 trees the top's registers reached 652 to 804 ps (mean 699.7 ps) while the
 partitions' registers sat at 640 to 657 ps (their pins plus 315 ps): the
 largest groups, ``south_5`` with 375 sinks and ``south_4`` with 299, came out
-170 and 100 ps later than at the tree stage. The global-route stage now pads
-the roots once more on its own parasitics before repair, and its first trial
-stopped on inconsistent parasitics (``EST-0104``) once buffers were added; it
-now pads within an incremental route. Smaller groups, so that no leaf tree
-serves more than about 150 sinks, are the next change for the spread.
+170 and 100 ps later than at the tree stage. Padding the roots again at the global-route stage was tried and taken out:
+buffers added with the database's own calls after the global-route
+parasitics were estimated left the resizer's parasitics inconsistent
+(``EST-0104``) for the repair that follows, even after a second whole route.
+The next changes are to pad with the resizer's own buffer insertion at that
+stage, and to use smaller groups, so that no leaf tree serves more than about
+150 sinks.
 
 Hold repair on global-route parasitics now ends in under ten minutes, since
 the top's registers and the partitions' see one insertion delay; the cause of

@@ -1,4 +1,4 @@
-# Clock balancing shared by the top's tree and routing stages
+# Clock balancing of the top's tree stage
 
 # The partitions' registers sit this far behind their clock pins at SS, since
 # each partition's tree is built to it; the top's roots are padded to match.
@@ -116,33 +116,4 @@ proc balance_roots {roots prefix tolerance refresh {passes 6}} {
     eval $refresh
   }
   return [list $target $added_all]
-}
-
-# The roots of a built top: each partition's clock pin, each tap buffer's
-# input and the clock pin of each clock gate that the trunk feeds.
-proc clock_roots {} {
-  set roots {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set iterm [$inst findITerm clk]
-    } elseif {[string match clkbuf_tap_* [$inst getName]]} {
-      set iterm [$inst findITerm A]
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [[$other getInst] getName]
-        }
-      }
-      if {![regexp {^clkbuf_(trunk|balance|grt_balance)_} $driver]} {
-        continue
-      }
-    } else {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend roots [list $x $y $iterm [$inst getName]]
-  }
-  return $roots
 }

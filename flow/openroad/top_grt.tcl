@@ -18,25 +18,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
-# Balance the clock's roots again on global-route parasitics, in one pass,
-# then route again with the new buffers in place. The tree stage balanced the
-# roots on its M5 estimate, and on the early views the routed leaf trees then
-# put the top's registers 50 ps after the partitions' on average. An
-# incremental route around the padding left the parasitics inconsistent for
-# repair (EST-0104), so the whole route is redone.
-source [file dirname [info script]]/clock_procs.tcl
-estimate_parasitics -global_routing
-lassign [balance_roots [clock_roots] clkbuf_grt_balance 10.0 {} 1] target added
-puts [format "FIGURE top_grt_clock_target_ss_ps %.1f with %d more balance buffers" $target $added]
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
-estimate_parasitics -global_routing
-
 # Repair on global-route parasitics, timing each step: with the trunk the
 # top's registers and the partitions' see one insertion delay, so hold
 # repair meets tens of picoseconds rather than the 289 ps of an unbalanced tree.
+estimate_parasitics -global_routing
 foreach {step command} {
   design {repair_design}
   setup {repair_timing -setup -skip_pin_swap}

@@ -38,7 +38,7 @@ at freeze).
 | setup at SS, 1.125 GHz, both modes | met at sign-off | bank +9.2 ps; tally +7 ps on global-route parasitics (T7); top -51.7 ps on global-route parasitics (D1, early views) | B9, T7, D1 |
 | hold at FF, both modes | met at sign-off | bank -1.5 ps on one input (B9); tally +8.0 ps and top +8.0 ps on global-route parasitics | B9, T7, D1 |
 | flat timing across the hierarchy | met | not run since P4, where the top's clock came 210 ps after the partitions' | P4 |
-| top clock roots at SS | within 20 ps of the partitions' | 617.9 to 636.1 ps against 627.9 ps at the tree stage; 652 to 804 ps (mean 699.7) at global routing against 640 to 657 ps, before the global-route balancing now in the flow | D1 |
+| top clock roots at SS | within 20 ps of the partitions' | 617.9 to 636.1 ps against 627.9 ps at the tree stage; 652 to 804 ps (mean 699.7) at global routing against 640 to 657 ps, with no balancing after global routing | D1 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 330.8 ps routed and extracted; tally compare 327 ps at placement | B9-flow database, T7 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.983 and 1.783 | bench `workload` |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
@@ -62,8 +62,9 @@ at freeze).
   port-register skew, clock slew and the top's sign-off run stand as in P4.
   The trunk (`runs/top_clock.rst`) balances the roots to within 10 ps at the
   tree stage, but on global-route parasitics the largest leaf trees came out
-  up to 170 ps later; the global-route stage now pads the roots again, and
-  smaller groups are the next step for the spread.
+  up to 170 ps later. Padding again at the global-route stage stopped on
+  inconsistent parasitics and is not in the flow; it and smaller groups are
+  the next steps.
 - The tally's routing needs about 22 GB at eight threads and 17,000 to
   23,000 violations in its first pass; T7 was stopped twice by the
   out-of-memory killer while other runs shared the machine. T8 routes the
