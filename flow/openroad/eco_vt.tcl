@@ -16,9 +16,11 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# The margins cover the difference between this extraction and sign-off's,
-# which read 1.5 ps of hold short where this one read 2.4 ps over.
-set hold_margin 8.0
+# The margins cover the difference between this extraction, made before
+# fill, and sign-off's. With 8 ps, run B10 still missed hold by 1.5 ps at FF
+# on tx1_tag[0] to u_tx1.arrival[0], a path that this extraction read more
+# than 8 ps over, so the hold margin is 15 ps.
+set hold_margin 15.0
 set setup_margin 5.0
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
