@@ -60,3 +60,9 @@ register that the port budget counts from, and global-route hold repair's
 
 The ECO stage now swaps threshold-voltage flavours on the last misses
 (``flow/openroad/eco_vt.tcl``). Run B10 applies it to B9's routed database.
+
+Run B10 applied the swaps to B9's routed database (86 cells, none on the
+failing path) and its sign-off run, stopped after the timing checks, read the
+same miss: -1.507 ps at FF from ``tx1_tag[0]`` to ``u_tx1.arrival[0]``. The
+stage's own extraction, made before fill, had read that path more than 8 ps
+over, so the hold margin of the swaps is now 15 ps; run B11 applies it.
