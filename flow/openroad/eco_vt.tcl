@@ -87,7 +87,7 @@ foreach {side step scene margin guard} [list min 1 $ff $hold_margin 40.0 max -1 
   set other [expr {$side eq "min" ? "max" : "min"}]
   # Read every path before the first swap, which invalidates them.
   set work {}
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 -sort_by_slack -scenes $scene -slack_max $margin] {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack -scenes $scene -slack_max $margin] {
     lappend work [$path_end pin] [path_cells $path_end]
   }
   puts "[expr {[llength $work] / 2}] endpoints within $margin ps of a $side miss"
