@@ -65,4 +65,7 @@ Run B10 applied the swaps to B9's routed database (86 cells, none on the
 failing path) and its sign-off run, stopped after the timing checks, read the
 same miss: -1.507 ps at FF from ``tx1_tag[0]`` to ``u_tx1.arrival[0]``. The
 stage's own extraction, made before fill, had read that path more than 8 ps
-over, so the hold margin of the swaps is now 15 ps; run B11 applies it.
+over, so the hold margin of the swaps is now 15 ps, and the analysis reads
+every endpoint within it (1,338 at FF) rather than the worst 200. Run B11
+applies it: 444 swaps, ``place_in_buffer_157`` on the failing path among
+them, which the stage's extraction then reads at +14.6 ps.
