@@ -22,6 +22,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # than 8 ps over, so the hold margin is 15 ps.
 set hold_margin 15.0
 set setup_margin 5.0
+
+# A cell slowed for hold must keep this much setup slack. This extraction
+# read the bank's worst setup path 85 ps better than sign-off did, and run
+# B11, with 40 ps, ended 0.9 ps short of setup on issue_index[3] to
+# forward_entry[1].
+set setup_guard 100.0
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 
@@ -83,7 +89,7 @@ proc pin_slack {cell side} {
 # Slow down cells on hold misses where setup has room, then speed up cells on
 # setup misses where hold has room, nearest the endpoint first.
 set swaps {}
-foreach {side step scene margin guard} [list min 1 $ff $hold_margin 40.0 max -1 $ss $setup_margin 20.0] {
+foreach {side step scene margin guard} [list min 1 $ff $hold_margin $setup_guard max -1 $ss $setup_margin 20.0] {
   set other [expr {$side eq "min" ? "max" : "min"}]
   # Read every path before the first swap, which invalidates them.
   set work {}
