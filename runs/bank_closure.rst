@@ -69,3 +69,9 @@ over, so the hold margin of the swaps is now 15 ps, and the analysis reads
 every endpoint within it (1,338 at FF) rather than the worst 200. Run B11
 applies it: 444 swaps, ``place_in_buffer_157`` on the failing path among
 them, which the stage's extraction then reads at +14.6 ps.
+
+B11's sign-off run, stopped after the timing checks, met hold everywhere but
+missed setup at SS by 0.9 ps on ``issue_index[3]`` to ``forward_entry[1]``:
+the swaps had slowed cells whose setup slack the stage's extraction read
+85 ps better than sign-off did. The swaps for hold now keep 100 ps of setup
+on every cell they slow; run B12 applies that.

@@ -93,9 +93,11 @@ largest groups, ``south_5`` with 375 sinks and ``south_4`` with 299, came out
 buffers added with the database's own calls after the global-route
 parasitics were estimated left the resizer's parasitics inconsistent
 (``EST-0104``) for the repair that follows, even after a second whole route.
-The next changes are to pad with the resizer's own buffer insertion at that
-stage, and to use smaller groups, so that no leaf tree serves more than about
-150 sinks.
+Groups of 30 um instead of 60 um were tried on the same early views and did
+not help: 112 trunk buffers, 511 padding buffers and a target of 651.8 ps at
+the tree stage, then 660 to 904 ps (mean 715.2 ps) at global routing against
+648 to 684 ps in the partitions. The next change is to pad at the
+global-route stage with the resizer's own buffer insertion.
 
 Hold repair on global-route parasitics now ends in under ten minutes, since
 the top's registers and the partitions' see one insertion delay; the cause of

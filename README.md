@@ -63,8 +63,8 @@ at freeze).
   The trunk (`runs/top_clock.rst`) balances the roots to within 10 ps at the
   tree stage, but on global-route parasitics the largest leaf trees came out
   up to 170 ps later. Padding again at the global-route stage stopped on
-  inconsistent parasitics and is not in the flow; it and smaller groups are
-  the next steps.
+  inconsistent parasitics and is not in the flow, and 30 um groups did not
+  help.
 - The tally's routing needs about 22 GB at eight threads and 17,000 to
   23,000 violations in its first pass; T7 was stopped twice by the
   out-of-memory killer while other runs shared the machine. T8 routes the
