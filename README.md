@@ -20,7 +20,7 @@ the row says otherwise.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B9, B10) | SIGNOFF FAIL, 25 checks pass (B9) | hold at FF by 1.5 ps on one input path; B10 applies the ECO stage's threshold-voltage swaps to it, and its sign-off run is recorded in `runs/bank_closure.rst` when it ends |
+| `pbm_bank` | GDS and views (B9 to B12) | SIGNOFF FAIL, 25 checks pass (B9, the last whole run) | B9: hold at FF by 1.5 ps on one input path. The ECO stage's threshold-voltage swaps closed it in B11 but cost 0.9 ps of setup; B12 keeps 100 ps of setup on every slowed cell (`runs/bank_closure.rst`) |
 | `pbm_tally` | T7 (RTL before DR-20) to global routing; T8 (this RTL) in layout | last whole run T6, on the frozen RTL | T7's detailed routing was stopped twice out of memory; T6's misses stand in `signoff/pending` until a new run |
 | `pbm` | trunk and global-route repair on early views (D1) | last whole run P4 | the top was not rebuilt on the partitions' final views; P4's misses stand in `signoff/pending` |
 
