@@ -245,6 +245,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - see record
      - :doc:`tally_layout`
+   * - T8
+     - ``pbm_tally``
+     - detailed routing (0 violations), ECO stage
+     - +70.5 (routed, extracted before fill)
+     - see record
+     - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`tally_layout`
    * - D1
      - ``pbm``
      - trunk and repair on global-route parasitics, on early views

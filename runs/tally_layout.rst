@@ -74,3 +74,31 @@ at 22 GB, at 70% and at 30% of its first pass, with 12,553 and 17,122
 violations open, while other runs held the rest of the 47 GB. T7's RTL
 predates the DR-20 fix, so it was not routed again; T8 routes the fixed RTL
 with the machine's memory kept for it.
+
+T8
+--
+
+T8 lays out the RTL with the DR-20 fix (61,950 cells, 5,096 of them buffers)
+on an outline of 224.100 x 92.070 um. Setup after placement repair was
++207 ps with ideal clocks, +28 ps after the tree and -0.4 ps on one endpoint
+after global-route repair; hold +8.0 ps. The tree reached its registers at
+305.5 ps with two root buffers.
+
+Detailed routing ended with no violation after 1 h 40 min at eight threads,
+peaking at 22.9 GB:
+
+::
+
+   Completing 100% with 16254 violations.     (first pass)
+   Completing 100% with 2773 violations.
+   Completing 100% with 1899 violations.
+   ...
+   Completing 100% with 0 violations.
+   FIGURE route_drc_violations 0
+
+On the routed database, extracted before fill, setup at SS is +70.5 ps
+(``adm_queue[2]`` to ``adm_repeat_q[2]``). The ECO stage's swap analysis
+then read -285.7 ps of setup after its 94 swaps, which the swaps cannot
+explain, since each slowed cell kept 100 ps of setup; this is not understood
+and is the first thing to read on T8's sign-off run. No sign-off run of T8 was
+made in this session.

@@ -21,7 +21,7 @@ the row says otherwise.
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B9 to B12) | SIGNOFF FAIL, 25 checks pass (B9, the last whole run) | B9: hold at FF by 1.5 ps on one input path. The ECO stage's threshold-voltage swaps closed it in B11 but cost 0.9 ps of setup; B12 keeps 100 ps of setup on every slowed cell (`runs/bank_closure.rst`) |
-| `pbm_tally` | T7 (RTL before DR-20) to global routing; T8 (this RTL) in layout | last whole run T6, on the frozen RTL | T7's detailed routing was stopped twice out of memory; T6's misses stand in `signoff/pending` until a new run |
+| `pbm_tally` | T8 (this RTL) routed with no violation, ECO stage | last whole run T6, on the frozen RTL | T8 has no sign-off run yet; T6's misses stand in `signoff/pending` until one |
 | `pbm` | trunk and global-route repair on early views (D1) | last whole run P4 | the top was not rebuilt on the partitions' final views; P4's misses stand in `signoff/pending` |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
@@ -65,10 +65,12 @@ at freeze).
   up to 170 ps later. Padding again at the global-route stage stopped on
   inconsistent parasitics and is not in the flow, and 30 um groups did not
   help.
-- The tally's routing needs about 22 GB at eight threads and 17,000 to
-  23,000 violations in its first pass; T7 was stopped twice by the
-  out-of-memory killer while other runs shared the machine. T8 routes the
-  current RTL.
+- The tally's routing needs about 23 GB at eight threads and 1 h 40 min
+  (16,254 violations in its first pass, 0 at the end in T8); T7 was stopped
+  twice by the out-of-memory killer while other runs shared the machine. T8
+  has no sign-off run, and the ECO stage's swap analysis read -285.7 ps of
+  setup after its swaps where the routed database reads +70.5 ps, which is
+  not understood.
 - The tally's placed utilization (58.4%) is over the floorplan check's 56%,
   since placement repair adds 13.8% to the synthesized cells.
 - M1 minimum area: the bank's markers are gone in B9; the tally's and the
