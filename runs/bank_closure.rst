@@ -75,3 +75,37 @@ missed setup at SS by 0.9 ps on ``issue_index[3]`` to ``forward_entry[1]``:
 the swaps had slowed cells whose setup slack the stage's extraction read
 85 ps better than sign-off did. The swaps for hold now keep 100 ps of setup
 on every cell they slow; run B12 applies that.
+
+B12's sign-off run, stopped after the timing checks, read the same as B11:
+hold met everywhere, setup at SS 0.9 ps short on ``issue_index[3]`` to
+``forward_entry[1]``. Two cells on that path, ``_07468_`` (INVx1) and
+``place1612`` (BUFx5), were slowed from L to R for a hold path that shares
+them, and the stage's extraction still read more than 100 ps of setup
+through both. The extraction is made before fill, which the sign-off
+parasitics include, so the next attempt is to place fill in the analysis
+session too (it writes no database, so the fill there does not reach the
+layout) and time the swaps on parasitics that match sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold at FF
+     - setup at SS
+     - swaps
+   * - B9
+     - -1.5 ps (``tx1_tag[0]``)
+     - +9.2 ps
+     - none
+   * - B10
+     - -1.5 ps
+     - not read
+     - 86 (8 ps margin, worst 200 endpoints)
+   * - B11
+     - met
+     - -0.9 ps (``issue_index[3]``)
+     - 444 (15 ps margin, every endpoint, 40 ps setup kept)
+   * - B12
+     - met
+     - -0.9 ps
+     - 444 (100 ps setup kept)

@@ -235,6 +235,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 1,374
      - :doc:`bank_closure`
+   * - B12
+     - ``pbm_bank``
+     - ECO stage with threshold-voltage swaps, GDS, sign-off timing
+     - -0.9
+     - -0.9
+     - met
+     - 0
+     - not run
+     - 1,374
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory

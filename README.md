@@ -20,7 +20,7 @@ the row says otherwise.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B9 to B12) | SIGNOFF FAIL, 25 checks pass (B9, the last whole run) | B9: hold at FF by 1.5 ps on one input path. The ECO stage's threshold-voltage swaps closed it in B11 but cost 0.9 ps of setup; B12 keeps 100 ps of setup on every slowed cell (`runs/bank_closure.rst`) |
+| `pbm_bank` | GDS and views (B9 to B12) | SIGNOFF FAIL, 25 checks pass (B9, the last whole run) | B9: hold at FF by 1.5 ps on one input path. The ECO stage's threshold-voltage swaps closed it in B11 and B12 but cost 0.9 ps of setup at SS, since their analysis extracts before fill (`runs/bank_closure.rst`) |
 | `pbm_tally` | T8 (this RTL) routed with no violation, ECO stage | last whole run T6, on the frozen RTL | T8 has no sign-off run yet; T6's misses stand in `signoff/pending` until one |
 | `pbm` | trunk and global-route repair on early views (D1) | last whole run P4 | the top was not rebuilt on the partitions' final views; P4's misses stand in `signoff/pending` |
 
