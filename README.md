@@ -104,7 +104,13 @@ The sign-off configurations are `signoff/pbm_bank_b0.toml`,
 database with placement, base layers, M1, pins and the clock tree frozen. In
 run R1 the B0 testbench passes on B0, with `reclaim_share` 0.407 (0.000 on A0)
 and 52 admissions below 16 cells, and the sign-off command passes design and
-bench for both revisions. B0 has no layout yet.
+bench for both revisions. The bank's B0 layout (run E1, `make b0-layout`,
+`runs/b0_layout.rst`) maps the arbiter change onto the spares beside it with
+no cell added, moved or resized, is proved equal to the patched RTL by the
+sign-off command's rtl check, and fails the base-layer XOR
+(`make xor-check`) on 55 M1 differences, the V1 landing pads that the router
+places past the end of an M1 pin. The tally's B0 layout, B0's sign-off runs,
+the hand-off of both revisions and release 1.0 are not done.
 
 ## Using the repository
 
