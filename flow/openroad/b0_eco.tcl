@@ -217,8 +217,9 @@ if {$count == 0} {
 }
 set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-# Collect the free spares of each kind: a gate with its output open and every
-# input on its group's tie net, or a flop whose D is on it.
+# Collect the free spares of each kind: a gate with its output open, or on
+# the stub net that A0's ECO stage gave it, and every input on its group's tie
+# net, or a flop whose D is on it.
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
@@ -227,7 +228,8 @@ foreach inst [$block getInsts] {
   set tie_net [$block findNet spare_${group}_low]
   set idle 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
       set idle 0
     }
     if {[$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
@@ -307,6 +309,13 @@ foreach step $steps {
           error "[$inst getName] has no pin $pin"
         }
         set old [$iterm getNet]
+        if {$old ne "NULL" && [$old getName] eq "[$inst getName]_$pin"} {
+          # Drop the output's stub net with its VIA12 and M2. The via's M1
+          # lies inside the pin, so M1 stays as it was.
+          $iterm disconnect
+          odb::dbNet_destroy $old
+          set old NULL
+        }
         if {[$iterm isOutputSignal] && $old ne "NULL"} {
           # the flop's output stays on its chain and takes the name's loads
           dict set aliases $name $old

@@ -48,9 +48,7 @@ set buffered [buffer_port_nets OUTPUT eco_port_buffer]
 incr buffered [buffer_port_nets INPUT eco_in_buffer]
 puts "FIGURE eco_port_buffers $buffered"
 
-# Route again the nets that sign-off's routing check reported, from the
-# level's list, since the router treated M1 as fixed and left a pin's M1
-# below the minimum area there.
+# route again the nets that the level's list in eco/ names
 set list [file join [file dirname [info script]] .. .. eco $level.nets]
 set rerouted 0
 if {[file exists $list]} {
@@ -72,6 +70,142 @@ if {[file exists $list]} {
   close $stream
 }
 puts "FIGURE eco_rerouted_nets $rerouted"
+
+# Remove the tie cells and buffers left driving nothing, and route again each
+# net that fed one. Synthesis drove each scan_out through a buffer from a tie
+# cell, and once the scan stage moved the port to its chain, the netlist named
+# that buffer as a second driver of the port. A cell removed after routing
+# leaves its input net's last VIA12 where the pin was, with only the via's own
+# 396 nm2 of M1, so the input net is routed again here. Spares are
+# do-not-touch and stay.
+set removed 0
+set feeds {}
+while 1 {
+  set dead {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} {
+      continue
+    }
+    set inst [lindex $drivers 0]
+    if {[$inst isDoNotTouch] || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend dead $net $inst
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach {net inst} $dead {
+    puts "removing [$inst getName] ([[$inst getMaster] getName]), which drives only [$net getName]"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend feeds [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+set unrouted 0
+foreach name [lsort -unique $feeds] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    puts "routing $name again, which fed a removed cell"
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "FIGURE dead_drivers_removed $removed"
+puts "FIGURE eco_rerouted_feeds $unrouted"
+
+# Give every spare gate's output a VIA12 and an M2 stub. B0 may change V1 and
+# above only, so every spare pin must hold its via in A0. The inputs have
+# theirs from the routed tie nets, but an output drives nothing and the router
+# leaves it bare. The stubs are drawn as special wiring, which the router keeps
+# and routes around, and become ordinary wires after routing, since the router
+# drops an ordinary wire of a net with one pin. The router holds no corner
+# spacing to special wiring, so a 20 nm block on each next track beside each
+# end of a stub keeps line ends away until the stub is converted.
+source [file dirname [info script]]/stub_procs.tcl
+set m2 [[$db getTech] findLayer M2]
+set via12 [[$db getTech] findVia VIA12]
+set half [expr {[$m2 getWidth] / 2}]
+set pitch 36
+set outputs [bare_spare_outputs $block]
+
+# pick each stub's point, and the nets that leave a stub no point with room
+collect_m2 $block
+set stubs {}
+set tight 0
+set moved {}
+foreach {iterm points} $outputs {
+  set inst [$iterm getInst]
+  set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $inst setDoNotTouch 1
+  lassign [best_stub $net $points] x y before after room in_way
+  if {$room < 0} {
+    incr tight
+    foreach owner $in_way {
+      if {$owner ne "" && ![string match spare_*_Y [$owner getName]]} {
+        lappend moved $owner
+      }
+    }
+  }
+  lappend on_track($y) [expr {$x - $before}] [expr {$x + $after}] $net
+  lappend stubs $net $iterm [list $x $y $before $after]
+}
+
+# Route again each net in the way, so that the router takes it around the
+# stubs.
+set moved [lsort -unique $moved]
+foreach net $moved {
+  if {[$net getWire] ne "NULL"} {
+    puts "routing [$net getName] again, around a spare stub"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "FIGURE eco_spare_stubs [expr {[llength $stubs] / 3}]"
+puts "FIGURE eco_spare_stubs_tight $tight"
+puts "FIGURE eco_stub_rerouted_nets [llength $moved]"
+
+# Draw the stubs and their blocks as special wiring. A block goes only where
+# its track holds no other M2 within a pitch, so that no routed wire or pin
+# access has to move for it.
+collect_m2 $block
+foreach {net iterm stub} $stubs {
+  lassign $stub x y before after
+  lappend on_track($y) [expr {$x - $before}] [expr {$x + $after}] $net
+}
+foreach {net iterm stub} $stubs {
+  lassign $stub x y before after
+  $net setSpecial
+  $iterm setSpecial
+  set wiring [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wiring $m2 [expr {$x - $before}] [expr {$y - $half}] [expr {$x + $after}] [expr {$y + $half}] NONE
+  odb::dbSBox_create $wiring $via12 $x $y NONE
+  foreach track [list [expr {$y - $pitch}] [expr {$y + $pitch}]] {
+    foreach {low high} [list [expr {$x - $before - 20}] [expr {$x - $before}] [expr {$x + $after}] [expr {$x + $after + 20}]] {
+      if {[m2_free $track [expr {$low - $pitch}] [expr {$high + $pitch}]]} {
+        odb::dbSBox_create $wiring $m2 $low [expr {$track - $half}] $high [expr {$track + $half}] NONE
+      }
+    }
+  }
+}
 
 # Legalize the new buffers alone: every other cell is locked around the
 # placer, so that no routed cell moves.
@@ -102,5 +236,15 @@ if {[file exists $out_dir/reports/eco_drc.rpt]} {
   close $stream
 }
 puts "FIGURE eco_drc_violations $violations"
+
+# turn the stubs into ordinary wires
+foreach {net iterm stub} $stubs {
+  foreach wiring [$net getSWires] {
+    odb::dbSWire_destroy $wiring
+  }
+  $iterm clearSpecial
+  $net clearSpecial
+  draw_stub $net {*}$stub
+}
 
 write_db $out_dir/5_eco.odb

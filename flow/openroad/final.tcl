@@ -4,48 +4,50 @@ if {$level eq "pbm"} {
   set max_routing_layer M7
 }
 read_db $out_dir/5_eco.odb
-set block [ord::get_db_block]
 
-# Remove the tie cells and buffers left driving nothing. Synthesis drove each
-# scan_out through a buffer from a tie cell, and once the scan stage moved the
-# port to its chain, the netlist named that buffer as a second driver of the
-# port. Spares are do-not-touch and stay.
-set removed 0
-while 1 {
-  set dead {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set drivers {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || [llength $drivers] != 1} {
-      continue
-    }
-    set inst [lindex $drivers 0]
-    if {[$inst isDoNotTouch] || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend dead $net $inst
-  }
-  if {[llength $dead] == 0} {
-    break
-  }
-  foreach {net inst} $dead {
-    puts "removing [$inst getName] ([[$inst getMaster] getName]), which drives only [$net getName]"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+# Check the spare output stubs with the router's own checker. The ECO
+# stage's router kept its spacing to each stub but not the corner spacing to
+# a line end on the next track, and its checker reused its own view of the
+# design, so the check runs here on the database as written. A stub that
+# meets a marker moves to the point with the widest margin to the routed M2,
+# or comes off if no point keeps a margin, so that the spare check names its
+# pin. A marker at a tile edge of the checker is false and names no stub.
+source [file dirname [info script]]/stub_procs.tcl
+set block [ord::get_db_block]
+drt::check_drc -output_file $out_dir/reports/stub_drc.rpt
+set stream [open $out_dir/reports/stub_drc.rpt]
+set report [read $stream]
+close $stream
+set marked {}
+foreach marker [lrange [split [string map {"violation type:" "\x01"} $report] "\x01"] 1 end] {
+  foreach name [regexp -all -inline {net:spare_[0-9]+_[A-Za-z0-9]+_Y\M} $marker] {
+    lappend marked [string range $name 4 end]
   }
 }
-puts "FIGURE dead_drivers_removed $removed"
+set marked [lsort -unique $marked]
+collect_m2 $block
+set moved 0
+set dropped 0
+foreach {iterm points} [bare_spare_outputs $block] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ni $marked} {
+    continue
+  }
+  lassign [best_stub $net $points] x y before after room
+  if {$room < 0} {
+    puts "taking the stub of [$net getName] off, since no point keeps its spacing"
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+    continue
+  }
+  puts "moving the stub of [$net getName] to $x $y"
+  draw_stub $net $x $y $before $after
+  lappend on_track($y) [expr {$x - $before}] [expr {$x + $after}] $net
+  incr moved
+}
+puts "FIGURE final_stub_markers [llength $marked]"
+puts "FIGURE final_stubs_moved $moved"
+puts "FIGURE final_stubs_dropped $dropped"
 
 # Fill every empty site with fillers of each Vt flavor, since the filler
 # placer matches the implant of each gap (an LVT gap took no RVT filler,

@@ -58,13 +58,15 @@ $(call partition_files,5_grt.odb): build/%/5_grt.odb: build/%/4_cts.odb build/st
 $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb build/stamps/route.tcl.hash
 	$(call partition_stage,route)
 
-# Repairs that sign-off reported on the routed database: port buffers and
-# the nets that the level's list in eco/ names for a new route.
-$(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash
+# Repairs on the routed database: threshold-voltage swaps, port buffers, the
+# nets that the level's list in eco/ names for a new route, dead drivers and
+# spare output stubs.
+$(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
+    build/stamps/stub_procs.tcl.hash
 	$(call partition_stage,eco)
 $(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
 
-$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco.odb build/stamps/final.tcl.hash
+$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
 	$(call partition_stage,final)
 
 # Stream out with the kit's cell GDS and, at the top, the partitions' own. The
@@ -166,10 +168,11 @@ build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/top_grt.tcl.hash build/sta
 build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 	$(call top_stage,route,route)
 
-build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash $(wildcard eco/pbm.nets)
+build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash \
+    $(wildcard eco/pbm.nets)
 	$(call top_stage,eco,eco)
 
-build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash
+build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
 	$(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
