@@ -68,6 +68,9 @@ Scan shift, four-state reset, spares, outline and IR sum
 ``scripts/reset_four_state.py``, ``scripts/check_spares.py``,
 ``scripts/check_outline.py`` and ``scripts/ir_sum.py`` on its bad input in
 ``tests/cases/`` and passes only if each fails for the stated reason.
+``check_spares_via.def`` is a routed spare group whose NAND2 output has a net
+but no VIA12 (``spare_0_NAND2x1/Y has no VIA12 on its M1``); it also lacks
+most kinds of a group, which the case does not depend on.
 ``scripts/ir_sum.py`` adds the top's static IR drop to the worst partition's
 on each rail, from the ``ir`` items of each level's ``report.json``. Its two
 cases are an over-budget sum and a partition report without its VSS item:
@@ -81,6 +84,10 @@ cases are an over-budget sum and a partition report without its VSS item:
    check-cases: check_spares.py tests/cases/check_spares_sparse.def
      FAIL: 1 spare flops not clocked or not on a chain
      FAIL: 1 tiled squares without every spare kind
+   check-cases: check_spares.py tests/cases/check_spares_via.def
+     FAIL: 1 spare groups lack a kind, for example spare_0
+     FAIL: 1 tiled squares without every spare kind
+     FAIL: 1 spare pins without a VIA12 and a legal M1 enclosure
    check-cases: check_outline.py tests/cases/check_outline_sliver.def
      FAIL: width 100.000 um is more than 2% from the planned 83.484 um
      FAIL: 2.000 um sliver between the backs of north_0 and north_1

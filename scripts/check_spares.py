@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--exempt", type=float, default=0.5,
                         help="a square with less than this fraction of rows is exempt")
     parser.add_argument("--b0-distance", type=float, default=10.0, help="um from a B0 stage to a group")
+    parser.add_argument("--routed", action="store_true",
+                        help="fail when the database holds no routing, instead of leaving the pin vias out")
     args = parser.parse_args()
     lefs = args.lef or (layout_db.partition_lefs() if args.database.endswith(".def") else [])
     block = layout_db.load(args.database, lefs)
@@ -143,6 +145,26 @@ def main():
                 failures.append(f"the nearest spare group is {distance:.1f} um from the {label} cells of "
                                 f"{stage}, over {args.b0_distance:g} um")
 
+    # Look for a VIA12 on every signal pin of every spare. B0 may change V1
+    # and above only, so each pin must already hold its via and a legal M1.
+    if any(net.getWire() is not None for net in block.getNets()):
+        pins, bare, past = spare_pin_vias(block, spares)
+        say(f"{pins - len(bare)} of {pins} spare signal pins hold a VIA12 with a legal M1 enclosure")
+        for problem in bare[:10]:
+            say(f"  {problem}")
+        say(f"FIGURE spare_pins_without_via_{level} {len(bare)}")
+        # Count the pins whose via's M1 stands past the pin, since a B0 route
+        # that moves such a via changes M1. This is a figure, not a failure.
+        say(f"{len(past)} spare pins hold their VIA12 with its M1 partly past the pin, such as "
+            f"{', '.join(past[:3]) or 'none'}")
+        say(f"FIGURE spare_pins_via_past_pin_{level} {len(past)}")
+        if bare:
+            failures.append(f"{len(bare)} spare pins without a VIA12 and a legal M1 enclosure")
+    elif args.routed:
+        failures.append(f"{args.database} holds no routing, so the spare pin vias can't be checked")
+    else:
+        say("spare pin vias not checked: the database holds no routing")
+
     for failure in failures:
         say(f"FAIL: {failure}")
     if failures:
@@ -243,6 +265,96 @@ def reaches_chain(net, backward):
             if len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential():
                 frontier.append(inputs[0].getNet() if backward else outputs[0].getNet())
     return False
+
+
+def spare_pin_vias(block, spares):
+    """Count the spares' signal pins, and name each one that lacks a VIA12.
+    A pin holds one when the cell draws its own V1 (the pin reaches M2), or
+    when a via of its net has its cut on the pin's M1 and the via's M1, merged
+    with the pin, meets the technology LEF's minimum area."""
+    m1 = block.getDataBase().getTech().findLayer("M1")
+    cut = m1.getUpperLayer()
+    least = m1.getArea() * block.getDbUnitsPerMicron() ** 2
+    vias = {}
+    pins = 0
+    bare = []
+    past = []
+    for inst in spares:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            name = f"{inst.getName()}/{iterm.getMTerm().getName()} ({inst.getMaster().getName()})"
+            geometries = iterm.getGeometries()
+            if any(layer == cut for layer, _ in geometries):
+                continue
+            net = iterm.getNet()
+            if net is None:
+                bare.append(f"{name} has no net")
+                continue
+            shapes = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for layer, rect in geometries if layer == m1]
+            if net.getName() not in vias:
+                vias[net.getName()] = wire_vias(net, m1, cut)
+            landed = [enclosure for cut_box, enclosure in vias[net.getName()]
+                      if any(overlap(cut_box, shape) for shape in shapes)]
+            if not landed:
+                bare.append(f"{name} has no VIA12 on its M1")
+            elif not any(union_area(shapes + [enclosure]) >= least for enclosure in landed):
+                bare.append(f"{name} has M1 below the minimum area of {m1.getArea() * 1e6:.0f} nm2 at its VIA12")
+            elif not any(covered(enclosure, shapes) for enclosure in landed):
+                past.append(name)
+    return pins, bare, past
+
+
+def wire_vias(net, m1, cut):
+    """The cut and the M1 enclosure of each via from M1 in a net's wire."""
+    found = []
+    if net.getWire() is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if not shape.shape.isVia():
+                continue
+            via = shape.shape.getTechVia() or shape.shape.getVia()
+            x, y = shape.shape.getViaXY()
+            boxes = {box.getTechLayer().getName(): (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                     for box in via.getBoxes()}
+            if cut.getName() in boxes and m1.getName() in boxes:
+                found.append((boxes[cut.getName()], boxes[m1.getName()]))
+    return found
+
+
+def covered(box, shapes):
+    """Whether the shapes together cover the box."""
+    clipped = [(max(box[0], shape[0]), max(box[1], shape[1]), min(box[2], shape[2]), min(box[3], shape[3]))
+               for shape in shapes]
+    clipped = [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
+    return bool(clipped) and union_area(clipped) == (box[2] - box[0]) * (box[3] - box[1])
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def union_area(rects):
+    """Area covered by a few rectangles, by strips between their x edges."""
+    edges = sorted({rect[0] for rect in rects} | {rect[2] for rect in rects})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                area += (high - low) * (right - left)
+                top = high
+            elif high > top:
+                area += (high - top) * (right - left)
+                top = high
+    return area
 
 
 def stage_cells(block, stage):

@@ -25,7 +25,7 @@ check-reset-$(1):
 	$(PYTHON) scripts/reset_four_state.py $(1) $(call check_netlist,$(1)) $(check_partitions_$(1)) --out build/$(1)/checks/reset_four_state
 
 check-spares-$(1):
-	$(PYTHON) scripts/check_spares.py build/$(1)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/check_spares.py build/$(1)/$(CHECK_STAGE).odb $(if $(filter 5_route 5_eco final,$(CHECK_STAGE)),--routed)
 
 check-outline-$(1):
 	$(PYTHON) scripts/check_outline.py build/$(1)/$(CHECK_STAGE).odb
@@ -60,6 +60,7 @@ CHECK_CASES := \
   "scan_shift.py pbm_bank tests/cases/check_scan_enable_tied.v --out build/cases/scan_enable_tied|chain 1: .* bits wrong" \
   "reset_four_state.py pbm_bank tests/cases/check_reset_missing.v --out build/cases/reset_missing|res_valid is x" \
   "check_spares.py tests/cases/check_spares_sparse.def|FAIL: 1 tiled squares without every spare kind" \
+  "check_spares.py tests/cases/check_spares_via.def|FAIL: 1 spare pins without a VIA12" \
   "check_outline.py tests/cases/check_outline_sliver.def|FAIL: 2.000 um sliver between the backs" \
   "ir_sum.py --top tests/cases/ir_sum_over/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_over/pbm_tally|FAIL: VDD: 3.100% from the top's pins" \
   "ir_sum.py --top tests/cases/ir_sum_missing/pbm --partition tests/cases/ir_sum_over/pbm_bank --partition tests/cases/ir_sum_missing/pbm_tally|FAIL: pbm_tally: no drop/VSS item" \
