@@ -398,12 +398,18 @@ puts "rerouted nets: $rerouted"
 
 # Route the touched nets on M2 and up, the layers set above. The other nets
 # keep their wires, but the detailed router may still move a neighbour's
-# wires and vias to clear a violation.
+# wires and vias to clear a violation. The unused spares' output stubs are
+# held as special wiring meanwhile, since the router finds no access point on
+# such a pin once its stub covers it (DRT-1231).
+source [file dirname [info script]]/stub_procs.tcl
+set held [hold_stubs $block]
+puts "FIGURE b0_stubs_held [expr {[llength $held] / 3}]"
 global_route -end_incremental
 detailed_route \
   -output_drc $out_dir/reports/b0_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+release_stubs $held
 set violations 0
 if {[file exists $out_dir/reports/b0_drc.rpt]} {
   set stream [open $out_dir/reports/b0_drc.rpt]

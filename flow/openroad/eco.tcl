@@ -141,7 +141,6 @@ puts "FIGURE eco_rerouted_feeds $unrouted"
 # end of a stub keeps line ends away until the stub is converted.
 source [file dirname [info script]]/stub_procs.tcl
 set m2 [[$db getTech] findLayer M2]
-set via12 [[$db getTech] findVia VIA12]
 set half [expr {[$m2 getWidth] / 2}]
 set pitch 36
 set outputs [bare_spare_outputs $block]
@@ -193,11 +192,7 @@ foreach {net iterm stub} $stubs {
 }
 foreach {net iterm stub} $stubs {
   lassign $stub x y before after
-  $net setSpecial
-  $iterm setSpecial
-  set wiring [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $wiring $m2 [expr {$x - $before}] [expr {$y - $half}] [expr {$x + $after}] [expr {$y + $half}] NONE
-  odb::dbSBox_create $wiring $via12 $x $y NONE
+  set wiring [draw_special_stub $net $iterm {*}$stub]
   foreach track [list [expr {$y - $pitch}] [expr {$y + $pitch}]] {
     foreach {low high} [list [expr {$x - $before - 20}] [expr {$x - $before}] [expr {$x + $after}] [expr {$x + $after + 20}]] {
       if {[m2_free $track [expr {$low - $pitch}] [expr {$high + $pitch}]]} {
@@ -238,13 +233,6 @@ if {[file exists $out_dir/reports/eco_drc.rpt]} {
 puts "FIGURE eco_drc_violations $violations"
 
 # turn the stubs into ordinary wires
-foreach {net iterm stub} $stubs {
-  foreach wiring [$net getSWires] {
-    odb::dbSWire_destroy $wiring
-  }
-  $iterm clearSpecial
-  $net clearSpecial
-  draw_stub $net {*}$stub
-}
+release_stubs $stubs
 
 write_db $out_dir/5_eco.odb

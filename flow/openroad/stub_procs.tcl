@@ -186,3 +186,65 @@ proc draw_stub {net x y before after} {
   $encoder addTechVia [$tech findVia VIA12]
   $encoder end
 }
+
+# Turn the ordinary wire of every spare output stub into special wiring, which
+# the router keeps and routes around without taking the pin as one to reach.
+# Returns each stub's net, pin and shape for release_stubs.
+proc hold_stubs {block} {
+  set m2 [[$block getTech] findLayer M2]
+  set half [expr {[$m2 getWidth] / 2}]
+  set held {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {![string match spare_*_Y [$net getName]] || [set wire [$net getWire]] eq "NULL"
+        || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set xs {}
+    set at {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        lappend xs $x
+        dict set at [$decoder getJunctionId] $x
+        set via_x $x
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+        set via_x [dict get $at [$decoder getJunctionValue]]
+      }
+    }
+    set low [expr {[tcl::mathfunc::min {*}$xs] - $half}]
+    set high [expr {[tcl::mathfunc::max {*}$xs] + $half}]
+    lappend held $net [lindex [$net getITerms] 0] [list $via_x $y [expr {$via_x - $low}] [expr {$high - $via_x}]]
+    odb::dbWire_destroy $wire
+  }
+  foreach {net iterm stub} $held {
+    draw_special_stub $net $iterm {*}$stub
+  }
+  return $held
+}
+
+# Draw a stub as special wiring of its net.
+proc draw_special_stub {net iterm x y before after} {
+  set tech [[$net getBlock] getTech]
+  set m2 [$tech findLayer M2]
+  set half [expr {[$m2 getWidth] / 2}]
+  $net setSpecial
+  $iterm setSpecial
+  set wiring [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wiring $m2 [expr {$x - $before}] [expr {$y - $half}] [expr {$x + $after}] [expr {$y + $half}] NONE
+  odb::dbSBox_create $wiring [$tech findVia VIA12] $x $y NONE
+  return $wiring
+}
+
+# Turn held stubs back into ordinary wires.
+proc release_stubs {held} {
+  foreach {net iterm stub} $held {
+    foreach wiring [$net getSWires] {
+      odb::dbSWire_destroy $wiring
+    }
+    $iterm clearSpecial
+    $net clearSpecial
+    draw_stub $net {*}$stub
+  }
+}
