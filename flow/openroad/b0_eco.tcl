@@ -217,8 +217,9 @@ if {$count == 0} {
 }
 set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-# Collect the free spares of each kind: a gate with its output open and every
-# input on its group's tie net, or a flop whose D is on it.
+# Collect the free spares of each kind: a gate with its output open, or on
+# the stub net that A0's ECO stage gave it, and every input on its group's tie
+# net, or a flop whose D is on it.
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
@@ -227,7 +228,8 @@ foreach inst [$block getInsts] {
   set tie_net [$block findNet spare_${group}_low]
   set idle 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
       set idle 0
     }
     if {[$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
@@ -307,6 +309,13 @@ foreach step $steps {
           error "[$inst getName] has no pin $pin"
         }
         set old [$iterm getNet]
+        if {$old ne "NULL" && [$old getName] eq "[$inst getName]_$pin"} {
+          # Drop the output's stub net with its VIA12 and M2. The via's M1
+          # lies inside the pin, so M1 stays as it was.
+          $iterm disconnect
+          odb::dbNet_destroy $old
+          set old NULL
+        }
         if {[$iterm isOutputSignal] && $old ne "NULL"} {
           # the flop's output stays on its chain and takes the name's loads
           dict set aliases $name $old
@@ -389,12 +398,18 @@ puts "rerouted nets: $rerouted"
 
 # Route the touched nets on M2 and up, the layers set above. The other nets
 # keep their wires, but the detailed router may still move a neighbour's
-# wires and vias to clear a violation.
+# wires and vias to clear a violation. The unused spares' output stubs are
+# held as special wiring meanwhile, since the router finds no access point on
+# such a pin once its stub covers it (DRT-1231).
+source [file dirname [info script]]/stub_procs.tcl
+set held [hold_stubs $block]
+puts "FIGURE b0_stubs_held [expr {[llength $held] / 3}]"
 global_route -end_incremental
 detailed_route \
   -output_drc $out_dir/reports/b0_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+release_stubs $held
 set violations 0
 if {[file exists $out_dir/reports/b0_drc.rpt]} {
   set stream [open $out_dir/reports/b0_drc.rpt]
