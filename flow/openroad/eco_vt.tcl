@@ -12,22 +12,23 @@ set_propagated_clock [all_clocks]
 
 # Time the routed wires as the final stage extracts them. Extraction drops the
 # router's patches from the database, so this session writes no database,
-# only the list of swaps that the ECO stage applies.
+# only the list of swaps that the ECO stage applies. The extraction is read
+# back as SPEF: extract_parasitics alone left the timer reading the bank's
+# path issue_index[3] to forward_entry[1] at +177 ps where its SPEF, and
+# sign-off, read -0.9 ps, and that reading let runs B11 and B12 slow two cells
+# on the path.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/reports/eco_vt.spef
+read_spef $out_dir/reports/eco_vt.spef
 
-# The margins cover the difference between this extraction, made before
-# fill, and sign-off's. With 8 ps, run B10 still missed hold by 1.5 ps at FF
-# on tx1_tag[0] to u_tx1.arrival[0], a path that this extraction read more
-# than 8 ps over, so the hold margin is 15 ps.
+# The margins cover what the ECO stage's route and the final stage's fill
+# may still change.
 set hold_margin 15.0
 set setup_margin 5.0
 
-# A cell slowed for hold must keep this much setup slack. This extraction
-# read the bank's worst setup path 85 ps better than sign-off did, and run
-# B11, with 40 ps, ended 0.9 ps short of setup on issue_index[3] to
-# forward_entry[1].
-set setup_guard 100.0
+# A cell slowed for hold must keep this much setup slack.
+set setup_guard 30.0
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 
