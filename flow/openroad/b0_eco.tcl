@@ -194,12 +194,6 @@ report_checks -through $a0_points -scenes ss -path_delay max -fields {slew capac
 report_checks -through $a0_points -scenes ff -path_delay min -fields {slew capacitance fanout} \
   > $out_dir/reports/a0_changed_hold_ff.rpt
 
-# Start the incremental route before any change, so that the global router
-# sees each net that the change touches.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -start_incremental
-
 # Find the stage's centre for a spare whose nets have no other cell yet.
 set sum_x 0
 set sum_y 0
@@ -285,8 +279,10 @@ proc nearest_spare {kind nets} {
 }
 
 # apply the steps
+source [file dirname [info script]]/wire_procs.tcl
 set touched {}
 set used {}
+set a0_vias {}
 foreach step $steps {
   lassign $step kind first second
   switch $kind {
@@ -310,8 +306,13 @@ foreach step $steps {
         }
         set old [$iterm getNet]
         if {$old ne "NULL" && [$old getName] eq "[$inst getName]_$pin"} {
-          # Drop the output's stub net with its VIA12 and M2. The via's M1
-          # lies inside the pin, so M1 stays as it was.
+          # Drop the output's stub net with its M2, and keep its VIA12's
+          # place for the new net, whose route lands there again.
+          foreach shape [step_shapes $block [wire_steps $old]] {
+            if {[lrange $shape 0 1] eq {via VIA12}} {
+              lappend a0_vias [lrange $shape 2 3]
+            }
+          }
           $iterm disconnect
           odb::dbNet_destroy $old
           set old NULL
@@ -370,10 +371,13 @@ foreach step $steps {
 
 # Every touched net but a spare group's tie needs one driver and a load.
 set rerouted {}
-foreach net [lsort -unique $touched] {
-  lappend rerouted [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+  set net [$block findNet $name]
+  lappend rerouted $name
+  foreach shape [step_shapes $block [wire_steps $net]] {
+    if {[lrange $shape 0 1] eq {via VIA12}} {
+      lappend a0_vias [lrange $shape 2 3]
+    }
   }
   if {[string match spare_*_low [$net getName]]} {
     continue
@@ -396,27 +400,181 @@ puts "FIGURE b0_spares_used [llength $used]"
 puts "FIGURE b0_nets_rerouted [llength $rerouted]"
 puts "rerouted nets: $rerouted"
 
-# Route the touched nets on M2 and up, the layers set above. The other nets
-# keep their wires, but the detailed router may still move a neighbour's
-# wires and vias to clear a violation. The unused spares' output stubs are
-# held as special wiring meanwhile, since the router finds no access point on
-# such a pin once its stub covers it (DRT-1231).
-source [file dirname [info script]]/stub_procs.tcl
-set held [hold_stubs $block]
-puts "FIGURE b0_stubs_held [expr {[llength $held] / 3}]"
-global_route -end_incremental
-detailed_route \
-  -output_drc $out_dir/reports/b0_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-release_stubs $held
-set violations 0
-if {[file exists $out_dir/reports/b0_drc.rpt]} {
-  set stream [open $out_dir/reports/b0_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
+# Give each pin of the touched nets the places where a VIA12 stood on its M1
+# in A0, on whichever net, and a pin that had none the places where a VIA12
+# lies wholly inside its M1. A pin that draws its own V1 reaches M2 already.
+set pinned {}
+set new_in_pin 0
+foreach name $rerouted {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set points {}
+    set own_via 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "V1"} {
+        set own_via 1
+      }
+      if {[$layer getName] ne "M1"} {
+        continue
+      }
+      foreach point $a0_vias {
+        lassign $point x y
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          lappend points $point
+        }
+      }
+    }
+    if {$own_via} {
+      continue
+    }
+    if {[llength $points] == 0} {
+      set points [in_pin_points $iterm]
+      incr new_in_pin
+    }
+    if {[llength $points] == 0} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no A0 VIA12 and no room for one inside its M1"
+    }
+    lappend pinned [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lsort -unique $points]]
+  }
 }
-puts "FIGURE b0_drc_violations $violations"
+puts "FIGURE b0_pins_pinned [llength $pinned]"
+puts "FIGURE b0_pins_without_a0_via $new_in_pin"
+
+# Route the touched nets in a scratch session that holds every other net, and
+# draw their routes here. Each other net keeps its A0 wires exactly, since the
+# detailed router moves a neighbour's wires and vias to clear a violation
+# otherwise, and it picks every pin's access point again (the held-wiring
+# route of the ECO step, as in "An Efficient Timing Closure Methodology in
+# ASIC ECO Step", section III 3.3.2 1) 4), where a net's route is deleted and
+# routed again while the rest of the design keeps its wiring).
+set stream [open $out_dir/b0_route_nets.txt w]
+puts $stream [join $rerouted "\n"]
+close $stream
+set stream [open $out_dir/b0_pinned.txt w]
+foreach entry $pinned {
+  lassign $entry inst pin points
+  foreach point $points {
+    puts $stream "$inst $pin $point"
+  }
+}
+close $stream
+write_db $out_dir/b0_patched.odb
+exec openroad -python -exit -no_splash [file dirname [info script]]/b0_access.py > $out_dir/logs/b0_access.log 2>@1
+
+# Check the box around the touched nets in A0 with the router's checker, so
+# that each round below counts only the markers that the route brings.
+set zone_low_x 1e9
+set zone_low_y 1e9
+set zone_high_x -1e9
+set zone_high_y -1e9
+foreach name $rerouted {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set zone_low_x [expr {min($zone_low_x, [$box xMin])}]
+    set zone_low_y [expr {min($zone_low_y, [$box yMin])}]
+    set zone_high_x [expr {max($zone_high_x, [$box xMax])}]
+    set zone_high_y [expr {max($zone_high_y, [$box yMax])}]
+  }
+}
+set margin [expr {3 * $dbu}]
+set zone [list [expr {$zone_low_x - $margin}] [expr {$zone_low_y - $margin}] \
+  [expr {$zone_high_x + $margin}] [expr {$zone_high_y + $margin}]]
+puts [format "checking %.1f x %.1f um around the touched nets" \
+  [expr {([lindex $zone 2] - [lindex $zone 0]) / double($dbu)}] [expr {([lindex $zone 3] - [lindex $zone 1]) / double($dbu)}]]
+proc check_zone {database report} {
+  global zone
+  set ::env(CHECK_DB) $database
+  set ::env(CHECK_BOX) $zone
+  set ::env(CHECK_REPORT) $report
+  exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+    -log [file rootname $report].log [file dirname [info script]]/b0_check.tcl > /dev/null
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach marker [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+    set type [string trim [lindex [split $marker "\n"] 0]]
+    regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker match x0 y0 x1 y1 layer
+    set nets [lmap name [regexp -all -inline {net:\S+} $marker] {string range $name 4 end}]
+    lappend markers [list $type $layer $x0 $y0 $x1 $y1 [lsort $nets]]
+  }
+  return $markers
+}
+set a0_markers [check_zone $a0_dir/final.odb $out_dir/reports/b0_zone_a0.rpt]
+puts "FIGURE a0_zone_markers [llength $a0_markers]"
+
+# Route in rounds. Each round routes the touched nets in the scratch session,
+# draws the routes here and checks the box. A marker that A0 lacks and that
+# a touched net causes against a held net becomes a block for the next round.
+set rounds 3
+set blocks {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set stream [open $out_dir/b0_blocks.txt w]
+  puts $stream [join $blocks "\n"]
+  close $stream
+  exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+    -log $out_dir/logs/b0_route_$round.log [file dirname [info script]]/b0_route.tcl > /dev/null
+  set routes {}
+  source $out_dir/b0_routes.tcl
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $routes $name] || [llength [dict get $routes $name]] == 0} {
+      error "the scratch session left $name without a route"
+    }
+    encode_wire $net [dict get $routes $name]
+  }
+  write_db $out_dir/b0_round.odb
+  set new_markers {}
+  foreach marker [check_zone $out_dir/b0_round.odb $out_dir/reports/b0_zone_$round.rpt] {
+    if {$marker ni $a0_markers} {
+      lappend new_markers $marker
+    }
+  }
+  puts "round $round: [llength $new_markers] new markers"
+  if {[llength $new_markers] == 0} {
+    break
+  }
+  foreach marker $new_markers {
+    lassign $marker type layer x0 y0 x1 y1 nets
+    puts "  $type on $layer at $x0 $y0 $x1 $y1: $nets"
+    if {[llength $nets] < 2 || [llength [lmap name $nets {expr {$name in $rerouted ? $name : [continue]}}]] == [llength $nets]} {
+      continue
+    }
+    lappend blocks [list $layer [expr {round($x0 * $dbu) - 1}] [expr {round($y0 * $dbu) - 1}] \
+      [expr {round($x1 * $dbu) + 1}] [expr {round($y1 * $dbu) + 1}]]
+  }
+}
+file delete $out_dir/b0_round.odb
+puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
+puts "FIGURE b0_new_markers [llength $new_markers]"
+
+# Count the VIA12s of the touched nets that left their A0 place or stand
+# past a pin's M1 in a new one, since either changes M1.
+set b0_vias {}
+foreach name $rerouted {
+  foreach shape [step_shapes $block [dict get $routes $name]] {
+    if {[lrange $shape 0 1] eq {via VIA12}} {
+      lappend b0_vias [lrange $shape 2 3]
+    }
+  }
+}
+set moved 0
+foreach point [lsort -unique $a0_vias] {
+  if {$point ni $b0_vias && ![via_inside_pin $block {*}$point $rerouted]} {
+    puts "A0 VIA12 at $point is gone"
+    incr moved
+  }
+}
+foreach point [lsort -unique $b0_vias] {
+  if {$point ni $a0_vias && ![via_inside_pin $block {*}$point $rerouted]} {
+    puts "new VIA12 at $point stands past its pin"
+    incr moved
+  }
+}
+puts "FIGURE b0_via12_moved $moved"
 
 # prove that every instance kept its master, place and orientation
 set changed 0
