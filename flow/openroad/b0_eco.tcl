@@ -402,7 +402,8 @@ puts "rerouted nets: $rerouted"
 
 # Give each pin of the touched nets the places where a VIA12 stood on its M1
 # in A0, on whichever net, and a pin that had none the places where a VIA12
-# lies wholly inside its M1. A pin that draws its own V1 reaches M2 already.
+# lies wholly inside its M1. A pin that draws its own V1 and had no VIA12
+# keeps the router's own access points, since it reaches M2 already.
 set pinned {}
 set new_in_pin 0
 foreach name $rerouted {
@@ -424,7 +425,7 @@ foreach name $rerouted {
         }
       }
     }
-    if {$own_via} {
+    if {[llength $points] == 0 && $own_via} {
       continue
     }
     if {[llength $points] == 0} {
