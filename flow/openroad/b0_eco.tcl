@@ -501,6 +501,9 @@ proc check_zone {database report} {
   }
   return $markers
 }
+set stream [open $out_dir/b0_zone.txt w]
+puts $stream $zone
+close $stream
 set a0_markers [check_zone $a0_dir/final.odb $out_dir/reports/b0_zone_a0.rpt]
 puts "FIGURE a0_zone_markers [llength $a0_markers]"
 
@@ -526,6 +529,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
       error "the scratch session left $name without a route"
     }
     encode_wire $net [dict get $routes $name]
+    foreach shape [step_shapes $block [dict get $routes $name]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x0 y0
+        set x1 $x0
+        set y1 $y0
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+      }
+      if {$x0 < [lindex $zone 0] || $y0 < [lindex $zone 1] || $x1 > [lindex $zone 2] || $y1 > [lindex $zone 3]} {
+        error "the route of $name leaves the checked box at $x0 $y0"
+      }
+    }
   }
   write_db $out_dir/b0_round.odb
   set new_markers {}

@@ -8,17 +8,28 @@ close $stream
 set block [ord::get_db_block]
 set tech [$block getTech]
 
-# Hold every other net as special wiring with its own shapes, so that the
-# router routes around it and moves none of it. The router drops the
-# ordinary wires of a special net, and this session writes no database, so
-# the wires that the main session keeps are not touched here.
+# Hold every other net as special wiring, so that the router routes around
+# it and moves none of it. The router drops the ordinary wires of a special
+# net, and this session writes no database, so the wires that the main
+# session keeps are not touched here. Only nets with pins near the change
+# keep their shapes, since the route stays inside the box that the main
+# session checks.
+set stream [open $out_dir/b0_zone.txt]
+lassign [string trim [read $stream]] zone_x0 zone_y0 zone_x1 zone_y1
+close $stream
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $route_nets} {
     continue
   }
-  set shapes [step_shapes $block [wire_steps $net]]
+  set shapes {}
+  set box [$net getTermBBox]
+  if {[$box xMin] < $zone_x1 + $reach && [$box xMax] > $zone_x0 - $reach
+      && [$box yMin] < $zone_y1 + $reach && [$box yMax] > $zone_y0 - $reach} {
+    set shapes [step_shapes $block [wire_steps $net]]
+  }
   $net clearGuides
   $net setSpecial
   foreach iterm [$net getITerms] {
@@ -39,8 +50,8 @@ foreach net [$block getNets] {
       }
     }
     incr held_shapes [llength $shapes]
+    incr held
   }
-  incr held
 }
 puts "held $held nets with $held_shapes shapes as special wiring"
 
