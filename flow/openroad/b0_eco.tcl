@@ -510,7 +510,10 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # Route in rounds. Each round routes the touched nets in the scratch session,
 # draws the routes here and checks the box. A marker that A0 lacks and that
 # a touched net causes against a held net becomes a block for the next round.
-set rounds 3
+# A block reaches 20 nm past its marker, the corner spacing of M2 and M3,
+# so that the next route does not meet the same corner from the next track.
+set rounds 4
+set block_reach 20
 set blocks {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set stream [open $out_dir/b0_blocks.txt w]
@@ -559,8 +562,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[llength $nets] < 2 || [llength [lmap name $nets {expr {$name in $rerouted ? $name : [continue]}}]] == [llength $nets]} {
       continue
     }
-    lappend blocks [list $layer [expr {round($x0 * $dbu) - 1}] [expr {round($y0 * $dbu) - 1}] \
-      [expr {round($x1 * $dbu) + 1}] [expr {round($y1 * $dbu) + 1}]]
+    lappend blocks [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
+      [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
   }
 }
 file delete $out_dir/b0_round.odb
