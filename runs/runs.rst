@@ -315,10 +315,30 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (routing check); base-layer XOR 55 on M1
      - as A0
      - :doc:`b0_layout`
+   * - E2
+     - B0, ``pbm_bank``
+     - B0 stage with held neighbours and pinned VIA12s, GDS, XOR; sign-off frozen
+     - +8.9
+     - 0
+     - +0.5
+     - none
+     - base-layer XOR 0; ``frozen`` M1 failed on one moved VIA12
+     - as A0
+     - :doc:`b0_layout`
+   * - E3
+     - B0, ``pbm_bank``
+     - B0 stage, GDS, XOR; sign-off design, equiv, rtl, frozen, timing, routing, lvs, drc
+     - +8.9
+     - 0
+     - +0.4
+     - none
+     - 0 (deck, 36 of 90 windows); base-layer XOR 0
+     - as A0
+     - :doc:`b0_layout`
 The figures of the current databases come from B8, T6 and P4, on the flow and
 RTL of commit ``67a5cb1``.
 
 The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
 and the checks of the project's own scripts on bad inputs in :doc:`checks`.
 B0's patches, their size and its testbench on both revisions are in
-:doc:`b0_function`, and B0's layout of the bank in :doc:`b0_layout`.
+:doc:`b0_function`, and B0's layout of both partitions in :doc:`b0_layout`.
