@@ -65,11 +65,11 @@ RTL, but the base-layer XOR failed on M1:
    FIGURE xor_base_differences 55
 
 Each difference was 18 nm wide and 11 nm tall, the half of a VIA12's M1
-enclosure (18 by 22 nm) that stands past the end of an M1 pin. Such vias are in
-A0 too, on about a fifth of the spare pins (:doc:`m1_min_area`). The detailed router picks the access
-point of every pin again on each net that it routes, so the vias of the
-changed nets moved, and it rerouted 10 neighbours (among them
-``clknet_0_clk``) to clear the violations of its first pass. The
+enclosure (18 by 22 nm) that stands past the end of an M1 pin. Such vias are
+in A0 too, on about a fifth of the spare pins (:doc:`m1_min_area`). The
+detailed router picks the access point of every pin again on each net that it
+routes, so the vias of the changed nets moved, and it rerouted 10 neighbours
+(among them ``clknet_0_clk``) to clear the violations of its first pass. The
 ``frozen`` check named the same moves, 24 nets with a VIA12 new or gone.
 Marking the other nets ``FIXED`` left 11 neighbours rerouted, and via in pin on
 M1 stopped the router on pins outside the change (``[ERROR DRT-1231] Pin
@@ -80,7 +80,8 @@ Fix
 
 A VIA12 that moves, appears or goes changes M1 wherever its enclosure stands
 past the pin. B0 therefore keeps every A0 VIA12 of the touched nets where it
-was, and lands every new connection on one of them. The stage now works in
+was and lands each pin's connection on it, or wholly inside the pin where the
+pin had none. The stage now works in
 three sessions:
 
 1. The ECO session applies the change list and, for every pin of a touched
@@ -100,8 +101,8 @@ three sessions:
    router routes around and never moves, routes the touched nets globally and
    in detail with ``-no_pin_access``, and writes their wires as a list of
    steps. The ECO session draws them on its own database with
-   ``flow/openroad/wire_procs.tcl``, so that every held net keeps its A0 wire
-   to the byte. Recording and drawing again every net of the bank this way
+   ``flow/openroad/wire_procs.tcl``, so that every other net keeps its A0
+   wire exactly. Recording and drawing again every net of the bank this way
    gave a DEF equal to A0's.
 
 This is the manual ECO route of the reference document, in which the route
@@ -122,8 +123,8 @@ Attempts
 --------
 
 Two development runs, with uncommitted scripts on a copy of the bank of run
-B9's route through the ECO and final stages of commit ``8ac9255``, found the
-pieces above. Runs E2 and E3 then ran the committed stage on the A0 bank:
+B9's route through the new ECO and final stages of :doc:`m1_min_area`, found
+the pieces above. Runs E2 and E3 then ran the committed stage on the A0 bank:
 
 .. list-table::
    :header-rows: 1
