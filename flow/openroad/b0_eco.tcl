@@ -211,9 +211,11 @@ if {$count == 0} {
 }
 set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-# Collect the free spares of each kind: a gate with its output open, or on
-# the stub net that A0's ECO stage gave it, and every input on its group's tie
-# net, or a flop whose D is on it.
+# Collect the free spares of each kind: a gate with its output on the stub
+# that A0's ECO stage drew for it, and every input on its group's tie net, or
+# a flop whose D is on it. A gate whose stub the final stage took off has no
+# VIA12 on its output, and one made in B0 would change M1's vias, so it is
+# left unless its output draws its own V1.
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
@@ -222,9 +224,14 @@ foreach inst [$block getInsts] {
   set tie_net [$block findNet spare_${group}_low]
   set idle 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"
-        && [[$iterm getNet] getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
-      set idle 0
+    if {[$iterm isOutputSignal] && $kind ne "flop"} {
+      set net [$iterm getNet]
+      set own_via [expr {[lsearch -exact [lmap geometry [$iterm getGeometries] {[lindex $geometry 0] getName}] V1] >= 0}]
+      if {$net ne "NULL" && [$net getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
+        set idle 0
+      } elseif {!$own_via && ($net eq "NULL" || [$net getWire] eq "NULL")} {
+        set idle 0
+      }
     }
     if {[$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
         && [$iterm getNet] ne $tie_net} {
