@@ -407,13 +407,14 @@ puts "FIGURE b0_spares_used [llength $used]"
 puts "FIGURE b0_nets_rerouted [llength $rerouted]"
 puts "rerouted nets: $rerouted"
 
-# Give each pin of the touched nets the places where a VIA12 stood on its M1
+# Give each pin of a touched net the places where a VIA12 stood on its M1
 # in A0, on whichever net, and a pin that had none the places where a VIA12
 # lies wholly inside its M1. A pin that draws its own V1 and had no VIA12
 # keeps the router's own access points, since it reaches M2 already.
-set pinned {}
 set new_in_pin 0
-foreach name $rerouted {
+proc pin_points {name} {
+  global a0_vias block new_in_pin
+  set entries {}
   foreach iterm [[$block findNet $name] getITerms] {
     set points {}
     set own_via 0
@@ -442,8 +443,13 @@ foreach name $rerouted {
     if {[llength $points] == 0} {
       error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no A0 VIA12 and no room for one inside its M1"
     }
-    lappend pinned [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lsort -unique $points]]
+    lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lsort -unique $points]]
   }
+  return $entries
+}
+set pinned {}
+foreach name $rerouted {
+  lappend pinned {*}[pin_points $name]
 }
 puts "FIGURE b0_pins_pinned [llength $pinned]"
 puts "FIGURE b0_pins_without_a0_via $new_in_pin"
@@ -455,40 +461,48 @@ puts "FIGURE b0_pins_without_a0_via $new_in_pin"
 # route of the ECO step, as in "An Efficient Timing Closure Methodology in
 # ASIC ECO Step", section III 3.3.2 1) 4), where a net's route is deleted and
 # routed again while the rest of the design keeps its wiring).
-set stream [open $out_dir/b0_route_nets.txt w]
-puts $stream [join $rerouted "\n"]
-close $stream
-set stream [open $out_dir/b0_pinned.txt w]
-foreach entry $pinned {
-  lassign $entry inst pin points
-  foreach point $points {
-    puts $stream "$inst $pin $point"
+proc write_plan {} {
+  global out_dir rerouted pinned
+  set stream [open $out_dir/b0_route_nets.txt w]
+  puts $stream [join $rerouted "\n"]
+  close $stream
+  set stream [open $out_dir/b0_pinned.txt w]
+  foreach entry $pinned {
+    lassign $entry inst pin points
+    foreach point $points {
+      puts $stream "$inst $pin $point"
+    }
   }
+  close $stream
+  exec openroad -python -exit -no_splash [file dirname [info script]]/b0_access.py > $out_dir/logs/b0_access.log 2>@1
 }
-close $stream
 write_db $out_dir/b0_patched.odb
-exec openroad -python -exit -no_splash [file dirname [info script]]/b0_access.py > $out_dir/logs/b0_access.log 2>@1
+write_plan
 
 # Check the box around the touched nets in A0 with the router's checker, so
 # that each round below counts only the markers that the route brings.
-set zone_low_x 1e9
-set zone_low_y 1e9
-set zone_high_x -1e9
-set zone_high_y -1e9
-foreach name $rerouted {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set zone_low_x [expr {min($zone_low_x, [$box xMin])}]
-    set zone_low_y [expr {min($zone_low_y, [$box yMin])}]
-    set zone_high_x [expr {max($zone_high_x, [$box xMax])}]
-    set zone_high_y [expr {max($zone_high_y, [$box yMax])}]
+proc touched_zone {} {
+  global block rerouted dbu
+  set low_x 1e9
+  set low_y 1e9
+  set high_x -1e9
+  set high_y -1e9
+  foreach name $rerouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set low_x [expr {min($low_x, [$box xMin])}]
+      set low_y [expr {min($low_y, [$box yMin])}]
+      set high_x [expr {max($high_x, [$box xMax])}]
+      set high_y [expr {max($high_y, [$box yMax])}]
+    }
   }
+  set margin [expr {3 * $dbu}]
+  set zone [list [expr {$low_x - $margin}] [expr {$low_y - $margin}] [expr {$high_x + $margin}] [expr {$high_y + $margin}]]
+  puts [format "checking %.1f x %.1f um around the touched nets" \
+    [expr {([lindex $zone 2] - [lindex $zone 0]) / double($dbu)}] [expr {([lindex $zone 3] - [lindex $zone 1]) / double($dbu)}]]
+  return $zone
 }
-set margin [expr {3 * $dbu}]
-set zone [list [expr {$zone_low_x - $margin}] [expr {$zone_low_y - $margin}] \
-  [expr {$zone_high_x + $margin}] [expr {$zone_high_y + $margin}]]
-puts [format "checking %.1f x %.1f um around the touched nets" \
-  [expr {([lindex $zone 2] - [lindex $zone 0]) / double($dbu)}] [expr {([lindex $zone 3] - [lindex $zone 1]) / double($dbu)}]]
+set zone [touched_zone]
 proc check_zone {database report} {
   global zone
   set ::env(CHECK_DB) $database
@@ -516,15 +530,19 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 
 # Route in rounds. Each round routes the touched nets in the scratch session,
 # draws the routes here and checks the box. A marker that A0 lacks and that
-# a touched net causes against a held net becomes a block for the next round.
-# A block reaches 20 nm past its marker, the corner spacing of M2 and M3,
-# so that the next route does not meet the same corner from the next track.
+# a touched net causes against a held net becomes a block for the next round,
+# reaching 20 nm past the marker, the corner spacing of M2 and M3, so that the
+# route does not meet the same corner from the next track. Where a held net
+# meets a touched net again, a block cannot help, since it may cover the
+# touched net's own A0 VIA12, so the held net is routed again too, with its
+# blocks gone and its own VIA12s pinned. A clock net is only blocked.
 set rounds 4
 set block_reach 20
 set blocks {}
+set neighbours {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set stream [open $out_dir/b0_blocks.txt w]
-  puts $stream [join $blocks "\n"]
+  puts $stream [join [concat {*}[dict values $blocks]] "\n"]
   close $stream
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
     -log $out_dir/logs/b0_route_$round.log [file dirname [info script]]/b0_route.tcl > /dev/null
@@ -563,16 +581,60 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $new_markers] == 0} {
     break
   }
+  set promoted {}
   foreach marker $new_markers {
     lassign $marker type layer x0 y0 x1 y1 nets
     puts "  $type on $layer at $x0 $y0 $x1 $y1: $nets"
-    if {[llength $nets] < 2 || [llength [lmap name $nets {expr {$name in $rerouted ? $name : [continue]}}]] == [llength $nets]} {
+    set held [lmap name $nets {expr {$name in $rerouted ? [continue] : $name}}]
+    if {[llength $held] != 1 || [llength $nets] != 2} {
       continue
     }
-    lappend blocks [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
+    set name [lindex $held 0]
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {[dict exists $blocks $name] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      lappend promoted $net
+      continue
+    }
+    dict lappend blocks $name [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
       [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
   }
+  if {[llength $promoted] == 0} {
+    continue
+  }
+
+  # Route the promoted neighbours again, each pin on its A0 VIA12, and check
+  # the larger box that they may need.
+  foreach net [lsort -unique $promoted] {
+    set name [$net getName]
+    puts "  routing $name again"
+    foreach shape [step_shapes $block [wire_steps $net]] {
+      if {[lrange $shape 0 1] eq {via VIA12}} {
+        lappend a0_vias [lrange $shape 2 3]
+      }
+    }
+    foreach key [dict keys $blocks] {
+      if {[string map {\\ ""} $key] eq [string map {\\ ""} $name]} {
+        dict unset blocks $key
+      }
+    }
+    lappend rerouted $name
+    lappend neighbours $name
+    lappend pinned {*}[pin_points $name]
+  }
+  write_plan
+  set wider [touched_zone]
+  if {$wider ne $zone} {
+    set zone $wider
+    set stream [open $out_dir/b0_zone.txt w]
+    puts $stream $zone
+    close $stream
+    set a0_markers [check_zone $a0_dir/final.odb $out_dir/reports/b0_zone_a0.rpt]
+  }
 }
+puts "FIGURE b0_neighbours_rerouted [llength $neighbours]"
 file delete $out_dir/b0_round.odb
 puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
 puts "FIGURE b0_new_markers [llength $new_markers]"
