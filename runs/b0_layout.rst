@@ -117,7 +117,11 @@ the ECO session runs the router's checker (``flow/openroad/b0_check.tcl``) on
 the box around the touched nets, 3 um past their cells, and compares it with
 the same box of A0. Each marker that A0 lacks and that a touched net has
 against a held net becomes a block 20 nm past the marker for the next route,
-for up to four rounds. A route that leaves the checked box stops the stage.
+for up to four rounds. Where the same held net meets a touched net again, a
+block cannot help, since it may cover the touched net's own A0 VIA12: the
+held net then loses its blocks and is routed again with the touched nets, its
+own pins pinned to their A0 VIA12s in the same way. Clock nets are only
+blocked. A route that leaves the checked box stops the stage.
 
 Attempts
 --------
@@ -150,7 +154,7 @@ the pieces above. Runs E2 and E3 then ran the committed stage on the A0 bank:
      - ``frozen`` failed on M1: the VIA12 of ``spare_38_XOR2x1/A`` moved
        along its pin, since the stage left a pin that draws its own V1 to the
        router's access points
-   * - E3, such a pin pinned too where A0 had a VIA12, flow ``8285d33``
+   * - E3, such a pin pinned too where A0 had a VIA12, flow ``893e045``
      - 0
      - none
 
@@ -167,7 +171,7 @@ the spare outputs, which only their stubs reached in A0, and stopped
 Results
 -------
 
-Run E3 laid out the bank with the flow of commit ``8285d33`` on the A0 bank
+Run E3 laid out the bank with the flow of commit ``893e045`` on the A0 bank
 built by the flow of commit ``26881df`` (0 router violations, signed off by
 the command). The stage log, at four threads:
 
@@ -182,6 +186,7 @@ the command). The stage log, at four threads:
      Corner Spacing on M3 at 36.1980 41.9810 36.2160 41.9840: _07374_ b0_reclaim_turn_next_n
      Corner Spacing on M2 at 42.6520 41.4360 42.6550 41.4540: _06978_ net1828
    round 2: 0 new markers
+   FIGURE b0_neighbours_rerouted 0
    FIGURE b0_via12_moved 0
    FIGURE b0_instances_changed 0
 

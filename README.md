@@ -74,9 +74,7 @@ at freeze).
 - The tally's placed utilization (58.4%) is over the floorplan check's 56%,
   since placement repair adds 13.8% to the synthesized cells.
 - M1 minimum area: the bank's markers are gone in B9; the tally's and the
-  top's stand from T6 and P4. B0's base-layer XOR of the bank finds 55 M1
-  differences, the V1 landing pads that the router places past the end of an
-  M1 pin (`runs/b0_layout.rst`).
+  top's stand from T6 and P4.
 - Admissions alternating between queues of one tally macro still stall the
   macro's other queues (DR-15, partition notes).
 
@@ -104,13 +102,15 @@ The sign-off configurations are `signoff/pbm_bank_b0.toml`,
 database with placement, base layers, M1, pins and the clock tree frozen. In
 run R1 the B0 testbench passes on B0, with `reclaim_share` 0.407 (0.000 on A0)
 and 52 admissions below 16 cells, and the sign-off command passes design and
-bench for both revisions. The bank's B0 layout (run E1, `make b0-layout`,
-`runs/b0_layout.rst`) maps the arbiter change onto the spares beside it with
-no cell added, moved or resized, is proved equal to the patched RTL by the
-sign-off command's rtl check, and fails the base-layer XOR
-(`make xor-check`) on 55 M1 differences, the V1 landing pads that the router
-places past the end of an M1 pin. The tally's B0 layout, B0's sign-off runs,
-the hand-off of both revisions and release 1.0 are not done.
+bench for both revisions. `make b0-layout` lays B0 out on A0's final
+partitions (`runs/b0_layout.rst`): it rewires the spares with no cell added,
+moved or resized, routes the changed nets in a scratch session that holds
+every other net, and lands each pin on its A0 VIA12, or wholly inside the pin
+where it had none, so that M1 and the layers under it stay as they were. The
+bank's B0 (run E3) has an empty base-layer XOR (`make xor-check`) and passes
+the sign-off command's design, equiv, rtl, frozen, timing, routing, lvs and
+drc checks. The tally's B0, B0's full sign-off runs, the hand-off of both
+revisions and release 1.0 are not done.
 
 ## Using the repository
 
