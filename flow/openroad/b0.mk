@@ -13,8 +13,8 @@ $(foreach level,$(B0_ECO_LEVELS),build/b0/$(level)/final.odb): build/b0/%/final.
 	mkdir -p build/b0/$*/logs
 	LEVEL=$* A0_DIR=build/$* OUT_DIR=build/b0/$* SDC_FUNC=constraints/$*.func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  STAGE_THREADS=$(B0_ECO_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(B0_ECO_THREADS) \
-	  -log build/b0/$*/logs/b0_eco.log flow/openroad/b0_eco.tcl > /dev/null \
-	  || { tail -n 30 build/b0/$*/logs/b0_eco.log; exit 1; }
+	  -log build/b0/$*/logs/b0_eco.log flow/openroad/b0_eco.tcl > build/b0/$*/logs/b0_eco.out 2>&1 \
+	  || { tail -n 30 build/b0/$*/logs/b0_eco.out; exit 1; }
 	@grep -E '^FIGURE' build/b0/$*/logs/b0_eco.log
 
 .PHONY: b0-layout

@@ -88,6 +88,7 @@ puts "FIGURE b0_route_blocks $blocks"
 # Route globally from scratch. Every other net is special here, so only the
 # changed nets are routed, and the held wiring counts as blockage.
 global_route -verbose
+
 # The router also counts some rules against the held wiring's separate
 # boxes, which the check of the written layout does not find, so its own
 # count is no verdict and its iterations are capped.
