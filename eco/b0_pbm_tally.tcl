@@ -2,8 +2,17 @@
 
 # The floor sits ahead of the threshold register, between it and
 # adm_a_threshold, whose QN pins feed the change. Each bit's D comes from a
-# NOR2 of the reset and that QN (_112446_ for bit 4 to _112450_ for bit 0).
-# The flops go by patterns, since synthesis named their resets apart.
+# NOR2 of a reset copy (A) and that QN (B). The flops go by patterns, since
+# synthesis named their resets apart, and each NOR2 is found from the flop
+# that it feeds, since synthesis numbers the gates.
+proc threshold_gate {bit} {
+  foreach iterm [[find_net "threshold\[$bit\]\$_SDFF_*/D"] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "nothing drives the D of threshold bit $bit"
+}
 
 # Find a threshold under 16 cells from bits 13 to 4. An OAI21 with A2 left
 # tied low serves as a NAND2, and an AOI21 or AOI22 with its inputs paired as
@@ -20,13 +29,14 @@ use_spare AOI22 {A1 b0_floor_set_4_11 A2 b0_floor_set_4_11 B1 b0_floor_set_12_13
   Y b0_floor_small}
 
 # Clear bits 3 to 0 of a small threshold along with the reset.
-use_spare NOR2 {A _112446_/A B b0_floor_small Y b0_floor_keep}
+set bit_4 [threshold_gate 4]
+use_spare NOR2 [list A $bit_4/A B b0_floor_small Y b0_floor_keep]
 use_spare INV {A b0_floor_keep Y b0_floor_clear}
-foreach gate {_112447_ _112448_ _112449_ _112450_} {
-  move_load $gate/A b0_floor_clear
+foreach bit {3 2 1 0} {
+  move_load [threshold_gate $bit]/A b0_floor_clear
 }
 
 # Set bit 4 of a small threshold. A small threshold has bit 4 clear, so the
 # XOR2 of its QN and the small flag gives the new QN.
 use_spare XOR2 {A adm_a_threshold[4]$_SDFF_*/QN B b0_floor_small Y b0_floor_bit_4_n}
-move_load _112446_/B b0_floor_bit_4_n
+move_load $bit_4/B b0_floor_bit_4_n

@@ -19,8 +19,9 @@ def main():
     design = Design(tech)
     design.readDb(os.path.join(out_dir, "b0_patched.odb"))
     block = design.getBlock()
-    m1 = block.getTech().findLayer("M1")
-    via12 = block.getTech().findVia("VIA12")
+    layers = {name: block.getTech().findLayer(name) for name in ("M1", "M2", "M3")}
+    vias = {name: block.getTech().findVia(name) for name in ("VIA12", "VIA23")}
+    m3_tracks = sorted(block.findTrackGrid(layers["M3"]).getGridX())
 
     # Find the access points of every pin first. The spare outputs had only
     # their stubs in A0, which the router never reached, so they have none yet.
@@ -30,19 +31,26 @@ def main():
                          "-clock $min_routing_layer-$max_routing_layer")
     design.evalTclString("pin_access")
 
-    # read the pinned points, one pin and point a line
+    # Read the pinned points, one pin and point a line, or m2 and a rectangle
+    # of the pin's own M2 for a pin that is reached there only.
     pinned = {}
     with open(os.path.join(out_dir, "b0_pinned.txt")) as stream:
         for line in stream:
-            inst_name, pin_name, x, y = line.split()
-            pinned.setdefault(inst_name, {}).setdefault(pin_name, []).append((int(x), int(y)))
+            fields = line.split()
+            points = pinned.setdefault(fields[0], {}).setdefault(fields[1], [])
+            if fields[2] == "m2":
+                points.append(("m2", *map(int, fields[3:7])))
+            else:
+                points.append((int(fields[2]), int(fields[3])))
     with open(os.path.join(out_dir, "b0_route_nets.txt")) as stream:
         route_nets = set(stream.read().split())
     print(f"{sum(len(pins) for pins in pinned.values())} pinned pins on {len(pinned)} instances", flush=True)
 
-    # A pin that draws its own V1 keeps the access points that the router
-    # found for it on M2, so its instance keeps its shared index too, and
-    # its pinned pins take the points of every instance with that index.
+    # Give every signal pin of each such instance a list at a new index. A pin
+    # that is not pinned belongs to a held net, which the router leaves, so
+    # one point at its centre serves. An instance with an unpinned pin on a
+    # routed net keeps its shared index, and its pinned pins take the points
+    # of every instance with that index.
     next_index = 1 + max(inst.getPinAccessIdx() for inst in block.getInsts())
     shared = {}
     own = 0
@@ -54,15 +62,14 @@ def main():
                           if iterm.getMTerm().getSigType() not in ("POWER", "GROUND"))
         if keeps_index:
             for pin_name, points in pins.items():
+                if points[0][0] == "m2":
+                    raise SystemExit(f"{inst_name}/{pin_name} is reached on M2 but its instance keeps its index")
                 mpin = single_mpin(inst, pin_name)
                 key = (mpin.getId(), inst.getPinAccessIdx())
                 relative = [(x - origin[0], y - origin[1]) for x, y in points]
                 shared.setdefault(key, (mpin, inst.getPinAccessIdx(), []))[2].extend(relative)
             continue
 
-        # Give every signal pin of the instance a list at the new index. A pin
-        # that is not pinned belongs to a held net, which the router leaves,
-        # so one point at its centre serves.
         index = next_index
         next_index += 1
         for iterm in inst.getITerms():
@@ -70,12 +77,17 @@ def main():
             if mterm.getSigType() in ("POWER", "GROUND"):
                 continue
             mpin = single_mpin(inst, mterm.getName())
-            if mterm.getName() in pins:
-                points = [(x - origin[0], y - origin[1]) for x, y in pins[mterm.getName()]]
+            points = pins.get(mterm.getName())
+            if points and points[0][0] == "m2":
+                accesses = m2_accesses(block, inst, mpin, index, [point[1:] for point in points],
+                                       layers, vias, m3_tracks)
+            elif points:
+                relative = sorted({(x - origin[0], y - origin[1]) for x, y in points})
+                accesses = [m1_access(block, mpin, index, point, layers, vias) for point in relative]
             else:
                 box = mpin.getBBox()
-                points = [((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)]
-            accesses = [make_access(block, mpin, index, point, m1, via12) for point in sorted(set(points))]
+                centre = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+                accesses = [m1_access(block, mpin, index, centre, layers, vias)]
             iterm.setAccessPoint(mpin, accesses[0])
         inst.setPinAccessIdx(index)
         own += 1
@@ -85,7 +97,7 @@ def main():
     for mpin, index, points in shared.values():
         mpin.clearPinAccess(index)
         for point in sorted(set(points)):
-            make_access(block, mpin, index, point, m1, via12)
+            m1_access(block, mpin, index, point, layers, vias)
     print(f"{len(shared)} shared lists pinned", flush=True)
 
     design.writeDb(os.path.join(out_dir, "b0_access.odb"))
@@ -99,15 +111,35 @@ def single_mpin(inst, pin_name):
     return mpins[0]
 
 
-def make_access(block, mpin, index, point, m1, via12):
+def m1_access(block, mpin, index, point, layers, vias):
     """An access point on M1 at a point relative to the instance, reached by
     a VIA12 from above."""
     access = odb.dbAccessPoint_create(block, mpin, index)
     access.setPoint(odb.Point(*point))
-    access.setLayer(m1)
+    access.setLayer(layers["M1"])
     access.setAccess(True, "UP")
-    access.addTechVia(1, via12)
+    access.addTechVia(1, vias["VIA12"])
     return access
 
+
+def m2_accesses(block, inst, mpin, index, rects, layers, vias, m3_tracks):
+    """Access points on a pin's own M2, given as placed rectangles, where each
+    M3 track crosses it, reached along M2 or by a VIA23 from above."""
+    origin = inst.getLocation()
+    accesses = []
+    for x0, y0, x1, y1 in rects:
+        y = (y0 + y1) // 2
+        for x in m3_tracks:
+            if x0 + 14 <= x <= x1 - 14:
+                access = odb.dbAccessPoint_create(block, mpin, index)
+                access.setPoint(odb.Point(x - origin[0], y - origin[1]))
+                access.setLayer(layers["M2"])
+                for direction in ("EAST", "WEST", "UP"):
+                    access.setAccess(True, direction)
+                access.addTechVia(1, vias["VIA23"])
+                accesses.append(access)
+    if not accesses:
+        raise SystemExit(f"{inst.getName()}/{mpin.getMTerm().getName()} has no M3 track across its M2")
+    return accesses
 
 main()

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 puts "A0 holds [dict size $instances] instances"
 
-# Read the level's change list. Its commands only record each step here, so
-# that A0 timing can be measured through the same pins first.
+# The change list's commands only record each step, so that A0 timing can be
+# measured through the same pins first.
 set steps {}
 proc use_spare {kind connections} {
   lappend ::steps [list spare $kind $connections]
@@ -35,9 +35,6 @@ proc move_load {pin net} {
 proc redrive {net {a0_net ""}} {
   lappend ::steps [list redrive $net $a0_net]
 }
-set change_list [file join [file dirname [info script]] .. .. eco b0_$level.tcl]
-source $change_list
-puts "[llength $steps] steps in eco/b0_$level.tcl"
 
 # Find an instance by its name, or by a pattern with * that matches exactly
 # one name once the netlist's escapes are taken out. Brackets in a pattern
@@ -140,6 +137,12 @@ proc find_pin {name} {
   }
   return $iterm
 }
+
+# Read the level's change list, which may find its pins with the procedures
+# above.
+set change_list [file join [file dirname [info script]] .. .. eco b0_$level.tcl]
+source $change_list
+puts "[llength $steps] steps in eco/b0_$level.tcl"
 
 # Measure the changed paths through the pins that move and the drivers of
 # the nets that change driver, and in B0 through the new nets' drivers too.
@@ -409,8 +412,8 @@ puts "rerouted nets: $rerouted"
 
 # Give each pin of a touched net the places where a VIA12 stood on its M1
 # in A0, on whichever net, and a pin that had none the places where a VIA12
-# lies wholly inside its M1. A pin that draws its own V1 and had no VIA12
-# keeps the router's own access points, since it reaches M2 already.
+# lies wholly inside its M1. A pin that draws its own V1 and had no VIA12 is
+# reached on its own M2 only (marked m2), so that no VIA12 is added.
 set new_in_pin 0
 proc pin_points {name} {
   global a0_vias block new_in_pin
@@ -434,6 +437,14 @@ proc pin_points {name} {
       }
     }
     if {[llength $points] == 0 && $own_via} {
+      set rects {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M2"} {
+          lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] m2 $rects]
       continue
     }
     if {[llength $points] == 0} {
@@ -451,7 +462,8 @@ set pinned {}
 foreach name $rerouted {
   lappend pinned {*}[pin_points $name]
 }
-puts "FIGURE b0_pins_pinned [llength $pinned]"
+puts "FIGURE b0_pins_pinned [llength [lsearch -all -inline -not -index 2 $pinned m2]]"
+puts "FIGURE b0_pins_on_m2 [llength [lsearch -all -inline -index 2 $pinned m2]]"
 puts "FIGURE b0_pins_without_a0_via $new_in_pin"
 
 # Route the touched nets in a scratch session that holds every other net, and
@@ -468,7 +480,13 @@ proc write_plan {} {
   close $stream
   set stream [open $out_dir/b0_pinned.txt w]
   foreach entry $pinned {
-    lassign $entry inst pin points
+    lassign $entry inst pin points rects
+    if {$points eq "m2"} {
+      foreach rect $rects {
+        puts $stream "$inst $pin m2 $rect"
+      }
+      continue
+    }
     foreach point $points {
       puts $stream "$inst $pin $point"
     }
@@ -533,9 +551,10 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # a touched net causes against a held net becomes a block for the next round,
 # reaching 20 nm past the marker, the corner spacing of M2 and M3, so that the
 # route does not meet the same corner from the next track. Where a held net
-# meets a touched net again, a block cannot help, since it may cover the
-# touched net's own A0 VIA12, so the held net is routed again too, with its
-# blocks gone and its own VIA12s pinned. A clock net is only blocked.
+# that has a block already meets a touched net again, in the same round or a
+# later one, a block cannot help, since it may cover the touched net's own A0
+# VIA12, so the held net is routed again too, with its blocks gone and its
+# own VIA12s pinned. A clock net is only blocked.
 set rounds 4
 set block_reach 20
 set blocks {}
