@@ -48,7 +48,15 @@ ports and the transmit grant that steps ``tx1_turn``) move to
 
 The tally's list (``eco/b0_pbm_tally.tcl``) takes 12 spares and moves five
 load pins: bits 3 to 0 of the threshold register's reset NOR2s to
-``b0_floor_clear``, and bit 4 to ``b0_floor_bit_4_n``.
+``b0_floor_clear``, and bit 4 to ``b0_floor_bit_4_n``. It finds each NOR2
+from the flop that it feeds. On the A0 tally of run E5 these are
+``_112448_`` (bit 4) to ``_112452_`` (bit 0), and the spares are in groups
+174 to 176 and 196, each within 8.6 um of the cells on its nets.
+
+Only a spare gate whose output kept the stub that A0's ECO stage drew is
+taken, since a new VIA12 on a bare output would change M1's vias; the final
+stage took 39 stubs off the tally (:doc:`m1_min_area`), among them that of
+the nearest NAND2, ``spare_197_NAND2x1``.
 
 Run E1 and its miss
 -------------------
@@ -87,12 +95,13 @@ three sessions:
 1. The ECO session applies the change list and, for every pin of a touched
    net, finds the VIA12s that stood on the pin's M1 in A0, whichever net they
    belonged to (a moved load keeps the via of its old net, and a spare output
-   the via of the stub that the A0 ECO stage drew). A pin without one gets
-   the points where a VIA12 lies wholly inside its M1. It writes the patched
-   database and these points.
+   the via of the stub that the A0 ECO stage drew). A pin that draws its own
+   V1 and had no VIA12 is reached on its own M2 only, and any other pin
+   without one at the points where a VIA12 lies wholly inside its M1. It
+   writes the patched database and these points.
 2. ``flow/openroad/b0_access.py`` gives each instance with such a pin a pin
    access index of its own and makes that pin's access points exactly the
-   listed points. The router shares access points among all instances that it
+   listed points, or the M3 tracks across its own M2. The router shares access points among all instances that it
    counts as one, so without an index of its own a pin could take another
    instance's point (see the attempts below). It runs in Python, since the
    Tcl binding cannot make an access point.
@@ -117,44 +126,61 @@ the ECO session runs the router's checker (``flow/openroad/b0_check.tcl``) on
 the box around the touched nets, 3 um past their cells, and compares it with
 the same box of A0. Each marker that A0 lacks and that a touched net has
 against a held net becomes a block 20 nm past the marker for the next route,
-for up to four rounds. Where the same held net meets a touched net again, a
-block cannot help, since it may cover the touched net's own A0 VIA12: the
-held net then loses its blocks and is routed again with the touched nets, its
-own pins pinned to their A0 VIA12s in the same way. Clock nets are only
-blocked. A route that leaves the checked box stops the stage.
+for up to four rounds. Where a held net that has a block already meets a
+touched net again, in the same round or a later one, a block cannot help,
+since it may cover the touched net's own A0 VIA12: the held net then loses
+its blocks and is routed again with the touched nets, its own pins pinned to
+their A0 VIA12s in the same way, and the checked box grows to take in its
+cells. Clock nets are only blocked. A route that leaves the checked box stops
+the stage.
 
 Attempts
 --------
 
 Two development runs, with uncommitted scripts on a copy of the bank of run
 B9's route through the new ECO and final stages of :doc:`m1_min_area`, found
-the pieces above. Runs E2 and E3 then ran the committed stage on the A0 bank:
+the first pieces above. The runs with a commit then laid out the A0
+partitions of the main build:
 
 .. list-table::
    :header-rows: 1
 
-   * - attempt
+   * - run
      - M1 XOR polygons
      - what remained
-   * - E1, route in the ECO session, flow ``054b6f9``
+   * - E1, bank, route in the ECO session, flow ``054b6f9``
      - 55
      - vias of the changed nets and of 10 neighbours moved
-   * - other nets held as special wiring, access points shared among the
-       instances of one kind
+   * - bank, other nets held as special wiring, access points shared among
+       the instances of one kind
      - 27
      - 14 A0 vias gone and 13 new ones past a pin, on pins whose access list
        held the points of other instances, such as the reset pins of
        ``net1828``
-   * - each pinned instance with an access index of its own
+   * - bank, each pinned instance with an access index of its own
      - not streamed
      - 104 of the 105 VIA12s on their A0 places; the checker found 3 corner
        spacing markers against held nets in the written database
-   * - E2, the same with check rounds, flow ``30d9ff9``
+   * - E2, bank B13, the same with check rounds, flow ``30d9ff9``
      - 0
      - ``frozen`` failed on M1: the VIA12 of ``spare_38_XOR2x1/A`` moved
        along its pin, since the stage left a pin that draws its own V1 to the
        router's access points
-   * - E3, such a pin pinned too where A0 had a VIA12, flow ``893e045``
+   * - E3, bank B13, such a pin pinned too where A0 had a VIA12, flow
+       ``893e045``
+     - 0
+     - none; the sign-off subset passed
+   * - E4, tally T10, flow ``1a445f5``
+     - 0
+     - ``equiv`` failed on ``threshold[0]``, ``[1]``, ``[4]`` and ``[6]``:
+       the change list named the gates of an older netlist, two bits off;
+       ``frozen`` failed on a new VIA12 on ``spare_174_XOR2x1/B``, a pin
+       with its own V1 that A0 reached on M2
+   * - E5, tally T10, gates found from their flops and such a pin reached on
+       M2, flow ``70481d5``
+     - 0
+     - the slack misses of A0 (below)
+   * - E6, bank B14, flow ``70481d5``
      - 0
      - none
 
@@ -167,32 +193,49 @@ every held net is special and only the touched nets are routed. Without
 ``pin_access`` on the patched database the router had no access points for
 the spare outputs, which only their stubs reached in A0, and stopped
 (``Guide is not connected to design``, then an assertion in ``coverPins``).
+In the tally, a block over the marker between ``_000146_`` and
+``compare_base[20]`` moved nothing in three rounds: the A0 wire of
+``_000146_`` left its VIA12 along M2 past the corner of ``compare_base[20]``'s
+VIA23, the new route leaves it upwards and ends its M2 3 nm from that corner,
+and the block covers the VIA12 that the route must use. Routing
+``compare_base[20]`` again with its own VIA12s pinned cleared it, which is
+where the held-neighbour step comes from.
 
 Results
 -------
 
-Run E3 laid out the bank with the flow of commit ``893e045`` on the A0 bank
-built by the flow of commit ``26881df`` (0 router violations, signed off by
-the command). The stage log, at four threads:
+Runs E5 and E6 laid out the current A0 partitions of the main build, the
+bank of run B14 and the tally of run T10, both of the flow of commit
+``3975f3a`` with the ECO stage's hold buffers, at four threads. The stage's
+log of the tally (25 minutes):
 
 ::
 
-   FIGURE b0_nets_rerouted 15
-   FIGURE b0_pins_pinned 105
+   FIGURE b0_nets_rerouted 27
+   FIGURE b0_pins_pinned 129
+   FIGURE b0_pins_on_m2 18
    FIGURE b0_pins_without_a0_via 0
-   FIGURE a0_zone_markers 7
-   round 1: 3 new markers
-     Corner Spacing on M3 at 34.3980 42.4180 34.4160 42.4210: net1458 spare_38_low
-     Corner Spacing on M3 at 36.1980 41.9810 36.2160 41.9840: _07374_ b0_reclaim_turn_next_n
-     Corner Spacing on M2 at 42.6520 41.4360 42.6550 41.4540: _06978_ net1828
-   round 2: 0 new markers
-   FIGURE b0_neighbours_rerouted 0
+   FIGURE a0_zone_markers 37
+   round 1: 2 new markers
+     Corner Spacing on M3 at 61.4340 79.8170 61.4520 79.8190: _000149_ _051831_
+     Corner Spacing on M2 at 65.4350 66.3480 65.4380 66.3660: _000146_ {compare_base\[20\]}
+   round 2: 1 new markers
+     Corner Spacing on M2 at 65.4350 66.3480 65.4380 66.3660: _000146_ {compare_base\[20\]}
+     routing compare_base\[20\] again
+   checking 56.8 x 33.8 um around the touched nets
+   round 3: 0 new markers
+   FIGURE b0_neighbours_rerouted 1
    FIGURE b0_via12_moved 0
    FIGURE b0_instances_changed 0
 
-and the XOR:
+The bank (9 minutes) took 15 nets, 105 pinned pins and 6 on M2, with 4
+markers in round 1 and none in round 2. The XOR of both:
 
 ::
+
+   M1/drawing        19/0   A0   518292 shapes     0 texts, B0   518292 shapes     0 texts, XOR 0 polygons 0.0000 um2 0 texts
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm_tally/final.gds matches build/pbm_tally/final.gds on M1 and every layer under it
 
    FIGURE xor_base_differences 0
    PASS: build/b0/pbm_bank/final.gds matches build/pbm_bank/final.gds on M1 and every layer under it
@@ -201,61 +244,95 @@ and the XOR:
    :header-rows: 1
 
    * - level
-     - before (E1)
+     - before
      - after
    * - ``pbm_bank``
-     - 55
-     - 0 (E3)
+     - 55 (E1)
+     - 0 (E6)
+   * - ``pbm_tally``
+     - not laid out
+     - 0 (E5)
 
 The sign-off command ran ``--only design,equiv,rtl,frozen,timing,routing,lvs,drc``
-on the bank's B0 with ``signoff/pbm_bank_b0.toml``: every check passed
-(``SIGNOFF PARTIAL``, 15 passed). The ``frozen`` check found no change of
-ports, placement, base layers, pins, pin order, outline, clock tree or M1, 0
-cells added, removed, resized or moved, and 23 nets rerouted. The deck ran on
-36 of the bank's 90 windows. The A0 figures are the command's run on the
-same A0 bank, and the changed paths are the stage's own, through the moved
-pins and the new nets' drivers:
+on both with ``signoff/pbm_bank_b0.toml`` and ``signoff/pbm_tally_b0.toml``.
+On the bank every check passed (``SIGNOFF PARTIAL``, 15 passed). On the tally
+every check passed but ``slack``, which fails on A0's own misses
+(``SIGNOFF FAIL``, 14 passed):
+
+::
+
+   fail setup/func/SS: -0.002371 ns (at least 0), adm_queue[2] to adm_repeat_q[1]$_SDFF_PN0_/D; 1 of 18314 endpoints miss, by 0.002371 ns in all
+   fail hold/func/FF: -0.000633 ns (at least 0), g_macro[5].u_lane.whole_write$_SDFF_PN1_/QN to g_macro[5].u_sram.u_macro/wmask_in[23]; 7 of 18314 endpoints miss, by 0.003002 ns in all
+
+The ``frozen`` check found no change of ports, placement, base layers, pins,
+pin order, outline, clock tree or M1 on either, no cell added, removed,
+resized or moved, and 23 nets rerouted in the bank and 40 in the tally. The
+``rtl`` and ``equiv`` checks proved both netlists equal to the patched RTL and
+to its synthesized netlist. The deck ran on 36 of the bank's 90 windows and
+46 of the tally's 230. The A0 figures are the command's runs B14 and T10 on
+the same databases; the changed paths and the B0 stage slack are the stage's
+and ``scripts/b0_slack.tcl``'s own:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - A0
-     - B0 (E3)
-   * - setup at SS (ps)
-     - +9.0
+   * - figure (ps)
+     - bank A0 (B14)
+     - bank B0 (E6)
+     - tally A0 (T10)
+     - tally B0 (E5)
+   * - setup at SS
      - +8.9
-   * - hold at SS (ps)
-     - +22.6
+     - +8.8
+     - -2.1
+     - -2.4
+   * - hold at SS
      - +22.7
-   * - setup at FF (ps)
-     - +246.9
-     - +246.9
-   * - hold at FF (ps)
-     - +0.4
-     - +0.4
-   * - changed paths, setup at SS (ps)
-     - +162.3
-     - +95.2
-   * - changed paths, hold at FF (ps)
+     - +23.1
+     - +24.4
+     - +24.4
+   * - setup at FF
+     - +247.0
+     - +247.0
+     - +162.4
+     - +162.4
+   * - hold at FF
+     - +0.5
+     - +0.5
+     - -0.6
+     - -0.6
+   * - changed paths, setup at SS
+     - +160.5
+     - +93.4
+     - +411.2
+     - +367.2
+   * - changed paths, hold at FF
      - +59.1
      - +40.6
-   * - arbiter stage, ``scripts/b0_slack.tcl`` (ps)
-     - +331.0
-     - +331.4
+     - +20.8
+     - +41.5
+   * - B0 stage, ``scripts/b0_slack.tcl``
+     - +331.1
+     - +331.5
+     - +319.8
+     - +319.9
+
+The tally's setup miss is A0's, on an input path that no touched net joins,
+and 0.2 ps worse in B0; its hold miss is A0's, unchanged.
 
 What failed or was not checked
 ------------------------------
 
-The router's own count ends at 3 markers on the bank (``Lef58EolKeepOut`` of
-``net1828`` against the held ``_00156_``), which the checker on the written
-database does not find, since there both wires are ordinary and their
-geometry is A0's. The blocks keep a route off the place where a marker was,
-and nothing yet proves that four rounds always suffice.
+The router's own count ends at a few markers in every round (on the bank
+``Lef58EolKeepOut`` of ``net1828`` against the held ``_00156_``), which the
+checker on the written database does not find, since there both wires are
+ordinary and their geometry is A0's. Nothing yet proves that four rounds
+always suffice; the tally needed three.
 
 The checker's box covers the touched nets' cells and 3 um around; the
-sign-off command's ``routing`` check covers the whole bank. The sign-off
-checks other than those above were not run on B0, and the deck ran on a
-sample of windows.
-
-The tally's B0 is laid out in a run of its own, recorded below when it ends.
+sign-off command's ``routing`` check covers the whole partition. The sign-off
+checks other than those above (bench, gate-level simulation, mutants,
+structure, crossings, placement, power, IR drop and the rest) were not run on
+B0, and the deck ran on a sample of windows. Held nets keep only the LEF's
+spacing to new wires, not a non-default rule's, as the ``routing`` check's
+note says of every net.

@@ -326,11 +326,41 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - as A0
      - :doc:`b0_layout`
    * - E3
-     - B0, ``pbm_bank``
+     - B0, ``pbm_bank`` (on B13)
      - B0 stage, GDS, XOR; sign-off design, equiv, rtl, frozen, timing, routing, lvs, drc
      - +8.9
      - 0
      - +0.4
+     - none
+     - 0 (deck, 36 of 90 windows); base-layer XOR 0
+     - as A0
+     - :doc:`b0_layout`
+   * - E4
+     - B0, ``pbm_tally`` (on T10)
+     - B0 stage, GDS, XOR; sign-off subset: equiv and frozen failed (gates of an older netlist)
+     - -2.4
+     - -2.4
+     - -0.6
+     - none
+     - base-layer XOR 0
+     - as A0
+     - :doc:`b0_layout`
+   * - E5
+     - B0, ``pbm_tally`` (on T10)
+     - B0 stage, GDS, XOR; sign-off design, equiv, rtl, frozen, timing, routing, lvs, drc: FAIL on A0's slack only
+     - -2.4
+     - -2.4
+     - -0.6
+     - none
+     - 0 (deck, 46 of 230 windows); base-layer XOR 0
+     - as A0
+     - :doc:`b0_layout`
+   * - E6
+     - B0, ``pbm_bank`` (on B14)
+     - B0 stage, GDS, XOR; sign-off design, equiv, rtl, frozen, timing, routing, lvs, drc
+     - +8.8
+     - 0
+     - +0.5
      - none
      - 0 (deck, 36 of 90 windows); base-layer XOR 0
      - as A0

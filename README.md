@@ -106,11 +106,13 @@ bench for both revisions. `make b0-layout` lays B0 out on A0's final
 partitions (`runs/b0_layout.rst`): it rewires the spares with no cell added,
 moved or resized, routes the changed nets in a scratch session that holds
 every other net, and lands each pin on its A0 VIA12, or wholly inside the pin
-where it had none, so that M1 and the layers under it stay as they were. The
-bank's B0 (run E3) has an empty base-layer XOR (`make xor-check`) and passes
-the sign-off command's design, equiv, rtl, frozen, timing, routing, lvs and
-drc checks. The tally's B0, B0's full sign-off runs, the hand-off of both
-revisions and release 1.0 are not done.
+where it had none, so that M1 and the layers under it stay as they were. On
+the A0 bank of run B14 and tally of run T10, B0 (runs E6 and E5) has an empty
+base-layer XOR on both (`make xor-check`), and the sign-off command's design,
+equiv, rtl, frozen, timing, routing, lvs and drc checks pass on both but for
+the tally's slack, where B0 keeps A0's misses (-2.4 ps of setup at SS, -0.6
+ps of hold at FF). B0's full sign-off runs, the hand-off of both revisions
+and release 1.0 are not done.
 
 ## Using the repository
 
