@@ -81,9 +81,8 @@ proc insert_delay {iterm name} {
 # that a root padded past it never drags the others along. Returns the
 # target and the number of buffers added, named after the prefix, after at
 # most the given number of passes, with the refresh script between them.
-proc balance_roots {roots prefix tolerance refresh {passes 6}} {
+proc balance_roots {roots prefix tolerance refresh {passes 6} {insert insert_delay} {target ""}} {
   set added_all 0
-  set target ""
   for {set pass 0} {$pass < $passes} {incr pass} {
     set arrivals {}
     foreach root $roots {
@@ -103,7 +102,7 @@ proc balance_roots {roots prefix tolerance refresh {passes 6}} {
         # a BUFx2 in a chain adds about 19 ps at SS
         set count [expr {max(1, round($short / 19.0))}]
         for {set index 0} {$index < $count} {incr index} {
-          insert_delay [lindex $root 2] ${prefix}_$added_all
+          $insert [lindex $root 2] ${prefix}_$added_all
           incr added_all
           incr added
         }
@@ -116,4 +115,38 @@ proc balance_roots {roots prefix tolerance refresh {passes 6}} {
     eval $refresh
   }
   return [list $target $added_all]
+}
+
+# The same delay buffer by the resizer's own insertion, which keeps its
+# parasitics consistent once global routing has run.
+proc insert_delay_resizer {iterm name} {
+  global row_height
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set net_name [string map {[ \\[ ] \\]} [[$iterm getNet] getName]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu) + 2 * $row_height}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Find the roots that the tree stage balanced: the partitions' clock pins,
+# the taps of the top's groups and the clock gates.
+proc clock_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[string match clkbuf_tap_* [$inst getName]]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend roots [list $x $y $iterm [$inst getName]]
+  }
+  return $roots
 }

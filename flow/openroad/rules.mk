@@ -162,7 +162,7 @@ build/pbm/3_place.odb: build/pbm/3_spares.odb build/stamps/top_place.tcl.hash
 build/pbm/4_cts.odb: build/pbm/3_place.odb build/stamps/top_cts.tcl.hash build/stamps/clock_procs.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call top_stage,cts,top_cts)
 
-build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/top_grt.tcl.hash build/stamps/repair_procs.tcl.hash
+build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/top_grt.tcl.hash build/stamps/clock_procs.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call top_stage,grt,top_grt)
 
 build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash

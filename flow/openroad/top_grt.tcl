@@ -15,13 +15,40 @@ set_dont_use $dont_use
 set clock_min_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+# Legalize once ahead of routing: the resizer's buffer insertion below
+# places each buffer through the detailed placer, which crashes unless it has
+# run in the session.
+detailed_placement
 pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/reports/grt_congestion.rpt
+
+# Pad the roots again on global-route parasitics. The tree stage balanced
+# them on its estimate of M5 wires, and the routed trunk and leaf trees come
+# out tens of picoseconds apart.
+estimate_parasitics -global_routing
+source [file dirname [info script]]/clock_procs.tcl
+set roots [clock_roots]
+proc refresh_routes {} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+lassign [balance_roots $roots clkbuf_grt_balance 5.0 refresh_routes 4 insert_delay_resizer] target count
+refresh_routes
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach root $roots {
+  puts [format "root %s: %.1f ps after padding" [lindex $root 3] [root_arrival $root]]
+}
+puts [format "FIGURE top_grt_clock_target_ss_ps %.1f with %d balance buffers" $target $count]
 
 # Repair on global-route parasitics, timing each step: with the trunk the
 # top's registers and the partitions' see one insertion delay, so hold
 # repair meets tens of picoseconds rather than the 289 ps of an unbalanced tree.
-estimate_parasitics -global_routing
 foreach {step command} {
   design {repair_design}
   setup {repair_timing -setup -skip_pin_swap}
