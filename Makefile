@@ -147,6 +147,7 @@ include flow/openroad/rules.mk
 include flow/openroad/b0.mk
 include scripts/checks.mk
 include eco/b0.mk
+include flow/handoff.mk
 
 place: $(foreach level,$(PARTITIONS),build/$(level)/3_place.odb)
 

@@ -200,18 +200,3 @@ build/pbm/abstract.done: build/pbm/final.odb build/stamps/abstract.tcl.hash
 	done
 	touch $@
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and the SDC of both modes.
-HANDOFF_CONSTRAINTS := constraints/common.sdc constraints/pbm_crossings.sdc
-build/handoff/%.done: build/%/final.gds build/%/abstract.done
-	rm -rf build/handoff/$*
-	mkdir -p build/handoff/$*
-	cp build/$*/final.gds build/handoff/$*/$*.gds
-	cp build/$*/$*.lef build/$*/$*_ss.lib build/$*/$*_tt.lib build/$*/$*_ff.lib build/handoff/$*/
-	cp build/$*/final.v build/handoff/$*/$*.v
-	cp build/$*/final.spef build/handoff/$*/$*.spef
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_CONSTRAINTS) build/handoff/$*/
-	touch $@
-
-.PHONY: handoff
-handoff: $(foreach level,$(PARTITIONS) pbm,build/handoff/$(level).done)
