@@ -110,3 +110,8 @@ build/b0/pbm/abstract.done: build/b0/pbm/final.odb build/stamps/abstract.tcl.has
 	done
 	touch $@
 
+# hand-off of stand-in files, whole and then without one SPEF
+.PHONY: handoff-case
+check-cases: handoff-case
+handoff-case:
+	@$(PYTHON) tests/cases/handoff_missing.py build/cases/handoff
