@@ -68,12 +68,162 @@ straps carry the current between them within the top's share.
 Hand-off views
 --------------
 
-``make handoff`` builds the views that the chip needs into
-``build/handoff/LEVEL``: GDS, LEF, Liberty at the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode with the files they source.
-Each Liberty view is written from the routed database and its parasitics in a
-session of its own corner, from the SDC without its driving cells, so that
-the chip adds its own driver to every arc. The SDC sources the sign-off
-command's ``sdc.tcl`` for the port budgets against the mean clock arrival, so
-you need that file, or its procedures, where you read them. Figures that rest
-on the typical-only SRAM models are estimates.
+``make handoff`` gathers the views of both revisions into ``build/handoff/a0``
+and ``build/handoff/b0``. Each revision has one folder for each kind of view,
+and each folder holds every level: the top ``pbm`` and the two partitions
+``pbm_bank`` and ``pbm_tally``, which the top places four times and once. The
+views are copied from the build, and make first runs every stage that is out of
+date or whose output is missing, so a hand-off from a clean checkout runs the
+whole flow. When a view that a stage writes beside its database is missing
+although the stage is up to date, the hand-off stops and names the file.
+``make handoff-a0`` and ``make handoff-b0`` gather one revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - stage in the manifest
+     - written by
+   * - layout
+     - ``gds/LEVEL.gds``
+     - ``stream``
+     - KLayout's ``def2stream.py``, from the final stage's DEF and the kit's
+       cell GDS
+   * - abstract
+     - ``lef/LEVEL.lef``
+     - ``abstract-ss``
+     - ``flow/openroad/abstract.tcl`` in its SS session
+   * - timing model
+     - ``lib/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``abstract-ss``, ``-tt``, ``-ff``
+     - ``flow/openroad/abstract.tcl``, one session a corner
+   * - netlist
+     - ``netlist/LEVEL.v``
+     - ``final`` (``b0_eco`` for B0's partitions)
+     - ``flow/openroad/final.tcl`` or ``flow/openroad/b0_eco.tcl``
+   * - parasitics
+     - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``final`` (``b0_eco`` for B0's partitions)
+     - the same stage as the netlist
+   * - constraints
+     - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``, ``sdc/common.sdc``,
+       ``sdc/pbm_crossings.sdc``
+     - ``source``
+     - ``constraints/``
+   * - ECO scripts
+     - ``eco/``
+     - ``source``
+     - ``flow/openroad/`` and ``eco/``
+
+``manifest.tsv`` lists every file with its size in bytes, its SHA-256, the
+stage that wrote it and the build file that it was copied from. Check the
+SHA-256 after you copy a hand-off.
+
+Layout and abstracts
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition's GDS holds its routing and the kit's layout of every cell that
+it uses, and the top's GDS merges the partitions' GDS under the top's cells.
+The kit has no layout for the register-file macros (``fakeregfile_128x64`` and
+``fakeregfile_64x64``), so they are empty cells in every stream, placed by
+name. Your chip's stream must supply their layout.
+
+A partition's LEF is the abstract that the top is placed with. It has the pins
+where the partition has them, and every layer from M1 to M6 is blocked across
+the partition, so the top routes over a partition on M7 only. The top's own LEF
+(``lef/pbm.lef``) is the abstract for your chip and is written in the same way.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is a timing model written from the level's routed database
+and its SPEF with the clock tree propagated. Each corner is written in a
+session of its own, with only that corner's libraries loaded. The register-file
+macros have a typical view only, read at every corner and derated by 10%, so
+every figure that passes through a macro is an estimate.
+
+The models are written from the level's SDC without its ``set_driving_cell``
+lines. A driver at the clock port would be counted into every arc of the model,
+and the level that places it drives its pins with its own cells. The top's own
+stages read each partition's LEF and its SS and FF models in this way, through
+``flow/openroad/top_floorplan.tcl`` and ``flow/openroad/top_libraries.tcl``.
+The environment variable ``VIEWS_pbm_bank`` or ``VIEWS_pbm_tally`` points the
+top at another folder of views, which is how B0's top is timed. The top's model
+includes its partitions through their models, so your chip's timing can read
+the block as one cell.
+
+Parasitics
+~~~~~~~~~~
+
+The flow extracts each level once, with OpenRCX and the kit's one rule set
+(``rcx_patterns.rules``), which describes a single process corner. The wire
+parasitics therefore do not change between SS, TT and FF, and only the cell
+libraries do. The hand-off gives the same extraction under each corner's name,
+so the three SPEF files of a level are identical and have one SHA-256 in the
+manifest. The extraction is made after the filler cells are placed. The top's
+SPEF covers the top's own nets, and each partition instance takes its
+partition's SPEF.
+
+The netlists are written before extraction, with the filler cells removed. Tap
+cells stay in them and have no Liberty view, so a timer reads them as black
+boxes. In the top's netlist each partition is an instance of ``pbm_bank`` or
+``pbm_tally``, whose netlist is its own file.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each level and mode is the one that the flow and the sign-off
+command read. ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` source ``common.sdc``
+(margins, drivers, loads and derates) from their own folder, and the top's also
+source ``pbm_crossings.sdc``. Every port budget counts from the mean clock
+arrival at the level's registers, through ``at_mean_arrival`` in the sign-off
+command's ``sdc.tcl``, which the SDC sources from ``/opt/signoff``. You need
+that file, or procedures of the same names, where you read the SDC. On a routed
+netlist, set the Tcl variable ``::clock_tree_built`` to 1 before you read the
+SDC, as ``flow/openroad/abstract.tcl`` does, because otherwise the budgets
+count from an ideal clock.
+
+ECO scripts
+~~~~~~~~~~~
+
+A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its
+threshold-voltage swap analysis, and ``stub_procs.tcl``, which places the
+output stubs of the unused spares. B0's metal-only stage is ``b0_eco.tcl``,
+which applies a level's change list (``b0_pbm_bank.tcl`` or
+``b0_pbm_tally.tcl``) to A0's final database. The patches (``b0_*.patch``) are
+B0's changes to the RTL, the reference model and the testbench, and the change
+lists implement the RTL's. The scripts run inside the repository's flow, since
+they source its settings and libraries, and are handed over as the record of
+each change.
+
+Revision B0
+~~~~~~~~~~~
+
+B0's partitions come from ``b0_eco.tcl`` on A0's final partitions
+(``make b0-layout``), and their Liberty views are written from the B0 database
+in the same way as A0's. Their netlists, SPEF, GDS and timing models differ
+from A0's. Their LEF must not, because B0 keeps every instance, pin and the
+outline. The B0 top is A0's top with the B0 partitions' views and GDS. Its own
+layout does not change, so its netlist and SPEF are A0's, while its GDS is
+streamed again with the B0 partitions' GDS and its timing models are written
+again over the B0 partitions' models. A0's top database holds the partitions'
+A0 abstracts, so the build stops if a B0 abstract differs from A0's. The SDC
+files are the same in both revisions.
+
+Gathering another build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``HANDOFF_FROM`` names the build folder to gather from, and ``HANDOFF`` the
+folder to write. Only ``build/`` has rules that make a missing view, so a
+folder given in ``HANDOFF_FROM`` must hold a finished build, and the hand-off
+stops on the first file that it lacks. ``make check-cases`` runs
+``tests/cases/handoff_missing.py``, which gathers a tree of stand-in files and
+then the same tree without one SPEF, and passes only when the second gathering
+stops on that file.
+
+The hand-off has not yet been gathered to the end. The top has no final
+database on the partitions' final views (run D1 reached global routing on early
+views) and the tally's B0 layout is not done. The partitions' part of A0 has
+been gathered from the bank of run B12 and the tally of run T8, and the bank's
+netlist, SPEF and SDC were read back from the hand-off folder into ``sta``.

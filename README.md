@@ -130,7 +130,7 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make place` | the partitions through detailed placement |
 | `make build/LEVEL/final.gds` | one level through every stage to GDS |
 | `make signoff` | every level to GDS, `signoff run --record` on each, then the project's own checks |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of both modes for every level, and the ECO scripts, in `build/handoff/a0` and `build/handoff/b0` with a manifest (Integration notes, Hand-off views) |
 | `make checks`, `make check-cases` | scan shift, four-state reset, spare and outline checks, the IR drop of top and partition added on each rail, the top's IR drop with each partition's current on its pins, and each of them on its bad input |
 | `make flat-timing`, `make clock-trees`, `make corridors` | flat timing in `sta`, clock insertion and skew of each level, the top's corridor density |
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
