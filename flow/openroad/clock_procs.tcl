@@ -122,8 +122,8 @@ proc balance_roots {roots prefix tolerance refresh {passes 6} {insert insert_del
 proc insert_delay_resizer {iterm name} {
   global row_height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pin_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-  set net_name [string map {[ \\[ ] \\]} [[$iterm getNet] getName]]
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set net_name [[$iterm getNet] getName]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
     -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu) + 2 * $row_height}]] \
@@ -141,7 +141,11 @@ proc clock_roots {} {
     } elseif {[string match clkbuf_tap_* [$inst getName]]} {
       set iterm [$inst findITerm A]
     } elseif {[string match ICG* [$master getName]]} {
+      # only the gates on clk's trunk; the ring clock's gates have a tree of their own
       set iterm [$inst findITerm CLK]
+      if {![regexp {^(clknet_trunk_|clkbuf_balance_|clkbuf_grt_balance_)} [[$iterm getNet] getName]]} {
+        continue
+      }
     } else {
       continue
     }

@@ -135,6 +135,39 @@ proc build_trunk {input roots level} {
 build_trunk $clock_net $roots 0
 puts "trunk: $trunk_count buffers, [llength $roots] roots at depth $depth"
 
+# Drop to each root south of the partitions through a buffer in the nearest
+# channel between them. Left to the router, the drop from the north corridor
+# took a channel up to 95 um away and back along the south corridor, 300 um of
+# wire where the tree stage had estimated 110 um, so the groups under the tally
+# reached their registers 100 to 150 ps late at global routing.
+set bounds [lsort -integer -index 0 [lmap inst $partitions {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+set channels [list [expr {([$core xMin] + [lindex $bounds 0 0]) / 2}]]
+foreach left [lrange $bounds 0 end-1] right [lrange $bounds 1 end] {
+  lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+lappend channels [expr {([lindex $bounds end 1] + [$core xMax]) / 2}]
+set partition_low [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+set drop_y [expr {($partition_low + $corridor_low) / 2}]
+set drop_count 0
+foreach root $roots {
+  lassign $root x y iterm name
+  if {$y >= $partition_low} {
+    continue
+  }
+  set channel [lindex [lsort -integer -index 1 [lmap c $channels {list $c [expr {abs($c - $x)}]}]] 0 0]
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_drop_$drop_count]
+  set net [odb::dbNet_create $block clknet_drop_$drop_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$channel - [$trunk_master getWidth] / 2}] $drop_y
+  $buffer setPlacementStatus PLACED
+  incr drop_count
+}
+puts "FIGURE top_clock_channel_drops $drop_count"
+
 # leaf trees under the taps and the clock gates, and the ring clock's own tree
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
 foreach inst [$block getInsts] {

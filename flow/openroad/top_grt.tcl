@@ -36,6 +36,11 @@ proc refresh_routes {} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+set latest [lindex [lsort -real -decreasing -index 1 [lmap root $roots {list $root [root_arrival $root]}]] 0 0]
+set sinks [root_sinks [lindex $latest 2]]
+set late [lindex [lsort -real -decreasing -index 1 [lmap sink $sinks {list $sink [ss_arrival $sink]}]] 0 0]
+report_checks -path_delay max -through [get_pins $late] -format full_clock_expanded \
+  -fields {cap slew fanout} -digits 1 > $out_dir/reports/grt_clock_latest.rpt
 global_route -start_incremental
 lassign [balance_roots $roots clkbuf_grt_balance 5.0 refresh_routes 4 insert_delay_resizer] target count
 refresh_routes
