@@ -14,10 +14,17 @@ read_db $out_dir/5_eco.odb
 # pin. A marker at a tile edge of the checker is false and names no stub.
 source [file dirname [info script]]/stub_procs.tcl
 set block [ord::get_db_block]
-drt::check_drc -output_file $out_dir/reports/stub_drc.rpt
-set stream [open $out_dir/reports/stub_drc.rpt]
-set report [read $stream]
-close $stream
+# Check in strips 30 um wide: over the whole tally the checker took 40 GB.
+set die [$block getDieArea]
+set strip 30000
+set report ""
+for {set x [$die xMin]} {$x < [$die xMax]} {incr x $strip} {
+  drt::check_drc -output_file $out_dir/reports/stub_drc.rpt \
+    -box [list $x [$die yMin] [expr {min($x + $strip, [$die xMax])}] [$die yMax]]
+  set stream [open $out_dir/reports/stub_drc.rpt]
+  append report [read $stream]
+  close $stream
+}
 set marked {}
 foreach marker [lrange [split [string map {"violation type:" "\x01"} $report] "\x01"] 1 end] {
   foreach name [regexp -all -inline {net:spare_[0-9]+_[A-Za-z0-9]+_Y\M} $marker] {
