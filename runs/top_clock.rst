@@ -104,6 +104,66 @@ the top's registers and the partitions' see one insertion delay; the cause of
 the 45 minutes was the 210 ps step between them, not the views or the crossing
 exceptions.
 
+Drops through the channels (run D2)
+-----------------------------------
+
+The clock path of the latest register at global routing in D1's stage,
+reported by the new global-route stage before it pads
+(``reports/grt_clock_latest.rpt``), put the lateness on one net:
+
+::
+
+     1   54.9   25.8   31.7  330.6 ^ clkbuf_trunk_38/Y (BUFx12_ASAP7_75t_L)
+     1    0.7   23.5  187.8  518.4 ^ clkbuf_balance_210/Y (BUFx2_ASAP7_75t_L)
+
+The trunk leaf ``clkbuf_trunk_38`` sits in the north corridor above the tally
+and drives the padding chain of ``south_5``, 110 um below it. Its global route
+ran 95 um east on M4 to the channel at the tally's east end, down the channel
+on M5 and 95 um back along the south corridor on M4 and M6: about 300 um of
+wire where the tree stage's estimate had the straight 110 um, so 188 ps of
+wire delay. Every group south of a partition has such a drop, and the longer
+the way to a channel, the later the group.
+
+The tree stage now drops to each root south of the partitions through a
+BUFx12 in the channel nearest to it, halfway down (9 drops). The detour is
+then part of the placed tree, the tree stage's estimate follows the route, and
+each half of it is buffered. The global-route stage then measures every root
+on global-route parasitics and pads the early ones with the resizer's own
+buffer insertion (``insert_delay_resizer``), which keeps its parasitics
+consistent for the repair that follows, unlike the database calls that stopped
+D1's attempt with ``EST-0104``. The resizer's insertion places each buffer
+through the detailed placer, which crashes (signal 8 in
+``dpl::Opendp::pointOffMacro``) unless it has run in the session, so the
+stage legalizes once before routing. The ring clock's gates, which the first
+version took for roots of ``clk``, are left out: a gate counts as a root only
+where its clock pin sits on a trunk or padding net.
+
+D2 is a development run on views of the partitions' routed databases (bank
+B12, tally T8) from D1's placement, through the tree and global-route stages
+at three threads. Its figures are estimates of global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - D1 (no drops)
+     - D2 (channel drops)
+   * - roots at the tree stage
+     - 617.9 to 636.1 ps, target 627.9 ps
+     - 618 to 637 ps, target 628.7 ps
+   * - roots at global routing, before padding
+     - 639.9 to 798.1 ps (``south_5``)
+     - 644.2 to 682.6 ps
+   * - roots after padding at global routing
+     - not padded
+     - 678.3 to 697.1 ps (32 BUFx2)
+   * - global-route repair, design / setup / hold
+     - 34 / 483 / 400 s
+     - 21 / 103 / 52 s
+   * - setup WNS and hold WNS after repair
+     - -51.7 and +8.0 ps
+     - -30.8 and +8.0 ps
+
 What is not checked
 -------------------
 
