@@ -43,13 +43,13 @@ pbm_bank,core_area_um2,7311.84
 pbm_bank,die_area_um2,7686.37
 pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
-pbm_bank,hold_slack_ns,-0.00152
+pbm_bank,hold_slack_ns,0.000368
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9699
-pbm_bank,setup_slack_ns,0.009195
+pbm_bank,power_mw,73.9688
+pbm_bank,setup_slack_ns,0.009017
 pbm_bank,synth_cells,7894
 pbm_bank,timed_endpoints,9098
-pbm_bank,wire_length_um,84336.5
+pbm_bank,wire_length_um,84357
 pbm_tally,bench_admission_burst_misses,0
 pbm_tally,bench_admission_latency,6
 pbm_tally,bench_chain_latency,6
