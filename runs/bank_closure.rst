@@ -109,3 +109,74 @@ layout) and time the swaps on parasitics that match sign-off's.
      - met
      - -0.9 ps
      - 444 (100 ps setup kept)
+
+B13: the swaps read on SPEF
+---------------------------
+
+The swap analysis read the extraction as the timer annotated it straight from
+``extract_parasitics``. On B12's final database that reading put the path
+``issue_index[3]`` to ``forward_entry[1]`` at +177.0 ps of setup, while the
+same extraction written as SPEF and read back, and the sign-off command, put
+it at -0.9 ps. Fill and via resistance play no part: with and without the
+kit's cut resistances the SPEF gives -0.90 ps. So the analysis slowed cells it
+took for 100 ps clear of setup. It now writes the extraction as SPEF and reads
+it back before it picks a swap, and a cell slowed for hold keeps 30 ps of
+setup.
+
+Run B13 takes B9's routed database through the ECO stage of that analysis,
+which also removes the cells that drive nothing and draws the spare output
+stubs (``runs/m1_min_area.rst``), and through the final stage. The sign-off
+command passes every check:
+
+::
+
+   SIGNOFF PASS pbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B9
+     - B12
+     - B13
+   * - swaps (hold, setup)
+     - none
+     - 444
+     - 178 and 0
+   * - setup at SS
+     - +9.2 ps
+     - -0.9 ps
+     - +9.0 ps
+   * - hold at FF
+     - -1.5 ps
+     - met
+     - +0.4 ps
+   * - cells that drive nothing, removed
+     - in the final stage
+     - in the final stage
+     - 3, in the ECO stage
+   * - spare output stubs
+     - none
+     - none
+     - 273, one taken off by the final stage's check
+   * - verdict
+     - FAIL (hold)
+     - not run whole
+     - PASS
+
+Two weaknesses remain. The analysis still prints a setup figure after its
+swaps (``eco_vt_setup_wns_ps``) that is wrong: -929.6 ps in B13, where a fresh
+session that reads the same SPEF and applies the same 178 swaps reads +9.6 ps,
+as sign-off does (+9.0 ps). The figure comes from the extraction that the
+session still holds next to the SPEF; the swaps themselves were checked in the
+fresh session. And one spare output, ``spare_9_NAND2x1/Y``, has no stub,
+since the final stage's check found a corner-spacing marker beside it and no
+other point keeps the spacing, so the spare check counts one spare pin
+without a VIA12.
+
+B13's ECO and final stages ran on the flow of commit ``26881df``. The final
+stage then changed to run its stub check in strips (commit ``a3652c0``
+onward), and the bank's final stage was run again on that flow. Its DEF,
+netlist, LEF and Liberty views are byte for byte B13's and its SPEF differs
+only in the date line; the GDS, streamed from the same DEF, differs in 666
+bytes, which were not inspected one by one.

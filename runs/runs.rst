@@ -245,6 +245,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - 1,374
      - :doc:`bank_closure`
+   * - B13
+     - ``pbm_bank``
+     - ECO stage (swaps read on SPEF, dead drivers, spare stubs), GDS, sign-off run: SIGNOFF PASS
+     - +9.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 1,374
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory
