@@ -167,9 +167,12 @@ command passes every check:
 Two weaknesses remain. The analysis still prints a setup figure after its
 swaps (``eco_vt_setup_wns_ps``) that is wrong: -929.6 ps in B13, where a fresh
 session that reads the same SPEF and applies the same 178 swaps reads +9.6 ps,
-as sign-off does (+9.0 ps). The figure comes from the extraction that the
-session still holds next to the SPEF; the swaps themselves were checked in the
-fresh session. And one spare output, ``spare_9_NAND2x1/Y``, has no stub,
+as sign-off does (+9.0 ps). The tally's analysis showed the same after its
+swaps (-1130.7 ps, and 1.6 ns of slew at the macros' pins, against +5.2 ps in
+a fresh session), also without the extraction in the session: the timer goes
+wrong when cells are swapped between its queries. The stage now checks the
+swaps in a session of its own, which applies them all before it reads
+anything. And one spare output, ``spare_9_NAND2x1/Y``, has no stub,
 since the final stage's check found a corner-spacing marker beside it and no
 other point keeps the spacing, so the spare check counts one spare pin
 without a VIA12.

@@ -96,9 +96,42 @@ peaking at 22.9 GB:
    Completing 100% with 0 violations.
    FIGURE route_drc_violations 0
 
-On the routed database, extracted before fill, setup at SS is +70.5 ps
-(``adm_queue[2]`` to ``adm_repeat_q[2]``). The ECO stage's swap analysis
-then read -285.7 ps of setup after its 94 swaps, which the swaps cannot
-explain, since each slowed cell kept 100 ps of setup; this is not understood
-and is the first thing to read on T8's sign-off run. No sign-off run of T8 was
-made in this session.
+On the routed database, extracted before fill, the timer read setup at SS
+as +70.5 ps (``adm_queue[2]`` to ``adm_repeat_q[2]``), and the ECO stage's
+swap analysis read -285.7 ps after its 94 swaps. Both readings are wrong:
+the timer reads an extraction that it holds itself optimistically, and goes
+wrong when cells are swapped between its queries (``runs/bank_closure.rst``,
+B13). No sign-off run of T8 was made.
+
+T9
+--
+
+T9 takes T8's routed database through the ECO and final stages of the flow
+that signed off the bank in B13: 300 threshold-voltage swaps read on SPEF,
+62 cells that drive nothing removed and their 46 input nets routed again,
+1,813 spare output stubs (57 nets routed again around them), 0 router
+violations. The final stage's stub check found 51 stubs beside a marker,
+moved 12 and took 39 off. Over the whole tally that check took 40 GB and was
+killed; it now runs in strips 30 um wide (6.6 GB a strip).
+
+The sign-off command's first run on this RTL:
+
+::
+
+   fail slew/func/SS: 8 pins over; worst _099667_/A 0.3332 ns (at most 0.32)
+   fail hold/func/FF: -0.014251 ns, g_macro[5].u_lane.whole_write to g_macro[5].u_sram.u_macro/wmask_in[25]; 8 of 18314 endpoints miss
+   fail setup/func/SS: -0.002069 ns, adm_queue[2] to adm_repeat_q[1]; 1 of 18314 endpoints miss
+
+Routing passes: the 27 minimum-area markers of T6 are gone, as in the bank.
+The hold misses are at the macros' write-mask pins, where the path from
+``whole_write`` already runs through R cells only (``hold23862``, BUFx2, and
+``_061237_``, INVx4 driving eight pins), so no swap can add delay; this
+session's timer read the same pins about 11 ps better than sign-off.
+
+The ECO stage therefore gains three things for T10: the swaps are checked in
+a fresh session that applies them all before it reads (there, setup read
++5.2 ps and hold -3.3 ps after T9's swaps); delay buffers (BUFx2, R) go ahead
+of each endpoint still short of hold where setup has room, with the macros'
+pins brought to 15 ps in this timer's view; and the driver of each pin within
+10 ps of its slew limit takes the next faster flavour.
+

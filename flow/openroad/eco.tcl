@@ -18,8 +18,11 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
-  -log $out_dir/logs/eco_vt.log [file dirname [info script]]/eco_vt.tcl > /dev/null
+foreach step {extract analyze check} {
+  set ::env(ECO_VT_STEP) $step
+  exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+    -log $out_dir/logs/eco_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
+}
 set swapped 0
 set stream [open $out_dir/reports/eco_vt_swaps.txt]
 foreach line [split [read $stream] "\n"] {
@@ -39,6 +42,89 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 puts "FIGURE eco_vt_swapped $swapped"
+
+# Give the driver of each pin near its slew limit the next faster flavour.
+# The macros' pins have no limit in their Liberty views.
+proc find_iterm {block name} {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+set faster {}
+set stream [open $out_dir/reports/eco_vt_slew.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL"} {
+    error "eco: slew pin $name is not in the routed database"
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  if {![$iterm isOutputSignal]} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set iterm $other
+      }
+    }
+  }
+  lappend faster [$iterm getInst]
+}
+close $stream
+set slew_swaps 0
+foreach inst [lsort -unique $faster] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
+    $inst swapMaster [$db findMaster $stem[dict get {R L L SL} $vt]]
+    incr slew_swaps
+  }
+}
+puts "FIGURE eco_slew_swaps $slew_swaps"
+
+# Put delay buffers ahead of the endpoints that the swaps left short of hold,
+# and route their nets again (An Efficient Timing Closure Methodology in ASIC
+# ECO Step, section 3.3.2, on inserting delay cells in the ECO step).
+set hold_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set hold_buffers 0
+set stream [open $out_dir/reports/eco_hold_pins.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line name count
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL"} {
+    error "eco: hold pin $name is not in the routed database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $hold_buffer_master eco_hold_buffer_$hold_buffers]
+    set out [odb::dbNet_create $block eco_hold_net_$hold_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $out
+    incr hold_buffers
+  }
+  $iterm connect $net
+}
+close $stream
+puts "FIGURE eco_hold_buffers $hold_buffers"
 
 # Buffer any port that still meets logic directly. The placement stage has
 # buffered every port and the scan stage every chain end, so this finds none

@@ -11,15 +11,17 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # Time the routed wires as the final stage extracts them. Extraction drops the
-# router's patches from the database, so this session writes no database,
-# only the list of swaps that the ECO stage applies. The extraction is read
-# back as SPEF: extract_parasitics alone left the timer reading the bank's
-# path issue_index[3] to forward_entry[1] at +177 ps where its SPEF, and
-# sign-off, read -0.9 ps, and that reading let runs B11 and B12 slow two cells
-# on the path.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/reports/eco_vt.spef
+# router's patches from the database, so these sessions write no database,
+# only the list of swaps that the ECO stage applies. The extraction runs in a
+# session of its own and is read here as SPEF: a timer that holds the
+# extraction itself read the bank's path issue_index[3] to forward_entry[1] at
+# +177 ps where its SPEF, and sign-off, read -0.9 ps.
+if {$::env(ECO_VT_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/reports/eco_vt.spef
+  exit
+}
 read_spef $out_dir/reports/eco_vt.spef
 
 # The margins cover what the ECO stage's route and the final stage's fill
@@ -87,6 +89,69 @@ proc pin_slack {cell side} {
   return $worst
 }
 
+if {$::env(ECO_VT_STEP) eq "check"} {
+
+# Check the swaps in a session of their own. A timer that swapped cells
+# between its queries read the tally's setup at -1130.7 ps and 1.6 ns of
+# slew at the macros' pins, where a fresh session with the same swaps read
+# +5.2 ps, so every reading below is made before the next swap.
+set swaps {}
+set stream [open $out_dir/reports/eco_vt_swaps.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 3} {
+    lassign $line name from to
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $to
+    lappend swaps $name $from $to
+  }
+}
+close $stream
+puts [format "FIGURE eco_vt_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+
+# Endpoints still short of hold get delay buffers in the ECO stage, where
+# setup has room for them: about 10 ps each at FF and 30 ps at SS. The
+# macros' pins are brought to 15 ps, since sign-off read T9's wmask_in pins
+# about 11 ps worse than this session; the registers' pins to 5 ps.
+set short {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -scenes $ff -slack_max 15.0] {
+  lappend short [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+}
+set hold_pins {}
+foreach {name slack} $short {
+  # escape the instance's brackets, not the bus bit's
+  set slash [string last / $name]
+  if {$slash < 0} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]]
+  set macro [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]
+  set target [expr {$macro ? 15.0 : 5.0}]
+  if {$slack >= ($macro ? $target : 0.0)} {
+    continue
+  }
+  set count [expr {int(ceil(($target - $slack) / 10.0))}]
+  if {$count > 4 || [get_property $pin slack_max] < 30.0 * $count + 20.0} {
+    puts [format "%s: %.1f ps of hold, no room for buffers" $name $slack]
+    continue
+  }
+  lappend hold_pins $name $count
+}
+set stream [open $out_dir/reports/eco_hold_pins.txt w]
+foreach {pin count} $hold_pins {
+  puts $stream "$pin $count"
+}
+close $stream
+puts "FIGURE eco_hold_pins [expr {[llength $hold_pins] / 2}]"
+
+# List the pins within 10 ps of their slew limit at SS, the limit that the
+# sign-off command reads from Liberty. The ECO stage speeds up their drivers
+# by the database, since this timer crashed (an assertion in its edge table)
+# when its queries followed the nets from such a pin to its driver.
+set_max_transition 310 [current_design]
+report_check_types -max_slew -violators -scenes $ss > $out_dir/reports/eco_vt_slew.rpt
+  exit
+}
+
 # Slow down cells on hold misses where setup has room, then speed up cells on
 # setup misses where hold has room, nearest the endpoint first.
 set swaps {}
@@ -116,11 +181,10 @@ foreach {side step scene margin guard} [list min 1 $ff $hold_margin $setup_guard
   }
 }
 
+
 set stream [open $out_dir/reports/eco_vt_swaps.txt w]
 foreach {cell from to} $swaps {
   puts $stream "$cell $from $to"
 }
 close $stream
 puts "FIGURE eco_vt_swaps [expr {[llength $swaps] / 3}]"
-puts [format "FIGURE eco_vt_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
-puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
