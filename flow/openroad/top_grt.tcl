@@ -54,10 +54,17 @@ puts [format "FIGURE top_grt_clock_target_ss_ps %.1f with %d balance buffers" $t
 # Repair on global-route parasitics, timing each step: with the trunk the
 # top's registers and the partitions' see one insertion delay, so hold
 # repair meets tens of picoseconds rather than the 289 ps of an unbalanced tree.
+# Repair slew and capacitance with a fifth in hand, and setup to 40 ps: on the
+# first top routed on the partitions' final views, detailed routing left four
+# nets over the slew limit and setup 38 ps short in the reorder buffers where
+# global-route repair had met them. Hold is repaired to 20 ps, since the same
+# run routed ended 18 ps short on u_ingress.grant_bank[0] where global-route
+# repair had left 8 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
 foreach {step command} {
-  design {repair_design}
-  setup {repair_timing -setup -skip_pin_swap}
-  hold {repair_hold $hold_margin}
+  design {repair_design -slew_margin 20 -cap_margin 20}
+  setup {set_case_analysis 0 [get_ports {scan_en test_mode}]; repair_timing -setup -setup_margin 40 -skip_pin_swap}
+  hold {repair_hold 20}
 } {
   set start [clock seconds]
   eval $command

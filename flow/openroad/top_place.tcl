@@ -9,8 +9,10 @@ set_dont_use $dont_use
 set max_routing_layer M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Free scan_en, which both modes hold constant, so that repair buffers its tree.
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and test_mode, which both modes hold constant, so that repair
+# buffers their nets. Sign-off judges slew on them too: in P4 the test_mode
+# net reached its one inverter across the die at 1.49 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Buffer every input and output port next to its pin, so that no port meets
 # logic directly; the scan stage has already put a buffer at each chain end.
@@ -21,8 +23,8 @@ puts "FIGURE place_output_port_buffers [buffer_port_nets OUTPUT place_out_buffer
 estimate_parasitics -placement
 repair_design
 
-# Hold scan_en at 0 again for setup repair, since its paths are timed in shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# Hold them at 0 again for setup repair, since their paths are timed in shift mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
 
 # legalize with a free site beside each cell for pin access
