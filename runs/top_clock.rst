@@ -164,6 +164,37 @@ at three threads. Its figures are estimates of global-route parasitics.
      - -51.7 and +8.0 ps
      - -30.8 and +8.0 ps
 
+First top on the final views (run P5)
+------------------------------------
+
+P5 builds the top with ``make`` on the views of runs B13 and T9, through
+detailed routing, on the flow of commit ``a3652c0``. At the tree stage the
+roots met at 628.8 ps (9 channel drops, 60 trunk and 237 padding buffers);
+on global-route parasitics they came to 681.2 to 700.0 ps after 38 more
+padding buffers, and the repair steps took 22, 84 and 34 s. Global-route
+repair ended at -71.6 ps on one endpoint (``u_bank0/scan_in[0]``, a
+325 um net from a channel buffer to the bank's east edge) and +8.0 ps of
+hold. Detailed routing ended with no violation.
+
+The routed top, timed on the ECO stage's SPEF before any ECO:
+
+::
+
+   u_reorder1.u_rsp_out.out_data[3]$_SDFFE_PN0P_/D ...  -38.38 (VIOLATED)   setup, SS
+   u_ingress.grant_bank[0]$_SDFF_PN0_/D ...               -18.01 (VIOLATED)   hold, FF
+   _15765_/A                             320.00 1489.73 -1169.73 (VIOLATED)   slew, SS
+   place6174/Y                           320.00  428.68  -108.68 (VIOLATED)
+
+``_15765_/A`` is the one inverter on the ``test_mode`` net, which runs from
+its pin across the die. Design repair skipped it because the constraints hold
+``test_mode`` by case analysis, and sign-off judges slew in both modes. The
+placement stage now frees ``test_mode`` with ``scan_en`` for design repair,
+and the global-route stage repairs slew and capacitance with 20% in hand,
+setup to 40 ps and hold to 20 ps. P5's ECO stage stopped in its swap check
+(a crash in the timer's path search after the swaps, ``sta::Path::vertex``);
+the check now copies each path's pin and slack before it reads anything else.
+P5 has no sign-off run.
+
 What is not checked
 -------------------
 
