@@ -268,7 +268,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
    * - T8
      - ``pbm_tally``
      - detailed routing (0 violations), ECO stage
-     - +70.5 (routed, extracted before fill)
+     - not read (the stage's own reading was wrong, see record)
      - see record
      - +8.0 (global route)
      - 0
@@ -281,6 +281,36 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - -51.7 (global route)
      - see record
      - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
+   * - T9
+     - ``pbm_tally``
+     - T8's route through the ECO and final stages of B13, sign-off run
+     - -2.1
+     - -2.1
+     - -14.3
+     - 0
+     - 0 judged
+     - 9,724
+     - :doc:`tally_layout`
+   * - D2
+     - ``pbm``
+     - channel drops and padding on global-route parasitics, on the views of B12 and T8
+     - -30.8 (global route)
+     - see record
+     - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
+   * - P5
+     - ``pbm``
+     - first top on the final views (B13, T9), detailed routing; ECO stage stopped
+     - -38.4 (routed, SPEF of the ECO stage)
+     - see record
+     - -18.0 (same)
      - 0
      - not run
      - see record
