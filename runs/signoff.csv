@@ -38,18 +38,18 @@ pbm_bank,bench_link_overtake_on_time,32
 pbm_bank,bench_spread_enqueue_rate,1
 pbm_bank,bench_spread_transmit_rate,2
 pbm_bank,bench_transmit_rate,1.776
-pbm_bank,cell_area_um2,1374.09
+pbm_bank,cell_area_um2,1379.05
 pbm_bank,core_area_um2,7311.84
 pbm_bank,die_area_um2,7686.37
 pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
-pbm_bank,hold_slack_ns,0.000368
+pbm_bank,hold_slack_ns,0.000476
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9688
-pbm_bank,setup_slack_ns,0.009017
+pbm_bank,power_mw,73.9725
+pbm_bank,setup_slack_ns,0.008945
 pbm_bank,synth_cells,7894
 pbm_bank,timed_endpoints,9098
-pbm_bank,wire_length_um,84357
+pbm_bank,wire_length_um,84395.2
 pbm_tally,bench_admission_burst_misses,0
 pbm_tally,bench_admission_latency,6
 pbm_tally,bench_chain_latency,6
@@ -59,19 +59,20 @@ pbm_tally,bench_drop_walk_late,0
 pbm_tally,bench_enqueue_rate,0.98
 pbm_tally,bench_incast_admission_rate,1
 pbm_tally,bench_incast_transmit_rate,2
+pbm_tally,bench_late_drop_incast_misses,0
 pbm_tally,bench_link_overtake_on_time,32
 pbm_tally,bench_spread_enqueue_rate,1
 pbm_tally,bench_spread_transmit_rate,2
 pbm_tally,bench_transmit_rate,1.776
-pbm_tally,cell_area_um2,11260.7
-pbm_tally,core_area_um2,22357.9
-pbm_tally,die_area_um2,23093.9
+pbm_tally,cell_area_um2,9724.36
+pbm_tally,core_area_um2,19954.6
+pbm_tally,die_area_um2,20632.9
 pbm_tally,excepted_endpoints,0
 pbm_tally,exceptions,2
-pbm_tally,hold_slack_ns,0.002692
+pbm_tally,hold_slack_ns,-0.014251
 pbm_tally,period_ns,0.8888
-pbm_tally,power_mw,92.6162
-pbm_tally,setup_slack_ns,-0.02668
-pbm_tally,synth_cells,72305
-pbm_tally,timed_endpoints,40076
-pbm_tally,wire_length_um,611264
+pbm_tally,power_mw,90.5003
+pbm_tally,setup_slack_ns,-0.002069
+pbm_tally,synth_cells,61950
+pbm_tally,timed_endpoints,36728
+pbm_tally,wire_length_um,508703
