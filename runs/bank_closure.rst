@@ -183,3 +183,23 @@ onward), and the bank's final stage was run again on that flow. Its DEF,
 netlist, LEF and Liberty views are byte for byte B13's and its SPEF differs
 only in the date line; the GDS, streamed from the same DEF, differs in 666
 bytes, which were not inspected one by one.
+
+B14: the ECO stage with hold buffers
+------------------------------------
+
+Run B14 takes B9's routed database through the ECO stage as it now stands,
+on the flow of commit ``3975f3a``: the swaps are checked in a fresh session,
+the macros' pins are brought to 15 ps of hold in the flow's view with delay
+buffers where setup has room, and the drivers of pins near their slew limit
+take a faster flavour. The stage added 68 BUFx2 ahead of 67 macro pins, found
+no pin near its slew limit outside the macros, and routed with no violation.
+The sign-off command passes every check again:
+
+::
+
+   SIGNOFF PASS pbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +8.9 ps and hold at FF +0.5 ps (B13: +9.0 and +0.4 ps), so
+the buffers bought no hold where sign-off measures the worst path, which is
+not at a macro pin. The one spare output without a stub
+(``spare_9_NAND2x1/Y``) stays, as in B13.

@@ -255,6 +255,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 1,374
      - :doc:`bank_closure`
+   * - B14
+     - ``pbm_bank``
+     - ECO stage with hold buffers (68), GDS, sign-off run: SIGNOFF PASS
+     - +8.9
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 1,379
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory
