@@ -135,3 +135,59 @@ of each endpoint still short of hold where setup has room, with the macros'
 pins brought to 15 ps in this timer's view; and the driver of each pin within
 10 ps of its slew limit takes the next faster flavour.
 
+
+T10
+---
+
+T10 takes T8's routed database through the ECO stage of commit ``3975f3a``
+(the same stage as the bank's B14): the 300 swaps checked in a fresh
+session, 473 delay buffers ahead of 409 macro pins (345 with one, 64 with
+two), the two AND3x1 drivers of the eight pins over the slew limit moved from
+R to L, and the same stubs. The ECO route began with 2,280 violations and
+ended with none. The final stage again moved 12 stubs and took 39 off.
+
+The sign-off command now passes every check but slack:
+
+::
+
+   fail setup/func/SS: -0.002141 ns, adm_queue[2] to adm_repeat_q[1]; 1 of 18314 endpoints miss
+   fail hold/func/FF: -0.000633 ns, g_macro[5].u_lane.whole_write to g_macro[5].u_sram.u_macro/wmask_in[23]; 7 of 18314 endpoints miss, by 0.003042 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T10
+   * - setup at SS
+     - -2.1 ps, 1 endpoint
+     - -2.1 ps, 1 endpoint
+   * - hold at FF
+     - -14.3 ps, 8 endpoints
+     - -0.6 ps, 7 endpoints (3.0 ps in all)
+   * - pins over the slew limit
+     - 8 (worst 333 ps)
+     - none
+   * - routing, drc, electrical
+     - pass (stale pending rows aside)
+     - pass
+   * - verdict
+     - FAIL: slack, electrical
+     - FAIL: slack
+
+The hold misses are the write-mask pins of macro 5 that the buffers brought
+from -14.3 to -0.6 ps: each buffer gave sign-off about 14 ps, and the flow's
+timer still reads these pins about 15 ps better than sign-off, so the
+target of 15 ps in the flow's view was just short. The setup miss is the
+input path from ``adm_queue[2]`` through ``place_in_buffer_14`` and seven
+gates, timed against the port budget of 500 ps after the mean arrival at the
+port registers (337.4 ps at sign-off). The flow times it against the same
+budget with its own mean, and its setup pass swaps only within 5 ps, so it
+left the path alone. The next round raises the macros' hold target to 25 ps
+and the setup pass's margin to 10 ps. It was not run: it takes about two
+hours to sign-off, and the top was being built on T10's views.
+
+The three attempts at the tally's last picoseconds so far: the threshold-voltage
+swaps read on SPEF (T9), the swaps checked in a fresh session with hold
+buffers at the macros and faster slew drivers (T10), and the margins above
+(not run).

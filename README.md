@@ -14,15 +14,17 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Nothing is signed off yet. The figures below come from the runs that each row
-names (`runs/runs.rst`), on the flow and RTL of this README's commit unless
-the row says otherwise.
+The bank is signed off: the sign-off command's whole run on `pbm_bank` says
+`SIGNOFF PASS` (runs B13 and B14). The tally and the top are not signed off
+yet. The figures below come from the runs that each row names
+(`runs/runs.rst`), on the flow and RTL of this README's commit unless the row
+says otherwise.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B9 to B12) | SIGNOFF FAIL, 25 checks pass (B9, the last whole run) | B9: hold at FF by 1.5 ps on one input path. The ECO stage's threshold-voltage swaps closed it in B11 and B12 but cost 0.9 ps of setup at SS, since their analysis extracts before fill (`runs/bank_closure.rst`) |
-| `pbm_tally` | T8 (this RTL) routed with no violation, ECO stage | last whole run T6, on the frozen RTL | T8 has no sign-off run yet; T6's misses stand in `signoff/pending` until one |
-| `pbm` | trunk and global-route repair on early views (D1) | last whole run P4 | the top was not rebuilt on the partitions' final views; P4's misses stand in `signoff/pending` |
+| `pbm_bank` | GDS and views (B14) | SIGNOFF PASS, 28 checks (B14; also B13) | nothing |
+| `pbm_tally` | GDS and views (T10) | SIGNOFF FAIL, slack only (T10) | setup at SS by 2.1 ps on one input path (`adm_queue[2]` to `adm_repeat_q[1]`) and hold at FF by 0.6 ps on seven write-mask pins of macro 5 (`runs/tally_layout.rst`) |
+| `pbm` | TOP_STAGE | TOP_VERDICT | TOP_FAILS |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -35,48 +37,47 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +9.2 ps; tally +7 ps on global-route parasitics (T7); top -51.7 ps on global-route parasitics (D1, early views) | B9, T7, D1 |
-| hold at FF, both modes | met at sign-off | bank -1.5 ps on one input (B9); tally +8.0 ps and top +8.0 ps on global-route parasitics | B9, T7, D1 |
-| flat timing across the hierarchy | met | not run since P4, where the top's clock came 210 ps after the partitions' | P4 |
-| top clock roots at SS | within 20 ps of the partitions' | 617.9 to 636.1 ps against 627.9 ps at the tree stage; 652 to 804 ps (mean 699.7) at global routing against 640 to 657 ps, with no balancing after global routing | D1 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +8.9 ps; tally -2.1 ps on one input path; TOP_SETUP | B14, T10, TOP_RUN |
+| hold at FF, both modes | met at sign-off | bank +0.5 ps; tally -0.6 ps on seven macro pins; TOP_HOLD | B14, T10, TOP_RUN |
+| flat timing across the hierarchy | met | FLAT_TIMING | FLAT_RUN |
+| top clock roots at SS | within 20 ps of the partitions' | 671.6 to 690.9 ps at global routing, partitions padded to the same (43 padding buffers) | TOP_RUN |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 330.8 ps routed and extracted; tally compare 327 ps at placement | B9-flow database, T7 |
-| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.983 and 1.783 | bench `workload` |
+| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B14 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
 | transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
 | late drops during an incast decided in time | every one | 8 of 8 macros (0 misses) | bench `lanes` |
 | admission verdict and chain response latency | 7 and 9 cycles | 6 and 6 | bench `latency` |
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
-| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1, on T7's tally | D1 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank 0.59%; tally 0.62% (T6); top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B9, T6, G2 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served | B9 |
+| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B14, T10); TOP_IR | B14, T10, TOP_RUN |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 39 | B9, B14, T10 |
 | clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage) | B9, T7 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
 | four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
-| mutants caught | 85% of all, 70% in control logic | bank passes (B9); tally 30 of 30 and 20 of 20 with the `lanes` run; top 90% and 85% | B9, `runs/mutants.rst`, P4 |
-| line and branch coverage | 90% | bank passes (B9); tally 99.2% and 98.3% (T6) | B9, T6 |
+| mutants caught | 85% of all, 70% in control logic | bank and tally pass the sign-off command's mutants check (B14, T10), with survivors listed in their runs; top 90% and 85% | B14, T10, P4 |
+| line and branch coverage | 90% | bank and tally pass (B14, T10) | B14, T10 |
 
 ## Open
 
-- The top is not rebuilt on the partitions' final views, so flat timing,
-  port-register skew, clock slew and the top's sign-off run stand as in P4.
-  The trunk (`runs/top_clock.rst`) balances the roots to within 10 ps at the
-  tree stage, but on global-route parasitics the largest leaf trees came out
-  up to 170 ps later. Padding again at the global-route stage stopped on
-  inconsistent parasitics and is not in the flow, and 30 um groups did not
-  help.
-- The tally's routing needs about 23 GB at eight threads and 1 h 40 min
-  (16,254 violations in its first pass, 0 at the end in T8); T7 was stopped
-  twice by the out-of-memory killer while other runs shared the machine. T8
-  has no sign-off run, and the ECO stage's swap analysis read -285.7 ps of
-  setup after its swaps where the routed database reads +70.5 ps, which is
-  not understood.
+OPEN_TOP
+- The tally misses its sign-off by 2.1 ps of setup on one input path and
+  0.6 ps of hold on seven macro pins (T10). The flow's own timer reads the
+  macros' pins about 15 ps better than sign-off; the next ECO round raises
+  its hold target there and its setup margin, and was not run.
+- The ECO stage's swap analysis cannot trust the timer once it has swapped
+  cells between queries (it read the tally at -1130.7 ps where a fresh session
+  read +5.2 ps), so the swaps are checked in a session of their own; a slew
+  pass in the timer crashed it (an assertion in its edge table), so the drivers
+  of pins near the slew limit are changed in the database instead.
+- The tally's routing needs about 24 GB at eight threads, and the final
+  stage's router check needed 40 GB over the whole tally until it was split
+  into strips.
 - The tally's placed utilization (58.4%) is over the floorplan check's 56%,
   since placement repair adds 13.8% to the synthesized cells.
-- M1 minimum area: the bank's markers are gone in B9; the tally's and the
-  top's stand from T6 and P4. B0's base-layer XOR of the bank finds 55 M1
-  differences, the V1 landing pads that the router places past the end of an
-  M1 pin (`runs/b0_layout.rst`).
+- Spare pins without a VIA12: the final stage takes off a spare output stub
+  that meets a corner-spacing marker, 1 in the bank and 39 in the tally, and
+  B0 cannot rewire those pins on V1 and above only (`signoff/pending`).
 - Admissions alternating between queues of one tally macro still stall the
   macro's other queues (DR-15, partition notes).
 
