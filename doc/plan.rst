@@ -427,9 +427,11 @@ finding.
        ports on four queues of a macro with a read of it waiting; an incast
        with a late drop of its macro and one of the next macro and a read,
        then a request to the next macro's queue, which stands four over its
-       threshold until its drop; an incast beside transmits of three other
-       queues, alone, with a request to one of them every 8 cycles, and mixed
-       with requests to them; last, in each macro, an incast beside
+       threshold until its drop; an incast with a drain of another queue
+       waiting and a read that waits through it, then a flood of the macro's
+       queues; an incast beside transmits of three other queues, alone, with
+       a request to one of them every 8 cycles, and mixed with requests to
+       them; last, in each macro, an incast beside
        transmits with a late drop of another queue of the macro, which stands
        two over its threshold, and requests to that queue 8 cycles before
        the drop and 36 cycles after it

@@ -3682,6 +3682,63 @@ module pbm_tb;
     ring_sync();
   endtask
 
+  // An incast to queue I of macro m, with two transmits of another queue D in
+  // its first cycles, keeps a drain of D waiting for a slot of the macro. A
+  // read of m sent as the incast starts reaches the tally well before the
+  // incast ends and waits beside that drain for more than 16 cycles. A flood
+  // of m's queues starts in the incast's last cycles, and the read must be
+  // answered while the flood lasts.
+  task automatic lanes_incast_read(int m);
+    int port = 50;
+    int length = 120;
+    int flood [4];
+    int incast_queue = lane_queue(m, 4, 4);
+    int drain_queue = lane_queue(m, 2, 5);
+    int target = lane_queue(m, 6, 0);
+    longint start;
+    longint answered;
+    command_c read;
+    adm_c a;
+    for (int k = 0; k < 4; k++) flood[k] = lane_queue(m, flood_groups[k], 1);
+
+    // counts for the transmits
+    reserve(drain_queue, 2, 52);
+    reserve(flood[0], 240, 52);
+    for (int k = 1; k < 4; k++) reserve(flood[k], 30, 52);
+    wait_verdicts();
+
+    // D in slots 2 and 3, then the flood from the incast's last cycles
+    for (int i = 0; i < length + 150; i++) begin
+      if (i >= length - 4) plan_slot(flood[0], i % 2 == 0 ? flood[0] : flood[1 + (i / 2) % 3]);
+      else if (i == 2 || i == 3) plan_slot(drain_queue, -1);
+      else plan_slot(-1, -1);
+    end
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+
+    for (int i = 0; i < length; i++) begin
+      a = new;
+      a.queue = incast_queue;
+      a.port = 53;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+    end
+    read = new_command(1, 32'h0001_0000 + target * 4 + 1, 0, 2);
+    start = cycle + 1;
+    send_plan(port, start);
+    ring_send_command(read);
+    arm("a read of a macro that waited through its incast", 4000);
+    while (!read.done) step();
+    disarm();
+    answered = cycle;
+    wait_idle(2000);
+    note($sformatf("macro %0d: incast of %0d requests to queue %0d with a drain of queue %0d waiting; read answered %0d cycles after the incast began",
+                   m, length, incast_queue, drain_queue, answered - start));
+    if (answered >= start + length + 150) fail($sformatf("macro %0d: the read of queue %0d waited for the transmit flood after the incast to end", m, target));
+    check_queue(drain_queue);
+    ring_sync();
+  endtask
+
   // Incast to queue I of macro m with both ports on three other queues of
   // the macro. Alone, side drains must serve them without holding the ports.
   // Then a request to the lowest of them, X, every 8 cycles, with both ports
@@ -3864,6 +3921,7 @@ module pbm_tb;
       note($sformatf("macro %0d", m));
       lanes_busy_read(m);
       lanes_incast_drops(m);
+      lanes_incast_read(m);
       lanes_incast_mixed(m);
     end
 
