@@ -217,3 +217,184 @@ Its seven survivors (a clock-gate pin, the port counts, a configuration data
 register and four in the lanes) were not examined. Only mutants were run:
 coverage, the gate-level runs and the top's own configuration were not run
 again with the new bench.
+
+Survivors of T9 and B13 (run M-T9)
+----------------------------------
+
+The mutants check of the tally's sign-off run T9 passed with three survivors,
+and that of the bank's run B13 with five. Run M-T9 repeats both checks with
+the default draw, first on commit ``870347f`` and then on commit ``6179db4``,
+which adds one case to the testbench's ``lanes`` run::
+
+   signoff run signoff/pbm_tally.toml --only mutants -j 3 --out build/mut_tally
+   signoff run signoff/pbm_bank.toml --only mutants -j 3 --out build/mut_bank
+
+On ``870347f`` both runs gave the survivors of T9 and B13, in the same words::
+
+   PASS  mutants      2 of 2 items passed, 1113 s
+           note: survivor 24 (all): rtl/pbm_tally_lane.sv:289: g_macro[5].u_lane.repeat_row_hot[37] stuck at 0 in '~repeat_row_hot', ...
+           note: survivor 31 (all): rtl/pbm_tally_lane.sv:326: g_macro[7].u_lane.pick_late stuck at 1 in 'pick_cfg || pick_late', ...
+           note: survivor 111 (control): rtl/pbm_tally_lane.sv:311: g_macro[0].u_lane.cfg_aged inverted in 'cfg_aged || (!late_here && !drain_any)', in the logic of g_macro[1].u_lane.pick_cfg
+
+   PASS  mutants      2 of 2 items passed, 1180 s
+           note: survivor 17 (all): rtl/pbm_bank_registers.sv:115: u_registers.waited[3] stuck at 1 in 'waited == 4'd15', ...
+           note: survivor 30 (all): bit 2 of a constant inverted in 'memwr_v2', in the logic of u_tx0.slot (Yosys's $memwr_v2, pin ADDR, bit 2 of 3)
+           note: survivor 96 (control): rtl/pbm_bank_link.sv:154: u_arbiter.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_link.slot_index
+           note: survivor 100 (control): rtl/pbm_bank_link.sv:145: 'read_pointer == 3'(i)' stuck at 0, in the logic of u_link.slot_live
+           note: survivor 108 (control): rtl/pbm_bank_queue.sv:61: u_arbiter.grant_reclaim inverted in 'if (!rst_n) begin', in the logic of u_reclaim.credit
+
+On ``6179db4`` the same draw left 24 and 31 in the tally (900 s) and the same
+five in the bank (1,109 s). The new case caught 111 in run ``lanes``.
+
+Each survivor was then run through the 12 bench runs on the command's
+mutated design (``mutants/mutated.v``, with ``+signoff_mutant=N``), built
+with a copy of the testbench that printed every output of the top in every
+cycle. That copy is not kept. Each mutant's outputs were compared with
+those of the same bench with no mutant on, which shows where a mutant reaches
+the ports at all.
+
+Mutant 111 answered by a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Net ``cfg_age[4]`` is named after lane 0, but the mutant sits in lane 1, the
+lane of tally macro 1. There, a fresh configuration access is loaded into the
+candidate ahead of late drops and drains, and an aged one only when no late
+drop or drain waits, while the late-drop and drain picks still give way to the
+aged access. An access that has waited 16 cycles therefore blocks every drain
+of the macro. Since DR-20 a late drop no longer sits in the candidate through
+a whole incast, so the read of the ``lanes`` case with late drops finds an
+empty candidate and is loaded fresh, as it is without the mutant.
+
+Commit ``6179db4`` adds a case to ``lanes`` for every macro. An incast of 120
+requests holds the macro, and two transmits of another queue early in it put a
+drain in the lane's candidate. A read sent as the incast starts reaches the
+tally long before the incast ends and waits beside the drain for more than 16
+cycles. Both ports flood four queues of the macro from the incast's last
+cycles for 150 more, and the read must be answered while the flood lasts. On
+the unchanged design every read is answered 148 cycles after its incast began.
+With mutant 111 the aged read is never loaded and the drains stop, so the
+pending counts fill and the transmit ports stay held off::
+
+   BENCH FAIL [cycle 33426, 29708.58 ns] watchdog: gave up waiting for a read of a macro that waited through its incast; ...
+
+Survivors that no test from the specification can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - why no test catches it
+   * - 24
+     - tally macro 5 may pick row 37 (queue 300) to drain while that row is
+       taken by repeated admissions, so during an incast to queue 300 with
+       transmits of it the candidate holds a drain of row 37 instead of
+       staying empty
+     - The drain takes row 37's pending count after the incast, which keeps
+       every count exact. A late drop of the macro during the incast then
+       waits at the head of the late-drop FIFO instead of in the candidate,
+       so the DR-20 pause begins one cycle sooner and ends one cycle sooner,
+       and the drop issues in the same cycle. In ``lanes`` (macro 5, incast
+       with late drops) ``ing_adm_ready`` is low at edges 40491 to 40494
+       instead of 40492 to 40495, and the verdicts keep their values and
+       order. The 11 other runs give the same outputs in every cycle. The
+       unchanged lane pauses at the same edges whenever its candidate already
+       holds a drain of another row, and the specification says only that
+       ``ing_adm_ready`` is low for a few cycles, so no check at the ports can
+       tell the two apart.
+   * - 31
+     - tally macro 7 loads its candidate on every load, with a drain of the
+       picked row (row 0 when nothing is pending) when nothing waits
+     - The drain issues in every slot that no admission takes and drains
+       what is pending, or writes back the row unchanged. The ports see the
+       same one-cycle shift of the DR-20 pause as for 24, at edges 46347 to
+       46350 instead of 46348 to 46351 in macro 7's case of ``lanes``, for
+       the same reason. The 11 other runs give the same outputs in every
+       cycle.
+   * - 17
+     - a bank configuration access takes the next slot ahead of traffic after
+       8 cycles of waiting, not 16
+     - Only the instant of the access changes, and with it the order of
+       the bank's slots. So ``workload`` hands out another cell at edge
+       3160, ``hazards`` moves the transmit readies from edge 847, and
+       ``parity`` also differs, while the other 9 runs give the same outputs.
+       The specification leaves the instant of an access and the order of
+       free cells open, as for top-level mutant 98.
+   * - 30
+     - the reset of slot 1 of a bank's transmit-0 queue clears slot 5, so
+       slot 1 keeps its old value through a reset
+     - No output changes. A slot is read only as the queue's head while
+       ``queued`` is set, and only after an arrival has written it since
+       reset, so its reset value is never used. All 12 runs give the same
+       outputs in every cycle.
+   * - 96
+     - the entries of a bank's link queue keep their values through a reset
+     - No output changes. An entry is compared or written to its macro only
+       while its live bit, which is reset, is set, and the head moves only
+       while the queue's count, also reset, is not 0. The stale head does
+       reach the macro's write address and data in every cycle, but only
+       with the write enable low. All 12 runs give the same outputs in every
+       cycle.
+   * - 100
+     - one entry of a bank's link queue stays live after its link is written
+       to its macro
+     - No output changes under the interface's rules. The stale entry holds
+       exactly what its macro was given, and every change of that entry in
+       the macro (a decrement, a pop or a configuration access) first reads
+       the entry, and that read retires the stale copy, as it would a waiting
+       link. Only a second link of the same cell without a free in between
+       could show it, and the writer links each cell it holds exactly once.
+       All 12 runs give the same outputs in every cycle.
+   * - 108
+     - a bank returns a reclaim credit in every cycle that it does not grant
+       a reclaim, and none when it does
+     - The walker's 4-bit credit count for the bank runs on and wraps, so a
+       reclaim to the bank waits a cycle whenever the count passes 0. The
+       queue never overflows, since each of the 4 walks has at most one
+       reclaim in flight. Walks end a cycle later now and then, which moves
+       ``egr_drop_ready`` (edge 856 in ``latency``), then the free cells
+       and all later traffic, in 10 of the 12 runs. The specification states
+       no walk duration, and a walk returns no response, so a bench cannot
+       tell when a walk should end.
+
+The command proved none of these equivalent, and its proof logs are empty, so
+the reason was not read. Its proofs cut instances out, which leaves a macro's
+read data free, and under that model 100 does change the chain responses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all
+     - control logic
+     - survivors
+   * - M-T9 on ``870347f``, as T9
+     - tally
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 24, 31, 111
+   * - M-T9 on ``6179db4``
+     - tally
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 24, 31
+   * - M-T9 on ``870347f``, as B13
+     - bank
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - 17, 30, 96, 100, 108
+   * - M-T9 on ``6179db4``
+     - bank
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - 17, 30, 96, 100, 108
+
+``make bench`` passes all 12 runs on ``6179db4``, with ``lanes`` at 61,523
+cycles, and ``make unit`` passes. ``eco/b0_bench.patch`` still applies to the
+changed testbench without change (``make b0-src``), and ``make b0-bench``
+passes its 12 runs, which do not include ``lanes``. Only the mutants check was
+run: coverage, the gate-level runs and other draws (``--seed``) were not run
+with the new case.

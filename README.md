@@ -53,7 +53,7 @@ at freeze).
 | clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage) | B9, T7 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
 | four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
-| mutants caught | 85% of all, 70% in control logic | bank passes (B9); tally 30 of 30 and 20 of 20 with the `lanes` run; top 90% and 85% | B9, `runs/mutants.rst`, P4 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20; survivors answered in `runs/mutants.rst`; top 90% and 85% | M-T9, P4 |
 | line and branch coverage | 90% | bank passes (B9); tally 99.2% and 98.3% (T6) | B9, T6 |
 
 ## Open
