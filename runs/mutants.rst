@@ -393,7 +393,9 @@ read data free, and under that model 100 does change the chain responses.
      - 17, 30, 96, 100, 108
 
 ``make bench`` passes all 12 runs on ``6179db4``, with ``lanes`` at 61,523
-cycles, and ``make unit`` passes. ``eco/b0_bench.patch`` still applies to the
+cycles against 57,466 before, and ``make unit`` passes. In the tally's
+mutants check the twelve unmutated runs took 8.2 s together (``lanes``
+1.5 s), against 40 s. ``eco/b0_bench.patch`` still applies to the
 changed testbench without change (``make b0-src``), and ``make b0-bench``
 passes its 12 runs, which do not include ``lanes``. Only the mutants check was
 run: coverage, the gate-level runs and other draws (``--seed``) were not run
