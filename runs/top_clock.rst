@@ -195,6 +195,36 @@ setup to 40 ps and hold to 20 ps. P5's ECO stage stopped in its swap check
 the check now copies each path's pin and slack before it reads anything else.
 P5 has no sign-off run.
 
+Second top on the final views (run P6)
+--------------------------------------
+
+P6 builds the top with ``make`` on the views of runs B14 and T10, with the
+placement and global-route changes that P5 asked for. The roots met at
+675.9 ps on global-route parasitics after 43 padding buffers (671.6 to
+690.9 ps). Global-route repair ended at +18.4 ps of setup (it could not reach
+the 40 ps asked) and +20.0 ps of hold, but hold repair to 20 ps found 1,650
+endpoints short, most of them shift paths into scan inputs, and added 1,703
+buffers in 613 s (P5: 87). Detailed routing then started from 6,028
+violations (P5: about 2,300) and ended with none.
+
+The routed top, timed on the ECO stage's SPEF before any ECO:
+
+::
+
+   setup ss -34.6 ps   scan_out[0] (output, port budget 10 ps in func)
+   hold ff  -22.8 ps   u_reorder0.u_rsp_out.out_data[10]$_SDFFE_PN0P_/D
+   _28218_/A                             320.00  501.97 -181.97 (VIOLATED)
+   place6376/Y                           320.00  407.01  -87.01 (VIOLATED)
+
+The test_mode net is no longer among the slew misses, but about 30 of
+placement's port and repair buffers (``place*``, BUFx2) drive nets that come
+out of routing between 320 and 410 ps of slew where global-route repair, with
+20% in hand, had met them. Hold on the registers' data pins again came out
+about 40 ps below global routing's 20 ps. The top therefore needs its slew and
+hold repaired on routed parasitics, as the reference document's post-route
+repair does, and its ECO stage so far only swaps flavours, buffers hold
+endpoints and speeds up drivers near the limit.
+
 What is not checked
 -------------------
 
