@@ -63,6 +63,19 @@ foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
     continue
   }
+  # a port's slew belongs to the cell that drives its net
+  if {[string first / $name] < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco: slew port $name is not in the routed database"
+    }
+    foreach other [[$bterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend faster [$other getInst]
+      }
+    }
+    continue
+  }
   set iterm [find_iterm $block $name]
   if {$iterm eq "NULL"} {
     error "eco: slew pin $name is not in the routed database"
