@@ -305,6 +305,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 judged
      - 9,724
      - :doc:`tally_layout`
+   * - T10
+     - ``pbm_tally``
+     - T8's route through the ECO stage with hold buffers (473), sign-off run: FAIL on slack only
+     - -2.1
+     - -2.1
+     - -0.6
+     - 0
+     - 0 judged
+     - see record
+     - :doc:`tally_layout`
    * - D2
      - ``pbm``
      - channel drops and padding on global-route parasitics, on the views of B12 and T8

@@ -150,6 +150,8 @@ The sign-off command now passes every check but slack:
 
 ::
 
+   SIGNOFF FAIL pbm_tally (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
    fail setup/func/SS: -0.002141 ns, adm_queue[2] to adm_repeat_q[1]; 1 of 18314 endpoints miss
    fail hold/func/FF: -0.000633 ns, g_macro[5].u_lane.whole_write to g_macro[5].u_sram.u_macro/wmask_in[23]; 7 of 18314 endpoints miss, by 0.003042 ns in all
 
