@@ -335,6 +335,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - see record
      - :doc:`top_clock`
+   * - P6
+     - ``pbm``
+     - top on the views of B14 and T10, detailed routing; ECO stage stopped (DRT-1231)
+     - -34.6 (routed, SPEF of the ECO stage)
+     - see record
+     - -22.8 (same)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
    * - R1
      - B0, all
      - synthesis, testbench, sign-off lock, design and bench

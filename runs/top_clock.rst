@@ -225,6 +225,21 @@ hold repaired on routed parasitics, as the reference document's post-route
 repair does, and its ECO stage so far only swaps flavours, buffers hold
 endpoints and speeds up drivers near the limit.
 
+P6's ECO stage first stopped on a port in the slew list (``scan_out[10]``,
+which the stage now takes to the cell that drives its net), and then, after
+214 swaps, 57 faster slew drivers, 203 hold buffers, 65 dead drivers removed
+and 882 spare stubs, its detailed route stopped ten minutes in:
+
+::
+
+   [ERROR DRT-1231] Pin u_reorder0.slot_word\[9\]\[15\]$_SDFFCE_PN0P_/SE does not have access point
+
+That pin's net was not touched by the stage. The next step is the one the
+tool notes give for this stop: delete the wires of the nets named by the
+error as well and route again, in a loop in the stage. P6 has no final
+database, so the top has no sign-off run on the final views, and flat timing,
+port-register skew and clock slew were not measured on it.
+
 What is not checked
 -------------------
 
