@@ -24,7 +24,7 @@ says otherwise.
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B14) | SIGNOFF PASS, 28 checks (B14; also B13) | nothing |
 | `pbm_tally` | GDS and views (T10) | SIGNOFF FAIL, slack only (T10) | setup at SS by 2.1 ps on one input path (`adm_queue[2]` to `adm_repeat_q[1]`) and hold at FF by 0.6 ps on seven write-mask pins of macro 5 (`runs/tally_layout.rst`) |
-| `pbm` | TOP_STAGE | TOP_VERDICT | TOP_FAILS |
+| `pbm` | detailed routing on the final views of B14 and T10 (P6); its ECO stage stopped | last whole run P4 | P6 routed reads setup -34.6 ps (`scan_out[0]`), hold -22.8 ps and about 30 nets over the slew limit before its ECO stage, which stopped on a pin without access point (`DRT-1231`); P4's misses stand in `signoff/pending` |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -37,10 +37,10 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +8.9 ps; tally -2.1 ps on one input path; TOP_SETUP | B14, T10, TOP_RUN |
-| hold at FF, both modes | met at sign-off | bank +0.5 ps; tally -0.6 ps on seven macro pins; TOP_HOLD | B14, T10, TOP_RUN |
-| flat timing across the hierarchy | met | FLAT_TIMING | FLAT_RUN |
-| top clock roots at SS | within 20 ps of the partitions' | 671.6 to 690.9 ps at global routing, partitions padded to the same (43 padding buffers) | TOP_RUN |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +8.9 ps; tally -2.1 ps on one input path; top -34.6 ps routed before its ECO stage | B14, T10, P6 |
+| hold at FF, both modes | met at sign-off | bank +0.5 ps; tally -0.6 ps on seven macro pins; top -22.8 ps routed before its ECO stage | B14, T10, P6 |
+| flat timing across the hierarchy | met | not run since P4, since P6 has no final database | P4 |
+| top clock roots at SS | within 20 ps of the partitions' | 671.6 to 690.9 ps at global routing, partitions padded to the same (43 padding buffers) | P6 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 330.8 ps routed and extracted; tally compare 327 ps at placement | B9-flow database, T7 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B14 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
@@ -50,7 +50,7 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B14, T10); TOP_IR | B14, T10, TOP_RUN |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B14, T10); top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B14, T10, G2 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 39 | B9, B14, T10 |
 | clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage) | B9, T7 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
@@ -60,7 +60,14 @@ at freeze).
 
 ## Open
 
-OPEN_TOP
+- The top is not signed off. Its clock now drops to the roots south of the
+  partitions through the channels and is padded again on global-route
+  parasitics, so the roots meet within 20 ps at global routing (P6, 671.6 to
+  690.9 ps; `runs/top_clock.rst`). Routed, P6 still misses setup by 34.6 ps,
+  hold by 22.8 ps and slew on about 30 nets driven by placement's BUFx2
+  buffers, and its ECO stage stopped on `DRT-1231`. Flat timing,
+  port-register skew, clock slew and the top's sign-off run therefore stand
+  as in P4, in `signoff/pending`.
 - The tally misses its sign-off by 2.1 ps of setup on one input path and
   0.6 ps of hold on seven macro pins (T10). The flow's own timer reads the
   macros' pins about 15 ps better than sign-off; the next ECO round raises
