@@ -194,12 +194,6 @@ report_checks -through $a0_points -scenes ss -path_delay max -fields {slew capac
 report_checks -through $a0_points -scenes ff -path_delay min -fields {slew capacitance fanout} \
   > $out_dir/reports/a0_changed_hold_ff.rpt
 
-# Start the incremental route before any change, so that the global router
-# sees each net that the change touches.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -start_incremental
-
 # Find the stage's centre for a spare whose nets have no other cell yet.
 set sum_x 0
 set sum_y 0
@@ -217,9 +211,11 @@ if {$count == 0} {
 }
 set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-# Collect the free spares of each kind: a gate with its output open, or on
-# the stub net that A0's ECO stage gave it, and every input on its group's tie
-# net, or a flop whose D is on it.
+# Collect the free spares of each kind: a gate with its output on the stub
+# that A0's ECO stage drew for it, and every input on its group's tie net, or
+# a flop whose D is on it. A gate whose stub the final stage took off has no
+# VIA12 on its output, and one made in B0 would change M1's vias, so it is
+# left unless its output draws its own V1.
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
@@ -228,9 +224,14 @@ foreach inst [$block getInsts] {
   set tie_net [$block findNet spare_${group}_low]
   set idle 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && $kind ne "flop" && [$iterm getNet] ne "NULL"
-        && [[$iterm getNet] getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
-      set idle 0
+    if {[$iterm isOutputSignal] && $kind ne "flop"} {
+      set net [$iterm getNet]
+      set own_via [expr {[lsearch -exact [lmap geometry [$iterm getGeometries] {[lindex $geometry 0] getName}] V1] >= 0}]
+      if {$net ne "NULL" && [$net getName] ne "[$inst getName]_[[$iterm getMTerm] getName]"} {
+        set idle 0
+      } elseif {!$own_via && ($net eq "NULL" || [$net getWire] eq "NULL")} {
+        set idle 0
+      }
     }
     if {[$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
         && [$iterm getNet] ne $tie_net} {
@@ -285,8 +286,10 @@ proc nearest_spare {kind nets} {
 }
 
 # apply the steps
+source [file dirname [info script]]/wire_procs.tcl
 set touched {}
 set used {}
+set a0_vias {}
 foreach step $steps {
   lassign $step kind first second
   switch $kind {
@@ -310,8 +313,13 @@ foreach step $steps {
         }
         set old [$iterm getNet]
         if {$old ne "NULL" && [$old getName] eq "[$inst getName]_$pin"} {
-          # Drop the output's stub net with its VIA12 and M2. The via's M1
-          # lies inside the pin, so M1 stays as it was.
+          # Drop the output's stub net with its M2, and keep its VIA12's
+          # place for the new net, whose route lands there again.
+          foreach shape [step_shapes $block [wire_steps $old]] {
+            if {[lrange $shape 0 1] eq {via VIA12}} {
+              lappend a0_vias [lrange $shape 2 3]
+            }
+          }
           $iterm disconnect
           odb::dbNet_destroy $old
           set old NULL
@@ -370,10 +378,13 @@ foreach step $steps {
 
 # Every touched net but a spare group's tie needs one driver and a load.
 set rerouted {}
-foreach net [lsort -unique $touched] {
-  lappend rerouted [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+  set net [$block findNet $name]
+  lappend rerouted $name
+  foreach shape [step_shapes $block [wire_steps $net]] {
+    if {[lrange $shape 0 1] eq {via VIA12}} {
+      lappend a0_vias [lrange $shape 2 3]
+    }
   }
   if {[string match spare_*_low [$net getName]]} {
     continue
@@ -396,27 +407,262 @@ puts "FIGURE b0_spares_used [llength $used]"
 puts "FIGURE b0_nets_rerouted [llength $rerouted]"
 puts "rerouted nets: $rerouted"
 
-# Route the touched nets on M2 and up, the layers set above. The other nets
-# keep their wires, but the detailed router may still move a neighbour's
-# wires and vias to clear a violation. The unused spares' output stubs are
-# held as special wiring meanwhile, since the router finds no access point on
-# such a pin once its stub covers it (DRT-1231).
-source [file dirname [info script]]/stub_procs.tcl
-set held [hold_stubs $block]
-puts "FIGURE b0_stubs_held [expr {[llength $held] / 3}]"
-global_route -end_incremental
-detailed_route \
-  -output_drc $out_dir/reports/b0_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-release_stubs $held
-set violations 0
-if {[file exists $out_dir/reports/b0_drc.rpt]} {
-  set stream [open $out_dir/reports/b0_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
+# Give each pin of a touched net the places where a VIA12 stood on its M1
+# in A0, on whichever net, and a pin that had none the places where a VIA12
+# lies wholly inside its M1. A pin that draws its own V1 and had no VIA12
+# keeps the router's own access points, since it reaches M2 already.
+set new_in_pin 0
+proc pin_points {name} {
+  global a0_vias block new_in_pin
+  set entries {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set points {}
+    set own_via 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "V1"} {
+        set own_via 1
+      }
+      if {[$layer getName] ne "M1"} {
+        continue
+      }
+      foreach point $a0_vias {
+        lassign $point x y
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          lappend points $point
+        }
+      }
+    }
+    if {[llength $points] == 0 && $own_via} {
+      continue
+    }
+    if {[llength $points] == 0} {
+      set points [in_pin_points $iterm]
+      incr new_in_pin
+    }
+    if {[llength $points] == 0} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no A0 VIA12 and no room for one inside its M1"
+    }
+    lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lsort -unique $points]]
+  }
+  return $entries
 }
-puts "FIGURE b0_drc_violations $violations"
+set pinned {}
+foreach name $rerouted {
+  lappend pinned {*}[pin_points $name]
+}
+puts "FIGURE b0_pins_pinned [llength $pinned]"
+puts "FIGURE b0_pins_without_a0_via $new_in_pin"
+
+# Route the touched nets in a scratch session that holds every other net, and
+# draw their routes here. Each other net keeps its A0 wires exactly, since the
+# detailed router moves a neighbour's wires and vias to clear a violation
+# otherwise, and it picks every pin's access point again (the held-wiring
+# route of the ECO step, as in "An Efficient Timing Closure Methodology in
+# ASIC ECO Step", section III 3.3.2 1) 4), where a net's route is deleted and
+# routed again while the rest of the design keeps its wiring).
+proc write_plan {} {
+  global out_dir rerouted pinned
+  set stream [open $out_dir/b0_route_nets.txt w]
+  puts $stream [join $rerouted "\n"]
+  close $stream
+  set stream [open $out_dir/b0_pinned.txt w]
+  foreach entry $pinned {
+    lassign $entry inst pin points
+    foreach point $points {
+      puts $stream "$inst $pin $point"
+    }
+  }
+  close $stream
+  exec openroad -python -exit -no_splash [file dirname [info script]]/b0_access.py > $out_dir/logs/b0_access.log 2>@1
+}
+write_db $out_dir/b0_patched.odb
+write_plan
+
+# Check the box around the touched nets in A0 with the router's checker, so
+# that each round below counts only the markers that the route brings.
+proc touched_zone {} {
+  global block rerouted dbu
+  set low_x 1e9
+  set low_y 1e9
+  set high_x -1e9
+  set high_y -1e9
+  foreach name $rerouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set low_x [expr {min($low_x, [$box xMin])}]
+      set low_y [expr {min($low_y, [$box yMin])}]
+      set high_x [expr {max($high_x, [$box xMax])}]
+      set high_y [expr {max($high_y, [$box yMax])}]
+    }
+  }
+  set margin [expr {3 * $dbu}]
+  set zone [list [expr {$low_x - $margin}] [expr {$low_y - $margin}] [expr {$high_x + $margin}] [expr {$high_y + $margin}]]
+  puts [format "checking %.1f x %.1f um around the touched nets" \
+    [expr {([lindex $zone 2] - [lindex $zone 0]) / double($dbu)}] [expr {([lindex $zone 3] - [lindex $zone 1]) / double($dbu)}]]
+  return $zone
+}
+set zone [touched_zone]
+proc check_zone {database report} {
+  global zone
+  set ::env(CHECK_DB) $database
+  set ::env(CHECK_BOX) $zone
+  set ::env(CHECK_REPORT) $report
+  exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+    -log [file rootname $report].log [file dirname [info script]]/b0_check.tcl > /dev/null
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach marker [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+    set type [string trim [lindex [split $marker "\n"] 0]]
+    regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker match x0 y0 x1 y1 layer
+    set nets [lmap name [regexp -all -inline {net:\S+} $marker] {string range $name 4 end}]
+    lappend markers [list $type $layer $x0 $y0 $x1 $y1 [lsort $nets]]
+  }
+  return $markers
+}
+set stream [open $out_dir/b0_zone.txt w]
+puts $stream $zone
+close $stream
+set a0_markers [check_zone $a0_dir/final.odb $out_dir/reports/b0_zone_a0.rpt]
+puts "FIGURE a0_zone_markers [llength $a0_markers]"
+
+# Route in rounds. Each round routes the touched nets in the scratch session,
+# draws the routes here and checks the box. A marker that A0 lacks and that
+# a touched net causes against a held net becomes a block for the next round,
+# reaching 20 nm past the marker, the corner spacing of M2 and M3, so that the
+# route does not meet the same corner from the next track. Where a held net
+# meets a touched net again, a block cannot help, since it may cover the
+# touched net's own A0 VIA12, so the held net is routed again too, with its
+# blocks gone and its own VIA12s pinned. A clock net is only blocked.
+set rounds 4
+set block_reach 20
+set blocks {}
+set neighbours {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set stream [open $out_dir/b0_blocks.txt w]
+  puts $stream [join [concat {*}[dict values $blocks]] "\n"]
+  close $stream
+  exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
+    -log $out_dir/logs/b0_route_$round.log [file dirname [info script]]/b0_route.tcl > /dev/null
+  set routes {}
+  source $out_dir/b0_routes.tcl
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $routes $name] || [llength [dict get $routes $name]] == 0} {
+      error "the scratch session left $name without a route"
+    }
+    encode_wire $net [dict get $routes $name]
+    foreach shape [step_shapes $block [dict get $routes $name]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x0 y0
+        set x1 $x0
+        set y1 $y0
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+      }
+      if {$x0 < [lindex $zone 0] || $y0 < [lindex $zone 1] || $x1 > [lindex $zone 2] || $y1 > [lindex $zone 3]} {
+        error "the route of $name leaves the checked box at $x0 $y0"
+      }
+    }
+  }
+  write_db $out_dir/b0_round.odb
+  set new_markers {}
+  foreach marker [check_zone $out_dir/b0_round.odb $out_dir/reports/b0_zone_$round.rpt] {
+    if {$marker ni $a0_markers} {
+      lappend new_markers $marker
+    }
+  }
+  puts "round $round: [llength $new_markers] new markers"
+  if {[llength $new_markers] == 0} {
+    break
+  }
+  set promoted {}
+  foreach marker $new_markers {
+    lassign $marker type layer x0 y0 x1 y1 nets
+    puts "  $type on $layer at $x0 $y0 $x1 $y1: $nets"
+    set held [lmap name $nets {expr {$name in $rerouted ? [continue] : $name}}]
+    if {[llength $held] != 1 || [llength $nets] != 2} {
+      continue
+    }
+    set name [lindex $held 0]
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {[dict exists $blocks $name] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      lappend promoted $net
+      continue
+    }
+    dict lappend blocks $name [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
+      [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
+  }
+  if {[llength $promoted] == 0} {
+    continue
+  }
+
+  # Route the promoted neighbours again, each pin on its A0 VIA12, and check
+  # the larger box that they may need.
+  foreach net [lsort -unique $promoted] {
+    set name [$net getName]
+    puts "  routing $name again"
+    foreach shape [step_shapes $block [wire_steps $net]] {
+      if {[lrange $shape 0 1] eq {via VIA12}} {
+        lappend a0_vias [lrange $shape 2 3]
+      }
+    }
+    foreach key [dict keys $blocks] {
+      if {[string map {\\ ""} $key] eq [string map {\\ ""} $name]} {
+        dict unset blocks $key
+      }
+    }
+    lappend rerouted $name
+    lappend neighbours $name
+    lappend pinned {*}[pin_points $name]
+  }
+  write_plan
+  set wider [touched_zone]
+  if {$wider ne $zone} {
+    set zone $wider
+    set stream [open $out_dir/b0_zone.txt w]
+    puts $stream $zone
+    close $stream
+    set a0_markers [check_zone $a0_dir/final.odb $out_dir/reports/b0_zone_a0.rpt]
+  }
+}
+puts "FIGURE b0_neighbours_rerouted [llength $neighbours]"
+file delete $out_dir/b0_round.odb
+puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
+puts "FIGURE b0_new_markers [llength $new_markers]"
+
+# Count the VIA12s of the touched nets that left their A0 place or stand
+# past a pin's M1 in a new one, since either changes M1.
+set b0_vias {}
+foreach name $rerouted {
+  foreach shape [step_shapes $block [dict get $routes $name]] {
+    if {[lrange $shape 0 1] eq {via VIA12}} {
+      lappend b0_vias [lrange $shape 2 3]
+    }
+  }
+}
+set moved 0
+foreach point [lsort -unique $a0_vias] {
+  if {$point ni $b0_vias && ![via_inside_pin $block {*}$point $rerouted]} {
+    puts "A0 VIA12 at $point is gone"
+    incr moved
+  }
+}
+foreach point [lsort -unique $b0_vias] {
+  if {$point ni $a0_vias && ![via_inside_pin $block {*}$point $rerouted]} {
+    puts "new VIA12 at $point stands past its pin"
+    incr moved
+  }
+}
+puts "FIGURE b0_via12_moved $moved"
 
 # prove that every instance kept its master, place and orientation
 set changed 0
