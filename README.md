@@ -17,8 +17,9 @@ decodes configuration from a management ring. It is built in ASAP7 at
 The bank is signed off: the sign-off command's whole run on `pbm_bank` says
 `SIGNOFF PASS` (runs B13 and B14). The tally and the top are not signed off
 yet. The figures below come from the runs that each row names
-(`runs/runs.rst`), on the flow and RTL of this README's commit unless the row
-says otherwise.
+(`runs/runs.rst`); each run's record names the flow commit that made it. The
+B14 and T10 sign-off runs used the testbench before its `lanes_incast_read`
+case (`runs/mutants.rst`, M-T9), and the picture above is the top of run P4.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
