@@ -203,3 +203,8 @@ Setup at SS is +8.9 ps and hold at FF +0.5 ps (B13: +9.0 and +0.4 ps), so
 the buffers bought no hold where sign-off measures the worst path, which is
 not at a macro pin. The one spare output without a stub
 (``spare_9_NAND2x1/Y``) stays, as in B13.
+
+.. figure:: img/pbm_bank_final.png
+
+   The bank of run B14, routed and filled (``flow/openroad/picture.py`` on
+   its final DEF).

@@ -193,3 +193,8 @@ The three attempts at the tally's last picoseconds so far: the threshold-voltage
 swaps read on SPEF (T9), the swaps checked in a fresh session with hold
 buffers at the macros and faster slew drivers (T10), and the margins above
 (not run).
+
+.. figure:: img/pbm_tally_final.png
+
+   The tally of run T10, routed and filled (``flow/openroad/picture.py`` on
+   its final DEF).
