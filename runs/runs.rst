@@ -245,6 +245,26 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - not run
      - 1,374
      - :doc:`bank_closure`
+   * - B13
+     - ``pbm_bank``
+     - ECO stage (swaps read on SPEF, dead drivers, spare stubs), GDS, sign-off run: SIGNOFF PASS
+     - +9.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 1,374
+     - :doc:`bank_closure`
+   * - B14
+     - ``pbm_bank``
+     - ECO stage with hold buffers (68), GDS, sign-off run: SIGNOFF PASS
+     - +8.9
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 1,379
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory
@@ -258,7 +278,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
    * - T8
      - ``pbm_tally``
      - detailed routing (0 violations), ECO stage
-     - +70.5 (routed, extracted before fill)
+     - not read (the stage's own reading was wrong, see record)
      - see record
      - +8.0 (global route)
      - 0
@@ -271,6 +291,56 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - -51.7 (global route)
      - see record
      - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
+   * - T9
+     - ``pbm_tally``
+     - T8's route through the ECO and final stages of B13, sign-off run
+     - -2.1
+     - -2.1
+     - -14.3
+     - 0
+     - 0 judged
+     - 9,724
+     - :doc:`tally_layout`
+   * - T10
+     - ``pbm_tally``
+     - T8's route through the ECO stage with hold buffers (473), sign-off run: FAIL on slack only
+     - -2.1
+     - -2.1
+     - -0.6
+     - 0
+     - 0 judged
+     - see record
+     - :doc:`tally_layout`
+   * - D2
+     - ``pbm``
+     - channel drops and padding on global-route parasitics, on the views of B12 and T8
+     - -30.8 (global route)
+     - see record
+     - +8.0 (global route)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
+   * - P5
+     - ``pbm``
+     - first top on the final views (B13, T9), detailed routing; ECO stage stopped
+     - -38.4 (routed, SPEF of the ECO stage)
+     - see record
+     - -18.0 (same)
+     - 0
+     - not run
+     - see record
+     - :doc:`top_clock`
+   * - P6
+     - ``pbm``
+     - top on the views of B14 and T10, detailed routing; ECO stage stopped (DRT-1231)
+     - -34.6 (routed, SPEF of the ECO stage)
+     - see record
+     - -22.8 (same)
      - 0
      - not run
      - see record

@@ -104,6 +104,142 @@ the top's registers and the partitions' see one insertion delay; the cause of
 the 45 minutes was the 210 ps step between them, not the views or the crossing
 exceptions.
 
+Drops through the channels (run D2)
+-----------------------------------
+
+The clock path of the latest register at global routing in D1's stage,
+reported by the new global-route stage before it pads
+(``reports/grt_clock_latest.rpt``), put the lateness on one net:
+
+::
+
+     1   54.9   25.8   31.7  330.6 ^ clkbuf_trunk_38/Y (BUFx12_ASAP7_75t_L)
+     1    0.7   23.5  187.8  518.4 ^ clkbuf_balance_210/Y (BUFx2_ASAP7_75t_L)
+
+The trunk leaf ``clkbuf_trunk_38`` sits in the north corridor above the tally
+and drives the padding chain of ``south_5``, 110 um below it. Its global route
+ran 95 um east on M4 to the channel at the tally's east end, down the channel
+on M5 and 95 um back along the south corridor on M4 and M6: about 300 um of
+wire where the tree stage's estimate had the straight 110 um, so 188 ps of
+wire delay. Every group south of a partition has such a drop, and the longer
+the way to a channel, the later the group.
+
+The tree stage now drops to each root south of the partitions through a
+BUFx12 in the channel nearest to it, halfway down (9 drops). The detour is
+then part of the placed tree, the tree stage's estimate follows the route, and
+each half of it is buffered. The global-route stage then measures every root
+on global-route parasitics and pads the early ones with the resizer's own
+buffer insertion (``insert_delay_resizer``), which keeps its parasitics
+consistent for the repair that follows, unlike the database calls that stopped
+D1's attempt with ``EST-0104``. The resizer's insertion places each buffer
+through the detailed placer, which crashes (signal 8 in
+``dpl::Opendp::pointOffMacro``) unless it has run in the session, so the
+stage legalizes once before routing. The ring clock's gates, which the first
+version took for roots of ``clk``, are left out: a gate counts as a root only
+where its clock pin sits on a trunk or padding net.
+
+D2 is a development run on views of the partitions' routed databases (bank
+B12, tally T8) from D1's placement, through the tree and global-route stages
+at three threads. Its figures are estimates of global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - D1 (no drops)
+     - D2 (channel drops)
+   * - roots at the tree stage
+     - 617.9 to 636.1 ps, target 627.9 ps
+     - 618 to 637 ps, target 628.7 ps
+   * - roots at global routing, before padding
+     - 639.9 to 798.1 ps (``south_5``)
+     - 644.2 to 682.6 ps
+   * - roots after padding at global routing
+     - not padded
+     - 678.3 to 697.1 ps (32 BUFx2)
+   * - global-route repair, design / setup / hold
+     - 34 / 483 / 400 s
+     - 21 / 103 / 52 s
+   * - setup WNS and hold WNS after repair
+     - -51.7 and +8.0 ps
+     - -30.8 and +8.0 ps
+
+First top on the final views (run P5)
+------------------------------------
+
+P5 builds the top with ``make`` on the views of runs B13 and T9, through
+detailed routing, on the flow of commit ``a3652c0``. At the tree stage the
+roots met at 628.8 ps (9 channel drops, 60 trunk and 237 padding buffers);
+on global-route parasitics they came to 681.2 to 700.0 ps after 38 more
+padding buffers, and the repair steps took 22, 84 and 34 s. Global-route
+repair ended at -71.6 ps on one endpoint (``u_bank0/scan_in[0]``, a
+325 um net from a channel buffer to the bank's east edge) and +8.0 ps of
+hold. Detailed routing ended with no violation.
+
+The routed top, timed on the ECO stage's SPEF before any ECO:
+
+::
+
+   u_reorder1.u_rsp_out.out_data[3]$_SDFFE_PN0P_/D ...  -38.38 (VIOLATED)   setup, SS
+   u_ingress.grant_bank[0]$_SDFF_PN0_/D ...               -18.01 (VIOLATED)   hold, FF
+   _15765_/A                             320.00 1489.73 -1169.73 (VIOLATED)   slew, SS
+   place6174/Y                           320.00  428.68  -108.68 (VIOLATED)
+
+``_15765_/A`` is the one inverter on the ``test_mode`` net, which runs from
+its pin across the die. Design repair skipped it because the constraints hold
+``test_mode`` by case analysis, and sign-off judges slew in both modes. The
+placement stage now frees ``test_mode`` with ``scan_en`` for design repair,
+and the global-route stage repairs slew and capacitance with 20% in hand,
+setup to 40 ps and hold to 20 ps. P5's ECO stage stopped in its swap check
+(a crash in the timer's path search after the swaps, ``sta::Path::vertex``);
+the check now copies each path's pin and slack before it reads anything else.
+P5 has no sign-off run.
+
+Second top on the final views (run P6)
+--------------------------------------
+
+P6 builds the top with ``make`` on the views of runs B14 and T10, with the
+placement and global-route changes that P5 asked for. The roots met at
+675.9 ps on global-route parasitics after 43 padding buffers (671.6 to
+690.9 ps). Global-route repair ended at +18.4 ps of setup (it could not reach
+the 40 ps asked) and +20.0 ps of hold, but hold repair to 20 ps found 1,650
+endpoints short, most of them shift paths into scan inputs, and added 1,703
+buffers in 613 s (P5: 87). Detailed routing then started from 6,028
+violations (P5: about 2,300) and ended with none.
+
+The routed top, timed on the ECO stage's SPEF before any ECO:
+
+::
+
+   setup ss -34.6 ps   scan_out[0] (output, port budget 10 ps in func)
+   hold ff  -22.8 ps   u_reorder0.u_rsp_out.out_data[10]$_SDFFE_PN0P_/D
+   _28218_/A                             320.00  501.97 -181.97 (VIOLATED)
+   place6376/Y                           320.00  407.01  -87.01 (VIOLATED)
+
+The test_mode net is no longer among the slew misses, but about 30 of
+placement's port and repair buffers (``place*``, BUFx2) drive nets that come
+out of routing between 320 and 410 ps of slew where global-route repair, with
+20% in hand, had met them. Hold on the registers' data pins again came out
+about 40 ps below global routing's 20 ps. The top therefore needs its slew and
+hold repaired on routed parasitics, as the reference document's post-route
+repair does, and its ECO stage so far only swaps flavours, buffers hold
+endpoints and speeds up drivers near the limit.
+
+P6's ECO stage first stopped on a port in the slew list (``scan_out[10]``,
+which the stage now takes to the cell that drives its net), and then, after
+214 swaps, 57 faster slew drivers, 203 hold buffers, 65 dead drivers removed
+and 882 spare stubs, its detailed route stopped ten minutes in:
+
+::
+
+   [ERROR DRT-1231] Pin u_reorder0.slot_word\[9\]\[15\]$_SDFFCE_PN0P_/SE does not have access point
+
+That pin's net was not touched by the stage. The next step is the one the
+tool notes give for this stop: delete the wires of the nets named by the
+error as well and route again, in a loop in the stage. P6 has no final
+database, so the top has no sign-off run on the final views, and flat timing,
+port-register skew and clock slew were not measured on it.
+
 What is not checked
 -------------------
 
