@@ -191,7 +191,11 @@ A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its
 threshold-voltage swap analysis, and ``stub_procs.tcl``, which places the
 output stubs of the unused spares. B0's metal-only stage is ``b0_eco.tcl``,
 which applies a level's change list (``b0_pbm_bank.tcl`` or
-``b0_pbm_tally.tcl``) to A0's final database. The patches (``b0_*.patch``) are
+``b0_pbm_tally.tcl``) to A0's final database. It routes the changed nets in a
+scratch session, ``b0_route.tcl``, that holds every other net, on the access
+points that ``b0_access.py`` pins to each pin's A0 VIA12, checks each round
+with ``b0_check.tcl``, and copies the routes with ``wire_procs.tcl``, so that
+M1 and every layer under it stay A0's. The patches (``b0_*.patch``) are
 B0's changes to the RTL, the reference model and the testbench, and the change
 lists implement the RTL's. The scripts run inside the repository's flow, since
 they source its settings and libraries, and are handed over as the record of

@@ -41,7 +41,7 @@ HANDOFF_ITEMS_b0 := $(foreach level,$(PARTITIONS),$(call handoff_views,$(HANDOFF
   netlist/pbm.v=$(HANDOFF_FROM)/pbm/final.v=final \
   $(foreach corner,$(HANDOFF_CORNERS),spef/pbm_$(corner).spef=$(HANDOFF_FROM)/pbm/final.spef=final) \
   $(HANDOFF_SDC) \
-  eco/b0_eco.tcl=flow/openroad/b0_eco.tcl=source \
+  $(foreach script,b0_eco.tcl b0_route.tcl b0_access.py b0_check.tcl wire_procs.tcl,eco/$(script)=flow/openroad/$(script)=source) \
   $(foreach file,$(wildcard eco/b0_*.tcl eco/b0_*.patch),eco/$(notdir $(file))=$(file)=source)
 HANDOFF_STAGES_b0 := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FROM)/b0/$(level)/final.odb $(HANDOFF_FROM)/b0/$(level)/abstract.done) \
   $(HANDOFF_FROM)/pbm/final.odb

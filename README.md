@@ -42,7 +42,8 @@ at freeze).
 | hold at FF, both modes | met at sign-off | bank +0.5 ps; tally -0.6 ps on seven macro pins; top -22.8 ps routed before its ECO stage | B14, T10, P6 |
 | flat timing across the hierarchy | met | not run since P4, since P6 has no final database | P4 |
 | top clock roots at SS | within 20 ps of the partitions' | 671.6 to 690.9 ps at global routing, partitions padded to the same (43 padding buffers) | P6 |
-| slack of the B0 stages at A0 | at least 300 ps | bank arbiter 330.8 ps routed and extracted; tally compare 327 ps at placement | B9-flow database, T7 |
+| slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
+| B0 base-layer XOR against A0 | empty | 0 polygons on M1 and below in both partitions | E6, E5 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B14 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
 | transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
