@@ -51,12 +51,13 @@ load pins: bits 3 to 0 of the threshold register's reset NOR2s to
 ``b0_floor_clear``, and bit 4 to ``b0_floor_bit_4_n``. It finds each NOR2
 from the flop that it feeds. On the A0 tally of run E5 these are
 ``_112448_`` (bit 4) to ``_112452_`` (bit 0), and the spares are in groups
-174 to 176 and 196, each within 8.6 um of the cells on its nets.
+174, 175, 176 and 196, each within 8.6 um of the cells on its nets.
 
 Only a spare gate whose output kept the stub that A0's ECO stage drew is
-taken, since a new VIA12 on a bare output would change M1's vias; the final
-stage took 39 stubs off the tally (:doc:`m1_min_area`), among them that of
-the nearest NAND2, ``spare_197_NAND2x1``.
+taken, since a new VIA12 on a bare output would change M1's vias. The final
+stage took 39 stubs off the tally (:doc:`m1_min_area`), and without this rule
+the stage took one of those spares, ``spare_197_NAND2x1``, on the tally of
+run T10.
 
 Run E1 and its miss
 -------------------
@@ -89,8 +90,7 @@ Fix
 A VIA12 that moves, appears or goes changes M1 wherever its enclosure stands
 past the pin. B0 therefore keeps every A0 VIA12 of the touched nets where it
 was and lands each pin's connection on it, or wholly inside the pin where the
-pin had none. The stage now works in
-three sessions:
+pin had none. The stage now works in three sessions:
 
 1. The ECO session applies the change list and, for every pin of a touched
    net, finds the VIA12s that stood on the pin's M1 in A0, whichever net they
@@ -101,10 +101,11 @@ three sessions:
    writes the patched database and these points.
 2. ``flow/openroad/b0_access.py`` gives each instance with such a pin a pin
    access index of its own and makes that pin's access points exactly the
-   listed points, or the M3 tracks across its own M2. The router shares access points among all instances that it
-   counts as one, so without an index of its own a pin could take another
-   instance's point (see the attempts below). It runs in Python, since the
-   Tcl binding cannot make an access point.
+   listed points, or the M3 tracks across its own M2. The router shares
+   access points among all instances that it counts as one, so without an
+   index of its own a pin could take another instance's point (see the
+   attempts below). It runs in Python, since the Tcl binding cannot make an
+   access point.
 3. ``flow/openroad/b0_route.tcl``, a scratch session, turns every other net
    near the change into special wiring with its exact shapes, which the
    router routes around and never moves, routes the touched nets globally and
@@ -193,8 +194,9 @@ every held net is special and only the touched nets are routed. Without
 ``pin_access`` on the patched database the router had no access points for
 the spare outputs, which only their stubs reached in A0, and stopped
 (``Guide is not connected to design``, then an assertion in ``coverPins``).
-In the tally, a block over the marker between ``_000146_`` and
-``compare_base[20]`` moved nothing in three rounds: the A0 wire of
+In the first tally run with blocks (flow ``8285d33``, stopped in its third
+round), a block over the marker between ``_000146_`` and ``compare_base[20]``
+moved nothing: the A0 wire of
 ``_000146_`` left its VIA12 along M2 past the corner of ``compare_base[20]``'s
 VIA23, the new route leaves it upwards and ends its M2 3 nm from that corner,
 and the block covers the VIA12 that the route must use. Routing
