@@ -43,8 +43,14 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "FIGURE eco_vt_swapped $swapped"
 
-# Give the driver of each pin near its slew limit the next faster flavour.
-# The macros' pins have no limit in their Liberty views.
+# Speed up the driver of each pin near or over its slew limit. The check
+# session lists every pin within 10 ps of the cell library's 320 ps. A driver
+# within the limit takes the next faster flavour, which keeps its footprint;
+# one whose pin is over the limit takes a stronger cell of its family, which
+# is legalized beside its place and whose nets are routed again (An Efficient
+# Timing Closure Methodology in ASIC ECO Step, section 4.2, on gate sizing in
+# the ECO step). The macros' pins have no limit in their Liberty views; a
+# port's or a partition's pin belongs to the cell that drives its net.
 proc find_iterm {block name} {
   set iterm [$block findITerm $name]
   if {$iterm ne "NULL"} {
@@ -57,44 +63,131 @@ proc find_iterm {block name} {
   }
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
+proc net_drivers {net} {
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [$other getInst]
+    }
+  }
+  return $drivers
+}
 set faster {}
+set stronger {}
 set stream [open $out_dir/reports/eco_vt_slew.rpt]
 foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
     continue
   }
-  # a port's slew belongs to the cell that drives its net
   if {[string first / $name] < 0} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
       error "eco: slew port $name is not in the routed database"
     }
-    foreach other [[$bterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend faster [$other getInst]
-      }
+    set drivers [net_drivers [$bterm getNet]]
+  } else {
+    set iterm [find_iterm $block $name]
+    if {$iterm eq "NULL"} {
+      error "eco: slew pin $name is not in the routed database"
     }
-    continue
-  }
-  set iterm [find_iterm $block $name]
-  if {$iterm eq "NULL"} {
-    error "eco: slew pin $name is not in the routed database"
-  }
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  if {![$iterm isOutputSignal]} {
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set iterm $other
-      }
+    if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set drivers [list [$iterm getInst]]
+    } else {
+      set drivers [net_drivers [$iterm getNet]]
     }
   }
-  lappend faster [$iterm getInst]
+  foreach inst $drivers {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$slack < -10.0} {
+      lappend stronger $inst
+    } else {
+      lappend faster $inst
+    }
+  }
 }
 close $stream
+
+# The drive of a master from its name: x2 is 2, x1p5 is 1.5, xp33 is 0.33.
+proc master_drive {name} {
+  if {![regexp {^(.+?)x(\d*)(?:p(\d+))?(f?)_ASAP7_75t_(R|L|SL)$} $name -> stem whole part f vt]} {
+    return {}
+  }
+  set drive [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : "0.$part")}]
+  return [list $stem $vt $drive]
+}
+proc mterm_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+# the smallest master of the same family and flavour with at least twice the
+# drive, or the strongest there is, outside the flow's don't-use list
+proc stronger_master {db master} {
+  global dont_use
+  lassign [master_drive [$master getName]] stem vt drive
+  if {$stem eq ""} {
+    return NULL
+  }
+  set pins [mterm_names $master]
+  set best NULL
+  set best_drive 0
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      lassign [master_drive [$other getName]] other_stem other_vt other_drive
+      if {$other_stem ne $stem || $other_vt ne $vt || $other_drive <= $drive
+          || [mterm_names $other] ne $pins} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern [$other getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      set enough [expr {$other_drive >= 2 * $drive}]
+      set best_enough [expr {$best ne "NULL" && $best_drive >= 2 * $drive}]
+      if {$best eq "NULL" || ($enough && (!$best_enough || $other_drive < $best_drive))
+          || (!$enough && !$best_enough && $other_drive > $best_drive)} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# instances that the legalization below may move
+set movable {}
 set slew_swaps 0
+set slew_resized 0
+foreach inst [lsort -unique $stronger] {
+  set master [$inst getMaster]
+  set twin [stronger_master $db $master]
+  if {$twin eq "NULL"} {
+    puts "eco: no stronger master for [$inst getName] ([$master getName]), kept"
+    continue
+  }
+  puts "resizing [$inst getName] from [$master getName] to [$twin getName]"
+  $inst swapMaster $twin
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict set movable [$inst getName] 1
+  incr slew_resized
+}
 foreach inst [lsort -unique $faster] {
+  if {[dict exists $movable [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
     $inst swapMaster [$db findMaster $stem[dict get {R L L SL} $vt]]
@@ -102,6 +195,7 @@ foreach inst [lsort -unique $faster] {
   }
 }
 puts "FIGURE eco_slew_swaps $slew_swaps"
+puts "FIGURE eco_slew_resized $slew_resized"
 
 # Put delay buffers ahead of the endpoints that the swaps left short of hold,
 # and route their nets again (An Efficient Timing Closure Methodology in ASIC
@@ -131,6 +225,7 @@ foreach line [split [read $stream] "\n"] {
     [$buffer findITerm Y] connect $out
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    dict set movable [$buffer getName] 1
     set net $out
     incr hold_buffers
   }
@@ -301,26 +396,65 @@ foreach {net iterm stub} $stubs {
   }
 }
 
-# Legalize the new buffers alone: every other cell is locked around the
-# placer, so that no routed cell moves.
+# Legalize the new buffers and the resized cells alone: every other cell is
+# locked around the placer, so that no routed cell moves. Each movable cell
+# keeps a free site on both sides, so that it changes no neighbour's pin
+# access: P6's ECO route stopped on a register's pin without an access point
+# (DRT-1231) on a net that the stage had not touched.
 global_connect
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_*_buffer_* [$inst getName]]} {
+  if {[string match eco_*_buffer_* [$inst getName]]} {
+    dict set movable [$inst getName] 1
+  }
+  if {[dict exists $movable [$inst getName]]} {
+    lappend padded $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+if {[llength $padded] > 0} {
+  set padded [get_cells [lmap inst $padded {string map {[ \\[ ] \\]} [$inst getName]}]]
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_route -end_incremental
-detailed_route \
-  -output_drc $out_dir/reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+
+# Route. If the router still stops on a pin without an access point, take up
+# every signal wire and route again from the guides, as the tool notes found
+# to end clean; any other error, or a second stop, ends the stage.
+proc eco_detailed_route {out_dir} {
+  detailed_route \
+    -output_drc $out_dir/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+if {[catch {eco_detailed_route $out_dir} message]} {
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  puts "FIGURE eco_route_retry_nets $taken"
+  eco_detailed_route $out_dir
+}
 
 # count what is left; a clean route writes no violation
 set violations 0

@@ -25,9 +25,11 @@ if {$::env(ECO_VT_STEP) eq "extract"} {
 read_spef $out_dir/reports/eco_vt.spef
 
 # The margins cover what the ECO stage's route and the final stage's fill
-# may still change.
+# may still change, and the gap between this timer and sign-off's: T10's
+# setup miss (-2.1 ps at sign-off) read more than 5 ps here, so the setup
+# pass looks 15 ps deep.
 set hold_margin 15.0
-set setup_margin 5.0
+set setup_margin 15.0
 
 # A cell slowed for hold must keep this much setup slack.
 set setup_guard 30.0
@@ -110,10 +112,12 @@ puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff
 
 # Endpoints still short of hold get delay buffers in the ECO stage, where
 # setup has room for them: about 10 ps each at FF and 30 ps at SS. The
-# macros' pins are brought to 15 ps, since sign-off read T9's wmask_in pins
-# about 11 ps worse than this session; the registers' pins to 5 ps.
+# macros' pins are brought to 25 ps, since sign-off read T9's wmask_in pins
+# about 11 ps worse than this session and T10's, after buffers to 15 ps here,
+# still 0.6 ps short; the registers' pins to 5 ps.
+set macro_hold_target 25.0
 set short {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -scenes $ff -slack_max 15.0] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -scenes $ff -slack_max $macro_hold_target] {
   lappend short [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
 }
 set hold_pins {}
@@ -125,7 +129,7 @@ foreach {name slack} $short {
   }
   set pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]]
   set macro [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]
-  set target [expr {$macro ? 15.0 : 5.0}]
+  set target [expr {$macro ? $macro_hold_target : 5.0}]
   if {$slack >= ($macro ? $target : 0.0)} {
     continue
   }

@@ -9,6 +9,11 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# The partitions' views carry no slew limit on their pins, so repair never saw
+# the far end of a net into a partition: P6's route read 843.7 ps at
+# u_tally/freed_valid[0], after 281 ps of wire from place6352 (BUFx4f, 82.8 ps
+# at its own pin). Hold every pin to the cell library's limit.
+set_max_transition 320 [current_design]
 
 # Route the top's clock on M4 to M7. On M2 and M3 the trunk's drop from the
 # north corridor to a south tap took 282 ps where the M5 estimate had 30.

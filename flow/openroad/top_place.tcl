@@ -6,6 +6,11 @@ read_db $out_dir/3_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# The partitions' views carry no slew limit on their pins, so repair never saw
+# the far end of a net into a partition: P6's route read 843.7 ps at
+# u_tally/freed_valid[0], after 281 ps of wire from place6352 (BUFx4f, 82.8 ps
+# at its own pin). Hold every pin to the cell library's limit.
+set_max_transition 320 [current_design]
 set max_routing_layer M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
