@@ -431,30 +431,57 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 
-# Route. If the router still stops on a pin without an access point, take up
-# every signal wire and route again from the guides, as the tool notes found
-# to end clean; any other error, or a second stop, ends the stage.
+# Route. The router can stop with DRT-1231 on a pin of a net that the stage
+# did not touch (the tool notes; the tally's T11 stopped so in its third pass,
+# on a register's scan input). Take up the wires of the nets that the error
+# names and route again, up to four times; any other error ends the stage.
 proc eco_detailed_route {out_dir} {
   detailed_route \
     -output_drc $out_dir/reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
-if {[catch {eco_detailed_route $out_dir} message]} {
-  if {$message ne "DRT-1231"} {
-    error $message
+proc named_iterm {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  set taken 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr taken
+  if {$inst eq "NULL"} {
+    return NULL
   }
-  puts "FIGURE eco_route_retry_nets $taken"
-  eco_detailed_route $out_dir
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {eco_detailed_route $out_dir} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231" || $retries >= 4} {
+    error "eco: detailed route stopped: $message"
+  }
+  set names [lsort -unique [lmap {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set name}]]
+  if {[llength $names] == 0} {
+    error "eco: DRT-1231 without a pin in the router's output"
+  }
+  foreach name $names {
+    set iterm [named_iterm $block $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $name, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    puts "routing [$net getName] again, since the router found no access point on $name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr retries
+}
+puts "FIGURE eco_route_retries $retries"
 
 # count what is left; a clean route writes no violation
 set violations 0
