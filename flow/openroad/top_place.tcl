@@ -24,6 +24,52 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 puts "FIGURE place_input_port_buffers [buffer_port_nets INPUT place_in_buffer]"
 puts "FIGURE place_output_port_buffers [buffer_port_nets OUTPUT place_out_buffer]"
 
+# Give each partition pin that synthesis tied to a constant a tie cell of its
+# own, placed at the pin for the next legalization, so that no tie net runs
+# across the die: in P7 one TIELO drove rcl_tag[2] and rcl_tag[3] of all four
+# banks, at 1.40 ns of slew at u_bank3. Tie cells that then drive nothing are
+# removed. The spares' ties (spare_*) are left. Returns the number of ties added.
+proc split_partition_ties {prefix} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^TIE(HI|LO)} [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [set net [$output getNet]] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set tie [odb::dbInst_create $block $master ${prefix}_$added]
+      set tie_net [odb::dbNet_create $block ${prefix}_${added}_net]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $tie setPlacementStatus PLACED
+      incr added
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  return $added
+}
+puts "FIGURE place_partition_ties [split_partition_ties place_tie]"
+
 # fix slew, capacitance and fanout, then setup, on placement parasitics
 estimate_parasitics -placement
 repair_design
