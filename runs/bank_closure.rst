@@ -204,7 +204,36 @@ the buffers bought no hold where sign-off measures the worst path, which is
 not at a macro pin. The one spare output without a stub
 (``spare_9_NAND2x1/Y``) stays, as in B13.
 
+B15: the ECO stage of the tally's third round
+---------------------------------------------
+
+Run B15 takes B9's routed database through the ECO stage of commit
+``a5e3897``, whose changes came from the tally (``runs/tally_layout.rst``,
+T11): the setup pass of the swap analysis looks 15 ps deep instead of 5, the
+macros' pins are brought to 25 ps of hold in the flow's view instead of 15,
+the drivers of pins over the slew limit take a stronger cell of their family,
+and each cell that the stage adds or resizes keeps a free site on both sides
+when it is legalized. In the bank this gave 179 swaps (B14: 178), 476 delay
+buffers ahead of 408 pins (B14: 68), no pin near its slew limit, and a route
+that ended with no violation after 13 passes. The final stage again took off
+the stub of ``spare_9_NAND2x1/Y``.
+
+::
+
+   SIGNOFF PASS pbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +20.0 ps  g_macro[7].u_sram.u_macro to writeback_parity
+   hold/func/FF    +0.4 ps  tx1_tag[0] to u_tx1.arrival[0] (input port, budget 0 ps)
+
+The run took 57 minutes at four cores and ran the testbench with its
+``lanes_incast_read`` case (the mutants check passed, 2 of 2 items). Setup
+gained 11.1 ps over B14 from the deeper setup pass; hold stays at an input
+port's budget and not at a macro pin, so the 408 more buffers gave sign-off's
+worst hold path nothing, and cost 29.8 um2 of cell area (1,408.8 um2). The
+route retry for DRT-1231 (commit ``7003661``) came after B15 and changes
+nothing in a route that does not stop.
+
 .. figure:: img/pbm_bank_final.png
 
-   The bank of run B14, routed and filled (``flow/openroad/picture.py`` on
+   The bank of run B15, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).

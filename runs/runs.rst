@@ -265,6 +265,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 1,379
      - :doc:`bank_closure`
+   * - B15
+     - ``pbm_bank``
+     - ECO stage with the 15 ps setup pass and 25 ps macro hold target (476 hold buffers), GDS, sign-off run: SIGNOFF PASS
+     - +20.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 1,409
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory
