@@ -429,6 +429,56 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Take up the wires of every net on a pin of a cell beside a moved one, so
+# that the router gives those pins new access points rather than stopping on
+# them: the tally's T11 stopped twice with DRT-1231, on the scan inputs of two
+# registers beside the 137 delay buffers at macro 2's pins. Beside means in
+# the same or the next row, within three sites.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend by_row [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set near {}
+foreach inst [$block getInsts] {
+  if {![dict exists $movable [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set low [expr {[$box xMin] - 3 * $site_width}]
+  set high [expr {[$box xMax] + 3 * $site_width}]
+  foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $by_row $other_row]} {
+      continue
+    }
+    foreach entry [dict get $by_row $other_row] {
+      lassign $entry x0 x1 other
+      if {$x1 >= $low && $x0 <= $high && ![dict exists $movable [$other getName]]} {
+        dict set near [$other getName] $other
+      }
+    }
+  }
+}
+set taken 0
+foreach other [dict values $near] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+puts "FIGURE eco_neighbour_cells [dict size $near]"
+puts "FIGURE eco_neighbour_nets_rerouted $taken"
 global_route -end_incremental
 
 # Route. The router can stop with DRT-1231 on a pin of a net that the stage
