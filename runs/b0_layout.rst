@@ -322,6 +322,32 @@ and ``scripts/b0_slack.tcl``'s own:
 The tally's setup miss is A0's, on an input path that no touched net joins,
 and 0.2 ps worse in B0; its hold miss is A0's, unchanged.
 
+E7: the bank's B0 on A0 run B15, whole sign-off
+------------------------------------------------
+
+Run E7 lays B0 out on the bank of run B15 (the ECO stage of commit
+``a5e3897``, signed off whole) with the stage as in E6, at four threads in
+about nine minutes: 9 spares used, 15 nets routed again, 105 pins pinned to
+their A0 VIA12s and 6 on M2, 4 new markers in the first round and none in
+the second, no instance changed. The base-layer XOR (``make xor-check``):
+
+::
+
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm_bank/final.gds matches build/pbm_bank/final.gds on M1 and every layer under it
+
+The sign-off command's whole run on ``signoff/pbm_bank_b0.toml`` (76 minutes
+at three cores, with ``--record``):
+
+::
+
+   SIGNOFF PASS pbm_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +19.9 ps and hold at FF +0.4 ps (A0, B15: +20.0 and +0.4
+ps); the bench's B0 goals read ``reclaim_share`` 0.407 and 52 admissions
+below 16 cells with no miss, and the mutants, gate-level simulation and drc
+(36 of 90 windows) pass. This is the first whole sign-off run of a B0 level.
+
 What failed or was not checked
 ------------------------------
 

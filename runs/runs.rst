@@ -445,8 +445,19 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck, 36 of 90 windows); base-layer XOR 0
      - as A0
      - :doc:`b0_layout`
-The figures of the current databases come from B8, T6 and P4, on the flow and
-RTL of commit ``67a5cb1``.
+   * - E7
+     - B0, ``pbm_bank`` (on B15)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS
+     - +19.9
+     - 0
+     - +0.4
+     - none
+     - 0 (deck, 36 of 90 windows); base-layer XOR 0
+     - 1,409
+     - :doc:`b0_layout`
+
+Each record names the flow commit that made its databases; the rows above
+say which runs are the current databases of each level.
 
 The RTL freeze, its netlist counts and the outline at 54% are in :doc:`rtl_freeze`,
 and the checks of the project's own scripts on bad inputs in :doc:`checks`.
