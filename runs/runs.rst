@@ -325,6 +325,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 judged
      - see record
      - :doc:`tally_layout`
+   * - T11
+     - ``pbm_tally``
+     - T8's route through the ECO stage with the 15 ps setup pass and 25 ps macro hold target (882 hold buffers); route stopped three times (DRT-1231), then stalled at 954 markers; started again with two nets named
+     - +14.9 (check session, before the ECO)
+     - see record
+     - -3.3 (same)
+     - 0
+     - 954 (router, stalled run)
+     - see record
+     - :doc:`tally_layout`
    * - D2
      - ``pbm``
      - channel drops and padding on global-route parasitics, on the views of B12 and T8
@@ -353,6 +363,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - -22.8 (same)
      - 0
      - not run
+     - see record
+     - :doc:`top_clock`
+   * - P7
+     - ``pbm``
+     - trial top from P6's spare stage on the views of B14 and T10, partitions' pins held to 320 ps in repair, ECO stage with resizing, GDS; sign-off run (own folder)
+     - passes (sign-off's slack check)
+     - 0
+     - passes (same)
+     - 0
+     - see record
      - see record
      - :doc:`top_clock`
    * - R1

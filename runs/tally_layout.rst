@@ -194,6 +194,43 @@ swaps read on SPEF (T9), the swaps checked in a fresh session with hold
 buffers at the macros and faster slew drivers (T10), and the margins above
 (not run).
 
+T11
+---
+
+Reading the flow's timer on T10's own final SPEF changed the diagnosis of
+T10's hold miss. At ``g_macro[5].u_sram.u_macro/wmask_in[23]`` it reads
+-3.7 ps, 3.1 ps worse than sign-off's -0.6 ps, so the flow's timer is not
+optimistic at the macros' pins once the ECO has run. What fell short is the
+buffers' gain: the check session read the pin between -5 and +5 ps before
+the ECO and gave it two buffers for 10 ps each, but the buffers also unload
+``_061237_`` (an INVx4 that drove eight macro pins directly), whose delay
+falls, so two buffers of 11.8 and 17.3 ps bought about 14 ps. The setup miss
+is on a path that the setup pass never reached, since the flow read it more
+than 5 ps inside its margin.
+
+T11 takes T8's routed database through the ECO stage with the setup pass 15 ps
+deep and the macros' pins brought to 25 ps in the flow's view (commit
+``a5e3897`` onward): 463 swaps (``adm_repeat_q[1]`` among them, read at
++18.8 ps after them), a check session at +14.9 ps of setup and -3.3 ps of
+hold, 882 delay buffers ahead of 409 macro pins (345 with two, 64 with three),
+and two AND3x1 drivers over the slew limit taken to AND3x2.
+
+Its detailed route stopped three times with ``DRT-1231``, each time in the
+third pass after about 25 minutes, on the scan inputs of two registers just
+west of macro 2 (``g_macro[2].u_lane.w_word_other[56]`` and
+``g_macro[2].u_lane.h_word[58]``), where 137 of the buffers stand at that
+macro's pins. Those nets had not been touched. The stage now routes again the
+nets that the error names, read from the router's own output, and before its
+first route takes up the wires of the 1,475 nets on the 1,283 cells beside a
+moved or added cell; the two scan nets were not among them, so both stops
+came again and each cost a restart of the route. After the second retry, the
+router's third run in the session reached 954 markers in its fifth pass and
+stayed there to the 64th, each pass taking no time, and the stage wrote that
+route (``eco_drc_violations 954``). Its final stage was stopped. The two
+scan nets are now named in ``eco/pbm_tally.nets``, which the stage routes
+again before its first route, and T11's ECO stage was started again from the
+routed database.
+
 .. figure:: img/pbm_tally_final.png
 
    The tally of run T10, routed and filled (``flow/openroad/picture.py`` on

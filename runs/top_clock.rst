@@ -240,6 +240,64 @@ error as well and route again, in a loop in the stage. P6 has no final
 database, so the top has no sign-off run on the final views, and flat timing,
 port-register skew and clock slew were not measured on it.
 
+Third top, with the partitions' pins held to the slew limit (run P7)
+---------------------------------------------------------------------
+
+P6's routed top read 843.7 ps of slew at ``u_tally/freed_valid[0]``, behind
+281 ps of wire from ``place6352`` (BUFx4f, 82.8 ps at its own pin), and
+1.49 ns at ``u_bank3/rcl_tag[2]``: the partitions' views carry no slew limit
+on their pins, so design repair never judged the far end of a net into a
+partition. The placement and global-route stages now set the cell library's
+320 ps on every pin of the design before repair, and the ECO stage takes the
+driver of a pin over the limit to a stronger cell of its family (and a pin
+near it to a faster flavour), legalizes every cell that it adds or resizes
+with a free site either side, and routes again the nets that the router names
+when it stops with ``DRT-1231``.
+
+P7 tried these on P6's spare-stage database (views of B14 and T10), in a
+build of its own at seven threads, from placement to GDS:
+
+::
+
+   place:  300 slew violations, 704 buffers in 300 nets (P6: none seen at the partitions' pins)
+   grt:    roots at 675.9 ps after 45 padding buffers; repair 50 / 292 / 670 s;
+           setup +3.6 ps and hold +20.0 ps on global-route parasitics
+   route:  6,343 violations in the first pass, none at the end
+   eco:    18 swaps; check session setup +16.4 ps, hold -4.7 ps (1 pin);
+           24 pins near or over the slew limit, 9 drivers resized, 1 faster flavour;
+           1 hold buffer, 63 dead drivers removed, 882 spare stubs;
+           route ended at 8 markers, each a spare NAND2's stub against its own tie net
+   final:  10 stubs beside a marker, 4 moved and 6 taken off
+
+The ECO route spent about an hour in its stubborn-tile passes on the eight
+stub markers, which the final stage then cleared by moving or taking off the
+stubs. Six of the slew list's pins stayed, ``rcl_tag[2]`` and ``rcl_tag[3]``
+of ``u_bank1`` to ``u_bank3`` at 597 ps to 1.40 ns: one TIELO drove those
+bits of all four banks across the die, and a tie cell has no stronger twin.
+Sign-off's electrical check passes on P7 all the same, since it judges no
+slew at a pin whose view has no limit.
+The placement stage now gives each partition pin tied to a constant a tie
+cell of its own at the pin (8 ties on P7's database), which P7 itself does
+not have.
+
+The sign-off command's run on P7 (``--out`` of its own, five cores) passes
+slack, electrical, clocks, routing, crossings, ir, lvs, gatesim and the rest
+that had finished when this was written; each of these fails only on the
+pending rows of P4 that it no longer needs (setup, hold, output hold, slew,
+capacitance, port skew, clock slew, M1 minimum area, the unlisted crossing).
+The top's ir check passes, so its 'tool:' row is dropped. The project's
+clock-tree check, corrected to count the partitions' clock pins apart, reads
+the top's 2,667 registers at a mean of 612.1 ps (559.7 to 630.2 ps) at SS,
+and the partitions' registers at 605.5 ps (``u_bank3``) to 648.9 ps
+(``u_bank1``), pin arrival plus the partition's own mean: three partitions
+lie more than 20 ps from the top's registers, since the routed trunk spreads
+their pins over 43.4 ps (293.7 to 337.1 ps) where global routing had met
+them within 19.3 ps.
+
+P7 is a trial, not the top of record: it was built on the views of B14 and
+T10, not on those of B15 and T11, and at seven threads. The top of record is
+rebuilt by ``make`` on the final views (P8).
+
 What is not checked
 -------------------
 
