@@ -280,12 +280,27 @@ The placement stage now gives each partition pin tied to a constant a tie
 cell of its own at the pin (8 ties on P7's database), which P7 itself does
 not have.
 
-The sign-off command's run on P7 (``--out`` of its own, five cores) passes
-slack, electrical, clocks, routing, crossings, ir, lvs, gatesim and the rest
-that had finished when this was written; each of these fails only on the
-pending rows of P4 that it no longer needs (setup, hold, output hold, slew,
-capacitance, port skew, clock slew, M1 minimum area, the unlisted crossing).
-The top's ir check passes, so its 'tool:' row is dropped. The project's
+The sign-off command's whole run on P7 (``--out`` of its own, five cores,
+1 h 51 min, no ``--record``) fails nothing but bookkeeping:
+
+::
+
+   SIGNOFF FAIL pbm (not signed off): 21 passed; failed: crossings, routing, drc, slack, clocks, electrical, record; open: levels
+
+   fail pending/setup/*: nothing fails under the pending row pbm:slack:setup/*: remove the row
+   fail pending/rule/M1.A.1: nothing fails under the pending row pbm:drc:rule/M1.A.1: remove the row
+   fail pbm_bank: no run of its own has judged this GDS
+   fail cell_area_um2: 3275.9, recorded as 2960.2 (within 59.2)
+
+Each of crossings, routing, drc, slack, clocks and electrical fails only on
+P4's pending rows that nothing fails under any more (setup, hold, output
+hold, slew, capacitance, port skew, clock slew, M1 minimum area, the deck's
+M1.A.1, the unlisted crossing); record compares P7's figures with P4's
+recorded ones; levels stays open since P7's build holds no run of the
+partitions' own. Setup at SS is +14.1 ps and hold at FF +5.4 ps at the top,
+the deck ran on 171 of 854 windows with no judged marker, and bench, mutants,
+gatesim, equiv, rtl, lvs, ir and power pass. The top's ir check passes, so
+its 'tool:' row is dropped, as are the other rows above. The project's
 clock-tree check, corrected to count the partitions' clock pins apart, reads
 the top's 2,667 registers at a mean of 612.1 ps (559.7 to 630.2 ps) at SS,
 and the partitions' registers at 605.5 ps (``u_bank3``) to 648.9 ps
@@ -293,6 +308,15 @@ and the partitions' registers at 605.5 ps (``u_bank3``) to 648.9 ps
 lie more than 20 ps from the top's registers, since the routed trunk spreads
 their pins over 43.4 ps (293.7 to 337.1 ps) where global routing had met
 them within 19.3 ps.
+
+Flat timing (``scripts/flat_timing.tcl`` on the flow's netlists and SPEF of
+P7, B14 and T10) finds, at SS, setup -3.8 ps at one input register of
+``u_bank3`` (``u_registers.access_addr[0]``), the earliest-clocked partition,
+and +16.6 ps at the top's own worst endpoint; at FF in both modes hold misses
+only at the tally's six write-mask pins of T10 (-0.6 ps), the top's own
+paths at +5.4 ps. It also reads the three late partitions' registers 21.2 to
+34.1 ps after the top's, and the top's own arrivals spread 70.6 ps against
+the bank's 65.5 ps.
 
 P7 is a trial, not the top of record: it was built on the views of B14 and
 T10, not on those of B15 and T11, and at seven threads. The top of record is
