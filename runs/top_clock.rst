@@ -322,6 +322,11 @@ P7 is a trial, not the top of record: it was built on the views of B14 and
 T10, not on those of B15 and T11, and at seven threads. The top of record is
 rebuilt by ``make`` on the final views (P8).
 
+.. figure:: img/pbm_final.png
+
+   The trial top of run P7, routed and filled, with the abstracts of B14 and
+   T10 (``flow/openroad/picture.py`` on its final DEF).
+
 What is not checked
 -------------------
 

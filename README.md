@@ -18,8 +18,8 @@ The bank is signed off: the sign-off command's whole run on `pbm_bank` says
 `SIGNOFF PASS` (runs B13, B14 and B15), and so does its run on the bank's B0
 (`pbm_bank_b0`, run E7). The tally and the top are not signed off yet. The
 figures below come from the runs that each row names (`runs/runs.rst`); each
-run's record names the flow commit that made it. The picture above is the top
-of run P4.
+run's record names the flow commit that made it. The picture above is the trial
+top of run P7.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
