@@ -229,7 +229,10 @@ stayed there to the 64th, each pass taking no time, and the stage wrote that
 route (``eco_drc_violations 954``). Its final stage was stopped. The two
 scan nets are now named in ``eco/pbm_tally.nets``, which the stage routes
 again before its first route, and T11's ECO stage was started again from the
-routed database.
+routed database. That run made the same swaps and buffers, took up 1,475
+neighbours' nets and the two named ones, and routed from 4,960 markers in its
+first pass to none in its seventh, with no stop (``eco_route_retries 0``),
+in about 45 minutes at eight threads.
 
 .. figure:: img/pbm_tally_final.png
 
