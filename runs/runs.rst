@@ -327,13 +327,13 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`tally_layout`
    * - T11
      - ``pbm_tally``
-     - T8's route through the ECO stage with the 15 ps setup pass and 25 ps macro hold target (882 hold buffers); route stopped three times (DRT-1231), then stalled at 954 markers; started again with two nets named
-     - +14.9 (check session, before the ECO)
-     - see record
-     - -3.3 (same)
+     - T8's route through the ECO stage with the 15 ps setup pass and 25 ps macro hold target (882 hold buffers), two scan nets named after three DRT-1231 stops; sign-off run: FAIL on slack only
+     - +7.0
      - 0
-     - 954 (router, stalled run)
-     - see record
+     - -1.1
+     - 0
+     - 0 judged
+     - 9,789
      - :doc:`tally_layout`
    * - D2
      - ``pbm``

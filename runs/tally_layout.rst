@@ -189,10 +189,10 @@ left the path alone. The next round raises the macros' hold target to 25 ps
 and the setup pass's margin to 10 ps. It was not run: it takes about two
 hours to sign-off, and the top was being built on T10's views.
 
-The three attempts at the tally's last picoseconds so far: the threshold-voltage
-swaps read on SPEF (T9), the swaps checked in a fresh session with hold
-buffers at the macros and faster slew drivers (T10), and the margins above
-(not run).
+The three attempts at the tally's last picoseconds up to T10: the
+threshold-voltage swaps read on SPEF (T9), the swaps checked in a fresh
+session with hold buffers at the macros and faster slew drivers (T10), and
+the margins above (run as T11 below).
 
 T11
 ---
@@ -232,9 +232,56 @@ again before its first route, and T11's ECO stage was started again from the
 routed database. That run made the same swaps and buffers, took up 1,475
 neighbours' nets and the two named ones, and routed from 4,960 markers in its
 first pass to none in its seventh, with no stop (``eco_route_retries 0``),
-in about 45 minutes at eight threads.
+in about 45 minutes at eight threads. The final stage found 50 stubs beside a
+marker, moved 15 and took 35 off.
+
+The sign-off command's whole run on T11 (40 minutes at seven cores, with
+``--record``):
+
+::
+
+   SIGNOFF FAIL pbm_tally (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   fail pending/setup/func/SS: nothing fails under the pending row pbm_tally:slack:setup/func/SS: remove the row
+   fail hold/func/FF: -0.001096 ns (at least 0), scan_in[1] to g_macro[7].u_lane.alt_drops[27]$_SDFF_PN0_/SI; 1 of 18314 endpoints miss, by 0.001096 ns in all
+   fail hold/shift/FF: -0.001096 ns (at least 0), scan_in[1] to g_macro[7].u_lane.alt_drops[27]$_SDFF_PN0_/SI; 1 of 18314 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T10
+     - T11
+   * - setup at SS
+     - -2.1 ps, 1 endpoint
+     - +7.0 ps
+   * - hold at FF
+     - -0.6 ps, 7 macro pins
+     - -1.1 ps, 1 input path (``scan_in[1]``); the macro pins meet
+   * - delay buffers
+     - 473
+     - 882
+   * - spare outputs without a stub
+     - 39
+     - 35
+   * - verdict
+     - FAIL: slack
+     - FAIL: slack
+
+Both of T10's misses are met. The new miss is an input path from
+``scan_in[1]`` to the scan input of ``g_macro[7].u_lane.alt_drops[27]``,
+timed against the port's hold budget of 0 ps, that the swap analysis read
+more than 15 ps clear of a miss before the stage's changes, so that it got
+no buffer; what moved it by 16 ps in the stage was not found. The mutants,
+bench (with the ``lanes_incast_read`` case), drc (46 of 230 windows),
+routing and electrical checks pass.
+
+The attempts at the tally's last picoseconds: swaps read on SPEF (T9); the
+swaps checked in a fresh session, with hold buffers at the macros and faster
+slew drivers (T10); the setup pass 15 ps deep and the macros' target at 25 ps
+(T11, which met both of T10's misses and found a new one of 1.1 ps).
 
 .. figure:: img/pbm_tally_final.png
 
-   The tally of run T10, routed and filled (``flow/openroad/picture.py`` on
+   The tally of run T11, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).

@@ -16,7 +16,8 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 The bank is signed off: the sign-off command's whole run on `pbm_bank` says
 `SIGNOFF PASS` (runs B13, B14 and B15), and so does its run on the bank's B0
-(`pbm_bank_b0`, run E7). The tally and the top are not signed off yet. The
+(`pbm_bank_b0`, run E7). The tally (one input path 1.1 ps short of hold, T11) and the top are not
+signed off yet. The
 figures below come from the runs that each row names (`runs/runs.rst`); each
 run's record names the flow commit that made it. The picture above is the trial
 top of run P7.
@@ -25,7 +26,7 @@ top of run P7.
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B15) | SIGNOFF PASS, 28 checks (B15; also B13, B14) | nothing |
 | `pbm_bank_b0` | GDS and views on B15 (E7) | SIGNOFF PASS, 29 checks (E7) | nothing |
-| `pbm_tally` | ECO stage of T11 (T10's GDS and views before it) | SIGNOFF FAIL, slack only (T10); T11 not run to sign-off | T10: setup at SS by 2.1 ps on one input path and hold at FF by 0.6 ps on seven write-mask pins of macro 5 (`runs/tally_layout.rst`) |
+| `pbm_tally` | GDS and views (T11) | SIGNOFF FAIL, slack only, 27 passed (T11; also T10) | hold at FF by 1.1 ps on one input path, `scan_in[1]` to a register's scan input; T10's setup and macro-pin hold misses are met (`runs/tally_layout.rst`) |
 | `pbm` | trial P7 to GDS on the views of B14 and T10; no top on the final views | trial P7: see `runs/top_clock.rst` | the partitions' clock pins spread over 43.4 ps after routing, so three partitions' registers see the clock 24 to 37 ps after the top's; P7 is not the top of record |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
@@ -39,8 +40,8 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +20.0 ps; tally -2.1 ps on one input path; trial top P7 (on B14 and T10) passes sign-off's slack check | B15, T10, P7 |
-| hold at FF, both modes | met at sign-off | bank +0.4 ps; tally -0.6 ps on seven macro pins; trial top P7 passes sign-off's slack check | B15, T10, P7 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +20.0 ps; tally +7.0 ps; trial top P7 (on B14 and T10) +14.1 ps | B15, T11, P7 |
+| hold at FF, both modes | met at sign-off | bank +0.4 ps; tally -1.1 ps on one input path; trial top P7 +5.4 ps | B15, T11, P7 |
 | flat timing across the hierarchy | met | trial P7 with B14 and T10: setup -3.8 ps at one input register of `u_bank3`, hold -0.6 ps at the tally's six write-mask pins of T10; the top's own paths meet both | P7 |
 | top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 612.1 ps; partitions' registers 605.5 to 648.9 ps (pins spread 43.4 ps, within 19.3 ps at global routing) | P7 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
@@ -53,13 +54,13 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B15, T10), and the trial top P7 passes it too; top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B15, T10, P7, G2 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 39 | B9, B14, T10 |
-| clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage); routed and extracted 311.8 ps (B14) and 315.1 ps (T10), the tally 0.1 ps outside the check's 15 ps | B9, T7, B14, T10 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B15, T11), and the trial top P7 passes it too; top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B15, T11, P7, G2 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
+| clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage); routed and extracted 311.3 ps (B15) and 315.9 ps (T11), the tally 0.9 ps outside the check's 15 ps | B9, T7, B15, T11 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
 | four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% | M-T9, B14, T10, P4 |
-| line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B14, T10 |
+| line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B15, T11 |
 
 ## Open
 
@@ -73,12 +74,14 @@ at freeze).
   337.1 ps at SS), so the registers of `u_bank0`, `u_bank1` and `u_tally`
   see the clock 24 to 37 ps after the top's (own clock-tree check), and flat
   timing misses setup by 3.8 ps at one input register of `u_bank3`.
-- The tally's T10 misses its sign-off by 2.1 ps of setup on one input path
-  and 0.6 ps of hold on seven macro pins. T11 deepens the ECO stage's setup
-  pass to 15 ps and raises the macros' hold target to 25 ps; its ECO route
-  stopped three times on `DRT-1231` at two untouched scan nets beside macro
-  2, so the stage now routes again the nets that the error names and the
-  nets of the cells beside each moved one. T11's sign-off is not run yet.
+- The tally misses its sign-off by 1.1 ps of hold on one input path
+  (`scan_in[1]` to a scan input in macro 7's lane, T11). T11 deepened the
+  ECO stage's setup pass to 15 ps and raised the macros' hold target to
+  25 ps, which met both of T10's misses (setup -2.1 ps, hold -0.6 ps at macro
+  5's write-mask pins); the new path was read more than 15 ps clear of a miss
+  before the stage's changes. T11's ECO route first stopped three times on
+  `DRT-1231` at two untouched scan nets beside macro 2, which are now named
+  in `eco/pbm_tally.nets`.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
@@ -93,7 +96,7 @@ at freeze).
 - The tally's placed utilization (58.4%) is over the floorplan check's 56%,
   since placement repair adds 13.8% to the synthesized cells.
 - Spare pins without a VIA12: the final stage takes off a spare output stub
-  that meets a corner-spacing marker, 1 in the bank and 39 in the tally, and
+  that meets a corner-spacing marker, 1 in the bank and 35 in the tally, and
   B0 cannot rewire those pins on V1 and above only (`signoff/pending`).
 - The ECO stage's slew list (the check session's `report_check_types`)
   reads the tally macros' write-mask pins at up to 1.58 ns, where a path
