@@ -348,6 +348,25 @@ ps); the bench's B0 goals read ``reclaim_share`` 0.407 and 52 admissions
 below 16 cells with no miss, and the mutants, gate-level simulation and drc
 (36 of 90 windows) pass. This is the first whole sign-off run of a B0 level.
 
+E8: the tally's B0 on A0 run T11
+--------------------------------
+
+Run E8 lays B0 out on the tally of run T11 with the same stage, at four
+threads in about 30 minutes: 12 spares used, 27 nets routed again, 129 pins
+pinned to their A0 VIA12s and 18 on M2, markers 2, 1 and 0 in three rounds
+(one held neighbour routed again), no instance changed. The base-layer XOR
+(``make xor-check``):
+
+::
+
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm_tally/final.gds matches build/pbm_tally/final.gds on M1 and every layer under it
+
+The stage's own timing on the new nets' parasitics reads setup +7.1 ps at SS
+and hold -1.2 ps at FF, as on A0 (T11's input-path miss, which no touched net
+joins); the changed paths keep +367.3 ps of setup at SS and +41.5 ps of hold
+at FF. No sign-off run of E8 was made.
+
 What failed or was not checked
 ------------------------------
 

@@ -475,6 +475,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck, 36 of 90 windows); base-layer XOR 0
      - 1,409
      - :doc:`b0_layout`
+   * - E8
+     - B0, ``pbm_tally`` (on T11)
+     - B0 stage, GDS, XOR; no sign-off run
+     - +7.1 (stage's own)
+     - see record
+     - -1.2 (stage's own, A0's miss)
+     - none
+     - base-layer XOR 0
+     - as A0
+     - :doc:`b0_layout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

@@ -142,8 +142,9 @@ the tally's slack, where B0 keeps A0's misses (-2.4 ps of setup at SS, -0.6
 ps of hold at FF). On the bank of run B15, B0 (run E7) has an empty
 base-layer XOR again and passes the sign-off command's whole run
 (`SIGNOFF PASS pbm_bank_b0`, 29 checks: setup +19.9 ps, hold +0.4 ps,
-`reclaim_share` 0.407, 52 admissions below 16 cells). The tally's B0 on T11,
-the B0 top, the hand-off of both revisions and release 1.0 are not done.
+`reclaim_share` 0.407, 52 admissions below 16 cells). On the tally of run T11, B0 (run E8)
+has an empty base-layer XOR too, with no sign-off run yet. The B0 top, the
+hand-off of both revisions and release 1.0 are not done.
 
 ## Using the repository
 
