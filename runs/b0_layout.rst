@@ -363,8 +363,9 @@ pinned to their A0 VIA12s and 18 on M2, markers 2, 1 and 0 in three rounds
    PASS: build/b0/pbm_tally/final.gds matches build/pbm_tally/final.gds on M1 and every layer under it
 
 The stage's own timing on the new nets' parasitics reads setup +7.1 ps at SS
-and hold -1.2 ps at FF, as on A0 (T11's input-path miss, which no touched net
-joins); the changed paths keep +367.3 ps of setup at SS and +41.5 ps of hold
+and hold -1.2 ps at FF, the same figures that it reads on A0, where
+sign-off's one miss is T11's input path (the path itself was not read in the
+stage's log); the changed paths keep +367.3 ps of setup at SS and +41.5 ps of hold
 at FF. No sign-off run of E8 was made.
 
 What failed or was not checked
