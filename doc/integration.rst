@@ -188,7 +188,8 @@ ECO scripts
 ~~~~~~~~~~~
 
 A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its
-threshold-voltage swap analysis, and ``stub_procs.tcl``, which places the
+threshold-voltage swap, slew and hold analysis, ``eco_procs.tcl``, the
+database procedures that both share, and ``stub_procs.tcl``, which places the
 output stubs of the unused spares. B0's metal-only stage is ``b0_eco.tcl``,
 which applies a level's change list (``b0_pbm_bank.tcl`` or
 ``b0_pbm_tally.tcl``) to A0's final database. It routes the changed nets in a

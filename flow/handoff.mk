@@ -28,7 +28,7 @@ HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES)
 # A0: every level as the flow builds it, and the post-route ECO stage
 HANDOFF_ITEMS_a0 := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(HANDOFF_FROM),$(level),final)) \
   $(HANDOFF_SDC) \
-  $(foreach script,eco.tcl eco_vt.tcl stub_procs.tcl,eco/$(script)=flow/openroad/$(script)=source) \
+  $(foreach script,eco.tcl eco_vt.tcl eco_procs.tcl stub_procs.tcl,eco/$(script)=flow/openroad/$(script)=source) \
   $(foreach nets,$(wildcard eco/*.nets),eco/$(notdir $(nets))=$(nets)=source)
 HANDOFF_STAGES_a0 := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FROM)/$(level)/final.odb $(HANDOFF_FROM)/$(level)/abstract.done)
 

@@ -1,5 +1,6 @@
 # Repairs on the routed database
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_procs.tcl
 if {$level eq "pbm"} {
   set max_routing_layer M7
 }
@@ -18,7 +19,7 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-foreach step {extract analyze check} {
+foreach step {extract analyze check hold} {
   set ::env(ECO_VT_STEP) $step
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
     -log $out_dir/logs/eco_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
@@ -43,157 +44,40 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "FIGURE eco_vt_swapped $swapped"
 
-# Speed up the driver of each pin near or over its slew limit. The check
-# session lists every pin within 10 ps of the cell library's 320 ps. A driver
-# within the limit takes the next faster flavour, which keeps its footprint;
-# one whose pin is over the limit takes a stronger cell of its family, which
-# is legalized beside its place and whose nets are routed again (An Efficient
-# Timing Closure Methodology in ASIC ECO Step, section 4.2, on gate sizing in
-# the ECO step). The macros' pins have no limit in their Liberty views; a
-# port's or a partition's pin belongs to the cell that drives its net.
-proc find_iterm {block name} {
-  set iterm [$block findITerm $name]
-  if {$iterm ne "NULL"} {
-    return $iterm
-  }
-  set slash [string last / $name]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-}
-proc net_drivers {net} {
-  set drivers {}
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      lappend drivers [$other getInst]
-    }
-  }
-  return $drivers
-}
-set faster {}
-set stronger {}
-set stream [open $out_dir/reports/eco_vt_slew.rpt]
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
-    continue
-  }
-  if {[string first / $name] < 0} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "eco: slew port $name is not in the routed database"
-    }
-    set drivers [net_drivers [$bterm getNet]]
-  } else {
-    set iterm [find_iterm $block $name]
-    if {$iterm eq "NULL"} {
-      error "eco: slew pin $name is not in the routed database"
-    }
-    if {[string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set drivers [list [$iterm getInst]]
-    } else {
-      set drivers [net_drivers [$iterm getNet]]
-    }
-  }
-  foreach inst $drivers {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {$slack < -10.0} {
-      lappend stronger $inst
-    } else {
-      lappend faster $inst
-    }
-  }
-}
-close $stream
-
-# The drive of a master from its name: x2 is 2, x1p5 is 1.5, xp33 is 0.33.
-proc master_drive {name} {
-  if {![regexp {^(.+?)x(\d*)(?:p(\d+))?(f?)_ASAP7_75t_(R|L|SL)$} $name -> stem whole part f vt]} {
-    return {}
-  }
-  set drive [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0 : "0.$part")}]
-  return [list $stem $vt $drive]
-}
-proc mterm_names {master} {
-  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-}
-# the smallest master of the same family and flavour with at least twice the
-# drive, or the strongest there is, outside the flow's don't-use list
-proc stronger_master {db master} {
-  global dont_use
-  lassign [master_drive [$master getName]] stem vt drive
-  if {$stem eq ""} {
-    return NULL
-  }
-  set pins [mterm_names $master]
-  set best NULL
-  set best_drive 0
-  foreach lib [$db getLibs] {
-    foreach other [$lib getMasters] {
-      lassign [master_drive [$other getName]] other_stem other_vt other_drive
-      if {$other_stem ne $stem || $other_vt ne $vt || $other_drive <= $drive
-          || [mterm_names $other] ne $pins} {
-        continue
-      }
-      set barred 0
-      foreach pattern $dont_use {
-        if {[string match $pattern [$other getName]]} {
-          set barred 1
-        }
-      }
-      if {$barred} {
-        continue
-      }
-      set enough [expr {$other_drive >= 2 * $drive}]
-      set best_enough [expr {$best ne "NULL" && $best_drive >= 2 * $drive}]
-      if {$best eq "NULL" || ($enough && (!$best_enough || $other_drive < $best_drive))
-          || (!$enough && !$best_enough && $other_drive > $best_drive)} {
-        set best $other
-        set best_drive $other_drive
-      }
-    }
-  }
-  return $best
-}
-
-# instances that the legalization below may move
+# Speed up the drivers of the pins near or over their slew limit, as the
+# check session chose them (slew_changes in eco_procs.tcl): a faster flavour
+# keeps its footprint; a stronger cell is legalized below beside its place and
+# its nets are routed again. The hold session timed both kinds of change
+# before it listed the pins that need delay buffers.
 set movable {}
 set slew_swaps 0
 set slew_resized 0
-foreach inst [lsort -unique $stronger] {
-  set master [$inst getMaster]
-  set twin [stronger_master $db $master]
-  if {$twin eq "NULL"} {
-    puts "eco: no stronger master for [$inst getName] ([$master getName]), kept"
+set stream [open $out_dir/reports/eco_slew_changes.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] != 4} {
     continue
   }
-  puts "resizing [$inst getName] from [$master getName] to [$twin getName]"
-  $inst swapMaster $twin
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  lassign $line name from to kind
+  set inst [find_inst $block $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "eco: slew driver $name is not a $from in the database"
+  }
+  $inst swapMaster [$db findMaster $to]
+  if {$kind eq "stronger"} {
+    puts "resizing $name from $from to $to"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-  }
-  dict set movable [$inst getName] 1
-  incr slew_resized
-}
-foreach inst [lsort -unique $faster] {
-  if {[dict exists $movable [$inst getName]]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
-    $inst swapMaster [$db findMaster $stem[dict get {R L L SL} $vt]]
+    dict set movable [$inst getName] 1
+    incr slew_resized
+  } else {
     incr slew_swaps
   }
 }
+close $stream
 puts "FIGURE eco_slew_swaps $slew_swaps"
 puts "FIGURE eco_slew_resized $slew_resized"
 

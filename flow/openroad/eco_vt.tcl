@@ -1,5 +1,6 @@
 # Threshold-voltage swaps for the last setup and hold misses
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_procs.tcl
 if {$level eq "pbm"} {
   source [file dirname [info script]]/top_libraries.tcl
 } else {
@@ -91,31 +92,67 @@ proc pin_slack {cell side} {
   return $worst
 }
 
-if {$::env(ECO_VT_STEP) eq "check"} {
+# Apply the swaps of the analysis session by the timer.
+proc apply_swaps {out_dir} {
+  set stream [open $out_dir/reports/eco_vt_swaps.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line name from to
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $to
+    }
+  }
+  close $stream
+}
 
 # Check the swaps in a session of their own. A timer that swapped cells
 # between its queries read the tally's setup at -1130.7 ps and 1.6 ns of
 # slew at the macros' pins, where a fresh session with the same swaps read
-# +5.2 ps, so every reading below is made before the next swap.
-set swaps {}
-set stream [open $out_dir/reports/eco_vt_swaps.txt]
+# +5.2 ps, so every reading below is made before the next swap, and the
+# changes that follow the slew list are timed in the hold session.
+if {$::env(ECO_VT_STEP) eq "check"} {
+apply_swaps $out_dir
+puts [format "FIGURE eco_vt_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+
+# List the pins within 10 ps of their slew limit at SS, the limit that the
+# sign-off command reads from Liberty, and choose their drivers' new masters
+# by the database (slew_changes).
+set_max_transition 310 [current_design]
+report_check_types -max_slew -violators -scenes $ss > $out_dir/reports/eco_vt_slew.rpt
+set stream [open $out_dir/reports/eco_slew_changes.txt w]
+foreach {name from to kind} [slew_changes [ord::get_db] [ord::get_db_block] $out_dir/reports/eco_vt_slew.rpt] {
+  puts $stream [list $name $from $to $kind]
+}
+close $stream
+  exit
+}
+
+# Time hold with the swaps and the slew drivers' changes both made. The
+# tally's run T11 bought its delay buffers on a reading before the slew
+# changes, and missed sign-off's hold by 1.1 ps on an input path that this
+# session had read more than 15 ps clear.
+if {$::env(ECO_VT_STEP) eq "hold"} {
+apply_swaps $out_dir
+set stream [open $out_dir/reports/eco_slew_changes.txt]
 foreach line [split [read $stream] "\n"] {
-  if {[llength $line] == 3} {
-    lassign $line name from to
+  if {[llength $line] == 4} {
+    lassign $line name from to kind
     replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $to
-    lappend swaps $name $from $to
   }
 }
 close $stream
-puts [format "FIGURE eco_vt_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
-puts [format "FIGURE eco_vt_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+puts [format "FIGURE eco_vt_slew_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE eco_vt_slew_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 
 # Endpoints still short of hold get delay buffers in the ECO stage, where
 # setup has room for them: about 10 ps each at FF and 30 ps at SS. The
 # macros' pins are brought to 25 ps, since sign-off read T9's wmask_in pins
 # about 11 ps worse than this session and T10's, after buffers to 15 ps here,
-# still 0.6 ps short; the registers' pins to 5 ps.
+# still 0.6 ps short; the registers' pins under 2 ps to 5 ps, the 2 ps for
+# the stage's own route and the gap to sign-off's timer.
 set macro_hold_target 25.0
+set register_hold_floor 2.0
+set register_hold_target 5.0
 set short {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -scenes $ff -slack_max $macro_hold_target] {
   lappend short [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
@@ -129,8 +166,8 @@ foreach {name slack} $short {
   }
   set pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]]
   set macro [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]
-  set target [expr {$macro ? $macro_hold_target : 5.0}]
-  if {$slack >= ($macro ? $target : 0.0)} {
+  set target [expr {$macro ? $macro_hold_target : $register_hold_target}]
+  if {$slack >= ($macro ? $target : $register_hold_floor)} {
     continue
   }
   set count [expr {int(ceil(($target - $slack) / 10.0))}]
@@ -146,13 +183,6 @@ foreach {pin count} $hold_pins {
 }
 close $stream
 puts "FIGURE eco_hold_pins [expr {[llength $hold_pins] / 2}]"
-
-# List the pins within 10 ps of their slew limit at SS, the limit that the
-# sign-off command reads from Liberty. The ECO stage speeds up their drivers
-# by the database, since this timer crashed (an assertion in its edge table)
-# when its queries followed the nets from such a pin to its driver.
-set_max_transition 310 [current_design]
-report_check_types -max_slew -violators -scenes $ss > $out_dir/reports/eco_vt_slew.rpt
   exit
 }
 

@@ -62,7 +62,7 @@ $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb buil
 # nets that the level's list in eco/ names for a new route, dead drivers and
 # spare output stubs.
 $(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
-    build/stamps/stub_procs.tcl.hash
+    build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash
 	$(call partition_stage,eco)
 $(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
 
@@ -168,7 +168,7 @@ build/pbm/5_grt.odb: build/pbm/4_cts.odb build/stamps/top_grt.tcl.hash build/sta
 build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 	$(call top_stage,route,route)
 
-build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash \
+build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash \
     $(wildcard eco/pbm.nets)
 	$(call top_stage,eco,eco)
 
