@@ -19,7 +19,8 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-foreach step {extract analyze check hold} {
+set steps [expr {$level eq "pbm" ? {extract clock analyze check hold} : {extract analyze check hold}}]
+foreach step $steps {
   set ::env(ECO_VT_STEP) $step
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
     -log $out_dir/logs/eco_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
@@ -80,6 +81,23 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "FIGURE eco_slew_swaps $slew_swaps"
 puts "FIGURE eco_slew_resized $slew_resized"
+
+# Pad the top's clock roots as the clock session chose (eco_vt.tcl). Each
+# root's old net is routed again, and the pads are legalized with the other
+# new cells.
+set clock_pads 0
+foreach {inst mterm count} [expr {$level eq "pbm" ? [clock_pads $out_dir] : {}}] {
+  set iterm [[find_inst $block $inst] findITerm $mterm]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach buffer [pad_clock_root $block $inst $mterm $count] {
+    dict set movable [$buffer getName] 1
+    incr clock_pads
+  }
+}
+puts "FIGURE eco_clock_pads_inserted $clock_pads"
 
 # Put delay buffers ahead of the endpoints that the swaps left short of hold,
 # and route their nets again (An Efficient Timing Closure Methodology in ASIC

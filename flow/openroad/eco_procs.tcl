@@ -157,3 +157,51 @@ proc slew_changes {db block report} {
   }
   return $changes
 }
+
+# The top's clock pads that the ECO stage's clock session chose: instance,
+# pin and number of delay buffers for each root (eco_vt.tcl). Partitions have
+# no such list.
+proc clock_pads {out_dir} {
+  set pads {}
+  set path $out_dir/reports/eco_clock_pads.txt
+  if {![file exists $path]} {
+    return {}
+  }
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] == 3} {
+      lappend pads {*}$line
+    }
+  }
+  close $stream
+  return $pads
+}
+
+# Put count delay buffers (BUFx2, the padding cell of the tree stages) ahead
+# of a clock root's pin, at the pin, for the legalizer to place. Returns the
+# new instances.
+proc pad_clock_root {block inst_name mterm count} {
+  set inst [find_inst $block $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: clock root $inst_name is not in the database"
+  }
+  set iterm [$inst findITerm $mterm]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  lassign [$iterm getAvgXY] found x y
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set name eco_clock_pad_[string map {/ _ [ _ ] _} $inst_name]_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+  return $added
+}

@@ -25,6 +25,47 @@ if {$::env(ECO_VT_STEP) eq "extract"} {
 }
 read_spef $out_dir/reports/eco_vt.spef
 
+# The top's clock roots on the routed wires. The tree and global-route
+# stages padded the roots (the partitions' clock pins, the taps of the top's
+# register groups and the trunk's clock gates) to one arrival on estimated
+# wires, and the trial top P7's routed trunk then spread the partitions' pins
+# over 43.4 ps where global routing had them within 19.3 ps, so that three
+# partitions' registers saw the clock 24 to 37 ps after the top's. This
+# session pads every root more than 10 ps ahead of the latest with delay
+# buffers (arrivals in the timer's unit, ps); the later sessions time the
+# pads, and the ECO stage inserts and routes them. Port budgets count from the registers' mean arrival, so a
+# later clock moves them with it.
+if {$level eq "pbm"} {
+  source [file dirname [info script]]/clock_procs.tcl
+  if {$::env(ECO_VT_STEP) eq "clock"} {
+    set roots [clock_roots]
+    set arrivals [lmap root $roots {root_arrival $root}]
+    set target [tcl::mathfunc::max {*}$arrivals]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set stream [open $out_dir/reports/eco_clock_pads.txt w]
+    set pads 0
+    foreach root $roots arrival $arrivals {
+      lassign $root x y iterm name
+      set short [expr {$target - $arrival}]
+      set count 0
+      if {$short > 10.0} {
+        # a BUFx2 in a chain adds about 19 ps at SS
+        set count [expr {max(1, round($short / 19.0))}]
+        puts $stream [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count]
+        incr pads $count
+      }
+      puts [format "root %s: %.1f ps, %d pads" $name $arrival $count]
+    }
+    close $stream
+    puts [format "FIGURE eco_clock_roots_ss_ps %.1f to %.1f" $low $target]
+    puts "FIGURE eco_clock_pads $pads"
+    exit
+  }
+  foreach {inst mterm count} [clock_pads $out_dir] {
+    pad_clock_root [ord::get_db_block] $inst $mterm $count
+  }
+}
+
 # The margins cover what the ECO stage's route and the final stage's fill
 # may still change, and the gap between this timer and sign-off's: T10's
 # setup miss (-2.1 ps at sign-off) read more than 5 ps here, so the setup

@@ -169,6 +169,7 @@ build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 	$(call top_stage,route,route)
 
 build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash \
+    build/stamps/clock_procs.tcl.hash \
     $(wildcard eco/pbm.nets)
 	$(call top_stage,eco,eco)
 
