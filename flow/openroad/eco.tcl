@@ -19,8 +19,7 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-set steps [expr {$level eq "pbm" ? {extract clock analyze check hold} : {extract analyze check hold}}]
-foreach step $steps {
+foreach step {extract clock analyze check hold} {
   set ::env(ECO_VT_STEP) $step
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
     -log $out_dir/logs/eco_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
@@ -98,6 +97,22 @@ foreach {inst mterm count} [expr {$level eq "pbm" ? [clock_pads $out_dir] : {}}]
   }
 }
 puts "FIGURE eco_clock_pads_inserted $clock_pads"
+
+# Take off the partition's root delay buffers that the clock session chose,
+# and route the clock port's net again.
+set clock_trimmed 0
+foreach name [expr {$level ne "pbm" ? [clock_trim $out_dir] : {}}] {
+  set inst [find_inst $block $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  trim_clock_root $block $name
+  incr clock_trimmed
+}
+puts "FIGURE eco_clock_trimmed $clock_trimmed"
 
 # Put delay buffers ahead of the endpoints that the swaps left short of hold,
 # and route their nets again (An Efficient Timing Closure Methodology in ASIC

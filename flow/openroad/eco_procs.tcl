@@ -205,3 +205,39 @@ proc pad_clock_root {block inst_name mterm count} {
   }
   return $added
 }
+
+# The partition's root delay buffers that the clock session chose to take
+# off (eco_vt.tcl), nearest the clock port first. The top has no such list.
+proc clock_trim {out_dir} {
+  set path $out_dir/reports/eco_clock_trim.txt
+  if {![file exists $path]} {
+    return {}
+  }
+  set stream [open $path]
+  set names [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+  close $stream
+  return $names
+}
+
+# Take a buffer out of the clock chain: its loads join its input net.
+# Returns the input net, whose route the ECO stage takes up.
+proc trim_clock_root {block name} {
+  set inst [find_inst $block $name]
+  if {$inst eq "NULL"} {
+    error "eco: root delay buffer $name is not in the database"
+  }
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  if {[llength [$out getBTerms]] > 0} {
+    error "eco: root delay buffer $name drives a port"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  return $in
+}

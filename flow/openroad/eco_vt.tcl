@@ -35,6 +35,43 @@ read_spef $out_dir/reports/eco_vt.spef
 # buffers (arrivals in the timer's unit, ps); the later sessions time the
 # pads, and the ECO stage inserts and routes them. Port budgets count from the registers' mean arrival, so a
 # later clock moves them with it.
+# A partition's tree is built to the common insertion delay at SS on
+# placement parasitics (the tree stage's root delay buffers), and reads more
+# once routed and extracted: T11's tally 315.9 ps against 300.6 ps at the
+# tree stage and the target of 300 +- 15 ps, B15's bank 311.3 against 300.1.
+# This session reads the routed insertion and takes off a root delay buffer
+# for each 18 ps (one BUFx2 of the chain) that it lies more than 10 ps over
+# the target, nearest the clock port first; every register and macro of the
+# partition moves by the same amount, and the port budgets with them.
+if {$level ne "pbm"} {
+  if {$::env(ECO_VT_STEP) eq "clock"} {
+    set target [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
+    set insertion [mean_clock_arrival clk ss]
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^clkbuf_root_delay_(\d+)$} [$inst getName] -> index]} {
+        lappend delays [list $index [$inst getName]]
+      }
+    }
+    set delays [lmap item [lsort -integer -decreasing -index 0 $delays] {lindex $item 1}]
+    set count 0
+    if {$insertion > $target + 10.0} {
+      set count [expr {min([llength $delays], round(($insertion - $target) / 18.0))}]
+    }
+    set stream [open $out_dir/reports/eco_clock_trim.txt w]
+    foreach name [lrange $delays 0 [expr {$count - 1}]] {
+      puts $stream $name
+    }
+    close $stream
+    puts [format "FIGURE eco_clock_insertion_ss_ps %.1f against %.1f, %d of %d root delay buffers taken off" \
+      $insertion $target $count [llength $delays]]
+    exit
+  }
+  foreach name [clock_trim $out_dir] {
+    trim_clock_root [ord::get_db_block] $name
+  }
+}
+
 if {$level eq "pbm"} {
   source [file dirname [info script]]/clock_procs.tcl
   if {$::env(ECO_VT_STEP) eq "clock"} {
