@@ -159,9 +159,10 @@ set buffered [buffer_port_nets OUTPUT eco_port_buffer]
 incr buffered [buffer_port_nets INPUT eco_in_buffer]
 puts "FIGURE eco_port_buffers $buffered"
 
-# route again the nets that the level's list in eco/ names
-set list [file join [file dirname [info script]] .. .. eco $level.nets]
+# route again the nets that the level's list in eco/ names, and those that an
+# earlier session of this stage found without an access point
 set rerouted 0
+foreach list [list [file join [file dirname [info script]] .. .. eco $level.nets] $out_dir/reports/eco_retry.nets] {
 if {[file exists $list]} {
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
@@ -171,7 +172,7 @@ if {[file exists $list]} {
     }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco/$level.nets names $name, which the database does not hold"
+      error "$list names $name, which the database does not hold"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -179,6 +180,7 @@ if {[file exists $list]} {
     incr rerouted
   }
   close $stream
+}
 }
 puts "FIGURE eco_rerouted_nets $rerouted"
 
@@ -398,10 +400,14 @@ puts "FIGURE eco_neighbour_cells [dict size $near]"
 puts "FIGURE eco_neighbour_nets_rerouted $taken"
 global_route -end_incremental
 
-# Route. The router can stop with DRT-1231 on a pin of a net that the stage
-# did not touch (the tool notes; the tally's T11 stopped so in its third pass,
-# on a register's scan input). Take up the wires of the nets that the error
-# names and route again, up to four times; any other error ends the stage.
+# Route. The router can stop with DRT-1231 (a pin without an access point)
+# on a pin of a net that the stage did not touch (the tool notes; the tally's
+# T11 stopped so in its third pass, on a register's scan input). A second
+# route in the same session does not serve: T11's third stalled at 954
+# markers and the bank's B16 second at 45. The stage instead writes the nets
+# that the error names to reports/eco_retry.nets and ends; make runs the
+# stage again in a fresh session, which takes up those nets' wires with the
+# level's own list (eco_stage in rules.mk).
 proc eco_detailed_route {out_dir} {
   detailed_route \
     -output_drc $out_dir/reports/eco_drc.rpt \
@@ -420,35 +426,36 @@ proc named_iterm {block name} {
   }
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
-set retries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {eco_detailed_route $out_dir} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $retries >= 4} {
+utl::teeStringBegin
+set failed [catch {eco_detailed_route $out_dir} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {$message ne "DRT-1231"} {
     error "eco: detailed route stopped: $message"
   }
   set names [lsort -unique [lmap {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set name}]]
   if {[llength $names] == 0} {
     error "eco: DRT-1231 without a pin in the router's output"
   }
+  set stream [open $out_dir/reports/eco_retry.nets a]
   foreach name $names {
     set iterm [named_iterm $block $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: DRT-1231 names $name, which the database does not hold"
     }
-    set net [$iterm getNet]
-    puts "routing [$net getName] again, since the router found no access point on $name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "eco: no access point on $name; [[$iterm getNet] getName] is routed again in a fresh session"
+    puts $stream "[[$iterm getNet] getName]    # $name"
   }
-  incr retries
+  close $stream
+  exit 3
 }
-puts "FIGURE eco_route_retries $retries"
+set retried 0
+if {[file exists $out_dir/reports/eco_retry.nets]} {
+  set stream [open $out_dir/reports/eco_retry.nets]
+  set retried [llength [lsearch -all -inline -not [split [read $stream] "\n"] {}]]
+  close $stream
+}
+puts "FIGURE eco_route_retry_nets $retried"
 
 # count what is left; a clean route writes no violation
 set violations 0

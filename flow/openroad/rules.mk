@@ -61,9 +61,20 @@ $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb buil
 # Repairs on the routed database: threshold-voltage swaps, port buffers, the
 # nets that the level's list in eco/ names for a new route, dead drivers and
 # spare output stubs.
+# A session that stops on DRT-1231 (a pin without an access point) lists the
+# nets to route again in reports/eco_retry.nets and ends with status 3; the
+# stage then runs again in a fresh session, at most five times in all. Each
+# stopped session's log is kept beside the last.
+eco_stage = rm -f $(1)/reports/eco_retry.nets $(1)/logs/eco_stopped_*.log; \
+  for attempt in 1 2 3 4 5; do \
+    $(2); status=$$?; \
+    [ $$status -eq 3 ] || exit $$status; \
+    mv $(1)/logs/eco.log $(1)/logs/eco_stopped_$$attempt.log; \
+    echo "eco: session $$attempt stopped on DRT-1231; again with the nets of $(1)/reports/eco_retry.nets"; \
+  done; exit 1
 $(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
     build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash
-	$(call partition_stage,eco)
+	@$(call eco_stage,build/$*,$(call partition_stage,eco))
 $(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
 
 $(call partition_files,final.odb): build/%/final.odb: build/%/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
@@ -171,7 +182,7 @@ build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash \
     build/stamps/clock_procs.tcl.hash \
     $(wildcard eco/pbm.nets)
-	$(call top_stage,eco,eco)
+	@$(call eco_stage,build/pbm,$(call top_stage,eco,eco))
 
 build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
 	$(call top_stage,final,final)
