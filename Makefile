@@ -186,9 +186,12 @@ ci-flow: build/pbm_bank/3_place.odb build/pbm_tally/synth.v build/pbm/synth.v
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/ci/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|PASS|chain|utilization)' build/ci/floorplan_check.log; exit $$status
 
-# Sign-off: every level to GDS, the command on each, then the project's own
-# scripts. Each level's run writes build/signoff/LEVEL, which flat timing reads.
-SIGNOFF_RUNS := $(foreach level,$(LEVELS),build/signoff/$(level).done)
+# Sign-off: every level of both revisions to GDS, the command on each, then the
+# project's own scripts. Each level's run writes build/signoff/LEVEL, which flat
+# timing reads. B0's levels start from A0's signed-off databases and read the
+# patched sources' synthesis.
+SIGNOFF_JOBS := 4
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),build/signoff/$(level).done build/signoff/$(level)_b0.done)
 CLOCK_INSERTION_PS := 300
 CLOCK_INSERTION_TOLERANCE_PS := 15
 CLOCK_SKEW_PS := 80
@@ -196,9 +199,13 @@ CLOCK_SKEW_PS := 80
 build/signoff/pbm_bank.done: build/pbm_bank/final.gds
 build/signoff/pbm_tally.done: build/pbm_tally/final.gds
 build/signoff/pbm.done: build/pbm/final.gds build/signoff/pbm_bank.done build/signoff/pbm_tally.done
+build/signoff/pbm_bank_b0.done: build/b0/pbm_bank/final.gds build/b0/pbm_bank/synth.v build/signoff/pbm_bank.done
+build/signoff/pbm_tally_b0.done: build/b0/pbm_tally/final.gds build/b0/pbm_tally/synth.v build/signoff/pbm_tally.done
+build/signoff/pbm_b0.done: build/b0/pbm/final.gds build/b0/pbm/synth.v build/signoff/pbm.done \
+  build/signoff/pbm_bank_b0.done build/signoff/pbm_tally_b0.done
 build/signoff/%.done:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml --record > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log
 	@tail -n 1 build/signoff/$*.log | grep -qE 'SIGNOFF (PASS|OPEN)'
 	@touch $@
 
