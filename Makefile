@@ -203,6 +203,15 @@ build/signoff/pbm_bank_b0.done: build/b0/pbm_bank/final.gds build/b0/pbm_bank/sy
 build/signoff/pbm_tally_b0.done: build/b0/pbm_tally/final.gds build/b0/pbm_tally/synth.v build/signoff/pbm_tally.done
 build/signoff/pbm_b0.done: build/b0/pbm/final.gds build/b0/pbm/synth.v build/signoff/pbm.done \
   build/signoff/pbm_bank_b0.done build/signoff/pbm_tally_b0.done
+# B0 without the bank change: the top's function, equivalence, frozen and
+# timing checks (signoff/pbm_b0.toml with revision b0_bank_a0)
+build/signoff/pbm_b0_bank_a0.done: build/b0_bank_a0/pbm/final.gds build/b0_bank_a0/pbm/synth.v build/signoff/pbm_b0.done
+	signoff run signoff/pbm_b0.toml -D revision=b0_bank_a0 --only function,equiv,frozen,timing -j $(SIGNOFF_JOBS) \
+	  > build/signoff/pbm_b0_bank_a0.log 2>&1; tail -n 40 build/signoff/pbm_b0_bank_a0.log
+	@tail -n 1 build/signoff/pbm_b0_bank_a0.log | grep -E 'SIGNOFF PARTIAL' | grep -qv 'failed:'
+	@touch $@
+SIGNOFF_RUNS += build/signoff/pbm_b0_bank_a0.done
+
 build/signoff/%.done:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log

@@ -110,6 +110,23 @@ build/b0/pbm/abstract.done: build/b0/pbm/final.odb build/stamps/abstract.tcl.has
 	done
 	touch $@
 
+# B0 without the bank change (B0_BANK=a0): A0's top layout over the A0 banks
+# and the B0 tally, in build/b0_bank_a0/pbm.
+build/b0_bank_a0/pbm/final.odb: build/pbm/final.odb build/pbm_tally/abstract.done build/b0/pbm_tally/abstract.done
+	@cmp -s build/pbm_tally/pbm_tally.lef build/b0/pbm_tally/pbm_tally.lef \
+	  || { echo "handoff: FAIL: the B0 abstract of pbm_tally differs from A0's, so A0's top layout does not fit B0"; exit 1; }
+	mkdir -p build/b0_bank_a0/pbm/logs
+	cp build/pbm/final.def build/pbm/final.spef build/b0_bank_a0/pbm/
+	cp build/pbm/final.odb $@
+build/b0_bank_a0/pbm/klayout.lyt: gds_lefs_pbm = build/pbm_bank/pbm_bank.lef build/b0/pbm_tally/pbm_tally.lef
+build/b0_bank_a0/pbm/final.gds: gds_inputs_pbm = $(KIT_GDS) build/pbm_bank/final.gds build/b0/pbm_tally/final.gds
+build/b0_bank_a0/pbm/final.gds: build/pbm_bank/final.gds build/b0/pbm_tally/final.gds
+
+# its synthesis from the copy patched without the bank change
+.PHONY: build/b0_bank_a0/pbm/synth.v
+build/b0_bank_a0/pbm/synth.v:
+	$(MAKE) B0_BANK=a0 b0-synth
+
 # hand-off of stand-in files, whole and then without one SPEF
 .PHONY: handoff-case
 check-cases: handoff-case
