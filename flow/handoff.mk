@@ -122,10 +122,13 @@ build/b0_bank_a0/pbm/klayout.lyt: gds_lefs_pbm = build/pbm_bank/pbm_bank.lef bui
 build/b0_bank_a0/pbm/final.gds: gds_inputs_pbm = $(KIT_GDS) build/pbm_bank/final.gds build/b0/pbm_tally/final.gds
 build/b0_bank_a0/pbm/final.gds: build/pbm_bank/final.gds build/b0/pbm_tally/final.gds
 
-# its synthesis from the copy patched without the bank change
+# its synthesis from the copy patched without the bank change, by make with
+# B0_BANK=a0, which has the rule itself
+ifneq ($(B0_VARIANT),b0_bank_a0)
 .PHONY: build/b0_bank_a0/pbm/synth.v
 build/b0_bank_a0/pbm/synth.v:
 	$(MAKE) B0_BANK=a0 b0-synth
+endif
 
 # hand-off of stand-in files, whole and then without one SPEF
 .PHONY: handoff-case
