@@ -233,7 +233,48 @@ worst hold path nothing, and cost 29.8 um2 of cell area (1,408.8 um2). The
 route retry for DRT-1231 (commit ``7003661``) came after B15 and changes
 nothing in a route that does not stop.
 
+B16: the whole flow again, with the ECO stage's clock and hold sessions
+---------------------------------------------------------------------------
+
+Run B16 builds the bank from synthesis to sign-off with the flow of commit
+``73080ed`` (the ECO stage as in ``8cfb734``, ``3bd93a2`` and ``73080ed``),
+at four threads. Placement, the tree (300.1 ps at SS with five root delay
+buffers) and the route (no violation) came out as in B9. The ECO stage now:
+
+- reads the routed insertion delay in a clock session (310.4 ps at SS
+  against the target of 300 ps) and takes off the root delay buffer nearest
+  the clock port, one for each 18 ps more than 10 ps over the target;
+- chooses the slew drivers' new masters in the check session and times hold
+  with the swaps and those changes in a hold session of its own before it
+  lists the pins for delay buffers, and gives register pins under 2 ps of
+  hold buffers to 5 ps (the tally's T11 had bought its buffers on a reading
+  taken before the slew changes);
+- ends on ``DRT-1231`` and runs again in a fresh session with the nets that
+  the error names (``eco_stage`` in ``flow/openroad/rules.mk``).
+
+The first ECO session's route stopped on ``DRT-1231`` at the scan input of
+``u_link.count[0]`` (``net2425``, untouched by the stage), and the route
+that the stage of ``3bd93a2`` then ran again in the same session stalled at
+45 markers (V5 cut spacing and clock nets against the rails). With
+``net2425`` named in ``eco/pbm_bank.nets`` the route ended with no violation
+after nine passes. The stage made 152 swaps, took off one root delay buffer,
+put 478 delay buffers ahead of 410 pins and found no pin near its slew limit;
+the final stage took off the stub of one spare output, as in B13 to B15.
+
+::
+
+   SIGNOFF PASS pbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +18.6 ps  g_macro[7].u_sram.u_macro/rdata_out[11] to writeback_parity
+   hold/func/FF    +1.4 ps  tx1_tag[0] to u_tx1.arrival[0] (input port, budget 0 ps)
+
+The run took 52 minutes at four cores (``make build/signoff/pbm_bank.done``,
+``--record``). The project's clock-tree check on B16's final database reads
+a mean insertion of 293.8 ps at SS (271.0 to 337.3 ps, 1,681 registers) and
+66.4 ps of skew, against B15's 311.3 ps: the buffer taken off moved every
+register by 17.5 ps.
+
 .. figure:: img/pbm_bank_final.png
 
-   The bank of run B15, routed and filled (``flow/openroad/picture.py`` on
+   The bank of run B16, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).

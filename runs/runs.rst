@@ -275,6 +275,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 1,409
      - :doc:`bank_closure`
+   * - B16
+     - ``pbm_bank``
+     - whole flow; ECO stage with the clock and hold sessions (one root delay buffer off, 478 hold buffers), GDS, sign-off run: SIGNOFF PASS
+     - +18.6
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 1,409
+     - :doc:`bank_closure`
    * - T7
      - ``pbm_tally``
      - global routing; detailed routing stopped out of memory
