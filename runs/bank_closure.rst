@@ -238,8 +238,8 @@ B16: the whole flow again, with the ECO stage's clock and hold sessions
 
 Run B16 builds the bank from synthesis to sign-off with the flow of commit
 ``73080ed`` (the ECO stage as in ``8cfb734``, ``3bd93a2`` and ``73080ed``),
-at four threads. Placement, the tree (300.1 ps at SS with five root delay
-buffers) and the route (no violation) came out as in B9. The ECO stage now:
+at four threads. The tree read 300.1 ps at SS with five root delay buffers,
+as in B9, and the route ended with no violation. The ECO stage now:
 
 - reads the routed insertion delay in a clock session (310.4 ps at SS
   against the target of 300 ps) and takes off the root delay buffer nearest
