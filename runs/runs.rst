@@ -495,6 +495,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - base-layer XOR 0
      - as A0
      - :doc:`b0_layout`
+   * - E9
+     - B0, ``pbm_bank`` (on B16)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS
+     - +18.5
+     - 0
+     - +1.4
+     - none
+     - 0 (deck, 36 of 90 windows); base-layer XOR 0
+     - 1,409
+     - :doc:`b0_layout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.
