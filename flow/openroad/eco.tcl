@@ -4,7 +4,7 @@ source [file dirname [info script]]/eco_procs.tcl
 if {$level eq "pbm"} {
   set max_routing_layer M7
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/$eco_input.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,11 +19,13 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-foreach step {extract clock analyze check hold} {
+foreach step [expr {$eco_round == 1 ? {extract clock analyze check hold} : {extract hold}}] {
   set ::env(ECO_VT_STEP) $step
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
-    -log $out_dir/logs/eco_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
+    -log $out_dir/logs/${eco_tag}_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
 }
+set movable {}
+if {$eco_round == 1} {
 set swapped 0
 set stream [open $out_dir/reports/eco_vt_swaps.txt]
 foreach line [split [read $stream] "\n"] {
@@ -49,7 +51,6 @@ puts "FIGURE eco_vt_swapped $swapped"
 # keeps its footprint; a stronger cell is legalized below beside its place and
 # its nets are routed again. The hold session timed both kinds of change
 # before it listed the pins that need delay buffers.
-set movable {}
 set slew_swaps 0
 set slew_resized 0
 set stream [open $out_dir/reports/eco_slew_changes.txt]
@@ -113,13 +114,14 @@ foreach name [expr {$level ne "pbm" ? [clock_trim $out_dir] : {}}] {
   incr clock_trimmed
 }
 puts "FIGURE eco_clock_trimmed $clock_trimmed"
+}
 
 # Put delay buffers ahead of the endpoints that the swaps left short of hold,
 # and route their nets again (An Efficient Timing Closure Methodology in ASIC
 # ECO Step, section 3.3.2, on inserting delay cells in the ECO step).
 set hold_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set hold_buffers 0
-set stream [open $out_dir/reports/eco_hold_pins.txt]
+set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt]
 foreach line [split [read $stream] "\n"] {
   if {[llength $line] != 2} {
     continue
@@ -136,8 +138,8 @@ foreach line [split [read $stream] "\n"] {
   lassign [$iterm getAvgXY] found x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $hold_buffer_master eco_hold_buffer_$hold_buffers]
-    set out [odb::dbNet_create $block eco_hold_net_$hold_buffers]
+    set buffer [odb::dbInst_create $block $hold_buffer_master ${eco_tag}_hold_buffer_$hold_buffers]
+    set out [odb::dbNet_create $block ${eco_tag}_hold_net_$hold_buffers]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     $buffer setLocation $x $y
@@ -149,7 +151,14 @@ foreach line [split [read $stream] "\n"] {
   $iterm connect $net
 }
 close $stream
-puts "FIGURE eco_hold_buffers $hold_buffers"
+puts "FIGURE ${eco_tag}_hold_buffers $hold_buffers"
+
+# A second round with nothing to buffer writes the first round's database
+# as it is.
+if {$eco_round > 1 && $hold_buffers == 0} {
+  write_db $out_dir/$eco_output.odb
+  exit
+}
 
 # Buffer any port that still meets logic directly. The placement stage has
 # buffered every port and the scan stage every chain end, so this finds none
@@ -162,7 +171,11 @@ puts "FIGURE eco_port_buffers $buffered"
 # route again the nets that the level's list in eco/ names, and those that an
 # earlier session of this stage found without an access point
 set rerouted 0
-foreach list [list [file join [file dirname [info script]] .. .. eco $level.nets] $out_dir/reports/eco_retry.nets] {
+set lists [list $out_dir/reports/${eco_tag}_retry.nets]
+if {$eco_round == 1} {
+  set lists [linsert $lists 0 [file join [file dirname [info script]] .. .. eco $level.nets]]
+}
+foreach list $lists {
 if {[file exists $list]} {
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
@@ -184,6 +197,10 @@ if {[file exists $list]} {
 }
 puts "FIGURE eco_rerouted_nets $rerouted"
 
+# The rest of the first round's repairs: dead drivers and the spares' output
+# stubs. The second round leaves both as the first drew them.
+set stubs {}
+if {$eco_round == 1} {
 # Remove the tie cells and buffers left driving nothing, and route again each
 # net that fed one. Synthesis drove each scan_out through a buffer from a tie
 # cell, and once the scan stage moved the port to its chain, the netlist named
@@ -315,6 +332,8 @@ foreach {net iterm stub} $stubs {
   }
 }
 
+}
+
 # Legalize the new buffers and the resized cells alone: every other cell is
 # locked around the placer, so that no routed cell moves. Each movable cell
 # keeps a free site on both sides, so that it changes no neighbour's pin
@@ -349,6 +368,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# (first round only: the second round's few buffers keep every other wire, so
+# that the timing that chose them stands)
+if {$eco_round == 1} {
 # Take up the wires of every net on a pin of a cell beside a moved one, so
 # that the router gives those pins new access points rather than stopping on
 # them: the tally's T11 stopped twice with DRT-1231, on the scan inputs of two
@@ -398,6 +420,7 @@ foreach other [dict values $near] {
 }
 puts "FIGURE eco_neighbour_cells [dict size $near]"
 puts "FIGURE eco_neighbour_nets_rerouted $taken"
+}
 global_route -end_incremental
 
 # Route. The router can stop with DRT-1231 (a pin without an access point)
@@ -410,7 +433,7 @@ global_route -end_incremental
 # level's own list (eco_stage in rules.mk).
 proc eco_detailed_route {out_dir} {
   detailed_route \
-    -output_drc $out_dir/reports/eco_drc.rpt \
+    -output_drc $out_dir/reports/${eco_tag}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
@@ -437,7 +460,7 @@ if {$failed} {
   if {[llength $names] == 0} {
     error "eco: DRT-1231 without a pin in the router's output"
   }
-  set stream [open $out_dir/reports/eco_retry.nets a]
+  set stream [open $out_dir/reports/${eco_tag}_retry.nets a]
   foreach name $names {
     set iterm [named_iterm $block $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -450,23 +473,25 @@ if {$failed} {
   exit 3
 }
 set retried 0
-if {[file exists $out_dir/reports/eco_retry.nets]} {
-  set stream [open $out_dir/reports/eco_retry.nets]
+if {[file exists $out_dir/reports/${eco_tag}_retry.nets]} {
+  set stream [open $out_dir/reports/${eco_tag}_retry.nets]
   set retried [llength [lsearch -all -inline -not [split [read $stream] "\n"] {}]]
   close $stream
 }
-puts "FIGURE eco_route_retry_nets $retried"
+puts "FIGURE ${eco_tag}_route_retry_nets $retried"
 
 # count what is left; a clean route writes no violation
 set violations 0
-if {[file exists $out_dir/reports/eco_drc.rpt]} {
-  set stream [open $out_dir/reports/eco_drc.rpt]
+if {[file exists $out_dir/reports/${eco_tag}_drc.rpt]} {
+  set stream [open $out_dir/reports/${eco_tag}_drc.rpt]
   set violations [regexp -all {violation type:} [read $stream]]
   close $stream
 }
-puts "FIGURE eco_drc_violations $violations"
+puts "FIGURE ${eco_tag}_drc_violations $violations"
 
 # turn the stubs into ordinary wires
-release_stubs $stubs
+if {$eco_round == 1} {
+  release_stubs $stubs
+}
 
-write_db $out_dir/5_eco.odb
+write_db $out_dir/$eco_output.odb

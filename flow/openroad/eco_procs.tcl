@@ -1,5 +1,14 @@
 # Database procedures that the ECO stage and its timing sessions share
 
+# The stage's round (ECO_ROUND): the first reads the routed database and
+# repairs it; the second reads the first's database and buffers the hold
+# misses that the first round's own route left. Each round's reports,
+# sessions' logs and new cells carry the round's tag.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+set eco_input [expr {$eco_round == 1 ? "5_route" : "5_eco"}]
+set eco_output [expr {$eco_round == 1 ? "5_eco" : "5_eco$eco_round"}]
+
 proc find_iterm {block name} {
   set iterm [$block findITerm $name]
   if {$iterm ne "NULL"} {

@@ -6,7 +6,7 @@ if {$level eq "pbm"} {
 } else {
   source [file dirname [info script]]/libraries.tcl
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -20,10 +20,10 @@ set_propagated_clock [all_clocks]
 if {$::env(ECO_VT_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/reports/eco_vt.spef
+  write_spef $out_dir/reports/${eco_tag}_vt.spef
   exit
 }
-read_spef $out_dir/reports/eco_vt.spef
+read_spef $out_dir/reports/${eco_tag}_vt.spef
 
 # The top's clock roots on the routed wires. The tree and global-route
 # stages padded the roots (the partitions' clock pins, the taps of the top's
@@ -43,7 +43,7 @@ read_spef $out_dir/reports/eco_vt.spef
 # for each 18 ps (one BUFx2 of the chain) that it lies more than 10 ps over
 # the target, nearest the clock port first; every register and macro of the
 # partition moves by the same amount, and the port budgets with them.
-if {$level ne "pbm"} {
+if {$eco_round == 1 && $level ne "pbm"} {
   if {$::env(ECO_VT_STEP) eq "clock"} {
     set target [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300.0}]
     set insertion [mean_clock_arrival clk ss]
@@ -72,7 +72,7 @@ if {$level ne "pbm"} {
   }
 }
 
-if {$level eq "pbm"} {
+if {$eco_round == 1 && $level eq "pbm"} {
   source [file dirname [info script]]/clock_procs.tcl
   if {$::env(ECO_VT_STEP) eq "clock"} {
     set roots [clock_roots]
@@ -210,6 +210,7 @@ close $stream
 # changes, and missed sign-off's hold by 1.1 ps on an input path that this
 # session had read more than 15 ps clear.
 if {$::env(ECO_VT_STEP) eq "hold"} {
+if {$eco_round == 1} {
 apply_swaps $out_dir
 set stream [open $out_dir/reports/eco_slew_changes.txt]
 foreach line [split [read $stream] "\n"] {
@@ -219,8 +220,9 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-puts [format "FIGURE eco_vt_slew_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
-puts [format "FIGURE eco_vt_slew_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+}
+puts [format "FIGURE ${eco_tag}_vt_slew_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE ${eco_tag}_vt_slew_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 
 # Endpoints still short of hold get delay buffers in the ECO stage, where
 # setup has room for them: about 10 ps each at FF and 30 ps at SS. The
@@ -228,7 +230,10 @@ puts [format "FIGURE eco_vt_slew_hold_wns_ps %.1f" [expr {[sta::worst_slack_scen
 # about 11 ps worse than this session and T10's, after buffers to 15 ps here,
 # still 0.6 ps short; the registers' pins under 2 ps to 5 ps, the 2 ps for
 # the stage's own route and the gap to sign-off's timer.
-set macro_hold_target 25.0
+# The second round reads the routed first round, so its macros' pins under
+# 5 ps go to 15 ps.
+set macro_hold_target [expr {$eco_round == 1 ? 25.0 : 15.0}]
+set macro_hold_floor [expr {$eco_round == 1 ? 25.0 : 5.0}]
 set register_hold_floor 2.0
 set register_hold_target 5.0
 set short {}
@@ -245,7 +250,7 @@ foreach {name slack} $short {
   set pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]]
   set macro [string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]
   set target [expr {$macro ? $macro_hold_target : $register_hold_target}]
-  if {$slack >= ($macro ? $target : $register_hold_floor)} {
+  if {$slack >= ($macro ? $macro_hold_floor : $register_hold_floor)} {
     continue
   }
   set count [expr {int(ceil(($target - $slack) / 10.0))}]
@@ -255,12 +260,12 @@ foreach {name slack} $short {
   }
   lappend hold_pins $name $count
 }
-set stream [open $out_dir/reports/eco_hold_pins.txt w]
+set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt w]
 foreach {pin count} $hold_pins {
   puts $stream "$pin $count"
 }
 close $stream
-puts "FIGURE eco_hold_pins [expr {[llength $hold_pins] / 2}]"
+puts "FIGURE ${eco_tag}_hold_pins [expr {[llength $hold_pins] / 2}]"
   exit
 }
 

@@ -3,7 +3,8 @@ source [file dirname [info script]]/settings.tcl
 if {$level eq "pbm"} {
   set max_routing_layer M7
 }
-read_db $out_dir/5_eco.odb
+# the ECO stage's last round (FINAL_INPUT, 5_eco2 from make)
+read_db $out_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_eco"}].odb
 
 # Check the spare output stubs with the router's own checker. The ECO
 # stage's router kept its spacing to each stub but not the corner spacing to

@@ -65,20 +65,32 @@ $(call partition_files,5_route.odb): build/%/5_route.odb: build/%/5_grt.odb buil
 # nets to route again in reports/eco_retry.nets and ends with status 3; the
 # stage then runs again in a fresh session, at most five times in all. Each
 # stopped session's log is kept beside the last.
-eco_stage = rm -f $(1)/reports/eco_retry.nets $(1)/logs/eco_stopped_*.log; \
+# $(3) is the round's tag (eco, eco2).
+eco_stage = rm -f $(1)/reports/$(3)_retry.nets $(1)/logs/$(3)_stopped_*.log; \
   for attempt in 1 2 3 4 5; do \
     $(2); status=$$?; \
     [ $$status -eq 3 ] || exit $$status; \
-    mv $(1)/logs/eco.log $(1)/logs/eco_stopped_$$attempt.log; \
-    echo "eco: session $$attempt stopped on DRT-1231; again with the nets of $(1)/reports/eco_retry.nets"; \
+    mv $(1)/logs/$(3).log $(1)/logs/$(3)_stopped_$$attempt.log; \
+    echo "$(3): session $$attempt stopped on DRT-1231; again with the nets of $(1)/reports/$(3)_retry.nets"; \
   done; exit 1
 $(call partition_files,5_eco.odb): build/%/5_eco.odb: build/%/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
     build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash
-	@$(call eco_stage,build/$*,$(call partition_stage,eco))
+	@$(call eco_stage,build/$*,$(call partition_stage,eco),eco)
 $(foreach level,$(PARTITIONS),$(eval build/$(level)/5_eco.odb: $(wildcard eco/$(level).nets)))
 
-$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
-	$(call partition_stage,final)
+# The ECO stage's second round: the first round's own route (the wires it
+# took up beside moved cells) changes paths that its timing had read, so the
+# second times the routed first round again and buffers the register pins
+# that it left short of hold, routing those nets alone. T12's tally missed
+# sign-off's hold by 0.3 ps on an input path that the first round had read
+# 17.6 ps clear, whose nets the first round routed again.
+$(call partition_files,5_eco2.odb): build/%/5_eco2.odb: build/%/5_eco.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
+    build/stamps/eco_procs.tcl.hash
+	@$(call eco_stage,build/$*,mkdir -p build/$*/logs && $(partition_env) ECO_ROUND=2 STAGE_THREADS=$(STAGE_THREADS_$(notdir $*)) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_$(notdir $*)) -log build/$*/logs/eco2.log flow/openroad/eco.tcl,eco2)
+
+$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
+	FINAL_INPUT=5_eco2 $(call partition_stage,final)
 
 # Stream out with the kit's cell GDS and, at the top, the partitions' own. The
 # layer map's LEF paths count from the DEF's folder, so it is written there.
@@ -124,7 +136,7 @@ floorplan-check: $(foreach level,$(PARTITIONS),build/$(level)/reports/checks.rpt
 place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 
 # keep every stage's database for the next stage and for debugging
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco final,$(call partition_files,$(stage).odb))
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 final,$(call partition_files,$(stage).odb))
 
 # abstract and timing views for the top, one corner a session
 $(call partition_files,abstract.done): build/%/abstract.done: build/%/final.odb build/stamps/abstract.tcl.hash
@@ -182,10 +194,13 @@ build/pbm/5_route.odb: build/pbm/5_grt.odb build/stamps/route.tcl.hash
 build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/stub_procs.tcl.hash build/stamps/eco_procs.tcl.hash \
     build/stamps/clock_procs.tcl.hash \
     $(wildcard eco/pbm.nets)
-	@$(call eco_stage,build/pbm,$(call top_stage,eco,eco))
+	@$(call eco_stage,build/pbm,$(call top_stage,eco,eco),eco)
 
-build/pbm/final.odb: build/pbm/5_eco.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
-	$(call top_stage,final,final)
+build/pbm/5_eco2.odb: build/pbm/5_eco.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash
+	@$(call eco_stage,build/pbm,ECO_ROUND=2 $(call top_stage,eco2,eco),eco2)
+
+build/pbm/final.odb: build/pbm/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
+	FINAL_INPUT=5_eco2 $(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
 	$(call top_stage,report,report)
@@ -194,7 +209,7 @@ build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco final,build/pbm/$(stage).odb)
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 final,build/pbm/$(stage).odb)
 
 # routed layout pictures
 $(call partition_files,final.png): build/%/final.png: build/%/final.odb build/stamps/picture.py.hash
