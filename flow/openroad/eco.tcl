@@ -432,6 +432,7 @@ global_route -end_incremental
 # stage again in a fresh session, which takes up those nets' wires with the
 # level's own list (eco_stage in rules.mk).
 proc eco_detailed_route {out_dir} {
+  global eco_tag
   detailed_route \
     -output_drc $out_dir/reports/${eco_tag}_drc.rpt \
     -droute_end_iter 64 \
