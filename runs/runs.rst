@@ -345,6 +345,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 judged
      - 9,789
      - :doc:`tally_layout`
+   * - T12
+     - ``pbm_tally``
+     - whole flow; ECO stage with the clock and hold sessions (one root delay buffer off, 884 hold buffers), GDS, sign-off run: SIGNOFF OPEN (slack: one input path)
+     - +5.5
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 9,789
+     - :doc:`tally_layout`
    * - D2
      - ``pbm``
      - channel drops and padding on global-route parasitics, on the views of B12 and T8

@@ -281,7 +281,50 @@ swaps checked in a fresh session, with hold buffers at the macros and faster
 slew drivers (T10); the setup pass 15 ps deep and the macros' target at 25 ps
 (T11, which met both of T10's misses and found a new one of 1.1 ps).
 
+T12
+---
+
+Run T12 builds the tally from synthesis with the flow of commit ``73080ed``
+at eight threads: placement, the tree (305.5 ps at SS with two root delay
+buffers, where T7's read 300.6 ps), a route with no violation after 1 h 28
+min, and the ECO stage with the clock and hold sessions of ``3bd93a2`` and
+``8cfb734`` (run B16 describes them). The clock session read 315.4 ps of
+routed insertion and took off one root delay buffer; the hold session, with
+the swaps (442) and the two slew drivers made stronger (AND3x1 to AND3x2),
+listed 410 macro pins and no register pin, for 884 delay buffers. The ECO
+route ended with no violation and no stop; the final stage took off 35 of
+50 spare stubs beside a marker and moved 15, as in T11.
+
+The project's clock-tree check on the final database reads a mean insertion
+of 293.6 ps at SS (277.8 to 331.5 ps, 8,786 registers; T11: 315.9 ps) and
+53.7 ps of skew, within the partitions' 300 +- 15 ps.
+
+The sign-off command's whole run (``make build/signoff/pbm_tally.done``,
+four cores, ``--record``) fails slack only, on T11's input path again, whose
+pending row it lists:
+
+::
+
+   SIGNOFF OPEN pbm_tally (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +5.5 ps  adm_queue[0] to adm_macro_q[3]
+   fail hold/func/FF: -0.000262 ns (at least 0), scan_in[1] to g_macro[7].u_lane.alt_drops[27]$_SDFF_PN0_/SI; 1 of 18314 endpoints miss
+
+The ECO stage's hold session, timed again on the same database and SPEF,
+reads that path at +17.6 ps. Against sign-off's report on the final
+database the data path is 21.5 ps faster (``place_in_buffer_138`` 22.6 to
+12.6 ps and ``hold23407`` 30.3 to 18.6 ps, each with its output net), the
+capture clock 9.2 ps later, and the port budget's reference register (the
+register nearest the mean arrival, chosen when the constraints are read) 13
+ps later. The nets between the port's buffers lie beside the delay buffers at
+macro 7's pins, whose neighbours' wires the first round takes up and routes
+again. So the first round's timing cannot see what its own route changes,
+and the stage gets a second round (``ECO_ROUND=2``, commit ``fcdee29``):
+it extracts the routed first round, times hold at FF, buffers register pins
+under 2 ps to 5 ps and macro pins under 5 ps to 15 ps, and routes those nets
+alone, keeping every other wire. Run T13 is T12 with that round.
+
 .. figure:: img/pbm_tally_final.png
 
-   The tally of run T11, routed and filled (``flow/openroad/picture.py`` on
+   The tally of run T12, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).
