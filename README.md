@@ -15,18 +15,19 @@ decodes configuration from a management ring. It is built in ASAP7 at
 ## Status
 
 The bank is signed off: the sign-off command's whole run on `pbm_bank` says
-`SIGNOFF PASS` (runs B13, B14 and B15), and so does its run on the bank's B0
-(`pbm_bank_b0`, run E7). The tally (one input path 1.1 ps short of hold, T11) and the top are not
-signed off yet. The
-figures below come from the runs that each row names (`runs/runs.rst`); each
-run's record names the flow commit that made it. The picture above is the trial
-top of run P7.
+`SIGNOFF PASS` (run B16, the whole flow from synthesis with the flow of
+commit `73080ed`; also B13 to B15), and so does its run on the bank's B0
+(`pbm_bank_b0`, run E9 on B16). The tally (T12: one input path 0.3 ps short
+of hold) and the top are not signed off yet. The figures below come from the
+runs that each row names (`runs/runs.rst`); each run's record names the flow
+commit that made it. The picture above is the trial top of run P7.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B15) | SIGNOFF PASS, 28 checks (B15; also B13, B14) | nothing |
-| `pbm_bank_b0` | GDS and views on B15 (E7) | SIGNOFF PASS, 29 checks (E7) | nothing |
-| `pbm_tally` | GDS and views (T11) | SIGNOFF FAIL, slack only, 27 passed (T11; also T10) | hold at FF by 1.1 ps on one input path, `scan_in[1]` to a register's scan input; T10's setup and macro-pin hold misses are met (`runs/tally_layout.rst`) |
+| `pbm_bank` | GDS and views (B16) | SIGNOFF PASS, 28 checks (B16; also B13 to B15) | nothing |
+| `pbm_bank_b0` | GDS and views on B16 (E9) | SIGNOFF PASS, 29 checks (E9; E7 on B15) | nothing |
+| `pbm_tally` | GDS and views (T12) | SIGNOFF OPEN, slack only, 27 passed (T12; FAIL in T10, T11) | hold at FF by 0.3 ps on one input path, `scan_in[1]` to a register's scan input, after the ECO stage's first round routed the path's nets again (`runs/tally_layout.rst`); the stage's second round is T13 |
+| `pbm_tally_b0` | GDS on T11 (E8); no sign-off run on T12 | none | |
 | `pbm` | trial P7 to GDS on the views of B14 and T10; no top on the final views | trial P7: see `runs/top_clock.rst` | the partitions' clock pins spread over 43.4 ps after routing, so three partitions' registers see the clock 24 to 37 ps after the top's; P7 is not the top of record |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
