@@ -41,12 +41,12 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +20.0 ps; tally +7.0 ps; trial top P7 (on B14 and T10) +14.1 ps | B15, T11, P7 |
-| hold at FF, both modes | met at sign-off | bank +0.4 ps; tally -1.1 ps on one input path; trial top P7 +5.4 ps | B15, T11, P7 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.6 ps; tally +5.5 ps; trial top P7 (on B14 and T10) +14.1 ps | B16, T12, P7 |
+| hold at FF, both modes | met at sign-off | bank +1.4 ps; tally -0.3 ps on one input path; trial top P7 +5.4 ps | B16, T12, P7 |
 | flat timing across the hierarchy | met | trial P7 with B14 and T10: setup -3.8 ps at one input register of `u_bank3`, hold -0.6 ps at the tally's six write-mask pins of T10; the top's own paths meet both | P7 |
 | top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 612.1 ps; partitions' registers 605.5 to 648.9 ps (pins spread 43.4 ps, within 19.3 ps at global routing) | P7 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
-| B0 base-layer XOR against A0 | empty | 0 polygons on M1 and below in both partitions | E7, E5 |
+| B0 base-layer XOR against A0 | empty | 0 polygons on M1 and below in both partitions | E9, E8 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
 | transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
@@ -57,7 +57,7 @@ at freeze).
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
 | static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B15, T11), and the trial top P7 passes it too; top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B15, T11, P7, G2 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
-| clock insertion, partitions | one target, 300 ps at SS | bank 300.1 ps, tally 300.6 ps (tree stage); routed and extracted 311.3 ps (B15) and 315.9 ps (T11), the tally 0.9 ps outside the check's 15 ps | B9, T7, B15, T11 |
+| clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.8 ps, tally 293.6 ps (T11 without it: 315.9 ps) | B16, T12 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
 | four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% | M-T9, B14, T10, P4 |
