@@ -335,7 +335,8 @@ foreach {net iterm stub} $stubs {
 }
 
 # Legalize the new buffers and the resized cells alone: every other cell is
-# locked around the placer, so that no routed cell moves. Each movable cell
+# locked around the placer, so that no routed cell moves; in the second round
+# the first round's buffers are locked too. Each movable cell
 # keeps a free site on both sides, so that it changes no neighbour's pin
 # access: P6's ECO route stopped on a register's pin without an access point
 # (DRT-1231) on a net that the stage had not touched.
@@ -343,7 +344,7 @@ global_connect
 set locked {}
 set padded {}
 foreach inst [$block getInsts] {
-  if {[string match eco_*_buffer_* [$inst getName]]} {
+  if {[string match ${eco_tag}_*_buffer_* [$inst getName]]} {
     dict set movable [$inst getName] 1
   }
   if {[dict exists $movable [$inst getName]]} {
