@@ -35,5 +35,12 @@ read_spef $out_dir/final.spef
 set corner [lindex $corners 0]
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  # The registers' mean clock arrival behind the clock pin at SS, with the
+  # derates, for the top's clock balancing (clock_procs.tcl)
+  if {$level ne "pbm"} {
+    set stream [open $out_dir/$level.clock w]
+    puts $stream [format "insertion_ss_ps %.1f" [mean_clock_arrival clk ss]]
+    close $stream
+  }
 }
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib

@@ -37,7 +37,7 @@ proc root_sinks {iterm} {
 }
 
 # The late SS arrival at each root's registers, or at a partition's pin plus
-# its tree with the same late derate.
+# its tree.
 proc ss_arrival {pin_name} {
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   if {$arrival eq ""} {
@@ -45,17 +45,34 @@ proc ss_arrival {pin_name} {
   }
   return $arrival
 }
-proc root_arrival {root} {
+# A partition's registers sit behind its pin by the mean insertion that its
+# abstract stage measured at SS with the derates (VIEWS/PARTITION.clock), or
+# by the common target with the late derate where there is no such file.
+proc partition_insertion_ps {master} {
   global partition_insertion
+  set views [expr {[info exists ::env(VIEWS_$master)] ? $::env(VIEWS_$master) : "build/$master"}]
+  if {![file exists $views/$master.clock]} {
+    return [expr {1.05 * $partition_insertion}]
+  }
+  set stream [open $views/$master.clock]
+  set text [read $stream]
+  close $stream
+  if {![regexp {insertion_ss_ps ([0-9.]+)} $text -> value]} {
+    error "no insertion_ss_ps in $views/$master.clock"
+  }
+  return $value
+}
+proc root_arrival {root} {
   lassign $root x y iterm name
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
     set times {}
     foreach sink [root_sinks $iterm] {
       lappend times [ss_arrival $sink]
     }
     return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
   }
-  return [expr {[ss_arrival $name/clk] + 1.05 * $partition_insertion}]
+  return [expr {[ss_arrival $name/clk] + [partition_insertion_ps [$master getName]]}]
 }
 
 # Bring every root to the latest one with delay buffers ahead of it, so that
