@@ -198,8 +198,15 @@ if {[file exists $list]} {
 puts "FIGURE eco_rerouted_nets $rerouted"
 
 # The rest of the first round's repairs: dead drivers and the spares' output
-# stubs. The second round leaves both as the first drew them.
+# stubs. The second round leaves both as the first drew them, and holds the
+# stubs as special wiring around its route, as the first round does: as
+# ordinary wires of nets with one pin they stopped its route with DRT-0206.
 set stubs {}
+if {$eco_round > 1} {
+  source [file dirname [info script]]/stub_procs.tcl
+  set stubs [hold_stubs $block]
+  puts "FIGURE ${eco_tag}_stubs_held [expr {[llength $stubs] / 3}]"
+}
 if {$eco_round == 1} {
 # Remove the tie cells and buffers left driving nothing, and route again each
 # net that fed one. Synthesis drove each scan_out through a buffer from a tie
@@ -492,8 +499,6 @@ if {[file exists $out_dir/reports/${eco_tag}_drc.rpt]} {
 puts "FIGURE ${eco_tag}_drc_violations $violations"
 
 # turn the stubs into ordinary wires
-if {$eco_round == 1} {
-  release_stubs $stubs
-}
+release_stubs $stubs
 
 write_db $out_dir/$eco_output.odb
