@@ -324,6 +324,20 @@ it extracts the routed first round, times hold at FF, buffers register pins
 under 2 ps to 5 ps and macro pins under 5 ps to 15 ps, and routes those nets
 alone, keeping every other wire. Run T13 is T12 with that round.
 
+T13
+---
+
+The second round on T12's ECO database timed the routed first round at
+setup +13.1 ps at SS and hold -5.6 ps at FF, and listed 17 pins for 34
+delay buffers: T12's input path at ``alt_drops[27]`` and 16 write-mask pins of
+macro 5, which sign-off had read within their limits. Its first two routes
+stopped with ``DRT-0206`` (a connectivity error after the first pass): the
+first because the round legalized the first round's delay buffers with its
+own and moved them off their wires (fixed in ``897753b``), the second because
+the spares' output stubs, ordinary wires of nets with one pin after the first
+round, reached the router as such; the round now holds them as special
+wiring around its route, as the first round does.
+
 .. figure:: img/pbm_tally_final.png
 
    The tally of run T12, routed and filled (``flow/openroad/picture.py`` on
