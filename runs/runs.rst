@@ -485,6 +485,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck, 36 of 90 windows); base-layer XOR 0
      - as A0
      - :doc:`b0_layout`
+   * - P8
+     - ``pbm``
+     - trial on B16 and T12: route with no violation, ECO clock session (53 pads); stopped in the ECO route
+     - not run
+     - not run
+     - not run
+     - 0
+     - 5 (ECO route, stopped)
+     - not run
+     - :doc:`top_clock`
    * - E7
      - B0, ``pbm_bank`` (on B15)
      - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS

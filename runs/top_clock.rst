@@ -327,6 +327,29 @@ rebuilt by ``make`` on the final views (P8).
    The trial top of run P7, routed and filled, with the abstracts of B14 and
    T10 (``flow/openroad/picture.py`` on its final DEF).
 
+Trial P8 on B16 and T12
+-----------------------
+
+Trial P8 builds the top with the flow of commit ``73080ed`` on the views of
+B16 and T12, at eight threads: floorplan, scan, placement with the 8
+partition tie cells split (``place_partition_ties``), the trunk (628.3 ps at
+SS, 60 trunk and 235 padding buffers), global routing with its padding
+(target 675.4 ps, 40 buffers) and repair (hold repair 690 s), and a detailed
+route with no violation, in about 1 h 30 min. The ECO stage's new clock
+session timed the roots on the routed wires at 595.1 ps (``clkbuf_tap_south_9``)
+to 675.9 ps (``u_bank1``), with the partitions at 627.0 (``u_bank3``) to
+675.9 ps, counting each partition as its pin plus 1.05 x 300 ps, and chose 53
+BUFx2 pads (1 to 4 a root); the stage inserted them with 68 swaps and 57
+dead drivers removed, and its route had come down to 5 markers in its
+sixteenth stubborn-tile pass when the run was stopped, so that the tally's
+second ECO round had the cores. P8 has no ECO database, GDS or sign-off run.
+
+The partitions' model in that session was wrong for these partitions: their
+own runs measure their insertion with the derates already (B16's bank 286.9
+ps at SS from its pin, without the port's driving cell, where the model said
+315 ps). Commit ``af1efef`` has the abstract stage write the measured figure
+beside the views and the balancing read it.
+
 What is not checked
 -------------------
 
