@@ -65,32 +65,31 @@ at freeze).
 
 ## Open
 
-- The top is not signed off, and has no database on the final views of B15
-  and T11 (P8 is `make`'s next top). The trial top P7, built from P6's
-  spare stage on the views of B14 and T10 with the partitions' pins held to
-  the slew limit in repair, passes the sign-off command's slack, electrical,
-  clocks, routing, ir and crossings checks, each failing only on P4's pending
-  rows that it no longer needs (`runs/top_clock.rst`). What stays open on
-  it: after routing the partitions' clock pins spread over 43.4 ps (293.7 to
-  337.1 ps at SS), so the registers of `u_bank0`, `u_bank1` and `u_tally`
-  see the clock 24 to 37 ps after the top's (own clock-tree check), and flat
-  timing misses setup by 3.8 ps at one input register of `u_bank3`.
-- The tally misses its sign-off by 1.1 ps of hold on one input path
-  (`scan_in[1]` to a scan input in macro 7's lane, T11). T11 deepened the
-  ECO stage's setup pass to 15 ps and raised the macros' hold target to
-  25 ps, which met both of T10's misses (setup -2.1 ps, hold -0.6 ps at macro
-  5's write-mask pins); the new path was read more than 15 ps clear of a miss
-  before the stage's changes. T11's ECO route first stopped three times on
-  `DRT-1231` at two untouched scan nets beside macro 2, which are now named
-  in `eco/pbm_tally.nets`.
+- The top is not signed off, and has no database on the final views. Trial
+  P8 (B16 and T12) was routed with no violation and its ECO stage's clock
+  session read the roots over 595.1 to 675.9 ps at SS on the routed wires and
+  chose 53 pads; it was stopped in the ECO route (`runs/top_clock.rst`). Its
+  model of the partitions (1.05 x 300 ps behind the pin) counted the derate
+  twice; the balancing now reads each partition's measured insertion, written
+  by its abstract stage. Since the tally's views and the abstract stage
+  changed, `make` builds the top again from its floorplan. The trial top P7's
+  own-check misses stand until then: the partitions' registers 24 to 37 ps
+  after the top's, and flat timing 3.8 ps short of setup at one input
+  register of `u_bank3`.
+- The tally misses its sign-off by 0.3 ps of hold on one input path
+  (`scan_in[1]` to a scan input in macro 7's lane, T12; 1.1 ps in T11). The
+  ECO stage's first round read it 17.6 ps clear, and its own reroute of the
+  nets beside macro 7's delay buffers made the data path 21.5 ps faster. The
+  stage's second round (T13) times the routed first round and lists that
+  pin; its database and sign-off are not landed.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
   pass in the timer crashed it (an assertion in its edge table), so the drivers
   of pins near the slew limit are changed in the database instead.
-- B15 ran the ECO stage of commit `a5e3897`; the stage has since gained the
-  route retry and the neighbours' reroute, so `make` would route the bank's
-  ECO again.
+- The bank's B16 ran the ECO stage's first round of commit `73080ed`; the
+  second round (commit `2df78b5`) came after it, so `make` would run the
+  bank's ECO stage again.
 - The tally's routing needs about 25 GB at eight threads, and the final
   stage's router check needed 40 GB over the whole tally until it was split
   into strips.
