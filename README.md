@@ -142,8 +142,13 @@ the tally's slack, where B0 keeps A0's misses (-2.4 ps of setup at SS, -0.6
 ps of hold at FF). On the bank of run B15, B0 (run E7) has an empty
 base-layer XOR again and passes the sign-off command's whole run
 (`SIGNOFF PASS pbm_bank_b0`, 29 checks: setup +19.9 ps, hold +0.4 ps,
-`reclaim_share` 0.407, 52 admissions below 16 cells). On the tally of run T11, B0 (run E8)
-has an empty base-layer XOR too, with no sign-off run yet. The B0 top, the
+`reclaim_share` 0.407, 52 admissions below 16 cells). On the bank of run B16, B0 (run E9) again has an
+empty base-layer XOR and passes the whole run (`SIGNOFF PASS pbm_bank_b0`,
+29 checks: setup +18.5 ps, hold +1.4 ps). On the tally of run T11, B0 (run
+E8) has an empty base-layer XOR too, with no sign-off run; the B0 tally on
+the current A0 tally is not laid out yet. `make signoff` runs the three B0
+levels after their A0 levels, and B0 without the bank change at the top
+(function, equiv, frozen and timing). The B0 top, the
 hand-off of both revisions and release 1.0 are not done.
 
 ## Using the repository
