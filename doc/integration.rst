@@ -187,10 +187,15 @@ count from an ideal clock.
 ECO scripts
 ~~~~~~~~~~~
 
-A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its
+A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its clock,
 threshold-voltage swap, slew and hold analysis, ``eco_procs.tcl``, the
 database procedures that both share, and ``stub_procs.tcl``, which places the
-output stubs of the unused spares. B0's metal-only stage is ``b0_eco.tcl``,
+output stubs of the unused spares. The stage runs in two rounds: the first
+repairs the routed database, the second (``ECO_ROUND=2``) times the first's
+own route and buffers the hold misses that it left, routing those nets alone.
+A partition's abstract stage also writes ``PARTITION.clock``, the registers'
+mean clock arrival behind the clock pin at SS, which the top's clock
+balancing reads. B0's metal-only stage is ``b0_eco.tcl``,
 which applies a level's change list (``b0_pbm_bank.tcl`` or
 ``b0_pbm_tally.tcl``) to A0's final database. It routes the changed nets in a
 scratch session, ``b0_route.tcl``, that holds every other net, on the access
