@@ -336,7 +336,11 @@ first because the round legalized the first round's delay buffers with its
 own and moved them off their wires (fixed in ``897753b``), the second because
 the spares' output stubs, ordinary wires of nets with one pin after the first
 round, reached the router as such; the round now holds them as special
-wiring around its route, as the first round does.
+wiring around its route, as the first round does (1,813 stubs). The third
+route ended with no violation after four passes (27, 18, 2 and 0 markers),
+in about 45 minutes at eight threads, most of it in passes over the whole
+partition. T13's final stage, views and sign-off run had not ended when this
+record was written.
 
 .. figure:: img/pbm_tally_final.png
 
