@@ -331,12 +331,13 @@ The second round on T12's ECO database timed the routed first round at
 setup +13.1 ps at SS and hold -5.6 ps at FF, and listed 17 pins for 34
 delay buffers: T12's input path at ``alt_drops[27]`` and 16 write-mask pins of
 macro 5, which sign-off had read within their limits. Its first two routes
-stopped with ``DRT-0206`` (a connectivity error after the first pass): the
-first because the round legalized the first round's delay buffers with its
-own and moved them off their wires (fixed in ``897753b``), the second because
-the spares' output stubs, ordinary wires of nets with one pin after the first
-round, reached the router as such; the round now holds them as special
-wiring around its route, as the first round does (1,813 stubs). The third
+stopped with ``DRT-0206`` (a connectivity error after the first pass). The
+first round had legalized the first round's delay buffers along with its
+own, free to move them off their wires; with only its own legalized
+(``897753b``) the second route stopped the same way. The spares' output
+stubs are ordinary wires of nets with one pin after the first round, and
+the round now holds them as special wiring around its route, as the first
+round does (1,813 stubs, ``2df78b5``). The third
 route ended with no violation after four passes (27, 18, 2 and 0 markers),
 in about 45 minutes at eight threads, most of it in passes over the whole
 partition. T13's final stage, views and sign-off run had not ended when this
