@@ -332,7 +332,7 @@ setup +13.1 ps at SS and hold -5.6 ps at FF, and listed 17 pins for 34
 delay buffers: T12's input path at ``alt_drops[27]`` and 16 write-mask pins of
 macro 5, which sign-off had read within their limits. Its first two routes
 stopped with ``DRT-0206`` (a connectivity error after the first pass). The
-first round had legalized the first round's delay buffers along with its
+second round had legalized the first round's delay buffers along with its
 own, free to move them off their wires; with only its own legalized
 (``897753b``) the second route stopped the same way. The spares' output
 stubs are ordinary wires of nets with one pin after the first round, and
