@@ -90,7 +90,7 @@ $(call partition_files,5_eco2.odb): build/%/5_eco2.odb: build/%/5_eco.odb build/
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_$(notdir $*)) -log build/$*/logs/eco2.log flow/openroad/eco.tcl,eco2)
 
 $(call partition_files,final.odb): build/%/final.odb: build/%/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
-	FINAL_INPUT=5_eco2 $(call partition_stage,final)
+	export FINAL_INPUT=5_eco2; $(call partition_stage,final)
 
 # Stream out with the kit's cell GDS and, at the top, the partitions' own. The
 # layer map's LEF paths count from the DEF's folder, so it is written there.
@@ -200,7 +200,7 @@ build/pbm/5_eco2.odb: build/pbm/5_eco.odb build/stamps/eco.tcl.hash build/stamps
 	@$(call eco_stage,build/pbm,ECO_ROUND=2 $(call top_stage,eco2,eco),eco2)
 
 build/pbm/final.odb: build/pbm/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
-	FINAL_INPUT=5_eco2 $(call top_stage,final,final)
+	export FINAL_INPUT=5_eco2; $(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
 	$(call top_stage,report,report)
