@@ -340,12 +340,14 @@ the round now holds them as special wiring around its route, as the first
 round does (1,813 stubs, ``2df78b5``). The third
 route ended with no violation after four passes (27, 18, 2 and 0 markers),
 in about 45 minutes at eight threads, most of it in passes over the whole
-partition. T13's final stage again took off 35 of 50 spare stubs beside a
-marker and moved 15, and the project's clock-tree check reads 293.6 ps of
-mean insertion at SS, as on T12. T13's sign-off run had not ended when this
-record was written.
+partition. The final stage that make then ran read the first round's
+database again, since its rule set the database's name for the rule's
+``mkdir`` alone (fixed in the commit after this record's first form); its
+sign-off run read T12's path unchanged, at -0.3 ps, and was stopped. T13's
+final stage, views and sign-off run were started again and had not ended
+when this record was written.
 
 .. figure:: img/pbm_tally_final.png
 
-   The tally of run T13, routed and filled (``flow/openroad/picture.py`` on
+   The tally of run T12, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).
