@@ -342,7 +342,7 @@ route ended with no violation after four passes (27, 18, 2 and 0 markers),
 in about 45 minutes at eight threads, most of it in passes over the whole
 partition. The final stage that make then ran read the first round's
 database again, since its rule set the database's name for the rule's
-``mkdir`` alone (fixed in the commit after this record's first form); its
+``mkdir`` alone (fixed in ``46b67e1``); its
 sign-off run read T12's path unchanged, at -0.3 ps, and was stopped. T13's
 final stage, views and sign-off run were started again and had not ended
 when this record was written.
