@@ -343,11 +343,27 @@ in about 45 minutes at eight threads, most of it in passes over the whole
 partition. The final stage that make then ran read the first round's
 database again, since its rule set the database's name for the rule's
 ``mkdir`` alone (fixed in ``46b67e1``); its
-sign-off run read T12's path unchanged, at -0.3 ps, and was stopped. T13's
-final stage, views and sign-off run were started again and had not ended
-when this record was written.
+sign-off run read T12's path unchanged, at -0.3 ps, and was stopped.
+
+The final stage run again on the second round's database (34 buffers in
+the netlist; mean insertion 293.1 ps at SS in the project's clock-tree
+check) and the sign-off command's run on it (``make
+build/signoff/pbm_tally.done`` at twelve cores) met T12's input path, but its
+slack check now fails at eight of macro 5's write-mask pins:
+
+::
+
+   OPEN  slack  34 of 36 items passed
+   fail hold/func/FF: -0.003864 ns (at least 0), g_macro[5].u_lane.whole_write$_SDFF_PN1_/QN to g_macro[5].u_sram.u_macro/wmask_in[31]; 8 of 18314 endpoints miss, by 0.02576 ns in all
+
+These pins were not on the round's list, which buffered 16 other write-mask
+pins of macro 5 to 15 ps in its own view; ``wmask_in[31]`` hangs on
+``place20695`` (BUFx10, 19 loads), and buffers ahead of some of a driver's
+loads speed it up for the rest. That reading is from the report's path, not
+from a run that tested it. The whole sign-off run had not ended at the stop;
+these are the figures its slack check printed.
 
 .. figure:: img/pbm_tally_final.png
 
-   The tally of run T12, routed and filled (``flow/openroad/picture.py`` on
+   The tally of run T13, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).
