@@ -355,6 +355,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 9,789
      - :doc:`tally_layout`
+   * - T13
+     - ``pbm_tally``
+     - T12 with the ECO stage's second round (34 hold buffers at 17 pins), final stage; sign-off run not ended, its slack check OPEN (eight macro write-mask pins)
+     - see record
+     - see record
+     - -3.9
+     - 0
+     - not run
+     - not run
+     - :doc:`tally_layout`
    * - D2
      - ``pbm``
      - channel drops and padding on global-route parasitics, on the views of B12 and T8

@@ -26,7 +26,7 @@ commit that made it. The picture above is the trial top of run P7.
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B16) | SIGNOFF PASS, 28 checks (B16; also B13 to B15) | nothing |
 | `pbm_bank_b0` | GDS and views on B16 (E9) | SIGNOFF PASS, 29 checks (E9; E7 on B15) | nothing |
-| `pbm_tally` | GDS and views (T12) | SIGNOFF OPEN, slack only, 27 passed (T12; FAIL in T10, T11) | hold at FF by 0.3 ps on one input path, `scan_in[1]` to a register's scan input, after the ECO stage's first round routed the path's nets again (`runs/tally_layout.rst`); the stage's second round is T13 |
+| `pbm_tally` | GDS and views (T12); T13's final database | SIGNOFF OPEN, slack only, 27 passed (T12; FAIL in T10, T11); T13's whole run not ended | T12: hold at FF by 0.3 ps on one input path, after the ECO stage's first round routed the path's nets again; T13 (the stage's second round) meets it, and its slack check reads eight of macro 5's write-mask pins 3.9 ps short (`runs/tally_layout.rst`) |
 | `pbm_tally_b0` | GDS on T11 (E8); no sign-off run on T12 | none | |
 | `pbm` | trial P7 to GDS on the views of B14 and T10; no top on the final views | trial P7: see `runs/top_clock.rst` | the partitions' clock pins spread over 43.4 ps after routing, so three partitions' registers see the clock 24 to 37 ps after the top's; P7 is not the top of record |
 
@@ -80,8 +80,9 @@ at freeze).
   (`scan_in[1]` to a scan input in macro 7's lane, T12; 1.1 ps in T11). The
   ECO stage's first round read it 17.6 ps clear, and its own reroute of the
   nets beside macro 7's delay buffers made the data path 21.5 ps faster. The
-  stage's second round (T13) times the routed first round and lists that
-  pin; its database and sign-off are not landed.
+  stage's second round (T13) met it, and its slack check then read eight of
+  macro 5's write-mask pins 3.9 ps short of hold, beside the 16 that the round
+  buffered; T13's whole sign-off run had not ended at the stop.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
