@@ -231,9 +231,12 @@ puts [format "FIGURE ${eco_tag}_vt_slew_hold_wns_ps %.1f" [expr {[sta::worst_sla
 # still 0.6 ps short; the registers' pins under 2 ps to 5 ps, the 2 ps for
 # the stage's own route and the gap to sign-off's timer.
 # The second round reads the routed first round, so its macros' pins under
-# 5 ps go to 15 ps.
+# 15 ps go to 15 ps. With a floor of 5 ps, T13's round buffered 16 of macro
+# 5's write-mask pins and sign-off then read eight others on the same drivers
+# up to 3.9 ps short, since buffers ahead of some of a driver's loads speed
+# it up for the rest.
 set macro_hold_target [expr {$eco_round == 1 ? 25.0 : 15.0}]
-set macro_hold_floor [expr {$eco_round == 1 ? 25.0 : 5.0}]
+set macro_hold_floor $macro_hold_target
 set register_hold_floor 2.0
 set register_hold_target 5.0
 set short {}
