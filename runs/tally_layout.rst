@@ -362,6 +362,9 @@ pins of macro 5 to 15 ps in its own view; ``wmask_in[31]`` hangs on
 loads speed it up for the rest. That reading is from the report's path, not
 from a run that tested it. The whole sign-off run had not ended at the stop;
 these are the figures its slack check printed.
+Commit ``46bc9bb`` makes the second round bring every macro pin under
+15 ps to 15 ps, so that no load of a buffered driver is left near the limit;
+it has not been run.
 
 .. figure:: img/pbm_tally_final.png
 
