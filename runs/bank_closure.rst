@@ -274,7 +274,28 @@ a mean insertion of 293.8 ps at SS (271.0 to 337.3 ps, 1,681 registers) and
 66.4 ps of skew, against B15's 311.3 ps: the buffer taken off moved every
 register by 17.5 ps.
 
+B17: B16 with the ECO stage's second round
+------------------------------------------
+
+Run B17 takes B16's first ECO round (its ``5_eco.odb``, kept: the commits
+after ``73080ed`` change the first round's code only in names, which give
+the same files for round 1) through the second round of commit ``46bc9bb``,
+the final stage, the views and the sign-off command, at four threads. The
+second round timed the routed first round at setup +18.6 ps at SS and hold
++4.8 ps at FF, put one delay buffer ahead of one pin, and routed it with no
+violation; the final stage again took off the stub of one spare output.
+
+::
+
+   SIGNOFF PASS pbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +18.7 ps  g_macro[7].u_sram.u_macro to writeback_parity
+   hold/func/FF    +1.6 ps  tx1_tag[0] to u_tx1.arrival[0] (input port, budget 0 ps)
+
+The run took about 50 minutes at four cores (``make
+build/signoff/pbm_bank.done``, ``--record``), beside the tally's ECO stage.
+
 .. figure:: img/pbm_bank_final.png
 
-   The bank of run B16, routed and filled (``flow/openroad/picture.py`` on
+   The bank of run B17, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).

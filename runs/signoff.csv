@@ -38,18 +38,18 @@ pbm_bank,bench_link_overtake_on_time,32
 pbm_bank,bench_spread_enqueue_rate,1
 pbm_bank,bench_spread_transmit_rate,2
 pbm_bank,bench_transmit_rate,1.776
-pbm_bank,cell_area_um2,1408.87
+pbm_bank,cell_area_um2,1408.94
 pbm_bank,core_area_um2,7311.84
 pbm_bank,die_area_um2,7686.37
 pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
-pbm_bank,hold_slack_ns,0.001433
+pbm_bank,hold_slack_ns,0.001554
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9874
-pbm_bank,setup_slack_ns,0.018648
+pbm_bank,power_mw,73.9873
+pbm_bank,setup_slack_ns,0.018732
 pbm_bank,synth_cells,7894
 pbm_bank,timed_endpoints,9098
-pbm_bank,wire_length_um,85298.7
+pbm_bank,wire_length_um,85299.4
 pbm_bank_b0,bench_admission_burst_misses,0
 pbm_bank_b0,bench_admission_latency,6
 pbm_bank_b0,bench_chain_latency,6
