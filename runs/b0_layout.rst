@@ -399,6 +399,27 @@ with frozen (8 of 8), equiv and rtl against the B0 RTL's synthesis, and
 B0's goals: ``bench_reclaim_share`` 0.407 and 52 admissions below 16 cells
 with no miss.
 
+E11: the tally's B0 on A0 run T14
+---------------------------------
+
+A run on the tally of run T12 (E10) read the stage's own timing at A0's
+figures and was not signed off, since T12 was not the tally of record. Run
+E11 lays B0 out on the tally of run T14 with the same stage (``make
+build/b0/pbm_tally/final.gds``, four threads, about 40 minutes): 12 spares
+used, 27 nets routed again, 129 pins pinned to their A0 VIA12s and 18 on M2,
+three route rounds with no new marker (one held neighbour routed again), no
+instance changed. The stage's own timing on the new nets' parasitics reads
+setup +5.3 ps at SS and hold +2.7 ps at FF, as on A0, and the changed paths
+keep +367.1 ps of setup at SS and +41.5 ps of hold at FF. The base-layer XOR
+(``make xor-check-pbm_tally``):
+
+::
+
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm_tally/final.gds matches build/pbm_tally/final.gds on M1 and every layer under it
+
+E11_VERDICT
+
 What failed or was not checked
 ------------------------------
 

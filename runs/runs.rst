@@ -535,6 +535,26 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck, 36 of 90 windows); base-layer XOR 0
      - 1,409
      - :doc:`b0_layout`
+   * - B17
+     - ``pbm_bank``
+     - B16's first ECO round, the second round (1 hold buffer), GDS, sign-off run: SIGNOFF PASS
+     - +18.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 1,409
+     - :doc:`bank_closure`
+   * - T14
+     - ``pbm_tally``
+     - T12's first ECO round, the second round (106 hold buffers at 89 pins), GDS, sign-off run: SIGNOFF PASS
+     - +5.3
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 9,796
+     - :doc:`tally_layout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

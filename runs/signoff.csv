@@ -92,15 +92,15 @@ pbm_tally,bench_link_overtake_on_time,32
 pbm_tally,bench_spread_enqueue_rate,1
 pbm_tally,bench_spread_transmit_rate,2
 pbm_tally,bench_transmit_rate,1.776
-pbm_tally,cell_area_um2,9788.76
+pbm_tally,cell_area_um2,9796.49
 pbm_tally,core_area_um2,19954.6
 pbm_tally,die_area_um2,20632.9
 pbm_tally,excepted_endpoints,0
 pbm_tally,exceptions,2
-pbm_tally,hold_slack_ns,-0.000262
+pbm_tally,hold_slack_ns,0.002394
 pbm_tally,period_ns,0.8888
-pbm_tally,power_mw,90.5099
-pbm_tally,setup_slack_ns,0.005478
+pbm_tally,power_mw,90.5105
+pbm_tally,setup_slack_ns,0.00534
 pbm_tally,synth_cells,61950
 pbm_tally,timed_endpoints,36728
-pbm_tally,wire_length_um,511769
+pbm_tally,wire_length_um,512190

@@ -366,7 +366,41 @@ Commit ``46bc9bb`` makes the second round bring every macro pin under
 15 ps to 15 ps, so that no load of a buffered driver is left near the limit;
 it has not been run.
 
+T14
+---
+
+T14 takes T12's first ECO round (its ``5_eco.odb``, kept: the commits after
+``73080ed`` change the first round's code only in names, which give the same
+files for round 1) through the second round of commit ``46bc9bb``, which
+brings every macro pin under 15 ps of hold to 15 ps, then the final stage,
+the views and the sign-off command, at eight threads. The round timed the
+routed first round as T13's did (setup +13.1 ps at SS, hold -5.6 ps at FF)
+and listed 89 pins for 106 delay buffers: T12's input path at
+``alt_drops[27]`` and 88 write-mask pins of the eight macros (30 of macro 5,
+24 of macro 4, 14 of macro 3, 12 of macro 6, two each of the rest). Its route
+ended with no violation after six passes (119, 24, 21, 2, 2 and 0 markers);
+the round took 41 minutes at eight threads; the final stage took off 35
+spare stubs beside a marker and moved 15, as in T12.
+
+The sign-off command's whole run (``make build/signoff/pbm_tally.done``,
+four cores, ``--record``, about 75 minutes beside the top's stages), after
+the pending rows of T12's and T13's hold misses were taken out, since the
+first run's slack check failed only on them (nothing failed under them):
+
+::
+
+   SIGNOFF PASS pbm_tally: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +5.3 ps  adm_queue[0] to adm_macro_q[3] (input port)
+   hold/func/FF   +2.4 ps  g_macro[6].u_lane.h_word[3] to g_macro[7].u_lane.h_word[39]
+
+The worst hold is now a register-to-register path and not a macro pin or an
+input port; the 106 buffers added 7.7 um2 of cell area (9,796.5 um2, against T12's 9,788.8). The
+deck ran on 46 of the die's 230 windows with no judged marker, and the
+mutants check passed with T9's two survivors, answered in
+:doc:`mutants`. T14 is the tally of record.
+
 .. figure:: img/pbm_tally_final.png
 
-   The tally of run T13, routed and filled (``flow/openroad/picture.py`` on
+   The tally of run T14, routed and filled (``flow/openroad/picture.py`` on
    its final DEF).
