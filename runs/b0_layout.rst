@@ -420,6 +420,37 @@ keep +367.1 ps of setup at SS and +41.5 ps of hold at FF. The base-layer XOR
 
 E11_VERDICT
 
+E12: the bank's B0 on A0 run B17
+--------------------------------
+
+Run E12 lays B0 out on the bank of run B17 with the same stage (``make
+build/b0/pbm_bank/final.gds``, four threads): 9 spares used, 15 nets routed
+again, 105 pins pinned to their A0 VIA12s and 6 on M2, two route rounds with
+no new marker, no instance changed. The stage's own timing on the new nets'
+parasitics reads setup +18.6 ps at SS and hold +1.8 ps at FF (A0: +18.7 and
++1.8 ps), and the changed paths keep +95.2 ps of setup at SS and +41.5 ps of
+hold at FF. The base-layer XOR (``make xor-check-pbm_bank``):
+
+::
+
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm_bank/final.gds matches build/pbm_bank/final.gds on M1 and every layer under it
+
+The sign-off command's whole run (``signoff run signoff/pbm_bank_b0.toml
+--record -j 4``, the command of ``make build/signoff/pbm_bank_b0.done``, run by
+hand beside the top's stages):
+
+::
+
+   SIGNOFF PASS pbm_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +18.6 ps  g_macro[7].u_sram.u_macro to writeback_parity
+   hold/func/FF    +1.5 ps  tx1_tag[0] to u_tx1.arrival[0] (input port, budget 0 ps)
+
+with frozen (8 of 8), equiv and rtl against the B0 RTL's synthesis, and
+B0's goals: ``bench_reclaim_share`` 0.407 and 52 admissions below 16 cells
+with no miss. E12 is the bank's B0 of record.
+
 What failed or was not checked
 ------------------------------
 

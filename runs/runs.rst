@@ -555,6 +555,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0
      - 9,796
      - :doc:`tally_layout`
+   * - E12
+     - B0, ``pbm_bank`` (on B17)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS
+     - +18.6
+     - 0
+     - +1.5
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 1,409
+     - :doc:`b0_layout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

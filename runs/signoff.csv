@@ -66,18 +66,18 @@ pbm_bank_b0,bench_small_queue_misses,0
 pbm_bank_b0,bench_spread_enqueue_rate,1
 pbm_bank_b0,bench_spread_transmit_rate,2
 pbm_bank_b0,bench_transmit_rate,1.892
-pbm_bank_b0,cell_area_um2,1408.87
+pbm_bank_b0,cell_area_um2,1408.94
 pbm_bank_b0,core_area_um2,7311.84
 pbm_bank_b0,die_area_um2,7686.37
 pbm_bank_b0,excepted_endpoints,0
 pbm_bank_b0,exceptions,2
-pbm_bank_b0,hold_slack_ns,0.00138
+pbm_bank_b0,hold_slack_ns,0.001468
 pbm_bank_b0,period_ns,0.8888
-pbm_bank_b0,power_mw,74.0012
-pbm_bank_b0,setup_slack_ns,0.018544
+pbm_bank_b0,power_mw,74.0011
+pbm_bank_b0,setup_slack_ns,0.018627
 pbm_bank_b0,synth_cells,7931
 pbm_bank_b0,timed_endpoints,9100
-pbm_bank_b0,wire_length_um,85325.9
+pbm_bank_b0,wire_length_um,85327.3
 pbm_tally,bench_admission_burst_misses,0
 pbm_tally,bench_admission_latency,6
 pbm_tally,bench_chain_latency,6

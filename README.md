@@ -14,21 +14,23 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-The bank is signed off: the sign-off command's whole run on `pbm_bank` says
-`SIGNOFF PASS` (run B16, the whole flow from synthesis with the flow of
-commit `73080ed`; also B13 to B15), and so does its run on the bank's B0
-(`pbm_bank_b0`, run E9 on B16). The tally (T12: one input path 0.3 ps short
-of hold) and the top are not signed off yet. The figures below come from the
-runs that each row names (`runs/runs.rst`); each run's record names the flow
-commit that made it. The picture above is the trial top of run P7.
+Both partitions are signed off: the sign-off command's whole run says
+`SIGNOFF PASS` on `pbm_bank` (run B17, B16's flow with the ECO stage's second
+round, commit `46bc9bb`) and on `pbm_tally` (run T14, T12's flow with the same
+second round). The bank's B0 (`pbm_bank_b0`) passed on B16 (run E9); B0 of
+both partitions is laid out again on B17 and T14 (runs E12 and E11), with an
+empty base-layer XOR on both. The top is not signed off yet: its run of
+record on these partitions (P9) is in progress. The figures below come from
+the runs that each row names (`runs/runs.rst`); each run's record names the
+flow commit that made it. The picture above is the trial top of run P7.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B16) | SIGNOFF PASS, 28 checks (B16; also B13 to B15) | nothing |
-| `pbm_bank_b0` | GDS and views on B16 (E9) | SIGNOFF PASS, 29 checks (E9; E7 on B15) | nothing |
-| `pbm_tally` | GDS and views (T12); T13's final database | SIGNOFF OPEN, slack only, 27 passed (T12; FAIL in T10, T11); T13's whole run not ended | T12: hold at FF by 0.3 ps on one input path, after the ECO stage's first round routed the path's nets again; T13 (the stage's second round) meets it, and its slack check reads eight of macro 5's write-mask pins 3.9 ps short (`runs/tally_layout.rst`) |
-| `pbm_tally_b0` | GDS on T11 (E8); no sign-off run on T12 | none | |
-| `pbm` | trial P7 to GDS on the views of B14 and T10; no top on the final views | trial P7: see `runs/top_clock.rst` | the partitions' clock pins spread over 43.4 ps after routing, so three partitions' registers see the clock 24 to 37 ps after the top's; P7 is not the top of record |
+| `pbm_bank` | GDS and views (B17) | SIGNOFF PASS, 28 checks (B17; also B13 to B16) | nothing |
+| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks on B16 (E9); E12's run: see `runs/b0_layout.rst` | nothing on E9 |
+| `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
+| `pbm_tally_b0` | GDS and views on T14 (E11) | E11's run: see `runs/b0_layout.rst` | |
+| `pbm` | P9 on the views of B17 and T14, in progress; trial P7 to GDS on the views of B14 and T10 | trial P7: see `runs/top_clock.rst` | no top of record yet |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
