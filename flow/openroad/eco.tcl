@@ -153,9 +153,36 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "FIGURE ${eco_tag}_hold_buffers $hold_buffers"
 
+# Delay buffers at the clock pins of the registers that the hold session
+# chose for useful skew (second round only, eco_vt.tcl; An Efficient Timing
+# Closure Methodology in ASIC ECO Step, section 3.2.1). Each register's leaf
+# net is routed again.
+set usc_buffers 0
+set usc_list $out_dir/reports/${eco_tag}_usc.txt
+if {[file exists $usc_list]} {
+  set stream [open $usc_list]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line inst count
+    set iterm [[find_inst $block $inst] findITerm CLK]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach buffer [pad_clock_root $block $inst CLK $count ${eco_tag}_usc] {
+      dict set movable [$buffer getName] 1
+      incr usc_buffers
+    }
+  }
+  close $stream
+}
+puts "FIGURE ${eco_tag}_usc_buffers $usc_buffers"
+
 # A second round with nothing to buffer writes the first round's database
 # as it is.
-if {$eco_round > 1 && $hold_buffers == 0} {
+if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0} {
   write_db $out_dir/$eco_output.odb
   exit
 }

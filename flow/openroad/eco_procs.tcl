@@ -189,7 +189,7 @@ proc clock_pads {out_dir} {
 # Put count delay buffers (BUFx2, the padding cell of the tree stages) ahead
 # of a clock root's pin, at the pin, for the legalizer to place. Returns the
 # new instances.
-proc pad_clock_root {block inst_name mterm count} {
+proc pad_clock_root {block inst_name mterm count {prefix eco_clock_pad}} {
   set inst [find_inst $block $inst_name]
   if {$inst eq "NULL"} {
     error "eco: clock root $inst_name is not in the database"
@@ -200,7 +200,7 @@ proc pad_clock_root {block inst_name mterm count} {
   set added {}
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
-    set name eco_clock_pad_[string map {/ _ [ _ ] _} $inst_name]_$index
+    set name ${prefix}_[string map {/ _ [ _ ] _} $inst_name]_$index
     set buffer [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK

@@ -269,6 +269,73 @@ foreach {pin count} $hold_pins {
 }
 close $stream
 puts "FIGURE ${eco_tag}_hold_pins [expr {[llength $hold_pins] / 2}]"
+
+# Useful skew for the setup misses that the routed first round left: delay
+# buffers at the endpoint register's clock pin (An Efficient Timing Closure
+# Methodology in ASIC ECO Step, section 3.2.1), where the register's own
+# launches keep setup slack for its later clock and its data pins keep hold
+# slack for it. P9's top read the walker's credit counters up to 17.8 ps
+# short of setup after the first round's swaps, on paths launched under a
+# tap north of the partitions and captured under one south of them, which no
+# swap of a flavour mends. A BUFx2 adds at least 16 ps at SS, at most 10 ps
+# at FF and about 20 ps to a launch at SS. The first round leaves setup to
+# its swaps, so this runs in the second round only.
+set usc {}
+if {$eco_round > 1} {
+  set usc_target 10.0
+  # read every path before the first query of a pin's slack, which
+  # invalidates them
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -scenes $ss -slack_max 0.0] {
+    lappend misses [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+  }
+  foreach {name slack} $misses {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      puts [format "%s: %.1f ps of setup, a port, no useful skew" $name $slack]
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]]
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      puts [format "%s: %.1f ps of setup, not a register's pin, no useful skew" $name $slack]
+      continue
+    }
+    set count [expr {int(ceil(($usc_target - $slack) / 16.0))}]
+    set launch 1e9
+    set hold 1e9
+    foreach other [get_pins -of_objects $cell] {
+      set direction [get_property $other direction]
+      if {$direction eq "output"} {
+        set value [get_property $other slack_max]
+        if {$value ne "" && $value ne "INF"} {
+          set launch [expr {min($launch, $value)}]
+        }
+      } elseif {$direction eq "input" && [get_property $other lib_pin_name] ne "CLK"} {
+        set value [get_property $other slack_min]
+        if {$value ne "" && $value ne "INF"} {
+          set hold [expr {min($hold, $value)}]
+        }
+      }
+    }
+    if {$count > 3 || $launch < 20.0 * $count + 10.0 || $hold < 10.0 * $count + 5.0} {
+      puts [format "%s: %.1f ps of setup, launches %.1f ps, hold %.1f ps: no room for %d clock buffers" \
+        $name $slack $launch $hold $count]
+      continue
+    }
+    puts [format "%s: %.1f ps of setup, launches %.1f ps, hold %.1f ps: %d clock buffers" $name $slack $launch $hold $count]
+    if {![dict exists $usc $cell_name] || [dict get $usc $cell_name] < $count} {
+      dict set usc $cell_name $count
+    }
+  }
+}
+set stream [open $out_dir/reports/${eco_tag}_usc.txt w]
+dict for {cell_name count} $usc {
+  puts $stream [list $cell_name $count]
+}
+close $stream
+puts "FIGURE ${eco_tag}_usc_registers [dict size $usc]"
   exit
 }
 
