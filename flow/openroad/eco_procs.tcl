@@ -188,7 +188,10 @@ proc clock_pads {out_dir} {
 
 # Put count delay buffers (BUFx2, the padding cell of the tree stages) ahead
 # of a clock root's pin, at the pin, for the legalizer to place. Returns the
-# new instances.
+# new instances. Their names keep none of the root's escapes or dollar signs: P9's pads of
+# the clock gates in u_mgmt kept a backslash before each bracket's
+# replacement, and the extraction's SPEF then stopped the second round's
+# timing session (STA-1670).
 proc pad_clock_root {block inst_name mterm count {prefix eco_clock_pad}} {
   set inst [find_inst $block $inst_name]
   if {$inst eq "NULL"} {
@@ -200,7 +203,7 @@ proc pad_clock_root {block inst_name mterm count {prefix eco_clock_pad}} {
   set added {}
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
-    set name ${prefix}_[string map {/ _ [ _ ] _} $inst_name]_$index
+    set name ${prefix}_[string map {\\ {} / _ [ _ ] _ $ _} $inst_name]_$index
     set buffer [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
