@@ -86,6 +86,7 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=hazards",
+      "+test=lanes",
       "+test=reclaim"
     ]
   },

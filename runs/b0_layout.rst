@@ -418,7 +418,29 @@ keep +367.1 ps of setup at SS and +41.5 ps of hold at FF. The base-layer XOR
    FIGURE xor_base_differences 0
    PASS: build/b0/pbm_tally/final.gds matches build/pbm_tally/final.gds on M1 and every layer under it
 
-E11_VERDICT
+The sign-off command's whole run (``signoff run signoff/pbm_tally_b0.toml
+--record -j 4``, the command of ``make build/signoff/pbm_tally_b0.done``, run
+by hand beside the top's stages; a first run was stopped once its slack check
+had failed only on E5's pending rows, which nothing failed under, and the
+rows were taken out):
+
+::
+
+   SIGNOFF FAIL pbm_tally_b0 (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  mutants  fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
+
+   setup/func/SS  +5.1 ps  adm_queue[0] to adm_macro_q[3] (input port)
+   hold/func/FF   +2.4 ps  g_macro[6].u_lane.h_word[3] to g_macro[7].u_lane.h_word[39]
+
+Frozen (8 of 8), equiv, rtl, bench and B0's goals (52 admissions below 16
+cells, no miss; ``reclaim_share`` 0.407) pass. Ten of the twelve survivors
+lie in the tally's lanes (``pbm_tally_lane.sv``), among them mutant 111,
+which A0's ``lanes`` run catches (:doc:`mutants`). The cause is the B0
+design files: their bench lists were written before A0's ``lanes`` run was
+added, and ``+test=reclaim`` took its place, so B0's bench, mutants and
+coverage ran eleven of A0's twelve runs. The three B0 design files now list
+``lanes`` too; the sign-off runs on them are not made yet. E12's bank run
+above was also made without ``lanes``.
 
 E12: the bank's B0 on A0 run B17
 --------------------------------
