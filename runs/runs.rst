@@ -565,6 +565,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck); base-layer XOR 0
      - 1,409
      - :doc:`b0_layout`
+   * - E11
+     - B0, ``pbm_tally`` (on T14)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF FAIL (mutants, bench without ``lanes``)
+     - +5.1
+     - 0
+     - +2.4
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 9,796
+     - :doc:`b0_layout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

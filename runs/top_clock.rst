@@ -350,6 +350,53 @@ ps at SS from its pin, without the port's driving cell, where the model said
 315 ps). Commit ``af1efef`` has the abstract stage write the measured figure
 beside the views and the balancing read it.
 
+P9: the top on B17 and T14
+--------------------------
+
+Run P9 builds the top with ``make build/pbm/final.gds`` on the views of B17
+and T14, at eight threads, from its floorplan (the views' content stamp had
+changed). A first attempt was stopped by accident in its global-route stage
+and run again from the tree stage's database.
+
+::
+
+   place:  303 slew violations, 707 buffers in 303 nets; 218 input and 65 output port buffers; 8 partition ties
+   cts:    600.3 ps at SS with 60 trunk and 200 balance buffers; 9 channel drops
+   grt:    padding target 635.9 ps (34 buffers); repair 69 / 425 / 803 s;
+           setup -6.65 ps and hold +20.0 ps on global-route parasitics (1,745 hold buffers)
+   route:  7,872 violations in the first pass, 954, then none after four passes (about 1 h)
+   eco:    roots at 576.6 to 656.6 ps at SS on the routed wires, 57 pads; 37 swaps,
+           5 slew swaps and 2 resized drivers; check session setup -17.8 ps, hold +5.4 ps;
+           no hold pin; 61 dead drivers; 882 spare stubs; route 1,225, 230, 208, 6, 0 markers
+
+The first round's check session read 24 endpoints within 15 ps of a setup
+miss after its swaps, six of them short: the walker's reclaim credit
+counters (``u_walker.g_rcl_credit[*].u_credit.count``), worst -17.8 ps at
+``g_rcl_credit[2].count[2]``. The path starts at ``g_rcl_credit[3].count[1]``,
+which the placer put in the north corridor (x 239 um, y 116 um), while the
+rest of the walker sits in the south corridor and in the channel between
+``u_bank1`` and ``u_tally``; the path crosses the partitions' row twice
+(``place6300``, a BUFx6f, drives 44.4 fF to ``_17596_`` at y 10 um, 175.6 ps
+with the wire), 798 ps of data path in all. Its launch hangs under tap
+``north_3`` and its capture under ``south_3``, which part after the trunk's
+sixth buffer (276 ps), so the late and early derates fall on 391 ps of
+launch clock and 327 ps of capture clock that the two do not share. No swap of a flavour mends this, since the path's cells
+are SLVT already.
+
+The ECO stage's second round (commit ``2139f86``) now gives such endpoints
+useful skew (An Efficient Timing Closure Methodology in ASIC ECO Step,
+section 3.2.1): on the routed first round it puts one or more BUFx2 at the
+clock pin of an endpoint register short of setup, when the register's own
+launches keep 20 ps of setup for each buffer and its data pins 10 ps of hold
+for each. On P9's routed database before the first round it chose seven
+registers (the two worst credit counters and five configuration response
+registers, 10 buffers) and left two credit counters whose own launches miss,
+which is the cause that stays: the walker's placement across the partitions'
+row. Keeping the walker in one corridor is the fix at the cause; it is not
+made.
+
+P9_ROUND2
+
 What is not checked
 -------------------
 

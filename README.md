@@ -15,22 +15,26 @@ decodes configuration from a management ring. It is built in ASAP7 at
 ## Status
 
 Both partitions are signed off: the sign-off command's whole run says
-`SIGNOFF PASS` on `pbm_bank` (run B17, B16's flow with the ECO stage's second
-round, commit `46bc9bb`) and on `pbm_tally` (run T14, T12's flow with the same
-second round). The bank's B0 (`pbm_bank_b0`) passed on B16 (run E9); B0 of
-both partitions is laid out again on B17 and T14 (runs E12 and E11), with an
-empty base-layer XOR on both. The top is not signed off yet: its run of
-record on these partitions (P9) is in progress. The figures below come from
-the runs that each row names (`runs/runs.rst`); each run's record names the
-flow commit that made it. The picture above is the trial top of run P7.
+`SIGNOFF PASS` on `pbm_bank` (run B17: B16's whole flow from synthesis, then
+the ECO stage's second round of commit `46bc9bb`) and on `pbm_tally` (run
+T14: T12's whole flow, then the same second round). B0 of both partitions is
+laid out on them with an empty base-layer XOR (runs E12 and E11); the bank's
+B0 signs off (E12), the tally's fails its mutants check, since the B0 design
+files' bench lists lacked A0's `lanes` run (fixed in `3bb82d9`, not run
+again). The top is not signed off: its run on these partitions (P9) was
+still in its ECO stage when this was written, and its own check read six of
+the walker's credit counters up to 17.8 ps short of setup (`runs/top_clock.rst`).
+The figures below come from the runs that each row names (`runs/runs.rst`);
+each run's record names the flow commit that made it. The picture above is
+the trial top of run P7.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B17) | SIGNOFF PASS, 28 checks (B17; also B13 to B16) | nothing |
-| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks on B16 (E9); E12's run: see `runs/b0_layout.rst` | nothing on E9 |
+| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12; E9 on B16) | nothing, but its bench ran without A0's `lanes` run |
 | `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
-| `pbm_tally_b0` | GDS and views on T14 (E11) | E11's run: see `runs/b0_layout.rst` | |
-| `pbm` | P9 on the views of B17 and T14, in progress; trial P7 to GDS on the views of B14 and T10 | trial P7: see `runs/top_clock.rst` | no top of record yet |
+| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11) | mutants: 22 of 30 caught, since the bench ran without `lanes` |
+| `pbm` | P9 on the views of B17 and T14: routed, ECO stage running; trial P7 to GDS on B14 and T10 | none on P9; trial P7: see `runs/top_clock.rst` | P9's ECO timing: setup -17.3 ps at the walker's credit counters before the second round's useful skew |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -43,8 +47,8 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.6 ps; tally +5.5 ps; trial top P7 (on B14 and T10) +14.1 ps | B16, T12, P7 |
-| hold at FF, both modes | met at sign-off | bank +1.4 ps; tally -0.3 ps on one input path; trial top P7 +5.4 ps | B16, T12, P7 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; trial top P7 (on B14 and T10) +14.1 ps; P9 not signed off (ECO timing -17.3 ps before useful skew) | B17, T14, P7, P9 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; trial top P7 +5.4 ps | B17, T14, P7 |
 | flat timing across the hierarchy | met | trial P7 with B14 and T10: setup -3.8 ps at one input register of `u_bank3`, hold -0.6 ps at the tally's six write-mask pins of T10; the top's own paths meet both | P7 |
 | top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 612.1 ps; partitions' registers 605.5 to 648.9 ps (pins spread 43.4 ps, within 19.3 ps at global routing) | P7 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
@@ -59,7 +63,7 @@ at freeze).
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
 | static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B15, T11), and the trial top P7 passes it too; top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B15, T11, P7, G2 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
-| clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.8 ps, tally 293.6 ps (T11 without it: 315.9 ps) | B16, T12 |
+| clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
 | four-state reset | no control output unknown | bank passes from X and from all ones | B9 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% | M-T9, B14, T10, P4 |
@@ -67,32 +71,39 @@ at freeze).
 
 ## Open
 
-- The top is not signed off, and has no database on the final views. Trial
-  P8 (B16 and T12) was routed with no violation and its ECO stage's clock
-  session read the roots over 595.1 to 675.9 ps at SS on the routed wires and
-  chose 53 pads; it was stopped in the ECO route (`runs/top_clock.rst`). Its
-  model of the partitions (1.05 x 300 ps behind the pin) counted the derate
-  twice; the balancing now reads each partition's measured insertion, written
-  by its abstract stage. Since the tally's views and the abstract stage
-  changed, `make` builds the top again from its floorplan. The trial top P7's
-  own-check misses stand until then: the partitions' registers 24 to 37 ps
-  after the top's, and flat timing 3.8 ps short of setup at one input
-  register of `u_bank3`.
-- The tally misses its sign-off by 0.3 ps of hold on one input path
-  (`scan_in[1]` to a scan input in macro 7's lane, T12; 1.1 ps in T11). The
-  ECO stage's first round read it 17.6 ps clear, and its own reroute of the
-  nets beside macro 7's delay buffers made the data path 21.5 ps faster. The
-  stage's second round (T13) met it, and its slack check then read eight of
-  macro 5's write-mask pins 3.9 ps short of hold, beside the 16 that the round
-  buffered; T13's whole sign-off run had not ended at the stop.
+- The top is not signed off. P9, the top on B17 and T14, routed with no
+  violation; its ECO stage's first round read the clock roots at 576.6 to
+  656.6 ps at SS on the routed wires (57 pads) and, after its swaps, six of
+  the walker's reclaim credit counters up to 17.8 ps short of setup. The
+  cause is placement: one counter (`g_rcl_credit[3]`) sits in the north
+  corridor and the rest of the walker in the south, so the path crosses the
+  partitions' row twice (798 ps of data) and its launch and capture clocks
+  part after the trunk's sixth buffer. The second round (commit `2139f86`)
+  puts delay buffers at the clock pins of such endpoint registers where
+  their launches and hold have room (An Efficient Timing Closure Methodology
+  in ASIC ECO Step, section 3.2.1); in P9 it chose four registers (six
+  buffers) and left `g_rcl_credit[3]`'s two counters 1.8 and 0.9 ps short,
+  whose own launches miss. Keeping the walker in one corridor is the fix at
+  the cause, not made. P9's first-round database had its eight clock pads of
+  `u_mgmt`'s clock gates renamed by a one-off script to the names that the
+  corrected stage gives (commit `f332463`), since the backslashes in their
+  names stopped the second round's SPEF reader. The trial top P7's
+  own-check misses (`top_clock_match`, `flat_timing`) stand until a top is
+  signed off.
+- B0: the tally's B0 (E11) fails its mutants check and the bank's (E12)
+  passed with a bench that lacked the `lanes` run; both need the sign-off
+  run again on the corrected design files. The B0 top, B0 without the bank
+  change, `make handoff` and release 1.0 are not done.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
   pass in the timer crashed it (an assertion in its edge table), so the drivers
   of pins near the slew limit are changed in the database instead.
-- The bank's B16 ran the ECO stage's first round of commit `73080ed`; the
-  second round (commit `2df78b5`) came after it, so `make` would run the
-  bank's ECO stage again.
+- B17 and T14 kept the first ECO round's database of B16 and T12: the
+  commits after `73080ed` change the first round's code only in names, and
+  the second round's useful skew finds no setup miss in either partition, so
+  their stages were marked current rather than run again. A build from an
+  empty folder runs them all.
 - The tally's routing needs about 25 GB at eight threads, and the final
   stage's router check needed 40 GB over the whole tally until it was split
   into strips.
@@ -148,8 +159,14 @@ base-layer XOR again and passes the sign-off command's whole run
 `reclaim_share` 0.407, 52 admissions below 16 cells). On the bank of run B16, B0 (run E9) again has an
 empty base-layer XOR and passes the whole run (`SIGNOFF PASS pbm_bank_b0`,
 29 checks: setup +18.5 ps, hold +1.4 ps). On the tally of run T11, B0 (run
-E8) has an empty base-layer XOR too, with no sign-off run; the B0 tally on
-the current A0 tally is not laid out yet. `make signoff` runs the three B0
+E8) has an empty base-layer XOR too, with no sign-off run. On the partitions
+of record, B17 and T14, B0 (runs E12 and E11) has an empty base-layer XOR on
+both; the bank's whole run passes (`SIGNOFF PASS pbm_bank_b0`, 29 checks:
+setup +18.6 ps, hold +1.5 ps) and the tally's fails only its mutants check
+(22 of 30 caught), since the B0 design files' bench lists had
+`+test=reclaim` where A0's lists have `+test=lanes`. They now list both;
+`make b0-bench` passes all 13 runs on B0 with them, and the sign-off runs on
+them are not made yet. `make signoff` runs the three B0
 levels after their A0 levels, and B0 without the bank change at the top
 (function, equiv, frozen and timing). The B0 top, the
 hand-off of both revisions and release 1.0 are not done.
