@@ -20,6 +20,10 @@ set text [read_sdc_text $::env(SDC_FUNC)]
 set common [read_sdc_text $constraints/common.sdc]
 set text [string map [list {source $constraints/common.sdc} $common] $text]
 set text [regsub -all -line {^set_driving_cell .*$} $text {}]
+# The constraints' folder is set ahead of the text below, since the copy
+# lives in the build folder: the top's own line would point its crossings
+# file there.
+set text [regsub -all -line {^set constraints \[file dirname \[info script\]\]$} $text {}]
 set stream [open $out_dir/abstract.sdc w]
 puts $stream "set constraints [file normalize $constraints]"
 puts $stream $text
