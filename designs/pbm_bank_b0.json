@@ -75,8 +75,7 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=hazards",
-      "+test=lanes",
-      "+test=reclaim"
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,15 +1,17 @@
 B0 testbench: directed runs for both changes
 
 The run reclaim measures the share of one bank's decrements that go to reclaim
-while transmit events for the bank wait in every cycle (FIGURE reclaim_share).
-The threshold run gains a phase, also run alone as small_queue, with requests
-to queues below 16 cells at thresholds of 0 and 7, at exactly 15, 16 and 17
-cells, and on a count whose pending decrements take it below 16 (FIGURE
-small_queue_admits and small_queue_misses). Both fail on A0.
+while transmit events for the bank wait in every cycle (FIGURE reclaim_share);
+the backpressure run ends with the same phase, so that B0's bench keeps A0's
+twelve runs (the limits allow twelve). The threshold run gains a phase, also
+run alone as small_queue, with requests to queues below 16 cells at
+thresholds of 0 and 7, at exactly 15, 16 and 17 cells, and on a count whose
+pending decrements take it below 16 (FIGURE small_queue_admits and
+small_queue_misses). Both fail on A0.
 
 --- a/tb/pbm_tb.sv
 +++ b/tb/pbm_tb.sv
-@@ -2087,7 +2087,7 @@
+@@ -2090,7 +2090,7 @@
      ring_sync();
      if (count[queue] != CELLS >> 7 || drops[queue] != 1) fail($sformatf("threshold case gave count %0d drops %0d in the model", count[queue], drops[queue]));
  
@@ -18,7 +20,7 @@ small_queue_admits and small_queue_misses). Both fail on A0.
      reserve(8 * 3 + 5, 1, 2);
      reserve(8 * 3 + 6, 63, 2);
      reserve(8 * 3 + 6, 63, 2);
-@@ -2138,6 +2138,7 @@
+@@ -2158,6 +2158,7 @@
      reg_check(32'h0001_0000 + queue * 4 + 1);
      reg_check(32'h0001_0000 + queue * 4 + 2);
      ring_sync();
@@ -26,7 +28,17 @@ small_queue_admits and small_queue_misses). Both fail on A0.
      return_pool();
      settle_and_check(40);
    endtask
-@@ -2942,6 +2943,229 @@
+@@ -2813,6 +2814,9 @@
+     incast();
+     return_pool();
+     settle_and_check(16);
++    reclaim_phase();
++    return_pool();
++    settle_and_check(16);
+   endtask
+ 
+   task automatic run_hazards();
+@@ -2962,6 +2966,233 @@
      end_run(1);
    endtask
  
@@ -166,7 +178,7 @@ small_queue_admits and small_queue_misses). Both fail on A0.
 +  // late drops of chains in bank 0 keep all four walk slots busy. Once the
 +  // fourth drop is taken, every later drop is taken when a walk ends, so the
 +  // walks that ended give the reclaims that the bank granted.
-+  task automatic run_reclaim();
++  task automatic reclaim_phase();
 +    int tx_queue = 8 * 40 + 1;
 +    int drop_queue = 8 * 44 + 2;
 +    int port = 12;
@@ -250,13 +262,17 @@ small_queue_admits and small_queue_misses). Both fail on A0.
 +    reg_check(32'h0001_0000 + drop_queue * 4 + 2);
 +    reg_check(32'h0002_0040 + port);
 +    ring_sync();
++  endtask
++
++  task automatic run_reclaim();
++    reclaim_phase();
 +    end_run(1);
 +  endtask
 +
    // Requests of 10 cells to one queue just under its threshold are taken at a
    // fixed spacing. Each verdict must see the outcome of every earlier one.
    task automatic burst_at_threshold(int queue, int below, int requests, int gap, ref int misses);
-@@ -3523,6 +3747,11 @@
+@@ -4083,6 +4314,11 @@
        "latency": run_latency();
        "multicast": run_multicast();
        "threshold": run_threshold();

@@ -395,7 +395,24 @@ which is the cause that stays: the walker's placement across the partitions'
 row. Keeping the walker in one corridor is the fix at the cause; it is not
 made.
 
-P9_ROUND2
+The second round's timing session first stopped on its own SPEF
+(``STA-1670``): the first round had named the pads of ``u_mgmt``'s two clock
+gates after the roots' escaped names, backslashes included. Commit
+``f332463`` drops the escapes from pad names; P9's first-round database had
+its eight pads and their nets renamed by a one-off script to those names
+(the first round was not run again), and the round ran on it:
+
+::
+
+   eco2:   setup -17.3 ps, hold +5.0 ps on the routed first round; no hold pin;
+           useful skew at 4 registers (6 buffers): g_rcl_credit[2].count[2] and [3]
+           (2 each), g_rcl_credit[0].count[2] and [3] (1 each); g_rcl_credit[3].count[3]
+           (-1.8 ps) and [2] (-0.9 ps) left, their own launches at -14.0 and -15.2 ps;
+           route 112, 101, 101, 0 markers (about 45 minutes)
+   final:  7 stubs beside a marker, 2 moved and 5 taken off
+
+P9_SIGNOFF
+
 
 What is not checked
 -------------------
