@@ -438,9 +438,13 @@ lie in the tally's lanes (``pbm_tally_lane.sv``), among them mutant 111,
 which A0's ``lanes`` run catches (:doc:`mutants`). The cause is the B0
 design files: their bench lists were written before A0's ``lanes`` run was
 added, and ``+test=reclaim`` took its place, so B0's bench, mutants and
-coverage ran eleven of A0's twelve runs. The three B0 design files now list
-``lanes`` too; the sign-off runs on them are not made yet. E12's bank run
-above was also made without ``lanes``.
+coverage ran eleven of A0's twelve runs. With ``lanes`` added, the design check
+failed on 13 runs (the limits allow twelve), so B0's bench keeps A0's twelve
+runs and the ``backpressure`` run ends with the reclaim phase (commit
+``5e97475``; ``reclaim`` still runs alone for ``make b0-directed``). ``make
+b0-bench`` passes all twelve on B0, ``backpressure`` printing
+``reclaim_share`` 0.407. E12's bank run above was also made without
+``lanes``. Both sign-off runs were started again on ``5e97475``.
 
 E12: the bank's B0 on A0 run B17
 --------------------------------

@@ -575,6 +575,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck); base-layer XOR 0
      - 9,796
      - :doc:`b0_layout`
+   * - P9
+     - ``pbm``
+     - top on the views of B17 and T14, whole flow from the floorplan, ECO stage with useful skew in its second round, GDS, sign-off run: slack fails (whole run not ended when recorded)
+     - -1.8
+     - -2.7
+     - +5.8
+     - 0
+     - see record
+     - see record
+     - :doc:`top_clock`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

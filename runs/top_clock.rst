@@ -322,7 +322,7 @@ P7 is a trial, not the top of record: it was built on the views of B14 and
 T10, not on those of B15 and T11, and at seven threads. The top of record is
 rebuilt by ``make`` on the final views (P8).
 
-.. figure:: img/pbm_final.png
+.. figure:: img/pbm_top_p7.png
 
    The trial top of run P7, routed and filled, with the abstracts of B14 and
    T10 (``flow/openroad/picture.py`` on its final DEF).
@@ -411,7 +411,40 @@ its eight pads and their nets renamed by a one-off script to those names
            route 112, 101, 101, 0 markers (about 45 minutes)
    final:  7 stubs beside a marker, 2 moved and 5 taken off
 
-P9_SIGNOFF
+The sign-off command's whole run on P9 (``signoff run signoff/pbm.toml
+--record -j 8``, the command of ``make build/signoff/pbm.done``) printed,
+while its later checks were still running when this was written:
+
+::
+
+   PASS  design, equiv, crossings (7 of 7), electrical (13 of 13), parasitics, corners, bench (16 of 16), placement, grid, structure, size, lock
+   FAIL  slack  29 of 30 items passed
+         fail setup/func/SS: -0.001768 ns, u_walker.g_rcl_credit[3].u_credit.count[1]/QN to
+              u_walker.g_rcl_credit[3].u_credit.count[3]/D; 2 of 6848 endpoints miss, by 0.00267 ns in all
+
+The useful skew mended the four counters that it buffered; the two that it
+left miss at sign-off by what its session read (-1.8 ps). The path launches
+and captures in ``g_rcl_credit[3]`` itself under one tap, through the
+walker's logic in the south corridor. Hold meets at FF in both modes (+5.8
+ps, a spare flop pair), and the crossings check, with the merged Gray
+pointer bit listed, passes. The row ``pbm:slack:setup/func/SS`` in
+``signoff/pending`` holds the miss.
+
+Flat timing (``scripts/flat_timing.tcl`` on the sign-off runs' netlists and
+SPEF of P9, B17 and T14) meets hold at FF in both modes (top +3.3 ps, banks
++4.9 ps, tally +2.4 ps) and at SS reads the walker's -1.8 ps and -17.0 ps at
+``u_bank0/u_tx0.slot[1][16]`` (SI) in func mode, on the path from
+``scan_in[1]`` across the die into ``u_bank0``'s chain, which func mode
+times from a 10 ps budget and the top's sign-off, with the bank's abstract,
+reads clear. Its clock figures at SS: the top's 2,667 registers at a mean of
+616.6 ps (572.2 to 653.3 ps), the partitions' at 634.1 (``u_tally``) to
+647.6 ps (``u_bank1``), three of them more than 20 ps after the top's; the
+top's own arrivals spread 81.0 ps against the bank's 65.6 ps.
+
+.. figure:: img/pbm_final.png
+
+   The top of run P9, routed and filled, with the abstracts of B17 and T14
+   (``flow/openroad/picture.py`` on its final DEF).
 
 
 What is not checked

@@ -21,12 +21,12 @@ T14: T12's whole flow, then the same second round). B0 of both partitions is
 laid out on them with an empty base-layer XOR (runs E12 and E11); the bank's
 B0 signs off (E12), the tally's fails its mutants check, since the B0 design
 files' bench lists lacked A0's `lanes` run (fixed in `3bb82d9`, not run
-again). The top is not signed off: its run on these partitions (P9) was
-still in its ECO stage when this was written, and its own check read six of
-the walker's credit counters up to 17.8 ps short of setup (`runs/top_clock.rst`).
-The figures below come from the runs that each row names (`runs/runs.rst`);
+again). The top is not signed off: its run on these partitions (P9) was routed and
+repaired, and the sign-off command's slack check misses setup by 1.8 ps at two
+of the walker's credit counter bits (`runs/top_clock.rst`); its other checks
+printed so far pass. The figures below come from the runs that each row names (`runs/runs.rst`);
 each run's record names the flow commit that made it. The picture above is
-the trial top of run P7.
+the top of run P9.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
@@ -34,7 +34,7 @@ the trial top of run P7.
 | `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12; E9 on B16) | nothing, but its bench ran without A0's `lanes` run |
 | `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
 | `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11) | mutants: 22 of 30 caught, since the bench ran without `lanes` |
-| `pbm` | P9 on the views of B17 and T14: routed, ECO stage running; trial P7 to GDS on B14 and T10 | none on P9; trial P7: see `runs/top_clock.rst` | P9's ECO timing: setup -17.3 ps at the walker's credit counters before the second round's useful skew |
+| `pbm` | GDS on the views of B17 and T14 (P9) | SIGNOFF FAIL on the slack check (P9; whole run not ended when this was written) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]`, 2 of 6,848 endpoints |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -47,10 +47,10 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; trial top P7 (on B14 and T10) +14.1 ps; P9 not signed off (ECO timing -17.3 ps before useful skew) | B17, T14, P7, P9 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; trial top P7 +5.4 ps | B17, T14, P7 |
-| flat timing across the hierarchy | met | trial P7 with B14 and T10: setup -3.8 ps at one input register of `u_bank3`, hold -0.6 ps at the tally's six write-mask pins of T10; the top's own paths meet both | P7 |
-| top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 612.1 ps; partitions' registers 605.5 to 648.9 ps (pins spread 43.4 ps, within 19.3 ps at global routing) | P7 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top -1.8 ps (2 endpoints) | B17, T14, P9 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.8 ps | B17, T14, P9 |
+| flat timing across the hierarchy | met | P9 with B17 and T14: hold meets at FF in both modes; setup at SS -1.8 ps at the walker and -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode | P9 |
+| top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 616.6 ps; partitions' registers 634.1 to 647.6 ps, three more than 20 ps after; the top's arrivals spread 81.0 ps against the bank's 65.6 ps | P9 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
 | B0 base-layer XOR against A0 | empty | 0 polygons on M1 and below in both partitions | E9, E8 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
@@ -87,12 +87,14 @@ at freeze).
   the cause, not made. P9's first-round database had its eight clock pads of
   `u_mgmt`'s clock gates renamed by a one-off script to the names that the
   corrected stage gives (commit `f332463`), since the backslashes in their
-  names stopped the second round's SPEF reader. The trial top P7's
-  own-check misses (`top_clock_match`, `flat_timing`) stand until a top is
-  signed off.
+  names stopped the second round's SPEF reader. The own checks on P9
+  (`top_clock_match`, `flat_timing` in `signoff/pending`): three partitions'
+  registers see the clock 21.9 to 31.0 ps after the top's, and flat timing
+  adds -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode.
 - B0: the tally's B0 (E11) fails its mutants check and the bank's (E12)
   passed with a bench that lacked the `lanes` run; both need the sign-off
-  run again on the corrected design files. The B0 top, B0 without the bank
+  run again on the corrected design files (their runs were started on commit
+  `5e97475`). The B0 top, B0 without the bank
   change, `make handoff` and release 1.0 are not done.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
@@ -164,9 +166,11 @@ of record, B17 and T14, B0 (runs E12 and E11) has an empty base-layer XOR on
 both; the bank's whole run passes (`SIGNOFF PASS pbm_bank_b0`, 29 checks:
 setup +18.6 ps, hold +1.5 ps) and the tally's fails only its mutants check
 (22 of 30 caught), since the B0 design files' bench lists had
-`+test=reclaim` where A0's lists have `+test=lanes`. They now list both;
-`make b0-bench` passes all 13 runs on B0 with them, and the sign-off runs on
-them are not made yet. `make signoff` runs the three B0
+`+test=reclaim` where A0's lists have `+test=lanes`. The limits allow twelve runs, so
+B0's bench now keeps A0's twelve, with the reclaim phase at the end of the
+`backpressure` run too (`reclaim` still runs alone for `make b0-directed`);
+`make b0-bench` passes all twelve on B0 (`reclaim_share` 0.407). The sign-off
+runs on them had not ended when this was written. `make signoff` runs the three B0
 levels after their A0 levels, and B0 without the bank change at the top
 (function, equiv, frozen and timing). The B0 top, the
 hand-off of both revisions and release 1.0 are not done.
