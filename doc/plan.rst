@@ -212,18 +212,21 @@ counting standard cells, 2% spares, taps and macros, at a common height of
      - 83.484 x 92.070
      - 49.1%, set by the macros
    * - tally
-     - 72,305 (9,858)
+     - 61,950 (8,594) after the rework; 72,305 (9,858) at freeze
      - 1,873
-     - 250.830 x 92.070
+     - 224.100 x 92.070; 250.830 x 92.070 at freeze
      - 54.0% from the netlist
    * - top
      - 15,830 of its own
      - none
-     - 634.770 x 130.140
-     - 4.9:1
+     - 608.040 x 130.140; 634.770 x 130.140 at freeze
+     - 4.7:1; 4.9:1 at freeze
 
 The bank's cells would fit in 76 um of width at 54%, but two back-to-back macro
-pairs with their 10 um pin columns and the middle band need 83.4 um. The die is
+pairs with their 10 um pin columns and the middle band need 83.4 um. The tally's
+outline was derived again from its reworked netlist (Outline of the reworked
+tally in the RTL freeze record), and the top's floorplan follows it by query:
+608.040 um wide. At freeze the die was
 20 + 4 x 83.484 + 250.830 + 5 x 6 = 634.8 um wide and 18 + 92.07 + 20 = 130.1 um
 high (rounded up to whole rows), 4.9:1 and 82,609 um2. Each partition's origin
 is rounded up to a multiple of 0.432 um in x and 0.048 um in y, so that its

@@ -85,3 +85,36 @@ taps and macros included, at the common height of 92.07 um
 The die is 20 um of ring-node region, four banks and the tally with channels
 of 6 to 6.4 um, and corridors of 20 um (south) and 18 um (north). These figures
 are the outline goal that joins the specification's limits at freeze.
+
+Outline of the reworked tally
+-----------------------------
+
+The tally's size check at freeze is the reason for its rework (``0adf5b1`` and
+the DR-20 fix after it), and the outline at freeze no longer fits that
+netlist: at 54% it would leave the reworked tally at 48%. Its outline was
+derived again from the netlist that run T8 laid out (61,950 cells, 5,096 of
+them buffers, cell area 8,594.4 um2 with scan flops; the floorplan stage's
+outline report), by the same rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - utilization at the outline
+   * - ``pbm_tally``
+     - 224.100 x 92.070
+     - 20,633
+     - 54.0%
+   * - die
+     - 608.040 x 130.140
+     - 79,130
+     - 4.7:1
+
+The top's floorplan reads the tally's width from its abstract, so the die
+shrank with it; the bank is unchanged. These are the outlines that the
+project's outline check (``scripts/check_outline.py``) holds each level to.
+The specification's goal on ``die_area_um2`` stays that of the freeze
+(23,094 um2 for the tally, 82,609 um2 for the top), which both outlines meet.
+

@@ -14,8 +14,10 @@ except ImportError:
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_db
 
-# outlines in um at RTL freeze, from the plan's floorplan table
-OUTLINES = {"pbm_bank": (83.484, 92.070), "pbm_tally": (250.830, 92.070), "pbm": (634.770, 130.140)}
+# outlines in um from the plan's floorplan table: the bank's at RTL freeze,
+# the tally's and the die's as derived again from the reworked tally's netlist
+# (the RTL freeze record, Outline of the reworked tally)
+OUTLINES = {"pbm_bank": (83.484, 92.070), "pbm_tally": (224.100, 92.070), "pbm": (608.040, 130.140)}
 OUTLINE_TOLERANCE = 0.02
 
 # The requirements ask for about 5:1, read here as 4.5:1 to 5.5:1.
