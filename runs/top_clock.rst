@@ -422,6 +422,26 @@ while its later checks were still running when this was written:
          fail setup/func/SS: -0.001768 ns, u_walker.g_rcl_credit[3].u_credit.count[1]/QN to
               u_walker.g_rcl_credit[3].u_credit.count[3]/D; 2 of 6848 endpoints miss, by 0.00267 ns in all
 
+Two more checks failed in the same run:
+
+::
+
+   FAIL  clocks  14 of 16 items passed
+         fail slew/func/TT: 80.455 ps (at most 60), u_mgmt.u_in_slice.spare_data[31]$_SDFFE_PN0P_/CLK; 1 of 3090 pins over
+   FAIL  ir      0 of 2 items passed
+         fail drop/VDD: 1.7141 % (at most 1.5), 12 mV at u_bank1 (151.902, 65.193)
+         fail drop/VSS: 1.7461 % (at most 1.5), 12.2 mV at u_bank3 (561.888, 64.809)
+
+The slow clock pin hangs on the ring clock's leaf net
+``clknet_1_0__leaf_mgmt_clk_regs``, whose BUFx12 stands in the north corridor
+(40, 113 um) and whose ten registers lie in the ring-node region at x 9 to
+14 um, y 71 to 108 um. The ir check spreads each partition's power over the
+M6-to-M7 cuts on its pins (the 255 cuts inside ``u_bank1`` carry its
+105.7 mA in ``ir/VDD.current.csv``) and feeds the top at its M7 straps; its
+worst nodes lie at the middle of a bank. P7's run of the command read 0.59%.
+Both are new in P9 and have rows in ``signoff/pending``; neither has had an
+attempt.
+
 The useful skew mended the four counters that it buffered; the two that it
 left miss at sign-off by what its session read (-1.8 ps). The path launches
 and captures in ``g_rcl_credit[3]`` itself under one tap, through the

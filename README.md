@@ -22,9 +22,10 @@ laid out on them with an empty base-layer XOR (runs E12 and E11); the bank's
 B0 signs off (E12), the tally's fails its mutants check, since the B0 design
 files' bench lists lacked A0's `lanes` run (fixed in `3bb82d9`, not run
 again). The top is not signed off: its run on these partitions (P9) was routed and
-repaired, and the sign-off command's slack check misses setup by 1.8 ps at two
-of the walker's credit counter bits (`runs/top_clock.rst`); its other checks
-printed so far pass. The figures below come from the runs that each row names (`runs/runs.rst`);
+repaired, and the sign-off command fails it on three checks: setup by 1.8 ps
+at two of the walker's credit counter bits, clock slew at one register of the
+ring clock, and static IR drop 0.2 points over the top's 1.5%
+(`runs/top_clock.rst`). The figures below come from the runs that each row names (`runs/runs.rst`);
 each run's record names the flow commit that made it. The picture above is
 the top of run P9.
 
@@ -34,7 +35,7 @@ the top of run P9.
 | `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12; E9 on B16) | nothing, but its bench ran without A0's `lanes` run |
 | `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
 | `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11) | mutants: 22 of 30 caught, since the bench ran without `lanes` |
-| `pbm` | GDS on the views of B17 and T14 (P9) | SIGNOFF FAIL on the slack check (P9; whole run not ended when this was written) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]`, 2 of 6,848 endpoints |
+| `pbm` | GDS on the views of B17 and T14 (P9) | FAIL in slack, clocks and ir, 25 other checks passed (P9; the deck had not ended when this was written) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]` (2 of 6,848 endpoints); clock slew 80.5 ps at TT at one `mgmt_clk` register (limit 60); IR drop 1.71% and 1.75% (limit 1.5%) |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -61,7 +62,7 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B15, T11), and the trial top P7 passes it too; top 0.22% and 0.18% with the partitions' current on their pins (estimate) | B15, T11, P7, G2 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B17, T14); the top P9 fails it at 1.71% (VDD, at `u_bank1`) and 1.75% (VSS, at `u_bank3`), with each partition's power spread over the cuts on its M6 pins (trial P7 read 0.59%) | B17, T14, P9 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
