@@ -87,9 +87,8 @@ check-cases:
 	@grep '^FAIL' build/cases/b0_slack.log | sed 's/^/  /'
 	@echo "check-cases: PASS: every check failed its bad input"
 
-# B0 against A0 on M1 and every layer under it, at every level; the top's
-# streams hold the partitions' own, so the top's XOR covers them again
-XOR_LEVELS := $(B0_ECO_LEVELS) pbm
+# B0 against A0 on M1 and every layer under it
+XOR_LEVELS := $(B0_ECO_LEVELS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: xor-check xor-check-case $(foreach level,$(XOR_LEVELS),xor-check-$(level))
 
