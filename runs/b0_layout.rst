@@ -444,7 +444,18 @@ runs and the ``backpressure`` run ends with the reclaim phase (commit
 ``5e97475``; ``reclaim`` still runs alone for ``make b0-directed``). ``make
 b0-bench`` passes all twelve on B0, ``backpressure`` printing
 ``reclaim_share`` 0.407. E12's bank run above was also made without
-``lanes``. Both sign-off runs were started again on ``5e97475``.
+``lanes``. Both sign-off runs were started again on ``5e97475``. The bank's
+(``signoff run signoff/pbm_bank_b0.toml --record -j 4``) passes with A0's
+twelve runs:
+
+::
+
+   SIGNOFF PASS pbm_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +18.6 ps and hold +1.5 ps as before, the bench (15 of 15 items)
+and mutants passing, ``reclaim_share`` 0.407 from ``backpressure`` and 52
+admissions below 16 cells with no miss. The tally's run had not ended when
+this was written.
 
 E12: the bank's B0 on A0 run B17
 --------------------------------

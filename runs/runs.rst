@@ -577,7 +577,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`b0_layout`
    * - P9
      - ``pbm``
-     - top on the views of B17 and T14, whole flow from the floorplan, ECO stage with useful skew in its second round, GDS, sign-off run: slack fails (whole run not ended when recorded)
+     - top on the views of B17 and T14, whole flow from the floorplan, ECO stage with useful skew in its second round, GDS, sign-off run: SIGNOFF FAIL (ir, slack, clocks)
      - -1.8
      - -2.7
      - +5.8

@@ -8,23 +8,24 @@ pbm,bench_drop_walk_late,0
 pbm,bench_enqueue_rate,0.98
 pbm,bench_incast_admission_rate,1
 pbm,bench_incast_transmit_rate,2
+pbm,bench_late_drop_incast_misses,0
 pbm,bench_link_overtake_on_time,32
 pbm,bench_spread_enqueue_rate,1
 pbm,bench_spread_transmit_rate,2
 pbm,bench_transmit_rate,1.776
-pbm,cell_area_um2,2960.18
-pbm,core_area_um2,80961.4
-pbm,die_area_um2,82609
+pbm,cell_area_um2,3273.02
+pbm,core_area_um2,77540.5
+pbm,die_area_um2,79130.3
 pbm,excepted_endpoints,452
 pbm,exceptions,10
-pbm,hold_slack_ns,-0.28888
+pbm,hold_slack_ns,0.003278
 pbm,max_delays_ns,0.8888
 pbm,period_ns,0.8888
-pbm,power_mw,398.66
-pbm,setup_slack_ns,-0.659682
+pbm,power_mw,398.239
+pbm,setup_slack_ns,-0.001768
 pbm,synth_cells,15830
-pbm,timed_endpoints,13965
-pbm,wire_length_um,391056
+pbm,timed_endpoints,13953
+pbm,wire_length_um,372312
 pbm_bank,bench_admission_burst_misses,0
 pbm_bank,bench_admission_latency,6
 pbm_bank,bench_chain_latency,6
@@ -59,6 +60,7 @@ pbm_bank_b0,bench_drop_walk_late,0
 pbm_bank_b0,bench_enqueue_rate,0.972
 pbm_bank_b0,bench_incast_admission_rate,1
 pbm_bank_b0,bench_incast_transmit_rate,2
+pbm_bank_b0,bench_late_drop_incast_misses,0
 pbm_bank_b0,bench_link_overtake_on_time,32
 pbm_bank_b0,bench_reclaim_share,0.407
 pbm_bank_b0,bench_small_queue_admits,52

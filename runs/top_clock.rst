@@ -412,8 +412,15 @@ its eight pads and their nets renamed by a one-off script to those names
    final:  7 stubs beside a marker, 2 moved and 5 taken off
 
 The sign-off command's whole run on P9 (``signoff run signoff/pbm.toml
---record -j 8``, the command of ``make build/signoff/pbm.done``) printed,
-while its later checks were still running when this was written:
+--record -j 8``, the command of ``make build/signoff/pbm.done``, 1 h 22 min):
+
+::
+
+   SIGNOFF FAIL pbm (not signed off): 26 passed; failed: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The deck ran on 171 of the die's 854 windows with no judged marker, and the
+levels check passes, since both partitions' own runs judged their streams.
+In detail:
 
 ::
 

@@ -19,9 +19,10 @@ Both partitions are signed off: the sign-off command's whole run says
 the ECO stage's second round of commit `46bc9bb`) and on `pbm_tally` (run
 T14: T12's whole flow, then the same second round). B0 of both partitions is
 laid out on them with an empty base-layer XOR (runs E12 and E11); the bank's
-B0 signs off (E12), the tally's fails its mutants check, since the B0 design
-files' bench lists lacked A0's `lanes` run (fixed in `3bb82d9`, not run
-again). The top is not signed off: its run on these partitions (P9) was routed and
+B0 signs off (E12, with A0's twelve bench runs), and the tally's first run
+failed its mutants check, since the B0 design files' bench lists lacked A0's
+`lanes` run (fixed in `5e97475`; its run again had not ended when this was
+written). The top is not signed off: its run on these partitions (P9) was routed and
 repaired, and the sign-off command fails it on three checks: setup by 1.8 ps
 at two of the walker's credit counter bits, clock slew at one register of the
 ring clock, and static IR drop 0.2 points over the top's 1.5%
@@ -32,10 +33,10 @@ the top of run P9.
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
 | `pbm_bank` | GDS and views (B17) | SIGNOFF PASS, 28 checks (B17; also B13 to B16) | nothing |
-| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12; E9 on B16) | nothing, but its bench ran without A0's `lanes` run |
+| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12 with A0's twelve runs; E9 on B16) | nothing |
 | `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
-| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11) | mutants: 22 of 30 caught, since the bench ran without `lanes` |
-| `pbm` | GDS on the views of B17 and T14 (P9) | FAIL in slack, clocks and ir, 25 other checks passed (P9; the deck had not ended when this was written) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]` (2 of 6,848 endpoints); clock slew 80.5 ps at TT at one `mgmt_clk` register (limit 60); IR drop 1.71% and 1.75% (limit 1.5%) |
+| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11, bench without `lanes`); its run with A0's twelve runs had not ended when this was written | mutants: 22 of 30 caught without `lanes` |
+| `pbm` | GDS and views on B17 and T14 (P9) | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks (P9) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]` (2 of 6,848 endpoints); clock slew 80.5 ps at TT at one `mgmt_clk` register (limit 60); IR drop 1.71% and 1.75% (limit 1.5%) |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -62,7 +63,7 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B17, T14); the top P9 fails it at 1.71% (VDD, at `u_bank1`) and 1.75% (VSS, at `u_bank3`), with each partition's power spread over the cuts on its M6 pins (trial P7 read 0.59%) | B17, T14, P9 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B17, T14); the top P9 fails it at 1.71% (VDD, at `u_bank1`) and 1.75% (VSS, at `u_bank3`), with each partition's power spread over the cuts on its M6 pins (trial P7 read 0.59%); top and worst partition added: 2.31% (VDD) and 2.40% (VSS) against 3% (`make check-ir-sum`) | B17, T14, P9 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
@@ -92,11 +93,13 @@ at freeze).
   (`top_clock_match`, `flat_timing` in `signoff/pending`): three partitions'
   registers see the clock 21.9 to 31.0 ps after the top's, and flat timing
   adds -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode.
-- B0: the tally's B0 (E11) fails its mutants check and the bank's (E12)
-  passed with a bench that lacked the `lanes` run; both need the sign-off
-  run again on the corrected design files (their runs were started on commit
-  `5e97475`). The B0 top, B0 without the bank
-  change, `make handoff` and release 1.0 are not done.
+- B0: the tally's B0 (E11) failed its mutants check with a bench that
+  lacked the `lanes` run; its run on the corrected design files (commit
+  `5e97475`) had not ended when this was written. The bank's B0 (E12) passes
+  with them. The B0 top's stream and views are built (`make
+  build/b0/pbm/final.gds`), but it has no sign-off run, and a flat XOR of the
+  top's B0 stream against A0's did not end in 25 minutes; B0 without the
+  bank change, `make handoff` and release 1.0 are not done.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
@@ -170,8 +173,9 @@ setup +18.6 ps, hold +1.5 ps) and the tally's fails only its mutants check
 `+test=reclaim` where A0's lists have `+test=lanes`. The limits allow twelve runs, so
 B0's bench now keeps A0's twelve, with the reclaim phase at the end of the
 `backpressure` run too (`reclaim` still runs alone for `make b0-directed`);
-`make b0-bench` passes all twelve on B0 (`reclaim_share` 0.407). The sign-off
-runs on them had not ended when this was written. `make signoff` runs the three B0
+`make b0-bench` passes all twelve on B0 (`reclaim_share` 0.407). The bank's
+sign-off run on them passes (29 checks); the tally's had not ended when this
+was written. `make signoff` runs the three B0
 levels after their A0 levels, and B0 without the bank change at the top
 (function, equiv, frozen and timing). The B0 top, the
 hand-off of both revisions and release 1.0 are not done.
