@@ -232,8 +232,11 @@ stops on the first file that it lacks. ``make check-cases`` runs
 then the same tree without one SPEF, and passes only when the second gathering
 stops on that file.
 
-The hand-off has not yet been gathered to the end. The top has no final
-database on the partitions' final views (run D1 reached global routing on early
-views) and the tally's B0 layout is not done. The partitions' part of A0 has
-been gathered from the bank of run B12 and the tally of run T8, and the bank's
-netlist, SPEF and SDC were read back from the hand-off folder into ``sta``.
+``make handoff`` has gathered both revisions to the end from the builds of
+runs B17, T14 and P9 (A0, 41 files) and E12, E11 and P9 with the B0
+partitions' streams and views (B0, 46 files), each with its manifest. These
+are not sign-off views yet: the top of run P9 fails the sign-off command's
+ir, slack and clocks checks, and the tally's B0 has no passing sign-off run
+(runs/runs.rst). An earlier gathering of the partitions from runs B12 and T8
+had its bank netlist, SPEF and SDC read back from the hand-off folder into
+``sta``; the gathering of P9 was not read back.

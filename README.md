@@ -98,8 +98,10 @@ at freeze).
   `5e97475`) had not ended when this was written. The bank's B0 (E12) passes
   with them. The B0 top's stream and views are built (`make
   build/b0/pbm/final.gds`), but it has no sign-off run, and a flat XOR of the
-  top's B0 stream against A0's did not end in 25 minutes; B0 without the
-  bank change, `make handoff` and release 1.0 are not done.
+  top's B0 stream against A0's did not end in 25 minutes. `make handoff`
+  gathers both revisions from these builds (A0 41 files, B0 46), which are
+  not signed off at the top. B0 without the bank change and release 1.0 are
+  not done.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
