@@ -454,8 +454,21 @@ twelve runs:
 
 with setup +18.6 ps and hold +1.5 ps as before, the bench (15 of 15 items)
 and mutants passing, ``reclaim_share`` 0.407 from ``backpressure`` and 52
-admissions below 16 cells with no miss. The tally's run had not ended when
-this was written.
+admissions below 16 cells with no miss. The tally's run (``signoff run
+signoff/pbm_tally_b0.toml --record -j 4``, about 85 minutes) passes too:
+
+::
+
+   SIGNOFF PASS pbm_tally_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   setup/func/SS  +5.1 ps;  hold/func/FF  +2.4 ps
+
+with frozen, equiv and rtl against the B0 RTL's synthesis, 52 admissions
+below 16 cells with no miss and ``reclaim_share`` 0.407. Its mutants check
+passes with three survivors: 24 and 31, as in A0's draw and answered in
+:doc:`mutants`, and 28 (``g_macro[7].u_lane.pending[317]`` stuck at 0 in
+``drained_hot[r] ? 5'd0 : pending[r]``, bit 2 of a pending count in macro 7's
+lane), which no record answers yet and which needs a better test.
 
 E12: the bank's B0 on A0 run B17
 --------------------------------

@@ -567,7 +567,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`b0_layout`
    * - E11
      - B0, ``pbm_tally`` (on T14)
-     - B0 stage, GDS, XOR, sign-off run: SIGNOFF FAIL (mutants, bench without ``lanes``)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF FAIL (mutants, bench without ``lanes``); again with A0's twelve runs: SIGNOFF PASS
      - +5.1
      - 0
      - +2.4

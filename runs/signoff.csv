@@ -115,6 +115,7 @@ pbm_tally_b0,bench_drop_walk_late,0
 pbm_tally_b0,bench_enqueue_rate,0.972
 pbm_tally_b0,bench_incast_admission_rate,1
 pbm_tally_b0,bench_incast_transmit_rate,2
+pbm_tally_b0,bench_late_drop_incast_misses,0
 pbm_tally_b0,bench_link_overtake_on_time,32
 pbm_tally_b0,bench_reclaim_share,0.407
 pbm_tally_b0,bench_small_queue_admits,52

@@ -18,11 +18,11 @@ Both partitions are signed off: the sign-off command's whole run says
 `SIGNOFF PASS` on `pbm_bank` (run B17: B16's whole flow from synthesis, then
 the ECO stage's second round of commit `46bc9bb`) and on `pbm_tally` (run
 T14: T12's whole flow, then the same second round). B0 of both partitions is
-laid out on them with an empty base-layer XOR (runs E12 and E11); the bank's
-B0 signs off (E12, with A0's twelve bench runs), and the tally's first run
-failed its mutants check, since the B0 design files' bench lists lacked A0's
-`lanes` run (fixed in `5e97475`; its run again had not ended when this was
-written). The top is not signed off: its run on these partitions (P9) was routed and
+laid out on them with an empty base-layer XOR (runs E12 and E11), and both
+sign off (`SIGNOFF PASS` on `pbm_bank_b0` and `pbm_tally_b0`, 29 checks each)
+with A0's twelve bench runs; the tally's first run had failed its mutants
+check, since the B0 design files' bench lists lacked A0's `lanes` run (fixed
+in `5e97475`). The top is not signed off: its run on these partitions (P9) was routed and
 repaired, and the sign-off command fails it on three checks: setup by 1.8 ps
 at two of the walker's credit counter bits, clock slew at one register of the
 ring clock, and static IR drop 0.2 points over the top's 1.5%
@@ -35,7 +35,7 @@ the top of run P9.
 | `pbm_bank` | GDS and views (B17) | SIGNOFF PASS, 28 checks (B17; also B13 to B16) | nothing |
 | `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12 with A0's twelve runs; E9 on B16) | nothing |
 | `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
-| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF FAIL, 28 passed (E11, bench without `lanes`); its run with A0's twelve runs had not ended when this was written | mutants: 22 of 30 caught without `lanes` |
+| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF PASS, 29 checks (E11 with A0's twelve runs; FAIL in its first run, whose bench lacked `lanes`) | nothing; mutant 28 survives unanswered |
 | `pbm` | GDS and views on B17 and T14 (P9) | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks (P9) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]` (2 of 6,848 endpoints); clock slew 80.5 ps at TT at one `mgmt_clk` register (limit 60); IR drop 1.71% and 1.75% (limit 1.5%) |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
@@ -93,10 +93,9 @@ at freeze).
   (`top_clock_match`, `flat_timing` in `signoff/pending`): three partitions'
   registers see the clock 21.9 to 31.0 ps after the top's, and flat timing
   adds -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode.
-- B0: the tally's B0 (E11) failed its mutants check with a bench that
-  lacked the `lanes` run; its run on the corrected design files (commit
-  `5e97475`) had not ended when this was written. The bank's B0 (E12) passes
-  with them. The B0 top's stream and views are built (`make
+- B0: both partitions' B0 sign off with A0's twelve bench runs (E11, E12);
+  the tally's mutants check passes with survivor 28 of B0's draw (bit 2 of a
+  pending count in macro 7's lane), which needs a better test. The B0 top's stream and views are built (`make
   build/b0/pbm/final.gds`), but it has no sign-off run, and a flat XOR of the
   top's B0 stream against A0's did not end in 25 minutes. `make handoff`
   gathers both revisions from these builds (A0 41 files, B0 46), which are
@@ -175,9 +174,10 @@ setup +18.6 ps, hold +1.5 ps) and the tally's fails only its mutants check
 `+test=reclaim` where A0's lists have `+test=lanes`. The limits allow twelve runs, so
 B0's bench now keeps A0's twelve, with the reclaim phase at the end of the
 `backpressure` run too (`reclaim` still runs alone for `make b0-directed`);
-`make b0-bench` passes all twelve on B0 (`reclaim_share` 0.407). The bank's
-sign-off run on them passes (29 checks); the tally's had not ended when this
-was written. `make signoff` runs the three B0
+`make b0-bench` passes all twelve on B0 (`reclaim_share` 0.407). Both
+partitions' sign-off runs on them pass (29 checks each); the tally's mutants
+check leaves mutant 28 of its draw (bit 2 of a pending count in macro 7's
+lane) with no answer yet. `make signoff` runs the three B0
 levels after their A0 levels, and B0 without the bank change at the top
 (function, equiv, frozen and timing). The B0 top, the
 hand-off of both revisions and release 1.0 are not done.
