@@ -93,6 +93,15 @@ at freeze).
   (`top_clock_match`, `flat_timing` in `signoff/pending`): three partitions'
   registers see the clock 21.9 to 31.0 ps after the top's, and flat timing
   adds -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode.
+- The top's other two sign-off misses in P9, each first seen there and not
+  yet attempted: clock slew of 80.5 ps at TT (limit 60) at one register of
+  the ring clock, whose leaf net runs from its buffer in the north corridor
+  to ten registers in the ring-node region, and static IR drop of 1.71%
+  (VDD) and 1.75% (VSS) against the top's 1.5%, where the command spreads
+  each partition's power over the M6-to-M7 cuts on its pins (trial P7 read
+  0.59%). The project's own estimate with the partitions' power on their
+  pins reads 0.40% and 0.41%, and the sum of top and partition stays under
+  3% (2.31%, 2.40%).
 - B0: both partitions' B0 sign off with A0's twelve bench runs (E11, E12);
   the tally's mutants check passes with survivor 28 of B0's draw (bit 2 of a
   pending count in macro 7's lane), which needs a better test. The B0 top's stream and views are built (`make
