@@ -165,7 +165,7 @@ at three threads. Its figures are estimates of global-route parasitics.
      - -30.8 and +8.0 ps
 
 First top on the final views (run P5)
-------------------------------------
+-------------------------------------
 
 P5 builds the top with ``make`` on the views of runs B13 and T9, through
 detailed routing, on the flow of commit ``a3652c0``. At the tree stage the
