@@ -19,7 +19,7 @@ global_route -start_incremental
 # A flavour of the same cell keeps its footprint and pins, so no wire moves
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, sections 3.3.2
 # and 4.2, on changing data-path delay in the ECO step).
-foreach step [expr {$eco_round == 1 ? {extract clock analyze check hold} : {extract hold}}] {
+foreach step [expr {$eco_round == 1 ? {extract clock analyze check hold} : $eco_round == 2 ? {extract hold} : {extract registers}}] {
   set ::env(ECO_VT_STEP) $step
   exec openroad -exit -no_init -no_splash -threads $::env(STAGE_THREADS) \
     -log $out_dir/logs/${eco_tag}_vt_$step.log [file dirname [info script]]/eco_vt.tcl > /dev/null
@@ -116,13 +116,66 @@ foreach name [expr {$level ne "pbm" ? [clock_trim $out_dir] : {}}] {
 puts "FIGURE eco_clock_trimmed $clock_trimmed"
 }
 
+# The third round's changes, as its session chose them (the registers step
+# of eco_vt.tcl): faster register flavours, which move no wire, and clock
+# pins moved from a branch net onto the nearest leaf buffer's net, whose two
+# nets are routed again.
+set register_swaps 0
+set clock_sinks_moved 0
+if {$eco_round == 3} {
+  set stream [open $out_dir/reports/${eco_tag}_register_swaps.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line name from to
+    set inst [find_inst $block $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "eco: register $name is not a $from in the database"
+    }
+    $inst swapMaster [$db findMaster $to]
+    incr register_swaps
+  }
+  close $stream
+  set stream [open $out_dir/reports/${eco_tag}_clock_sinks.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line name from to
+    set iterm [find_iterm $block $name]
+    set old_net [$block findNet $from]
+    set new_net [$block findNet $to]
+    if {$iterm eq "NULL" || $old_net eq "NULL" || $new_net eq "NULL" || [[$iterm getNet] getName] ne $from} {
+      error "eco: clock pin $name is not on $from, or $to is not in the database"
+    }
+    foreach net [list $old_net $new_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    incr clock_sinks_moved
+  }
+  close $stream
+}
+puts "FIGURE ${eco_tag}_register_swaps $register_swaps"
+puts "FIGURE ${eco_tag}_clock_sinks_moved $clock_sinks_moved"
+
 # Put delay buffers ahead of the endpoints that the swaps left short of hold,
 # and route their nets again (An Efficient Timing Closure Methodology in ASIC
 # ECO Step, section 3.3.2, on inserting delay cells in the ECO step).
 set hold_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set hold_buffers 0
-set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt]
-foreach line [split [read $stream] "\n"] {
+# (the third round's session lists no hold pins)
+set hold_lines {}
+if {$eco_round < 3} {
+  set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt]
+  set hold_lines [split [read $stream] "\n"]
+  close $stream
+}
+foreach line $hold_lines {
   if {[llength $line] != 2} {
     continue
   }
@@ -150,7 +203,6 @@ foreach line [split [read $stream] "\n"] {
   }
   $iterm connect $net
 }
-close $stream
 puts "FIGURE ${eco_tag}_hold_buffers $hold_buffers"
 
 # Delay buffers at the clock pins of the registers that the hold session
@@ -180,9 +232,9 @@ if {[file exists $usc_list]} {
 }
 puts "FIGURE ${eco_tag}_usc_buffers $usc_buffers"
 
-# A second round with nothing to buffer writes the first round's database
-# as it is.
-if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0} {
+# A later round with nothing to buffer or route writes the database as it
+# is, with its register swaps.
+if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0 && $clock_sinks_moved == 0} {
   write_db $out_dir/$eco_output.odb
   exit
 }

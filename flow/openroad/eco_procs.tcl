@@ -2,11 +2,13 @@
 
 # The stage's round (ECO_ROUND): the first reads the routed database and
 # repairs it; the second reads the first's database and buffers the hold
-# misses that the first round's own route left. Each round's reports,
-# sessions' logs and new cells carry the round's tag.
+# misses that the first round's own route left; the third (the top only)
+# reads the second's and mends its last setup misses and clock slew by
+# register flavours and clock sinks. Each round's reports, sessions' logs and
+# new cells carry the round's tag.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
-set eco_input [expr {$eco_round == 1 ? "5_route" : "5_eco"}]
+set eco_input [expr {$eco_round == 1 ? "5_route" : $eco_round == 2 ? "5_eco" : "5_eco[expr {$eco_round - 1}]"}]
 set eco_output [expr {$eco_round == 1 ? "5_eco" : "5_eco$eco_round"}]
 
 proc find_iterm {block name} {

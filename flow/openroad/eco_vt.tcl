@@ -339,6 +339,156 @@ puts "FIGURE ${eco_tag}_usc_registers [dict size $usc]"
   exit
 }
 
+# The third round (the top only): the last setup misses and clock pins over
+# the slew limit that the second round's database still has.
+# - A faster flavour of the capture register lowers its setup time, and of
+#   the launch register its clock-to-output (An Efficient Timing Closure
+#   Methodology in ASIC ECO Step, section 3.2.2, and section 3.3.2 on
+#   changing to a fast flip-flop). The flavour keeps footprint and pins, so
+#   no wire moves. A swap stays only where it raises the endpoint's slack and
+#   every pin of the register keeps 10 ps of hold at FF and its setup slack.
+#   P9's setup miss, the credit counter's path that crosses the partitions'
+#   row twice, read -1.8 ps here and at sign-off.
+# - A register's clock pin on a net that also drives clock buffers sees that
+#   net's far-end slew: P9's tree hung u_mgmt.u_in_slice.spare_data[31] on the
+#   ring clock's branch net, 70 um from its BUFx12, at 80.5 ps at TT against
+#   60 ps (83.8 ps at SS here; every other clock pin reads at most 41.5 ps).
+#   Such a pin moves to the output of the nearest buffer on the same net, a
+#   leaf like its neighbours', where its data pins keep 25 ps of hold for the
+#   leaf buffer's delay. Both nets are routed again.
+if {$::env(ECO_VT_STEP) eq "registers"} {
+  set clock_slew_target 50.0
+  set register_hold_floor 10.0
+  set sink_hold_floor 25.0
+  proc register_pins_slack {cell property direction} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne $direction || [get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set value [get_property $pin $property]
+      if {$value ne "" && $value ne "INF"} {
+        set worst [expr {min($worst, $value)}]
+      }
+    }
+    return $worst
+  }
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -scenes $ss -slack_max 0.0] {
+    set end_cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set launch ""
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        break
+      }
+      if {[get_full_name $inst] ne $end_cell && [regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+        set launch [get_full_name $inst]
+        break
+      }
+    }
+    lappend misses [get_full_name [$path_end pin]] $launch [expr {[$path_end slack] * 1e12}]
+  }
+  puts "[expr {[llength $misses] / 3}] setup misses at SS"
+  set swaps {}
+  foreach {end_name start_name slack} $misses {
+    set slash [string last / $end_name]
+    if {$slash < 0} {
+      puts [format "%s: %.1f ps of setup, a port" $end_name $slack]
+      continue
+    }
+    set end_cell [string range $end_name 0 [expr {$slash - 1}]]
+    set endpoint [get_pins [string map {[ \\[ ] \\]} $end_cell]/[string range $end_name [expr {$slash + 1}] end]]
+    set cells {}
+    foreach name [list $end_cell $start_name] {
+      if {$name ne ""} {
+        set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+        if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+          lappend cells $cell
+        }
+      }
+    }
+    foreach cell $cells {
+      set before [get_property $endpoint slack_max]
+      if {$before >= 0.0} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set twin [flavour $master -1]
+      if {$twin eq ""} {
+        continue
+      }
+      replace_cell $cell $twin
+      set after [get_property $endpoint slack_max]
+      set hold [expr {min([register_pins_slack $cell slack_min input], [register_pins_slack $cell slack_min output])}]
+      set setup [register_pins_slack $cell slack_max output]
+      if {$after <= $before || $hold < $register_hold_floor || $setup < min(0.0, $after)} {
+        replace_cell $cell $master
+        puts [format "%s: %s kept (slack %.1f to %.1f ps, hold %.1f ps)" [get_full_name $cell] $master $before $after $hold]
+        continue
+      }
+      lappend swaps [get_full_name $cell] $master $twin
+      puts [format "%s: %s to %s, %s from %.1f to %.1f ps, hold %.1f ps" \
+        [get_full_name $cell] $master $twin $end_name $before $after $hold]
+    }
+  }
+  set stream [open $out_dir/reports/${eco_tag}_register_swaps.txt w]
+  foreach {cell from to} $swaps {
+    puts $stream [list $cell $from $to]
+  }
+  close $stream
+  puts "FIGURE ${eco_tag}_register_swaps [expr {[llength $swaps] / 3}]"
+  puts [format "FIGURE ${eco_tag}_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+  puts [format "FIGURE ${eco_tag}_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+
+  set block [ord::get_db_block]
+  set moves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(DFF|SDF|fakeregfile)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_target} {
+      continue
+    }
+    set iterm [find_iterm $block [get_full_name $pin]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set distance 1e18
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[$other isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $inst
+      }
+    }
+    set hold [register_pins_slack $cell slack_min input]
+    if {$nearest eq "" || $hold < $sink_hold_floor} {
+      puts [format "%s: %.1f ps of clock slew, hold %.1f ps: no clock buffer on its net or no room" \
+        [get_full_name $pin] $slew $hold]
+      continue
+    }
+    set leaf [[$nearest findITerm Y] getNet]
+    lappend moves [get_full_name $pin] [$net getName] [$leaf getName]
+    puts [format "%s: %.1f ps of clock slew on %s, hold %.1f ps: to %s, %.1f um away" \
+      [get_full_name $pin] $slew [$net getName] $hold [$leaf getName] [expr {$distance / 1000.0}]]
+  }
+  set stream [open $out_dir/reports/${eco_tag}_clock_sinks.txt w]
+  foreach {pin from to} $moves {
+    puts $stream [list $pin $from $to]
+  }
+  close $stream
+  puts "FIGURE ${eco_tag}_clock_sinks_moved [expr {[llength $moves] / 3}]"
+  exit
+}
+
 # Slow down cells on hold misses where setup has room, then speed up cells on
 # setup misses where hold has room, nearest the endpoint first.
 set swaps {}

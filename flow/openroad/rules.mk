@@ -199,8 +199,14 @@ build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamp
 build/pbm/5_eco2.odb: build/pbm/5_eco.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash
 	@$(call eco_stage,build/pbm,ECO_ROUND=2 $(call top_stage,eco2,eco),eco2)
 
-build/pbm/final.odb: build/pbm/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
-	export FINAL_INPUT=5_eco2; $(call top_stage,final,final)
+# The top's third round: faster register flavours at the last setup misses
+# and clock pins moved off a branch net (P9: the credit counter's path at
+# -1.8 ps, and a ring-clock register at 80.5 ps of clock slew at TT).
+build/pbm/5_eco3.odb: build/pbm/5_eco2.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash
+	@$(call eco_stage,build/pbm,ECO_ROUND=3 $(call top_stage,eco3,eco),eco3)
+
+build/pbm/final.odb: build/pbm/5_eco3.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
+	export FINAL_INPUT=5_eco3; $(call top_stage,final,final)
 
 build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
 	$(call top_stage,report,report)
@@ -209,7 +215,7 @@ build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) flow/openroad/picture.py build/pbm/3_place.def $@ \
 	  $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 final,build/pbm/$(stage).odb)
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 5_eco3 final,build/pbm/$(stage).odb)
 
 # routed layout pictures
 $(call partition_files,final.png): build/%/final.png: build/%/final.odb build/stamps/picture.py.hash
