@@ -442,12 +442,10 @@ Two more checks failed in the same run:
 The slow clock pin hangs on the ring clock's leaf net
 ``clknet_1_0__leaf_mgmt_clk_regs``, whose BUFx12 stands in the north corridor
 (40, 113 um) and whose ten registers lie in the ring-node region at x 9 to
-14 um, y 71 to 108 um. The ir check spreads each partition's power over the
-M6-to-M7 cuts on its pins (the 255 cuts inside ``u_bank1`` carry its
-105.7 mA in ``ir/VDD.current.csv``) and feeds the top at its M7 straps; its
-worst nodes lie at the middle of a bank. P7's run of the command read 0.59%.
-Both are new in P9 and have rows in ``signoff/pending``; neither has had an
-attempt.
+14 um, y 71 to 108 um. The ir check feeds the top at its M7 straps, and its
+worst nodes lie at the middle of a bank; P7's run of the command read 0.59%.
+Where the current enters is read in P10 below. Both misses are new in P9 and
+have rows in ``signoff/pending``.
 
 The useful skew mended the four counters that it buffered; the two that it
 left miss at sign-off by what its session read (-1.8 ps). The path launches

@@ -87,21 +87,26 @@ check-cases:
 	@grep '^FAIL' build/cases/b0_slack.log | sed 's/^/  /'
 	@echo "check-cases: PASS: every check failed its bad input"
 
-# B0 against A0 on M1 and every layer under it
-XOR_LEVELS := $(B0_ECO_LEVELS)
+# B0 against A0 on M1 and every layer under it. The top XORs each partition
+# in its own cell and the rest of the die without them, since a flat XOR of
+# the whole die did not end in 25 minutes; B0 without the bank change is the
+# top of build/b0_bank_a0.
+XOR_LEVELS := $(B0_ECO_LEVELS) pbm
+XOR_BLOCKS_pbm := $(foreach level,$(PARTITIONS),--blocks $(level))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: xor-check xor-check-case $(foreach level,$(XOR_LEVELS),xor-check-$(level))
+.PHONY: xor-check xor-check-case $(foreach level,$(XOR_LEVELS),xor-check-$(level)) xor-check-pbm-b0_bank_a0
 
-xor-check: $(foreach level,$(XOR_LEVELS),xor-check-$(level))
+xor-check: $(foreach level,$(XOR_LEVELS),xor-check-$(level)) xor-check-pbm-b0_bank_a0
 
 define xor_rules
-xor-check-$(1): build/$(1)/final.gds build/b0/$(1)/final.gds
-	@mkdir -p build/b0/$(1)/reports
-	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py build/$(1)/final.gds build/b0/$(1)/final.gds \
-	  --out build/b0/$(1)/reports/xor_base.gds > build/b0/$(1)/reports/xor_base.log 2>&1; \
-	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)' build/b0/$(1)/reports/xor_base.log; exit $$$$status
+xor-check-$(1)$(3): build/$(1)/final.gds build/$(2)/$(1)/final.gds
+	@mkdir -p build/$(2)/$(1)/reports
+	$(KLAYOUT_PYTHON) scripts/xor_base_layers.py $(XOR_BLOCKS_$(1)) build/$(1)/final.gds build/$(2)/$(1)/final.gds \
+	  --out build/$(2)/$(1)/reports/xor_base.gds > build/$(2)/$(1)/reports/xor_base.log 2>&1; \
+	  status=$$$$?; grep -E '^(FIGURE|PASS|FAIL)' build/$(2)/$(1)/reports/xor_base.log; exit $$$$status
 endef
-$(foreach level,$(XOR_LEVELS),$(eval $(call xor_rules,$(level))))
+$(foreach level,$(XOR_LEVELS),$(eval $(call xor_rules,$(level),b0,)))
+$(eval $(call xor_rules,pbm,b0_bank_a0,-b0_bank_a0))
 
 # Pass on a B0 stream that differs on V1 and M2 only, and fail on one with an
 # M1 rail moved, for that reason.
@@ -122,4 +127,11 @@ xor-check-case:
 	@grep -q 'FAIL: M1/drawing 19/0 differs: 2 XOR polygons' build/cases/xor_moved_m1.log \
 	  || { tail -n 20 build/cases/xor_moved_m1.log; echo "xor-check-case: FAIL: not failed for the moved M1 rail"; exit 1; }
 	@grep '^FAIL' build/cases/xor_moved_m1.log | sed 's/^/  /'
-	@echo "xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail"
+	@echo "xor-check-case: b0_moved_m1.gds with the NAND2 cell as a block"
+	@if $(KLAYOUT_PYTHON) scripts/xor_base_layers.py --blocks NAND2x1_ASAP7_75t_R build/cases/xor/a0.gds \
+	    build/cases/xor/b0_moved_m1.gds > build/cases/xor_moved_m1_blocks.log 2>&1; then \
+	  echo "xor-check-case: FAIL: a moved M1 rail passed the XOR with a block"; exit 1; \
+	fi
+	@grep -q 'FAIL: M1/drawing 19/0 differs: 2 XOR polygons' build/cases/xor_moved_m1_blocks.log \
+	  || { tail -n 20 build/cases/xor_moved_m1_blocks.log; echo "xor-check-case: FAIL: not failed for the moved M1 rail"; exit 1; }
+	@echo "xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail, flat and with a block"

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("revised", help="the B0 stream of the same level")
     parser.add_argument("--technology", default=KIT_TECHNOLOGY, help="the stream-out's technology template")
     parser.add_argument("--out", help="write the differences to this stream")
+    parser.add_argument("--blocks", action="append", default=[],
+                        help="a cell to XOR on its own, apart from the rest of the top (a partition); repeat for each")
     args = parser.parse_args()
     failures = []
 
@@ -47,29 +49,63 @@ def main():
     if reference[1].name != revised[1].name:
         failures.append(f"top cells differ: {reference[1].name} and {revised[1].name}")
 
-    # XOR each layer flat, shapes and texts both
+    # XOR each layer flat, shapes and texts both. A block is XORed in its own
+    # cell, once, and the top without the blocks' cells; the blocks'
+    # placements must then match.
     difference = db.Layout()
     difference.dbu = reference[0].dbu
     difference_top = difference.create_cell(reference[1].name + "_XOR")
     total = 0
-    for label, number, datatype in layers:
-        shapes_a, texts_a = layer_content(*reference, number, datatype)
-        shapes_b, texts_b = layer_content(*revised, number, datatype)
-        xor = shapes_a ^ shapes_b
-        text_changes = len(texts_a ^ texts_b)
-        count = xor.count() + text_changes
-        total += count
-        say(f"{label:16s} {number:3d}/{datatype:<3d} A0 {shapes_a.count():8d} shapes {len(texts_a):5d} texts, "
-            f"B0 {shapes_b.count():8d} shapes {len(texts_b):5d} texts, XOR {xor.count()} polygons "
-            f"{xor.area() * difference.dbu ** 2:.4f} um2 {text_changes} texts")
-        if count:
-            failures.append(f"{label} {number}/{datatype} differs: {xor.count()} XOR polygons, "
-                            f"{text_changes} texts, first at {first_box(xor, difference.dbu)}")
-            difference_top.shapes(difference.layer(number, datatype)).insert(xor)
-        if label in CELL_LAYERS and shapes_a.is_empty():
-            failures.append(f"{label} {number}/{datatype} not found in {args.reference}")
+    parts = [(reference[1].name, [])] if not args.blocks else [(reference[1].name, args.blocks)]
+    for block in args.blocks:
+        placements = [block_placements(*stream, block, failures) for stream in (reference, revised)]
+        say(f"block {block}: {len(placements[0])} placements in A0, {len(placements[1])} in B0")
+        if placements[0] != placements[1]:
+            failures.append(f"block {block} is placed differently")
+        parts.append((block, []))
+    for cell_name, skipped in parts:
+        if cell_name != reference[1].name:
+            say(f"block {cell_name}:")
+        elif skipped:
+            say(f"{cell_name} without {' '.join(skipped)}:")
+        for label, number, datatype in layers:
+            shapes_a, texts_a = layer_content(*reference, number, datatype, cell_name, skipped)
+            shapes_b, texts_b = layer_content(*revised, number, datatype, cell_name, skipped)
+            xor = shapes_a ^ shapes_b
+            text_changes = len(texts_a ^ texts_b)
+            count = xor.count() + text_changes
+            total += count
+            say(f"{label:16s} {number:3d}/{datatype:<3d} A0 {shapes_a.count():8d} shapes {len(texts_a):5d} texts, "
+                f"B0 {shapes_b.count():8d} shapes {len(texts_b):5d} texts, XOR {xor.count()} polygons "
+                f"{xor.area() * difference.dbu ** 2:.4f} um2 {text_changes} texts")
+            where = "" if cell_name == reference[1].name else f"{cell_name}: "
+            if count:
+                failures.append(f"{where}{label} {number}/{datatype} differs: {xor.count()} XOR polygons, "
+                                f"{text_changes} texts, first at {first_box(xor, difference.dbu)}")
+                difference_top.shapes(difference.layer(number, datatype)).insert(xor)
+            if label in CELL_LAYERS and shapes_a.is_empty() and not skipped:
+                failures.append(f"{where}{label} {number}/{datatype} not found in {args.reference}")
     say(f"FIGURE xor_base_differences {total}")
     finish(failures, args, difference if total else None)
+
+
+def block_placements(layout, top, block, failures):
+    """Every placement of a block under the top, as transformations."""
+    cell = layout.cell(block)
+    if cell is None:
+        failures.append(f"no block {block} in the stream")
+        return []
+    found = []
+    iterator = top.begin_instances_rec()
+    iterator.targeted_instances = [cell.cell_index()]
+    iterator.all_targets_enabled = False
+    while not iterator.at_end():
+        if iterator.inst_cell().cell_index() == cell.cell_index():
+            found.append(str(iterator.trans() * iterator.inst_trans()))
+        iterator.next()
+    if not found:
+        failures.append(f"block {block} is not placed under the top")
+    return sorted(found)
 
 
 def base_layers(technology, failures):
@@ -116,15 +152,25 @@ def read_stream(path, failures):
     return layout, tops[0]
 
 
-def layer_content(layout, top, number, datatype):
-    """Flat shapes and texts of one layer, empty where the stream lacks it."""
+def layer_content(layout, top, number, datatype, cell_name, skipped):
+    """Flat shapes and texts of one layer under a cell, without the skipped
+    cells, empty where the stream lacks the layer."""
     index = layout.find_layer(number, datatype)
-    if index is None:
+    cell = layout.cell(cell_name)
+    if index is None or cell is None:
         return db.Region(), set()
-    shapes = db.Region(top.begin_shapes_rec(index))
+
+    def shapes_under():
+        iterator = cell.begin_shapes_rec(index)
+        blocked = [layout.cell(name).cell_index() for name in skipped if layout.cell(name) is not None]
+        if blocked:
+            iterator.unselect_cells(blocked)
+        return iterator
+
+    shapes = db.Region(shapes_under())
     shapes.merge()
     texts = set()
-    for text in db.Texts(top.begin_shapes_rec(index)).each():
+    for text in db.Texts(shapes_under()).each():
         texts.add((text.string, text.x, text.y))
     return shapes, texts
 

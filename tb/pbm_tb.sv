@@ -3509,7 +3509,9 @@ module pbm_tb;
   // rows then, one a cycle, so counts of 4 wait for them. One more transmit
   // each follows. PENDING of every queue must read 0 once the block is quiet,
   // and with every class at a threshold of 1 a request to each queue then
-  // finds the count exact.
+  // finds the count exact. A verdict shows a wrong count only when the
+  // threshold falls between it and the right one, so COUNT is read as well
+  // for the eight highest rows of each macro, which hold their 4 longest.
   task automatic lanes_sweep();
     int port = 50;
     int block = 170;
@@ -3554,6 +3556,12 @@ module pbm_tb;
       for (int k = q; k < q + 64; k++) reg_check(32'h0001_0000 + k * 4 + 3);
       ring_sync();
     end
+
+    note("COUNT of the highest rows of every macro read back");
+    for (int m = 0; m < 8; m++) begin
+      for (int row = 56; row < 64; row++) reg_check(32'h0001_0000 + row_queue(m, row) * 4);
+    end
+    ring_sync();
 
     note("a request to every queue against a threshold of 1");
     for (int c = 0; c < CLASSES; c++) reg_write(32'h0002_0000 + c, 12);
