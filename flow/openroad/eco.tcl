@@ -163,19 +163,14 @@ if {$eco_round == 3} {
 puts "FIGURE ${eco_tag}_register_swaps $register_swaps"
 puts "FIGURE ${eco_tag}_clock_sinks_moved $clock_sinks_moved"
 
-# Put delay buffers ahead of the endpoints that the swaps left short of hold,
-# and route their nets again (An Efficient Timing Closure Methodology in ASIC
+# Put delay buffers ahead of the endpoints that the swaps, or in the third
+# round the clock sinks' moves, left short of hold, and route their nets
+# again (An Efficient Timing Closure Methodology in ASIC
 # ECO Step, section 3.3.2, on inserting delay cells in the ECO step).
 set hold_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set hold_buffers 0
-# (the third round's session lists no hold pins)
-set hold_lines {}
-if {$eco_round < 3} {
-  set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt]
-  set hold_lines [split [read $stream] "\n"]
-  close $stream
-}
-foreach line $hold_lines {
+set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt]
+foreach line [split [read $stream] "\n"] {
   if {[llength $line] != 2} {
     continue
   }
@@ -203,6 +198,7 @@ foreach line $hold_lines {
   }
   $iterm connect $net
 }
+close $stream
 puts "FIGURE ${eco_tag}_hold_buffers $hold_buffers"
 
 # Delay buffers at the clock pins of the registers that the hold session

@@ -354,12 +354,14 @@ puts "FIGURE ${eco_tag}_usc_registers [dict size $usc]"
 #   ring clock's branch net, 70 um from its BUFx12, at 80.5 ps at TT against
 #   60 ps (83.8 ps at SS here; every other clock pin reads at most 41.5 ps).
 #   Such a pin moves to the output of the nearest buffer on the same net, a
-#   leaf like its neighbours', where its data pins keep 25 ps of hold for the
-#   leaf buffer's delay. Both nets are routed again.
+#   leaf like its neighbours', and its data pins get delay buffers where they
+#   would keep less than 10 ps of hold once the clock comes later. Both nets
+#   are routed again.
 if {$::env(ECO_VT_STEP) eq "registers"} {
   set clock_slew_target 50.0
   set register_hold_floor 10.0
-  set sink_hold_floor 25.0
+  set sink_hold_floor 10.0
+  set hold_pins {}
   proc register_pins_slack {cell property direction} {
     set worst 1e9
     foreach pin [get_pins -of_objects $cell] {
@@ -469,23 +471,60 @@ if {$::env(ECO_VT_STEP) eq "registers"} {
         set nearest $inst
       }
     }
-    set hold [register_pins_slack $cell slack_min input]
-    if {$nearest eq "" || $hold < $sink_hold_floor} {
-      puts [format "%s: %.1f ps of clock slew, hold %.1f ps: no clock buffer on its net or no room" \
-        [get_full_name $pin] $slew $hold]
+    if {$nearest eq ""} {
+      puts [format "%s: %.1f ps of clock slew, no clock buffer on its net" [get_full_name $pin] $slew]
+      continue
+    }
+
+    # Shift the register's data pins by the clock's move. A branch pin sees
+    # the clock well before the leaves: P10's move took the ring register
+    # from 174.5 ps to the leaves' 213 ps at SS, and sign-off then read
+    # -8.0 ps of hold at FF on its input from mgmt_in_data[31], where this
+    # session had read 29.8 ps before the move. The leaf's arrival is taken
+    # at its buffer's output, plus 5 ps of wire.
+    set leaf_pin [get_pins [string map {[ \\[ ] \\]} [$nearest getName]]/Y]
+    set shift [expr {[get_property $leaf_pin arrival_max_rise] + 5.0 - [get_property $pin arrival_max_rise]}]
+    set pins {}
+    set room 1
+    foreach data [get_pins -of_objects $cell] {
+      if {[get_property $data direction] ne "input" || [get_property $data lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set hold [get_property $data slack_min]
+      if {$hold eq "" || $hold eq "INF" || $hold - $shift >= $sink_hold_floor} {
+        continue
+      }
+      set count [expr {int(ceil(($sink_hold_floor + $shift - $hold) / 10.0))}]
+      if {$count > 4 || [get_property $data slack_max] < 30.0 * $count + 20.0} {
+        set room 0
+      }
+      lappend pins [get_full_name $data] $count
+      puts [format "  %s: hold %.1f ps, %.1f ps after the clock's move: %d delay buffers" \
+        [get_full_name $data] $hold [expr {$hold - $shift}] $count]
+    }
+    if {!$room} {
+      puts [format "%s: %.1f ps of clock slew, no room for the hold buffers of a %.1f ps later clock" \
+        [get_full_name $pin] $slew $shift]
       continue
     }
     set leaf [[$nearest findITerm Y] getNet]
     lappend moves [get_full_name $pin] [$net getName] [$leaf getName]
-    puts [format "%s: %.1f ps of clock slew on %s, hold %.1f ps: to %s, %.1f um away" \
-      [get_full_name $pin] $slew [$net getName] $hold [$leaf getName] [expr {$distance / 1000.0}]]
+    lappend hold_pins {*}$pins
+    puts [format "%s: %.1f ps of clock slew on %s: to %s, %.1f um away, %.1f ps later" \
+      [get_full_name $pin] $slew [$net getName] [$leaf getName] [expr {$distance / 1000.0}] $shift]
   }
   set stream [open $out_dir/reports/${eco_tag}_clock_sinks.txt w]
   foreach {pin from to} $moves {
     puts $stream [list $pin $from $to]
   }
   close $stream
+  set stream [open $out_dir/reports/${eco_tag}_hold_pins.txt w]
+  foreach {pin count} $hold_pins {
+    puts $stream "$pin $count"
+  }
+  close $stream
   puts "FIGURE ${eco_tag}_clock_sinks_moved [expr {[llength $moves] / 3}]"
+  puts "FIGURE ${eco_tag}_hold_pins [expr {[llength $hold_pins] / 2}]"
   exit
 }
 
