@@ -169,5 +169,16 @@ an M1 rail by one track. The first passes and the second fails:
      FAIL: M1/drawing 19/0 differs: 2 XOR polygons, 0 texts, first at (0.000, 0.800) um
    xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail
 
+With ``--blocks NAME`` (repeatable) the script XORs each named cell on its
+own and the rest of the top without those cells, and checks that each
+block's placements agree in both streams. The top's XOR uses it for the two
+partitions, since a flat XOR of the whole top did not end in 25 minutes. The
+same case run with the NAND2 cell as a block fails on the moved rail too:
+
+::
+
+   xor-check-case: b0_moved_m1.gds with the NAND2 cell as a block
+   xor-check-case: PASS: the XOR passed the V1 and M2 change and failed the moved M1 rail, flat and with a block
+
 Its first run on a real pair, the bank's A0 and B0 streams, failed too; the
 record is :doc:`b0_layout`.

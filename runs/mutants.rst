@@ -400,3 +400,28 @@ changed testbench without change (``make b0-src``), and ``make b0-bench``
 passes its 12 runs, which do not include ``lanes``. Only the mutants check was
 run: coverage, the gate-level runs and other draws (``--seed``) were not run
 with the new case.
+
+B0 tally survivor 28
+--------------------
+
+The B0 tally's mutants check (``signoff/pbm_tally_b0.toml``, run E11) left
+mutant 28, which clears bit 2 of ``g_macro[7].u_lane``'s pending count on row
+63. The sweep of the ``lanes`` run holds 4 decrements on that row for 33
+cycles, and the mutant drops them. ``PENDING`` reads 0 with or without the
+mutant once the hold ends, so only the count shows it. On A0 the verdict
+check catches it at queue 511, because the lost decrements lift the count
+over the threshold. On B0 the 16-cell floor admits the request either way,
+so no B0 check read the count.
+
+Commit ``0d4a3ce`` adds a phase at the end of ``lanes`` that reads ``COUNT``
+of rows 56 to 63 of every macro and compares each with the reference model.
+The mutant, emulated in a copy of the RTL, then fails ``lanes`` on A0 and on
+B0, and so do the same fault on macro 0 row 63, macro 3 row 56 and macro 5
+row 60. All twelve runs pass on A0 and on B0 without it, and ``lanes``
+grows from 61,523 to 64,046 cycles (about 1.1 s). The mutants checks of
+both revisions on this bench are in the release build's runs.
+
+While the phase was tried over seeds, ``lanes`` failed at ``+seed=2`` (and
+the bench before it at seed 102, 1 of 120 seeds each). The cause is the
+reference model's order at an empty queue, not the block: see the row
+``bench_seed_lanes`` in ``signoff/pending``.

@@ -472,6 +472,57 @@ top's own arrivals spread 81.0 ps against the bank's 65.6 ps.
    (``flow/openroad/picture.py`` on its final DEF).
 
 
+P10: the third ECO round
+------------------------
+
+Run P10 adds a third round to the top's ECO stage (commit ``00b988f``, with
+the hold fix of ``f38d52c``) on P9's second-round database, at eight threads.
+Its session read two setup misses at SS and one clock pin over the slew
+limit, and made three kinds of change:
+
+* The capture registers ``g_rcl_credit[3].count[3]`` and ``count[2]`` go
+  from SDFHx1 in LVT to SLVT (An Efficient Timing Closure Methodology in ASIC
+  ECO Step, section 3.2.2), which took them from -1.8 to +2.4 ps and from
+  -0.9 to +4.4 ps. Swapping only the launch register gained 1.7 ps, so both
+  ends are swapped.
+* The clock pin of ``spare_data[31]``, at 83.8 ps of slew at SS (80.5 ps at
+  TT) on the branch net ``clknet_1_0__leaf_mgmt_clk_regs``, whose BUFx12
+  drives eight leaf BUFx8 and this one register, moves to the leaf net
+  ``clknet_leaf_14_mgmt_clk_regs``, 7.0 um away. It then sees the clock
+  58.8 ps later at SS. Every other clock pin of the top stays at or under
+  32 ps at TT (41.5 ps at SS).
+* The later clock costs hold at the moved register's data pins. A first
+  attempt (P10a) guarded them with 25 ps only and read -8.0 ps of hold at FF
+  in ``func`` and ``shift`` at sign-off, from ``mgmt_in_data[31]`` to
+  ``spare_data[31]/D``. The round now shifts each such pin by the clock's
+  arrival at the new leaf buffer's output plus 5 ps, and puts BUFx2 delay
+  buffers on a data pin whose hold less that shift is under 10 ps: four on
+  D (29.8 to -28.9 ps before the buffers) and four on SI (34.6 to -24.2 ps),
+  with 840 ps of setup left at D.
+
+::
+
+   eco3:   2 setup misses at SS, 2 register swaps (LVT to SLVT), 1 clock pin moved,
+           8 hold buffers; route 163, 90, 88, 3, 3, 0 markers (about 40 minutes)
+   final:  7 stubs beside a marker, 2 moved and 5 taken off
+
+On P10a the B0 top's sign-off run read the clocks check passing on all 16
+items, with the hold miss above. P10 itself reached its GDS, but its sign-off
+run was stopped with the machine before it ended, and its databases were
+lost, so P10 has no verdict. The top's figures of record come from the
+release build below, which runs every level from an empty build folder.
+
+The ir check of the sign-off command (version 1.6d) was read again on P9's
+``ir`` folder. It puts each partition's current into one column of nodes
+under the partition's centre: the tally's 17 M6 straps carry 6.665 mA each
+at x 311.616 um, and ``u_bank1``'s carry 6.2 mA each at x 151.902 um (3.54
+mA to the west and 2.68 mA to the east), 2.3 um from the nearest VDD M7
+strap. No grid carries a partition's current that way, so the rows
+``pbm:ir:drop/VDD`` and ``pbm:ir:drop/VSS`` in ``signoff/pending`` keep
+their 'tool:' reasons, and ``scripts/ir_spread.py``, with each partition's
+power spread over its own M6 supply pins, stands in (0.40% on VDD and 0.41%
+on VSS on P9).
+
 What is not checked
 -------------------
 
