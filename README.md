@@ -14,29 +14,36 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Both partitions are signed off: the sign-off command's whole run says
-`SIGNOFF PASS` on `pbm_bank` (run B17: B16's whole flow from synthesis, then
-the ECO stage's second round of commit `46bc9bb`) and on `pbm_tally` (run
-T14: T12's whole flow, then the same second round). B0 of both partitions is
-laid out on them with an empty base-layer XOR (runs E12 and E11), and both
-sign off (`SIGNOFF PASS` on `pbm_bank_b0` and `pbm_tally_b0`, 29 checks each)
-with A0's twelve bench runs; the tally's first run had failed its mutants
-check, since the B0 design files' bench lists lacked A0's `lanes` run (fixed
-in `5e97475`). The top is not signed off: its run on these partitions (P9) was routed and
-repaired, and the sign-off command fails it on three checks: setup by 1.8 ps
-at two of the walker's credit counter bits, clock slew at one register of the
-ring clock, and static IR drop 0.2 points over the top's 1.5%
-(`runs/top_clock.rst`). The figures below come from the runs that each row names (`runs/runs.rst`);
-each run's record names the flow commit that made it. The picture above is
-the top of run P9.
+Release 1.0 is being built from commit `f38d52c` (its flow, RTL and
+testbench), from an empty build folder on a new machine (`runs/release.rst`).
+In that build every level reaches its GDS, and:
+
+- both partitions sign off again with every recorded figure equal to their
+  runs of record B17 and T14 (runs B18 and T15), and so do their B0 runs
+  (E13 and E14, 29 checks each, A0 and B0 base-layer XOR empty);
+- the top (run P11, with the ECO stage's third round) meets setup at SS
+  (+2.6 ps) and hold at FF (+5.1 ps) and the clock slew limit, so the
+  sign-off command's first run failed only on the three pending rows that
+  still listed those misses (commit `f889366` removes them);
+- the top's static IR drop stays open on two 'tool:' rows: the command
+  (version 1.6d) still feeds each partition's current at one column under
+  its centre, where no grid would carry it, and reads 1.71% and 1.75% against
+  1.5%. The project's own estimate with each partition's power spread over
+  its M6 supply pins (`make check-ir-spread`) stands in.
+
+The top's and the B0 top's sign-off runs on commit `f889366`, the top's own
+checks and `signoff run --release` were still to come when these figures
+were written (`runs/release.rst` says which ended). The picture above is
+the top of run P11.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | GDS and views (B17) | SIGNOFF PASS, 28 checks (B17; also B13 to B16) | nothing |
-| `pbm_bank_b0` | GDS and views on B17 (E12) | SIGNOFF PASS, 29 checks (E12 with A0's twelve runs; E9 on B16) | nothing |
-| `pbm_tally` | GDS and views (T14) | SIGNOFF PASS, 28 checks (T14; OPEN in T12, FAIL in T10, T11) | nothing |
-| `pbm_tally_b0` | GDS and views on T14 (E11) | SIGNOFF PASS, 29 checks (E11 with A0's twelve runs; FAIL in its first run, whose bench lacked `lanes`) | nothing; mutant 28 survives unanswered |
-| `pbm` | GDS and views on B17 and T14 (P9) | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks (P9) | setup at SS by 1.8 ps at `u_walker.g_rcl_credit[3].u_credit.count[3]` (2 of 6,848 endpoints); clock slew 80.5 ps at TT at one `mgmt_clk` register (limit 60); IR drop 1.71% and 1.75% (limit 1.5%) |
+| `pbm_bank` | GDS and views (B18, equal to B17) | SIGNOFF PASS, 28 checks | nothing |
+| `pbm_bank_b0` | GDS and views on B18 (E13) | SIGNOFF PASS, 29 checks | nothing |
+| `pbm_tally` | GDS and views (T15, equal to T14) | SIGNOFF PASS, 28 checks | nothing |
+| `pbm_tally_b0` | GDS and views on T15 (E14) | SIGNOFF PASS, 29 checks; mutant 28 now caught | nothing |
+| `pbm` | GDS and views on B18 and T15 (P11) | SIGNOFF FAIL on `f38d52c` (slack and clocks on stale pending rows only; ir open) | IR drop 1.71% and 1.75% (limit 1.5%, 'tool:' rows) |
+| `pbm_b0` | GDS and views on E13 and E14 | not ended in this build's first pass | see `runs/release.rst` |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -49,8 +56,8 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top -1.8 ps (2 endpoints) | B17, T14, P9 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.8 ps | B17, T14, P9 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +2.6 ps | B18, T15, P11 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.1 ps | B18, T15, P11 |
 | flat timing across the hierarchy | met | P9 with B17 and T14: hold meets at FF in both modes; setup at SS -1.8 ps at the walker and -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode | P9 |
 | top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 616.6 ps; partitions' registers 634.1 to 647.6 ps, three more than 20 ps after; the top's arrivals spread 81.0 ps against the bank's 65.6 ps | P9 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.1 ps, tally compare 319.8 ps, routed and extracted | B14, T10 |
@@ -63,7 +70,7 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B17, T14); the top P9 fails it at 1.71% (VDD, at `u_bank1`) and 1.75% (VSS, at `u_bank3`), with each partition's power spread over the cuts on its M6 pins (trial P7 read 0.59%); top and worst partition added: 2.31% (VDD) and 2.40% (VSS) against 3% (`make check-ir-sum`) | B17, T14, P9 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B17, T14); the top fails it at 1.71% (VDD, at `u_bank1`) and 1.75% (VSS, at `u_bank3`), where the command puts each partition's current into one column under its centre ('tool:' rows); the project's estimate with each partition's power spread over its M6 supply pins reads 0.40% and 0.41% (P9); top and worst partition added: 2.31% (VDD) and 2.40% (VSS) against 3% (`make check-ir-sum`, P9) | B17, T14, P9, P11 |
 | spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.90%, every tiled square served; spare pins without a VIA12: bank 1, tally 35 | B9, B15, T11 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | bank 2 (longest 837), tally 12 (longest 732), top 4 of 665 and 1 of 416 | B9, T7, D1 |
@@ -73,53 +80,42 @@ at freeze).
 
 ## Open
 
-- The top is not signed off. P9, the top on B17 and T14, routed with no
-  violation; its ECO stage's first round read the clock roots at 576.6 to
-  656.6 ps at SS on the routed wires (57 pads) and, after its swaps, six of
-  the walker's reclaim credit counters up to 17.8 ps short of setup. The
-  cause is placement: one counter (`g_rcl_credit[3]`) sits in the north
-  corridor and the rest of the walker in the south, so the path crosses the
-  partitions' row twice (798 ps of data) and its launch and capture clocks
-  part after the trunk's sixth buffer. The second round (commit `2139f86`)
-  puts delay buffers at the clock pins of such endpoint registers where
-  their launches and hold have room (An Efficient Timing Closure Methodology
-  in ASIC ECO Step, section 3.2.1); in P9 it chose four registers (six
-  buffers) and left `g_rcl_credit[3]`'s two counters 1.8 and 0.9 ps short,
-  whose own launches miss. Keeping the walker in one corridor is the fix at
-  the cause, not made. P9's first-round database had its eight clock pads of
-  `u_mgmt`'s clock gates renamed by a one-off script to the names that the
-  corrected stage gives (commit `f332463`), since the backslashes in their
-  names stopped the second round's SPEF reader. The own checks on P9
-  (`top_clock_match`, `flat_timing` in `signoff/pending`): three partitions'
-  registers see the clock 21.9 to 31.0 ps after the top's, and flat timing
-  adds -17.0 ps at `u_bank0`'s first scan flop from `scan_in[1]` in func mode.
-- The top's other two sign-off misses in P9, each first seen there and not
-  yet attempted: clock slew of 80.5 ps at TT (limit 60) at one register of
-  the ring clock, whose leaf net runs from its buffer in the north corridor
-  to ten registers in the ring-node region, and static IR drop of 1.71%
-  (VDD) and 1.75% (VSS) against the top's 1.5%, where the command spreads
-  each partition's power over the M6-to-M7 cuts on its pins (trial P7 read
-  0.59%). The project's own estimate with the partitions' power on their
-  pins reads 0.40% and 0.41%, and the sum of top and partition stays under
-  3% (2.31%, 2.40%).
-- B0: both partitions' B0 sign off with A0's twelve bench runs (E11, E12);
-  the tally's mutants check passes with survivor 28 of B0's draw (bit 2 of a
-  pending count in macro 7's lane), which needs a better test. The B0 top's stream and views are built (`make
-  build/b0/pbm/final.gds`), but it has no sign-off run, and a flat XOR of the
-  top's B0 stream against A0's did not end in 25 minutes. `make handoff`
-  gathers both revisions from these builds (A0 41 files, B0 46), which are
-  not signed off at the top. B0 without the bank change and release 1.0 are
-  not done.
+- The top is not signed off. Its static IR drop reads 1.71% (VDD) and
+  1.75% (VSS) against the top's 1.5% in the sign-off command's ir check,
+  which puts each partition's whole current into one column of nodes under
+  the partition's centre and feeds it to the M6 pin straps at that one
+  point (`runs/top_clock.rst`, P10). The rows `pbm:ir:drop/VDD` and
+  `pbm:ir:drop/VSS` in `signoff/pending` keep 'tool:' reasons. The check read
+  the same figures again on the release build's top (P11). `scripts/ir_spread.py` (`make check-ir-spread`) stands in: it
+  spreads each partition's power over its own M6 supply pins and reads
+  0.40% and 0.41% on P9.
+- The top's setup margin is thin (+2.6 ps at SS). The walker's reclaim
+  credit counter `g_rcl_credit[3]` sits in the north corridor while the rest
+  of the walker sits in the south, so its paths cross the partitions' row
+  twice. The ECO stage's third round mends them with faster register
+  flavours at both ends (An Efficient Timing Closure Methodology in ASIC ECO
+  Step, section 3.2.2). Keeping the walker in one corridor at placement is
+  the fix at the cause, not made.
+- The own checks that need the top's sign-off outputs (flat timing, the
+  top's clock match, the IR sum and spread) have figures from P9 only
+  (`top_clock_match` and `flat_timing` rows in `signoff/pending`); on P11
+  they run after its sign-off run (`runs/release.rst`).
+- B0: both partitions' B0 sign off on the release build (E13, E14), and the
+  B0 tally's mutants check now catches mutant 28 with the `lanes` run's new
+  `COUNT` phase (`runs/mutants.rst`). The B0 top's sign-off run and the run
+  of B0 without the bank change had not ended when these figures were
+  written. Release 1.0 is not recorded, and `signoff run --release` was not
+  run on any level.
+- The `lanes` run fails at `+seed=2` (1 of 120 seeds, A0 and B0 alike): the
+  reference model clamps a decrement at an empty queue before it applies an
+  admission accepted just ahead of it, where the block applies the admission
+  first (`bench_seed_lanes` in `signoff/pending`). The default seed, which
+  sign-off runs, passes.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
   pass in the timer crashed it (an assertion in its edge table), so the drivers
   of pins near the slew limit are changed in the database instead.
-- B17 and T14 kept the first ECO round's database of B16 and T12: the
-  commits after `73080ed` change the first round's code only in names, and
-  the second round's useful skew finds no setup miss in either partition, so
-  their stages were marked current rather than run again. A build from an
-  empty folder runs them all.
 - The tally's routing needs about 25 GB at eight threads, and the final
   stage's router check needed 40 GB over the whole tally until it was split
   into strips.
@@ -188,8 +184,12 @@ partitions' sign-off runs on them pass (29 checks each); the tally's mutants
 check leaves mutant 28 of its draw (bit 2 of a pending count in macro 7's
 lane) with no answer yet. `make signoff` runs the three B0
 levels after their A0 levels, and B0 without the bank change at the top
-(function, equiv, frozen and timing). The B0 top, the
-hand-off of both revisions and release 1.0 are not done.
+(function, equiv, frozen and timing). The B0 top is A0's top
+with the B0 partitions' views and streams (`make build/b0/pbm/final.gds`),
+its base-layer XOR against A0 treats each partition as a block of its own
+(`runs/checks.rst`), and `make handoff` gathers both revisions. On the
+release build both B0 partitions sign off again (E13, E14); the B0 top's
+run is in `runs/release.rst`, and release 1.0 is not recorded.
 
 ## Using the repository
 
@@ -214,13 +214,14 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make flat-timing`, `make clock-trees`, `make corridors` | flat timing in `sta`, clock insertion and skew of each level, the top's corridor density |
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
 
-The sign-off command's ir check at the top put each partition's whole current
-into one node up to P4; on the trial top P7 it passes, and its 'tool:' row is
-dropped. `scripts/ir_spread.py` (`make check-ir-spread`) stays as the
-project's own estimate of the top's drop. It spreads each partition's power from its own run evenly over
-its M6 supply pins, sets the top's cells at their power from the top's run,
-solves the grid that OpenROAD exports in ngspice at the typical corner
-(0.70 V) and holds each rail to the top's 1.5%.
+The sign-off command's ir check at the top puts each partition's whole
+current into one column of nodes under the partition's centre, which no grid
+would carry, so the top's IR rows stay open with 'tool:' reasons.
+`scripts/ir_spread.py` (`make check-ir-spread`) stands in as the project's
+own estimate of the top's drop. It spreads each partition's power from its
+own run evenly over its M6 supply pins, sets the top's cells at their power
+from the top's run, solves the grid that OpenROAD exports in ngspice at the
+typical corner (0.70 V) and holds each rail to the top's 1.5%.
 
 Everything is built under `build/`. A stage is redone when the content of its
 scripts or inputs changes. `make signoff` takes hours and runs outside CI.
