@@ -585,6 +585,66 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - see record
      - see record
      - :doc:`top_clock`
+   * - P10
+     - ``pbm``
+     - third ECO round on P9 (register swaps, a clock pin moved off a branch net, hold buffers), GDS; sign-off run stopped with the machine, databases lost
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 (router)
+     - see record
+     - :doc:`top_clock`
+   * - B18
+     - ``pbm_bank``
+     - release build from an empty folder, commit ``f38d52c``, sign-off run: SIGNOFF PASS (every recorded figure equal to B17's)
+     - +18.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (deck)
+     - 1,409
+     - :doc:`release`
+   * - E13
+     - B0, ``pbm_bank`` (on B18)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS
+     - +18.6
+     - 0
+     - +1.5
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 1,409
+     - :doc:`release`
+   * - T15
+     - ``pbm_tally``
+     - release build, sign-off run: SIGNOFF PASS (every recorded figure equal to T14's)
+     - +5.3
+     - 0
+     - +2.4
+     - 0
+     - 0 (deck)
+     - 9,796
+     - :doc:`release`
+   * - E14
+     - B0, ``pbm_tally`` (on T15)
+     - B0 stage, GDS, XOR, sign-off run: SIGNOFF PASS, mutant 28 caught
+     - +5.1
+     - 0
+     - +2.4
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 9,796
+     - :doc:`release`
+   * - P11
+     - ``pbm``
+     - release build on B18 and T15, three ECO rounds, GDS, sign-off run: SIGNOFF FAIL (slack and clocks on stale pending rows only; ir open on 'tool:' rows)
+     - +2.6
+     - 0
+     - +5.1
+     - 0
+     - 0 (deck)
+     - 3,274
+     - :doc:`release`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.
