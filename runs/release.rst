@@ -80,11 +80,74 @@ still listed them, which are now removed. The ir check stays open on its two
 'tool:' rows, with the same figures as P9 (1.71% and 1.75%), since the top's
 grid and the partitions' power did not change.
 
+After commit ``f889366`` removed those rows, the whole run was made again
+on the same databases (``signoff run signoff/pbm.toml --record -j 5``, started at
+14:19 UTC):
+
+::
+
+   SIGNOFF OPEN pbm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+B0 top and B0 without the bank change
+-------------------------------------
+
+The B0 top's whole run (``signoff run signoff/pbm_b0.toml --record -j 5``,
+beside the top's) ended in SIGNOFF FAIL, 28 passed, on two checks:
+
+::
+
+   ERROR frozen  error run: frozen.start is the final layout itself
+   FAIL  ir      fail drop/VDD: 1.7144 % (at most 1.5), 12 mV at u_bank1 (151.902, 65.193)
+                 fail drop/VSS: 1.7464 % (at most 1.5), 12.2 mV at u_bank3 (561.888, 64.809)
+
+The B0 top's own layout is A0's, so its database and the ``[frozen]`` start
+are one layout, and the command refuses to compare a layout with itself. The
+ir figures are A0's, and ``signoff/pending`` lists them only under ``pbm``,
+not under ``pbm_b0``. Neither is fixed yet.
+
+B0 without the bank change (``-D revision=b0_bank_a0 --only
+function,equiv,frozen,timing -j 2``) passed equiv and timing and failed
+bench, coverage, mutants and gatesim on one run, and frozen as above:
+
+::
+
+   fail run/test=backpressure: BENCH FAIL [cycle 12543, 11147.78 ns] reclaim took 0.000 of the bank's
+        decrements while transmits waited in every cycle, after: FIGURE reclaim_share 0.000
+
+The B0 bench ends ``backpressure`` with the reclaim phase, which checks the
+bank change, so it cannot pass on A0 banks. That configuration needs the B0
+tally's bench without the bank's reclaim check.
+
+Own checks
+----------
+
+On the release build (``make`` targets run by hand from ``/work/release``'s
+commit, after the GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, every level
+     - PASS: bank 2 chains (longest 837), tally 12 (732), top 25 (837)
+   * - four-state reset, every level
+     - PASS
+   * - outline and channels, every level
+     - PASS
+   * - spares
+     - FAIL: pins without a VIA12, bank 1, tally 35, top 5 (as before, row ``spare_pin_vias``)
+   * - clock trees
+     - bank and tally PASS at SS and FF (insertion 293.1 ps, skew 65.6 and 53.8 ps at SS); top PASS at FF, FAIL at SS: the partitions' registers see ``clk`` at 637.2 to 650.5 ps against the top's 616.6 ps, and the top's arrivals spread 80.9 ps (limit 80)
+   * - base-layer XOR of A0 and B0
+     - PASS, 0 differences, on the bank, the tally and the top (with each partition XORed as a block of its own)
+
+Flat timing, the IR sum and the IR spread were not run on P11 before these
+figures were written.
+
 What this build does not show
 -----------------------------
 
-``signoff run --release`` was not run on any level in this session, since
-the top had not reached its sign-off. The release bars allow nothing open,
-and the top's two IR rows in ``signoff/pending`` stand open with 'tool:'
-reasons, so the top's release run can end no better than SIGNOFF FAIL until
-the command feeds a partition's current over its supply pins.
+``signoff run --release`` was not run on any level. Its bars allow nothing
+open, and the top's two IR rows stand open with 'tool:' reasons, so release
+1.0 is not recorded.

@@ -31,10 +31,12 @@ In that build every level reaches its GDS, and:
   1.5%. The project's own estimate with each partition's power spread over
   its M6 supply pins (`make check-ir-spread`) stands in.
 
-The top's and the B0 top's sign-off runs on commit `f889366`, the top's own
-checks and `signoff run --release` were still to come when these figures
-were written (`runs/release.rst` says which ended). The picture above is
-the top of run P11.
+On commit `f889366` the top's whole run ends in SIGNOFF OPEN, with only
+the ir check open. The B0 top fails on its frozen check (its layout is A0's
+own, and the command refuses to compare a layout with itself) and on ir,
+which `signoff/pending` lists for `pbm` only. `signoff run --release` was not
+run, so release 1.0 is not recorded. The picture above is the top of run
+P11.
 
 | level | stage reached | `signoff run` verdict | what fails |
 |---|---|---|---|
@@ -42,8 +44,8 @@ the top of run P11.
 | `pbm_bank_b0` | GDS and views on B18 (E13) | SIGNOFF PASS, 29 checks | nothing |
 | `pbm_tally` | GDS and views (T15, equal to T14) | SIGNOFF PASS, 28 checks | nothing |
 | `pbm_tally_b0` | GDS and views on T15 (E14) | SIGNOFF PASS, 29 checks; mutant 28 now caught | nothing |
-| `pbm` | GDS and views on B18 and T15 (P11) | SIGNOFF FAIL on `f38d52c` (slack and clocks on stale pending rows only; ir open) | IR drop 1.71% and 1.75% (limit 1.5%, 'tool:' rows) |
-| `pbm_b0` | GDS and views on E13 and E14 | not ended in this build's first pass | see `runs/release.rst` |
+| `pbm` | GDS and views on B18 and T15 (P11) | SIGNOFF OPEN, 28 passed, ir open (`f889366`) | IR drop 1.71% and 1.75% (limit 1.5%, 'tool:' rows) |
+| `pbm_b0` | GDS and views on E13 and E14 | SIGNOFF FAIL, 28 passed; failed: frozen, ir | frozen refuses A0's own layout as the start; ir as A0's, not listed as pending for `pbm_b0`; B0 without the bank change fails the bench's reclaim check (`runs/release.rst`) |
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -96,15 +98,16 @@ at freeze).
   flavours at both ends (An Efficient Timing Closure Methodology in ASIC ECO
   Step, section 3.2.2). Keeping the walker in one corridor at placement is
   the fix at the cause, not made.
-- The own checks that need the top's sign-off outputs (flat timing, the
-  top's clock match, the IR sum and spread) have figures from P9 only
-  (`top_clock_match` and `flat_timing` rows in `signoff/pending`); on P11
-  they run after its sign-off run (`runs/release.rst`).
+- The top's clock match misses on P11 as on P9: the partitions' registers
+  see `clk` at 637.2 to 650.5 ps at SS against the top's 616.6 ps, and the
+  top's own arrivals spread 80.9 ps (`make clock-trees`, row
+  `top_clock_match`). Flat timing, the IR sum and the IR spread have
+  figures from P9 only (`runs/release.rst`).
 - B0: both partitions' B0 sign off on the release build (E13, E14), and the
   B0 tally's mutants check now catches mutant 28 with the `lanes` run's new
-  `COUNT` phase (`runs/mutants.rst`). The B0 top's sign-off run and the run
-  of B0 without the bank change had not ended when these figures were
-  written. Release 1.0 is not recorded, and `signoff run --release` was not
+  `COUNT` phase (`runs/mutants.rst`). The B0 top fails its frozen and ir checks,
+  and B0 without the bank change fails the `backpressure` run's reclaim
+  check, which tests the bank change (`runs/release.rst`). Release 1.0 is not recorded, and `signoff run --release` was not
   run on any level.
 - The `lanes` run fails at `+seed=2` (1 of 120 seeds, A0 and B0 alike): the
   reference model clamps a decrement at an empty queue before it applies an
