@@ -201,25 +201,32 @@ build/signoff/pbm_tally.done: build/pbm_tally/final.gds
 build/signoff/pbm.done: build/pbm/final.gds build/signoff/pbm_bank.done build/signoff/pbm_tally.done
 build/signoff/pbm_bank_b0.done: build/b0/pbm_bank/final.gds build/b0/pbm_bank/synth.v build/signoff/pbm_bank.done
 build/signoff/pbm_tally_b0.done: build/b0/pbm_tally/final.gds build/b0/pbm_tally/synth.v build/signoff/pbm_tally.done
-build/signoff/pbm_b0.done: build/b0/pbm/final.gds build/b0/pbm/synth.v build/signoff/pbm.done \
+build/signoff/pbm_b0.done: build/b0/pbm/final.gds build/b0/pbm/synth.v \
   build/signoff/pbm_bank_b0.done build/signoff/pbm_tally_b0.done
 # B0 without the bank change: the top's function, equivalence, frozen and
 # timing checks (signoff/pbm_b0.toml with revision b0_bank_a0)
-build/signoff/pbm_b0_bank_a0.done: build/b0_bank_a0/pbm/final.gds build/b0_bank_a0/pbm/synth.v build/signoff/pbm_b0.done
+build/signoff/pbm_b0_bank_a0.done: build/b0_bank_a0/pbm/final.gds build/b0_bank_a0/pbm/synth.v \
+  build/signoff/pbm_bank.done build/signoff/pbm_tally_b0.done
 	signoff run signoff/pbm_b0.toml -D revision=b0_bank_a0 --only function,equiv,frozen,timing -j $(SIGNOFF_JOBS) \
 	  > build/signoff/pbm_b0_bank_a0.log 2>&1; tail -n 40 build/signoff/pbm_b0_bank_a0.log
 	@tail -n 1 build/signoff/pbm_b0_bank_a0.log | grep -E 'SIGNOFF PARTIAL' | grep -qv 'failed:'
 	@touch $@
 SIGNOFF_RUNS += build/signoff/pbm_b0_bank_a0.done
 
+# Each level's run records its figures; a release build runs the release bars
+# instead (make -k signoff SIGNOFF_FLAGS=--release), under which nothing may be
+# open. A top level's run reads its partitions' reports, not the other top's.
+SIGNOFF_FLAGS ?= --record
 build/signoff/%.done:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; tail -n 40 build/signoff/$*.log
 	@tail -n 1 build/signoff/$*.log | grep -qE 'SIGNOFF (PASS|OPEN)'
 	@touch $@
 
 .PHONY: own-checks flat-timing clock-trees
-flat-timing: build/signoff/pbm.done
+# reads the netlists and SPEF of the sign-off runs in build/signoff, and fails
+# on a missing one
+flat-timing:
 	@status=0; for run in func:ss func:ff shift:ss shift:ff; do \
 	  mode=$${run%%:*}; corner=$${run#*:}; \
 	  MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) sta -exit -no_init scripts/flat_timing.tcl \

@@ -217,8 +217,11 @@ from A0's. Their LEF must not, because B0 keeps every instance, pin and the
 outline. The B0 top is A0's top with the B0 partitions' views and GDS. Its own
 layout does not change, so its netlist and SPEF are A0's, while its GDS is
 streamed again with the B0 partitions' GDS and its timing models are written
-again over the B0 partitions' models. A0's top database holds the partitions'
-A0 abstracts, so the build stops if a B0 abstract differs from A0's. The SDC
+again over the B0 partitions' models. The B0 top's database is written by
+``flow/openroad/b0_top.tcl``, which reads A0's top DEF over the B0 partitions'
+abstracts, and A0's layout fits them only while they equal A0's, so the build
+stops if a B0 abstract differs from A0's. B0 without the bank change has its
+top written the same way over A0's bank abstract and the B0 tally's. The SDC
 files are the same in both revisions.
 
 Gathering another build

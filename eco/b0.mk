@@ -16,6 +16,10 @@ else
 $(error B0_BANK must be a0 or b0, not $(B0_BANK))
 endif
 B0_PATCHES += eco/b0_model.patch eco/b0_bench.patch
+# the bank change's directed runs, which fail on A0's banks
+ifeq ($(B0_BANK),b0)
+B0_PATCHES += eco/b0_bench_reclaim.patch
+endif
 B0_DIR := build/$(B0_VARIANT)
 B0_SOURCES := $(wildcard rtl/*.sv tb/*.sv)
 

@@ -83,17 +83,20 @@ $(foreach level,$(B0_ECO_LEVELS),build/b0/$(level)/abstract.done): build/%/abstr
 	done
 	touch $@
 
-# The B0 top is A0's top layout over the B0 partitions. Its database holds the
-# partitions' A0 abstracts, which stand for B0 only while the B0 abstracts are
-# the same, so a difference stops here.
-build/b0/pbm/final.odb: build/pbm/final.odb $(foreach level,$(PARTITIONS),build/$(level)/abstract.done build/b0/$(level)/abstract.done)
+# The B0 top is A0's top layout over the B0 partitions: flow/openroad/b0_top.tcl
+# reads A0's top DEF over the B0 partitions' abstracts and writes its database.
+# A0's layout fits B0 only while the B0 abstracts equal A0's, so a difference
+# stops here.
+b0_top_db = mkdir -p $(dir $@)logs && VIEWS_pbm_bank=$(1) VIEWS_pbm_tally=$(2) A0_DEF=build/pbm/final.def OUT_ODB=$@ \
+  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(dir $@)logs/b0_top.log flow/openroad/b0_top.tcl
+build/b0/pbm/final.odb: build/pbm/final.odb build/stamps/b0_top.tcl.hash $(foreach level,$(PARTITIONS),build/$(level)/abstract.done build/b0/$(level)/abstract.done)
 	@for level in $(PARTITIONS); do \
 	  cmp -s build/$$level/$$level.lef build/b0/$$level/$$level.lef \
 	    || { echo "handoff: FAIL: the B0 abstract of $$level differs from A0's, so A0's top layout does not fit B0"; exit 1; }; \
 	done
 	mkdir -p build/b0/pbm/logs
 	cp build/pbm/final.def build/pbm/final.spef build/b0/pbm/
-	cp build/pbm/final.odb $@
+	$(call b0_top_db,build/b0/pbm_bank,build/b0/pbm_tally)
 
 # stream the B0 top with the B0 partitions' LEF and GDS
 build/b0/pbm/klayout.lyt: gds_lefs_pbm = $(foreach level,$(PARTITIONS),build/b0/$(level)/$(level).lef)
@@ -112,12 +115,12 @@ build/b0/pbm/abstract.done: build/b0/pbm/final.odb build/stamps/abstract.tcl.has
 
 # B0 without the bank change (B0_BANK=a0): A0's top layout over the A0 banks
 # and the B0 tally, in build/b0_bank_a0/pbm.
-build/b0_bank_a0/pbm/final.odb: build/pbm/final.odb build/pbm_tally/abstract.done build/b0/pbm_tally/abstract.done
+build/b0_bank_a0/pbm/final.odb: build/pbm/final.odb build/stamps/b0_top.tcl.hash build/pbm_tally/abstract.done build/b0/pbm_tally/abstract.done
 	@cmp -s build/pbm_tally/pbm_tally.lef build/b0/pbm_tally/pbm_tally.lef \
 	  || { echo "handoff: FAIL: the B0 abstract of pbm_tally differs from A0's, so A0's top layout does not fit B0"; exit 1; }
 	mkdir -p build/b0_bank_a0/pbm/logs
 	cp build/pbm/final.def build/pbm/final.spef build/b0_bank_a0/pbm/
-	cp build/pbm/final.odb $@
+	$(call b0_top_db,build/pbm_bank,build/b0/pbm_tally)
 build/b0_bank_a0/pbm/klayout.lyt: gds_lefs_pbm = build/pbm_bank/pbm_bank.lef build/b0/pbm_tally/pbm_tally.lef
 build/b0_bank_a0/pbm/final.gds: gds_inputs_pbm = $(KIT_GDS) build/pbm_bank/final.gds build/b0/pbm_tally/final.gds
 build/b0_bank_a0/pbm/final.gds: build/pbm_bank/final.gds build/b0/pbm_tally/final.gds

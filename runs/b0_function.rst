@@ -28,8 +28,12 @@ tally.
    * - ``b0_model.patch``
      - the reference model's admission rule with the same floor
    * - ``b0_bench.patch``
-     - the ``reclaim`` run and the ``small_queue`` phase of the ``threshold``
-       run
+     - the ``small_queue`` phase of the ``threshold`` run, and the run alone
+   * - ``b0_bench_reclaim.patch``
+     - the ``reclaim`` run and the same phase at the end of ``backpressure``,
+       left out of B0 without the bank change, whose A0 banks fail it (the
+       two were one patch until the release build's first sign-off of B0
+       without the bank change failed ``backpressure`` on it)
 
 The tally's floor was first written on the count side of the compare, as
 ``count < threshold or count < 16`` for both versions of the count. Mapped
