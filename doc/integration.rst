@@ -235,11 +235,10 @@ stops on the first file that it lacks. ``make check-cases`` runs
 then the same tree without one SPEF, and passes only when the second gathering
 stops on that file.
 
-``make handoff`` has gathered both revisions to the end from the builds of
-runs B17, T14 and P9 (A0, 41 files) and E12, E11 and P9 with the B0
-partitions' streams and views (B0, 46 files), each with its manifest. These
-are not sign-off views yet: the top of run P9 fails the sign-off command's
-ir, slack and clocks checks, and the tally's B0 has no passing sign-off run
-(runs/runs.rst). An earlier gathering of the partitions from runs B12 and T8
-had its bank netlist, SPEF and SDC read back from the hand-off folder into
-``sta``; the gathering of P9 was not read back.
+In the release 1.0 build (commit ``4dfcd10``, ``runs/release.rst``),
+``make handoff`` gathered both revisions to the end from runs B19, T16 and
+P12 (A0, 41 files) and E15, E16 and P12 over the B0 partitions' streams and
+views (B0, 47 files), each with its manifest; the sign-off verdicts of those
+runs are in ``runs/release.rst``. An earlier gathering of the partitions from
+runs B12 and T8 had its bank netlist, SPEF and SDC read back from the
+hand-off folder into ``sta``; the release's gathering was not read back.

@@ -645,6 +645,66 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck)
      - 3,274
      - :doc:`release`
+   * - B19
+     - ``pbm_bank``
+     - release 1.0 build from an empty folder, commit ``4dfcd10``, ``signoff run --release``: SIGNOFF PASS (every recorded figure equal to B17's)
+     - +18.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (deck)
+     - 1,409
+     - :doc:`release`
+   * - E15
+     - B0, ``pbm_bank`` (on B19)
+     - B0 stage, GDS, XOR, ``signoff run --release``: SIGNOFF PASS
+     - +18.6
+     - 0
+     - +1.5
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 1,409
+     - :doc:`release`
+   * - T16
+     - ``pbm_tally``
+     - release 1.0 build, ``signoff run --release``: SIGNOFF PASS (every recorded figure equal to T14's)
+     - +5.3
+     - 0
+     - +2.4
+     - 0
+     - 0 (deck)
+     - 9,796
+     - :doc:`release`
+   * - E16
+     - B0, ``pbm_tally`` (on T16)
+     - B0 stage, GDS, XOR, ``signoff run --release``: SIGNOFF PASS
+     - +5.1
+     - 0
+     - +2.4
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 9,796
+     - :doc:`release`
+   * - P12
+     - ``pbm``
+     - release 1.0 build on B19 and T16, three ECO rounds, GDS, ``signoff run --release``: SIGNOFF FAIL, ir only (its 'tool:' rows, open, count as failures under the release bars)
+     - +2.6
+     - 0
+     - +5.1
+     - 0
+     - 0 (deck)
+     - 3,274
+     - :doc:`release`
+   * - P12 B0
+     - B0, ``pbm`` (P12 over E15 and E16)
+     - database from P12's DEF over the B0 abstracts, GDS, XOR, ``signoff run --release``: SIGNOFF FAIL, ir only, frozen passes; B0 without the bank change: function, equiv, frozen and timing pass
+     - +2.6
+     - 0
+     - +5.1
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 3,274
+     - :doc:`release`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.
