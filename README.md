@@ -36,11 +36,11 @@ tops, B0's frozen check among them. The picture above is the top of run P12
 | `pbm_tally_b0` | E16 on T16 | SIGNOFF PASS, 30 passed | nothing |
 | `pbm` | P12 on B19 and T16 | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% (VDD) and 1.7461% (VSS) against 1.5%, on 'tool:' rows |
 | `pbm_b0` | P12 over E15 and E16 | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464%, on 'tool:' rows |
-| `pbm_b0_bank_a0` | P12 over B19 and E16 | SIGNOFF PARTIAL, 15 passed, none failed (function, equiv, frozen, timing) | nothing |
+| `pbm_b0_bank_a0` | P12 over B19 and E16 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`, which a release run does not take) | nothing |
 
 `make handoff` gathered both revisions from this build (A0 41 files, B0 47).
 The project's own checks on it are in `runs/release.rst`: scan shift,
-four-state reset, outline, B0 slack, the IR sum and the base-layer XOR of A0
+four-state reset, outline, B0 slack, the IR sum, the IR spread and the base-layer XOR of A0
 and B0 at every level pass; spares (pins without a VIA12), the top's clock
 match at SS and flat timing (one scan path at -16.9 ps in func mode) miss,
 each on its row in `signoff/pending`.
