@@ -317,11 +317,19 @@ per um of its length, so between feed points L apart it adds
 allows L = 20 um, and :doc:`integration` asks the chip for feed points on every
 M7 strap at most 20 um apart.
 
-Note that the command's ir check places each partition's whole current at one
-node at the partition's centre, joined to each of its M6 pin straps at the one
-point under that node, so its figure for the top depends on how far that column
-lies from the nearest M7 strap and is higher than the expressions above. The
-record of run G1 gives both figures on the early top.
+The command's ir check places each partition's whole current at one node at
+the partition's centre, joined to each of its M6 pin straps at the one point
+under that node. Its figure for the top therefore follows how far that column
+lies from the nearest M7 strap of each net: 12.0 mV (1.71%) at ``u_bank1``,
+whose column lay 2.3 um from a VDD strap, on the regular pattern alone. The
+power-grid stage therefore adds an M7 strap of a net beside each partition's
+centre column wherever the regular pattern leaves none within 0.6 um, as a pin
+like the other straps and joined by a full crossing of cuts to every M6 strap of
+its net that it crosses. A pair is centred on the column when both nets need
+one, and moved aside until it keeps 0.192 um from its neighbours. The five
+partitions need eight straps, and each column then lies within 0.61 um of a
+strap of each net (0.13 to 0.61 um). The stage finds the partitions and the pattern's straps by query,
+so the straps follow the floorplan.
 
 Scan and spares
 ---------------

@@ -530,3 +530,59 @@ The port-register skew, clock slew at TT, the spread of the top's own
 arrivals and flat timing were not measured on D1, since it has no routed
 partitions under it. They come from the top's next whole run on the
 partitions' final views.
+
+
+What the ECO stage's balance misses (P12)
+-----------------------------------------
+
+On P12 the ECO stage's balance holds in its own measure: the late arrival
+at the top's registers and at each partition's pin plus the partition's
+insertion from its ``.clock`` file agree within -5.7 to +9.5 ps. The
+project's clock check (``make clock-trees``) measures midway between the
+early and late arrival, as the port budgets do, and counts the partition's
+insertion from its own run's clock check, with the driving cell of its
+constraints. The two measures were read on P12's final database and SPEF at
+SS in one session (``::clock_arrival::latencies`` for midway,
+``arrival_max_rise`` for late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - midway (ps)
+     - late (ps)
+   * - the top's 2,667 registers (mean)
+     - 616.6
+     - 655.5
+   * - ``u_bank0/clk``
+     - 348.6
+     - 369.3
+   * - ``u_bank1/clk``
+     - 357.4
+     - 378.8
+   * - ``u_bank2/clk``
+     - 346.4
+     - 367.1
+   * - ``u_bank3/clk``
+     - 350.2
+     - 371.4
+   * - ``u_tally/clk``
+     - 344.1
+     - 364.4
+
+For ``u_bank0`` the stage's measure gives 369.3 + 286.2 = 655.5 ps, equal to
+the top's 655.5 ps, and the check's gives 348.6 + 293.1 = 641.7 ps against
+616.6 ps, 25.1 ps apart. Two terms make the difference:
+
+* The late derate of 5% lengthens the top's 617 ps to its registers by
+  38.9 ps but the path to a partition's pin by only 20.7 ps, while the
+  partition's 286 ps inside gets none in the ``.clock`` figure, which is a
+  midway measure. That is 18.2 ps.
+* The ``.clock`` figure is taken from an ideal edge at the partition's clock
+  port (the abstract stage drops the driving cell), and the check's from the
+  partition's own constraints with a BUFx4 driving it. That is 6.9 ps
+  (286.2 against 293.1 ps).
+
+The next attempt at ``top_clock_match`` therefore compares midway arrivals
+in the tree, global-route and ECO stages, and counts each partition's
+insertion as it sees the clock at the top. It was not run in this build.

@@ -186,3 +186,76 @@ the pins are ideal, as the command takes them.
 The stand-in check has not run on the final top: ``build/pbm/final.odb`` and
 the top's sign-off folder did not exist when it was written, so it has not
 seen the top's workload power table either.
+
+
+Straps at the partitions' centre columns
+----------------------------------------
+
+The release build's top (P12) failed only the command's ir check, with
+1.7141% on VDD at ``u_bank1`` and 1.7461% on VSS at ``u_bank3``. Each
+partition's current enters its M6 pin straps in the column under its
+centre, so the figure follows the distance from that column to the nearest
+M7 strap of the net on the regular 5.4 um pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - centre column (um)
+     - nearest VDD strap on P12 (um)
+     - nearest VSS strap on P12 (um)
+     - after the added straps (VDD, VSS, um)
+   * - ``u_bank0``
+     - 62.046
+     - 1.170
+     - 0.434
+     - 0.304, 0.434
+   * - ``u_bank1``
+     - 151.902
+     - 2.286
+     - 2.378
+     - 0.368, 0.368
+   * - ``u_tally``
+     - 312.066
+     - 0.450
+     - 1.186
+     - 0.450, 0.288
+   * - ``u_bank2``
+     - 472.014
+     - 1.602
+     - 0.866
+     - 0.128, 0.608
+   * - ``u_bank3``
+     - 561.870
+     - 1.854
+     - 2.590
+     - 0.368, 0.368
+
+The two worst points of P12 are the two columns furthest from a strap of
+their net. ``flow/openroad/top_pdn.tcl`` now adds, after ``pdngen``, an M7
+strap of a net beside each partition's centre column where the pattern
+leaves none within 0.6 um. The strap runs the die's height like the others,
+is a box of the net's pin, and gets the 21-cut crossing via that ``pdngen``
+made for the pattern at each of the 17 M6 pin straps of its net and the seven
+M6 corridor straps that it crosses. Eight straps were added, and
+``check_power_grid`` finds both nets connected.
+
+Before the top was run again, the same code was applied to P12's final
+database in a scratch session, and the command ran its power and ir checks
+on that copy (``signoff run`` with a copy of ``signoff/pbm.toml`` that names
+it, ``--only power,ir``). The straps cross P12's M7 signal wires there, which
+the ir check does not read.
+
+::
+
+   PASS  ir           2 of 2 items passed, 456 s
+           note: static, with ideal supplies: VDD over its 117 pin shapes on M7; VSS over its 117 pin shapes on M7
+   drop/VDD  0.92743 % (at most 1.5), 6.49 mV at u_tally (312.072, 65.193)
+   drop/VSS  0.72243 % (at most 1.5), 5.06 mV at u_bank0 (62.064, 64.809)
+
+The worst points are now the two columns where the pattern's own strap, at
+0.45 and 0.43 um, was near enough to keep. The rows ``pbm:ir:drop/VDD``,
+``pbm:ir:drop/VSS`` and their B0 twins are removed from ``signoff/pending``,
+since a row under which nothing fails must go. The command's placement of a
+partition's current is unchanged, so ``scripts/ir_spread.py`` still gives
+the project's figure with the current spread over the pins.
