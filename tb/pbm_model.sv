@@ -16,6 +16,8 @@ package pbm_model;
   localparam int SETTLE_TX = 48;
   localparam int SETTLE_WALK = 400;
 
+  localparam longint LAST_EDGE = 64'h7FFF_FFFF_FFFF_FFFF;
+
   localparam logic [31:0] ID_VALUE = 32'h5042_4D41;
 
   typedef enum byte {
@@ -73,6 +75,10 @@ package pbm_model;
   change_t count_log [QUEUES][$];
   change_t port_log [PORTS][$];
   change_t free_log [$];
+
+  // edges of requests awaiting their verdicts, and decrements held behind them
+  longint request_edges [QUEUES][$];
+  change_t held_decrements [QUEUES][$];
 
   // configuration and status
   int shift [CLASSES];
@@ -151,6 +157,8 @@ package pbm_model;
       mark_high[q] = 0;
       touched[q] = 0;
       count_log[q].delete();
+      request_edges[q].delete();
+      held_decrements[q].delete();
     end
     for (int p = 0; p < PORTS; p++) begin
       port_count[p] = 0;
@@ -186,6 +194,35 @@ package pbm_model;
     if (after != previous) begin
       count_log[queue].push_back('{now, now, after - previous});
     end
+  endfunction
+
+  // Apply the held decrements of a queue accepted before edge t. The tally
+  // takes the decrements that reached a row before an operation off together,
+  // never below 0, then applies the operation, so one at a time in edge order
+  // gives the same count.
+  function automatic void release_decrements(int queue, longint t);
+    change_t held_change;
+    while (held_decrements[queue].size() > 0 && held_decrements[queue][0].accepted < t) begin
+      held_change = held_decrements[queue].pop_front();
+      change_count(queue, held_change.delta, held_change.accepted);
+    end
+  endfunction
+
+  // Hold a decrement behind every request to its queue accepted at or before
+  // it, since the tally applies such a request first. The model applies a
+  // request only at its verdict, several cycles after a transmit accepted at
+  // the same edge has reached the tally.
+  function automatic void decrement_count(int queue, int cells, longint now);
+    if (request_edges[queue].size() > 0) begin
+      held_decrements[queue].push_back('{now, now, -cells});
+      return;
+    end
+    change_count(queue, -cells, now);
+  endfunction
+
+  // admission request taken at edge now
+  function automatic void request(int queue, longint now);
+    request_edges[queue].push_back(now);
   endfunction
 
   function automatic void change_port(int port, int delta, longint now, longint settled);
@@ -272,7 +309,7 @@ package pbm_model;
   endfunction
 
   function automatic result_t transmit(int pointer, int queue, int port, longint now);
-    change_count(queue, -1, now);
+    decrement_count(queue, 1, now);
     return decrement(pointer, port, now, SETTLE_TX);
   endfunction
 
@@ -281,7 +318,7 @@ package pbm_model;
     int current = pointer;
     int steps = 0;
     result_t result;
-    change_count(queue, -cells, now);
+    decrement_count(queue, cells, now);
     drops[queue] = drops[queue] + 1;
     if (drops[queue] > 64'hFFFF_FFFF) begin
       drops[queue] = 64'hFFFF_FFFF;
@@ -381,6 +418,11 @@ package pbm_model;
 
   // apply a verdict in request order
   function automatic void admission(int queue, int cells, bit admit, span_t count_span, longint t);
+    if (request_edges[queue].size() == 0 || request_edges[queue][0] != t) begin
+      bench_errors.push_back($sformatf("verdict for queue %0d accepted at %0d matches no request awaiting one", queue, t));
+    end else begin
+      void'(request_edges[queue].pop_front());
+    end
     touched[queue] = 1;
     if (admit) begin
       count[queue] = count[queue] + cells > COUNT_MAX ? COUNT_MAX : count[queue] + cells;
@@ -396,6 +438,9 @@ package pbm_model;
         drops[queue] = 64'hFFFF_FFFF;
       end
     end
+
+    // release the decrements accepted ahead of the next request
+    release_decrements(queue, request_edges[queue].size() > 0 ? request_edges[queue][0] : LAST_EDGE);
   endfunction
 
   function automatic reg_expect_t exact(logic [31:0] data);

@@ -594,6 +594,7 @@ module pbm_tb;
     end
     adm_cur.accepted = cycle;
     adm_cur.first_valid = -1;
+    request(adm_cur.queue, cycle);
     adm_done++;
     adm_gap = cycle - last_adm_edge;
     last_adm_edge = cycle;
