@@ -425,3 +425,105 @@ While the phase was tried over seeds, ``lanes`` failed at ``+seed=2`` (and
 the bench before it at seed 102, 1 of 120 seeds each). The cause is the
 reference model's order at an empty queue, not the block: see the row
 ``bench_seed_lanes`` in ``signoff/pending``.
+
+Queue order at an empty queue
+-----------------------------
+
+The ``lanes`` run failed at ``+seed=2``. Its record was::
+
+   BENCH FAIL [cycle 42435, 37716.62 ns] read 0x0001062c: 0x00000001, expected 0x00000002 under mask 0xffffffff
+
+The read is ``COUNT`` of queue 395 after ``lanes_incast_mixed`` of macro 1.
+Queue 395 held 1 cell when a request of 2 cells and a transmit event of the
+queue were both accepted at edge 41906, and a second transmit event followed
+at edge 41911. The model took a transmit off the count at the edge where it
+was accepted, but added a request's cells only when its verdict was taken,
+six cycles or more later. It took the count to 0, held it at 0 for the second
+transmit and then added 2. The block read 1, which is right. Requests and
+transmit events reach the tally lanes two edges after they are accepted. A
+row's decrements that arrived before a request are taken off together, never
+below 0, and the request's cells are then added. Decrements accepted at the
+request's edge or later stay pending behind it, so the tally counted
+1 + 2 - 1 - 1.
+
+Commit ``5e9c2db`` changes the model to hold each transmit and late-drop
+decrement of a queue behind every request to that queue accepted at or
+before it. The bench gives the model the edge of each accepted request.
+After each verdict the model applies the held decrements accepted before the
+next request, or all of them when no request is waiting, one at a time in
+edge order and never below 0. That gives the tally's count, since decrements
+alone reach the same floor in any grouping. A verdict that matches no waiting
+request is a bench error. No comparison was widened, and the verdict window
+is unchanged. No RTL was changed. The B0 patches
+``eco/b0_model.patch``, ``eco/b0_bench.patch`` and
+``eco/b0_bench_reclaim.patch`` still apply without fuzz at offsets of 37 and
+1 lines, and the B0 sources that they produce differ from the old ones by
+this change alone.
+
+Each run of ``designs/pbm.json`` was run by hand as the bench rule runs it
+(``build/testbench/Vpbm_tb +test=NAME +seed=N +period_ns=0.8888
++verilator+quiet``, four at a time). The runs before the fix used a bench
+built from the previous commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - failing before
+     - failing after
+   * - ``lanes``
+     - 1 to 120
+     - 1 (seed 2)
+     - 0
+   * - ``lanes``
+     - 121 to 1000
+     - 0
+     - 0
+   * - ``core_reset``
+     - 1 to 120
+     - 31
+     - 31, the same seeds
+   * - the other ten runs
+     - 1 to 120 each
+     - 0
+     - 0
+
+``make bench`` passes all 12 runs at the default seed. ``make b0-bench``
+passes its 12 runs and ``make B0_BANK=a0 b0-bench`` its 11. By hand at
+``+seed=2``, every run of both B0 benches passes except ``core_reset``, and
+so do ``lanes`` and ``small_queue`` on both and ``reclaim`` on B0. ``lanes``
+on B0 also passes at seeds 1 to 120. The B0 benches were not run at seed 2
+before the fix, and ``make b0-directed`` was not run.
+
+``core_reset`` fails at 31 of 120 seeds, the same before and after the fix.
+In each, a ring command taken while ``rst_n`` is low, 0 to 15.2 ns before it
+rises, gets status 0 where the interface gives it status 1. This miss is
+listed as ``bench_seed_core_reset`` in ``signoff/pending`` and was not
+diagnosed further. For example, at seed 2::
+
+   BENCH FAIL [cycle 11740, 10434.12 ns] command tag 20 opcode 1 address 0x00000000 length 2: status 0, allowed mask 0010 (accepted at 10391.62 ns; core reset 10319.86 to 10391.85 ns)
+
+The top's mutants check on this commit
+(``signoff run signoff/pbm.toml --only bench,mutants -j 4``) reads::
+
+   PASS  bench        16 of 16 items passed, 180 s
+   PASS  mutants      2 of 2 items passed, 728 s
+   SIGNOFF PARTIAL pbm (not signed off): 2 passed; not run: lock, design, coverage, ...
+
+It caught 27 of 30 (90%) and 16 of 20 in control logic (80%). Survivors 5,
+26, 98, 100 and 102 are the changes answered above, and 14 is the
+configuration engine's status, like 13 above. Survivor 105 is macro 7's
+read-stage valid stuck at 1 (``pbm_tally_lane.sv`` line 433). It is the same
+kind of change as the 105 above, which the sweep of the ``parity`` run
+caught. The mutant was run on the sign-off command's mutant bench, built once
+with this commit's testbench and once with the previous one, and it passes
+all 12 runs on both, so this change is not its cause. It has no test yet and
+is a miss of this run.
+
+One gap stays open in the model. The tally applies a late drop only when
+its lane is free, so requests accepted up to two edges after the drop, and
+more during an incast, can reach the row before it. The model applies the
+drop behind the requests accepted at or before its own edge. The two counts
+differ only where the drop's cells are more than the count. No run was seen
+to do this, and no run was made to try it.
