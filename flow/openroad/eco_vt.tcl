@@ -464,6 +464,12 @@ if {$::env(ECO_VT_STEP) eq "registers"} {
       if {[$other isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
         continue
       }
+
+      # skip a buffer whose output drives nothing
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
       lassign [$other getAvgXY] found ox oy
       set d [expr {abs($ox - $x) + abs($oy - $y)}]
       if {$d < $distance} {
