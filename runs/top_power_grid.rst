@@ -259,3 +259,8 @@ The worst points are now the two columns where the pattern's own strap, at
 since a row under which nothing fails must go. The command's placement of a
 partition's current is unchanged, so ``scripts/ir_spread.py`` still gives
 the project's figure with the current spread over the pins.
+
+The routed top P13, built on this grid (:doc:`top_setup`), read the same
+figures in the command's whole run: 0.92743% on VDD at ``u_tally`` and
+0.72243% on VSS at ``u_bank0``, with the deck and the grid check passing over
+the added straps and their cuts.
