@@ -467,18 +467,86 @@ Core reset (``rst_n`` low), with ``mgmt_rst_n`` high:
 - Every command for this node that the ring node has taken whole gets exactly
   one response of three words, and a response whose first word has gone out on
   ``mgmt_out`` is always sent whole.
-- A command that is in the crossing or in the core when the reset starts, or
-  that is taken while the reset lasts, is answered with status 1 (not ready)
-  and data 0. A command that the core executed just before the reset may still
-  get its own response. A command answered with status 1 may also have been
-  executed before the reset. The reset then clears whatever it wrote, apart
-  from a bank entry, which is undefined after the reset anyway.
-- Every command taken 8 ``mgmt_clk`` cycles or more after ``rst_n`` falls,
-  while ``rst_n`` is still low, gets status 1, and every command taken 32
-  ``mgmt_clk`` cycles or more after ``rst_n`` rises is executed. A bad command
-  gets status 2 at any time, since the ring node checks it without the core.
+- A command that is in the crossing or in the core when the crossing enters
+  reset, or that the ring node starts while the crossing is in reset, is
+  answered with status 1 (not ready) and data 0. A command that the core
+  executed just before the reset may still get its own response. A command
+  answered with status 1 may also have been executed before the reset. The
+  reset then clears whatever it wrote, apart from a bank entry, which is
+  undefined after the reset anyway.
+- A command that the ring node starts after the crossing has left reset is
+  executed. A bad command gets status 2 at any time, since the ring node checks
+  it without the core.
 - The ring keeps forwarding other packets during the reset, and their words are
   never interleaved with a response.
+
+The crossing follows ``rst_n`` through the core's two-flop reset synchronizer
+and a handshake in which each side of the crossing passes its request through
+two flops of the other clock. With T the ``clk`` period and P the ``mgmt_clk``
+period, the ring side of the crossing enters and leaves reset within these
+bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted from
+     - earliest
+     - latest
+     - at 1.125 GHz and 400 MHz
+   * - crossing enters reset
+     - ``rst_n`` falling
+     - 2T + 2P
+     - 3T + 3P
+     - 6.8 to 10.2 ns
+   * - crossing leaves reset
+     - ``rst_n`` rising
+     - 4T + 3P
+     - 5T + 4P
+     - 11.1 to 14.4 ns
+
+The bounds count each synchronizer as taking its input at the first edge after
+the change. In silicon, a change inside a flop's setup window can be taken one
+edge later, which can move each latest bound out by T + P. The leaving
+bounds hold for a reset of at least 3T + 3P (10.2 ns), which lets the handshake
+finish while ``rst_n`` is low.
+
+The ring node starts one command at a time and decides its status as it starts
+it, from a register that holds the crossing's reset. A command started at the
+edge where the crossing enters reset still goes into the crossing, and one
+started at the edge where the crossing leaves reset still gets status 1. So
+every start edge more than 3T + 3P (10.2 ns) after ``rst_n`` falls and no more
+than 4T + 4P (13.6 ns) after it rises sees the reset, and every start edge more
+than 5T + 4P (14.4 ns) after ``rst_n`` rises sees the crossing out of it. The window between holds at
+most one ``mgmt_clk`` edge.
+
+Let A be the ``mgmt_clk`` edge at which the command's last word is taken on
+``mgmt_in``, B the edge at which the last word of the last packet ahead of it is
+taken on ``mgmt_out`` (the response to the previous command for this node, or a
+packet forwarded ahead of it), and L the command's length in words. The node
+starts the command at an edge from A + 2P to the later of A + 2P and B + LP.
+The ring input holds two words, so a read command can be taken whole while
+``mgmt_out_ready`` holds back the packet ahead, and it is then started late. A
+command taken while ``rst_n`` is low can therefore be executed when the node
+starts it after the crossing has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command, by its earliest start A + 2P and its latest start
+     - status
+   * - earliest start more than 3T + 3P after ``rst_n`` falls, and latest start
+       no more than 4T + 4P after ``rst_n`` rises
+     - 1
+   * - earliest start more than 5T + 4P after ``rst_n`` rises
+     - its own (0, or 3 for a bad address)
+   * - any other start near a reset
+     - 1 or its own
+
+With nothing waiting ahead, every command whose last word is taken more than
+3T + P (5.2 ns) after ``rst_n`` falls and no more than 4T + 2P (8.6 ns) after it
+rises gets status 1, and every command taken more than 5T + 2P (9.4 ns) after
+``rst_n`` rises is executed.
 
 Ring reset (``mgmt_rst_n`` low), with ``rst_n`` high:
 

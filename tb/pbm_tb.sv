@@ -6,6 +6,7 @@ module pbm_tb;
 
   // queue whose count stays 0, used to return unused cells
   localparam int DISCARD_QUEUE = 511;
+  localparam real MGMT_PERIOD_NS = 2.5;
 
   localparam int MODE_PACKETS = 0;
   localparam int MODE_SPREAD = 1;
@@ -94,6 +95,8 @@ module pbm_tb;
     int status;
     logic [31:0] result;
     realtime accepted_time;
+    longint ahead;
+    realtime ahead_out_time;
   endclass
 
   class ring_packet_c;
@@ -320,6 +323,9 @@ module pbm_tb;
   longint forwards_done;
   int ring_hold_at;
   int core_reset_at_word;
+  longint ring_out_owed;
+  longint ring_out_count;
+  realtime ring_out_time;
   bit trace;
 
   // Flags say whether each port's current item is live. Verilator 5.046 gave a wrong
@@ -1034,25 +1040,37 @@ module pbm_tb;
 
   // core drivers
 
+  // Drive rst_n up to 0.4 cycles after the falling edge, so that its phase
+  // against the synchronizer's rising edge varies. It still changes before
+  // that edge, so the cycle counts of the reset checks hold.
+  task automatic set_core_reset(bit level, output realtime at);
+    realtime delay = period_ns * 0.4 * real'($urandom % 1000) / 1000.0;
+    at = $realtime + delay;
+    fork
+      begin
+        #(delay);
+        rst_n = level;
+      end
+    join_none
+  endtask
+
   task automatic drive_core();
     if (core_reset_request) begin
       core_reset_request = 0;
-      rst_n = 0;
+      set_core_reset(0, core_fall_time);
       core_in_reset = 1;
       core_live = 0;
       core_fall_edge = cycle;
-      core_fall_time = $realtime;
       flush_core();
       mark_commands_at_core_reset();
       note("core reset asserted");
     end
     if (core_release_request) begin
       core_release_request = 0;
-      rst_n = 1;
+      set_core_reset(1, core_rise_time);
       core_in_reset = 0;
       core_live = 1;
       core_rise_edge = cycle;
-      core_rise_time = $realtime;
       link_ready_seen = -1;
       tx0_ready_seen = -1;
       tx1_ready_seen = -1;
@@ -1326,18 +1344,56 @@ module pbm_tb;
   // statuses allowed for a command accepted now
   task automatic classify_command(command_c c);
     c.allowed[command_status(c)] = 1;
-    if (ring_rise_time >= 0 && $realtime < ring_rise_time + 32 * 2.5) begin
+    if (ring_rise_time >= 0 && $realtime < ring_rise_time + 32 * MGMT_PERIOD_NS) begin
       c.allowed[1] = 1;
     end
-    if (core_in_reset) begin
-      c.allowed[1] = 1;
-      if ($realtime < core_fall_time + 25.0) begin
-        c.check = 0;
-      end else begin
-        c.allowed[0] = 0;
+    c.ahead = ring_out_owed;
+    c.ahead_out_time = ring_out_count >= ring_out_owed ? ring_out_time : -1;
+    ring_out_owed++;
+  endtask
+
+  // count packets out, and note when each command's packets ahead have all gone
+  task automatic count_packet_out();
+    ring_out_count++;
+    ring_out_time = $realtime;
+    foreach (ring_outstanding[i]) begin
+      if (ring_outstanding[i].ahead_out_time < 0 && ring_outstanding[i].ahead <= ring_out_count) begin
+        ring_outstanding[i].ahead_out_time = $realtime;
       end
-    end else if (core_rise_time >= 0 && $realtime < core_rise_time + 250.0) begin
+    end
+  endtask
+
+  // The node starts a command 2 ring cycles after its last word came in, or at
+  // the latest one ring cycle a word after the last packet ahead went out. It
+  // reads the crossing's reset from a register at that edge, so every start
+  // edge from 3T + 3P after rst_n falls to 4T + 4P after it rises sees the
+  // reset, and every edge after 5T + 4P sees the crossing out of it.
+  task automatic classify_core_reset(command_c c);
+    int own = command_status(c);
+    realtime earliest = c.accepted_time + 2 * MGMT_PERIOD_NS;
+    realtime latest = c.ahead_out_time + c.length * MGMT_PERIOD_NS;
+    realtime reset_from = core_fall_time + 3 * period_ns + 3 * MGMT_PERIOD_NS;
+    realtime reset_to = core_rise_time + 4 * period_ns + 4 * MGMT_PERIOD_NS;
+    realtime ready_from = core_rise_time + 5 * period_ns + 4 * MGMT_PERIOD_NS;
+    bit released = core_rise_time > core_fall_time;
+    if (own == 2) begin
+      return;
+    end
+    if (latest < earliest) begin
+      latest = earliest;
+    end
+    if (earliest > reset_from && (!released || latest <= reset_to)) begin
+      c.allowed[own] = 0;
       c.allowed[1] = 1;
+    end else if (!(released && earliest > ready_from)) begin
+      c.allowed[1] = 1;
+      if (earliest <= reset_from) begin
+        c.check = 0;
+      end
+    end
+    if (trace) begin
+      $display("[trace %0d] command tag %0d starts %0.2f to %0.2f ns; crossing reset seen after %0.2f ns and up to %0.2f ns, not after %0.2f ns; allowed %b",
+               mcycle, c.tag, earliest, latest, reset_from, reset_to, ready_from, c.allowed);
     end
   endtask
 
@@ -1360,6 +1416,10 @@ module pbm_tb;
       return;
     end
     c = ring_outstanding.pop_front();
+    if (c.ahead_out_time < 0) begin
+      fail($sformatf("bench error: command tag %0d answered before the %0d packets ahead of it went out", c.tag, c.ahead));
+    end
+    classify_core_reset(c);
     commands_done++;
     last_progress = cycle;
     status = words.size() > 1 ? int'(words[1]) : -1;
@@ -1453,6 +1513,7 @@ module pbm_tb;
     if (ring_word_taken) begin
       if (ring_word == 0 && ring_cur.forward) begin
         forward_c f = new;
+        ring_out_owed++;
         f.words = ring_cur.words;
         f.droppable = 0;
         forward_expect.push_back(f);
@@ -1490,6 +1551,7 @@ module pbm_tb;
         ring_out_hold = 1;
       end
       if (mgmt_out_last) begin
+        count_packet_out();
         ring_packet_out(ring_rx);
         ring_rx.delete();
       end
@@ -1539,6 +1601,8 @@ module pbm_tb;
         ring_outstanding[i].dropped = 1;
       end
       ring_outstanding.delete();
+      ring_out_owed = 0;
+      ring_out_count = 0;
       foreach (forward_expect[i]) begin
         forward_expect[i].droppable = 1;
       end
@@ -4018,6 +4082,9 @@ module pbm_tb;
     last_adm_edge = 0;
     ring_hold_at = -1;
     core_reset_at_word = -1;
+    ring_out_owed = 0;
+    ring_out_count = 0;
+    ring_out_time = 0;
     wait_deadline = -1;
     ring_busy = 0;
     ring_word = 0;
