@@ -3989,6 +3989,7 @@ module pbm_tb;
     wait_verdicts();
     for (int m = 0; m < 8; m++) check_queue(lane_queue(m, 4, 4));
     ring_sync();
+    lanes_idle_row();
 
     for (int m = 0; m < 8; m++) begin
       note($sformatf("macro %0d", m));
@@ -4008,6 +4009,37 @@ module pbm_tb;
     reg_write(32'h0002_0006, 1);
     ring_sync();
     end_run(0);
+  endtask
+
+  // Row 0 of a macro is the row that an idle lane points at. Give it a drop
+  // count that no other row holds, send fresh admissions to two other rows
+  // of the macro on consecutive cycles, and read the row back once the lane
+  // is idle again. A lane that runs its idle cycles through the pipeline
+  // writes the last row read over row 0 here.
+  task automatic lanes_idle_row();
+    adm_c a;
+    int rows [2];
+    note("every macro: row 0 read back after admissions to two other rows on consecutive cycles");
+    for (int m = 0; m < 8; m++) reg_write(32'h0001_0000 + row_queue(m, 0) * 4 + 2, 32'h0D00_0000 + m);
+    ring_sync();
+    wait_cycles(20);
+    for (int m = 0; m < 8; m++) begin
+      rows[0] = lane_queue(m, 2, 1);
+      rows[1] = lane_queue(m, 5, 3);
+      for (int i = 0; i < 8; i++) begin
+        a = new;
+        a.queue = rows[i % 2];
+        a.port = 54;
+        a.cells = 1;
+        adm_fifo.push_back(a);
+      end
+      wait_verdicts();
+      wait_cycles(20);
+      check_queue(row_queue(m, 0));
+      check_queue(rows[0]);
+      check_queue(rows[1]);
+      ring_sync();
+    end
   endtask
 
   // main sequence
