@@ -527,3 +527,187 @@ more during an incast, can reach the row before it. The model applies the
 drop behind the requests accepted at or before its own edge. The two counts
 differ only where the drop's cells are more than the count. No run was seen
 to do this, and no run was made to try it.
+
+Core reset and the ring node's start
+------------------------------------
+
+``core_reset`` failed at 31 of 120 seeds on ``d33e0d5``. At seed 2 the
+bench built from that commit reads::
+
+   BENCH FAIL [cycle 13475, 11976.62 ns] command tag 61 opcode 1 address 0x00000010 length 2: status 0, allowed mask 0010 (accepted at 11919.12 ns; core reset 11867.26 to 11921.48 ns)
+
+The block is right, and the interface and the bench were wrong. The ring
+node decides a command's status when it starts the command, from the
+register ``side_rst_n`` of its side of the crossing (``pbm_mgmt_node``, state
+``SLOT_ISSUE``). The ring input slice holds two words, so a read command is
+taken whole on ``mgmt_in`` while the node still sends the response ahead of
+it. In this run ``mgmt_out_ready`` was high half of the time. Tag 61 was taken
+2.4 ns before ``rst_n`` rose, the crossing left reset 12.6 ns after the rise
+(edge 11934.12 ns), and the node started tag 61 at 11941.62 ns, once the
+response ahead had gone into the output slice. The command was executed after
+the reset and answered with status 0. Every one of the 31 failures is such a
+command, taken 0 to 15.2 ns before ``rst_n`` rose.
+
+The RTL gives these bounds, with T the ``clk`` period and P the ``mgmt_clk``
+period. ``pbm_reset_sync`` takes ``rst_n`` in two flops. On the rise,
+``pbm_mgmt_reset`` on the core side drops its request three edges later
+(``clear_n`` low, ``cleared``, ``request`` low), so the request falls 4T to 5T
+after ``rst_n`` rises. The ring side takes it in two flops, drops
+``acknowledge`` and then raises ``side_rst_n``, 3P to 4P later. On the fall,
+the request rises one edge after the synchronizer, 2T to 3T after ``rst_n``
+falls, and ``side_rst_n`` falls two ring flops and one edge later. A start at
+the edge that loads ``side_rst_n`` still reads the old value. So every start
+edge more than 3T + 3P after ``rst_n`` falls and no more than 4T + 4P after
+it rises gets status 1, and every start edge more than 5T + 4P after the rise
+is executed. The window between is T wide and holds at most one ring edge.
+The node starts a command from A + 2P to the later of A + 2P and B + LP,
+where A is the edge that takes its last word on ``mgmt_in``, B the edge that
+takes the last word of the last packet ahead of it on ``mgmt_out`` and L its
+length.
+
+Commit ``17b0ff9`` writes this rule in the interface's section on resets and
+checks it in the bench. The bench counts the packets that the node owes on
+``mgmt_out`` and notes for each command the edge at which the last packet
+ahead of it went out. It classifies each answer with the core reset's edges.
+The old check, which gave status 1 to every command taken 25 ns after
+``rst_n`` fell while it was low and allowed status 1 for 250 ns after the
+rise, is gone. The bench also drives ``rst_n`` up to 0.4 cycles after the
+falling edge of ``clk``, so that its phase against the synchronizer varies.
+No RTL was changed.
+
+The bounds were checked in a scratch build of the previous bench with a
+monitor bound into ``pbm_mgmt``, which printed every start and every change of
+``side_rst_n``. Over seeds 1 to 120 of ``core_reset``, all 51,171 starts fell
+between the bench's earliest and latest start. 7,235 fell on the earliest
+and 41,251 of the 44,794 delayed ones on the latest. All 1,080 releases
+after the first fell inside 4T + 3P to 5T + 4P after the rise. That bench
+drove ``rst_n`` on the falling edge only, and the releases came 1.10 to
+2.78 ns after the earliest bound.
+
+Each run was made by hand as the bench rule makes it
+(``Vpbm_tb +test=NAME +seed=N +period_ns=0.8888 +verilator+quiet``, at most
+three at a time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - failing on ``d33e0d5``
+     - failing after
+   * - ``core_reset``
+     - 1 to 120
+     - 31
+     - 0
+   * - ``core_reset``
+     - 121 to 1000
+     - not run
+     - 0
+   * - ``ring_reset`` and ``lanes``
+     - 1 to 120 each
+     - not run
+     - 0
+   * - the other nine runs
+     - 1 to 6 each
+     - not run
+     - 0
+   * - ``core_reset`` on B0 and on B0 without the bank change
+     - 1 to 120 each
+     - not run (seed 2 failed)
+     - 0
+
+To see the check fail, a scratch copy of the bench moved one bound at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound moved
+     - seeds
+     - failing
+   * - executed from 5T + 3P after the rise, one ring cycle early
+     - 1 to 120
+     - 8 (seed 4 first)
+   * - the latest start one ring cycle early
+     - 1 to 120
+     - 63 (seed 1 first)
+   * - status 1 up to 5T + 4P after the rise, one core cycle late
+     - 1 to 1000
+     - 1 (seed 819)
+   * - executed from 4T + 4P after the rise, one core cycle early
+     - 1 to 1000
+     - 0
+   * - status 1 from 3T + 2P after the fall, one ring cycle early
+     - 1 to 120
+     - 0
+
+For example, with the earlier bound for execution::
+
+   BENCH FAIL [cycle 13396, 11906.62 ns] command tag 58 opcode 1 address 0x00000010 length 2: status 1, allowed mask 0001 (accepted at 11881.62 ns; core reset 11819.54 to 11873.55 ns)
+
+Two bounds were not seen to fail when moved. A start inside the T-wide
+window, or within one ring cycle of the fall bound, is rare in these runs,
+and the bench's ``rst_n`` lands only in the first 0.4 cycles after a falling
+edge of ``clk``. The one-flop uncertainty of a synchronizer in silicon,
+which the interface notes, is not simulated.
+
+``make bench`` passes all 12 runs at the default seed. ``make b0-bench``
+passes its 12 runs and ``make B0_BANK=a0 b0-bench`` its 11. The B0 patches
+apply without change.
+
+Survivor 105 on the top
+-----------------------
+
+Mutant 105 holds ``r_valid`` of ``u_tally.g_macro[7].u_lane`` at 1
+(``pbm_tally_lane.sv`` line 433). Every later stage of the lane is then valid
+in every cycle, so an idle lane sends a drain through the pipeline each cycle
+and writes it back. With no pending count in the macro, the drain pick, and
+with it the idle candidate, is row 0, and the drain's pending count is 0, so
+the drain writes the row back as it found it, as long as it takes the row from
+a forward. After four or more
+operations on other rows nothing ahead holds row 0, and the drain takes the
+read port's output instead, which still holds the last row read. Row 0 of
+the macro (queue 7) then takes another queue's count, watermark and drop
+count. A monitor in a scratch copy of the RTL with the mutant saw such writes
+in 6 of the 12 runs at seed 1 (15 in ``workload``, 8 in ``lanes``), and every
+run passed, since none of them read queue 7 exactly afterwards. The sweep of
+the ``parity`` run, which caught the same change on another macro, made no
+such write on macro 7.
+
+Commit ``3d05cd0`` adds a phase to ``lanes``. It writes a drop count of its
+own to row 0 of every macro, sends eight admissions that alternate between
+two other rows of the macro on consecutive cycles, so that each reads its own
+row, and reads row 0 and both rows back once the lane is idle. The mutant,
+emulated in a copy of the RTL under the build folder, fails ``lanes``::
+
+   BENCH FAIL [cycle 31980, 28424.12 ns] read 0x0001001c: 0x00000002, expected 0x00000001 under mask 0xffffffff
+   BENCH FAIL [cycle 32059, 28494.12 ns] read 0x0001001e: 0x00000000, expected 0x0d000007 under mask 0xffffffff
+
+The other 11 runs pass with it. Without it all 12 pass, ``lanes`` at seeds 1
+to 120, and ``lanes`` grows from 64,046 to 68,521 cycles.
+
+The top's mutants check on this testbench (``signoff run signoff/pbm.toml
+--only bench,mutants -j 3``) reads::
+
+   PASS  bench        16 of 16 items passed, 380 s
+   PASS  mutants      2 of 2 items passed, 842 s
+   SIGNOFF PARTIAL pbm (not signed off): 2 passed; not run: lock, design, coverage, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - ``d33e0d5``
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 5, 14, 26, 98, 100, 102, 105
+   * - ``3d05cd0``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 5, 14, 26, 98, 100, 102
+
+Mutant 105 is caught by ``test=lanes``. The other survivors are the changes
+answered above. Coverage, the gate-level runs and other draws were not run
+with this testbench.

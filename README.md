@@ -75,7 +75,7 @@ at freeze).
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12 |
 | four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12 |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 80% after the model's order fix, survivor 105 unanswered | M-T9, B14, T10, P4 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% with the `lanes` run's check of row 0 of every macro, which catches survivor 105 | M-T9, B14, T10, P4 |
 | line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B15, T11 |
 
 ## Open
@@ -116,13 +116,13 @@ at freeze).
   off a spare output stub that meets a corner-spacing marker, 1 in the bank,
   35 in the tally and 5 at the top, and B0 cannot rewire those pins on V1
   and above only.
-- The `core_reset` run fails at 31 of 120 seeds on A0, and at `+seed=2`,
-  the first of them, on B0 too: a ring command taken while `rst_n` is low,
-  less than 16 ns before it rises, gets status 0 where the interface gives
-  it status 1 (`bench_seed_core_reset` in `signoff/pending`). The default
-  seed, which sign-off runs, passes. The `lanes` run, which failed at
-  `+seed=2` on the reference model's order of an admission and a decrement
-  at an empty queue, now passes at seeds 1 to 1000 (`runs/mutants.rst`).
+- The testbench drives the core reset only in the first 0.4 cycles after a
+  falling edge of `clk`, and does not simulate a synchronizer that takes a
+  change one edge late. The core-reset rule for ring commands
+  (`doc/interface.rst`, Resets) was seen to fail when moved by one ring
+  cycle, or by one core cycle at one end (seed 819 of 1,000), but not when
+  its other end or its bound after `rst_n` falls was moved
+  (`runs/mutants.rst`).
 - The tally's placed utilization (58.4%) is over the floorplan check's 56%,
   since placement repair adds 13.8% to the synthesized cells.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
