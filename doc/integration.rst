@@ -59,7 +59,8 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, on M7 straps
 0.544 um wide that run the height of the die, a VDD and a VSS strap every
-5.4 um. The static IR-drop budget inside the block is 3% of the supply, shared
+5.4 um, and eight more beside the partitions' centres (four of each net), so
+that the pitch is not regular there. The static IR-drop budget inside the block is 3% of the supply, shared
 1.5% to the partitions and 1.5% to the top, at 2.5 mW for each of the 40 SRAM
 macros, and counts from the points where the chip's grid lands on the M7
 straps. Those points must lie at most 20 um apart along every strap, since the

@@ -705,6 +705,46 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck); base-layer XOR 0
      - 3,274
      - :doc:`release`
+   * - P13
+     - ``pbm``
+     - power grid with the centre-column straps (``cc731b3``, ECO fix ``f3c235c``) on B19 and T16, three ECO rounds, GDS, ``signoff run``: SIGNOFF FAIL on slack, electrical (three slew pins) and record; ir and drc pass
+     - -21.8
+     - -37.0
+     - +5.5
+     - 0
+     - 0 (deck)
+     - 3,281
+     - :doc:`top_setup`
+   * - P13 B0
+     - B0, ``pbm`` (P13 over E15 and E16)
+     - database from P13's DEF over the B0 abstracts, GDS, ``signoff run``: see the README
+     - -21.8
+     -
+     -
+     - none
+     -
+     - 3,281
+     - :doc:`top_setup`
+   * - P14
+     - ``pbm``
+     - P13 with the walker's registers fenced for a second global placement (``fe6caf5``), stopped at detailed routing
+     - -51.8 (global route)
+     - -1,052 (global route)
+     - +12.6 (global route)
+     -
+     -
+     -
+     - :doc:`top_setup`
+   * - V1
+     - ``pbm_bank``, ``pbm_tally``, both B0
+     - sign-off runs of B19, T16, E15 and E16 unchanged, with the testbench of ``7e46ec1`` (model order, core-reset rule, row-0 check), ``signoff run --record``
+     - as B19, T16, E15, E16
+     - 0
+     - as B19, T16, E15, E16
+     -
+     - 0 (deck)
+     -
+     - ``runs/signoff.csv``
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

@@ -95,3 +95,17 @@ Clock figures of P13
 65.6 ps), and the partitions' registers at 613.0 (``u_bank1``) to 625.6 ps
 (``u_bank2``), of which ``u_bank0``, ``u_bank2`` and ``u_tally`` lie more
 than 20 ps after the top's. At FF the check passes.
+
+The base-layer XOR of P13 and its B0 top (``make xor-check-pbm``) is empty:
+
+::
+
+   FIGURE xor_base_differences 0
+   PASS: build/b0/pbm/final.gds matches build/pbm/final.gds on M1 and every layer under it
+
+.. figure:: img/pbm_p13.png
+
+   The top of run P13, routed and filled, with the abstracts of B19 and T16
+   (``flow/openroad/picture.py`` on its final DEF). The straps at the
+   partitions' centre columns are too close to the pattern's to show apart at
+   this scale.
