@@ -717,12 +717,12 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`top_setup`
    * - P13 B0
      - B0, ``pbm`` (P13 over E15 and E16)
-     - database from P13's DEF over the B0 abstracts, GDS, ``signoff run``: see the README
+     - database from P13's DEF over the B0 abstracts, GDS, XOR, ``signoff run``: SIGNOFF FAIL on slack, electrical and record, as P13; frozen, ir and drc pass
      - -21.8
-     -
-     -
+     - -37.0
+     - +5.5
      - none
-     -
+     - 0 (deck); base-layer XOR 0
      - 3,281
      - :doc:`top_setup`
    * - P14

@@ -76,7 +76,7 @@ pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
 pbm_bank,hold_slack_ns,0.001554
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9873
+pbm_bank,power_mw,73.9872
 pbm_bank,setup_slack_ns,0.018732
 pbm_bank,synth_cells,7894
 pbm_bank,timed_endpoints,9098
@@ -131,7 +131,7 @@ pbm_tally,excepted_endpoints,0
 pbm_tally,exceptions,2
 pbm_tally,hold_slack_ns,0.002394
 pbm_tally,period_ns,0.8888
-pbm_tally,power_mw,90.5105
+pbm_tally,power_mw,90.5109
 pbm_tally,setup_slack_ns,0.00534
 pbm_tally,synth_cells,61950
 pbm_tally,timed_endpoints,36728

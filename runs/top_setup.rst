@@ -109,3 +109,24 @@ The base-layer XOR of P13 and its B0 top (``make xor-check-pbm``) is empty:
    (``flow/openroad/picture.py`` on its final DEF). The straps at the
    partitions' centre columns are too close to the pattern's to show apart at
    this scale.
+
+B0's top on P13 (database from P13's DEF over the B0 abstracts, ``signoff
+run signoff/pbm_b0.toml -j 5``, with the testbench of ``f3c235c``) fails as
+A0's does and passes the frozen, ir and deck checks:
+
+::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL pbm_b0 (not signed off): 28 passed; failed: slack, electrical, record
+
+Its mutants check passes with survivors 105 and 109 among others. That
+testbench predates the ``lanes`` run's row-0 check, which catches 105 on A0
+(:doc:`mutants`); 109 (``u_bank2.u_arbiter.transmit_request`` stuck at 1 in
+the B0 arbiter) was not looked at.
+
+An earlier B0 run in this build read the release's B0 top by mistake, since
+make had been told to take A0's final database as old and did not write the
+B0 database again. It failed frozen and ir on that stale database and was
+stopped; the run above is on the database written from P13.

@@ -19,31 +19,46 @@ empty build folder on a new machine, `make -k -j4 signoff
 SIGNOFF_FLAGS=--release`, which makes every level of both revisions and runs
 `signoff run --release` on each (`runs/release.rst`, 17:06 to 22:09 UTC on
 2026-12-22). Both partitions of both revisions sign off under the release
-bars. Both tops fail them on the static IR drop alone: its two rows stand
-open in `signoff/pending` with 'tool:' reasons, since the command (version
-1.6d) feeds each partition's whole current at one column under its centre,
-where no grid would carry it, and a release allows nothing open. The
-project's own estimate with each partition's power spread over its M6 supply
-pins (`make check-ir-spread`) stands in. Every other check passes at both
-tops, B0's frozen check among them. The picture above is the top of run P12
-(the same picture as P11's).
+bars. Both tops fail them on the static IR drop alone (1.7141% on VDD and
+1.7461% on VSS against 1.5%), since the sign-off command feeds each
+partition's whole current at one column under its centre and that column lay
+up to 2.6 um from an M7 strap of its net.
 
-| level | run | `signoff run --release` verdict | what fails |
+After the release, the top's power-grid stage adds an M7 strap of each net
+beside every partition's centre column (`runs/top_power_grid.rst`). The top
+built on it, P13 (flow of `f3c235c`), passes the command's ir check at 0.927%
+and 0.722% and its deck over the new straps, but its placement moved, and it
+fails setup at SS by 21.8 ps on the walker's reclaim credit counter, with
+three pins of that path 4.6 ps over the slew limit (`runs/top_setup.rst`).
+A fence for the walker (P14) did not help and is not kept. The picture above
+is the top of run P12, release 1.0's.
+
+| level | run | verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | B19 | SIGNOFF PASS, 29 passed | nothing |
-| `pbm_bank_b0` | E15 on B19 | SIGNOFF PASS, 30 passed | nothing |
-| `pbm_tally` | T16 | SIGNOFF PASS, 29 passed | nothing |
-| `pbm_tally_b0` | E16 on T16 | SIGNOFF PASS, 30 passed | nothing |
-| `pbm` | P12 on B19 and T16 | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% (VDD) and 1.7461% (VSS) against 1.5%, on 'tool:' rows |
-| `pbm_b0` | P12 over E15 and E16 | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464%, on 'tool:' rows |
-| `pbm_b0_bank_a0` | P12 over B19 and E16 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`, which a release run does not take) | nothing |
+| `pbm_bank` | B19 (release 1.0) and V1 (testbench of `7e46ec1`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
+| `pbm_bank_b0` | E15 on B19 (release 1.0) and V1 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
+| `pbm_tally` | T16 (release 1.0) and V1 | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
+| `pbm_tally_b0` | E16 on T16 (release 1.0) and V1 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
+| `pbm` | P12 (release 1.0) | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% and 1.7461% against 1.5% |
+| `pbm` | P13 (`f3c235c`) | SIGNOFF FAIL, 27 passed; failed: slack, electrical, record | setup -21.8 ps at SS (walker credit counter), slew 324.6 ps on three pins, the recorded setup figure |
+| `pbm_b0` | P12 over E15 and E16 (release 1.0) | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464% |
+| `pbm_b0` | P13 over E15 and E16 | SIGNOFF FAIL, 28 passed; failed: slack, electrical, record; frozen, ir and drc pass | as P13 |
+| `pbm_b0_bank_a0` | P12 over B19 and E16 (release 1.0) | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
 
-`make handoff` gathered both revisions from this build (A0 41 files, B0 47).
-The project's own checks on it are in `runs/release.rst`: scan shift,
-four-state reset, outline, B0 slack, the IR sum, the IR spread and the base-layer XOR of A0
-and B0 at every level pass; spares (pins without a VIA12), the top's clock
-match at SS and flat timing (one scan path at -16.9 ps in func mode) miss,
-each on its row in `signoff/pending`.
+The V1 runs sign off the release build's partition databases again with the
+testbench of `7e46ec1`, which fixes the reference model's order at an empty
+queue, states the core-reset rule for ring commands and adds the `lanes`
+run's row-0 check. Under `--record` the record check writes the figures
+instead of judging them, so those runs count one check fewer.
+
+`make handoff` gathered both revisions of release 1.0 (A0 41 files, B0 47).
+The project's own checks on P13 (`runs/top_setup.rst`): scan shift,
+four-state reset, outline, the IR sum (1.521% on VDD and 1.373% on VSS
+against 3%) and the IR spread (0.316% and 0.369%) pass; spares (3 top pins
+without a VIA12), the top's clock match at SS (three partitions 20.6 to
+27.9 ps after the top's registers) and flat timing (the walker's -21.8 ps,
+and -2.7 ps on the scan path into `u_bank0`) miss, each on its row in
+`signoff/pending`.
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -56,10 +71,10 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +2.6 ps; B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps | B19, T16, P12, E15, E16 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.1 ps; B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps | B19, T16, P12, E15, E16 |
-| flat timing across the hierarchy | met | P12 with B19 and T16: hold meets at FF in both modes; setup at SS in func mode +2.6 ps on the top's own paths (the walker's credit counter, -1.8 ps on P9), and -16.9 ps at one endpoint, `u_bank0`'s scan flop `u_tx0.slot[1][16]` from `scan_in[1]`, which func mode times on a 10 ps budget | P12 |
-| top clock at SS | the top's registers within 20 ps of each partition's | routed: top's registers 616.6 ps; partitions' registers 637.2 to 650.5 ps (`make clock-trees`), all five more than 20 ps after; the top's arrivals spread 80.9 ps against 80 | P12 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +2.6 ps (P12), -21.8 ps (P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B19, T16, P12, P13, E15, E16 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.1 ps (P12), +5.5 ps (P13); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B19, T16, P12, P13, E15, E16 |
+| flat timing across the hierarchy | met | P13 with B19 and T16: hold meets at FF in both modes (top +5.5 ps); setup at SS in func mode misses at four endpoints, the walker's credit counter (-21.8 ps) and `u_bank0`'s scan flop `u_tx0.slot[1][16]` from `scan_in[1]` (-2.7 ps, -16.9 ps on P12), which func mode times on a 10 ps budget | P12, P13 |
+| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 597.7 ps, spread 56.7 ps; partitions' registers 613.0 to 625.6 ps, three more than 20 ps after (P12: 616.6 ps, 80.9 ps, all five late) | P13 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.7 ps, tally compare 319.1 ps, routed and extracted | B19, T16 |
 | B0 base-layer XOR against A0 | empty | 0 differences on M1 and below at every level of B0 and of B0 without the bank change | E15, E16, P12 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
@@ -70,51 +85,51 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B19, T16, E15, E16); the top fails it at 1.7141% (VDD, at `u_bank1`) and 1.7461% (VSS, at `u_bank3`), B0's top at 1.7144% and 1.7464%, where the command puts each partition's current into one column under its centre ('tool:' rows); the project's estimate with each partition's power spread over its M6 supply pins reads 0.399% and 0.413% (P12); top and worst partition added: 2.308% (VDD) and 2.396% (VSS) against 3% (`make check-ir-sum`, P12) | B19, T16, P12 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 5 | B19, T16, P12 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B19, T16, E15, E16); the top passes it at 0.927% (VDD, at `u_tally`) and 0.722% (VSS, at `u_bank0`) with the straps at the partitions' centre columns (P13; P12 without them 1.7141% and 1.7461%); with each partition's power spread over its M6 supply pins 0.316% and 0.369%; top and worst partition added: 1.521% (VDD) and 1.373% (VSS) against 3% (`make check-ir-sum`) | B19, T16, P12, P13 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 3 (P13; 5 on P12) | B19, T16, P13 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
-| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12 |
-| four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12 |
+| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12, P13 |
+| four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12, P13 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% with the `lanes` run's check of row 0 of every macro, which catches survivor 105 | M-T9, B14, T10, P4 |
 | line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B15, T11 |
 
 ## Open
 
-- Neither top signs off: in release 1.0 both fail the release bars on the
-  static IR drop alone (P12: 1.7141% on VDD at `u_bank1` and 1.7461% on VSS
-  at `u_bank3`, B0 1.7144% and 1.7464%, against the top's 1.5%). The
-  sign-off command's ir check puts each partition's whole current into one
-  column of nodes under the partition's centre and feeds it to the M6 pin
-  straps at that one point (`runs/top_clock.rst`, P10), so the rows
-  `pbm:ir:drop/*` and `pbm_b0:ir:drop/*` in `signoff/pending` keep 'tool:'
-  reasons, and a release, which allows nothing open, counts them as failures.
-  `scripts/ir_spread.py` (`make check-ir-spread`) stands in: it spreads each
-  partition's power over its own M6 supply pins and read 0.399% (VDD) and
-  0.413% (VSS) on P12 (0.40% and 0.41% on P9). Top and worst partition added read 2.308% and 2.396%
-  against 3% on P12 (`make check-ir-sum`).
-- The top's clock match misses at SS (row `top_clock_match`): the
-  partitions' registers see `clk` at 637.2 to 650.5 ps against the top's
-  616.6 ps, and the top's own arrivals spread 80.9 ps against 80 (P12, `make
-  clock-trees`). Three attempts are recorded in `runs/top_clock.rst`: roots
-  padded at the tree stage by a buffer estimate (the roots chased each
-  other), padding again on global-route parasitics (taken out, since the
-  database's buffers left the resizer's parasitics inconsistent), and groups
-  of 30 um instead of 60 um (no better). The ECO stage now pads the roots on
-  routed wires, which leaves the top's registers earliest.
-- Flat timing (row `flat_timing`): on P12 with B19 and T16, hold meets at FF
-  in both modes and the top's own setup paths meet (+2.6 ps at SS), but one
-  func-mode endpoint misses by 16.9 ps: `u_bank0`'s scan flop
-  `u_tx0.slot[1][16]` from `scan_in[1]`, a path that crosses the die and
-  that func mode times on a 10 ps port budget, which the top's sign-off with
-  the bank's abstract reads clear. The top's setup margin is thin (+2.6 ps):
-  the walker's credit counter `g_rcl_credit[3]` sits in the north corridor
-  and the rest of the walker in the south; the ECO stage's third round mends
-  its paths with faster register flavours at both ends (An Efficient Timing
-  Closure Methodology in ASIC ECO Step, section 3.2.2), and keeping the
-  walker in one corridor at placement, the fix at the cause, is not made.
+- Neither top signs off. Release 1.0's tops (P12) fail only the command's
+  ir check, which feeds each partition's current at one column under its
+  centre. The grid now has M7 straps beside those columns, and P13 passes ir
+  (0.927% and 0.722%), but it fails setup at SS by 21.8 ps
+  (`pbm:slack:setup/func/SS` and `pbm_b0:slack:setup/func/SS` in
+  `signoff/pending`) and slew on three pins of the same path by 4.6 ps
+  (`pbm:electrical:slew/*`). The walker's credit counter `g_rcl_credit[3]`
+  and its next-state logic lie in the north corridor and the walker's
+  arbitration in the south, so the counter's update crosses the partitions'
+  row twice. The ECO stage's useful skew and register swaps met it on P12
+  (+2.6 ps) but cannot mend it on P13, since launch and capture belong to one
+  counter. A fence on the walker's registers for a second global placement
+  (P14) moved the rest of the top and missed by 51.8 ps at global route. A
+  fence over the counters and their next-state logic that keeps every other
+  cell's first placement is the next attempt (`runs/top_setup.rst`). P13's
+  own run also fails the record check, since `runs/signoff.csv` holds P12's
+  setup figure.
+- The top's clock match misses at SS (row `top_clock_match`): on P13 the
+  registers of `u_bank0`, `u_bank2` and `u_tally` see `clk` 20.6 to 27.9 ps
+  after the top's 597.7 ps (`make clock-trees`), while the top's spread, 56.7
+  ps, is now within 80. Three attempts are recorded in `runs/top_clock.rst`.
+  The cause of what remains was read on P12: the ECO stage balances late
+  arrivals with each partition's midway insertion from an ideal clock edge,
+  which leaves the partitions 18.2 ps plus 6.9 ps late in the midway measure
+  of the check and the port budgets. Balancing midway arrivals, with each
+  partition's insertion as it sees the clock at the top, is not built.
+- Flat timing (row `flat_timing`): on P13 with B19 and T16, hold meets at FF
+  in both modes. At SS in func mode the walker's counter misses as above, and
+  `u_bank0`'s scan flop `u_tx0.slot[1][16]` from `scan_in[1]` misses by 2.7
+  ps (16.9 ps on P12), a path that crosses the die and that func mode times
+  on a 10 ps port budget, which the top's sign-off with the bank's abstract
+  reads clear.
 - Spare pins without a VIA12 (row `spare_pin_vias`): the final stage takes
   off a spare output stub that meets a corner-spacing marker, 1 in the bank,
-  35 in the tally and 5 at the top, and B0 cannot rewire those pins on V1
+  35 in the tally and 3 at the top (P13), and B0 cannot rewire those pins on V1
   and above only.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
@@ -206,11 +221,12 @@ sign-off: only its `SIGNOFF PASS` signs a level off.
 | `make floorplan-check` | the utilization, Vt, floorplan and scan checks of the placed partitions |
 
 The sign-off command's ir check at the top puts each partition's whole
-current into one column of nodes under the partition's centre, which no grid
-would carry, so the top's IR rows stay open with 'tool:' reasons.
-`scripts/ir_spread.py` (`make check-ir-spread`) stands in as the project's
-own estimate of the top's drop. It spreads each partition's power from its
-own run evenly over its M6 supply pins, sets the top's cells at their power
+current into one column of nodes under the partition's centre. The top's grid
+therefore has M7 straps of both nets beside those columns, and the command's
+figure then stays within the top's share. `scripts/ir_spread.py` (`make
+check-ir-spread`) gives the project's own estimate of the top's drop with the
+current where a real grid carries it. It spreads each partition's power from
+its own run evenly over its M6 supply pins, sets the top's cells at their power
 from the top's run, solves the grid that OpenROAD exports in ngspice at the
 typical corner (0.70 V) and holds each rail to the top's 1.5%.
 
