@@ -191,9 +191,13 @@ ECO scripts
 A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its clock,
 threshold-voltage swap, slew and hold analysis, ``eco_procs.tcl``, the
 database procedures that both share, and ``stub_procs.tcl``, which places the
-output stubs of the unused spares. The stage runs in two rounds: the first
-repairs the routed database, the second (``ECO_ROUND=2``) times the first's
-own route and buffers the hold misses that it left, routing those nets alone.
+output stubs of the unused spares. The stage runs in two rounds at a
+partition and three at the top: the first repairs the routed database, the
+second (``ECO_ROUND=2``) times the first's own route and buffers the hold
+misses that it left, routing those nets alone, and the top's third
+(``ECO_ROUND=3``) mends the last setup misses with faster register flavours
+and, in ``eco_sizing.tcl``, stronger cells on the paths still short and on
+pins over the slew limit, and moves clock pins off branch nets.
 A partition's abstract stage also writes ``PARTITION.clock``, the registers'
 mean clock arrival behind the clock pin at SS, which the top's clock
 balancing reads. B0's metal-only stage is ``b0_eco.tcl``,

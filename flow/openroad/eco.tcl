@@ -51,34 +51,10 @@ puts "FIGURE eco_vt_swapped $swapped"
 # keeps its footprint; a stronger cell is legalized below beside its place and
 # its nets are routed again. The hold session timed both kinds of change
 # before it listed the pins that need delay buffers.
-set slew_swaps 0
-set slew_resized 0
-set stream [open $out_dir/reports/eco_slew_changes.txt]
-foreach line [split [read $stream] "\n"] {
-  if {[llength $line] != 4} {
-    continue
-  }
-  lassign $line name from to kind
-  set inst [find_inst $block $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    error "eco: slew driver $name is not a $from in the database"
-  }
-  $inst swapMaster [$db findMaster $to]
-  if {$kind eq "stronger"} {
-    puts "resizing $name from $from to $to"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    dict set movable [$inst getName] 1
-    incr slew_resized
-  } else {
-    incr slew_swaps
-  }
+lassign [apply_resizes $db $block $out_dir/reports/eco_slew_changes.txt "slew driver"] slew_swaps slew_resized names
+foreach name $names {
+  dict set movable $name 1
 }
-close $stream
 puts "FIGURE eco_slew_swaps $slew_swaps"
 puts "FIGURE eco_slew_resized $slew_resized"
 
@@ -163,6 +139,20 @@ if {$eco_round == 3} {
 puts "FIGURE ${eco_tag}_register_swaps $register_swaps"
 puts "FIGURE ${eco_tag}_clock_sinks_moved $clock_sinks_moved"
 
+# The third round's stronger cells on the paths that still miss setup, and
+# the drivers of pins over the slew limit, as its session chose and timed
+# them (the registers step of eco_vt.tcl). Each stronger cell is legalized
+# beside its place and its nets are routed again.
+set sized 0
+if {$eco_round == 3} {
+  lassign [apply_resizes $db $block $out_dir/reports/${eco_tag}_resizes.txt "path cell"] size_swaps sized names
+  foreach name $names {
+    dict set movable $name 1
+  }
+  puts "FIGURE ${eco_tag}_flavour_swaps $size_swaps"
+}
+puts "FIGURE ${eco_tag}_cells_sized $sized"
+
 # Put delay buffers ahead of the endpoints that the swaps, or in the third
 # round the clock sinks' moves, left short of hold, and route their nets
 # again (An Efficient Timing Closure Methodology in ASIC
@@ -230,7 +220,7 @@ puts "FIGURE ${eco_tag}_usc_buffers $usc_buffers"
 
 # A later round with nothing to buffer or route writes the database as it
 # is, with its register swaps.
-if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0 && $clock_sinks_moved == 0} {
+if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0 && $clock_sinks_moved == 0 && $sized == 0} {
   write_db $out_dir/$eco_output.odb
   exit
 }

@@ -4,7 +4,7 @@
 # repairs it; the second reads the first's database and buffers the hold
 # misses that the first round's own route left; the third (the top only)
 # reads the second's and mends its last setup misses and clock slew by
-# register flavours and clock sinks. Each round's reports, sessions' logs and
+# register flavours, stronger cells on the missing paths and clock sinks. Each round's reports, sessions' logs and
 # new cells carry the round's tag.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_tag [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
@@ -167,6 +167,42 @@ proc slew_changes {db block report} {
     }
   }
   return $changes
+}
+
+# Apply the resizes that a timing session listed (instance, master, new
+# master, kind on each line): a faster flavour keeps its footprint and its
+# wires; a stronger cell has the wires of its nets taken up, for the ECO stage
+# to legalize it beside its place and route those nets again. Returns the
+# number of flavour swaps, the number of stronger cells and their names.
+proc apply_resizes {db block path what} {
+  set swaps 0
+  set stronger {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 4} {
+      continue
+    }
+    lassign $line name from to kind
+    set inst [find_inst $block $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "eco: $what $name is not a $from in the database"
+    }
+    $inst swapMaster [$db findMaster $to]
+    if {$kind ne "stronger"} {
+      incr swaps
+      continue
+    }
+    puts "resizing $name from $from to $to"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend stronger [$inst getName]
+  }
+  close $stream
+  return [list $swaps [llength $stronger] $stronger]
 }
 
 # The top's clock pads that the ECO stage's clock session chose: instance,

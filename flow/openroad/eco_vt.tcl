@@ -339,8 +339,8 @@ puts "FIGURE ${eco_tag}_usc_registers [dict size $usc]"
   exit
 }
 
-# The third round (the top only): the last setup misses and clock pins over
-# the slew limit that the second round's database still has.
+# The third round (the top only): the last setup misses, slew and clock pins
+# over the slew limit that the second round's database still has.
 # - A faster flavour of the capture register lowers its setup time, and of
 #   the launch register its clock-to-output (An Efficient Timing Closure
 #   Methodology in ASIC ECO Step, section 3.2.2, and section 3.3.2 on
@@ -443,6 +443,8 @@ if {$::env(ECO_VT_STEP) eq "registers"} {
   puts [format "FIGURE ${eco_tag}_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
   puts [format "FIGURE ${eco_tag}_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 
+  # stronger cells on the paths still short, and the slew drivers
+  source [file dirname [info script]]/eco_sizing.tcl
   set block [ord::get_db_block]
   set moves {}
   foreach pin [get_pins -hierarchical */CLK] {

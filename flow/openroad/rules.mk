@@ -199,10 +199,14 @@ build/pbm/5_eco.odb: build/pbm/5_route.odb build/stamps/eco.tcl.hash build/stamp
 build/pbm/5_eco2.odb: build/pbm/5_eco.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash
 	@$(call eco_stage,build/pbm,ECO_ROUND=2 $(call top_stage,eco2,eco),eco2)
 
-# The top's third round: faster register flavours at the last setup misses
-# and clock pins moved off a branch net (P9: the credit counter's path at
-# -1.8 ps, and a ring-clock register at 80.5 ps of clock slew at TT).
-build/pbm/5_eco3.odb: build/pbm/5_eco2.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash
+# The top's third round: faster register flavours at the last setup misses,
+# stronger cells on the paths still short and on pins over the slew limit
+# (eco_sizing.tcl; P13: the credit counter's path at -21.8 ps after its
+# register swaps, with three pins at 324.6 ps of slew), and clock pins moved
+# off a branch net (P9: the credit counter's path at -1.8 ps, and a
+# ring-clock register at 80.5 ps of clock slew at TT).
+build/pbm/5_eco3.odb: build/pbm/5_eco2.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash build/stamps/eco_procs.tcl.hash \
+    build/stamps/eco_sizing.tcl.hash
 	@$(call eco_stage,build/pbm,ECO_ROUND=3 $(call top_stage,eco3,eco),eco3)
 
 build/pbm/final.odb: build/pbm/5_eco3.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash

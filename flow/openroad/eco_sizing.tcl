@@ -1,0 +1,123 @@
+# The top's third ECO round: stronger cells on the setup misses that the
+# register flavours leave, and the drivers of pins over the slew limit.
+# Sourced by the registers step of eco_vt.tcl, in its timing session on the
+# second round's routed and extracted database, after the register swaps;
+# writes the list that eco.tcl applies (reports/eco3_resizes.txt).
+#
+# Stronger cells on the paths that the register flavours leave short
+# (An Efficient Timing Closure Methodology in ASIC ECO Step, section
+# 3.3.2, 1) (1), on raising the size of the previous and the current cell
+# so that the next sees a faster input transition). P13's credit counter
+# path crossed the partitions' row twice on wires whose far pins read
+# 324.6 ps of slew, and missed by 21.8 ps after its register swaps, where
+# neither a flavour nor useful skew can help: launch and capture belong to
+# one counter. For each endpoint under the target, the worst path to it
+# is read again after each change, each of its cells is tried at the
+# stronger master of its family (stronger_master in eco_procs.tcl), and
+# the one that raises the endpoint most is kept, so long as the total
+# negative slack at SS does not grow and every pin of the cell keeps
+# 10 ps of hold at FF. A cell kept is legalized beside its place and its
+# nets are routed again in the ECO stage; the target leaves room for that.
+# Then the drivers of pins over 310 ps of slew at SS take a faster flavour
+# or a stronger cell (slew_changes in eco_procs.tcl), under the same hold
+# floor.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set size_target 8.0
+set size_hold_floor 10.0
+set resizes {}
+set sized {}
+set short {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack -scenes $ss -slack_max $size_target] {
+  lappend short [get_full_name [$path_end pin]]
+}
+puts "[llength $short] endpoints under $size_target ps of setup at SS before sizing"
+proc cell_hold {cell} {
+  return [expr {min([register_pins_slack $cell slack_min input], [register_pins_slack $cell slack_min output])}]
+}
+foreach end_name $short {
+  set slash [string last / $end_name]
+  if {$slash < 0} {
+    set endpoint [get_ports $end_name]
+  } else {
+    set endpoint [get_pins [string map {[ \\[ ] \\]} [string range $end_name 0 [expr {$slash - 1}]]]/[string range $end_name [expr {$slash + 1}] end]]
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    set before [get_property $endpoint slack_max]
+    if {$before >= $size_target} {
+      break
+    }
+    set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1 -endpoint_path_count 1 -scenes $ss] 0]
+    set cells [path_cells $path_end]
+    set tns [sta::total_negative_slack_scene_cmd $ss max]
+    set best ""
+    set best_slack $before
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      set inst [find_inst $block $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set twin [stronger_master $db [$db findMaster $master]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set twin [$twin getName]
+      replace_cell $cell $twin
+      set after [get_property $endpoint slack_max]
+      set hold [cell_hold $cell]
+      set after_tns [sta::total_negative_slack_scene_cmd $ss max]
+      replace_cell $cell $master
+      if {$after > $best_slack + 0.5 && $hold >= $size_hold_floor && $after_tns >= $tns - 1e-13} {
+        set best [list $cell $name $master $twin]
+        set best_slack $after
+      }
+    }
+    if {$best eq ""} {
+      puts [format "%s: %.1f ps of setup, no stronger cell on its path helps" $end_name $before]
+      break
+    }
+    lassign $best cell name master twin
+    replace_cell $cell $twin
+    if {[dict exists $sized $name]} {
+      dict set sized $name [lreplace [dict get $sized $name] 1 1 $twin]
+    } else {
+      dict set sized $name [list $master $twin]
+    }
+    puts [format "%s: %s to %s, %s from %.1f to %.1f ps" $name $master $twin $end_name $before $best_slack]
+  }
+}
+dict for {name change} $sized {
+  lappend resizes $name {*}$change stronger
+}
+puts "FIGURE ${eco_tag}_cells_sized [dict size $sized]"
+puts [format "FIGURE ${eco_tag}_sized_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+
+set_max_transition 310 [current_design]
+report_check_types -max_slew -violators -scenes $ss > $out_dir/reports/${eco_tag}_slew.rpt
+set slew_kept 0
+foreach {name from to kind} [slew_changes $db $block $out_dir/reports/${eco_tag}_slew.rpt] {
+  if {[dict exists $sized $name]} {
+    continue
+  }
+  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  replace_cell $cell $to
+  set hold [cell_hold $cell]
+  if {$hold < $size_hold_floor} {
+    replace_cell $cell $from
+    puts [format "%s: slew driver kept as %s, %.1f ps of hold as %s" $name $from $hold $to]
+    continue
+  }
+  lappend resizes $name $from $to $kind
+  incr slew_kept
+  puts [format "%s: slew driver %s to %s (%s)" $name $from $to $kind]
+}
+puts "FIGURE ${eco_tag}_slew_drivers $slew_kept"
+set stream [open $out_dir/reports/${eco_tag}_resizes.txt w]
+foreach {name from to kind} $resizes {
+  puts $stream [list $name $from $to $kind]
+}
+close $stream
+puts [format "FIGURE ${eco_tag}_resized_setup_wns_ps %.1f" [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+puts [format "FIGURE ${eco_tag}_resized_hold_wns_ps %.1f" [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
