@@ -14,6 +14,147 @@ set_max_transition 320 [current_design]
 set max_routing_layer M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Bring each of the walker's reclaim credit counters to the cells it talks
+# to. Global placement left P13's g_rcl_credit[3] (five registers and their
+# next-state logic) in the north corridor at x 231 to 234 um, y 114 to
+# 119 um, while every pin that the counter reaches lies in the south corridor
+# (the walker's arbitration at x 266 to 272 um, y 7 to 16 um) or on its
+# bank's south edge: its update crossed the partitions' row twice, with three
+# far pins at 324.6 ps of slew, and missed sign-off's setup by 21.8 ps. A
+# counter's group is its registers, found by name, and every cell whose
+# loads all lie in the group or whose drivers all do, found from the
+# netlist, leaving out scan and nets of more than 16 pins. A group whose
+# centre lies more than 40 um from the median of the pins outside it that its
+# nets reach moves there, every cell of it onto that point, and the
+# legalization below spreads it beside the point (a group that kept its shape
+# would carry the cells already there away: P13's counter 3 had some in the
+# south corridor); every other cell keeps its global placement.
+proc credit_counter_group {block index} {
+  set group {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_walker.g_rcl_credit\\\[$index\\\].u_credit." [$inst getName]] == 0} {
+      dict set group [$inst getName] $inst
+    }
+  }
+  if {[dict size $group] == 0} {
+    error "place: no registers of the walker's credit counter $index"
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict values $group] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![group_net $net $iterm]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[dict exists $group [$cell getName]] || [[$other getMTerm] getName] in {SI SE}
+              || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$cell getMaster] getName]]
+              || [[$cell getMaster] isBlock] || [$cell isDoNotTouch]} {
+            continue
+          }
+          set loads_in 1
+          set drivers_in 1
+          set inputs 0
+          foreach pin [$cell getITerms] {
+            set pin_net [$pin getNet]
+            if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND CLOCK}} {
+              continue
+            }
+            if {[$pin isOutputSignal]} {
+              if {[llength [$pin_net getBTerms]] > 0} {
+                set loads_in 0
+              }
+              foreach load [$pin_net getITerms] {
+                if {[$load getInst] ne $cell && ![dict exists $group [[$load getInst] getName]]} {
+                  set loads_in 0
+                }
+              }
+            } else {
+              incr inputs
+              set driven 0
+              foreach driver [$pin_net getITerms] {
+                if {[$driver isOutputSignal] && [dict exists $group [[$driver getInst] getName]]} {
+                  set driven 1
+                }
+              }
+              if {!$driven} {
+                set drivers_in 0
+              }
+            }
+          }
+          if {$loads_in || ($drivers_in && $inputs > 0)} {
+            dict set group [$cell getName] $cell
+            set changed 1
+          }
+        }
+      }
+    }
+  }
+  return [dict values $group]
+}
+proc group_net {net iterm} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+    && [llength [$net getITerms]] <= 16 && [[$iterm getMTerm] getName] ni {SI SE}}]
+}
+proc relocate_credit_counters {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  for {set index 0} {$index < 4} {incr index} {
+    set cells [credit_counter_group $block $index]
+    set names [lmap cell $cells {$cell getName}]
+    set xs {}
+    set ys {}
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {![group_net $net $iterm]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[[$other getInst] getName] in $names || [[$other getMTerm] getName] in {SI SE}} {
+            continue
+          }
+          lassign [$other getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "place: the walker's credit counter $index reaches no pin outside itself"
+    }
+    set target_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set target_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set sum_x 0
+    set sum_y 0
+    foreach cell $cells {
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $cells]}]
+    set centre_y [expr {$sum_y / [llength $cells]}]
+    set distance [expr {hypot($target_x - $centre_x, $target_y - $centre_y) / $dbu}]
+    set verdict kept
+    if {$distance > 40.0} {
+      foreach cell $cells {
+        $cell setLocation $target_x $target_y
+      }
+      set verdict moved
+      incr moved
+    }
+    puts [format "credit counter %d: %d cells, %d outside pins, centre %.1f %.1f um, their median %.1f %.1f um, %.1f um apart: %s" \
+      $index [llength $cells] [llength $xs] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
+      [expr {double($target_x) / $dbu}] [expr {double($target_y) / $dbu}] $distance $verdict]
+  }
+  return $moved
+}
+puts "FIGURE place_credit_counters_moved [relocate_credit_counters]"
+
 # Free scan_en and test_mode, which both modes hold constant, so that repair
 # buffers their nets. Sign-off judges slew on them too: in P4 the test_mode
 # net reached its one inverter across the die at 1.49 ns.
