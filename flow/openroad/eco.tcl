@@ -153,6 +153,42 @@ if {$eco_round == 3} {
 }
 puts "FIGURE ${eco_tag}_cells_sized $sized"
 
+# The third round's buffers at partition pins whose nets are over the slew
+# limit (eco_sizing.tcl): each buffer sits at the pin and drives the net's
+# loads; both nets are routed again.
+set pin_buffers 0
+if {$eco_round == 3} {
+  set master [$db findMaster BUFx4f_ASAP7_75t_L]
+  set stream [open $out_dir/reports/${eco_tag}_pin_buffers.txt]
+  foreach name [lsearch -all -inline -not [split [read $stream] "\n"] {}] {
+    set iterm [find_iterm $block $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: partition pin $name is not in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set buffer [odb::dbInst_create $block $master ${eco_tag}_pin_buffer_$pin_buffers]
+    set out [odb::dbNet_create $block ${eco_tag}_pin_net_$pin_buffers]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    foreach load $loads {
+      $load disconnect
+      $load connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set movable [$buffer getName] 1
+    puts "buffering $name ahead of [llength $loads] loads"
+    incr pin_buffers
+  }
+  close $stream
+}
+puts "FIGURE ${eco_tag}_pin_buffers $pin_buffers"
+
 # Put delay buffers ahead of the endpoints that the swaps, or in the third
 # round the clock sinks' moves, left short of hold, and route their nets
 # again (An Efficient Timing Closure Methodology in ASIC
@@ -220,7 +256,7 @@ puts "FIGURE ${eco_tag}_usc_buffers $usc_buffers"
 
 # A later round with nothing to buffer or route writes the database as it
 # is, with its register swaps.
-if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0 && $clock_sinks_moved == 0 && $sized == 0} {
+if {$eco_round > 1 && $hold_buffers == 0 && $usc_buffers == 0 && $clock_sinks_moved == 0 && $sized == 0 && $pin_buffers == 0} {
   write_db $out_dir/$eco_output.odb
   exit
 }

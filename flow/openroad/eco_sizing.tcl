@@ -1,8 +1,10 @@
 # The top's third ECO round: stronger cells on the setup misses that the
-# register flavours leave, and the drivers of pins over the slew limit.
+# register flavours leave, the drivers of pins over the slew limit, and
+# buffers at the partition pins that drive such pins.
 # Sourced by the registers step of eco_vt.tcl, in its timing session on the
 # second round's routed and extracted database, after the register swaps;
-# writes the list that eco.tcl applies (reports/eco3_resizes.txt).
+# writes the lists that eco.tcl applies (reports/eco3_resizes.txt and
+# reports/eco3_pin_buffers.txt).
 #
 # Stronger cells on the paths that the register flavours leave short
 # (An Efficient Timing Closure Methodology in ASIC ECO Step, section
@@ -114,6 +116,41 @@ foreach {name from to kind} [slew_changes $db $block $out_dir/reports/${eco_tag}
   puts [format "%s: slew driver %s to %s (%s)" $name $from $to $kind]
 }
 puts "FIGURE ${eco_tag}_slew_drivers $slew_kept"
+
+# A net over the limit that a partition's output pin drives has no driver of
+# the top's to size: P16's sign-off read 355.8 ps at _26344_/B, 72 um from
+# u_bank1/free_index[9], where this session had listed the pin and skipped
+# it. Such a pin gets a buffer beside it that drives the net's loads (An
+# Efficient Timing Closure Methodology in ASIC ECO Step, section 3.3.2, 1)
+# (2), on a buffer at the previous cell's output when the wire is long).
+set pin_buffers {}
+set stream [open $out_dir/reports/${eco_tag}_slew.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] || [string first / $name] < 0} {
+    continue
+  }
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL"} {
+    error "eco: slew pin $name is not in the database"
+  }
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+      dict set pin_buffers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 1
+    }
+  }
+}
+close $stream
+set stream [open $out_dir/reports/${eco_tag}_pin_buffers.txt w]
+foreach name [dict keys $pin_buffers] {
+  puts $stream $name
+  puts "$name: a partition's pin on a net over the slew limit, buffered at the pin"
+}
+close $stream
+puts "FIGURE ${eco_tag}_pin_buffers [dict size $pin_buffers]"
 set stream [open $out_dir/reports/${eco_tag}_resizes.txt w]
 foreach {name from to kind} $resizes {
   puts $stream [list $name $from $to $kind]
