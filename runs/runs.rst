@@ -745,6 +745,56 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck)
      -
      - ``runs/signoff.csv``
+   * - B20, T17
+     - ``pbm_bank``, ``pbm_tally``
+     - the partitions rebuilt on a new machine from commit ``13ede3f`` (flow of B19 and T16), GDS, ``signoff run --record`` on commit ``e7cc88a``: SIGNOFF PASS, 28 passed each
+     - bank +18.7, tally +5.3
+     - 0
+     - bank +1.6, tally +2.4
+     - 0
+     - 0 (deck)
+     - 1,408.9; 9,796.5
+     - ``runs/signoff.csv``
+   * - E17, E18
+     - B0, ``pbm_bank``, ``pbm_tally``
+     - B0 stages on B20 and T17, ``signoff run --record``: SIGNOFF PASS, 29 passed each
+     - bank +18.6, tally +5.1
+     - 0
+     - bank +1.5, tally +2.4
+     - none
+     - 0 (deck); base-layer XOR 0
+     - 1,408.9 (bank)
+     - ``runs/signoff.csv``
+   * - P15
+     - ``pbm``
+     - P13 rebuilt on B20 and T17 with the third ECO round's sizing (``e7cc88a``), GDS, ``signoff run --only slack,electrical``: setup and three slew pins miss
+     - -11.8
+     - -17.0
+     - +5.2
+     - 0
+     - not run
+     - 3,281
+     - :doc:`top_setup`
+   * - P16
+     - ``pbm``
+     - P15 from the placement stage with the credit counters moved (``7c63172``), three ECO rounds, GDS, ``signoff run --record``: SIGNOFF FAIL on the stale setup rows only, electrical open (three slew pins on banks' output nets); ir and drc pass; flat timing meets
+     - +16.9
+     - 0
+     - +4.0
+     - 0
+     - 0 (deck)
+     - 3,286
+     - :doc:`top_setup`
+   * - P17
+     - ``pbm``, B0 ``pbm``
+     - P16's third ECO round and final stage again with buffers at the banks' pins (``2569dee``), GDS, B0 top from its DEF, ``signoff run --record`` on both
+     - see :doc:`top_setup`
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_setup`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

@@ -13,19 +13,19 @@ pbm,bench_link_overtake_on_time,32
 pbm,bench_spread_enqueue_rate,1
 pbm,bench_spread_transmit_rate,2
 pbm,bench_transmit_rate,1.776
-pbm,cell_area_um2,3273.6
+pbm,cell_area_um2,3286.11
 pbm,core_area_um2,77540.5
 pbm,die_area_um2,79130.3
 pbm,excepted_endpoints,452
 pbm,exceptions,10
-pbm,hold_slack_ns,0.005112
+pbm,hold_slack_ns,0.003978
 pbm,max_delays_ns,0.8888
 pbm,period_ns,0.8888
-pbm,power_mw,398.239
-pbm,setup_slack_ns,0.002577
+pbm,power_mw,398.207
+pbm,setup_slack_ns,0.016881
 pbm,synth_cells,15830
 pbm,timed_endpoints,13953
-pbm,wire_length_um,372316
+pbm,wire_length_um,372511
 pbm_b0,bench_admission_burst_misses,0
 pbm_b0,bench_admission_latency,6
 pbm_b0,bench_chain_latency,6
@@ -43,19 +43,19 @@ pbm_b0,bench_small_queue_misses,0
 pbm_b0,bench_spread_enqueue_rate,1
 pbm_b0,bench_spread_transmit_rate,2
 pbm_b0,bench_transmit_rate,1.892
-pbm_b0,cell_area_um2,3273.6
+pbm_b0,cell_area_um2,3286.11
 pbm_b0,core_area_um2,77540.5
 pbm_b0,die_area_um2,79130.3
 pbm_b0,excepted_endpoints,452
 pbm_b0,exceptions,10
-pbm_b0,hold_slack_ns,0.005112
+pbm_b0,hold_slack_ns,0.003978
 pbm_b0,max_delays_ns,0.8888
 pbm_b0,period_ns,0.8888
-pbm_b0,power_mw,398.427
-pbm_b0,setup_slack_ns,0.002577
+pbm_b0,power_mw,398.396
+pbm_b0,setup_slack_ns,0.016772
 pbm_b0,synth_cells,15830
 pbm_b0,timed_endpoints,13953
-pbm_b0,wire_length_um,372316
+pbm_b0,wire_length_um,372511
 pbm_bank,bench_admission_burst_misses,0
 pbm_bank,bench_admission_latency,6
 pbm_bank,bench_chain_latency,6
@@ -160,7 +160,7 @@ pbm_tally_b0,excepted_endpoints,0
 pbm_tally_b0,exceptions,2
 pbm_tally_b0,hold_slack_ns,0.002394
 pbm_tally_b0,period_ns,0.8888
-pbm_tally_b0,power_mw,90.5669
+pbm_tally_b0,power_mw,90.5673
 pbm_tally_b0,setup_slack_ns,0.005075
 pbm_tally_b0,synth_cells,62077
 pbm_tally_b0,timed_endpoints,36728

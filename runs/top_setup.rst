@@ -87,6 +87,177 @@ them. A fence over the counters and their next-state logic, found from the
 netlist's fan-in, with the top's first placement kept for every other cell,
 is the next attempt.
 
+Stronger cells in the third ECO round (run P15)
+-----------------------------------------------
+
+Run P15 is P13 rebuilt on a new machine from commit ``e7cc88a``, whose
+third ECO round also tries a stronger cell of each family on every path still
+under 8 ps of setup and on the drivers of pins over 310 ps of slew
+(``flow/openroad/eco_sizing.tcl``; An Efficient Timing Closure Methodology in
+ASIC ECO Step, section 3.3.2, on raising a cell's size so that the next cell
+sees a faster transition). The partitions of that build (B20, T17) equal B19
+and T16 to the digits that the sign-off command prints, and every top stage
+up to the third ECO round repeated P13's figures (global route +9.1 ps, the
+third round's register swaps to -21.8 ps). The round's timing session then
+chose four cells on the counter's path:
+
+::
+
+   _17729_: INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_SL, ...count[2]/D from -21.8 to -18.0 ps
+   _17581_: AND4x1_ASAP7_75t_SL to AND4x2_ASAP7_75t_SL, ...count[2]/D from -18.0 to -15.7 ps
+   _17737_: NOR2x1_ASAP7_75t_SL to NOR2x2_ASAP7_75t_SL, ...count[2]/D from -15.7 to -14.6 ps
+   _17728_: OR4x1_ASAP7_75t_SL to OR4x2_ASAP7_75t_SL, ...count[2]/D from -14.6 to -12.1 ps
+   eco: no stronger master for place6276 (BUFx24_ASAP7_75t_SL), kept
+
+The sign-off command's slack and electrical checks on P15's final database
+(``signoff run signoff/pbm.toml --only slack,electrical``):
+
+::
+
+   fail setup/func/SS: -0.011775 ns (at least 0), u_walker.g_rcl_credit[3].u_credit.count[0]$_SDFF_PN0_/QN to
+        u_walker.g_rcl_credit[3].u_credit.count[2]$_SDFF_PN0_/D; 2 of 6848 endpoints miss, by 0.01702 ns in all
+   fail slew/func/SS: 3 pins over; worst _17603_/A2 0.3246 ns (at most 0.32), place6275/A 0.3246 ns (at most 0.32)
+
+Sizing took 10 ps off the miss, and the session's reading (-12.1 ps) was
+within 0.4 ps of sign-off's. The three slew pins hang on a net that a BUFx24
+already drives across the partitions' row: the wire, not the driver, sets
+their slew, so no size serves. The cause stays the counter's place.
+
+The session's whole-design reading after the trial swaps (``eco3_sized_setup_wns_ps
+-769.6``) is the timer's known fault after swaps in one session (the same
+fault that made the check and hold sessions of ``eco_vt.tcl`` separate); each
+trial is judged on its own endpoint and on total negative slack, and sign-off
+read -11.8 ps, so the figure is not taken as a measure.
+
+The credit counters moved at placement (run P16)
+------------------------------------------------
+
+Global placement leaves each reclaim credit counter where its pull balances,
+and for counter 3 that point fell north of the partitions' row, although
+every pin that the counter reaches outside itself lies south of it. The
+netlist's counts on P13's spare-placed database, for each counter's group
+(its five registers by name and the cells whose loads or drivers all lie in
+the group, scan and nets of more than 16 pins left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - cells
+     - pins outside
+     - group centre (um)
+     - median of the pins outside (um)
+     - apart (um)
+   * - 0
+     - 39
+     - 11
+     - 183.3, 5.2
+     - 268.3, 6.8
+     - 85.1
+   * - 1
+     - 36
+     - 19
+     - 197.8, 43.8
+     - 198.8, 20.1
+     - 23.8
+   * - 2
+     - 43
+     - 20
+     - 213.4, 38.4
+     - 251.2, 14.5
+     - 44.7
+   * - 3
+     - 45
+     - 9
+     - 253.3, 101.1
+     - 269.5, 8.3
+     - 94.2
+
+Counter 3's pins outside are the walker's arbitration (x 266 to 272 um,
+y 7 to 16 um) and ``u_bank3/rcl_credit`` on the bank's south edge; none lies
+north of the partitions. Commit ``7c63172`` moves each group that lies more
+than 40 um from that median onto it before the placement stage's repair and
+legalization (``relocate_credit_counters`` in
+``flow/openroad/top_place.tcl``), and leaves every other cell where global
+placement put it. Counters 0, 2 and 3 moved; counter 1 stayed.
+
+Run P16 is the top of that commit from its placement stage on, on P15's
+floorplan, grid, scan and global placement (the stages before it are the
+same files), with the partitions B20 and T17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P13 and P15 (ps at SS)
+     - P16 (ps at SS)
+   * - placement, after repair
+     - +0.3
+     - +0.3
+   * - global route, after setup repair (to a 40 ps margin)
+     - +9.1
+     - +17.6
+   * - global route, after hold repair
+     - +9.1
+     - -16.7
+   * - first ECO round, check session (after 27 swaps)
+     - -28.6
+     - +15.7
+   * - second round
+     - -27.5
+     - +5.6
+   * - third round, after sizing
+     - -21.8 (P13), -12.1 (P15)
+     - +13.7
+
+The sign-off command's whole run on P16 (``signoff run signoff/pbm.toml
+--record -j 4``, commit ``7c63172``):
+
+::
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst _26344_/B 0.3558 ns (at most 0.32), place7791/A 0.3395 ns (at most 0.32)
+   FAIL  slack        30 of 31 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row pbm:slack:setup/func/SS: remove the row
+   SIGNOFF FAIL pbm (not signed off): 27 passed; failed: slack; open: electrical
+
+Setup at SS met at +16.9 ps and hold at FF at +4.0 ps (``setup_slack_ns``
+0.016881, ``hold_slack_ns`` 0.003978); the slack check failed only on the
+pending row, which no miss now fills, and the rows of both tops are removed.
+``make flat-timing`` on P16 with B20 and T17 reads no negative endpoint in
+either mode at either corner (func at SS: the top +0.3 ps, ``u_tally``
++1.9 ps, the banks +22.2 to +29.6 ps; at FF the worst +2.4 ps), and fails
+only on the clock match of ``top_clock_match``.
+
+The three pins over the slew limit at SS (within it at TT and FF) are the far
+ends of nets that the banks' output pins ``u_bank1/free_index[9]``,
+``u_bank1/free_index[0]`` and ``u_bank0/free_index[8]`` drive about 70 um into
+the north corridor. The third round's session had listed them
+(``reports/eco3_slew.rpt``: 355.83, 339.45 and 333.21 ps against its 310 ps)
+and skipped them, since its slew step sizes the top's own drivers and a
+partition's pin has none.
+
+Buffers at the partitions' pins (run P17)
+-----------------------------------------
+
+Commit ``2569dee`` gives the third round a buffer (BUFx4f) at each partition
+output pin whose net is over the slew limit, placed at the pin and driving
+the net's loads (An Efficient Timing Closure Methodology in ASIC ECO Step,
+section 3.3.2, on a buffer at the previous cell's output where the wire is
+long). Run P17 is P16's third round and final stage again from P16's second
+round, which that change does not touch:
+
+::
+
+   buffering u_bank1/free_index[9] ahead of 1 loads
+   buffering u_bank0/free_index[8] ahead of 1 loads
+   buffering u_bank1/free_index[0] ahead of 1 loads
+   FIGURE eco3_cells_sized 2
+   FIGURE eco3_pin_buffers 3
+   FIGURE eco3_drc_violations 0
+
 Clock figures of P13
 --------------------
 
@@ -102,6 +273,12 @@ The base-layer XOR of P13 and its B0 top (``make xor-check-pbm``) is empty:
 
    FIGURE xor_base_differences 0
    PASS: build/b0/pbm/final.gds matches build/pbm/final.gds on M1 and every layer under it
+
+.. figure:: img/pbm_p16.png
+
+   The top of run P16, routed and filled, with the abstracts of B20 and T17
+   (``flow/openroad/picture.py`` on its final DEF). P17's third round adds
+   three buffers to it at the banks' pins.
 
 .. figure:: img/pbm_p13.png
 

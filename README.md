@@ -26,23 +26,30 @@ up to 2.6 um from an M7 strap of its net.
 
 After the release, the top's power-grid stage adds an M7 strap of each net
 beside every partition's centre column (`runs/top_power_grid.rst`). The top
-built on it, P13 (flow of `f3c235c`), passes the command's ir check at 0.927%
-and 0.722% and its deck over the new straps, but its placement moved, and it
-fails setup at SS by 21.8 ps on the walker's reclaim credit counter, with
-three pins of that path 4.6 ps over the slew limit (`runs/top_setup.rst`).
-A fence for the walker (P14) did not help and is not kept. The picture above
-is the top of run P12, release 1.0's.
+built on it, P13 (flow of `f3c235c`), passed the command's ir check at
+0.927% and 0.722%, but missed setup at SS by 21.8 ps on the walker's reclaim
+credit counter, which global placement had left north of the partitions' row
+while every pin it reaches lies south of it. On a new machine the partitions
+were rebuilt (B20 and T17, equal to B19 and T16 in every figure the command
+prints) and the top placed again with each credit counter that lies more than
+40 um from the median of the pins it reaches moved onto that point (P16,
+commit `7c63172`). P16 meets setup at SS (+16.9 ps), hold at FF (+4.0 ps),
+ir and the deck, and flat timing finds no negative endpoint; it missed the
+slew limit at SS on three nets that the banks' output pins drive into the
+north corridor, which the ECO stage now buffers at the pin (P17, commit
+`2569dee`, `runs/top_setup.rst`). The picture above is the top of run P12,
+release 1.0's; P16's is `runs/img/pbm_p16.png`.
 
 | level | run | verdict | what fails |
 |---|---|---|---|
-| `pbm_bank` | B19 (release 1.0) and V1 (testbench of `7e46ec1`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
-| `pbm_bank_b0` | E15 on B19 (release 1.0) and V1 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
-| `pbm_tally` | T16 (release 1.0) and V1 | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
-| `pbm_tally_b0` | E16 on T16 (release 1.0) and V1 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
+| `pbm_bank` | B19 (release 1.0); B20 (`e7cc88a`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
+| `pbm_bank_b0` | E15 on B19 (release 1.0); E17 on B20 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
+| `pbm_tally` | T16 (release 1.0); T17 (`e7cc88a`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
+| `pbm_tally_b0` | E16 on T16 (release 1.0); E18 on T17 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
 | `pbm` | P12 (release 1.0) | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% and 1.7461% against 1.5% |
-| `pbm` | P13 (`f3c235c`) | SIGNOFF FAIL, 27 passed; failed: slack, electrical, record | setup -21.8 ps at SS (walker credit counter), slew 324.6 ps on three pins, the recorded setup figure |
+| `pbm` | P16 (`7c63172`) | SIGNOFF FAIL, 27 passed; failed: slack (two pending setup rows that no miss fills any more); open: electrical | slew at SS 355.8, 339.5 and 333.2 ps on three nets from the banks' pins |
+| `pbm` | P17 (`2569dee`) | sign-off run started on this commit's databases; see `runs/top_setup.rst` | |
 | `pbm_b0` | P12 over E15 and E16 (release 1.0) | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464% |
-| `pbm_b0` | P13 over E15 and E16 | SIGNOFF FAIL, 28 passed; failed: slack, electrical, record; frozen, ir and drc pass | as P13 |
 | `pbm_b0_bank_a0` | P12 over B19 and E16 (release 1.0) | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
 
 The V1 runs sign off the release build's partition databases again with the
@@ -52,13 +59,12 @@ run's row-0 check. Under `--record` the record check writes the figures
 instead of judging them, so those runs count one check fewer.
 
 `make handoff` gathered both revisions of release 1.0 (A0 41 files, B0 47).
-The project's own checks on P13 (`runs/top_setup.rst`): scan shift,
-four-state reset, outline, the IR sum (1.521% on VDD and 1.373% on VSS
-against 3%) and the IR spread (0.316% and 0.369%) pass; spares (3 top pins
-without a VIA12), the top's clock match at SS (three partitions 20.6 to
-27.9 ps after the top's registers) and flat timing (the walker's -21.8 ps,
-and -2.7 ps on the scan path into `u_bank0`) miss, each on its row in
-`signoff/pending`.
+The project's own checks on B20, T17 and P16: scan shift, four-state reset,
+outline and channels, the corridors, the B0 stages' slack and the base-layer
+XOR of every level pass; spares (pins without a VIA12: bank 1, tally 35,
+top 2) and the top's clock match at SS (four partitions 21.8 to 29.1 ps after
+the top's registers) miss, each on its row in `signoff/pending`; flat timing
+has no negative endpoint and fails on that clock match alone.
 
 The tally's RTL changed twice after freeze, each time with a sign-off or
 testbench report as the reason: the area reduction (66,787 to 56,833 cells
@@ -71,10 +77,10 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +2.6 ps (P12), -21.8 ps (P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B19, T16, P12, P13, E15, E16 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +5.1 ps (P12), +5.5 ps (P13); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B19, T16, P12, P13, E15, E16 |
-| flat timing across the hierarchy | met | P13 with B19 and T16: hold meets at FF in both modes (top +5.5 ps); setup at SS in func mode misses at four endpoints, the walker's credit counter (-21.8 ps) and `u_bank0`'s scan flop `u_tx0.slot[1][16]` from `scan_in[1]` (-2.7 ps, -16.9 ps on P12), which func mode times on a 10 ps budget | P12, P13 |
-| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 597.7 ps, spread 56.7 ps; partitions' registers 613.0 to 625.6 ps, three more than 20 ps after (P12: 616.6 ps, 80.9 ps, all five late) | P13 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P16; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B20, T17, P16, P13, P12, E17, E18 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P16); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B20, T17, P16, P12, E17, E18 |
+| flat timing across the hierarchy | met | P16 with B20 and T17: no negative endpoint in func or shift mode at SS or FF (func at SS: top +0.3 ps, tally +1.9 ps, banks +22.2 to +29.6 ps); the check fails on the clock match below | P16 |
+| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 603.6 ps, spread 26.3 ps; partitions' registers 621.8 to 635.7 ps, four more than 20 ps after | P16 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.7 ps, tally compare 319.1 ps, routed and extracted | B19, T16 |
 | B0 base-layer XOR against A0 | empty | 0 differences on M1 and below at every level of B0 and of B0 without the bank change | E15, E16, P12 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
@@ -86,7 +92,7 @@ at freeze).
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
 | static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B19, T16, E15, E16); the top passes it at 0.927% (VDD, at `u_tally`) and 0.722% (VSS, at `u_bank0`) with the straps at the partitions' centre columns (P13; P12 without them 1.7141% and 1.7461%); with each partition's power spread over its M6 supply pins 0.316% and 0.369%; top and worst partition added: 1.521% (VDD) and 1.373% (VSS) against 3% (`make check-ir-sum`) | B19, T16, P12, P13 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 3 (P13; 5 on P12) | B19, T16, P13 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 2 (P16; 3 on P13) | B19, T16, P13, P16 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12, P13 |
 | four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12, P13 |
@@ -95,41 +101,29 @@ at freeze).
 
 ## Open
 
-- Neither top signs off. Release 1.0's tops (P12) fail only the command's
-  ir check, which feeds each partition's current at one column under its
-  centre. The grid now has M7 straps beside those columns, and P13 passes ir
-  (0.927% and 0.722%), but it fails setup at SS by 21.8 ps
-  (`pbm:slack:setup/func/SS` and `pbm_b0:slack:setup/func/SS` in
-  `signoff/pending`) and slew on three pins of the same path by 4.6 ps
-  (`pbm:electrical:slew/*`). The walker's credit counter `g_rcl_credit[3]`
-  and its next-state logic lie in the north corridor and the walker's
-  arbitration in the south, so the counter's update crosses the partitions'
-  row twice. The ECO stage's useful skew and register swaps met it on P12
-  (+2.6 ps) but cannot mend it on P13, since launch and capture belong to one
-  counter. A fence on the walker's registers for a second global placement
-  (P14) moved the rest of the top and missed by 51.8 ps at global route. A
-  fence over the counters and their next-state logic that keeps every other
-  cell's first placement is the next attempt (`runs/top_setup.rst`). P13's
-  own run also fails the record check, since `runs/signoff.csv` holds P12's
-  setup figure.
-- The top's clock match misses at SS (row `top_clock_match`): on P13 the
-  registers of `u_bank0`, `u_bank2` and `u_tally` see `clk` 20.6 to 27.9 ps
-  after the top's 597.7 ps (`make clock-trees`), while the top's spread, 56.7
-  ps, is now within 80. Three attempts are recorded in `runs/top_clock.rst`.
-  The cause of what remains was read on P12: the ECO stage balances late
-  arrivals with each partition's midway insertion from an ideal clock edge,
-  which leaves the partitions 18.2 ps plus 6.9 ps late in the midway measure
-  of the check and the port budgets. Balancing midway arrivals, with each
-  partition's insertion as it sees the clock at the top, is not built.
-- Flat timing (row `flat_timing`): on P13 with B19 and T16, hold meets at FF
-  in both modes. At SS in func mode the walker's counter misses as above, and
-  `u_bank0`'s scan flop `u_tx0.slot[1][16]` from `scan_in[1]` misses by 2.7
-  ps (16.9 ps on P12), a path that crosses the die and that func mode times
-  on a 10 ps port budget, which the top's sign-off with the bank's abstract
-  reads clear.
+- Neither top is signed off yet. Release 1.0's tops (P12) fail only the
+  command's ir check, which the centre-column straps now pass. P16, with the
+  credit counters moved at placement, meets setup (+16.9 ps at SS) and hold
+  (+4.0 ps at FF) and passes ir and the deck; it misses the slew limit at SS
+  on three nets that the banks' output pins drive about 70 um into the north
+  corridor (`pbm:electrical:slew/*` and `pbm_b0:electrical:slew/*` in
+  `signoff/pending`), since the ECO stage sized only the top's own drivers.
+  P17 buffers those pins in the ECO stage's third round; its sign-off runs on
+  both revisions are recorded in `runs/top_setup.rst`.
+- The top's clock match misses at SS (row `top_clock_match`): on P16 the
+  registers of `u_bank1`, `u_bank2`, `u_bank3` and `u_tally` see `clk` 25.0
+  to 32.1 ps after the top's 603.6 ps (`make clock-trees`), while the top's
+  spread, 26.3 ps, is within 80. Three attempts are recorded in
+  `runs/top_clock.rst`. The cause of what remains was read on P12: the ECO
+  stage balances late arrivals with each partition's midway insertion from an
+  ideal clock edge, which leaves the partitions 18.2 ps plus 6.9 ps late in
+  the midway measure of the check and the port budgets. Balancing midway
+  arrivals, with each partition's insertion as it sees the clock at the top,
+  is not built. Flat timing (row `flat_timing`) fails on this alone: on P16
+  with B20 and T17 it finds no negative endpoint in either mode at SS or FF.
 - Spare pins without a VIA12 (row `spare_pin_vias`): the final stage takes
   off a spare output stub that meets a corner-spacing marker, 1 in the bank,
-  35 in the tally and 3 at the top (P13), and B0 cannot rewire those pins on V1
+  35 in the tally and 2 at the top (P16), and B0 cannot rewire those pins on V1
   and above only.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
