@@ -787,13 +787,13 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`top_setup`
    * - P17
      - ``pbm``, B0 ``pbm``
-     - P16's third ECO round and final stage again with buffers at the banks' pins (``2569dee``), GDS, B0 top from its DEF, ``signoff run --record`` on both
-     - see :doc:`top_setup`
-     -
-     -
-     -
-     -
-     -
+     - P16's third ECO round and final stage again with buffers at the banks' pins (``2569dee``), GDS, B0 top from its DEF, ``signoff run --record`` on commit ``4aa5f13``: SIGNOFF PASS, 29 passed
+     - +16.9
+     - 0
+     - +4.0
+     - 0
+     - 0 (deck); base-layer XOR 0
+     - 3,286.5
      - :doc:`top_setup`
 
 Each record names the flow commit that made its databases; the rows above

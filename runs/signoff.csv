@@ -13,19 +13,19 @@ pbm,bench_link_overtake_on_time,32
 pbm,bench_spread_enqueue_rate,1
 pbm,bench_spread_transmit_rate,2
 pbm,bench_transmit_rate,1.776
-pbm,cell_area_um2,3286.11
+pbm,cell_area_um2,3286.46
 pbm,core_area_um2,77540.5
 pbm,die_area_um2,79130.3
 pbm,excepted_endpoints,452
 pbm,exceptions,10
-pbm,hold_slack_ns,0.003978
+pbm,hold_slack_ns,0.003973
 pbm,max_delays_ns,0.8888
 pbm,period_ns,0.8888
 pbm,power_mw,398.207
-pbm,setup_slack_ns,0.016881
+pbm,setup_slack_ns,0.016863
 pbm,synth_cells,15830
 pbm,timed_endpoints,13953
-pbm,wire_length_um,372511
+pbm,wire_length_um,372499
 pbm_b0,bench_admission_burst_misses,0
 pbm_b0,bench_admission_latency,6
 pbm_b0,bench_chain_latency,6

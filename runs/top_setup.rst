@@ -274,6 +274,30 @@ The base-layer XOR of P13 and its B0 top (``make xor-check-pbm``) is empty:
    FIGURE xor_base_differences 0
    PASS: build/b0/pbm/final.gds matches build/pbm/final.gds on M1 and every layer under it
 
+The sign-off command's whole run on P17 (``signoff run signoff/pbm.toml
+--record -j 6``, commit ``4aa5f13``, whose only change over ``2569dee`` is
+the removal of the two slew rows from ``signoff/pending``):
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS pbm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS +16.9 ps (``setup_slack_ns`` 0.016863), hold at FF +4.0 ps
+(0.003973), cell area 3,286.5 um2, power 398.21 mW. A first run on P17 with
+the slew rows still pending failed electrical on them alone (``nothing fails
+under the pending row``) and was stopped. The project's checks on P17: flat
+timing finds no negative endpoint in either mode at SS or FF (func at SS: the
+top +0.4 ps) and fails on the clock match of ``top_clock_match`` alone
+(``make clock-trees``: the partitions 18.2 to 32.1 ps after the top's
+603.6 ps, four of them over 20); the IR sum is 1.521% (VDD) and 1.373% (VSS)
+against 3%, and the IR spread 0.313% and 0.399% against 1.5%; scan shift
+(25 chains, longest 837), four-state reset, outline and the base-layer XOR
+against both B0 tops pass; two spare pins have no VIA12 (``spare_pin_vias``).
+
 .. figure:: img/pbm_p16.png
 
    The top of run P16, routed and filled, with the abstracts of B20 and T17

@@ -36,8 +36,9 @@ prints) and the top placed again with each credit counter that lies more than
 commit `7c63172`). P16 meets setup at SS (+16.9 ps), hold at FF (+4.0 ps),
 ir and the deck, and flat timing finds no negative endpoint; it missed the
 slew limit at SS on three nets that the banks' output pins drive into the
-north corridor, which the ECO stage now buffers at the pin (P17, commit
-`2569dee`, `runs/top_setup.rst`). The picture above is the top of run P12,
+north corridor, which the ECO stage now buffers at the pin. P17 (commit
+`2569dee`, P16 with those buffers) ends in SIGNOFF PASS under `--record`:
+setup +16.9 ps at SS, hold +4.0 ps at FF (`runs/top_setup.rst`). The picture above is the top of run P12,
 release 1.0's; P16's is `runs/img/pbm_p16.png`.
 
 | level | run | verdict | what fails |
@@ -48,7 +49,7 @@ release 1.0's; P16's is `runs/img/pbm_p16.png`.
 | `pbm_tally_b0` | E16 on T16 (release 1.0); E18 on T17 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
 | `pbm` | P12 (release 1.0) | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% and 1.7461% against 1.5% |
 | `pbm` | P16 (`7c63172`) | SIGNOFF FAIL, 27 passed; failed: slack (two pending setup rows that no miss fills any more); open: electrical | slew at SS 355.8, 339.5 and 333.2 ps on three nets from the banks' pins |
-| `pbm` | P17 (`2569dee`) | sign-off run started on this commit's databases; see `runs/top_setup.rst` | |
+| `pbm` | P17 (`2569dee`, sign-off on `4aa5f13`) | SIGNOFF PASS, 29 passed under `--record` | nothing |
 | `pbm_b0` | P12 over E15 and E16 (release 1.0) | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464% |
 | `pbm_b0_bank_a0` | P12 over B19 and E16 (release 1.0) | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
 
@@ -59,7 +60,7 @@ run's row-0 check. Under `--record` the record check writes the figures
 instead of judging them, so those runs count one check fewer.
 
 `make handoff` gathered both revisions of release 1.0 (A0 41 files, B0 47).
-The project's own checks on B20, T17 and P16: scan shift, four-state reset,
+The project's own checks on B20, T17, P16 and P17: scan shift, four-state reset,
 outline and channels, the corridors, the B0 stages' slack and the base-layer
 XOR of every level pass; spares (pins without a VIA12: bank 1, tally 35,
 top 2) and the top's clock match at SS (four partitions 21.8 to 29.1 ps after
@@ -77,10 +78,10 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P16; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B20, T17, P16, P13, P12, E17, E18 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P16); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B20, T17, P16, P12, E17, E18 |
-| flat timing across the hierarchy | met | P16 with B20 and T17: no negative endpoint in func or shift mode at SS or FF (func at SS: top +0.3 ps, tally +1.9 ps, banks +22.2 to +29.6 ps); the check fails on the clock match below | P16 |
-| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 603.6 ps, spread 26.3 ps; partitions' registers 621.8 to 635.7 ps, four more than 20 ps after | P16 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P17; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B20, T17, P17, P13, P12, E17, E18 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P17); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B20, T17, P17, P12, E17, E18 |
+| flat timing across the hierarchy | met | P17 with B20 and T17: no negative endpoint in func or shift mode at SS or FF (func at SS: top +0.4 ps, tally +1.9 ps, banks +22.2 to +29.6 ps); the check fails on the clock match below | P16, P17 |
+| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 603.6 ps, spread 26.3 ps; partitions' registers 621.8 to 635.7 ps, four more than 20 ps after | P16, P17 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.7 ps, tally compare 319.1 ps, routed and extracted | B19, T16 |
 | B0 base-layer XOR against A0 | empty | 0 differences on M1 and below at every level of B0 and of B0 without the bank change | E15, E16, P12 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
@@ -91,8 +92,8 @@ at freeze).
 | SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | bank and tally pass the sign-off command's ir check (B19, T16, E15, E16); the top passes it at 0.927% (VDD, at `u_tally`) and 0.722% (VSS, at `u_bank0`) with the straps at the partitions' centre columns (P13; P12 without them 1.7141% and 1.7461%); with each partition's power spread over its M6 supply pins 0.316% and 0.369%; top and worst partition added: 1.521% (VDD) and 1.373% (VSS) against 3% (`make check-ir-sum`) | B19, T16, P12, P13 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 2 (P16; 3 on P13) | B19, T16, P13, P16 |
+| static IR drop | 3% a rail (partitions and top 1.5%) | every level passes the sign-off command's ir check (B20, T17, E17, E18, P17); the top reads 0.927% (VDD, at `u_tally`) and 0.722% (VSS, at `u_bank0`) with the straps at the partitions' centre columns (P12 without them 1.7141% and 1.7461%); with each partition's power spread over its M6 supply pins 0.313% and 0.399%; top and worst partition added: 1.521% (VDD) and 1.373% (VSS) against 3% (`make check-ir-sum`) | B20, T17, P12, P17 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 2 (P16 and P17; 3 on P13) | B19, T16, P13, P16, P17 |
 | clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
 | scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12, P13 |
 | four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12, P13 |
@@ -101,15 +102,9 @@ at freeze).
 
 ## Open
 
-- Neither top is signed off yet. Release 1.0's tops (P12) fail only the
-  command's ir check, which the centre-column straps now pass. P16, with the
-  credit counters moved at placement, meets setup (+16.9 ps at SS) and hold
-  (+4.0 ps at FF) and passes ir and the deck; it misses the slew limit at SS
-  on three nets that the banks' output pins drive about 70 um into the north
-  corridor (`pbm:electrical:slew/*` and `pbm_b0:electrical:slew/*` in
-  `signoff/pending`), since the ECO stage sized only the top's own drivers.
-  P17 buffers those pins in the ECO stage's third round; its sign-off runs on
-  both revisions are recorded in `runs/top_setup.rst`.
+- P17, the A0 top, signs off (SIGNOFF PASS under `--record`). Release 1.0
+  (commit `4dfcd10`) predates it: its tops fail the ir check, and no release
+  run has been made of the commit that signs the top off.
 - The top's clock match misses at SS (row `top_clock_match`): on P16 the
   registers of `u_bank1`, `u_bank2`, `u_bank3` and `u_tally` see `clk` 25.0
   to 32.1 ps after the top's 603.6 ps (`make clock-trees`), while the top's
