@@ -787,7 +787,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`top_setup`
    * - P17
      - ``pbm``, B0 ``pbm``
-     - P16's third ECO round and final stage again with buffers at the banks' pins (``2569dee``), GDS, B0 top from its DEF, ``signoff run --record`` on commit ``4aa5f13``: SIGNOFF PASS, 29 passed
+     - P16's third ECO round and final stage again with buffers at the banks' pins (``2569dee``), GDS, B0 top from its DEF, ``signoff run --record`` on commit ``4aa5f13``: SIGNOFF PASS, 29 passed; B0's top SIGNOFF PASS, 30 passed; B0 without the bank change PARTIAL, 15 passed, none failed
      - +16.9
      - 0
      - +4.0

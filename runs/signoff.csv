@@ -43,19 +43,19 @@ pbm_b0,bench_small_queue_misses,0
 pbm_b0,bench_spread_enqueue_rate,1
 pbm_b0,bench_spread_transmit_rate,2
 pbm_b0,bench_transmit_rate,1.892
-pbm_b0,cell_area_um2,3286.11
+pbm_b0,cell_area_um2,3286.46
 pbm_b0,core_area_um2,77540.5
 pbm_b0,die_area_um2,79130.3
 pbm_b0,excepted_endpoints,452
 pbm_b0,exceptions,10
-pbm_b0,hold_slack_ns,0.003978
+pbm_b0,hold_slack_ns,0.003973
 pbm_b0,max_delays_ns,0.8888
 pbm_b0,period_ns,0.8888
 pbm_b0,power_mw,398.396
-pbm_b0,setup_slack_ns,0.016772
+pbm_b0,setup_slack_ns,0.016754
 pbm_b0,synth_cells,15830
 pbm_b0,timed_endpoints,13953
-pbm_b0,wire_length_um,372511
+pbm_b0,wire_length_um,372499
 pbm_bank,bench_admission_burst_misses,0
 pbm_bank,bench_admission_latency,6
 pbm_bank,bench_chain_latency,6

@@ -298,6 +298,19 @@ against 3%, and the IR spread 0.313% and 0.399% against 1.5%; scan shift
 (25 chains, longest 837), four-state reset, outline and the base-layer XOR
 against both B0 tops pass; two spare pins have no VIA12 (``spare_pin_vias``).
 
+B0's top on P17 (database from P17's DEF over the abstracts of E17 and E18,
+``signoff run signoff/pbm_b0.toml --record -j 5``) and B0 without the bank
+change (``-D revision=b0_bank_a0 --only function,equiv,frozen,timing``):
+
+::
+
+   SIGNOFF PASS pbm_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PARTIAL pbm_b0_bank_a0 (not signed off): 15 passed; not run: lock, size, rtl, structure, ...
+
+B0's top reads setup +16.8 ps at SS and hold +4.0 ps at FF. The partial
+run passes every check it runs; a first one, started before the slew rows
+came out of ``signoff/pending``, failed electrical on those rows alone.
+
 .. figure:: img/pbm_p16.png
 
    The top of run P16, routed and filled, with the abstracts of B20 and T17

@@ -50,6 +50,8 @@ release 1.0's; P16's is `runs/img/pbm_p16.png`.
 | `pbm` | P12 (release 1.0) | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% and 1.7461% against 1.5% |
 | `pbm` | P16 (`7c63172`) | SIGNOFF FAIL, 27 passed; failed: slack (two pending setup rows that no miss fills any more); open: electrical | slew at SS 355.8, 339.5 and 333.2 ps on three nets from the banks' pins |
 | `pbm` | P17 (`2569dee`, sign-off on `4aa5f13`) | SIGNOFF PASS, 29 passed under `--record` | nothing |
+| `pbm_b0` | P17 over E17 and E18 | SIGNOFF PASS, 30 passed under `--record` | nothing |
+| `pbm_b0_bank_a0` | P17 over B20 and E18 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
 | `pbm_b0` | P12 over E15 and E16 (release 1.0) | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464% |
 | `pbm_b0_bank_a0` | P12 over B19 and E16 (release 1.0) | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
 
@@ -78,8 +80,8 @@ at freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P17; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +2.6 ps (P12) | B20, T17, P17, P13, P12, E17, E18 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P17); B0 bank +1.5 ps, tally +2.4 ps, top +5.1 ps (P12) | B20, T17, P17, P12, E17, E18 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P17; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +16.8 ps (P17) | B20, T17, P17, P13, P12, E17, E18 |
+| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P17); B0 bank +1.5 ps, tally +2.4 ps, top +4.0 ps (P17) | B20, T17, P17, P12, E17, E18 |
 | flat timing across the hierarchy | met | P17 with B20 and T17: no negative endpoint in func or shift mode at SS or FF (func at SS: top +0.4 ps, tally +1.9 ps, banks +22.2 to +29.6 ps); the check fails on the clock match below | P16, P17 |
 | top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 603.6 ps, spread 26.3 ps; partitions' registers 621.8 to 635.7 ps, four more than 20 ps after | P16, P17 |
 | slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.7 ps, tally compare 319.1 ps, routed and extracted | B19, T16 |
@@ -102,7 +104,8 @@ at freeze).
 
 ## Open
 
-- P17, the A0 top, signs off (SIGNOFF PASS under `--record`). Release 1.0
+- P17 signs off at the top in both revisions (SIGNOFF PASS under
+  `--record`; B0 without the bank change passes its partial run). Release 1.0
   (commit `4dfcd10`) predates it: its tops fail the ir check, and no release
   run has been made of the commit that signs the top off.
 - The top's clock match misses at SS (row `top_clock_match`): on P16 the
