@@ -3,8 +3,11 @@
 # Run in openroad: LEVEL=pbm_bank openroad -exit -no_init scripts/b0_slack.tcl
 # Reads build/LEVEL/final.odb and final.spef (or B0_ROOT), times func mode at
 # SS with propagated clocks, and asks at least B0_MARGIN_PS (300) on every path
-# through the bank's arbiter or into the tally's compare. The last line is PASS
-# or FAIL.
+# of the B0 stage: in a bank through each grant of the arbiter and from or to
+# its flop, in the tally through the admission verdict and into the compare
+# stage's flops (b0_stage_groups in flow/openroad/repair_procs.tcl). It prints
+# the worst slack of each group and of the stage. The last line is PASS or
+# FAIL.
 set level $::env(LEVEL)
 set root [expr {[info exists ::env(B0_ROOT)] ? $::env(B0_ROOT) : "build"}]
 set margin [expr {[info exists ::env(B0_MARGIN_PS)] ? $::env(B0_MARGIN_PS) : 300.0}]
@@ -28,34 +31,35 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $root/$level/final.spef
 
-# the arbiter's own stage in a bank, the compare stage's inputs in the tally
-set stages {pbm_bank {u_arbiter.* {-from -to}} pbm_tally {u_compare.* {-to}}}
-if {![dict exists $stages $level]} {
-  puts "FAIL: $level has no B0 stage"
-  exit 1
-}
-lassign [dict get $stages $level] pattern directions
-set registers [get_cells -quiet $pattern]
-if {[llength $registers] == 0} {
-  puts "FAIL: no cell matches $pattern"
+# the stage's path groups, found by net and cell names
+source $repository/flow/openroad/repair_procs.tcl
+if {[catch {b0_stage_groups $level} groups]} {
+  puts "FAIL: $groups"
   exit 1
 }
 set worst ""
-foreach direction $directions {
-  foreach path [find_timing_paths $direction $registers -path_delay max -group_path_count 1] {
+foreach group $groups {
+  lassign $group name options
+  set group_worst ""
+  foreach path [find_timing_paths {*}$options -path_delay max -group_path_count 1] {
     set slack [expr {[$path slack] * 1e12}]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_path $path
+    if {$group_worst eq "" || $slack < $group_worst} {
+      set group_worst $slack
     }
   }
+  if {$group_worst eq ""} {
+    puts "FAIL: no timed path $name"
+    exit 1
+  }
+  puts [format "FIGURE b0_%s_slack_ss_ps %.1f (%s)" $level $group_worst $name]
+  if {$worst eq "" || $group_worst < $worst} {
+    set worst $group_worst
+    set worst_options $options
+    set worst_name $name
+  }
 }
-if {$worst eq ""} {
-  puts "FAIL: no timed path through $pattern"
-  exit 1
-}
-report_checks -path_delay max [lindex $directions 0] $registers -format full_clock_expanded -digits 1
-puts [format "FIGURE b0_%s_slack_ss_ps %.1f (%d cells in %s)" $level $worst [llength $registers] $pattern]
+report_checks -path_delay max {*}$worst_options -format full_clock_expanded -digits 1
+puts [format "FIGURE b0_%s_slack_ss_ps %.1f (worst, %s)" $level $worst $worst_name]
 if {$worst < $margin} {
   puts [format "FAIL: B0 stage slack %.1f ps, under %.1f ps" $worst $margin]
   exit 1

@@ -3,15 +3,59 @@
 # Repair the B0 stages to 300 ps of setup margin, since a metal-only change will
 # add two gate levels on spares there. The bound serves repair alone: the
 # reports and sign-off read the SDC without it.
-proc bound_b0_stages {} {
-  set bound [expr {888.8 - 27.0 - 300.0}]
-  set from [get_cells -quiet u_arbiter.*]
-  if {[llength $from] > 0} {
-    set_max_delay $bound -from $from
+# The paths of a partition's B0 stage, as a list of {name options} where the
+# options select the paths for find_timing_paths, report_checks or
+# set_max_delay. Synthesis renames the gates inside the bank's arbiter, so
+# the bank's stage is found by its output nets, every grant that the B0
+# change lengthens, and by the arbiter's own flop; the tally's by the net of
+# the admission verdict, which feeds the verdict flop and each lane's copy,
+# and by the compare stage's flops. A name that finds nothing is an error,
+# never an empty stage.
+proc b0_stage_groups {level} {
+  switch $level {
+    pbm_bank {
+      set nets {grant_tx0 grant_tx1 grant_reclaim grant_config grant_pop}
+      set cells {u_arbiter.*}
+      set cell_options {-from -to}
+    }
+    pbm_tally {
+      set nets {u_compare.admit}
+      set cells {u_compare.*}
+      set cell_options {-to}
+    }
+    default {
+      error "$level has no B0 stage"
+    }
   }
-  set to [get_cells -quiet u_compare.*]
-  if {[llength $to] > 0} {
-    set_max_delay $bound -to $to
+  set groups {}
+  foreach name $nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "B0 stage of $level: [llength $net] nets named $name"
+    }
+    lappend groups [list "through $name" [list -through $net]]
+  }
+  foreach pattern $cells {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] == 0} {
+      error "B0 stage of $level: no cell matches $pattern"
+    }
+    foreach option $cell_options {
+      lappend groups [list "[string trimleft $option -] $pattern" [list $option $found]]
+    }
+  }
+  return $groups
+}
+
+# Hold every path of the B0 stage to 300 ps of slack at SS for repair
+proc bound_b0_stages {} {
+  set level [[ord::get_db_block] getName]
+  if {$level ni {pbm_bank pbm_tally}} {
+    return
+  }
+  set bound [expr {888.8 - 27.0 - 300.0}]
+  foreach group [b0_stage_groups $level] {
+    set_max_delay $bound {*}[lindex $group 1]
   }
 }
 

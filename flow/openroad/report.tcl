@@ -23,15 +23,12 @@ report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capac
 report_checks -scenes ss -path_delay max -group_path_count 40 -format end > $reports/setup_ss_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
-# find the worst setup slack of the B0 stage
-proc worst_through {pattern directions} {
-  set registers [get_cells -hierarchical -quiet $pattern]
-  if {[llength $registers] == 0} {
-    error "no register matches $pattern for the B0 figure"
-  }
+# find the worst setup slack of the B0 stage, over every path group of it
+source [file dirname [info script]]/repair_procs.tcl
+proc worst_b0_stage {level} {
   set worst 1e9
-  foreach direction $directions {
-    foreach path [find_timing_paths $direction $registers -scenes ss -path_delay max -group_path_count 1] {
+  foreach group [b0_stage_groups $level] {
+    foreach path [find_timing_paths {*}[lindex $group 1] -scenes ss -path_delay max -group_path_count 1] {
       set worst [expr {min($worst, [$path slack] * 1e12)}]
     }
   }
@@ -39,11 +36,10 @@ proc worst_through {pattern directions} {
 }
 if {$level eq "pbm_bank"} {
   set b0_name b0_arbiter_slack_ps
-  set b0_slack [worst_through u_arbiter.* {-from -to}]
+  set b0_slack [worst_b0_stage $level]
 } elseif {$level eq "pbm_tally"} {
   set b0_name b0_compare_slack_ps
-  # the B0 change sits between the registered counts and the verdict flops
-  set b0_slack [worst_through u_compare.* {-to}]
+  set b0_slack [worst_b0_stage $level]
 }
 
 # write the figures

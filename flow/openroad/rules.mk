@@ -116,7 +116,7 @@ build/%/final.gds: build/%/final.odb build/%/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	mv build/$*/final.tmp.gds $@
 
-$(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb build/stamps/report.tcl.hash
+$(call partition_files,reports/timing.rpt): build/%/reports/timing.rpt: build/%/3_place.odb build/stamps/report.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call partition_stage,report)
 
 $(call partition_files,place.png): build/%/place.png: build/%/reports/timing.rpt build/stamps/picture.py.hash
@@ -212,7 +212,7 @@ build/pbm/5_eco3.odb: build/pbm/5_eco2.odb build/stamps/eco.tcl.hash build/stamp
 build/pbm/final.odb: build/pbm/5_eco3.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
 	export FINAL_INPUT=5_eco3; $(call top_stage,final,final)
 
-build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash
+build/pbm/reports/timing.rpt: build/pbm/3_place.odb build/stamps/report.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call top_stage,report,report)
 
 build/pbm/place.png: build/pbm/reports/timing.rpt build/stamps/picture.py.hash
