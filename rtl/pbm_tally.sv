@@ -167,9 +167,11 @@ module pbm_tally
   logic clearing;
   logic [5:0] clear_row;
   logic open_q;
-  logic late_stuck;
-  logic [1:0] late_age;
-  logic late_hold;
+  logic lane_stuck;
+  logic [1:0] stuck_age;
+  logic stuck_hold;
+  logic cfg_waiting;
+  logic [4:0] cfg_age;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -243,7 +245,7 @@ module pbm_tally
   logic [5:0] late_row;
   logic [LW-1:0] late_cells;
   logic [LANES-1:0] late_take;
-  logic [LANES-1:0] late_wait;
+  logic [LANES-1:0] cand_wait;
 
   pbm_tally_fifo #(
     .WIDTH(LANES + 6 + LW),
@@ -260,17 +262,26 @@ module pbm_tally
 
   assign late_here = late_valid ? late_macro : '0;
 
-  assign late_stuck = (|late_wait) || (late_valid && !(|late_take));
+  // Lane work that an incast to one macro would starve closes admissions.
+  // A lane flags a candidate that gets no slot while it must issue (a late
+  // drop, a configuration access, or a drain while a pending count of the
+  // macro is 16 or more and holds both transmit ports); a late drop at the
+  // FIFO head that no lane takes and a configuration access that has waited
+  // 16 cycles without reaching its lane's candidate count too. From the third
+  // cycle of such work a flop closes adm_open, so the top lowers
+  // ing_adm_ready and the lanes get free slots.
+  assign lane_stuck = (|cand_wait) || (late_valid && !(|late_take))
+                   || (cfg_waiting && cfg_age[4]);
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      late_age <= '0;
-      late_hold <= 1'b0;
+      stuck_age <= '0;
+      stuck_hold <= 1'b0;
     end else begin
-      late_age <= late_stuck ? late_age + 2'(late_age != 2'd3) : '0;
-      late_hold <= late_stuck && late_age >= 2'd2;
+      stuck_age <= lane_stuck ? stuck_age + 2'(stuck_age != 2'd3) : '0;
+      stuck_hold <= lane_stuck && stuck_age >= 2'd2;
     end
   end
-  assign adm_open = open_q && !late_hold;
+  assign adm_open = open_q && !stuck_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -283,8 +294,6 @@ module pbm_tally
   // Configuration access to the queue array waits for a free slot
   logic reg_access;
   logic array_access;
-  logic cfg_waiting;
-  logic [4:0] cfg_age;
   logic [LANES-1:0] cfg_take;
   logic [LANES-1:0] cfg_sample_valid;
   logic [LANES-1:0][4:0] cfg_sample_pending;
@@ -358,7 +367,7 @@ module pbm_tally
       .late_row(late_row),
       .late_cells(late_cells),
       .late_take(late_take[m]),
-      .late_wait(late_wait[m]),
+      .cand_wait(cand_wait[m]),
       .cfg_waiting(cfg_waiting),
       .cfg_aged(cfg_age[4]),
       .cfg_queue(cfg_addr_q[10:2]),

@@ -26,8 +26,10 @@ module pbm_tally_compare
   output logic [7:0] lane_admit
 );
 
-  logic [COUNT_W-1:0] pick_base;
-  logic [COUNT_W-1:0] pick_alt_base;
+  // The merged counts stay nets of their own in the netlist, so that a
+  // metal-only change can read them
+  (* keep *) logic [COUNT_W-1:0] pick_base;
+  (* keep *) logic [COUNT_W-1:0] pick_alt_base;
   logic base_ok;
   logic alt_ok;
   logic queue_ok;

@@ -30,7 +30,10 @@ module pbm_tally_lane
   input  logic [5:0] late_row,
   input  logic [LW-1:0] late_cells,
   output logic late_take,
-  output logic late_wait,
+
+  // the candidate gets no slot while it must issue: a late drop, a
+  // configuration access, or a drain while a pending count is 16 or more
+  output logic cand_wait,
 
   // configuration access waiting for the array
   input  logic cfg_waiting,
@@ -313,7 +316,7 @@ module pbm_tally_lane
   assign pick_drain = drain_any && !late_here && !(cfg_here && cfg_aged);
   assign cand_load = (!cand_valid || grant) && !clearing;
   assign late_take = cand_load && pick_late;
-  assign late_wait = cand_valid && cand_kind == KIND_LATE && !grant;
+  assign cand_wait = cand_valid && !grant && (cand_kind != KIND_DRAIN || pending_high);
   assign cfg_take = cand_load && pick_cfg;
 
   always_ff @(posedge clk) begin

@@ -1,10 +1,14 @@
 # Global placement
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/repair_procs.tcl
 read_db $out_dir/2_scan.odb
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
+
+# keep the B0 stage's nets by name
+keep_b0_stage_nets
 
 # route on the partition's own layers only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

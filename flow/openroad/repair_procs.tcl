@@ -1,16 +1,13 @@
 # Repair bounds shared by the placement, tree and routing stages
 
-# Repair the B0 stages to 300 ps of setup margin, since a metal-only change will
-# add two gate levels on spares there. The bound serves repair alone: the
-# reports and sign-off read the SDC without it.
-# The paths of a partition's B0 stage, as a list of {name options} where the
-# options select the paths for find_timing_paths, report_checks or
-# set_max_delay. Synthesis renames the gates inside the bank's arbiter, so
-# the bank's stage is found by its output nets, every grant that the B0
-# change lengthens, and by the arbiter's own flop; the tally's by the net of
-# the admission verdict, which feeds the verdict flop and each lane's copy,
-# and by the compare stage's flops. A name that finds nothing is an error,
-# never an empty stage.
+# Find a partition's B0 stage as a list of {name options}, where the options
+# select its paths for find_timing_paths, report_checks or set_max_delay.
+# Synthesis renames the gates inside the bank's arbiter, so the bank's stage
+# is found by every grant net, which the B0 change lengthens, and by the
+# arbiter's own flop. The tally's is found by the verdict net and by the flops
+# that take the verdict, the compare stage's and each lane's copy, since
+# synthesis feeds the lanes from copies of the verdict logic. A name that
+# finds nothing is an error, never an empty stage.
 proc b0_stage_groups {level} {
   switch $level {
     pbm_bank {
@@ -20,7 +17,7 @@ proc b0_stage_groups {level} {
     }
     pbm_tally {
       set nets {u_compare.admit}
-      set cells {u_compare.*}
+      set cells {u_compare.* g_macro*.u_lane.admitted*}
       set cell_options {-to}
     }
     default {
@@ -47,7 +44,34 @@ proc b0_stage_groups {level} {
   return $groups
 }
 
-# Hold every path of the B0 stage to 300 ps of slack at SS for repair
+# Keep the B0 stage's nets, and the tally's merged counts that B0 reads, from
+# buffer removal and rebuffering, so that the margin check and the metal-only
+# change find them by name on the routed database
+proc keep_b0_stage_nets {} {
+  set level [[ord::get_db_block] getName]
+  switch $level {
+    pbm_bank {
+      set names {grant_tx0 grant_tx1 grant_reclaim grant_config grant_pop}
+    }
+    pbm_tally {
+      set names {u_compare.admit u_compare.pick_base* u_compare.pick_alt_base*}
+    }
+    default {
+      return
+    }
+  }
+  foreach name $names {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] == 0} {
+      error "no net of $level matches $name"
+    }
+    set_dont_touch $nets
+  }
+}
+
+# Repair the B0 stages to 300 ps of setup margin, since a metal-only change
+# adds gate levels on spares there. The bound serves repair alone: the reports
+# and sign-off read the SDC without it.
 proc bound_b0_stages {} {
   set level [[ord::get_db_block] getName]
   if {$level ni {pbm_bank pbm_tally}} {

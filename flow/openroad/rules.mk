@@ -39,7 +39,7 @@ $(call partition_files,2_pdn.odb): build/%/2_pdn.odb: build/%/1_floorplan.odb bu
 $(call partition_files,2_scan.odb): build/%/2_scan.odb: build/%/2_pdn.odb build/stamps/scan.tcl.hash build/stamps/scan_procs.tcl.hash
 	$(call partition_stage,scan)
 
-$(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb build/stamps/global_place.tcl.hash
+$(call partition_files,3_gpl.odb): build/%/3_gpl.odb: build/%/2_scan.odb build/stamps/global_place.tcl.hash build/stamps/repair_procs.tcl.hash
 	$(call partition_stage,global_place)
 
 $(call partition_files,3_spares.odb): build/%/3_spares.odb: build/%/3_gpl.odb build/stamps/spares.tcl.hash build/stamps/scan_procs.tcl.hash
