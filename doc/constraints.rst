@@ -82,8 +82,8 @@ is 0.
      - test, chains 0 to 23
      - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - ``clk``
-     - 400
-     - 400
+     - 10
+     - 10
    * - top
      - chain 24
      - ``scan_in[24]``, ``scan_out[24]``
@@ -103,9 +103,11 @@ is 0.
      - 2,000
      - 2,000
 
-The top's budgets are the specification's. The test ports and scan chains
-carry no traffic in ``func``. They are given a budget there, rather than a
-false path, so that every path stays timed.
+The top's budgets for traffic are the specification's. The test ports and
+scan chains carry no traffic in ``func``. They are given a budget there, rather
+than a false path, so that every path stays timed. It is 10 ps, because the
+chains of the west banks cross the die to the scan pins on the east edge and
+need nearly the whole cycle.
 
 The partitions' budgets are derived from the hop between the top and a
 partition. A hop is one full cycle (888.8 ps) from a flop of the top to a flop

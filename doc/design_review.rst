@@ -169,14 +169,21 @@ already settled by the specification but not checked by the testbench.
      - An admission that repeats the queue ahead needs no read, and the write
        ahead of it is redundant. The lane uses both free slots to drain
        another row of the macro whose pending count is 4 or more (a side
-       drain). Admissions that alternate between queues of one macro still
-       leave no free slot, and late drops and configuration accesses to that
-       macro wait while an incast lasts. Both limits are stated in the
-       partition notes.
+       drain). Admissions that alternate between queues of one macro leave
+       no free slot, so a lane whose candidate is a drain while a pending
+       count of its macro is 16 or more, a late drop or a configuration
+       access, and gets no slot, closes ``adm_open`` from the third such
+       cycle (as for DR-20). A configuration access that has waited 16 cycles
+       without reaching its lane counts too. The top then lowers
+       ``ing_adm_ready`` for a few cycles, the work issues, and the ring and
+       the transmit ports go on during the incast.
      - tally unit testbench ``incast`` cases (2.00 transmit events a cycle);
        the incast phase of bench run ``backpressure``
        (``incast_transmit_rate`` 2.000); bench run ``lanes``, an incast in
-       every tally macro with side drains, late drops and a read
+       every tally macro with side drains, late drops and a read; bench run
+       ``incast_access``, a read of a queue of a macro under incast with
+       ring traffic behind it, and an alternating incast with transmit
+       events
    * - DR-16
      - high
      - Two admissions to one queue on consecutive cycles could decide and
@@ -259,13 +266,14 @@ the reason.
        against a threshold of 31 (8,184 free cells, shift 8). It is refused
        where the specification admits on 29. The drop enters the candidate
        at edge 45398, when the incast has ended.
-     - Fixed in the tally: each lane flags a late drop in its candidate
-       register that gets no slot (``late_wait``), and the tally counts the
-       cycles in which such a flag, or a late drop at the FIFO head that no
-       lane takes, persists. From the third such cycle a flop closes
-       ``adm_open``, so the top lowers ``ing_adm_ready`` and the lanes get
-       free slots; the readiness rule of ``ing_adm_ready`` names the case.
-       Three flops and about 25 gates. The drop of the example reaches its
+     - Fixed in the tally: each lane flags a candidate that must issue and
+       gets no slot (``cand_wait``), and the tally counts the cycles in which
+       such a flag, or a late drop at the FIFO head that no lane takes,
+       persists (``lane_stuck``). From the third such cycle ``stuck_hold``
+       closes ``adm_open``, so the top lowers ``ing_adm_ready`` and the lanes
+       get free slots; the readiness rule of ``ing_adm_ready`` names the case.
+       Three flops and about 25 gates. DR-15 extends the same hold to
+       configuration accesses and drains. The drop of the example reaches its
        read stage 10 cycles after acceptance, with ``ing_adm_ready`` low for
        4 cycles; ``incast_admission_rate`` stays 1.000.
      - bench run ``lanes``, a late drop during an incast in every tally

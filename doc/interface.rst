@@ -82,8 +82,13 @@ Each cell has one 32-bit entry.
      - parity over copies
      - the XOR of ``[28:22]`` and ``[31]`` is 0
 
+Above 2,048 cells a bank the pointer has 14 bits, so eop, bytes and copies
+each sit one bit higher (``[14]``, ``[22:15]``, ``[29:23]``). Bit ``[30]`` is
+the even parity over next and bit ``[31]`` the even parity over ``[29:14]``.
+
 The block computes the parity bits on every enqueue link. A configuration
 write stores all 32 bits as given, which is how a parity error is planted.
+The entry of a free cell holds its bank's free-list link: never write it.
 
 Clocks, resets and test
 -----------------------
@@ -119,8 +124,8 @@ Clocks, resets and test
      - out
      - one output per scan chain
 
-Both clocks run during reset. Chains 0 to 15 lie in the banks (bank ``b`` owns
-chains ``4b`` to ``4b+3``), 16 to 19 in the tally, 20 to 23 in the top's own
+Both clocks run during reset. Chains 0 to 7 lie in the banks (bank ``b`` owns
+chains ``2b`` and ``2b+1``), 8 to 19 in the tally, 20 to 23 in the top's own
 ``clk`` logic and 24 in its ``mgmt_clk`` logic.
 
 Allocation (out, north)
@@ -255,7 +260,10 @@ so a request accepted at edge ``t`` is decided on
 - none of those accepted at or after edge ``t``;
 
 events between the two may or may not count. The ingress-port count lags the
-same way for links and freed cells.
+same way for freed cells, and counts every link accepted at or before edge
+``t``. A cell freed by a transmit event is freed between the event's
+acceptance and the edge that loads its response, and a cell freed by a walk
+between the late drop's acceptance and the end of the walk.
 
 Transmit events and chain responses (south)
 -------------------------------------------
@@ -312,7 +320,12 @@ that port's events, one for each event.
 ``egr_rsp0_error`` is 1 when any of the three parity checks fails or
 ``copies`` reads 0. Such an event leaves the entry as it is, does not free the
 cell, and counts the cell in the bank's lost-cell count; the queue count still
-falls by one. ``next``, ``eop`` and ``bytes`` are returned as read.
+falls by one. ``next``, ``eop`` and ``bytes`` are returned as read. A lost
+cell stays held. To return it, write its entry with good parity and the copies
+still due, and send that many transmit events.
+
+A decrement never takes ``count[q]`` below 0. Where it meets an admission to
+the queue inside the window of Admission, either order may apply.
 
 Late drop (in, south)
 ---------------------
@@ -352,8 +365,9 @@ whichever comes first. Up to 4 walks run at once. No response is returned.
 A walk that ends on an error adds one to the walk-error count and sets a sticky
 status bit. A walk that ends on ``eop`` before ``egr_drop_cells`` cells, or
 after ``egr_drop_cells`` cells without reaching ``eop``, adds one to the
-walk-mismatch count and sets a sticky status bit. Every walk adds one to the
-walk count when it ends.
+walk-mismatch count and sets a sticky status bit. A walk that ends on an error
+is not counted as a mismatch. Every walk adds one to the walk count when it
+ends.
 
 Ordering rules for the queue manager
 ------------------------------------
@@ -362,7 +376,6 @@ Ordering rules for the queue manager
   must follow the acceptance of that cell's enqueue link by at least 8 cycles.
 - A queue manager sends at most ``copies`` transmit events and late drops in
   total for each cell, counting a walk's decrement as one.
-- A count never goes below 0: a decrement of a count of 0 leaves it at 0.
 
 Where requests meet on one address or resource
 ----------------------------------------------
@@ -391,8 +404,11 @@ Where requests meet on one address or resource
      - decided in order; the second sees the first's outcome
    * - a configuration read of an entry or a queue while traffic uses it
      - returns the value held at some instant between the command's acceptance
-       in the core and its response; the order against traffic is free
-   * - a configuration write of an entry or a queue field while traffic uses it
+       in the core and its response; the order against traffic is free. A
+       count read this way counts the events that an admission request
+       accepted at that instant would count.
+   * - a configuration write of the entry of a held cell or a queue field while
+       traffic uses it
      - the write and the traffic's updates are applied in some order; use it
        only on entries and queues that are idle
    * - a core reset alone, or a ring reset alone
@@ -442,9 +458,11 @@ Readiness
   queue decrement.
 - ``ing_adm_ready`` is high when the verdict queue has room for every verdict
   still in flight, and never during the tally clear after a core reset. It is
-  also low for a few cycles when a late drop has waited three cycles or more
-  for its tally macro, which happens only while admissions to that macro
-  arrive in every cycle (an incast).
+  also low for a few cycles when work for a tally macro has waited three
+  cycles or more for a slot, which happens only while admissions to that macro
+  arrive in every cycle (an incast). Such work is a late drop, a
+  configuration access to a queue of the macro, and a drain of pending
+  transmit decrements while one of them is 16 or more.
 
 Resets
 ------

@@ -63,11 +63,13 @@ Channels without credit
   result fills was taken before its request was sent.
 - Admissions (``adm_*``) enter the tally at most once a cycle and always win
   their macro. The top sends none while ``adm_open`` is low, which it is from
-  reset until the queue array is cleared, and from the third cycle that a
-  late drop waits for a lane (at the late-drop FIFO's head or in a lane's
-  candidate register) until it is taken. An incast fills every slot of its
-  macro, so without this a late drop would wait for the incast's end and a
-  later request to its queue would be decided without it.
+  reset until the queue array is cleared, and from the third cycle that lane
+  work waits for a slot until it is taken. Such work is a late drop (at the
+  late-drop FIFO's head or in a lane's candidate register), a configuration
+  access (in a candidate register, or 16 cycles after it arrived without
+  reaching one) and a drain of pending transmit decrements while a pending
+  count of its macro is 16 or more. An incast fills every slot of its macro,
+  so without this the work would wait for the incast's end.
 - Verdicts (``verdict_*``) return one for each admission, in order, with no
   backpressure. The top sizes its verdict queue for every admission in flight.
 - Transmit queue decrements (``txq0``, ``txq1``) go into the tally's pending
@@ -172,16 +174,20 @@ that one cycle. The input stage counts them (0 to 2) by comparing both
 transmit queues with the admission's queue, and the lane drains the row as
 usual. The lane's single pending-count read therefore serves the side drain.
 
-Note that admissions every cycle that alternate between two or more queues of
-one macro leave no free slot. The queues being admitted still drain through
-their own admissions, but the macro's other queues reach a pending count of 16
-and ``pending_full`` holds both transmit ports until the admissions stop.
-
-Side drains serve pending counts only. While admissions take every slot of a
-macro, for one queue or several, a late drop or configuration access for that
-macro cannot enter its lane. A late drop that has waited three cycles, at the
-head of the late-drop FIFO or in a lane's candidate register, closes
-``adm_open`` until a lane takes it, so the top holds ``ing_adm_ready`` low for
-a few cycles and the drop reaches its macro within about ten cycles of its
-acceptance, well inside the 16 cycles after which a request must count it
-(DR-20).
+Admissions every cycle that alternate between two or more queues of one
+macro leave no free slot, and side drains serve pending counts only. While
+admissions take every slot of a macro, for one queue or several, a late drop,
+a configuration access or a drain waits in the candidate register. Each lane
+flags a candidate that gets no slot (``cand_wait``) when it is a late drop, a
+configuration access, or a drain while a pending count of the macro is 16 or
+more, which holds both transmit ports through ``pending_full``. The tally adds
+a late drop at the FIFO head that no lane takes and a configuration access
+that has waited 16 cycles without reaching its lane's candidate register.
+From the third cycle of such work, ``stuck_hold`` closes ``adm_open`` until
+the work issues, so the top holds ``ing_adm_ready`` low for a few cycles. A
+late drop then reaches its macro within about ten cycles of its acceptance,
+well inside the 16 cycles after which a request must count it (DR-20). A
+configuration access waits at most 16 cycles for a free slot and is then
+served ahead of admissions, so the management ring keeps forwarding, and an
+alternating incast stops the transmit ports only for the few cycles that
+drain the counts of 16 (DR-15).
