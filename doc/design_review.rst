@@ -180,10 +180,12 @@ already settled by the specification but not checked by the testbench.
      - tally unit testbench ``incast`` cases (2.00 transmit events a cycle);
        the incast phase of bench run ``backpressure``
        (``incast_transmit_rate`` 2.000); bench run ``lanes``, an incast in
-       every tally macro with side drains, late drops and a read; bench run
-       ``incast_access``, a read of a queue of a macro under incast with
-       ring traffic behind it, and an alternating incast with transmit
-       events
+       every tally macro with side drains, late drops and a read; the
+       ``incast_access`` phase of bench run ``config``, a read of a queue of
+       a macro under incast with ring traffic behind it (answered 52 cycles
+       after it is sent, 44 on the quiet block), and an alternating incast
+       with transmit events (ports held off at most 7 cycles in a row); the
+       tally unit testbench's ``incast_access`` case
    * - DR-16
      - high
      - Two admissions to one queue on consecutive cycles could decide and

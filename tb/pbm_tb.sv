@@ -2374,6 +2374,8 @@ module pbm_tb;
     ring_sync();
     return_pool();
     settle_and_check(8);
+    incast_access();
+    end_run(0);
   endtask
 
   // parity errors planted in entries with configuration writes
@@ -4042,6 +4044,221 @@ module pbm_tb;
     end
   endtask
 
+  // configuration access and drains of a macro that an incast holds
+
+  // Reads of a queue's COUNT and of SCRATCH, then six two-word packets for
+  // other nodes, all queued on the ring at one edge. Each time is counted
+  // from that edge to the edge that sees the response or the packet leave
+  // mgmt_out, and stays -1 if that takes longer than the limit.
+  task automatic timed_ring_burst(int queue, int limit, ref longint times [$]);
+    command_c reads [$];
+    longint start;
+    longint forwarded = forwards_done;
+    int left = 8;
+    reads.push_back(new_command(1, 32'h0001_0000 + queue * 4, 0, 2));
+    reads.push_back(new_command(1, 32'h0000_0010, 0, 2));
+    times.delete();
+    for (int i = 0; i < 8; i++) times.push_back(-1);
+    start = cycle;
+    foreach (reads[i]) ring_send_command(reads[i]);
+    for (int i = 0; i < 6; i++) ring_send_other(0, 2);
+    while (left > 0 && cycle - start < limit) begin
+      step();
+      foreach (reads[i]) begin
+        if (reads[i].done && times[i] < 0) begin
+          times[i] = cycle - start;
+          left--;
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (forwards_done - forwarded > k && times[2 + k] < 0) begin
+          times[2 + k] = cycle - start;
+          left--;
+        end
+      end
+    end
+  endtask
+
+  // An incast to one queue takes its tally macro's issue slot on every edge.
+  // The same ring burst as on the quiet block is sent 100 cycles into it, and
+  // each of its results may come at most 32 cycles later than on the quiet
+  // block: 16 for the read to wait beside the incast, and 16 for the tally to
+  // close admissions and the requests already accepted to pass. The ring
+  // node holds mgmt_in_ready low while the read waits, so the packets behind
+  // it wait too.
+  task automatic access_during_incast(int incast_queue, int read_queue);
+    int length = 3200;
+    int lead = 100;
+    int allowance = 32;
+    int limit = 1000;
+    string names [8] = '{"COUNT read", "SCRATCH read", "packet 1", "packet 2", "packet 3", "packet 4", "packet 5", "packet 6"};
+    longint quiet [$];
+    longint busy [$];
+    longint forward_worst = 0;
+    string stuck = "";
+    longint start;
+    longint adm_start;
+    int waiting;
+    adm_c first;
+    adm_c last;
+    adm_c a;
+
+    // a count to read, a threshold of about 16 for the incast, and SCRATCH
+    reserve(read_queue, 37, 60);
+    wait_verdicts();
+    reg_write(32'h0002_0000 + incast_queue % CLASSES, 9);
+    reg_write(32'h0000_0010, 32'h1CA5_0000 + read_queue);
+    ring_sync();
+    wait_cycles(2 * SAMPLE_LAG);
+
+    note($sformatf("reads of queue %0d and SCRATCH and six packets on the quiet block", read_queue));
+    timed_ring_burst(read_queue, limit, quiet);
+    ring_sync();
+    note($sformatf("quiet: COUNT read %0d, SCRATCH read %0d, packets %0d %0d %0d %0d %0d %0d cycles",
+                   quiet[0], quiet[1], quiet[2], quiet[3], quiet[4], quiet[5], quiet[6], quiet[7]));
+    foreach (quiet[i]) begin
+      if (quiet[i] < 0) fail($sformatf("%s not through the ring within %0d cycles on the quiet block", names[i], limit));
+    end
+
+    // one-cell requests on every edge
+    for (int i = 0; i < length; i++) begin
+      a = new;
+      a.queue = incast_queue;
+      a.port = 61;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+      if (i == 0) first = a;
+      last = a;
+    end
+    adm_start = adm_done;
+    wait_cycles(lead);
+    if (adm_done - adm_start != lead) fail($sformatf("%0d requests taken in the incast's first %0d cycles, not one a cycle", adm_done - adm_start, lead));
+
+    note($sformatf("the same burst during an incast of %0d requests to queue %0d, tally macro %0d", length, incast_queue, tally_macro(incast_queue)));
+    start = cycle;
+    adm_start = adm_done;
+    timed_ring_burst(read_queue, limit, busy);
+    waiting = adm_fifo.size();
+    note($sformatf("incast: COUNT read %0d, SCRATCH read %0d, packets %0d %0d %0d %0d %0d %0d cycles; %0d requests taken in %0d cycles, %0d still to send",
+                   busy[0], busy[1], busy[2], busy[3], busy[4], busy[5], busy[6], busy[7], adm_done - adm_start, cycle - start, waiting));
+    for (int i = 2; i < 8; i++) begin
+      if (busy[i] > forward_worst) forward_worst = busy[i];
+      if (busy[i] < 0) forward_worst = limit;
+    end
+    $display("FIGURE incast_access_quiet_read %0d", quiet[0]);
+    $display("FIGURE incast_access_count_read %0d", busy[0] < 0 ? limit : busy[0]);
+    $display("FIGURE incast_access_scratch_read %0d", busy[1] < 0 ? limit : busy[1]);
+    $display("FIGURE incast_access_forward %0d", forward_worst);
+    foreach (busy[i]) begin
+      if (busy[i] < 0) begin
+        stuck = {stuck, stuck == "" ? "" : ", ", names[i]};
+      end else if (busy[i] > quiet[i] + allowance) begin
+        fail($sformatf("%s took %0d cycles during the incast, %0d on the quiet block, over the allowance of %0d", names[i], busy[i], quiet[i], allowance));
+      end
+    end
+    if (stuck != "") fail($sformatf("not through the ring within %0d cycles during an incast to queue %0d: %s", limit, incast_queue, stuck));
+    if (waiting == 0) fail("the incast ended before the ring burst was through");
+
+    // the incast runs out, then the queues read back
+    ring_sync();
+    wait_verdicts();
+    note($sformatf("incast of %0d requests taken from edge %0d to %0d", length, first.accepted, last.accepted));
+    if (last.accepted - first.accepted < 3000) fail($sformatf("the incast lasted %0d cycles, not 3000", last.accepted - first.accepted));
+    reg_write(32'h0002_0000 + incast_queue % CLASSES, 1);
+    check_queue(incast_queue);
+    check_queue(read_queue);
+    ring_sync();
+  endtask
+
+  // Requests alternate between two queues of a macro on every edge, so no
+  // side drain runs, while both ports send transmit events of a third queue
+  // of the macro from cells linked earlier. The pending count of that queue
+  // reaches 16 within 8 cycles, and only its lane's own slots can drain it.
+  // Every hold of the transmit ports must end within 24 cycles (3 for the
+  // waiting drain to close admissions, a few for the requests already
+  // accepted to pass, the rest for the drain and pending_full to clear), and
+  // the ports must take at least one event a cycle over the window.
+  task automatic drains_during_incast(int first_queue, int second_queue, int drain_queue);
+    int port = 62;
+    int slots = 1200;
+    int requests = 1800;
+    int warm = 50;
+    int span = 1000;
+    int hold_limit = 24;
+    real rate_floor = 1.0;
+    longint tx_start;
+    longint adm_start;
+    longint held [2];
+    int stretch [2];
+    int longest = 0;
+    real rate;
+    adm_c a;
+
+    // counts for the transmits, and cells linked with the copies the plan sends
+    reserve(drain_queue, 2 * slots, port);
+    wait_verdicts();
+    for (int i = 0; i < slots; i++) plan_slot(drain_queue, drain_queue);
+    link_plan(port);
+    wait_cycles(2 * SAMPLE_LAG);
+
+    note($sformatf("requests to queues %0d and %0d in turn, transmits of queue %0d on both ports", first_queue, second_queue, drain_queue));
+    for (int i = 0; i < requests; i++) begin
+      a = new;
+      a.queue = i % 2 == 0 ? first_queue : second_queue;
+      a.port = 63;
+      a.cells = 1;
+      adm_fifo.push_back(a);
+    end
+    send_plan(port, cycle + 1);
+    wait_cycles(warm);
+
+    // longest run of edges on which a port was held off
+    tx_start = tx_done;
+    adm_start = adm_done;
+    for (int i = 0; i < 4; i++) begin
+      stall_count[i] = 0;
+      idle_count[i] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      held[p] = 0;
+      stretch[p] = 0;
+    end
+    for (int i = 0; i < span; i++) begin
+      step();
+      for (int p = 0; p < 2; p++) begin
+        stretch[p] = stall_count[1 + p] != held[p] ? stretch[p] + 1 : 0;
+        held[p] = stall_count[1 + p];
+        if (stretch[p] > longest) longest = stretch[p];
+      end
+    end
+    rate = real'(tx_done - tx_start) / span;
+    note($sformatf("%0d requests and %0d transmits in %0d cycles, ports held off %0d and %0d cycles, longest hold %0d cycles",
+                   adm_done - adm_start, tx_done - tx_start, span, stall_count[1], stall_count[2], longest));
+    $display("FIGURE incast_access_transmit_rate %0.3f", rate);
+    $display("FIGURE incast_access_transmit_hold %0d", longest);
+    if (idle_count[1] + idle_count[2] != 0) fail("the bench ran out of transmit events inside the window");
+    if (adm_fifo.size() == 0) fail("the incast ended inside the window");
+    if (longest > hold_limit) fail($sformatf("transmit ports held off for %0d cycles in a row during the incast, over %0d", longest, hold_limit));
+    if (rate < rate_floor) fail($sformatf("transmit rate %0.3f during the incast, under %0.1f", rate, rate_floor));
+
+    wait_verdicts();
+    wait_idle(20000);
+    check_queue(first_queue);
+    check_queue(second_queue);
+    check_queue(drain_queue);
+    ring_sync();
+  endtask
+
+  // Queues 192 and 396 share tally macro 3 with the drained queue
+  task automatic incast_access();
+    int drain_queue = lane_queue(3, 2, 5);
+    ring_out_ready_pct = 100;
+    ring_gap_pct = 0;
+    wait_idle(20000);
+    access_during_incast(192, 396);
+    drains_during_incast(192, 396, drain_queue);
+  endtask
+
   // main sequence
 
   initial begin
@@ -4198,6 +4415,10 @@ module pbm_tb;
       "backpressure": run_backpressure();
       "hazards": run_hazards();
       "lanes": run_lanes();
+      "incast_access": begin
+        incast_access();
+        end_run(0);
+      end
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

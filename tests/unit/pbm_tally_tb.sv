@@ -862,6 +862,58 @@ module pbm_tally_tb;
     if (side_taken == taken_before) fail($sformatf("%s: no side drain was taken over", what));
   endtask
 
+  // Requests to one macro on every edge that the top allows, to one queue or
+  // to two in turn, and a read of another queue of the macro on the 20th
+  // cycle. The read must be answered within 32 cycles while the requests go
+  // on: 16 to wait, then the next slot. With a drained queue, both ports send
+  // its decrements whenever the top allows, which must be on at least half
+  // of the cycles.
+  task automatic incast_access(string what, int first, int second, int read_queue, int drain_queue, int cycles);
+    int sent;
+    int tx_sent;
+    int asked;
+    int answered;
+    sent = 0;
+    tx_sent = 0;
+    asked = -1;
+    answered = -1;
+    idle(80);
+    cfg_seen = 1'b0;
+    for (int t = 0; t < cycles; t++) begin
+      if (admission_allowed()) begin
+        admit_request((second >= 0 && t % 2 == 1) ? second : first, 15, 1);
+        sent++;
+      end
+      if (drain_queue >= 0 && transmit_allowed()) begin
+        txq0_valid = 1'b1;
+        txq0_queue = QW'(drain_queue);
+        txq1_valid = 1'b1;
+        txq1_queue = QW'(drain_queue);
+        tx_sent += 2;
+      end
+      if (t == 20) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b0;
+        cfg_addr = 16'(read_queue * 4);
+        asked = cycle;
+      end
+      if (cfg_seen && answered < 0) begin
+        answered = cycle;
+        expect_equal($sformatf("%s: COUNT[%0d]", what, read_queue), cfg_seen_data, ref_count[read_queue]);
+      end
+      tick();
+    end
+    idle(6);
+    $display("  %s: %0d cycles, %0d requests, read answered %s, %0d transmits (%0.2f a cycle)", what, cycles, sent,
+             answered < 0 ? "never" : $sformatf("after %0d cycles", answered - asked), tx_sent, real'(tx_sent) / cycles);
+    checks++;
+    if (answered < 0 || answered - asked > 32) fail($sformatf("%s: read not answered within 32 cycles", what));
+    if (drain_queue >= 0) begin
+      checks++;
+      if (tx_sent < cycles) fail($sformatf("%s: %0d transmits in %0d cycles", what, tx_sent, cycles));
+    end
+  endtask
+
   // Incast to queue 0 over its threshold with transmits in its macro
   task automatic test_incast();
     int q;
@@ -889,6 +941,8 @@ module pbm_tally_tb;
     incast("the macro's other queues in turn", q, -1, -2, -2, 800, 2);
     incast("two queues in turn, each on its own port", q, fourth, q, fourth, 300, 2);
     incast_mixed("mixed requests and transmits in the macro", q, 2000);
+    incast_access("read during an incast to one queue", q, -1, queue_at(0, 20), -1, 300);
+    incast_access("read and drains during requests to two queues in turn", q, fourth, queue_at(0, 21), third, 600);
     settle();
     check_queue(q);
     check_queue(other);
@@ -896,6 +950,8 @@ module pbm_tally_tb;
     check_queue(fourth);
     for (int row = 1; row < 64; row += 7) check_queue(queue_at(0, row));
     for (int row = 1; row <= 6; row++) check_queue(queue_at(0, row));
+    check_queue(queue_at(0, 20));
+    check_queue(queue_at(0, 21));
     set_shift(0, 1);
   endtask
 
