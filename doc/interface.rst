@@ -904,21 +904,23 @@ Admission to short queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In B0 a request for queue ``q`` of class ``c`` from port ``p`` is admitted when
-both hold:
+either holds:
 
-- ``count[q] < max(free >> shift[c], 16)``
-- ``port_count[p] < port_limit``
+- ``count[q] < 16``
+- ``count[q] < (free >> shift[c])`` and ``port_count[p] < port_limit``
 
 A queue that holds fewer than 16 cells is therefore admitted whatever its class
-threshold, as long as the port limit allows it, and a queue of 16 cells or more
-is judged by the threshold as in A0. ``count[q]`` is the same count as in A0,
-with every transmitted and late-dropped cell taken off, transmit decrements
-that the tally still holds as pending included, and the same sampling window
-applies. The floor also applies when no cell is free, so a shift of 15, which
-drops every request in A0, admits requests to a queue until it holds 16 cells.
+threshold and whatever the port limit, and a queue of 16 cells or more is
+judged by the threshold and the port limit as in A0. ``count[q]`` is the same
+count as in A0, with every transmitted and late-dropped cell taken off,
+transmit decrements that the tally still holds as pending included, and the
+same sampling window applies. The rule also holds when no cell is free, so a
+shift of 15 or a port limit of 0, which drop every request in A0, admit
+requests to a queue until it holds 16 cells.
 
 An admitted request adds its whole ``ing_adm_cells``, so a count can end above
-16. With a class threshold below the count, a request is decided as follows:
+16. With a class threshold below the count, or the port at its limit, a
+request is decided as follows:
 
 .. list-table::
    :header-rows: 1
@@ -937,7 +939,8 @@ An admitted request adds its whole ``ing_adm_cells``, so a count can end above
      - dropped
      - dropped
 
-With the class threshold above the count, both revisions admit. Requests to one
-queue are still decided in order, each on a count that includes every earlier
-outcome, so back-to-back requests of one cell to an empty queue at a threshold
-of 0 are admitted 16 times and then dropped.
+With the class threshold above the count and the port below its limit, both
+revisions admit. Requests to one queue are still decided in order, each on a
+count that includes every earlier outcome, so back-to-back requests of one cell
+to an empty queue at a threshold of 0, or with ``PORT_LIMIT`` = 0, are admitted
+16 times and then dropped.

@@ -159,9 +159,10 @@ slack at A0. The placed-timing report prints both as figures
 (``b0_arbiter_slack_ps``, ``b0_compare_slack_ps``).
 
 The B0 patches in ``eco/`` use the arbiter's margin for one more gate level on
-the grants. The tally's floor of 16 cells sits between the threshold registers
-of the arithmetic and compare stages, a path from register to register, so the
-compare stage keeps its whole margin.
+the grants, and the compare stage's for two more gate levels on the verdict.
+The short-queue flag is a zero detect of the compared counts beside the
+threshold compare. The stages are found by net: every grant of the bank's
+arbiter, and the tally's verdict with the flops that take it.
 
 Floorplan
 ---------

@@ -71,17 +71,17 @@ $(1)/$(2)/cells.txt: $(1)/$(2)/synth.v
 endef
 $(foreach level,$(B0_LEVELS),$(eval $(call b0_synth_rule,$(B0_DIR),$(level))))
 
-# Cells that each change adds. The flow maps the bank arbiter as a module of
-# its own, so the module synthesized alone is what the bank holds. The tally's
-# floor is mapped with the rest of the tally, so its cells are the logic that
-# only the threshold register reads.
+# Cells that each change adds. The flow maps the bank arbiter and the tally's
+# verdict compare each as a module of its own before it flattens the level, so
+# each module synthesized alone is what its partition holds.
 B0_GATES_A0 := build/b0_gates
-$(eval $(call synth_rule,$(B0_GATES_A0),pbm_bank_arbiter,rtl/pbm_pkg.sv))
-$(eval $(call b0_synth_rule,$(B0_DIR)/gates,pbm_bank_arbiter))
+B0_GATE_MODULES := pbm_bank_arbiter pbm_tally_compare
+$(foreach module,$(B0_GATE_MODULES),$(eval $(call synth_rule,$(B0_GATES_A0),$(module),rtl/pbm_pkg.sv)))
+$(foreach module,$(B0_GATE_MODULES),$(eval $(call b0_synth_rule,$(B0_DIR)/gates,$(module))))
 
-b0-gates: $(B0_GATES_A0)/pbm_bank_arbiter/synth.v $(B0_DIR)/gates/pbm_bank_arbiter/synth.v build/pbm_tally/synth.v $(B0_DIR)/pbm_tally/synth.v
-	@$(PYTHON) scripts/b0_gates.py module bank_arbiter $(B0_GATES_A0)/pbm_bank_arbiter/synth_stat.txt $(B0_DIR)/gates/pbm_bank_arbiter/synth_stat.txt
-	@$(PYTHON) scripts/b0_gates.py cone tally_threshold build/pbm_tally/synth.v $(B0_DIR)/pbm_tally/synth.v --register 'threshold*'
+b0-gates: $(foreach module,$(B0_GATE_MODULES),$(B0_GATES_A0)/$(module)/synth.v $(B0_DIR)/gates/$(module)/synth.v)
+	@$(PYTHON) scripts/b0_gates.py bank_arbiter $(B0_GATES_A0)/pbm_bank_arbiter/synth_stat.txt $(B0_DIR)/gates/pbm_bank_arbiter/synth_stat.txt
+	@$(PYTHON) scripts/b0_gates.py tally_compare $(B0_GATES_A0)/pbm_tally_compare/synth_stat.txt $(B0_DIR)/gates/pbm_tally_compare/synth_stat.txt
 
 # testbench of B0, from its design file
 B0_DESIGN := designs/pbm_$(B0_VARIANT).json

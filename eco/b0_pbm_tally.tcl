@@ -1,42 +1,47 @@
-# B0 admission floor on the tally's spares
+# B0 short-queue admission on the tally's spares
 
-# The floor sits ahead of the threshold register, between it and
-# adm_a_threshold, whose QN pins feed the change. Each bit's D comes from a
-# NOR2 of a reset copy (A) and that QN (B). The flops go by patterns, since
-# synthesis named their resets apart, and each NOR2 is found from the flop
-# that it feeds, since synthesis numbers the gates.
-proc threshold_gate {bit} {
-  foreach iterm [[find_net "threshold\[$bit\]\$_SDFF_*/D"] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "nothing drives the D of threshold bit $bit"
+# A queue of fewer than 16 cells is admitted whatever the threshold and the
+# port limit. The compare operands pick_base and pick_alt_base are nets of
+# their own in A0, so each short-queue flag is a zero detect of bits 13 to 4.
+# An AOI21 with its A pins paired serves as a NOR2 and an OAI21 with A2 left
+# tied low as a NAND2, to spread the change over fewer spare groups.
+foreach version {base alt} {
+  set count u_compare.pick_${version}
+  use_spare NOR2 [list A $count\[4\] B $count\[5\] Y b0_${version}_clear_4_5]
+  use_spare AOI21 [list A1 $count\[6\] A2 $count\[6\] B $count\[7\] Y b0_${version}_clear_6_7]
+  use_spare NOR2 [list A $count\[8\] B $count\[9\] Y b0_${version}_clear_8_9]
+  use_spare AOI21 [list A1 $count\[10\] A2 $count\[10\] B $count\[11\] Y b0_${version}_clear_10_11]
+  use_spare AOI22 [list A1 $count\[12\] A2 $count\[12\] B1 $count\[13\] B2 $count\[13\] Y b0_${version}_clear_12_13]
+  use_spare NAND2 [list A b0_${version}_clear_4_5 B b0_${version}_clear_6_7 Y b0_${version}_set_4_7]
+  use_spare OAI21 [list A1 b0_${version}_clear_8_9 B b0_${version}_clear_10_11 Y b0_${version}_set_8_11]
+  use_spare NOR2 [list A b0_${version}_set_4_7 B b0_${version}_set_8_11 Y b0_${version}_clear_4_11]
+  use_spare NAND2 [list A b0_${version}_clear_4_11 B b0_${version}_clear_12_13 Y b0_${version}_long]
 }
 
-# Find a threshold under 16 cells from bits 13 to 4. An OAI21 with A2 left
-# tied low serves as a NAND2, and an AOI21 or AOI22 with its inputs paired as
-# a NOR2, to keep the change in the fewest spare groups.
-use_spare NAND2 {A adm_a_threshold[4]$_SDFF_*/QN B adm_a_threshold[5]$_SDFF_*/QN Y b0_floor_set_4_5}
-use_spare OAI21 {A1 adm_a_threshold[6]$_SDFF_*/QN B adm_a_threshold[7]$_SDFF_*/QN Y b0_floor_set_6_7}
-use_spare NAND2 {A adm_a_threshold[8]$_SDFF_*/QN B adm_a_threshold[9]$_SDFF_*/QN Y b0_floor_set_8_9}
-use_spare OAI21 {A1 adm_a_threshold[10]$_SDFF_*/QN B adm_a_threshold[11]$_SDFF_*/QN Y b0_floor_set_10_11}
-use_spare NAND2 {A adm_a_threshold[12]$_SDFF_*/QN B adm_a_threshold[13]$_SDFF_*/QN Y b0_floor_set_12_13}
-use_spare NOR2 {A b0_floor_set_4_5 B b0_floor_set_6_7 Y b0_floor_clear_4_7}
-use_spare AOI21 {A1 b0_floor_set_8_9 A2 b0_floor_set_8_9 B b0_floor_set_10_11 Y b0_floor_clear_8_11}
-use_spare OAI21 {A1 b0_floor_clear_4_7 B b0_floor_clear_8_11 Y b0_floor_set_4_11}
-use_spare AOI22 {A1 b0_floor_set_4_11 A2 b0_floor_set_4_11 B1 b0_floor_set_12_13 B2 b0_floor_set_12_13
-  Y b0_floor_small}
+# Take the admitted version's flag when the verdict just given was admit. The
+# verdict flop's QN is the inverse of verdict_admit.
+use_spare INV {A u_compare.verdict_admit$_SDFF_*/QN Y b0_verdict_admit}
+use_spare AOI22 {A1 b0_verdict_admit A2 b0_alt_long B1 u_compare.verdict_admit$_SDFF_*/QN B2 b0_base_long
+  Y b0_short}
 
-# Clear bits 3 to 0 of a small threshold along with the reset.
-set bit_4 [threshold_gate 4]
-use_spare NOR2 [list A $bit_4/A B b0_floor_small Y b0_floor_keep]
-use_spare INV {A b0_floor_keep Y b0_floor_clear}
-foreach bit {3 2 1 0} {
-  move_load [threshold_gate $bit]/A b0_floor_clear
+# Admit a short queue's request. adm_c_valid is the request in the compare
+# stage.
+use_spare NAND2 {A adm_c_valid B b0_short Y b0_short_request_n}
+use_spare INV {A b0_short_request_n Y b0_short_request}
+
+# Add the short request to the verdict. The A0 logic keeps its output on a net
+# of its own, and the spares drive u_compare.admit, which the verdict flop
+# reads.
+redrive u_compare.admit b0_threshold_admit
+use_spare NOR2 {A b0_threshold_admit B b0_short_request Y b0_admit_n}
+use_spare INV {A b0_admit_n Y u_compare.admit}
+
+# Add it to each lane's copy of the verdict, which synthesis computes apart
+# from u_compare.admit, with that lane's macro bit.
+for {set macro 0} {$macro < 8} {incr macro} {
+  set lane g_macro\[$macro\].u_lane.admit_next
+  redrive $lane b0_threshold_admit_$macro
+  use_spare AOI21 [list A1 b0_short_request A2 adm_c_macro\[$macro\] B b0_threshold_admit_$macro
+    Y b0_admit_n_$macro]
+  use_spare INV [list A b0_admit_n_$macro Y $lane]
 }
-
-# Set bit 4 of a small threshold. A small threshold has bit 4 clear, so the
-# XOR2 of its QN and the small flag gives the new QN.
-use_spare XOR2 {A adm_a_threshold[4]$_SDFF_*/QN B b0_floor_small Y b0_floor_bit_4_n}
-move_load $bit_4/B b0_floor_bit_4_n

@@ -1,46 +1,64 @@
 B0 tally: a queue of fewer than 16 cells is always admitted
 
-The admission threshold of every class is floored at 16 cells, so a request
-to a queue that holds fewer than 16 cells is admitted whatever the class
-threshold, and a queue of 16 or more is judged by the threshold as in A0.
-The ingress-port limit still applies.
+The compare stage admits a request whose queue holds fewer than 16 cells,
+whatever the class threshold and the ingress-port limit. A queue of 16 cells
+or more is judged by the threshold and the port limit as in A0. The rule
+serves the next stepping's lossless class.
 
-The rule reads the same count as the verdict, the queue count less its
-pending transmit decrements. Those decrements are cells that have already
-left the queue, so the count alone can read up to 31 cells high and would
-refuse a queue that has drained. The compare stage also holds only the count
-less pending, for both outcomes of the admission ahead, so the count alone
-would need new registers in every lane.
+The rule reads the operand that the verdict already compares, the queue count
+less its pending transmit decrements: pick_base, or pick_alt_base when the
+admission just decided was admitted. Pending decrements are cells that have
+already left the queue, so the count alone can read up to 31 cells high and
+would refuse a queue that has drained. A0 keeps both merged counts as nets of
+their own, so the change needs no new register. It is a zero detect of bits
+13 to 4 of each count, a mux on verdict_admit, and an OR with the A0 terms,
+which stay as they are.
 
-The floor is applied between the threshold registers of the arithmetic and
-compare stages (adm_a_threshold and threshold), a path between two
-registers, so the compare path and its B0 margin are unchanged.
+The change has to bypass the port term as well as the threshold. A threshold
+floored at 16 cells leaves the port limit in the AND, and a port at its limit
+then refuses a queue below 16 cells.
 
-Size, from make b0-gates: the logic that only the threshold register reads
-grows from 14 to 20 cells in the tally's netlist, 6 gates (three AND4, OA21,
-OR2, INV and a buffer added, one NOR2 taken out). On the spare types the
-zero detect of bits 13 to 4 takes 9 two-input gates and bits 4 to 0 about 3
-more, about 12 in all. Bits 13 to 5 of the register are unchanged.
+Size, from make b0-gates: the flow maps pbm_tally_compare as a module of its
+own before it flattens the tally, and that module grows from 245 to 252
+cells, 7 gates and no flop. ABC maps the whole module afresh, so masters move
+both ways; the tally's own count also rises by 7, from 62,022 to 62,029
+cells. On the spares (eco/b0_pbm_tally.tcl) each zero detect takes 9 gates,
+the mux 2 and the short request 2. Synthesis builds verdict_admit's input and
+each lane's lane_admit bit apart, so the short request joins each of the nine
+with two gates, 40 spare gates in all.
 
---- a/rtl/pbm_tally.sv
-+++ b/rtl/pbm_tally.sv
-@@ -184,6 +184,7 @@
-   // Admission pipeline beside the lanes. The threshold and the port count
-   // are sampled in the read stage and wait out the arithmetic stage, which
-   // keeps their lag behind the request as the interface states.
+--- a/rtl/pbm_tally_compare.sv
++++ b/rtl/pbm_tally_compare.sv
+@@ -26,6 +26,8 @@
+   output logic [7:0] lane_admit
+ );
+ 
 +  localparam int SMALL_QUEUE = 16;
-   logic adm_r_valid;
-   logic [LANES-1:0] adm_r_macro;
-   logic [PW-1:0] adm_r_port;
-@@ -226,7 +227,10 @@
-       adm_a_port_count <= adm_port_count;
-       adm_c_valid <= adm_a_valid;
-       adm_c_macro <= adm_a_macro;
--      threshold <= adm_a_threshold;
-+      // Floor the threshold at SMALL_QUEUE cells, so that a queue holding
-+      // fewer is always admitted. The floor goes ahead of the register to
-+      // keep it off the compare path.
-+      threshold <= adm_a_threshold < FW'(SMALL_QUEUE) ? FW'(SMALL_QUEUE) : adm_a_threshold;
-       adm_c_port_count <= adm_a_port_count;
-     end
-   end
++
+   // The merged counts stay nets of their own in the netlist, so that a
+   // metal-only change can read them
+   (* keep *) logic [COUNT_W-1:0] pick_base;
+@@ -34,6 +36,9 @@
+   logic alt_ok;
+   logic queue_ok;
+   logic port_ok;
++  logic base_small;
++  logic alt_small;
++  logic queue_small;
+   logic admit;
+ 
+   // Merge the lanes, since only the admission's lane is nonzero
+@@ -53,7 +58,12 @@
+   assign alt_ok = pick_alt_base < COUNT_W'(threshold);
+   assign queue_ok = verdict_admit ? alt_ok : base_ok;
+   assign port_ok = port_count < port_limit;
+-  assign admit = request_valid && queue_ok && port_ok;
++
++  // Admit a queue below SMALL_QUEUE cells whatever the threshold and the port limit
++  assign base_small = pick_base < COUNT_W'(SMALL_QUEUE);
++  assign alt_small = pick_alt_base < COUNT_W'(SMALL_QUEUE);
++  assign queue_small = verdict_admit ? alt_small : base_small;
++  assign admit = request_valid && (queue_small || (queue_ok && port_ok));
+ 
+   assign lane_admit = admit ? request_macro : '0;
+ 

@@ -71,7 +71,7 @@ reason = "the top forwards only unit-1 offsets below 2,048 and unit-2 offsets be
 # B0's own goals: a queue below 16 cells is admitted at any threshold
 [[goal]]
 figure = "bench_small_queue_admits"
-min = 52
+min = 88
 
 [[goal]]
 figure = "bench_small_queue_misses"

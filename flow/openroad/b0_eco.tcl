@@ -79,6 +79,9 @@ proc find_net {name {create 1}} {
     return [$iterm getNet]
   }
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net ne "NULL"} {
     return $net
   }
@@ -286,6 +289,14 @@ proc nearest_spare {kind nets} {
   }
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
   return [list $best $best_distance]
+}
+
+# Lift the do-not-touch that A0's flow set on the B0 stage's nets, so that
+# the steps can connect to them
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
 }
 
 # apply the steps

@@ -14,7 +14,7 @@ min = 0.38
 # a queue below 16 cells is admitted at any threshold
 [[goal]]
 figure = "bench_small_queue_admits"
-min = 52
+min = 88
 
 [[goal]]
 figure = "bench_small_queue_misses"

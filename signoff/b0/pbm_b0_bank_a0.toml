@@ -9,7 +9,7 @@ report = "build/signoff/pbm_bank/report.json"
 # a queue below 16 cells is admitted at any threshold
 [[goal]]
 figure = "bench_small_queue_admits"
-min = 52
+min = 88
 
 [[goal]]
 figure = "bench_small_queue_misses"
