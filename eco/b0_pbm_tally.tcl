@@ -5,8 +5,7 @@
 # their own in A0, so each short-queue flag is a zero detect of bits 13 to 4.
 # An AOI21 with its A pins paired serves as a NOR2 and an OAI21 with A2 left
 # tied low as a NAND2, to spread the change over fewer spare groups.
-foreach version {base alt} {
-  set count u_compare.pick_${version}
+foreach {version count} {base u_compare.pick_base alt u_compare.pick_alt_base} {
   use_spare NOR2 [list A $count\[4\] B $count\[5\] Y b0_${version}_clear_4_5]
   use_spare AOI21 [list A1 $count\[6\] A2 $count\[6\] B $count\[7\] Y b0_${version}_clear_6_7]
   use_spare NOR2 [list A $count\[8\] B $count\[9\] Y b0_${version}_clear_8_9]
@@ -37,11 +36,50 @@ use_spare NOR2 {A b0_threshold_admit B b0_short_request Y b0_admit_n}
 use_spare INV {A b0_admit_n Y u_compare.admit}
 
 # Add it to each lane's copy of the verdict, which synthesis computes apart
-# from u_compare.admit, with that lane's macro bit.
+# from u_compare.admit with that lane's macro bit. The copy reaches the lane's
+# admitted flop through a reset gate, whose input from the copy is the one
+# that leads back, through buffers only, to a gate on adm_c_macro.
+proc lane_verdict_pin {macro} {
+  set flop [find_inst [format {g_macro[%d].u_lane.admitted$_SDFF_*} $macro]]
+  set macro_net [find_net adm_c_macro\[$macro\]]
+  set gate ""
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $macro_net} {
+        return [string map {\\ ""} "[$gate getName]/[[$input getMTerm] getName]"]
+      }
+    }
+  }
+  error "no input of [$gate getName] leads back to adm_c_macro\[$macro\]"
+}
+
 for {set macro 0} {$macro < 8} {incr macro} {
-  set lane g_macro\[$macro\].u_lane.admit_next
-  redrive $lane b0_threshold_admit_$macro
-  use_spare AOI21 [list A1 b0_short_request A2 adm_c_macro\[$macro\] B b0_threshold_admit_$macro
-    Y b0_admit_n_$macro]
-  use_spare INV [list A b0_admit_n_$macro Y $lane]
+  set pin [lane_verdict_pin $macro]
+  use_spare AOI21 [list A1 b0_short_request A2 adm_c_macro\[$macro\] B $pin Y b0_admit_n_$macro]
+  use_spare INV [list A b0_admit_n_$macro Y b0_admit_$macro]
+  move_load $pin b0_admit_$macro
 }
