@@ -176,7 +176,7 @@ proc apply_swaps {out_dir} {
   foreach line [split [read $stream] "\n"] {
     if {[llength $line] == 3} {
       lassign $line name from to
-      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $to
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] $to
     }
   }
   close $stream
@@ -216,7 +216,7 @@ set stream [open $out_dir/reports/eco_slew_changes.txt]
 foreach line [split [read $stream] "\n"] {
   if {[llength $line] == 4} {
     lassign $line name from to kind
-    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $to
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] $to
   }
 }
 close $stream
