@@ -565,7 +565,8 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # that has a block already meets a touched net again, in the same round or a
 # later one, a block cannot help, since it may cover the touched net's own A0
 # VIA12, so the held net is routed again too, with its blocks gone and its
-# own VIA12s pinned. A clock net is only blocked.
+# own VIA12s pinned. A clock net, and an unused spare's output stub, which has
+# no load to route to, are only blocked.
 set rounds 4
 set block_reach 20
 set blocks {}
@@ -624,7 +625,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$net eq "NULL"} {
       set net [$block findNet $name]
     }
-    if {[dict exists $blocks $name] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[dict exists $blocks $name] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && $pins > 1} {
       lappend promoted $net
       continue
     }
