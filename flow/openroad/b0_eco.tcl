@@ -633,7 +633,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict lappend blocks $name [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
       [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
   }
-  if {[llength $promoted] == 0} {
+  if {[llength $promoted] == 0 || $round == $rounds} {
     continue
   }
 
