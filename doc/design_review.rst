@@ -129,10 +129,12 @@ that has not been made yet is marked as open.
        slack would not have been enough.
      - At least 300 ps of A0 slack on both B0 stages, reported as figures; a
        spare group within 10 um of each bank arbiter and the tally compare.
-     - placed timing figures ``b0_arbiter_slack_ps`` (351 in run B4) and
-       ``b0_compare_slack_ps`` (328 in run T5); ``scripts/check_spares.py``
-       (nearest spare group 0.8 um from the bank arbiter's cells and 0.7 um
-       from the tally compare's)
+     - ``scripts/b0_slack.tcl`` (``make check-b0-slack-LEVEL``) on the
+       routed and extracted partitions, over every grant of the bank's
+       arbiter and every copy of the tally's verdict: bank 328.9 ps in run
+       B21; tally 239.6 ps in run T18, a miss listed in ``signoff/pending``;
+       the placed figures ``b0_arbiter_slack_ps`` (331) and
+       ``b0_compare_slack_ps`` (250); ``scripts/check_spares.py``
    * - DR-14
      - medium
      - The partition outlines counted only cells and macros; spares and taps

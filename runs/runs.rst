@@ -795,6 +795,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck); base-layer XOR 0
      - 3,286.5
      - :doc:`top_setup`
+   * - B21, T18
+     - ``pbm_bank``, ``pbm_tally``
+     - the partitions laid out again from synthesis with the tally's incast hold and the B0 stage found by net (flow of ``2e428cc``), GDS, ``signoff run --record``: bank SIGNOFF PASS, 28 passed; tally SIGNOFF OPEN, 27 passed, open: electrical (one slew pin at 327.9 ps)
+     - bank +14.0, tally +7.7
+     - 0
+     - bank +3.2, tally +3.1
+     - 0
+     - 0 (deck)
+     - 1,411.3; 9,816.4
+     - :doc:`admission_relayout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

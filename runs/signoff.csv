@@ -63,24 +63,30 @@ pbm_bank,bench_core_reset_ring_lost,0
 pbm_bank,bench_cycles,11089
 pbm_bank,bench_drop_walk_late,0
 pbm_bank,bench_enqueue_rate,0.98
+pbm_bank,bench_incast_access_count_read,52
+pbm_bank,bench_incast_access_forward,100
+pbm_bank,bench_incast_access_quiet_read,44
+pbm_bank,bench_incast_access_scratch_read,83
+pbm_bank,bench_incast_access_transmit_hold,7
+pbm_bank,bench_incast_access_transmit_rate,1.258
 pbm_bank,bench_incast_admission_rate,1
 pbm_bank,bench_incast_transmit_rate,2
 pbm_bank,bench_link_overtake_on_time,32
 pbm_bank,bench_spread_enqueue_rate,1
 pbm_bank,bench_spread_transmit_rate,2
 pbm_bank,bench_transmit_rate,1.776
-pbm_bank,cell_area_um2,1408.94
+pbm_bank,cell_area_um2,1411.26
 pbm_bank,core_area_um2,7311.84
 pbm_bank,die_area_um2,7686.37
 pbm_bank,excepted_endpoints,0
 pbm_bank,exceptions,2
-pbm_bank,hold_slack_ns,0.001554
+pbm_bank,hold_slack_ns,0.003196
 pbm_bank,period_ns,0.8888
-pbm_bank,power_mw,73.9872
-pbm_bank,setup_slack_ns,0.018732
+pbm_bank,power_mw,73.9869
+pbm_bank,setup_slack_ns,0.013964
 pbm_bank,synth_cells,7894
 pbm_bank,timed_endpoints,9098
-pbm_bank,wire_length_um,85299.4
+pbm_bank,wire_length_um,85173.4
 pbm_bank_b0,bench_admission_burst_misses,0
 pbm_bank_b0,bench_admission_latency,6
 pbm_bank_b0,bench_chain_latency,6
@@ -117,6 +123,12 @@ pbm_tally,bench_core_reset_ring_lost,0
 pbm_tally,bench_cycles,11089
 pbm_tally,bench_drop_walk_late,0
 pbm_tally,bench_enqueue_rate,0.98
+pbm_tally,bench_incast_access_count_read,52
+pbm_tally,bench_incast_access_forward,100
+pbm_tally,bench_incast_access_quiet_read,44
+pbm_tally,bench_incast_access_scratch_read,83
+pbm_tally,bench_incast_access_transmit_hold,7
+pbm_tally,bench_incast_access_transmit_rate,1.258
 pbm_tally,bench_incast_admission_rate,1
 pbm_tally,bench_incast_transmit_rate,2
 pbm_tally,bench_late_drop_incast_misses,0
@@ -124,18 +136,18 @@ pbm_tally,bench_link_overtake_on_time,32
 pbm_tally,bench_spread_enqueue_rate,1
 pbm_tally,bench_spread_transmit_rate,2
 pbm_tally,bench_transmit_rate,1.776
-pbm_tally,cell_area_um2,9796.49
-pbm_tally,core_area_um2,19954.6
-pbm_tally,die_area_um2,20632.9
+pbm_tally,cell_area_um2,9816.42
+pbm_tally,core_area_um2,19925.5
+pbm_tally,die_area_um2,20603.1
 pbm_tally,excepted_endpoints,0
 pbm_tally,exceptions,2
-pbm_tally,hold_slack_ns,0.002394
+pbm_tally,hold_slack_ns,0.00305
 pbm_tally,period_ns,0.8888
-pbm_tally,power_mw,90.5109
-pbm_tally,setup_slack_ns,0.00534
-pbm_tally,synth_cells,61950
+pbm_tally,power_mw,90.5183
+pbm_tally,setup_slack_ns,0.007707
+pbm_tally,synth_cells,62022
 pbm_tally,timed_endpoints,36728
-pbm_tally,wire_length_um,512190
+pbm_tally,wire_length_um,498441
 pbm_tally_b0,bench_admission_burst_misses,0
 pbm_tally_b0,bench_admission_latency,6
 pbm_tally_b0,bench_chain_latency,6

@@ -1,0 +1,208 @@
+Tally admission fixes and every level laid out again
+====================================================
+
+Three faults changed the tally's RTL, B0's tally patch and the B0 margin
+check together, so every level of both revisions was laid out again from
+synthesis on a new machine: the bank B21, the tally T18, B0's partitions E19
+and E20, and the top P18 with its B0 top. The partitions and the top were
+built by the flow of commit ``2e428cc``.
+
+Lane work during an incast
+--------------------------
+
+An admission always won its tally macro (``grant = cand_valid && !adm_hit``),
+and only a waiting late drop closed ``adm_open`` (DR-20). While admissions to
+one macro arrived on every edge, a configuration access to a queue of that
+macro never issued, and the ring node held ``mgmt_in_ready`` low, so every
+packet behind it waited too. An incast that alternates between two queues of
+a macro leaves no side drain, so the candidate's drain never issued either,
+a pending count reached 16 and ``pending_full`` held both transmit ports.
+
+Each lane now raises ``cand_wait`` when its candidate gets no slot and is a
+late drop, a configuration access, or a drain while a pending count of the
+macro is 16 or more. The tally adds a configuration access that has waited 16
+cycles without reaching its lane, and from the third such cycle
+``stuck_hold`` closes ``adm_open`` (commit ``0c0f943``). The testbench's
+``incast_access`` phase of run ``config`` (commit ``dc6c8eb``) sends a read of
+``COUNT`` of queue 396, a read of ``SCRATCH`` and six packets for other nodes
+100 cycles into an incast to queue 192, both in macro 3, and then runs an
+incast alternating between the two queues with transmit events of queue 165:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tally of ``3f1b5fd``
+     - tally of ``0c0f943``
+   * - ``COUNT`` read answered (quiet block: 44 cycles)
+     - not in 1,000 cycles
+     - 52 cycles
+   * - ``SCRATCH`` read, last packet out
+     - not in 1,000 cycles
+     - 83 and 100 cycles
+   * - longest transmit hold, alternating incast
+     - 1,000 cycles (the whole window)
+     - 7 cycles
+   * - transmit events a cycle, alternating incast
+     - 0.000
+     - 1.258
+   * - run ``config``
+     - ``BENCH FAIL 3 errors``
+     - ``BENCH PASS``
+
+Every other run passes on both, with ``incast_admission_rate`` 1.000 and
+``late_drop_incast_misses`` 0 after the change. The tally unit testbench has
+the same case (read answered after 15 and 21 cycles).
+
+B0 short queues and the port limit
+----------------------------------
+
+B0's tally patch floored the class threshold at 16 cells, but the verdict was
+``request_valid && queue_ok && port_ok``, so a port at its limit still refused
+a queue below 16. The patch now admits a request whose compared count
+(``pick_base``, or ``pick_alt_base`` after an admit) is below 16, whatever the
+threshold and the port limit, and drops the floor (commit ``6d6c646``). A0
+keeps both merged counts as nets (``(* keep *)``), where ABC had folded them
+into the compare. The ``small_queue`` run holds the port at its limit and adds
+three cases (``PORT_LIMIT`` = 0 with every ``SHIFT`` at 1, a port at its limit
+of 3 with a queue of 15, and ``FREE`` = 0 with ``SHIFT`` = 15 and
+``PORT_LIMIT`` = 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``small_queue``
+   * - A0
+     - ``BENCH FAIL 10 errors``
+   * - B0 of ``3f1b5fd`` (threshold floor)
+     - ``BENCH FAIL 10 errors``, the first a request to queue 377 dropped at a
+       count of 0 with a port limit of 0
+   * - B0 of ``6d6c646``
+     - ``BENCH PASS``, 88 admissions below 16 cells and no miss
+
+The spare-cell change (``eco/b0_pbm_tally.tcl``) is a zero detect of bits 13
+to 4 of each count (9 gates each), a mux on ``verdict_admit`` (2), the short
+request (2), and two gates to join it to the verdict and to each of the eight
+lanes' copies, which synthesis builds apart: 40 spare gates in all, against
+the requirements' estimate of about 10.
+
+The B0 margin check
+-------------------
+
+``scripts/b0_slack.tcl`` and the repair bound found the bank's stage by
+``u_arbiter.*``, which matched only the turn flop, since synthesis renames
+the arbiter's gates. They now find it by every grant net and the flop, and the
+tally's by the verdict net and the flops that take it, the compare stage's and
+each lane's copy (commit ``3f1b5fd``, ``b0_stage_groups``). Global placement
+took the buffer on ``grant_tx0`` out with its name, so the stage's nets are
+kept from placement on (``keep_b0_stage_nets``). On the synthesized bank at SS
+with ideal clocks:
+
+::
+
+   pbm_bank through grant_tx0 363.7
+   pbm_bank through grant_tx1 373.5
+   pbm_bank through grant_reclaim 398.6
+   pbm_bank through grant_config 327.8
+   pbm_bank through grant_pop 302.2
+   pbm_bank from u_arbiter.* 409.4
+   pbm_bank to u_arbiter.* 515.1
+
+Routed and extracted (``make check-b0-slack-LEVEL``):
+
+::
+
+   FIGURE b0_pbm_bank_slack_ss_ps 328.9 (worst, through grant_tx0)
+   PASS
+   FIGURE b0_pbm_tally_slack_ss_ps 298.3 (through u_compare.admit)
+   FIGURE b0_pbm_tally_slack_ss_ps 298.3 (to u_compare.*)
+   FIGURE b0_pbm_tally_slack_ss_ps 239.6 (to g_macro*.u_lane.admitted*)
+   FAIL: B0 stage slack 239.6 ps, under 300.0 ps
+
+The bank meets 300 ps. The tally misses it, listed in ``signoff/pending``
+(``pbm_tally_b0_margin``). Its placed report already read 250 ps. The worst
+path runs from ``g_macro[6].u_lane.compare_alt_base[0]`` through the
+threshold compare (an OR4 of 101.6 ps) and lane 6's copy of the verdict
+across the tally. The bound applies at placement, tree and global route only.
+
+Layout runs
+-----------
+
+The partitions were built by ``make build/LEVEL/final.gds`` at the flow's
+fixed thread counts (bank 4, tally 8), and signed off with
+``signoff run signoff/LEVEL.toml --record -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - verdict
+     - setup at SS
+     - hold at FF
+     - power
+   * - B21
+     - ``pbm_bank``
+     - SIGNOFF PASS, 28 passed
+     - +14.0 ps
+     - +3.2 ps
+     - 73.99 mW
+   * - T18
+     - ``pbm_tally``
+     - SIGNOFF OPEN, 27 passed; open: electrical
+     - +7.7 ps
+     - +3.1 ps
+     - 90.52 mW
+
+T18's open item::
+
+   fail slew/func/SS: 1 pins over; worst _112801_/B1 0.3279 ns (at most 0.32)
+
+The ECO stage's slew pass had listed the pin at 327.7 ps and changed its
+driver ``place20383`` from BUFx6f to BUFx12, which leaves the wire's own delay
+over the limit. The project's checks on the two partitions:
+
+::
+
+   PASS: 2 chains of pbm_bank shift, longest 837 flops
+   PASS: 7 control outputs of pbm_bank known after reset, from x and one
+   PASS: spares of pbm_bank in build/pbm_bank/final.odb
+   PASS: outline and channels of pbm_bank in build/pbm_bank/final.odb
+   PASS: 12 chains of pbm_tally shift, longest 732 flops
+   PASS: 5 control outputs of pbm_tally known after reset, from x and one
+   FAIL: 40 spare pins without a VIA12 and a legal M1 enclosure
+   PASS: outline and channels of pbm_tally in build/pbm_tally/final.odb
+   FIGURE utilization_pct 49.8   (bank, placed)
+   FIGURE utilization_pct 58.5   (tally, placed; FAIL over 56.0%)
+
+The mutants check of both runs left the survivors of run M-T9 (bank 17, 30,
+96, 100 and 108, tally 24 and 31), answered in :doc:`mutants`.
+
+.. image:: img/pbm_tally_t18.png
+
+B0's partitions and the top
+---------------------------
+
+E19 (B0's bank on B21), built by the flow of ``2e428cc``, used 9 spares,
+changed no instance and left no new marker, and its changed paths read
+247.7 ps of setup slack at SS. E20 (B0's tally on T18), built by the flow of
+``5983ff6``, used 40 spares and rerouted 95 nets, and ended its fourth route
+round with 3 markers that A0 lacks: a corner spacing on M2 between ``_000488_`` and
+``net20505``, and an end-of-line keep-out and a corner spacing at the output
+stub of the unused ``spare_258_NAND2x1``, beside its group's tie net, which
+the change rewired. Neither revision's partitions nor either top were signed
+off when this record was written; P18 was in its ECO rounds.
+
+Stops on the way
+----------------
+
+- The ECO stage read the net lists of ``eco/`` that named scan nets of B20
+  and T17. Those lists moved to ``eco/retired``, which the layout of commit
+  ``2e69f7f`` ran and no build reads.
+- The first ECO round of T18 stopped in its hold step on
+  ``g_macro[0].u_lane.pending[303]``, whose database name the step escaped
+  twice (``2e428cc``). The bank's ECO stage was run again on the same commit.
+- E20's rule check over 198.8 x 84.3 um was killed at 34 GB, and now runs in
+  strips 30 um wide (``4a9005f``). Its next attempt stopped when an unused
+  spare's output stub was promoted for a second route (``5983ff6``).

@@ -14,115 +14,63 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Release 1.0 is commit `4dfcd10`. Its build ran from a clean clone with an
-empty build folder on a new machine, `make -k -j4 signoff
-SIGNOFF_FLAGS=--release`, which makes every level of both revisions and runs
-`signoff run --release` on each (`runs/release.rst`, 17:06 to 22:09 UTC on
-2026-12-22). Both partitions of both revisions sign off under the release
-bars. Both tops fail them on the static IR drop alone (1.7141% on VDD and
-1.7461% on VSS against 1.5%), since the sign-off command feeds each
-partition's whole current at one column under its centre and that column lay
-up to 2.6 um from an M7 strap of its net.
+Every level of both revisions was laid out again from synthesis on this
+commit's design: the bank B21 and the tally T18 (flow of commit `2e428cc`),
+B0's partitions E19 and E20 on them (flow of `5983ff6`), and the top P18
+(`runs/admission_relayout.rst`). The tally holds back admissions for lane
+work that an incast would starve, B0 admits a queue below 16 cells whatever
+the port limit, and the B0 margin check times every grant of the bank's
+arbiter and every copy of the tally's verdict.
 
-After the release, the top's power-grid stage adds an M7 strap of each net
-beside every partition's centre column (`runs/top_power_grid.rst`). The top
-built on it, P13 (flow of `f3c235c`), passed the command's ir check at
-0.927% and 0.722%, but missed setup at SS by 21.8 ps on the walker's reclaim
-credit counter, which global placement had left north of the partitions' row
-while every pin it reaches lies south of it. On a new machine the partitions
-were rebuilt (B20 and T17, equal to B19 and T16 in every figure the command
-prints) and the top placed again with each credit counter that lies more than
-40 um from the median of the pins it reaches moved onto that point (P16,
-commit `7c63172`). P16 meets setup at SS (+16.9 ps), hold at FF (+4.0 ps),
-ir and the deck, and flat timing finds no negative endpoint; it missed the
-slew limit at SS on three nets that the banks' output pins drive into the
-north corridor, which the ECO stage now buffers at the pin. P17 (commit
-`2569dee`, P16 with those buffers) ends in SIGNOFF PASS under `--record`:
-setup +16.9 ps at SS, hold +4.0 ps at FF (`runs/top_setup.rst`). The picture above is the top of run P12,
-release 1.0's; P16's is `runs/img/pbm_p16.png`.
-
-| level | run | verdict | what fails |
+| level | run | verdict under `signoff run --record` | what is open or fails |
 |---|---|---|---|
-| `pbm_bank` | B19 (release 1.0); B20 (`e7cc88a`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
-| `pbm_bank_b0` | E15 on B19 (release 1.0); E17 on B20 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
-| `pbm_tally` | T16 (release 1.0); T17 (`e7cc88a`) | SIGNOFF PASS, 29 passed under `--release`; SIGNOFF PASS, 28 passed under `--record` | nothing |
-| `pbm_tally_b0` | E16 on T16 (release 1.0); E18 on T17 | SIGNOFF PASS, 30 passed under `--release`; SIGNOFF PASS, 29 passed under `--record` | nothing |
-| `pbm` | P12 (release 1.0) | SIGNOFF FAIL, 29 passed; failed: ir | IR drop 1.7141% and 1.7461% against 1.5% |
-| `pbm` | P16 (`7c63172`) | SIGNOFF FAIL, 27 passed; failed: slack (two pending setup rows that no miss fills any more); open: electrical | slew at SS 355.8, 339.5 and 333.2 ps on three nets from the banks' pins |
-| `pbm` | P17 (`2569dee`, sign-off on `4aa5f13`) | SIGNOFF PASS, 29 passed under `--record` | nothing |
-| `pbm_b0` | P17 over E17 and E18 | SIGNOFF PASS, 30 passed under `--record` | nothing |
-| `pbm_b0_bank_a0` | P17 over B20 and E18 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
-| `pbm_b0` | P12 over E15 and E16 (release 1.0) | SIGNOFF FAIL, 30 passed; failed: ir | IR drop 1.7144% and 1.7464% |
-| `pbm_b0_bank_a0` | P12 over B19 and E16 (release 1.0) | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | nothing |
+| `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
+| `pbm_tally` | T18 | SIGNOFF OPEN, 27 passed; open: electrical | slew at SS on one pin, `_112801_/B1` at 327.9 ps against 320 ps (row `pbm_tally:electrical:slew/*`) |
+| `pbm_bank_b0` | E19 on B21 | not run | E19 was being laid out again after the B0 route fixes of `5983ff6` and its successor |
+| `pbm_tally_b0` | E20 on T18 | not run | E20 ends its fourth route round with 3 rule markers that A0 lacks, two of them at the output stub of the unused `spare_258_NAND2x1` beside its group's rewired tie net |
+| `pbm` | P18 over B21 and T18 | not run | P18 was in its ECO rounds |
+| `pbm_b0` | P18 over E19 and E20 | not run | the B0 top's database and sign-off were not reached in this build |
 
-The V1 runs sign off the release build's partition databases again with the
-testbench of `7e46ec1`, which fixes the reference model's order at an empty
-queue, states the core-reset rule for ring commands and adds the `lanes`
-run's row-0 check. Under `--record` the record check writes the figures
-instead of judging them, so those runs count one check fewer.
-
-`make handoff` gathered both revisions of release 1.0 (A0 41 files, B0 47).
-The project's own checks on B20, T17, P16 and P17: scan shift, four-state reset,
-outline and channels, the corridors, the B0 stages' slack and the base-layer
-XOR of every level pass; spares (pins without a VIA12: bank 1, tally 35,
-top 2) and the top's clock match at SS (four partitions 21.8 to 29.1 ps after
-the top's registers) miss, each on its row in `signoff/pending`; flat timing
-has no negative endpoint and fails on that clock match alone.
-
-The tally's RTL changed twice after freeze, each time with a sign-off or
-testbench report as the reason: the area reduction (66,787 to 56,833 cells
-without buffers and ties, against 60,000) and the DR-20 fix for late drops
-during an incast (three flops and about 25 gates). Its outline is rederived
-at 54% from the netlist: 224.100 x 92.070 um (20,633 um2, against 23,094 um2
-at freeze).
+The picture at the top is the routed top of run P12, release 1.0's. Release
+1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
+changes above, its tops failed the release bars on the static IR drop, and no
+release has been run of the present design.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +18.7 ps; tally +5.3 ps; top +16.9 ps (P17; -21.8 ps on P13); B0 bank +18.6 ps, tally +5.1 ps, top +16.8 ps (P17) | B20, T17, P17, P13, P12, E17, E18 |
-| hold at FF, both modes | met at sign-off | bank +1.6 ps; tally +2.4 ps; top +4.0 ps (P17); B0 bank +1.5 ps, tally +2.4 ps, top +4.0 ps (P17) | B20, T17, P17, P12, E17, E18 |
-| flat timing across the hierarchy | met | P17 with B20 and T17: no negative endpoint in func or shift mode at SS or FF (func at SS: top +0.4 ps, tally +1.9 ps, banks +22.2 to +29.6 ps); the check fails on the clock match below | P16, P17 |
-| top clock at SS | the top's registers within 20 ps of each partition's, their spread within 80 ps | routed (`make clock-trees`): top's registers 603.6 ps, spread 26.3 ps; partitions' registers 621.8 to 635.7 ps, four more than 20 ps after | P16, P17 |
-| slack of the B0 stages at A0 | at least 300 ps | bank arbiter 331.7 ps, tally compare 319.1 ps, routed and extracted | B19, T16 |
-| B0 base-layer XOR against A0 | empty | 0 differences on M1 and below at every level of B0 and of B0 without the bank change | E15, E16, P12 |
-| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B15 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.7 ps; top not measured on P18 | B21, T18, P18 |
+| hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top not measured on P18 | B21, T18, P18 |
+| slack of the B0 stages at A0 | at least 300 ps | bank 328.9 ps (through `grant_tx0`, worst of the five grants and the turn flop); tally 239.6 ps into the lanes' verdict copies and 298.3 ps at the verdict, a miss (row `pbm_tally_b0_margin`); routed and extracted | B21, T18 |
+| B0 size | about 15 gates and a flop a bank, about 10 gates in the tally | bank 8 gates and a flop; tally 40 spare gates (7 in synthesis), since the zero detects take 18 and the verdict has nine copies | E19, E20 |
+| enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B21 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
 | transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
 | late drops during an incast decided in time | every one | 8 of 8 macros (0 misses) | bench `lanes` |
+| configuration access during an incast | answered, ring forwarding | a read 52 cycles after it is sent (44 quiet), six packets behind it out in 100; alternating incast: transmit held at most 7 cycles, 1.258 events a cycle | bench `config`, phase `incast_access` |
+| B0 admission below 16 cells | every request | 88 admissions, no miss, the port at its limit | bench `small_queue`, B0 |
 | admission verdict and chain response latency | 7 and 9 cycles | 6 and 6 | bench `latency` |
-| SLVT share | 35% of cells | bank 0.0%, tally 2.2% placed | B9, T7 |
-| partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 50.3%; tally 54.0% at the outline and 58.4% placed | B9, T7 |
-| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P5 |
-| static IR drop | 3% a rail (partitions and top 1.5%) | every level passes the sign-off command's ir check (B20, T17, E17, E18, P17); the top reads 0.927% (VDD, at `u_tally`) and 0.722% (VSS, at `u_bank0`) with the straps at the partitions' centre columns (P12 without them 1.7141% and 1.7461%); with each partition's power spread over its M6 supply pins 0.313% and 0.399%; top and worst partition added: 1.521% (VDD) and 1.373% (VSS) against 3% (`make check-ir-sum`) | B20, T17, P12, P17 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank 3.71%, tally 3.17%, top 4.98%, every tiled square served; spare pins without a VIA12: bank 1, tally 35, top 2 (P16 and P17; 3 on P13) | B19, T16, P13, P16, P17 |
-| clock insertion, partitions | one target, 300 ps at SS | routed and extracted, after the ECO stage took off one root delay buffer in each: bank 293.1 ps (skew 65.6 ps), tally 293.1 ps (skew 53.8 ps) (T11 without it: 315.9 ps) | B17, T14 |
-| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B19, T16, P12, P13 |
-| four-state reset | no control output unknown | every level passes from X and from all ones | B19, T16, P12, P13 |
-| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20; tally 28 of 30 and 20 of 20 with the new `lanes` case; survivors answered in `runs/mutants.rst`; top 90% and 85% with the `lanes` run's check of row 0 of every macro, which catches survivor 105 | M-T9, B14, T10, P4 |
-| line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B15, T11 |
+| SLVT share | 35% of cells | bank 0.3%, tally 1.7% placed | B21, T18 |
+| partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 49.8%; tally 58.5% placed (row `pbm_tally_placed_utilization`) | B21, T18 |
+| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P18 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank and tally pass `make check-spares-LEVEL` but for pins without a VIA12: bank 0, tally 40 (row `spare_pin_vias`) | B21, T18 |
+| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732) | B21, T18 |
+| four-state reset | no control output unknown | bank and tally pass from X and from all ones | B21, T18 |
+| mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20 (survivors 17, 30, 96, 100, 108), tally 28 of 30 and 20 of 20 (survivors 24, 31), the survivors of run M-T9, answered in `runs/mutants.rst` | B21, T18 |
+| line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B21, T18 |
 
 ## Open
 
-- P17 signs off at the top in both revisions (SIGNOFF PASS under
-  `--record`; B0 without the bank change passes its partial run). Release 1.0
-  (commit `4dfcd10`) predates it: its tops fail the ir check, and no release
-  run has been made of the commit that signs the top off.
-- The top's clock match misses at SS (row `top_clock_match`): on P16 the
-  registers of `u_bank1`, `u_bank2`, `u_bank3` and `u_tally` see `clk` 25.0
-  to 32.1 ps after the top's 603.6 ps (`make clock-trees`), while the top's
-  spread, 26.3 ps, is within 80. Three attempts are recorded in
-  `runs/top_clock.rst`. The cause of what remains was read on P12: the ECO
-  stage balances late arrivals with each partition's midway insertion from an
-  ideal clock edge, which leaves the partitions 18.2 ps plus 6.9 ps late in
-  the midway measure of the check and the port budgets. Balancing midway
-  arrivals, with each partition's insertion as it sees the clock at the top,
-  is not built. Flat timing (row `flat_timing`) fails on this alone: on P16
-  with B20 and T17 it finds no negative endpoint in either mode at SS or FF.
-- Spare pins without a VIA12 (row `spare_pin_vias`): the final stage takes
-  off a spare output stub that meets a corner-spacing marker, 1 in the bank,
-  35 in the tally and 2 at the top (P16), and B0 cannot rewire those pins on V1
-  and above only.
+- The tally's one slew pin, the tally's B0 margin, its placed utilization
+  and its 40 spare pins without a VIA12 are on their rows in
+  `signoff/pending`. A repeater on the slew pin's net needs a new stage on the
+  routed tally and new views for the top.
+- No level above the partitions was signed off in this build, and neither were B0's partitions (table above).
+- The top's clock match (row `top_clock_match`) and flat timing (row
+  `flat_timing`) were last measured on P17 over B20 and T17; on that build the
+  partitions' registers saw `clk` 18.2 to 32.1 ps after the top's at SS, and
+  balancing midway arrivals is not built.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
   change one edge late. The core-reset rule for ring commands
@@ -130,8 +78,6 @@ at freeze).
   cycle, or by one core cycle at one end (seed 819 of 1,000), but not when
   its other end or its bound after `rst_n` falls was moved
   (`runs/mutants.rst`).
-- The tally's placed utilization (58.4%) is over the floorplan check's 56%,
-  since placement repair adds 13.8% to the synthesized cells.
 - The ECO stage's swap analysis cannot trust the timer once it has swapped
   cells between queries (it read the tally at -1130.7 ps where a fresh session
   read +5.2 ps), so the swaps are checked in a session of their own; a slew
@@ -145,14 +91,18 @@ at freeze).
 - The tally's routing needs about 25 GB at eight threads, and the final
   stage's router check needed 40 GB over the whole tally until it was split
   into strips.
-- Admissions alternating between queues of one tally macro still stall the
-  macro's other queues (DR-15, partition notes).
+- The `incast_access` check allows a read 32 cycles more than on the quiet
+  block (the rule's 16 cycles of waiting and 16 for the slot), while the
+  design needs 8; a change that made the access wait its whole 16 cycles would
+  still pass. The bench without the bank change (`pbm_b0_bank_a0`) leaves out
+  the `lanes` run, since a bench holds at most twelve runs.
 
 ## Revision B0
 
 B0 is the metal-only revision. In every bank a transmit decrement and a
 late-drop reclaim that both wait take turns, and the tally admits to any queue
-that holds fewer than 16 cells (`doc/interface.rst`, Revision B0). The RTL,
+that holds fewer than 16 cells, whatever the class threshold and the port
+limit (`doc/interface.rst`, Revision B0). The RTL,
 reference model and testbench are A0's with the patches in `eco/`, which make
 applies to a copy in `build/b0/src`, so that A0's sources stay as they are.
 `B0_BANK=a0` leaves out the bank change, for the A0 banks with the B0 tally in
@@ -182,12 +132,11 @@ base-layer XOR against A0 treats each partition as a block of its own
 banks and the B0 tally, and its testbench leaves out the bank change's runs
 (`eco/b0_bench_reclaim.patch`), which fail on A0's banks.
 
-In release 1.0 both B0 partitions pass `signoff run --release` (E15 on B19,
-E16 on T16, 30 checks each), with `reclaim_share` 0.407 (0.000 on A0) and 52
-admissions below 16 cells with no miss; the base-layer XOR against A0 is
-empty at every level, B0 without the bank change included; the B0 top and B0
-without the bank change are in the status table above. Earlier B0 runs are
-in `runs/b0_layout.rst` and `runs/runs.rst`.
+B0's testbench on this design passes every run, and its directed runs fail on
+A0 and pass on B0: `reclaim` (`reclaim_share` 0.407, 0.000 on A0) and
+`small_queue` (88 admissions below 16 cells with the port at its limit, no
+miss). B0's layout runs on this build are in the status table above and in
+`runs/admission_relayout.rst`; earlier ones are in `runs/b0_layout.rst`.
 
 ## Using the repository
 
@@ -235,7 +184,7 @@ scripts or inputs changes. `make signoff` takes hours and runs outside CI.
 | `tests/` | unit testbenches, the clock-gate model for simulation, and the checks' bad inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys synthesis and the OpenROAD stages, one script a stage |
-| `eco/` | the nets that the ECO stage routes again, by level, and B0's patches and make rules |
+| `eco/` | B0's patches, spare-cell change lists and make rules; `eco/retired/` holds what the layout of commit `2e69f7f` ran and the present one does not need (the ECO stage's net lists for the bank and tally, B0's threshold-floor patch and its change list), which no build or CI run reads |
 | `scripts/` | the project's own checks, cell counts and content stamps |
 | `designs/`, `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `doc/` | the specification, plan, constraints, integration notes and design review |
