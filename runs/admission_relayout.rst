@@ -184,25 +184,27 @@ The mutants check of both runs left the survivors of run M-T9 (bank 17, 30,
 B0's partitions and the top
 ---------------------------
 
-E19 (B0's bank on B21), built by the flow of ``2e428cc``, used 9 spares,
-changed no instance and left no new marker, and its changed paths read
-247.7 ps of setup slack at SS. E20 (B0's tally on T18), built by the flow of
-``5983ff6``, used 40 spares and rerouted 95 nets, and ended its fourth route
-round with 3 markers that A0 lacks: a corner spacing on M2 between ``_000488_`` and
-``net20505``, and an end-of-line keep-out and a corner spacing at the output
-stub of the unused ``spare_258_NAND2x1``, beside its group's tie net, which
-the change rewired. Neither revision's partitions nor either top were signed
-off when this record was written; P18 was in its ECO rounds.
+E19 (B0's bank on B21), built by the flow of ``5b84b69``, uses 9 spares,
+changes no instance and leaves no new marker; its changed paths read
+247.7 ps of setup slack at SS. ``signoff run signoff/pbm_bank_b0.toml
+--record`` ends in SIGNOFF PASS, 29 passed (setup +14.0 ps, hold +3.2 ps,
+``reclaim_share`` 0.407).
 
-Stops on the way
-----------------
+E20 (B0's tally on T18), built by the flow of ``5b84b69``, uses 40 spares and
+reroutes 95 nets, and ends its fourth and last route round with 3 markers that
+A0 lacks: a corner spacing on M2 between ``_000488_`` and ``net20505``, and an
+end-of-line keep-out and a corner spacing at the output stub of the unused
+``spare_258_NAND2x1``, beside its group's tie net, which the change rewired.
+It was not signed off, and neither was the B0 top, whose database needs it.
 
-- The ECO stage read the net lists of ``eco/`` that named scan nets of B20
-  and T17. Those lists moved to ``eco/retired``, which the layout of commit
-  ``2e69f7f`` ran and no build reads.
-- The first ECO round of T18 stopped in its hold step on
-  ``g_macro[0].u_lane.pending[303]``, whose database name the step escaped
-  twice (``2e428cc``). The bank's ECO stage was run again on the same commit.
-- E20's rule check over 198.8 x 84.3 um was killed at 34 GB, and now runs in
-  strips 30 um wide (``4a9005f``). Its next attempt stopped when an unused
-  spare's output stub was promoted for a second route (``5983ff6``).
+P18, the top over B21 and T18 (flow of ``2e428cc``, three ECO rounds),
+ends in SIGNOFF OPEN under ``signoff run signoff/pbm.toml --record``, 28
+passed, open only on the levels check, since the tally's run is OPEN: setup
++12.3 ps at SS, hold +3.5 ps at FF, 398.27 mW; ir and drc pass. The project's
+checks on it: scan shift through 25 chains, four-state reset, outline and
+corridors pass; three spare pins lack a VIA12, and the clock match misses
+(``u_bank0``, ``u_bank2`` and ``u_tally`` 22.6 to 32.1 ps after the top's
+614.9 ps at SS). Flat timing, the IR sums and the base-layer XOR were not run
+on this build.
+
+.. image:: img/pbm_p18.png

@@ -805,6 +805,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck)
      - 1,411.3; 9,816.4
      - :doc:`admission_relayout`
+   * - E19, E20, P18
+     - B0 ``pbm_bank``, B0 ``pbm_tally``, ``pbm``
+     - E19 on B21, ``signoff run --record``: SIGNOFF PASS, 29 passed; E20 on T18 built with 3 new markers, not signed off; P18 over B21 and T18 (flow of ``2e428cc``), three ECO rounds, GDS, ``signoff run --record``: SIGNOFF OPEN, 28 passed, open: levels
+     - E19 +14.0; P18 +12.3
+     - 0
+     - E19 +3.2; P18 +3.5
+     - 0
+     - 0 (deck) at E19 and P18
+     - P18 3,266.1
+     - :doc:`admission_relayout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

@@ -6,6 +6,12 @@ pbm,bench_core_reset_ring_lost,0
 pbm,bench_cycles,11089
 pbm,bench_drop_walk_late,0
 pbm,bench_enqueue_rate,0.98
+pbm,bench_incast_access_count_read,52
+pbm,bench_incast_access_forward,100
+pbm,bench_incast_access_quiet_read,44
+pbm,bench_incast_access_scratch_read,83
+pbm,bench_incast_access_transmit_hold,7
+pbm,bench_incast_access_transmit_rate,1.258
 pbm,bench_incast_admission_rate,1
 pbm,bench_incast_transmit_rate,2
 pbm,bench_late_drop_incast_misses,0
@@ -13,19 +19,19 @@ pbm,bench_link_overtake_on_time,32
 pbm,bench_spread_enqueue_rate,1
 pbm,bench_spread_transmit_rate,2
 pbm,bench_transmit_rate,1.776
-pbm,cell_area_um2,3286.46
-pbm,core_area_um2,77540.5
-pbm,die_area_um2,79130.3
+pbm,cell_area_um2,3266.11
+pbm,core_area_um2,77499.1
+pbm,die_area_um2,79088.2
 pbm,excepted_endpoints,452
 pbm,exceptions,10
-pbm,hold_slack_ns,0.003973
+pbm,hold_slack_ns,0.003516
 pbm,max_delays_ns,0.8888
 pbm,period_ns,0.8888
-pbm,power_mw,398.207
-pbm,setup_slack_ns,0.016863
+pbm,power_mw,398.274
+pbm,setup_slack_ns,0.012298
 pbm,synth_cells,15830
 pbm,timed_endpoints,13953
-pbm,wire_length_um,372499
+pbm,wire_length_um,370192
 pbm_b0,bench_admission_burst_misses,0
 pbm_b0,bench_admission_latency,6
 pbm_b0,bench_chain_latency,6
@@ -94,28 +100,34 @@ pbm_bank_b0,bench_core_reset_ring_lost,0
 pbm_bank_b0,bench_cycles,11338
 pbm_bank_b0,bench_drop_walk_late,0
 pbm_bank_b0,bench_enqueue_rate,0.972
+pbm_bank_b0,bench_incast_access_count_read,52
+pbm_bank_b0,bench_incast_access_forward,100
+pbm_bank_b0,bench_incast_access_quiet_read,44
+pbm_bank_b0,bench_incast_access_scratch_read,83
+pbm_bank_b0,bench_incast_access_transmit_hold,7
+pbm_bank_b0,bench_incast_access_transmit_rate,1.258
 pbm_bank_b0,bench_incast_admission_rate,1
 pbm_bank_b0,bench_incast_transmit_rate,2
 pbm_bank_b0,bench_late_drop_incast_misses,0
 pbm_bank_b0,bench_link_overtake_on_time,32
 pbm_bank_b0,bench_reclaim_share,0.407
-pbm_bank_b0,bench_small_queue_admits,52
+pbm_bank_b0,bench_small_queue_admits,88
 pbm_bank_b0,bench_small_queue_misses,0
 pbm_bank_b0,bench_spread_enqueue_rate,1
 pbm_bank_b0,bench_spread_transmit_rate,2
 pbm_bank_b0,bench_transmit_rate,1.892
-pbm_bank_b0,cell_area_um2,1408.94
+pbm_bank_b0,cell_area_um2,1411.26
 pbm_bank_b0,core_area_um2,7311.84
 pbm_bank_b0,die_area_um2,7686.37
 pbm_bank_b0,excepted_endpoints,0
 pbm_bank_b0,exceptions,2
-pbm_bank_b0,hold_slack_ns,0.001468
+pbm_bank_b0,hold_slack_ns,0.003195
 pbm_bank_b0,period_ns,0.8888
-pbm_bank_b0,power_mw,74.0011
-pbm_bank_b0,setup_slack_ns,0.018627
+pbm_bank_b0,power_mw,74.0003
+pbm_bank_b0,setup_slack_ns,0.013959
 pbm_bank_b0,synth_cells,7931
 pbm_bank_b0,timed_endpoints,9100
-pbm_bank_b0,wire_length_um,85327.3
+pbm_bank_b0,wire_length_um,85221.9
 pbm_tally,bench_admission_burst_misses,0
 pbm_tally,bench_admission_latency,6
 pbm_tally,bench_chain_latency,6

@@ -26,9 +26,9 @@ arbiter and every copy of the tally's verdict.
 |---|---|---|---|
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
 | `pbm_tally` | T18 | SIGNOFF OPEN, 27 passed; open: electrical | slew at SS on one pin, `_112801_/B1` at 327.9 ps against 320 ps (row `pbm_tally:electrical:slew/*`) |
-| `pbm_bank_b0` | E19 on B21 | not run | E19 was being laid out again after the B0 route fixes of `5983ff6` and its successor |
-| `pbm_tally_b0` | E20 on T18 | not run | E20 ends its fourth route round with 3 rule markers that A0 lacks, two of them at the output stub of the unused `spare_258_NAND2x1` beside its group's rewired tie net |
-| `pbm` | P18 over B21 and T18 | not run | P18 was in its ECO rounds |
+| `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed (setup +14.0 ps, hold +3.2 ps, `reclaim_share` 0.407) | nothing |
+| `pbm_tally_b0` | E20 on T18 | not run | E20 is built (flow of `5b84b69`) but ends its fourth route round with 3 rule markers that A0 lacks, two of them at the output stub of the unused `spare_258_NAND2x1` beside its group's rewired tie net; its sign-off was not run |
+| `pbm` | P18 over B21 and T18 | SIGNOFF OPEN, 28 passed; open: levels (setup +12.3 ps, hold +3.5 ps, ir and drc pass) | the tally's run is OPEN, which leaves the top open |
 | `pbm_b0` | P18 over E19 and E20 | not run | the B0 top's database and sign-off were not reached in this build |
 
 The picture at the top is the routed top of run P12, release 1.0's. Release
@@ -40,8 +40,8 @@ release has been run of the present design.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.7 ps; top not measured on P18 | B21, T18, P18 |
-| hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top not measured on P18 | B21, T18, P18 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.7 ps; top +12.3 ps | B21, T18, P18 |
+| hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top +12.3 ps | B21, T18, P18 |
 | slack of the B0 stages at A0 | at least 300 ps | bank 328.9 ps (through `grant_tx0`, worst of the five grants and the turn flop); tally 239.6 ps into the lanes' verdict copies and 298.3 ps at the verdict, a miss (row `pbm_tally_b0_margin`); routed and extracted | B21, T18 |
 | B0 size | about 15 gates and a flop a bank, about 10 gates in the tally | bank 8 gates and a flop; tally 40 spare gates (7 in synthesis), since the zero detects take 18 and the verdict has nine copies | E19, E20 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B21 |
@@ -54,9 +54,9 @@ release has been run of the present design.
 | SLVT share | 35% of cells | bank 0.3%, tally 1.7% placed | B21, T18 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 49.8%; tally 58.5% placed (row `pbm_tally_placed_utilization`) | B21, T18 |
 | outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P18 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank and tally pass `make check-spares-LEVEL` but for pins without a VIA12: bank 0, tally 40 (row `spare_pin_vias`) | B21, T18 |
-| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732) | B21, T18 |
-| four-state reset | no control output unknown | bank and tally pass from X and from all ones | B21, T18 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank and tally pass `make check-spares-LEVEL` but for pins without a VIA12: bank 0, tally 40; top 4.98% with 3 such pins (row `spare_pin_vias`) | B21, T18, P18 |
+| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B21, T18, P18 |
+| four-state reset | no control output unknown | every level passes from X and from all ones | B21, T18, P18 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20 (survivors 17, 30, 96, 100, 108), tally 28 of 30 and 20 of 20 (survivors 24, 31), the survivors of run M-T9, answered in `runs/mutants.rst` | B21, T18 |
 | line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B21, T18 |
 
@@ -66,11 +66,11 @@ release has been run of the present design.
   and its 40 spare pins without a VIA12 are on their rows in
   `signoff/pending`. A repeater on the slew pin's net needs a new stage on the
   routed tally and new views for the top.
-- No level above the partitions was signed off in this build, and neither were B0's partitions (table above).
-- The top's clock match (row `top_clock_match`) and flat timing (row
-  `flat_timing`) were last measured on P17 over B20 and T17; on that build the
-  partitions' registers saw `clk` 18.2 to 32.1 ps after the top's at SS, and
-  balancing midway arrivals is not built.
+- B0's tally E20 leaves 3 new rule markers and was not signed off, so neither was the B0 top (table above).
+- The top's clock match misses on P18 (row `top_clock_match`): `u_bank0`,
+  `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
+  (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
+  built. Flat timing (row `flat_timing`) was last run on P17 and not on P18.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
   change one edge late. The core-reset rule for ring commands
