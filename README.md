@@ -10,13 +10,13 @@ the banks, tallies occupancy, reclaims the rest of late-dropped packets and
 decodes configuration from a management ring. It is built in ASAP7 at
 1.125 GHz at the slow corner.
 
-![Routed top level](runs/img/pbm_final.png)
+![Routed top level, run P18](runs/img/pbm_p18.png)
 
 ## Status
 
 Every level of both revisions was laid out again from synthesis on this
 commit's design: the bank B21 and the tally T18 (flow of commit `2e428cc`),
-B0's partitions E19 and E20 on them (flow of `5983ff6`), and the top P18
+B0's partitions E19 and E20 on them (flow of `5b84b69`), and the top P18
 (`runs/admission_relayout.rst`). The tally holds back admissions for lane
 work that an incast would starve, B0 admits a queue below 16 cells whatever
 the port limit, and the B0 margin check times every grant of the bank's
@@ -31,7 +31,7 @@ arbiter and every copy of the tally's verdict.
 | `pbm` | P18 over B21 and T18 | SIGNOFF OPEN, 28 passed; open: levels (setup +12.3 ps, hold +3.5 ps, ir and drc pass) | the tally's run is OPEN, which leaves the top open |
 | `pbm_b0` | P18 over E19 and E20 | not run | the B0 top's database and sign-off were not reached in this build |
 
-The picture at the top is the routed top of run P12, release 1.0's. Release
+The picture at the top is the routed top of run P18. Release
 1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
 changes above, its tops failed the release bars on the static IR drop, and no
 release has been run of the present design.
