@@ -8,7 +8,7 @@ B0_ECO_THREADS := 4
 .PRECIOUS: $(foreach level,$(B0_ECO_LEVELS),build/b0/$(level)/final.odb)
 $(foreach level,$(B0_ECO_LEVELS),build/b0/$(level)/final.odb): build/b0/%/final.odb: build/%/final.odb \
     eco/b0_%.tcl build/stamps/b0_eco.tcl.hash build/stamps/b0_route.tcl.hash build/stamps/b0_access.py.hash \
-    build/stamps/b0_check.tcl.hash build/stamps/wire_procs.tcl.hash \
+    build/stamps/b0_check.tcl.hash build/stamps/wire_procs.tcl.hash build/stamps/stub_procs.tcl.hash \
     build/stamps/settings.tcl.hash build/stamps/libraries.tcl.hash
 	mkdir -p build/b0/$*/logs
 	LEVEL=$* A0_DIR=build/$* OUT_DIR=build/b0/$* SDC_FUNC=constraints/$*.func.sdc FLOW_HOME=$(FLOW_HOME) \

@@ -565,12 +565,54 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # that has a block already meets a touched net again, in the same round or a
 # later one, a block cannot help, since it may cover the touched net's own A0
 # VIA12, so the held net is routed again too, with its blocks gone and its
-# own VIA12s pinned. A clock net, and an unused spare's output stub, which has
-# no load to route to, are only blocked.
-set rounds 4
+# own VIA12s pinned. A clock net is only blocked. An unused spare's output
+# stub, which has no load to route to, is drawn again on its own VIA12 with
+# the reach that keeps the widest margin to the routed M2 (best_stub, as the
+# final stage does in A0), which changes M2 only; a stub that still meets a
+# touched net after that is blocked. E20 ended its fourth round on the stub
+# of the unused spare_258_NAND2x1 beside its group's rewired tie net, met in
+# every round with a block, and on a neighbour promoted in its second round
+# that met a held net in its third and fourth, with no round left to route
+# that net again.
+source [file dirname [info script]]/stub_procs.tcl
+set rounds 6
 set block_reach 20
 set blocks {}
 set neighbours {}
+set stubs_redrawn {}
+proc redraw_stubs {nets} {
+  global block stubs_redrawn
+  if {[llength $nets] == 0} {
+    return 0
+  }
+  collect_m2 $block
+  foreach net $nets {
+    set via ""
+    foreach shape [step_shapes $block [wire_steps $net]] {
+      if {[lrange $shape 0 1] eq {via VIA12}} {
+        set via [lrange $shape 2 3]
+      }
+    }
+    if {$via eq ""} {
+      error "the stub of [$net getName] has no VIA12"
+    }
+    lassign [best_stub $net [list $via]] x y before after room
+    puts "  drawing the stub of [$net getName] again: $before and $after nm about its VIA12, $room nm of margin"
+    draw_stub $net $x $y $before $after
+    lappend stubs_redrawn [$net getName]
+  }
+  return [llength $nets]
+}
+proc new_markers_of {database report} {
+  global a0_markers
+  set found {}
+  foreach marker [check_zone $database $report] {
+    if {$marker ni $a0_markers} {
+      lappend found $marker
+    }
+  }
+  return $found
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   set stream [open $out_dir/b0_blocks.txt w]
   puts $stream [join [concat {*}[dict values $blocks]] "\n"]
@@ -613,6 +655,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   set promoted {}
+  set stubs {}
   foreach marker $new_markers {
     lassign $marker type layer x0 y0 x1 y1 nets
     puts "  $type on $layer at $x0 $y0 $x1 $y1: $nets"
@@ -626,12 +669,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set net [$block findNet $name]
     }
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins == 1 && [string match spare_*_Y [$net getName]] && [$net getWire] ne "NULL"
+        && [$net getName] ni $stubs_redrawn} {
+      lappend stubs $net
+      continue
+    }
     if {[dict exists $blocks $name] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && $pins > 1} {
       lappend promoted $net
       continue
     }
     dict lappend blocks $name [list $layer [expr {round($x0 * $dbu) - $block_reach}] [expr {round($y0 * $dbu) - $block_reach}] \
       [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
+  }
+  set redrawn [redraw_stubs [lsort -unique $stubs]]
+  if {$redrawn > 0 && ([llength $promoted] == 0 || $round == $rounds)} {
+    # no route follows in this round: check the stubs drawn again here
+    write_db $out_dir/b0_round.odb
+    set new_markers [new_markers_of $out_dir/b0_round.odb $out_dir/reports/b0_zone_${round}_stubs.rpt]
+    puts "round $round, stubs drawn again: [llength $new_markers] new markers"
+    if {[llength $new_markers] == 0} {
+      break
+    }
   }
   if {[llength $promoted] == 0 || $round == $rounds} {
     continue
@@ -667,6 +725,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 puts "FIGURE b0_neighbours_rerouted [llength $neighbours]"
+puts "FIGURE b0_stubs_redrawn [llength $stubs_redrawn]"
 file delete $out_dir/b0_round.odb
 puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
 puts "FIGURE b0_new_markers [llength $new_markers]"

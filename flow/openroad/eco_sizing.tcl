@@ -103,7 +103,8 @@ foreach {name from to kind} [slew_changes $db $block $out_dir/reports/${eco_tag}
   if {[dict exists $sized $name]} {
     continue
   }
-  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  # slew_changes gives the database's names, which escape their brackets
+  set cell [get_cells $name]
   replace_cell $cell $to
   set hold [cell_hold $cell]
   if {$hold < $size_hold_floor} {
@@ -116,6 +117,83 @@ foreach {name from to kind} [slew_changes $db $block $out_dir/reports/${eco_tag}
   puts [format "%s: slew driver %s to %s (%s)" $name $from $to $kind]
 }
 puts "FIGURE ${eco_tag}_slew_drivers $slew_kept"
+
+# A pin over the limit whose net a scan register drives: repair keeps the
+# scan flops out of its choices (the don't-use list in settings.tcl, so that
+# it never builds logic from them), and slew_changes finds no stronger master
+# for such a driver. T18's sign-off read 327.9 ps at _112801_/B1, on the QN
+# net of g_macro[4].u_lane.w_word_other[58], an SDFHx1, where the first
+# round's slew pass had listed it and kept the register. Such a register
+# takes its faster flavour, which keeps its footprint and wires, or else the
+# next scan flop of its family (same pins and function, a larger footprint,
+# legalized beside its place with its nets routed again); the first that
+# brings every listed pin of the net under the limit and keeps the hold
+# floor is kept (An Efficient Timing Closure Methodology in ASIC ECO Step,
+# section 3.3.2, 1) (1), on raising the size of the previous cell).
+set register_slew {}
+set stream [open $out_dir/reports/${eco_tag}_slew.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] || [string first / $name] < 0} {
+    continue
+  }
+  set iterm [find_iterm $block $name]
+  if {$iterm eq "NULL"} {
+    error "eco: slew pin $name is not in the database"
+  }
+  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach inst [net_drivers [$iterm getNet]] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      dict lappend register_slew [$inst getName] $name
+    }
+  }
+}
+close $stream
+set scan_twins 0
+dict for {name pins} $register_slew {
+  if {[dict exists $sized $name]} {
+    continue
+  }
+  # the database's name already escapes its brackets
+  set cell [get_cells $name]
+  set from [get_property $cell ref_name]
+  set candidates {}
+  set faster [flavour $from -1]
+  if {$faster ne ""} {
+    lappend candidates $faster faster
+  }
+  set kept_dont_use $dont_use
+  set dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+  set twin [stronger_master $db [$db findMaster $from]]
+  set dont_use $kept_dont_use
+  if {$twin ne "NULL"} {
+    lappend candidates [$twin getName] stronger
+  }
+  set chosen ""
+  foreach {to kind} $candidates {
+    replace_cell $cell $to
+    set worst 0.0
+    foreach pin $pins {
+      set slew [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set hold [cell_hold $cell]
+    puts [format "%s: scan register %s as %s, worst listed pin %.1f ps, hold %.1f ps" $name $from $to $worst $hold]
+    if {$worst < 310.0 && $hold >= $size_hold_floor} {
+      set chosen [list $to $kind]
+      break
+    }
+    replace_cell $cell $from
+  }
+  if {$chosen eq ""} {
+    puts "$name: scan register kept as $from"
+    continue
+  }
+  lappend resizes $name $from {*}$chosen
+  incr scan_twins
+}
+puts "FIGURE ${eco_tag}_slew_registers $scan_twins"
 
 # A net over the limit that a partition's output pin drives has no driver of
 # the top's to size: P16's sign-off read 355.8 ps at _26344_/B, 72 um from

@@ -89,8 +89,20 @@ $(call partition_files,5_eco2.odb): build/%/5_eco2.odb: build/%/5_eco.odb build/
 	@$(call eco_stage,build/$*,mkdir -p build/$*/logs && $(partition_env) ECO_ROUND=2 STAGE_THREADS=$(STAGE_THREADS_$(notdir $*)) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_$(notdir $*)) -log build/$*/logs/eco2.log flow/openroad/eco.tcl,eco2)
 
-$(call partition_files,final.odb): build/%/final.odb: build/%/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
+# The tally's third round, as the top's (eco_sizing.tcl): stronger cells on
+# the paths under its setup target, and the drivers of pins over the slew
+# limit, scan registers among them. T18's sign-off read one pin at 327.9 ps
+# of slew at SS on a lane register's net, which the first round's slew pass
+# had listed and could not strengthen. The bank ends at its second round.
+build/pbm_tally/5_eco3.odb: build/%/5_eco3.odb: build/%/5_eco2.odb build/stamps/eco.tcl.hash build/stamps/eco_vt.tcl.hash \
+    build/stamps/eco_procs.tcl.hash build/stamps/eco_sizing.tcl.hash
+	@$(call eco_stage,build/$*,mkdir -p build/$*/logs && $(partition_env) ECO_ROUND=3 STAGE_THREADS=$(STAGE_THREADS_$(notdir $*)) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(STAGE_THREADS_$(notdir $*)) -log build/$*/logs/eco3.log flow/openroad/eco.tcl,eco3)
+
+build/pbm_bank/final.odb: build/%/final.odb: build/%/5_eco2.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
 	export FINAL_INPUT=5_eco2; $(call partition_stage,final)
+build/pbm_tally/final.odb: build/%/final.odb: build/%/5_eco3.odb build/stamps/final.tcl.hash build/stamps/stub_procs.tcl.hash
+	export FINAL_INPUT=5_eco3; $(call partition_stage,final)
 
 # Stream out with the kit's cell GDS and, at the top, the partitions' own. The
 # layer map's LEF paths count from the DEF's folder, so it is written there.
@@ -136,7 +148,7 @@ floorplan-check: $(foreach level,$(PARTITIONS),build/$(level)/reports/checks.rpt
 place-pictures: $(foreach level,$(PARTITIONS),build/$(level)/place.png)
 
 # keep every stage's database for the next stage and for debugging
-.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 final,$(call partition_files,$(stage).odb))
+.PRECIOUS: $(foreach stage,1_floorplan 2_pdn 2_scan 3_gpl 3_spares 3_place 4_cts 5_grt 5_route 5_eco 5_eco2 final,$(call partition_files,$(stage).odb) build/pbm_tally/5_eco3.odb)
 
 # abstract and timing views for the top, one corner a session
 $(call partition_files,abstract.done): build/%/abstract.done: build/%/final.odb build/stamps/abstract.tcl.hash
