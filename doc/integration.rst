@@ -191,13 +191,15 @@ ECO scripts
 A0's post-route ECO stage is ``eco.tcl`` with ``eco_vt.tcl``, its clock,
 threshold-voltage swap, slew and hold analysis, ``eco_procs.tcl``, the
 database procedures that both share, and ``stub_procs.tcl``, which places the
-output stubs of the unused spares. The stage runs in two rounds at a
-partition and three at the top: the first repairs the routed database, the
-second (``ECO_ROUND=2``) times the first's own route and buffers the hold
-misses that it left, routing those nets alone, and the top's third
+output stubs of the unused spares. The stage runs in two rounds at the bank
+and three at the tally and the top: the first repairs the routed database,
+the second (``ECO_ROUND=2``) times the first's own route and buffers the hold
+misses that it left, routing those nets alone, and the third
 (``ECO_ROUND=3``) mends the last setup misses with faster register flavours
 and, in ``eco_sizing.tcl``, stronger cells on the paths still short and on
-pins over the slew limit, and moves clock pins off branch nets.
+the drivers of pins over the slew limit, a scan register among them (its
+faster flavour or its stronger scan twin), and moves clock pins off branch
+nets.
 A partition's abstract stage also writes ``PARTITION.clock``, the registers'
 mean clock arrival behind the clock pin at SS, which the top's clock
 balancing reads. B0's metal-only stage is ``b0_eco.tcl``,
@@ -206,7 +208,9 @@ which applies a level's change list (``b0_pbm_bank.tcl`` or
 scratch session, ``b0_route.tcl``, that holds every other net, on the access
 points that ``b0_access.py`` pins to each pin's A0 VIA12, checks each round
 with ``b0_check.tcl``, and copies the routes with ``wire_procs.tcl``, so that
-M1 and every layer under it stay A0's. The patches (``b0_*.patch``) are
+M1 and every layer under it stay A0's. An unused spare's output stub that a
+round's check marks is drawn again on its own VIA12 with ``stub_procs.tcl``,
+which changes its M2 only. The patches (``b0_*.patch``) are
 B0's changes to the RTL, the reference model and the testbench, and the change
 lists implement the RTL's. The scripts run inside the repository's flow, since
 they source its settings and libraries, and are handed over as the record of

@@ -1,5 +1,12 @@
 # B0 short-queue admission on the tally's spares
 
+# Spare group 258 stays unused. Taking any of its gates routes its tie net
+# again, to pin B of its NAND2 from the west, and the route's line end there
+# lies 8 nm from the VIA12 of that NAND2's output stub, a corner spacing on M2
+# that neither the stub's reach nor a block in the route cleared in E20's four
+# rounds; in A0 the tie net passes under the stub from the east.
+set b0_groups_left {258}
+
 # A queue of fewer than 16 cells is admitted whatever the threshold and the
 # port limit. The compare operands pick_base and pick_alt_base are nets of
 # their own in A0, so each short-queue flag is a zero detect of bits 13 to 4.

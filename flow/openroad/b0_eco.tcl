@@ -26,6 +26,8 @@ puts "A0 holds [dict size $instances] instances"
 # The change list's commands only record each step, so that A0 timing can be
 # measured through the same pins first.
 set steps {}
+# spare groups that the change list leaves out, each with its reason there
+set b0_groups_left {}
 proc use_spare {kind connections} {
   lappend ::steps [list spare $kind $connections]
 }
@@ -224,7 +226,8 @@ set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 # left unless its output draws its own V1.
 set free {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}} {
+  if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}
+      || $group in $b0_groups_left} {
     continue
   }
   set tie_net [$block findNet spare_${group}_low]
@@ -568,8 +571,9 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # own VIA12s pinned. A clock net is only blocked. An unused spare's output
 # stub, which has no load to route to, is drawn again on its own VIA12 with
 # the reach that keeps the widest margin to the routed M2 (best_stub, as the
-# final stage does in A0), which changes M2 only; a stub that still meets a
-# touched net after that is blocked. E20 ended its fourth round on the stub
+# final stage does in A0), which changes M2 only, if that reach keeps more
+# margin than its own; otherwise, or if it still meets a touched net after
+# that, it is blocked. E20 ended its fourth round on the stub
 # of the unused spare_258_NAND2x1 beside its group's rewired tie net, met in
 # every round with a block, and on a neighbour promoted in its second round
 # that met a held net in its third and fourth, with no round left to route
@@ -581,7 +585,9 @@ set blocks {}
 set neighbours {}
 set stubs_redrawn {}
 proc redraw_stubs {nets} {
-  global block stubs_redrawn
+  global block stubs_redrawn stubs_kept
+  set drawn 0
+  set stubs_kept {}
   if {[llength $nets] == 0} {
     return 0
   }
@@ -596,12 +602,29 @@ proc redraw_stubs {nets} {
     if {$via eq ""} {
       error "the stub of [$net getName] has no VIA12"
     }
+    lassign $via via_x via_y
+    set low 1e9
+    set high -1e9
+    foreach shape [step_shapes $block [wire_steps $net]] {
+      if {[lindex $shape 0] eq "M2"} {
+        lassign $shape layer x0 y0 x1 y1
+        set low [expr {min($low, $x0)}]
+        set high [expr {max($high, $x1)}]
+      }
+    }
+    set now [stub_margin $net $via_y $low $high]
     lassign [best_stub $net [list $via]] x y before after room
-    puts "  drawing the stub of [$net getName] again: $before and $after nm about its VIA12, $room nm of margin"
-    draw_stub $net $x $y $before $after
     lappend stubs_redrawn [$net getName]
+    if {$room <= $now} {
+      puts "  the stub of [$net getName] kept: $now nm of margin, no reach about its VIA12 keeps more"
+      lappend stubs_kept $net
+      continue
+    }
+    puts "  drawing the stub of [$net getName] again: $before and $after nm about its VIA12, $room nm of margin (was $now)"
+    draw_stub $net $x $y $before $after
+    incr drawn
   }
-  return [llength $nets]
+  return $drawn
 }
 proc new_markers_of {database report} {
   global a0_markers
@@ -682,6 +705,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
       [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
   }
   set redrawn [redraw_stubs [lsort -unique $stubs]]
+  # a stub that no reach helps is blocked, as a clock net is
+  foreach net $stubs_kept {
+    foreach marker $new_markers {
+      lassign $marker type layer x0 y0 x1 y1 nets
+      if {[$net getName] in [lmap name $nets {string map {\\ ""} $name}]} {
+        dict lappend blocks [$net getName] [list $layer [expr {round($x0 * $dbu) - $block_reach}] \
+          [expr {round($y0 * $dbu) - $block_reach}] [expr {round($x1 * $dbu) + $block_reach}] [expr {round($y1 * $dbu) + $block_reach}]]
+      }
+    }
+  }
   if {$redrawn > 0 && ([llength $promoted] == 0 || $round == $rounds)} {
     # no route follows in this round: check the stubs drawn again here
     write_db $out_dir/b0_round.odb
@@ -725,7 +758,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 puts "FIGURE b0_neighbours_rerouted [llength $neighbours]"
-puts "FIGURE b0_stubs_redrawn [llength $stubs_redrawn]"
+puts "FIGURE b0_stubs_marked [llength $stubs_redrawn]"
 file delete $out_dir/b0_round.odb
 puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
 puts "FIGURE b0_new_markers [llength $new_markers]"
