@@ -159,9 +159,12 @@ T18's open item::
 
    fail slew/func/SS: 1 pins over; worst _112801_/B1 0.3279 ns (at most 0.32)
 
-The ECO stage's slew pass had listed the pin at 327.7 ps and changed its
-driver ``place20383`` from BUFx6f to BUFx12, which leaves the wire's own delay
-over the limit. The project's checks on the two partitions:
+The pin is on the QN net of the lane register
+``g_macro[4].u_lane.w_word_other[58]``, an SDFHx1. The ECO stage's slew pass
+had listed it at 327.7 ps and kept the register, for which it found no
+stronger master, since the flow's don't-use list keeps scan flops out of
+repair (the BUFx12 that the same pass made of ``place20383`` served another
+pin). T19 below mends it. The project's checks on the two partitions:
 
 ::
 
@@ -208,3 +211,38 @@ corridors pass; three spare pins lack a VIA12, and the clock match misses
 on this build.
 
 .. image:: img/pbm_p18.png
+
+The tally's third ECO round: T19
+--------------------------------
+
+T19 is T18 with a third ECO round (``5_eco3``, flow of commit ``44be459``),
+as the top has had: its session on T18's routed and extracted second round
+found no setup miss and no endpoint under the 8 ps sizing target, and its slew
+pass took the lane register to its faster flavour and then, since a scan
+register now may take its stronger scan twin when no other driver helps, to
+SDFHx2 SLVT, which brought the listed pins to 181.8 ps at SS with 14.5 ps of
+hold kept. The register was legalized beside its place and its nets routed
+again (no marker); the final stage and the views followed. Figures from the
+stage's log::
+
+   FIGURE eco3_register_swaps 0
+   FIGURE eco3_cells_sized 0
+   g_macro\[4\].u_lane.w_word_other\[58\]$_SDFF_PP0_: slew driver SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL (faster)
+   g_macro\[4\].u_lane.w_word_other\[58\]$_SDFF_PP0_: scan register SDFHx1_ASAP7_75t_SL as SDFHx2_ASAP7_75t_SL, worst listed pin 181.8 ps, hold 14.5 ps
+   FIGURE eco3_flavour_swaps 1
+   FIGURE eco3_cells_sized 1
+   FIGURE eco3_drc_violations 0
+
+``signoff run signoff/pbm_tally.toml --record -j 4`` on T19 ends in SIGNOFF
+PASS, 28 passed: setup +7.3 ps at SS, hold +3.1 ps at FF, 90.52 mW; the
+worst slew at SS is 309 ps at ``g_macro[1].u_lane.pending[38]$_SDFF_PN0_/SI``
+(limit 320 ps). The tally's pending slew rows were removed, since the run
+named them as matching nothing. The project's checks on T19: 12 chains shift
+(longest 732), five control outputs known after reset, outline and channels
+pass; spares fail on the same 40 pins without a VIA12 (row
+``spare_pin_vias``); the B0 margin reads 298.4 ps through the verdict and
+239.6 ps into the lanes' copies (row ``pbm_tally_b0_margin``). T19's Liberty
+views differ from T18's, so the top is laid out again over them.
+
+.. image:: img/pbm_tally_t19.png
+

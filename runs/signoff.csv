@@ -148,15 +148,15 @@ pbm_tally,bench_link_overtake_on_time,32
 pbm_tally,bench_spread_enqueue_rate,1
 pbm_tally,bench_spread_transmit_rate,2
 pbm_tally,bench_transmit_rate,1.776
-pbm_tally,cell_area_um2,9816.42
+pbm_tally,cell_area_um2,9816.44
 pbm_tally,core_area_um2,19925.5
 pbm_tally,die_area_um2,20603.1
 pbm_tally,excepted_endpoints,0
 pbm_tally,exceptions,2
-pbm_tally,hold_slack_ns,0.00305
+pbm_tally,hold_slack_ns,0.003123
 pbm_tally,period_ns,0.8888
-pbm_tally,power_mw,90.5183
-pbm_tally,setup_slack_ns,0.007707
+pbm_tally,power_mw,90.5184
+pbm_tally,setup_slack_ns,0.007326
 pbm_tally,synth_cells,62022
 pbm_tally,timed_endpoints,36728
 pbm_tally,wire_length_um,498441
