@@ -246,3 +246,36 @@ views differ from T18's, so the top is laid out again over them.
 
 .. image:: img/pbm_tally_t19.png
 
+
+The top over T19, B0's tally on it, and what was not reached
+------------------------------------------------------------
+
+P19, the top laid out again over B21 and T19 (flow of ``44be459``, three ECO
+rounds), ends in SIGNOFF PASS under ``signoff run signoff/pbm.toml --record``,
+29 passed: setup +12.3 ps at SS, hold +3.5 ps at FF, 398.27 mW. The project's
+checks on P19: 25 chains shift (longest 837), twelve control outputs known
+after reset, outline, channels and corridors pass; three spare pins lack a
+VIA12 (row ``spare_pin_vias``); the clock match fails as on P18 (``u_bank0``
+637.5 ps, ``u_bank2`` 647.0 ps and ``u_tally`` 645.2 ps against the top's
+614.9 ps at SS; row ``top_clock_match``).
+
+E19 (B0's bank) was built again by the flow of ``00981fd``; its DEF and
+netlist equal the earlier build's, and ``signoff run
+signoff/pbm_bank_b0.toml --record`` ends in SIGNOFF PASS, 29 passed.
+
+E21, B0's tally on T19 (flow of ``00981fd``), leaves spare group 258 out,
+uses 40 spares and reroutes 96 nets; its changed paths read 104.0 ps of setup
+slack at SS. Its first round drew the marked stubs of the unused
+``spare_156_NAND2x1`` and ``spare_156_AOI22x1`` again (margin -10 to -7 nm)
+and routed six neighbours again over six rounds. It ends its sixth and last
+round with 4 markers that A0 lacks: one corner spacing on M2 between
+``net20505`` and ``net23255``, left by the chain of promotions that began
+at ``_000488_``, and three end-of-line keep-outs on M3 of the touched net
+``net13534`` alone, of the kind that A0's own zone holds in number. The corner
+spacing stands in ``signoff/pending``. The sign-off of ``pbm_tally_b0`` on
+E21 was started and had not ended when this record was written; the B0 top
+(``pbm_b0``) and B0 without the bank change (``pbm_b0_bank_a0``) were not
+signed off, and flat timing, the IR sums and the base-layer XOR were not run
+on this build.
+
+.. image:: img/pbm_p19.png

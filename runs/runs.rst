@@ -816,6 +816,17 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - P18 3,266.1
      - :doc:`admission_relayout`
 
+   * - T19, P19, E21
+     - ``pbm_tally``, ``pbm``, B0 ``pbm_tally``
+     - T19: T18 with a third ECO round (flow of ``44be459``), ``signoff run --record``: SIGNOFF PASS, 28 passed; P19 over B21 and T19, three ECO rounds, ``signoff run --record``: SIGNOFF PASS, 29 passed; E21 on T19 (flow of ``00981fd``) built with one new corner spacing (pending), its sign-off not ended
+     - T19 +7.3; P19 +12.3
+     - 0
+     - T19 +3.1; P19 +3.5
+     - 0
+     - 0 (deck) at T19 and P19
+     - 9,816.4; P19 3,266.1
+     - :doc:`admission_relayout`
+
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.
 

@@ -10,13 +10,14 @@ the banks, tallies occupancy, reclaims the rest of late-dropped packets and
 decodes configuration from a management ring. It is built in ASAP7 at
 1.125 GHz at the slow corner.
 
-![Routed top level, run P18](runs/img/pbm_p18.png)
+![Routed top level, run P19](runs/img/pbm_p19.png)
 
 ## Status
 
 Every level of both revisions was laid out again from synthesis on this
-commit's design: the bank B21 and the tally T18 (flow of commit `2e428cc`),
-B0's partitions E19 and E20 on them (flow of `5b84b69`), and the top P18
+design: the bank B21 (flow of commit `2e428cc`), the tally T19 (T18 of that
+flow with a third ECO round, flow of `44be459`), the top P19 over them (flow
+of `44be459`), and B0's partitions E19 and E21 on them (flow of `00981fd`)
 (`runs/admission_relayout.rst`). The tally holds back admissions for lane
 work that an incast would starve, B0 admits a queue below 16 cells whatever
 the port limit, and the B0 margin check times every grant of the bank's
@@ -25,13 +26,13 @@ arbiter and every copy of the tally's verdict.
 | level | run | verdict under `signoff run --record` | what is open or fails |
 |---|---|---|---|
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
-| `pbm_tally` | T18 | SIGNOFF OPEN, 27 passed; open: electrical | slew at SS on one pin, `_112801_/B1` at 327.9 ps against 320 ps (row `pbm_tally:electrical:slew/*`) |
+| `pbm_tally` | T19 | SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | nothing |
 | `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed (setup +14.0 ps, hold +3.2 ps, `reclaim_share` 0.407) | nothing |
-| `pbm_tally_b0` | E20 on T18 | not run | E20 is built (flow of `5b84b69`) but ends its fourth route round with 3 rule markers that A0 lacks, two of them at the output stub of the unused `spare_258_NAND2x1` beside its group's rewired tie net; its sign-off was not run |
-| `pbm` | P18 over B21 and T18 | SIGNOFF OPEN, 28 passed; open: levels (setup +12.3 ps, hold +3.5 ps, ir and drc pass) | the tally's run is OPEN, which leaves the top open |
-| `pbm_b0` | P18 over E19 and E20 | not run | the B0 top's database and sign-off were not reached in this build |
+| `pbm_tally_b0` | E21 on T19 | not ended | E21 leaves one corner spacing on M2 that A0 lacks (row `pbm_tally_b0:routing:rules/Corner_Spacing/M2`); its sign-off was started and had not ended when this was written |
+| `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match fails (row `top_clock_match`) |
+| `pbm_b0` | P19 over E19 and E21 | not run | the B0 top's sign-off was not reached in this build |
 
-The picture at the top is the routed top of run P18. Release
+The picture at the top is the routed top of run P19. Release
 1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
 changes above, its tops failed the release bars on the static IR drop, and no
 release has been run of the present design.
@@ -40,9 +41,9 @@ release has been run of the present design.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.7 ps; top +12.3 ps | B21, T18, P18 |
-| hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top +12.3 ps | B21, T18, P18 |
-| slack of the B0 stages at A0 | at least 300 ps | bank 328.9 ps (through `grant_tx0`, worst of the five grants and the turn flop); tally 239.6 ps into the lanes' verdict copies and 298.3 ps at the verdict, a miss (row `pbm_tally_b0_margin`); routed and extracted | B21, T18 |
+| setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.3 ps; top +12.3 ps | B21, T19, P19 |
+| hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top +3.5 ps | B21, T19, P19 |
+| slack of the B0 stages at A0 | at least 300 ps | bank 328.9 ps (through `grant_tx0`, worst of the five grants and the turn flop); tally 239.6 ps into the lanes' verdict copies and 298.4 ps at the verdict, a miss (row `pbm_tally_b0_margin`); routed and extracted | B21, T19 |
 | B0 size | about 15 gates and a flop a bank, about 10 gates in the tally | bank 8 gates and a flop; tally 40 spare gates (7 in synthesis), since the zero detects take 18 and the verdict has nine copies | E19, E20 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B21 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
@@ -53,24 +54,25 @@ release has been run of the present design.
 | admission verdict and chain response latency | 7 and 9 cycles | 6 and 6 | bench `latency` |
 | SLVT share | 35% of cells | bank 0.3%, tally 1.7% placed | B21, T18 |
 | partition utilization, spares included | 54% at RTL freeze, placed under the floorplan check's 56% | bank 49.8%; tally 58.5% placed (row `pbm_tally_placed_utilization`) | B21, T18 |
-| outline | about 5:1 | 607.284 x 130.140 um, 4.7:1 | P18 |
-| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank and tally pass `make check-spares-LEVEL` but for pins without a VIA12: bank 0, tally 40; top 4.98% with 3 such pins (row `spare_pin_vias`) | B21, T18, P18 |
-| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B21, T18, P18 |
-| four-state reset | no control output unknown | every level passes from X and from all ones | B21, T18, P18 |
+| outline | about 5:1 | 607.716 x 130.140 um, 4.7:1 | P19 |
+| spare cells | 2% of instances, each gate type and a spare flop in every 30 um square | bank and tally pass `make check-spares-LEVEL` but for pins without a VIA12: bank 0, tally 40; top 4.98% with 3 such pins (row `spare_pin_vias`) | B21, T19, P19 |
+| scan chains | about 800 flops a chain | shift through every chain: bank 2 (longest 837), tally 12 (longest 732), top 25 with its partitions' (longest 837) | B21, T19, P19 |
+| four-state reset | no control output unknown | every level passes from X and from all ones | B21, T19, P19 |
 | mutants caught | 85% of all, 70% in control logic | bank 28 of 30 and 17 of 20 (survivors 17, 30, 96, 100, 108), tally 28 of 30 and 20 of 20 (survivors 24, 31), the survivors of run M-T9, answered in `runs/mutants.rst` | B21, T18 |
 | line and branch coverage | 90% | bank and tally pass the sign-off command's coverage check | B21, T18 |
 
 ## Open
 
-- The tally's one slew pin, the tally's B0 margin, its placed utilization
-  and its 40 spare pins without a VIA12 are on their rows in
-  `signoff/pending`. A repeater on the slew pin's net needs a new stage on the
-  routed tally and new views for the top.
-- B0's tally E20 leaves 3 new rule markers and was not signed off, so neither was the B0 top (table above).
-- The top's clock match misses on P18 (row `top_clock_match`): `u_bank0`,
+- The tally's B0 margin, its placed utilization and its 40 spare pins without
+  a VIA12 are on their rows in `signoff/pending`.
+- B0's tally E21 leaves one new corner spacing (pending row), and the
+  sign-off of `pbm_tally_b0`, `pbm_b0` and `pbm_b0_bank_a0` on this build
+  did not end; flat timing, the IR sums and the base-layer XOR were not run on
+  it, and `.ci/run` was not run on a clean clone of the last commit.
+- The top's clock match misses on P19 (row `top_clock_match`): `u_bank0`,
   `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
   (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
-  built. Flat timing (row `flat_timing`) was last run on P17 and not on P18.
+  built. Flat timing (row `flat_timing`) was last run on P17.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
   change one edge late. The core-reset rule for ring commands
