@@ -10,14 +10,49 @@ set b0_groups_left {258}
 # A queue of fewer than 16 cells is admitted whatever the threshold and the
 # port limit. The compare operands pick_base and pick_alt_base are nets of
 # their own in A0, so each short-queue flag is a zero detect of bits 13 to 4.
+# An operand bit that nothing loads in A0 has no route, so its driver's
+# output has no VIA12, and a new one would change M1; such a bit is taken
+# from its driver's input, through a spare INV where that driver inverts.
+proc operand {name} {
+  set net [find_net $name 0]
+  if {[$net getWire] ne "NULL"} {
+    return $name
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "$name has no driver"
+  }
+  set master [[$driver getMaster] getName]
+  set input "[string map {\\ ""} [$driver getName]]/A"
+  if {[string match BUF* $master]} {
+    return $input
+  }
+  if {![string match INV* $master]} {
+    error "$name is driven by $master, neither a buffer nor an inverter"
+  }
+  set copy b0_[string map {u_compare. "" [ _ ] ""} $name]
+  use_spare INV [list A $input Y $copy]
+  return $copy
+}
+
 # An AOI21 with its A pins paired serves as a NOR2 and an OAI21 with A2 left
 # tied low as a NAND2, to spread the change over fewer spare groups.
 foreach {version count} {base u_compare.pick_base alt u_compare.pick_alt_base} {
-  use_spare NOR2 [list A $count\[4\] B $count\[5\] Y b0_${version}_clear_4_5]
-  use_spare AOI21 [list A1 $count\[6\] A2 $count\[6\] B $count\[7\] Y b0_${version}_clear_6_7]
-  use_spare NOR2 [list A $count\[8\] B $count\[9\] Y b0_${version}_clear_8_9]
-  use_spare AOI21 [list A1 $count\[10\] A2 $count\[10\] B $count\[11\] Y b0_${version}_clear_10_11]
-  use_spare AOI22 [list A1 $count\[12\] A2 $count\[12\] B1 $count\[13\] B2 $count\[13\] Y b0_${version}_clear_12_13]
+  set bit {}
+  for {set b 4} {$b <= 13} {incr b} {
+    dict set bit $b [operand $count\[$b\]]
+  }
+  use_spare NOR2 [list A [dict get $bit 4] B [dict get $bit 5] Y b0_${version}_clear_4_5]
+  use_spare AOI21 [list A1 [dict get $bit 6] A2 [dict get $bit 6] B [dict get $bit 7] Y b0_${version}_clear_6_7]
+  use_spare NOR2 [list A [dict get $bit 8] B [dict get $bit 9] Y b0_${version}_clear_8_9]
+  use_spare AOI21 [list A1 [dict get $bit 10] A2 [dict get $bit 10] B [dict get $bit 11] Y b0_${version}_clear_10_11]
+  use_spare AOI22 [list A1 [dict get $bit 12] A2 [dict get $bit 12] B1 [dict get $bit 13] B2 [dict get $bit 13] \
+    Y b0_${version}_clear_12_13]
   use_spare NAND2 [list A b0_${version}_clear_4_5 B b0_${version}_clear_6_7 Y b0_${version}_set_4_7]
   use_spare OAI21 [list A1 b0_${version}_clear_8_9 B b0_${version}_clear_10_11 Y b0_${version}_set_8_11]
   use_spare NOR2 [list A b0_${version}_set_4_7 B b0_${version}_set_8_11 Y b0_${version}_clear_4_11]

@@ -223,7 +223,34 @@ set stage_centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 # that A0's ECO stage drew for it, and every input on its group's tie net, or
 # a flop whose D is on it. A gate whose stub the final stage took off has no
 # VIA12 on its output, and one made in B0 would change M1's vias, so it is
-# left unless its output draws its own V1.
+# left unless its output draws its own V1. For the same reason a spare is
+# left if an input that it would take has neither its own V1 nor a VIA12 of
+# its tie net on its M1, since the sign-off's frozen check counts a new
+# VIA12 as a change to M1.
+source [file dirname [info script]]/wire_procs.tcl
+proc input_reached {iterm vias} {
+  set rects {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "V1"} {
+      return 1
+    }
+    if {[$layer getName] eq "M1"} {
+      lappend rects $rect
+    }
+  }
+  foreach point $vias {
+    lassign $point x y
+    foreach rect $rects {
+      if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set tie_vias {}
+set inputs_unreached 0
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(.+)$} [$inst getName] match group kind] || $kind in {tie low}
@@ -231,6 +258,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set tie_net [$block findNet spare_${group}_low]
+  if {![dict exists $tie_vias $group]} {
+    set vias {}
+    if {$tie_net ne "NULL" && [$tie_net getWire] ne "NULL"} {
+      foreach shape [step_shapes $block [wire_steps $tie_net]] {
+        if {[lrange $shape 0 1] eq {via VIA12}} {
+          lappend vias [lrange $shape 2 3]
+        }
+      }
+    }
+    dict set tie_vias $group $vias
+  }
   set idle 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && $kind ne "flop"} {
@@ -246,6 +284,11 @@ foreach inst [$block getInsts] {
         && [$iterm getNet] ne $tie_net} {
       set idle 0
     }
+    if {$idle && [$iterm isInputSignal] && ($kind ne "flop" || [[$iterm getMTerm] getName] eq "D")
+        && ![input_reached $iterm [dict get $tie_vias $group]]} {
+      set idle 0
+      incr inputs_unreached
+    }
   }
   if {$idle} {
     dict lappend free [string map {x1 "" x2 ""} $kind] $inst
@@ -254,6 +297,7 @@ foreach inst [$block getInsts] {
 foreach kind [lsort [dict keys $free]] {
   puts "free spares: [llength [dict get $free $kind]] $kind"
 }
+puts "FIGURE b0_spares_left_unreached $inputs_unreached"
 
 # Take the free spare of a kind nearest the cells on the given nets.
 proc nearest_spare {kind nets} {
@@ -303,7 +347,6 @@ foreach net [$block getNets] {
 }
 
 # apply the steps
-source [file dirname [info script]]/wire_procs.tcl
 set touched {}
 set used {}
 set a0_vias {}
@@ -425,12 +468,11 @@ puts "FIGURE b0_nets_rerouted [llength $rerouted]"
 puts "rerouted nets: $rerouted"
 
 # Give each pin of a touched net the places where a VIA12 stood on its M1
-# in A0, on whichever net, and a pin that had none the places where a VIA12
-# lies wholly inside its M1. A pin that draws its own V1 and had no VIA12 is
-# reached on its own M2 only (marked m2), so that no VIA12 is added.
-set new_in_pin 0
+# in A0, on whichever net. A pin that draws its own V1 and had no VIA12 is
+# reached on its own M2 only (marked m2). A pin with neither stops the
+# stage, since a new VIA12 would change M1's vias.
 proc pin_points {name} {
-  global a0_vias block new_in_pin
+  global a0_vias block
   set entries {}
   foreach iterm [[$block findNet $name] getITerms] {
     set points {}
@@ -462,11 +504,7 @@ proc pin_points {name} {
       continue
     }
     if {[llength $points] == 0} {
-      set points [in_pin_points $iterm]
-      incr new_in_pin
-    }
-    if {[llength $points] == 0} {
-      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no A0 VIA12 and no room for one inside its M1"
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] had no VIA12 in A0, and a new one would change M1's vias"
     }
     lappend entries [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lsort -unique $points]]
   }
@@ -478,7 +516,6 @@ foreach name $rerouted {
 }
 puts "FIGURE b0_pins_pinned [llength [lsearch -all -inline -not -index 2 $pinned m2]]"
 puts "FIGURE b0_pins_on_m2 [llength [lsearch -all -inline -index 2 $pinned m2]]"
-puts "FIGURE b0_pins_without_a0_via $new_in_pin"
 
 # Route the touched nets in a scratch session that holds every other net, and
 # draw their routes here. Each other net keeps its A0 wires exactly, since the
@@ -579,7 +616,7 @@ puts "FIGURE a0_zone_markers [llength $a0_markers]"
 # that met a held net in its third and fourth, with no round left to route
 # that net again.
 source [file dirname [info script]]/stub_procs.tcl
-set rounds 6
+set rounds 8
 set block_reach 20
 set blocks {}
 set neighbours {}
@@ -764,7 +801,8 @@ puts "FIGURE b0_route_rounds [expr {min($round, $rounds)}]"
 puts "FIGURE b0_new_markers [llength $new_markers]"
 
 # Count the VIA12s of the touched nets that left their A0 place or stand
-# past a pin's M1 in a new one, since either changes M1.
+# in a new one, even wholly inside a pin's M1, since the sign-off's frozen
+# check counts either as a change to M1.
 set b0_vias {}
 foreach name $rerouted {
   foreach shape [step_shapes $block [dict get $routes $name]] {
@@ -781,8 +819,8 @@ foreach point [lsort -unique $a0_vias] {
   }
 }
 foreach point [lsort -unique $b0_vias] {
-  if {$point ni $a0_vias && ![via_inside_pin $block {*}$point $rerouted]} {
-    puts "new VIA12 at $point stands past its pin"
+  if {$point ni $a0_vias} {
+    puts "new VIA12 at $point"
     incr moved
   }
 }
