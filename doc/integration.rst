@@ -208,7 +208,9 @@ which applies a level's change list (``b0_pbm_bank.tcl`` or
 scratch session, ``b0_route.tcl``, that holds every other net, on the access
 points that ``b0_access.py`` pins to each pin's A0 VIA12, checks each round
 with ``b0_check.tcl``, and copies the routes with ``wire_procs.tcl``, so that
-M1 and every layer under it stay A0's. An unused spare's output stub that a
+M1 and every layer under it stay A0's; it stops on a pin that had no VIA12
+in A0 rather than add one, since the sign-off's frozen check counts a new
+VIA12 as a change to M1. An unused spare's output stub that a
 round's check marks is drawn again on its own VIA12 with ``stub_procs.tcl``,
 which changes its M2 only. The patches (``b0_*.patch``) are
 B0's changes to the RTL, the reference model and the testbench, and the change

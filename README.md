@@ -125,8 +125,10 @@ database with placement, base layers, M1, pins and the clock tree frozen.
 `make b0-layout` lays B0 out on A0's final partitions (`runs/b0_layout.rst`):
 it rewires the spares with no cell added, moved or resized, routes the
 changed nets in a scratch session that holds every other net, and lands each
-pin on its A0 VIA12, or wholly inside the pin where it had none, so that M1
-and the layers under it stay as they were. The B0 top is A0's top layout over
+pin on its A0 VIA12 (a pin with its own V1 on its M2), so that M1 and the
+layers under it stay as they were; a pin with neither stops the stage, and
+the tally's change list takes an operand bit that nothing loads in A0, and so
+has no route, from its driver's input. The B0 top is A0's top layout over
 the B0 partitions' views and streams: `flow/openroad/b0_top.tcl` writes its
 database from A0's top DEF over the B0 partitions' abstracts, and its
 base-layer XOR against A0 treats each partition as a block of its own
