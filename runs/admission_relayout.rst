@@ -279,3 +279,38 @@ signed off, and flat timing, the IR sums and the base-layer XOR were not run
 on this build.
 
 .. image:: img/pbm_p19.png
+
+E21's sign-off and the operand bits without a route
+---------------------------------------------------
+
+``signoff run signoff/pbm_tally_b0.toml --record`` on E21 ended in SIGNOFF
+FAIL, 27 passed: the frozen check found 11 changes on M1, each a new VIA12
+that the B0 stage had added on the output of an INV cell. Each INV drives a
+bit of the compare operands ``pick_base`` (bits 4, 5, 7, 8, 10 and 13) or
+``pick_alt_base`` (bits 4, 5, 10, 11 and 12) that nothing loads in A0, so
+its net has no wire and its pin no VIA12 (for example ``_114335_`` for
+``pick_alt_base[10]``). Routing was open on the corner spacing above; every
+other check passed. The base-layer XOR of E21 against T19 read 0 differences.
+
+The flow of commit ``2ac3066`` mends the cause, not the 11 pins: the tally's
+change list takes such a bit from its driver's input, through a spare INV
+where the driver is an INV (``b0_pick_base_N``, ``b0_pick_alt_base_N``) and
+directly where it is a BUF; the stage stops on a pin without an A0 VIA12
+rather than add one, counts any new VIA12 as a moved one, leaves out a spare
+whose input lacks its tie net's VIA12 (``b0_spares_left_unreached``, 0 at
+both partitions), and runs up to eight route rounds. E19, built again by
+that flow, has the same DEF and netlist, and ``signoff run
+signoff/pbm_bank_b0.toml --record`` on it ends in SIGNOFF PASS, 29 passed.
+
+On P19 with B21 and T19 (sign-off netlists and SPEF), the project's IR sum
+passes (VDD 1.252%, VSS 1.338%) and so does its spread (VDD 0.365%, VSS
+0.478%). ``make flat-timing`` fails in func mode at SS with 44 negative
+endpoints, all on input-port paths at the top (worst -12.5 ps at
+``u_reorder1.u_rsp_out.skid_data[19]`` from ``egr_rsp1_ready``): the input
+budgets count from the register whose clock arrival is nearest the mean, and
+in the flat netlist that mean takes in the partitions' later registers, so
+the reference (``u_tally/g_macro[1].u_lane.h_word[35]``, 677.4 ps) is
+24.8 ps later than the top's own (``u_reorder0.u_rsp_out.out_data[0]``,
+652.6 ps). It follows from the clock match miss (row ``top_clock_match``);
+func at FF and shift at both corners have no negative endpoint. The row
+``flat_timing`` names P19.
