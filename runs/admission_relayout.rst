@@ -314,3 +314,41 @@ the reference (``u_tally/g_macro[1].u_lane.h_word[35]``, 677.4 ps) is
 652.6 ps). It follows from the clock match miss (row ``top_clock_match``);
 func at FF and shift at both corners have no negative endpoint. The row
 ``flat_timing`` names P19.
+
+Every level again on a new machine
+----------------------------------
+
+The machine was new, so ``make -k -j 3 signoff SIGNOFF_JOBS=4`` laid every
+level out again from synthesis by the flow of commit ``2ac3066`` (thread
+counts as pinned: bank 4, tally 8, top 8, B0 stage 4).
+
+- B21 (bank) ends in SIGNOFF PASS under ``signoff run --record``, 28
+  passed: setup +14.0 ps at SS, hold +3.2 ps at FF, 73.99 mW. Its checks:
+  2 chains shift (longest 837), seven control outputs known after reset,
+  spares pass (0 pins without a VIA12), outline and channels pass, B0 margin
+  328.9 ps through ``grant_tx0`` (PASS).
+- E19 (B0 bank on B21) has the same DEF and netlist as the earlier builds
+  (SHA-256 ``ca48cc31621e...`` and ``d98721cc01c9...``) and ends in SIGNOFF
+  PASS, 29 passed.
+- T19 (tally) repeats the earlier build's third ECO round (one flavour swap,
+  one cell sized, no DRC violation). Its checks: 12 chains shift (longest
+  732), control outputs known after reset, outline and channels pass; spares
+  fail on the same 40 pins without a VIA12; the B0 margin reads 298.4 ps
+  into the compare flops and 239.6 ps into the lanes' verdict copies, as
+  before (rows ``spare_pin_vias`` and ``pbm_tally_b0_margin``). Its
+  sign-off had passed every check that had ended (17, bench and coverage
+  among them) and was in its routing and DRC checks when this was written.
+- E22, B0's tally on T19 by the flow of ``2ac3066``, uses 51 spares, the 11
+  operand inverters among them, and reroutes 112 nets; its first route round
+  found 33 new markers, as on the earlier machine, and it was in its second
+  round when this was written. The earlier machine's E22 had reached its
+  fourth round with 7 new markers (a corner spacing between ``_000488_`` and
+  ``net20505`` on M2, three corner spacings on M3 and end-of-line keep-outs
+  of ``net13534``) when that machine stopped.
+- P19 (top) was in its route stage; the B0 tops were not reached.
+
+``runs/signoff.csv`` holds, for ``pbm_tally_b0``, the figures of E21's
+failed run on the earlier machine.
+
+``.ci/run`` passed on a clean clone of commit ``9043895`` with an empty HOME
+("ci: 1 passed, 0 failed").

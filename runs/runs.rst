@@ -826,6 +826,16 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - 0 (deck) at T19 and P19
      - 9,816.4; P19 3,266.1
      - :doc:`admission_relayout`
+   * - B21, E19, T19, E22, P19
+     - every level, B0 ``pbm_bank`` and ``pbm_tally``
+     - all laid out again from synthesis on a new machine (flow of ``2ac3066``), ``signoff run --record``: B21 SIGNOFF PASS, 28 passed; E19 SIGNOFF PASS, 29 passed, DEF and netlist equal to the earlier builds'; T19, E22 and P19 not ended when recorded
+     - B21 +14.0
+     - 0
+     - B21 +3.2
+     - 0
+     - 0 (deck) at B21 and E19
+     - 1,411.3
+     - :doc:`admission_relayout`
 
 Each record names the flow commit that made its databases; the rows above
 say which runs are the current databases of each level.

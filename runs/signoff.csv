@@ -167,25 +167,31 @@ pbm_tally_b0,bench_core_reset_ring_lost,0
 pbm_tally_b0,bench_cycles,11338
 pbm_tally_b0,bench_drop_walk_late,0
 pbm_tally_b0,bench_enqueue_rate,0.972
+pbm_tally_b0,bench_incast_access_count_read,52
+pbm_tally_b0,bench_incast_access_forward,100
+pbm_tally_b0,bench_incast_access_quiet_read,44
+pbm_tally_b0,bench_incast_access_scratch_read,83
+pbm_tally_b0,bench_incast_access_transmit_hold,7
+pbm_tally_b0,bench_incast_access_transmit_rate,1.258
 pbm_tally_b0,bench_incast_admission_rate,1
 pbm_tally_b0,bench_incast_transmit_rate,2
 pbm_tally_b0,bench_late_drop_incast_misses,0
 pbm_tally_b0,bench_link_overtake_on_time,32
 pbm_tally_b0,bench_reclaim_share,0.407
-pbm_tally_b0,bench_small_queue_admits,52
+pbm_tally_b0,bench_small_queue_admits,88
 pbm_tally_b0,bench_small_queue_misses,0
 pbm_tally_b0,bench_spread_enqueue_rate,1
 pbm_tally_b0,bench_spread_transmit_rate,2
 pbm_tally_b0,bench_transmit_rate,1.892
-pbm_tally_b0,cell_area_um2,9796.49
-pbm_tally_b0,core_area_um2,19954.6
-pbm_tally_b0,die_area_um2,20632.9
+pbm_tally_b0,cell_area_um2,9816.44
+pbm_tally_b0,core_area_um2,19925.5
+pbm_tally_b0,die_area_um2,20603.1
 pbm_tally_b0,excepted_endpoints,0
 pbm_tally_b0,exceptions,2
-pbm_tally_b0,hold_slack_ns,0.002394
+pbm_tally_b0,hold_slack_ns,0.003139
 pbm_tally_b0,period_ns,0.8888
-pbm_tally_b0,power_mw,90.5673
-pbm_tally_b0,setup_slack_ns,0.005075
-pbm_tally_b0,synth_cells,62077
+pbm_tally_b0,power_mw,90.575
+pbm_tally_b0,setup_slack_ns,0.007709
+pbm_tally_b0,synth_cells,62029
 pbm_tally_b0,timed_endpoints,36728
-pbm_tally_b0,wire_length_um,512324
+pbm_tally_b0,wire_length_um,499133

@@ -14,11 +14,12 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Every level of both revisions was laid out again from synthesis on this
-design: the bank B21 (flow of commit `2e428cc`), the tally T19 (T18 of that
-flow with a third ECO round, flow of `44be459`), the top P19 over them (flow
-of `44be459`), and B0's partitions E19 and E21 on them (flow of `00981fd`)
-(`runs/admission_relayout.rst`). The tally holds back admissions for lane
+Every level was laid out again from synthesis on a new machine by the flow
+of commit `2ac3066` (`runs/admission_relayout.rst`, section "Every level
+again on a new machine"). The bank B21, its B0 E19 and the tally T19 came out
+as before (E19's DEF and netlist equal to the byte, T19's ECO figures and
+checks the same); the top P19 over them and B0's tally E22 on T19 were still
+being built when this was written. The tally holds back admissions for lane
 work that an incast would starve, B0 admits a queue below 16 cells whatever
 the port limit, and the B0 margin check times every grant of the bank's
 arbiter and every copy of the tally's verdict.
@@ -26,11 +27,11 @@ arbiter and every copy of the tally's verdict.
 | level | run | verdict under `signoff run --record` | what is open or fails |
 |---|---|---|---|
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
-| `pbm_tally` | T19 | SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | nothing |
-| `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed (setup +14.0 ps, hold +3.2 ps, `reclaim_share` 0.407) | nothing |
-| `pbm_tally_b0` | E21 on T19 | not ended | E21 leaves one corner spacing on M2 that A0 lacks (row `pbm_tally_b0:routing:rules/Corner_Spacing/M2`); its sign-off was started and had not ended when this was written |
-| `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match fails (row `top_clock_match`) |
-| `pbm_b0` | P19 over E19 and E21 | not run | the B0 top's sign-off was not reached in this build |
+| `pbm_tally` | T19 | not ended in this build; the earlier build of T19 ended in SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | its sign-off was running; every check that had ended passed |
+| `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed | nothing |
+| `pbm_tally_b0` | E22 on T19 | not run | E22 was in its route rounds; E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
+| `pbm` | P19 over B21 and T19 | not run in this build; the earlier build of P19 ended in SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | the top was being laid out; the project's clock match fails (row `top_clock_match`) |
+| `pbm_b0` | P19 over E19 and E22 | not run | not reached |
 
 The picture at the top is the routed top of run P19. Release
 1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
@@ -44,7 +45,7 @@ release has been run of the present design.
 | setup at SS, 1.125 GHz, both modes | met at sign-off | bank +14.0 ps; tally +7.3 ps; top +12.3 ps | B21, T19, P19 |
 | hold at FF, both modes | met at sign-off | bank +3.2 ps; tally +3.1 ps; top +3.5 ps | B21, T19, P19 |
 | slack of the B0 stages at A0 | at least 300 ps | bank 328.9 ps (through `grant_tx0`, worst of the five grants and the turn flop); tally 239.6 ps into the lanes' verdict copies and 298.4 ps at the verdict, a miss (row `pbm_tally_b0_margin`); routed and extracted | B21, T19 |
-| B0 size | about 15 gates and a flop a bank, about 10 gates in the tally | bank 8 gates and a flop; tally 40 spare gates (7 in synthesis), since the zero detects take 18 and the verdict has nine copies | E19, E20 |
+| B0 size | about 15 gates and a flop a bank, about 10 gates in the tally | bank 8 gates and a flop; tally 51 spare gates (7 in synthesis), since the zero detects take 18, the verdict has nine copies and 11 operand bits that nothing loads in A0 are taken from their drivers' inputs through spare inverters | E19, E22 |
 | enqueue and transmit rate, random traffic | 0.75 and 1.5 a cycle | 0.980 and 1.776 | sign-off bench, B21 |
 | enqueue and transmit rate, spread over banks | 1.0 and 2.0 a cycle | 1.000 and 2.000 | bench `spread` |
 | transmit rate during an incast to one queue | 2.0 a cycle | 2.000, admissions 1.000 | bench `backpressure` |
@@ -65,14 +66,17 @@ release has been run of the present design.
 
 - The tally's B0 margin, its placed utilization and its 40 spare pins without
   a VIA12 are on their rows in `signoff/pending`.
-- B0's tally E21 leaves one new corner spacing (pending row), and the
-  sign-off of `pbm_tally_b0`, `pbm_b0` and `pbm_b0_bank_a0` on this build
-  did not end; flat timing, the IR sums and the base-layer XOR were not run on
-  it, and `.ci/run` was not run on a clean clone of the last commit.
+- The sign-offs of `pbm_tally`, `pbm` and every B0 level but the bank's had
+  not ended on this machine's build, and B0's tally E22 and the B0 tops were
+  not finished. E21 left one new corner spacing; whether E22, with two more
+  route rounds, clears it is not known yet (pending row).
 - The top's clock match misses on P19 (row `top_clock_match`): `u_bank0`,
   `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
   (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
-  built. Flat timing (row `flat_timing`) was last run on P17.
+  built. Flat timing on P19 (row `flat_timing`) fails on 44 input-port
+  endpoints at SS (worst -12.5 ps), because the flat netlist's mean clock
+  arrival, which sets the input budgets' reference, takes in the partitions'
+  later registers.
 - The testbench drives the core reset only in the first 0.4 cycles after a
   falling edge of `clk`, and does not simulate a synchronizer that takes a
   change one edge late. The core-reset rule for ring commands
