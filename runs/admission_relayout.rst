@@ -336,12 +336,14 @@ counts as pinned: bank 4, tally 8, top 8, B0 stage 4).
   fail on the same 40 pins without a VIA12; the B0 margin reads 298.4 ps
   into the compare flops and 239.6 ps into the lanes' verdict copies, as
   before (rows ``spare_pin_vias`` and ``pbm_tally_b0_margin``). Its
-  sign-off had passed every check that had ended (17, bench and coverage
-  among them) and was in its routing and DRC checks when this was written.
+  sign-off ends in SIGNOFF PASS, 28 passed, with the earlier build's
+  figures (setup +7.3 ps at SS, hold +3.1 ps at FF; ``runs/signoff.csv``
+  unchanged for ``pbm_tally``).
 - E22, B0's tally on T19 by the flow of ``2ac3066``, uses 51 spares, the 11
   operand inverters among them, and reroutes 112 nets; its first route round
-  found 33 new markers, as on the earlier machine, and it was in its second
-  round when this was written. The earlier machine's E22 had reached its
+  found 33 new markers, as on the earlier machine; its rounds take about
+  50 minutes here, beside the top's layout, and it was in its third round
+  when this was written. The earlier machine's E22 had reached its
   fourth round with 7 new markers (a corner spacing between ``_000488_`` and
   ``net20505`` on M2, three corner spacings on M3 and end-of-line keep-outs
   of ``net13534``) when that machine stopped.
