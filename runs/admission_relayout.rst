@@ -341,13 +341,16 @@ counts as pinned: bank 4, tally 8, top 8, B0 stage 4).
   unchanged for ``pbm_tally``).
 - E22, B0's tally on T19 by the flow of ``2ac3066``, uses 51 spares, the 11
   operand inverters among them, and reroutes 112 nets; its first route round
-  found 33 new markers, as on the earlier machine; its rounds take about
-  50 minutes here, beside the top's layout, and it was in its third round
-  when this was written. The earlier machine's E22 had reached its
+  found 33 new markers (30 once the marked stubs were drawn again), its
+  second 15 and its third 15, as on the earlier machine; its rounds take
+  about 45 minutes here, beside the top's layout, and it was in its fourth
+  round when this was written. The earlier machine's E22 had ended its
   fourth round with 7 new markers (a corner spacing between ``_000488_`` and
   ``net20505`` on M2, three corner spacings on M3 and end-of-line keep-outs
   of ``net13534``) when that machine stopped.
-- P19 (top) was in its route stage; the B0 tops were not reached.
+- The base-layer XOR of E19 against B21 reads 0 differences, and
+  ``make check-cases`` passes: every project check fails its bad input.
+- P19 (top) was in its first ECO round; the B0 tops were not reached.
 
 ``runs/signoff.csv`` holds, for ``pbm_tally_b0``, the figures of E21's
 failed run on the earlier machine.
