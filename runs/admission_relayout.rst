@@ -342,15 +342,16 @@ counts as pinned: bank 4, tally 8, top 8, B0 stage 4).
 - E22, B0's tally on T19 by the flow of ``2ac3066``, uses 51 spares, the 11
   operand inverters among them, and reroutes 112 nets; its first route round
   found 33 new markers (30 once the marked stubs were drawn again), its
-  second 15 and its third 15, as on the earlier machine; its rounds take
-  about 45 minutes here, beside the top's layout, and it was in its fourth
-  round when this was written. The earlier machine's E22 had ended its
-  fourth round with 7 new markers (a corner spacing between ``_000488_`` and
-  ``net20505`` on M2, three corner spacings on M3 and end-of-line keep-outs
-  of ``net13534``) when that machine stopped.
+  second 15, its third 15 and its fourth 7, as on the earlier machine; its
+  rounds take about 45 minutes here, beside the top's layout, and it was in
+  its fifth round when this was written. The fourth round's markers: a corner
+  spacing on M2 between ``_000488_`` and ``net20505``, which the fifth round
+  routes again, three corner spacings on M3 (``net21568``/``net23129``,
+  ``_000866_``/``net21511``, ``_000678_``/``net23084``) and three end-of-line
+  keep-outs on M3 of ``net13534`` alone.
 - The base-layer XOR of E19 against B21 reads 0 differences, and
   ``make check-cases`` passes: every project check fails its bad input.
-- P19 (top) was in its first ECO round; the B0 tops were not reached.
+- P19 (top) was in its second ECO round; the B0 tops were not reached.
 
 ``runs/signoff.csv`` holds, for ``pbm_tally_b0``, the figures of E21's
 failed run on the earlier machine.
