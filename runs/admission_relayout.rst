@@ -358,3 +358,36 @@ failed run on the earlier machine.
 
 ``.ci/run`` passed on a clean clone of commit ``9043895`` with an empty HOME
 ("ci: 1 passed, 0 failed").
+
+P19 and E22 resumed on the same machine
+---------------------------------------
+
+The same machine kept the build folder, so ``make -k -j 3 signoff
+SIGNOFF_JOBS=4`` went on from the saved stages: the top from its second ECO
+round, and E22's B0 stage, which is a single stage, from its start.
+
+- P19 (top over B21 and T19) took three ECO rounds (the third: one pin
+  buffer, no hold buffer, no rerouted net, 0 DRC violations) and ends in
+  SIGNOFF PASS under ``signoff run signoff/pbm.toml --record``, 29 passed:
+  setup +12.3 ps at SS, hold +3.5 ps at FF, 398.27 mW, the earlier machine's
+  figures (``runs/signoff.csv`` unchanged for ``pbm``). Its mutants check
+  passes with survivors 5, 14, 26, 98, 100 and 102, those answered in
+  ``runs/mutants.rst``.
+- Its checks: 25 chains shift with the partitions' (longest 837 flops), 12
+  control outputs known after reset from X and from all ones, outline and
+  channels pass (607.716 x 130.140 um, aspect 4.67), corridor density passes
+  (peaks 30.5% south, 29.6% north), and spares fail on 3 pins without a
+  VIA12 (``spare_4_NAND2x1/Y``, ``spare_18_AOI21x1/Y``,
+  ``spare_29_NAND2x1/Y``; row ``spare_pin_vias``).
+- ``make clock-trees``: bank and tally pass at both corners (bank skew 69.0
+  and 50.3 ps, tally 51.5 and 43.8 ps); the top fails the clock match as in
+  row ``top_clock_match``, with the same arrivals (top 614.9 ps at SS;
+  ``u_bank0`` 637.5, ``u_bank2`` 647.0, ``u_tally`` 645.2 ps; at FF
+  ``u_tally`` 394.7 against 373.8 ps).
+- ``make flat-timing`` reads as in the section above: 44 negative endpoints
+  in func mode at SS, all at the top (worst -12.5 ps at
+  ``u_reorder1.u_rsp_out.skid_data[19]``), partition copies met (``u_bank0``
+  +3.1 ps, ``u_tally`` +14.1 ps); func and shift at FF pass; shift at SS has
+  no negative endpoint and fails the clock match alone (row ``flat_timing``).
+- ``make check-ir-sum`` passes (VDD 1.252%, VSS 1.338%) and ``make
+  check-ir-spread`` passes (VDD 0.365%, VSS 0.478%).
