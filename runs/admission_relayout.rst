@@ -391,3 +391,23 @@ round, and E22's B0 stage, which is a single stage, from its start.
   no negative endpoint and fails the clock match alone (row ``flat_timing``).
 - ``make check-ir-sum`` passes (VDD 1.252%, VSS 1.338%) and ``make
   check-ir-spread`` passes (VDD 0.365%, VSS 0.478%).
+- E22 (B0 tally on T19, flow of ``2ac3066``, started again from its first
+  round) repeats the earlier rounds (33, 15, 15 and 7 new markers) and goes
+  on: its fifth round leaves 5 (a corner spacing on M3 between
+  ``_060044_`` and ``net20505``, the corner spacing on M2 between
+  ``net20505`` and ``net23255`` that E21 ended with, and ``net13534``'s
+  three end-of-line keep-outs), its sixth 4 (that M2 corner spacing and the
+  keep-outs; ``net23255`` is routed again), and its seventh and eighth 3,
+  the three end-of-line keep-outs on M3 of the touched net ``net13534``
+  alone, of the kind that A0's zone holds (642 markers in A0's box). Stage
+  figures: 51 spares used, 112 nets rerouted, 9 neighbours rerouted, 3
+  stubs marked, 8 rounds, 0 VIA12 moved, 0 instances changed; at SS the
+  changed paths' setup slack is 49.1 ps and the block's 7.7 ps, at FF hold
+  1.7 ps. The base-layer XOR of E22 against T19 reads 0 differences.
+- ``signoff run signoff/pbm_tally_b0.toml --record`` on E22 had passed
+  lock, size, structure, placement, grid, design, frozen (8 of 8, where E21
+  failed), macros, crossings, lvs, electrical, parasitics, slack (36 of 36),
+  corners, equiv and bench when this was written, 70 minutes in; routing,
+  the gate-level runs, drc and mutants had not reported (constrained, clocks and sdc passed at 72 minutes). The B0 tops' databases
+  (``build/b0/pbm``, ``build/b0_bank_a0/pbm``) were built; their sign-offs
+  wait for this one, and their base-layer XORs had not ended.

@@ -828,7 +828,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`admission_relayout`
    * - B21, E19, T19, E22, P19
      - every level, B0 ``pbm_bank`` and ``pbm_tally``
-     - all laid out again from synthesis on a new machine (flow of ``2ac3066``), ``signoff run --record``: B21 SIGNOFF PASS, 28 passed; E19 SIGNOFF PASS, 29 passed, DEF and netlist equal to the earlier builds'; T19 SIGNOFF PASS, 28 passed; P19 (three ECO rounds, resumed on the same machine) SIGNOFF PASS, 29 passed; E22 not ended when recorded
+     - all laid out again from synthesis on a new machine (flow of ``2ac3066``), ``signoff run --record``: B21 SIGNOFF PASS, 28 passed; E19 SIGNOFF PASS, 29 passed, DEF and netlist equal to the earlier builds'; T19 SIGNOFF PASS, 28 passed; P19 (three ECO rounds, resumed on the same machine) SIGNOFF PASS, 29 passed; E22 (eight route rounds, base-layer XOR 0) built, its sign-off not ended when recorded
      - B21 +14.0; T19 +7.3; P19 +12.3
      - 0
      - B21 +3.2; T19 +3.1; P19 +3.5

@@ -20,7 +20,8 @@ again on a new machine"). The bank B21, its B0 E19 and the tally T19 came out
 as before (E19's DEF and netlist equal to the byte, T19's ECO figures,
 checks and sign-off figures the same), and so did the top P19 over them
 (section "P19 and E22 resumed on the same machine"); B0's tally E22 on T19
-was still in its route rounds when this was written. The tally holds back admissions for lane
+was built (eight route rounds, no new marker but three end-of-line keep-outs
+of one touched net) and its sign-off had not ended when this was written. The tally holds back admissions for lane
 work that an incast would starve, B0 admits a queue below 16 cells whatever
 the port limit, and the B0 margin check times every grant of the bank's
 arbiter and every copy of the tally's verdict.
@@ -30,7 +31,7 @@ arbiter and every copy of the tally's verdict.
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
 | `pbm_tally` | T19 | SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | nothing in the command; the project's B0 margin and spare checks fail (rows `pbm_tally_b0_margin`, `spare_pin_vias`) |
 | `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed | nothing |
-| `pbm_tally_b0` | E22 on T19 | not run | E22 was in its fifth route round (7 new markers after its fourth); E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
+| `pbm_tally_b0` | E22 on T19 | not ended: 16 checks passed (frozen, lvs, slack, equiv and bench among them); routing, gate-level runs, drc and mutants not reported | E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
 | `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match, flat timing and spare checks fail (rows `top_clock_match`, `flat_timing`, `spare_pin_vias`) |
 | `pbm_b0` | P19 over E19 and E22 | not run | not reached |
 
@@ -68,8 +69,10 @@ release has been run of the present design.
 - The tally's B0 margin, its placed utilization and its 40 spare pins without
   a VIA12 are on their rows in `signoff/pending`.
 - The sign-offs of every B0 level but the bank's had not ended on this
-  machine's build, and B0's tally E22 and the B0 tops were not finished. E21 left one new corner spacing; whether E22, with two more
-  route rounds, clears it is not known yet (pending row).
+  machine's build. E22 ends its eighth route round without E21's corner
+  spacing, but with three end-of-line keep-outs on M3 of the touched net
+  `net13534` that A0 lacks; E21's sign-off did not count those. The B0
+  route rounds move a marker on to each neighbour that they route again.
 - The top's clock match misses on P19 (row `top_clock_match`): `u_bank0`,
   `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
   (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
