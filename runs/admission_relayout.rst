@@ -411,3 +411,9 @@ round, and E22's B0 stage, which is a single stage, from its start.
   the gate-level runs, drc and mutants had not reported (constrained, clocks and sdc passed at 72 minutes). The B0 tops' databases
   (``build/b0/pbm``, ``build/b0_bank_a0/pbm``) were built; their sign-offs
   wait for this one, and their base-layer XORs had not ended.
+- Its routing check then reported 6 of 7 items passed: nothing on E22
+  fails under the pending row for E21's corner spacing on M2, and the
+  command asks for the row to be removed. The row is removed; routing was not
+  checked again without it before this was written. At 88 minutes the run
+  had also passed coverage, power, rtl and ir; gatesim, drc and mutants had
+  not reported.
