@@ -31,7 +31,7 @@ arbiter and every copy of the tally's verdict.
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
 | `pbm_tally` | T19 | SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | nothing in the command; the project's B0 margin and spare checks fail (rows `pbm_tally_b0_margin`, `spare_pin_vias`) |
 | `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed | nothing |
-| `pbm_tally_b0` | E22 on T19 | not ended: 23 groups passed (frozen, lvs, slack, equiv and bench among them); routing fails only on the E21 corner-spacing row, which nothing fails under any more and which is removed; gate-level runs, drc and mutants not reported | E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
+| `pbm_tally_b0` | E22 on T19 | not ended: 24 groups passed (frozen, lvs, slack, equiv and bench among them); routing fails only on the E21 corner-spacing row, which nothing fails under any more and which is removed; gate-level runs, drc and mutants not reported | E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
 | `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match, flat timing and spare checks fail (rows `top_clock_match`, `flat_timing`, `spare_pin_vias`) |
 | `pbm_b0` | P19 over E19 and E22 | not run | not reached |
 
