@@ -417,3 +417,54 @@ round, and E22's B0 stage, which is a single stage, from its start.
   checked again without it before this was written. At 88 minutes the run
   had also passed coverage, power, rtl and ir; gatesim, drc and mutants had
   not reported.
+
+Every level again on a third machine, with B0 signed off
+--------------------------------------------------------
+
+The machine was new and ``build/`` empty, so ``make -k -j 3 signoff
+SIGNOFF_JOBS=4``, started at 21:20 UTC on 2026-12-25, laid every level of
+both revisions out again from synthesis by the flow of commit ``2ac3066``
+(no flow file has changed since; thread counts as pinned: bank 4, tally 8,
+top 8, B0 stage 4). GDS times: B21 21:48, E19 21:50, T19 23:17, P19 00:51,
+E22 01:28 (its B0 stage 23:17 to 01:28, 14 to 19 minutes a route round),
+the B0 tops 01:31.
+
+At 01:23, with E22 in its eighth round and the A0 top's sign-off running,
+that make was stopped (its process alone, so that both runs went on), and
+the B0 sign-offs were made by ``make -k -j 3
+build/signoff/pbm_tally_b0.done build/b0/pbm/final.gds
+build/b0_bank_a0/pbm/final.gds SIGNOFF_JOBS=10`` once E22's session had
+ended, and then ``make -k -j 2 build/signoff/pbm_b0.done
+build/signoff/pbm_b0_bank_a0.done SIGNOFF_JOBS=6``, which gave the B0 runs
+the cores that the first make left idle. The A0 top's run ended under the
+same test that its recipe applies (the last line SIGNOFF PASS or OPEN), and
+its stamp was then written. ``make -k own-checks`` ran after.
+
+- B21, E19, T19 and P19 end as on the earlier machines, with the same
+  figures (``runs/signoff.csv`` unchanged for them): B21 SIGNOFF PASS, 28
+  passed; E19 SIGNOFF PASS, 29 passed; T19 SIGNOFF PASS, 28 passed (setup
+  +7.3 ps at SS, hold +3.1 ps at FF); P19 SIGNOFF PASS, 29 passed (setup
+  +12.3 ps, hold +3.5 ps, 398.27 mW; mutant survivors 5, 14, 26, 98, 100
+  and 102).
+- E22 repeats its stage figures: 51 spares, 112 nets rerouted, 9
+  neighbours, 3 stubs, route rounds leaving 33 (30 after the stubs), 15,
+  15, 7, 5, 4, 3 and 3 new markers, 0 VIA12 moved, 0 instances changed;
+  at SS the changed paths' setup slack 49.1 ps and the block's 7.7 ps, at
+  FF hold 1.7 ps. The three markers left are the router checker's
+  end-of-line keep-outs on M3 of the touched net ``net13534`` alone, at
+  (99.720 to 99.738, 48.173 to 48.199) um.
+- ``signoff run signoff/pbm_tally_b0.toml --record -j 10`` on E22, 30
+  minutes: SIGNOFF PASS, 29 passed (setup +7.9 ps at SS, hold +3.2 ps at FF,
+  90.58 mW), with frozen 8 of 8, routing 6 of 6 and drc 3 of 3 among them,
+  and the mutant survivors 24 and 31 of run M-T9. The deck ran on 46 of the
+  die's 230 windows, and window 21, (95.58 to 108.81, 45.50 to 55.89) um,
+  holds ``net13534``'s three keep-outs: the window's report
+  (``drc/window21.lyrdb``) has no marker within 0.2 um of them, in the
+  judged rules or in the 14 stock ones. ``runs/signoff.csv`` now holds this
+  run's figures for ``pbm_tally_b0`` in place of E21's failed run.
+- The base-layer XORs read 0 differences: E22 against T19, E19 against
+  B21, and both B0 tops against P19 (``--blocks pbm_bank --blocks
+  pbm_tally``, each partition once and the top without them).
+- ``signoff run signoff/pbm_b0.toml -D revision=b0_bank_a0 --only
+  function,equiv,frozen,timing -j 6`` (P19 over B21 and E22): SIGNOFF
+  PARTIAL, 15 passed, none failed.

@@ -188,10 +188,10 @@ pbm_tally_b0,core_area_um2,19925.5
 pbm_tally_b0,die_area_um2,20603.1
 pbm_tally_b0,excepted_endpoints,0
 pbm_tally_b0,exceptions,2
-pbm_tally_b0,hold_slack_ns,0.003139
+pbm_tally_b0,hold_slack_ns,0.003163
 pbm_tally_b0,period_ns,0.8888
-pbm_tally_b0,power_mw,90.575
-pbm_tally_b0,setup_slack_ns,0.007709
+pbm_tally_b0,power_mw,90.5751
+pbm_tally_b0,setup_slack_ns,0.007891
 pbm_tally_b0,synth_cells,62029
 pbm_tally_b0,timed_endpoints,36728
-pbm_tally_b0,wire_length_um,499133
+pbm_tally_b0,wire_length_um,499307
