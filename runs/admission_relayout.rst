@@ -468,3 +468,19 @@ its stamp was then written. ``make -k own-checks`` ran after.
 - ``signoff run signoff/pbm_b0.toml -D revision=b0_bank_a0 --only
   function,equiv,frozen,timing -j 6`` (P19 over B21 and E22): SIGNOFF
   PARTIAL, 15 passed, none failed.
+- ``signoff run signoff/pbm_b0.toml --record -j 6`` (P19 over E19 and
+  E22), 61 minutes: SIGNOFF PASS, 30 passed (setup +12.3 ps at SS, hold
+  +3.5 ps at FF, 398.46 mW), with frozen 9 of 9, routing 6 of 6 and drc 3
+  of 3 (the deck on 171 of the die's 854 windows) among them. Its mutants
+  check passes with survivors 5, 14, 26, 98, 100 and 102, as in A0's run,
+  and 109, ``u_bank2.u_arbiter.transmit_request`` stuck at 1 in the B0
+  arbiter, which no test catches (README, Open). ``runs/signoff.csv`` now
+  holds this run's figures for ``pbm_b0``.
+- ``make -k own-checks`` reads as in the section above: flat timing fails
+  func mode at SS on the 44 input-port endpoints (worst -12.5 ps) and the
+  clock match (rows ``flat_timing``, ``top_clock_match``); bank and tally
+  clock trees pass at both corners; spares fail on 40 tally pins and 3 top
+  pins without a VIA12 (row ``spare_pin_vias``) and the B0 margin reads
+  239.6 ps (row ``pbm_tally_b0_margin``); scan, four-state reset, outline,
+  IR sum and spread, corridors, ``check-cases`` and the base-layer XORs
+  pass.

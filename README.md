@@ -14,26 +14,25 @@ decodes configuration from a management ring. It is built in ASAP7 at
 
 ## Status
 
-Every level was laid out again from synthesis on a new machine by the flow
-of commit `2ac3066` (`runs/admission_relayout.rst`, section "Every level
-again on a new machine"). The bank B21, its B0 E19 and the tally T19 came out
-as before (E19's DEF and netlist equal to the byte, T19's ECO figures,
-checks and sign-off figures the same), and so did the top P19 over them
-(section "P19 and E22 resumed on the same machine"); B0's tally E22 on T19
-was built (eight route rounds, no new marker but three end-of-line keep-outs
-of one touched net) and its sign-off had not ended when this was written. The tally holds back admissions for lane
-work that an incast would starve, B0 admits a queue below 16 cells whatever
-the port limit, and the B0 margin check times every grant of the bank's
-arbiter and every copy of the tally's verdict.
+Every level of both revisions was laid out from synthesis on an empty build
+folder by the flow of commit `2ac3066` and signed off
+(`runs/admission_relayout.rst`, section "Every level again on a third
+machine, with B0 signed off"). B0 carries the mend of the short-queue
+admission fault: its tally E22 admits a queue below 16 cells whatever the
+port limit, and `signoff run` passes it, the B0 top over it and the B0
+banks. The tally holds back admissions for lane work that an incast would
+starve, and the B0 margin check times every grant of the bank's arbiter and
+every copy of the tally's verdict.
 
 | level | run | verdict under `signoff run --record` | what is open or fails |
 |---|---|---|---|
 | `pbm_bank` | B21 | SIGNOFF PASS, 28 passed | nothing |
 | `pbm_tally` | T19 | SIGNOFF PASS, 28 passed (setup +7.3 ps, hold +3.1 ps) | nothing in the command; the project's B0 margin and spare checks fail (rows `pbm_tally_b0_margin`, `spare_pin_vias`) |
 | `pbm_bank_b0` | E19 on B21 | SIGNOFF PASS, 29 passed | nothing |
-| `pbm_tally_b0` | E22 on T19 | not ended: 24 groups passed (frozen, lvs, slack, equiv and bench among them); routing fails only on the E21 corner-spacing row, which nothing fails under any more and which is removed; gate-level runs, drc and mutants not reported | E21, the run before the flow of `2ac3066`, failed frozen on 11 new VIA12s |
+| `pbm_tally_b0` | E22 on T19 | SIGNOFF PASS, 29 passed (setup +7.9 ps, hold +3.2 ps) | nothing; base-layer XOR against T19: 0 differences |
 | `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match, flat timing and spare checks fail (rows `top_clock_match`, `flat_timing`, `spare_pin_vias`) |
-| `pbm_b0` | P19 over E19 and E22 | not run | not reached |
+| `pbm_b0` | P19 over E19 and E22 | SIGNOFF PASS, 30 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; base-layer XOR against P19: 0 differences; mutant 109 survives (Open) |
+| `pbm_b0_bank_a0` | P19 over B21 and E22 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | base-layer XOR against P19: 0 differences |
 
 The picture at the top is the routed top of run P19. Release
 1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
@@ -68,11 +67,19 @@ release has been run of the present design.
 
 - The tally's B0 margin, its placed utilization and its 40 spare pins without
   a VIA12 are on their rows in `signoff/pending`.
-- The sign-offs of every B0 level but the bank's had not ended on this
-  machine's build. E22 ends its eighth route round without E21's corner
-  spacing, but with three end-of-line keep-outs on M3 of the touched net
-  `net13534` that A0 lacks; E21's sign-off did not count those. The B0
-  route rounds move a marker on to each neighbour that they route again.
+- E22 ends its eighth and last route round with three end-of-line keep-outs
+  on M3 of the touched net `net13534` in the router's own check, which A0
+  lacks there. The sign-off's routing check passes, and its deck ran on the
+  window that holds them and marks nothing within 0.2 um of them. Each B0
+  route round moves a marker on to the neighbours that it routes again, and
+  the B0 stage is one stage, so a stop starts it again from its first round
+  (about two hours on the tally).
+- The B0 top's mutants check passes with survivor 109 among those of A0's
+  draw: `u_bank2.u_arbiter.transmit_request` stuck at 1 in the B0 arbiter.
+  Read from the arbiter, not simulated: a reclaim that waits alone in that
+  bank is then granted only on its turn, every other slot, while transmits
+  and the contest with them are unchanged; no testbench run measures a lone
+  reclaim's wait in one bank, and no better test has been written.
 - The top's clock match misses on P19 (row `top_clock_match`): `u_bank0`,
   `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
   (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
