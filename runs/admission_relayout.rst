@@ -484,3 +484,13 @@ its stamp was then written. ``make -k own-checks`` ran after.
   239.6 ps (row ``pbm_tally_b0_margin``); scan, four-state reset, outline,
   IR sum and spread, corridors, ``check-cases`` and the base-layer XORs
   pass.
+- The whole run for B0 without the bank change, ``signoff run
+  signoff/pbm_b0.toml -D revision=b0_bank_a0 --record -j 12 --out
+  build/signoff/pbm_b0_bank_a0_full`` (P19 over B21 and E22), 35 minutes:
+  SIGNOFF PASS, 30 passed (setup +12.3 ps at SS, hold +3.5 ps at FF, 398.39
+  mW), drc 3 of 3 on 171 of 854 windows. Its mutants check passes with
+  survivors 5, 14, 26, 98, 100 and 102 as in A0's run; 105, which the
+  ``lanes`` run catches and this bench leaves out (README, Open); and 1,
+  ``u_tally.g_macro[0].u_lane.nonzero[8]`` (``pbm_tally_lane.sv`` line
+  252 of the patched copy), which was not looked at. Its figures are in
+  ``runs/signoff.csv`` under ``pbm_b0_bank_a0``.

@@ -838,7 +838,7 @@ or the sign-off figure ``cell_area_um2`` of the routed database.
      - :doc:`admission_relayout`
    * - B21, E19, T19, E22, P19, B0 tops
      - every level of both revisions
-     - all laid out again from synthesis on a new machine (flow of ``2ac3066``), ``signoff run --record``: B21 SIGNOFF PASS, 28 passed; E19 SIGNOFF PASS, 29 passed; T19 SIGNOFF PASS, 28 passed; P19 SIGNOFF PASS, 29 passed; E22 SIGNOFF PASS, 29 passed; B0 top (P19 over E19 and E22) SIGNOFF PASS, 30 passed; B0 without the bank change SIGNOFF PARTIAL, 15 passed, none failed; base-layer XORs 0
+     - all laid out again from synthesis on a new machine (flow of ``2ac3066``), ``signoff run --record``: B21 SIGNOFF PASS, 28 passed; E19 SIGNOFF PASS, 29 passed; T19 SIGNOFF PASS, 28 passed; P19 SIGNOFF PASS, 29 passed; E22 SIGNOFF PASS, 29 passed; B0 top (P19 over E19 and E22) SIGNOFF PASS, 30 passed; B0 without the bank change SIGNOFF PARTIAL, 15 passed, none failed (make signoff), and SIGNOFF PASS, 30 passed, in its whole run; base-layer XORs 0
      - B21 +14.0; T19 +7.3; E22 +7.9; P19 and B0 top +12.3
      - 0
      - B21 +3.2; T19 +3.1; E22 +3.2; P19 and B0 top +3.5

@@ -68,6 +68,40 @@ pbm_b0,setup_slack_ns,0.012297
 pbm_b0,synth_cells,15830
 pbm_b0,timed_endpoints,13953
 pbm_b0,wire_length_um,370192
+pbm_b0_bank_a0,bench_admission_burst_misses,0
+pbm_b0_bank_a0,bench_admission_latency,6
+pbm_b0_bank_a0,bench_chain_latency,6
+pbm_b0_bank_a0,bench_core_reset_ring_lost,0
+pbm_b0_bank_a0,bench_cycles,11344
+pbm_b0_bank_a0,bench_drop_walk_late,0
+pbm_b0_bank_a0,bench_enqueue_rate,0.981
+pbm_b0_bank_a0,bench_incast_access_count_read,52
+pbm_b0_bank_a0,bench_incast_access_forward,100
+pbm_b0_bank_a0,bench_incast_access_quiet_read,44
+pbm_b0_bank_a0,bench_incast_access_scratch_read,83
+pbm_b0_bank_a0,bench_incast_access_transmit_hold,7
+pbm_b0_bank_a0,bench_incast_access_transmit_rate,1.258
+pbm_b0_bank_a0,bench_incast_admission_rate,1
+pbm_b0_bank_a0,bench_incast_transmit_rate,2
+pbm_b0_bank_a0,bench_link_overtake_on_time,32
+pbm_b0_bank_a0,bench_small_queue_admits,88
+pbm_b0_bank_a0,bench_small_queue_misses,0
+pbm_b0_bank_a0,bench_spread_enqueue_rate,1
+pbm_b0_bank_a0,bench_spread_transmit_rate,2
+pbm_b0_bank_a0,bench_transmit_rate,1.898
+pbm_b0_bank_a0,cell_area_um2,3266.11
+pbm_b0_bank_a0,core_area_um2,77499.1
+pbm_b0_bank_a0,die_area_um2,79088.2
+pbm_b0_bank_a0,excepted_endpoints,452
+pbm_b0_bank_a0,exceptions,10
+pbm_b0_bank_a0,hold_slack_ns,0.003516
+pbm_b0_bank_a0,max_delays_ns,0.8888
+pbm_b0_bank_a0,period_ns,0.8888
+pbm_b0_bank_a0,power_mw,398.394
+pbm_b0_bank_a0,setup_slack_ns,0.012297
+pbm_b0_bank_a0,synth_cells,15830
+pbm_b0_bank_a0,timed_endpoints,13953
+pbm_b0_bank_a0,wire_length_um,370192
 pbm_bank,bench_admission_burst_misses,0
 pbm_bank,bench_admission_latency,6
 pbm_bank,bench_chain_latency,6

@@ -32,7 +32,7 @@ every copy of the tally's verdict.
 | `pbm_tally_b0` | E22 on T19 | SIGNOFF PASS, 29 passed (setup +7.9 ps, hold +3.2 ps) | nothing; base-layer XOR against T19: 0 differences |
 | `pbm` | P19 over B21 and T19 | SIGNOFF PASS, 29 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; the project's clock match, flat timing and spare checks fail (rows `top_clock_match`, `flat_timing`, `spare_pin_vias`) |
 | `pbm_b0` | P19 over E19 and E22 | SIGNOFF PASS, 30 passed (setup +12.3 ps, hold +3.5 ps) | nothing in the command; base-layer XOR against P19: 0 differences; mutant 109 survives (Open) |
-| `pbm_b0_bank_a0` | P19 over B21 and E22 | SIGNOFF PARTIAL, 15 passed, none failed (`--only function,equiv,frozen,timing`) | base-layer XOR against P19: 0 differences |
+| `pbm_b0_bank_a0` | P19 over B21 and E22 | SIGNOFF PASS, 30 passed (setup +12.3 ps, hold +3.5 ps; `-D revision=b0_bank_a0`); `make signoff` runs only its function, equiv, frozen and timing groups (SIGNOFF PARTIAL, 15 passed, none failed) | nothing in the command; base-layer XOR against P19: 0 differences; mutant 1 survives (Open) |
 
 The picture at the top is the routed top of run P19. Release
 1.0 is commit `4dfcd10` (`runs/release.rst`). It predates the
@@ -80,6 +80,9 @@ release has been run of the present design.
   bank is then granted only on its turn, every other slot, while transmits
   and the contest with them are unchanged; no testbench run measures a lone
   reclaim's wait in one bank, and no better test has been written.
+- The mutants check of B0 without the bank change passes with survivor 1,
+  `u_tally.g_macro[0].u_lane.nonzero[8]`, which was not looked at, and
+  survivor 105, which the `lanes` run that its bench leaves out catches.
 - The top's clock match misses on P19 (row `top_clock_match`): `u_bank0`,
   `u_bank2` and `u_tally` see `clk` 22.6 to 32.1 ps after the top's registers
   (614.9 ps, spread 22.4 ps) at SS, and balancing midway arrivals is not
